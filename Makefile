@@ -1,0 +1,37 @@
+# mmrx block: RTL to placed design, sign-off and hand-off views
+#
+# make bench      testbench runs through the sign-off command (design, bench)
+# make synth      synthesis to build/synth
+# make place      floorplan, grid, scan and placement to build/flow
+# make signoff    the whole sign-off run and the project's own checks
+# make ci         what CI runs on every landing
+
+SHELL := /bin/bash
+ROOT := $(CURDIR)
+BUILD := build
+PYTHON ?= python3
+THREADS ?= 8
+DQ_DEPTH ?= 32
+SIGNOFF_CONFIG := signoff/mmrx.toml
+
+export DQ_DEPTH THREADS
+
+.PHONY: all bench mutants coverage synth place signoff ci model early clean
+
+all: place
+
+-include tools/tools.mk
+-include flow/flow.mk
+-include model/model.mk
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(BUILD)/signoff/mutants
+
+coverage:
+	signoff run $(SIGNOFF_CONFIG) --only coverage --out $(BUILD)/signoff/coverage
+
+clean:
+	rm -rf $(BUILD)/*

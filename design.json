@@ -1,0 +1,43 @@
+{
+  "top": "mmrx",
+  "files": [
+    "rtl/mmrx_pkg.sv",
+    "rtl/mmrx_clock_gate.sv",
+    "rtl/mmrx_sync.sv",
+    "rtl/mmrx_reset_sync.sv",
+    "rtl/mmrx_buffer_ram.sv",
+    "rtl/mmrx_policer_ram.sv",
+    "rtl/mmrx_rx.sv",
+    "rtl/mmrx_stage.sv",
+    "rtl/mmrx_wrpath.sv",
+    "rtl/mmrx_tracker.sv",
+    "rtl/mmrx_policer.sv",
+    "rtl/mmrx_descq.sv",
+    "rtl/mmrx_rdpath.sv",
+    "rtl/mmrx_regs.sv",
+    "rtl/mmrx_apb.sv",
+    "rtl/mmrx.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 12.8, "target_ns": 12.8},
+    {"port": "pclk", "period_ns": 25.0, "target_ns": 25.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "bench": {
+    "top": "mmrx_tb",
+    "files": ["tb/mmrx_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload", "+test=idle", "+test=latency", "+test=saturate"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/mmrx_model.py",
+  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8"],
+  "platform": "sky130hd",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,161 @@
+mmrx design review
+==================
+
+The plan of the block was reviewed before design work by reviewers who had only the statement
+of work and the plan, and a second set of cases was later found by reading the plan against the
+statement of work. Each finding below gives the failing case, its severity, the fix now in the
+design (or the reason for none), and the testbench run or flow run that covers it. Bench runs are
+named by their plusargs (``test=NAME``). The status of each run on the current design is in the
+README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - O1
+     - Eight links send 68-byte express frames in lock step with the next SMD two cycles after
+       ``eop``. The eighth request on a bank waits longer than the time to refill its line, and a
+       line is overwritten in a frame that then commits with a good CRC.
+     - serious
+     - The link contract requires 8 idle cycles between ``eop`` and ``sop``, link 7 included. The
+       worst bank wait (7 cycles) is derived against the 8-cycle refill in the specification. An
+       overrun, should one happen, drops and counts the frame instead of overwriting a line.
+     - ``test=saturate`` (lock step at the contract's limit, overrun counters checked), the
+       bench's assertion on the link contract
+   * - O2
+     - A VL with a BAG of 128 ms and a cap of 257 units gets frames exactly every BAG, with a
+       scrubber visit between them. Each visit that sets the stamp to now loses up to 127 ticks
+       of credit, and every third conforming frame is refused.
+     - serious
+     - The stamp advances by exactly the ticks credited and is set to now only at the cap.
+     - ``test=policer`` (exact-BAG traffic for every BAG exponent with scrubber visits between
+       frames); the policer pipeline model
+   * - O3
+     - A 12-bit byte address cannot map 4 KB of policer table and the registers, so a counter read
+       aliases a table word.
+     - minor
+     - Indirect table window: index, two data words and a command, each entry read or written
+       whole through the policer pipeline.
+     - ``test=apb`` (window accesses, also while frames on the same VL are in flight)
+   * - E1
+     - A preemptable frame loses its last fragment after 62 lines and 8 bytes, and SMD-S starts the
+       next frame, which is delivered with 8 or 16 stale bytes and a good verdict.
+     - serious
+     - A drop discards the context's fill and line request, and every frame starts at byte 0 of a
+       new line. A write already granted lands before its segments can be given out again.
+     - ``test=errors`` (lost last fragment, wrong fragment count, ``rx_err`` in a fragment, each
+       followed by a good frame checked byte for byte); the merge model
+   * - E2
+     - The fabric holds ``fab_ready`` low while eight links send 64-byte frames, or eight
+       suspended 12-segment preemptable frames meet eight express frames that need 96 more
+       segments. A rule that waits for space hangs the block or overruns staging.
+     - serious
+     - No condition waits. An empty free list drops the frame, counted. A full descriptor queue
+       drops nothing, because committed frames wait in the buffer (case C1).
+     - ``test=backpressure``, ``test=exhaust`` (counters checked and traffic recovering)
+   * - E3
+     - A core reset during an APB access lets the toggle handshake see the acknowledge equal to
+       the request, so ``apb_pready`` rises in reset; a core reset with no access replays the
+       last one; a ``pclk`` reset alone makes a phantom access.
+     - serious
+     - Each reset is synchronized into the other domain and holds both handshake halves in reset.
+       The core half answers only after initialization (see also C3).
+     - ``test=reset`` (each reset alone, in mid-traffic and mid-access, and an access in the first
+       cycle after each reset ends)
+   * - E4
+     - A link jabbers or sends a 9,000-byte frame. Its context takes all 128 segments and keeps
+       them, and conforming frames on the other seven links are lost.
+     - serious
+     - The receiver cuts the frame at 1,519 bytes and ignores the rest, and the tracker splices its
+       chain at once, so a context never holds more than 12 segments.
+     - ``test=errors`` (oversize and jabber, with the other links' traffic checked lossless)
+   * - E5
+     - A core reset restarts the time base while the policer macros keep old stamps, so a
+       conforming VL reads a short elapsed time and is refused. At power-up the table holds random
+       enables.
+     - serious
+     - After every core reset the policer writes each entry to zero (VL disabled), and the core
+       counts as in reset until the pass ends.
+     - ``test=reset`` (the table reads zero after a core reset, and traffic on a reprogrammed table
+       passes); gate simulation from random memory contents
+   * - B1
+     - With leaf gates only, the free-running tree, ungated flops and idle leaf gates cost about
+       110 pJ a cycle against 320 to 380 pJ at full load, 28 to 38% of full load when idle.
+     - serious
+     - Two levels of clock gating, unit gates near the root and leaf gates. Only link valid,
+       synchronizer, time base and reset flops run free. The scrubber is rate-limited to one visit
+       per tick.
+     - own idle-power check on the routed netlist (``test=idle`` against ``test=workload``)
+   * - B2
+     - A sink at the north-west corner is 3.7 mm from a south-edge root, and a clkbuf_8 chain with
+       an extra gate level reaches 3.3 to 4.3 ns at ss, over the 3.5 ns limit.
+     - serious
+     - ``clk`` at the middle of the south edge, trunk on met4 at double width and spacing, unit
+       gates in place of a tree stage, and an insertion budget of 3.0 ns.
+     - trial clock tree on the placed design; own insertion and skew check at every corner
+   * - B3
+     - The plan's unit estimates sum to 40,500 cells, not 37,000, and the outline left out about
+       0.07 mm2 of taps.
+     - serious
+     - The first synthesis counts the cells and ``DQ_DEPTH`` is set nearest 37,000. The outline
+       counts taps and growth.
+     - first synthesis count in runs/; own utilization check in CI
+   * - B4
+     - The macros' address and mask pins have a 0.04 ns transition limit. One register driving
+       four macros over 1.9 mm fails on all 220 pins.
+     - serious
+     - A clkinv_8 within 20 um of every address and mask pin, and a buffer beside every used
+       data output, placed by script. Pins that still miss the limit are listed with the
+       measured reason.
+     - sign-off electrical check on the macro pins
+   * - C1
+     - Eight links finish a 1,518-byte frame together, then send 64-byte frames at 1 Gb/s, each on
+       its own VL. Long frames read slowly while short ones arrive fast, so 37 descriptors wait
+       for 32 entries after 210 cycles, with only about 110 segments in use, and good frames
+       are dropped. With 48 entries the queue overflows at cycle 315.
+     - serious
+     - Frames committed while the queue is full wait in the buffer: the descriptor is written to
+       a slot kept in each frame's head segment, and the frames are linked in commit order
+       through the link table. The queue refills from that list in order.
+     - ``test=queue`` (the case itself), ``test=backpressure``; the merge model's overflow list
+   * - C2
+     - Each link has a preempted frame of 1,420 bytes (12 segments, 96 in all) when the end
+       systems restart and send only express frames. No drop cause applies to the old frames, so
+       they hold their segments until reset, and express frames of 1,518 bytes find only 32.
+     - serious
+     - A suspended preempted frame is dropped after ``ABANDON_TICKS`` ticks without a fragment,
+       and at once while free segments are below ``RECLAIM_LEVEL``.
+     - ``test=exhaust``; the merge model (timeout and reclaim events)
+   * - C3
+     - An APB access has sent its request when ``rst_n`` is pulsed while ``pclk`` runs. Both
+       handshake halves are reset, so the access is never acknowledged and the bus waits until
+       ``presetn``, since APB3 has no abort.
+     - serious
+     - The APB slave ends an access already sent with ``apb_pready`` and ``apb_pslverr`` when it
+       sees the synchronized core reset. An access that starts later waits until initialization
+       ends.
+     - ``test=reset``
+   * - C4
+     - Software reads a live entry (account 1.0), a frame spends the credit, and software writes
+       the entry back with a new maximum, the old account and the old stamp. The next frame 1 ms
+       later is accepted, where it should be refused for 127 ms more.
+     - serious
+     - A table write changes only the configuration fields. The account is kept, limited to the
+       new cap, and the stamp is kept. A VL newly enabled starts with a full account and the
+       stamp at now.
+     - ``test=policer``; the policer pipeline model
+   * - C5
+     - Eight links end frames in one cycle. The single policer pipeline decides the last of them
+       at cycle 12, while the contract allows the next ``sop`` at cycle 9. A next frame of the same
+       class opens the same context and overwrites the old frame's length or chain before commit.
+     - serious
+     - At the last line of a frame, its head, tail, length and VL ID move to a closing record of
+       the context. Policing, commit and drop use that record while the context takes the next
+       frame.
+     - ``test=preempt`` (lock-step frame ends with the next ``sop`` at the earliest); the merge
+       model's open and closing records

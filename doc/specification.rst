@@ -1,0 +1,348 @@
+mmrx specification
+==================
+
+The mmrx block is the ingress side of an eight-link ARINC 664 switch. It receives 802.3br
+mPackets from eight MACs, reassembles preempted frames, checks every CRC, polices each virtual
+link and stores accepted frames in a 16 KB buffer of eight SRAM macros, from which the switch
+fabric reads them over one 128-bit valid/ready port. The block is one flat level named ``mmrx``
+on sky130_fd_sc_hd, restricted to the approved cell list, at 78 MHz, with ten
+sky130_sram_2kbyte_1rw1r_32x512_8 macros. What is seen at its ports and registers is given in
+the mmrx interface, which this page does not repeat.
+
+Data flow
+---------
+
+Frames flow from west to east. Each link has a merge receiver and a staging unit. The receiver
+takes one 32-bit word at most every other cycle, decodes the SMD, checks the CRC and passes frame
+bytes to the staging context of the frame's class (express or preemptable), which packs them into
+128-bit lines. The write path grants one line per bank per cycle and writes it into the segment
+that the tracker gave the context. When the last fragment ends with a good FCS, the receiver
+reports the end of the frame, the tracker asks the policer for a verdict, and an accepted frame
+is committed: its descriptor goes to the descriptor queue, from which the read path takes frames
+in order, walks their segments and delivers them to the fabric.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 18 8 74
+
+   * - module
+     - copies
+     - function
+   * - ``mmrx_rx``
+     - 8
+     - input register, SMD and fragment count decode, CRC-32 with a saved context for the
+       preemptable class, mCRC strip, length count and 1,519-byte cut, VL ID capture, abandon
+       timer
+   * - ``mmrx_stage``
+     - 8
+     - per class a fill line, byte offset and slot counter; one line request to the write path
+   * - ``mmrx_wrpath``
+     - 1
+     - round-robin grant of one line per bank per cycle, segment allocation, a 128-bit write
+       register per bank
+   * - ``mmrx_tracker``
+     - 1
+     - free list and 128 x 7-bit link table, 16 frame contexts with open and closing records,
+       drop and splice, commit, the overflow list, release, reclaim
+   * - ``mmrx_policer``
+     - 1
+     - time base, read-modify-write pipeline with forwarding, scrubber, initialization pass,
+       table window
+   * - ``mmrx_descq``
+     - 1
+     - ``DQ_DEPTH`` entries of descriptor and head segment, refill from the overflow list
+   * - ``mmrx_rdpath``
+     - 1
+     - queue pop, chain walk, SRAM read, 3-entry output skid buffer
+   * - ``mmrx_regs``
+     - 1
+     - configuration and status registers, 88 error counters, table window registers
+   * - ``mmrx_apb``
+     - 1
+     - APB3 slave and the toggle handshake between ``pclk`` and ``clk``
+
+Wrappers hold every kit cell and macro: ``mmrx_clock_gate`` (the scan-enabled clock gate),
+``mmrx_sync`` (two-flop synchronizer), ``mmrx_reset_sync`` (reset synchronizer with its test
+bypass), ``mmrx_buffer_ram`` (the eight buffer macros and their pin drivers) and
+``mmrx_policer_ram`` (the two policer macros).
+
+Merge receiver
+--------------
+
+The receiver registers the link port at the west edge. The valid flop runs free, and the data
+register loads only with valid. The SMD word opens an mPacket, and its code selects the class and
+checks the frame number and fragment count against the preemptable frame's state (idle, active
+with frame number and next fragment count, or discarding the rest of a dropped frame). Express
+frames always start from a fresh CRC. A continuation fragment restores the saved preemptable
+context.
+
+The CRC is a one-cycle loop: a 32-bit register updated by 1 to 4 bytes per word, built from
+two-input XOR gates, since no three-input XOR is approved. A good frame leaves the register at
+the FCS residue 0xDEBB20E3. A fragment that ends in its mCRC leaves a second constant residue,
+because the mCRC differs from the FCS by the fixed pattern 0x0000FFFF. Comparing the register with
+both constants tells the final fragment from the others without knowing in advance where the
+frame ends. The context saved for the next fragment is the register value before the mCRC, which
+follows from the received mCRC itself (its complement after undoing the pattern), so no second
+CRC is computed.
+
+The last four bytes of each mPacket are held back until the residue shows whether they are an
+mCRC, which is stripped, or the FCS, which is kept. The receiver counts the frame's length over
+the bytes it passes, cuts the frame at the byte that would make it 1,519 bytes long, and takes
+the VL ID from bytes 4 and 5. It reports each start, end and drop of a frame as an event to the
+staging unit and the tracker, at most one per cycle.
+
+A preemptable frame is suspended while no mPacket of its own is open on the link. The receiver
+counts time-base ticks while it is suspended and drops it after ``ABANDON_TICKS`` ticks, and drops
+it at once while the tracker signals that free segments are below ``RECLAIM_LEVEL``. Without this,
+a frame whose end system restarted would hold up to 12 segments until the next reset, and eight
+such frames would leave too few segments for express traffic.
+
+Staging and the buffer layout
+-----------------------------
+
+The buffer has 1,024 lines of 16 bytes in 128 segments of 8 slots. Slot ``k`` of a frame lies in
+segment ``k / 8`` of the frame's chain, in bank ``k[0]``, at row ``segment * 4 + k[2:1]``, so
+consecutive slots alternate banks. Data line 0 of a frame is in slot 0, and data line ``d`` from 1
+on is in slot ``d + 1``. Slot 1 of the head segment is kept for the frame's descriptor, which is
+written there only when the descriptor queue is full (see the descriptor queue below). A frame of
+1,518 bytes has 95 data lines and so uses 96 slots, which is exactly 12 segments. Every new
+segment of a frame starts at a slot that is a multiple of 8, always on bank 0, so the write path
+needs at most one new segment per cycle.
+
+Each class of each link has a fill line and a byte offset. Fragments of a preemptable frame are
+packed back to back, so a fragment may end and the next begin anywhere in a line, but every frame
+starts at byte 0 of a new line. A completed line moves to the link's line request register, which
+both classes share, and is written when the write path grants it. The last line of a frame carries
+a byte mask and is marked last.
+
+Write path and staging rate
+---------------------------
+
+Each bank grants one line per cycle, round-robin over the eight links whose request is for that
+bank. A link fills a line in 4 words, so at most every 8 cycles within the link contract, and
+within one link the two classes never have lines waiting together, because an mPacket of the
+other class starts at least 10 cycles after an ``eop``. In the worst case all eight links request
+the same bank in the same cycle, and the last of them is granted 7 cycles later, one cycle before
+its next line can be complete. So a fill line never completes while its link's request is still
+waiting. Should it ever happen, the frame is dropped and counted as an overrun, and no line is
+overwritten.
+
+A line whose slot is a multiple of 8 takes the head of the free list as its segment. The tracker
+links it behind the frame's previous segment, or makes it the frame's head for slot 0. The write
+register of each bank drives its four macros in the next cycle, each macro holding 4 bytes of the
+line with its own byte mask.
+
+Tracker
+-------
+
+The link table holds, for every segment, the next segment of its chain. The free list is a chain
+through the same table with a head, a tail and a count, so a whole frame is returned in one cycle
+by linking the free list's tail to the frame's head. The free list never gives out its last
+segment. A spliced chain therefore always sits behind at least one other segment, and a write of
+the dropped frame that is still in a bank's write register lands before any part of the chain can
+be given out again.
+
+There are 16 contexts, one per link and class. Each has an open record (head segment, current
+segment, dead flag) and a closing record. When the receiver reports a good end, the tracker asks
+the policer for a verdict. When the last line is granted, the frame moves to the closing record,
+and the open record is free for the next frame of the same context, whose start can come 10
+cycles after the ``eop``, before the policer has answered. Commits and refusals work from the
+closing record, one per cycle.
+
+A drop from the receiver, a missing segment or an overrun splices the frame's chain back to the
+free list at once and marks the context dead until its next start, so no later bytes of that
+frame are stored. The read path returns a delivered frame's chain the same way, so two splices can
+happen in one cycle.
+
+Descriptor queue and overflow
+-----------------------------
+
+Commits enter the descriptor queue (``DQ_DEPTH`` entries, 32 planned and 16 to 48 accepted). The
+queue alone cannot hold line rate: after eight 1,518-byte frames end together, eight 64-byte
+frames arrive every 52.5 cycles while one long frame takes 95 cycles to read, so about 40
+descriptors wait after 210 cycles although only about 110 of 128 segments are in use. A frame
+committed while the queue is full, or while earlier frames are waiting, is therefore appended to
+an overflow list instead: its descriptor and tail segment are written to slot 1 of its head
+segment, and its head is linked behind the tail segment of the frame before it, whose link entry
+is otherwise unused. The queue refills from the list in order, reading one descriptor line per
+frame on bank 1 while the read path uses bank 0. Since every stored frame is either in the queue
+or on the list, the buffer itself, not the queue, limits how many frames wait, and a full queue
+never drops a frame.
+
+Read path
+---------
+
+The read path pops the queue, walks the frame's chain through the link table one segment ahead
+of its reads, and reads one line per cycle. Read data follows the falling edge of the cycle after
+the address and is registered at the next rising edge. The lines enter a 3-entry skid buffer, and
+``fab_ready`` acts only on the skid buffer, so the fabric's input delay meets only its flops.
+A read is issued only while the skid buffer has room for every read in flight. After the last
+read of a frame, its chain is returned to the free list.
+
+Policer
+-------
+
+Each VL has a 64-bit entry (see the mmrx interface) split over the two policer macros, P0 with
+bits 31:0 and P1 with bits 63:32. Frame requests from the tracker, scrubber visits and table
+commands enter one pipeline, one per cycle. In cycle 0 the index is presented to both macros'
+read port. The data follows the falling edge and is registered at the end of cycle 1. In cycle 2
+the credit is computed, the verdict is given and the entry is written back through the write
+port. A request whose index matches one in cycle 1 or 2 takes that request's new state instead of
+the macro's, so back-to-back frames on one VL see each other's updates.
+
+The credit arithmetic keeps the account in units of 1/256 frame. One unit is earned every 2^k
+ticks for a BAG of 2^k ms, because a millisecond is 256 ticks, so ``units = (now - stamp) >> k``
+needs only a shift. Advancing the stamp by ``units << k`` rather than setting it to ``now`` keeps
+the remainder of the elapsed time for the next visit. Setting it to ``now`` would lose up to
+2^k - 1 ticks at every scrubber visit, and with exact-BAG traffic and a cap just above one frame
+every third conforming frame would then be refused.
+
+The time base is a 32-bit fractional divider. With the default increment of 14,096,386 it ticks
+every 304.7 cycles, which is 256 ticks per millisecond at 78 MHz within 3 ppm. The scrubber
+visits one entry per tick, so every entry is credited at least every 2 ms, and an idle VL can
+never see a stamp older than the 24-bit wrap of 65.5 s.
+
+After every core reset the policer writes all 512 entries to zero, one per cycle, because the
+macros hold random data at power-up and stale stamps after a reset, against a time base that
+restarts from zero.
+
+Latency budget
+--------------
+
+From the cycle in which a frame's last word is at its link port (cycle 0) to the cycle in which
+its descriptor is at the fabric port, without contention:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - step
+   * - 1
+     - input register, CRC update over the last word
+   * - 2
+     - residue compare, end event, last bytes to staging
+   * - 3
+     - last line granted, policer request issued
+   * - 4
+     - policer data registered
+   * - 5
+     - verdict and commit into the descriptor queue
+   * - 6
+     - queue pop
+   * - 7
+     - SRAM address
+   * - 8
+     - SRAM data registered
+   * - 9
+     - output register, ``fab_valid`` and ``fab_sop``
+
+This is 9 cycles against the limit of 11. The policer request is issued at the end event, and the
+last line write overlaps it.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - domain
+   * - ``clk``
+     - 12.8 ns
+     - every unit but the APB slave, all ten macros
+   * - ``pclk``
+     - 25.0 ns
+     - the APB slave and its half of the handshake
+
+The clocks are asynchronous. Each reset is asserted asynchronously and released through a
+two-flop synchronizer in its own domain, and each is also synchronized into the other domain, so
+both halves of the APB handshake are held in reset while either domain is in reset. In test mode
+a 2:1 mux bypasses each synchronizer so that the resets are controllable.
+
+The APB slave captures an access in ``pclk`` and toggles a request flop, which the core half
+synchronizes. The core half performs the access once initialization has ended, holds the read
+data and error flag, and toggles an acknowledge, which the APB half synchronizes before it ends
+the access. The held address, data and read data cross as qualified data, stable while the
+toggle that qualifies them is synchronized. The crossings are bounded by one core period.
+
+Clock gating has two levels. Each link's receiver and staging unit, and each other unit, has a
+unit gate near the root of its subtree, enabled only while the unit has work. Within a unit, wide
+register groups that load together sit behind leaf gates. Only the link valid flops, the
+synchronizers, the time base and the reset logic run free.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - constraints
+     - clocks
+     - case analysis
+   * - ``func``
+     - constraints/func.sdc
+     - ``clk`` 12.8 ns, ``pclk`` 25 ns
+     - ``scan_en`` 0, ``test_mode`` 0
+   * - ``shift``
+     - constraints/shift.sdc
+     - ``clk`` and ``pclk`` 50 ns
+     - ``scan_en`` 1, ``test_mode`` 1, ``rst_n`` and ``presetn`` 1
+
+Every flop is a positive-edge scan flop, and every clock gate is the scan-enabled gate with its
+test enable on ``scan_en``. Flops are swapped for their scan twins after the floorplan and
+stitched by location after the first global placement, in nine chains: eight on ``clk`` and one
+on ``pclk``. No chain crosses a domain, because latches, and so lockup latches, are not approved,
+and no chain ends on a synchronizer's first stage.
+
+Floorplan
+---------
+
+::
+
+   north
+   +-------------------+-------+-------+---------------------+
+   | rx0 + stage0      |  A0   |  B0   | read path, queue,   |
+   | rx1 + stage1      |  A1   |  B1   | tracker             |
+   |  ...              |  A2   |  B2   | skid buffer ==> fab_* (east)
+   | rx6 + stage6      |  A3   |  B3   |                     |
+   | rx7 + stage7      | write |       |  P0  P1  policer    |
+   +-------------------+-------+-------+---------------------+
+   south: APB, scan, clk (middle), pclk, resets
+
+Each bank is a column of four macros in R0 orientation, bank 0 (A0 to A3) west of bank 1 (B0 to
+B3). Write pins face the channels below each macro and read data the channels above, so the
+horizontal channels carry writes in from the west and reads out to the east. Every macro keeps
+placeable rows on all four sides for its pin drivers. The policer macros sit at the south of the
+east region beside the policer. Link pins are on the west edge in link order with link 0 at the
+north end, the fabric port on the east edge, and APB, scan, clocks and resets on the south edge
+with ``clk`` at the middle. Signal pins are on met2 (south) and met3 (west and east). Signals are
+routed on met1 to met4, and the power grid uses met1 followpins, met4 straps and met5 straps, which
+are the block's power pins and meet the chip grid.
+
+The macro pins' Liberty sets a transition limit of 0.04 ns on every address and mask pin, which
+one register driving a whole column cannot meet. Each such pin therefore has its own clkinv_8
+placed within 20 um, and each used data output its own buffer beside the macro, all instantiated
+in the memory wrappers and placed by script.
+
+Sizes and margins
+-----------------
+
+Outline. The core area is the area of standard cells, taps and macros divided by the utilization
+of 46%, at a width-to-height ratio of 1.6. The ten macros are 683.1 x 416.54 um each, 2.845 mm2
+in all. With the plan's 0.55 mm2 of cells and 0.07 mm2 of taps, 3.47 mm2 are placed, and the core
+is 7.53 mm2, or about 3,470 x 2,170 um. The outline used is derived from the first placement's cell area, with the
+clock tree and repair growth allowed for, and the die adds a margin of 20 um. The figures are
+recorded with the run that made them.
+
+Segments. A frame holds at most 12 segments (1,518 bytes in 96 slots), and the 1,519-byte cut
+keeps a jabbering link to that. The free list holds one segment back, so 127 segments can hold
+frames.
+
+Clock insertion. The budget at ss is 0.6 ns of trunk from the middle of the south edge to the
+core centre, 1.2 ns of H-tree, 0.5 ns of unit gate and 0.7 ns of leaf gate and net, 3.0 ns
+against the limit of 3.5 ns. The unit gates replace a tree stage rather than add one. The twenty
+macro clock pins are sinks of the same tree and are balanced against the flops.
+
+Power. Static drop is at most 3% per rail with 6 mW per SRAM macro.
