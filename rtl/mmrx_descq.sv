@@ -117,14 +117,23 @@ module mmrx_descq
   // entries
   for (genvar index = 0; index < DQ_DEPTH; index++) begin : g_entry
     logic load;
+    logic entry_clock;
+    logic [ENTRY_W-1:0] stored;
 
     assign load = write_enable && write_pointer == POINTER_W'(index);
 
-    always_ff @(posedge gclk) begin
-      if (load) begin
-        entry[index] <= write_entry;
-      end
+    mmrx_clock_gate u_entry_gate (
+      .clk     (gclk),
+      .enable  (load),
+      .scan_en (scan_en),
+      .gclk    (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      stored <= write_entry;
     end
+
+    assign entry[index] = stored;
   end
 
   assign pop_entry = entry[read_pointer];

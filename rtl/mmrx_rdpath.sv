@@ -51,6 +51,7 @@ module mmrx_rdpath
   logic [SEG_W-1:0]    head;
   logic [3:0]          last_bytes;
   logic [DESC_W-1:0]   desc;
+  logic                desc_clock;
   logic [LEN_W-1:0]    entry_length;
   logic [LEN_W-1:0]    length_less_one;
   logic [ROW_W-1:0]    row;
@@ -74,10 +75,17 @@ module mmrx_rdpath
   logic [3:0]          skid_bytes [SKID_DEPTH];
   logic [DESC_W-1:0]   skid_desc [SKID_DEPTH];
   logic [127:0]        skid_data [SKID_DEPTH];
+  logic                head_sop;
+  logic                head_eop;
+  logic [3:0]          head_bytes;
+  logic [DESC_W-1:0]   head_desc;
+  logic [127:0]        head_data;
+  logic                output_clock;
 
   // refill reads
   logic                refill_read;
   logic [ENTRY_W-1:0]  refill_line;
+  logic                refill_clock;
 
   // unit clock gate
   assign unit_enable = dq_valid | active | read_valid | skid_ready | fab_valid | refill_rd_req | refill_read | refill_rd_valid | rel_valid;
@@ -143,10 +151,15 @@ module mmrx_rdpath
     end
   end
 
-  always_ff @(posedge gclk) begin
-    if (dq_pop) begin
-      desc <= dq_entry[ENTRY_W-1:SEG_W];
-    end
+  mmrx_clock_gate u_desc_gate (
+    .clk     (gclk),
+    .enable  (dq_pop),
+    .scan_en (scan_en),
+    .gclk    (desc_clock)
+  );
+
+  always_ff @(posedge desc_clock) begin
+    desc <= dq_entry[ENTRY_W-1:SEG_W];
   end
 
   // next segment looked up a cycle ahead, so the link table read is never in series with the read address
@@ -195,10 +208,15 @@ module mmrx_rdpath
   end
 
   // refill line
-  always_ff @(posedge gclk) begin
-    if (refill_read) begin
-      refill_line <= ram_rd_data[1][ENTRY_W-1:0];
-    end
+  mmrx_clock_gate u_refill_gate (
+    .clk     (gclk),
+    .enable  (refill_read),
+    .scan_en (scan_en),
+    .gclk    (refill_clock)
+  );
+
+  always_ff @(posedge refill_clock) begin
+    refill_line <= ram_rd_data[1][ENTRY_W-1:0];
   end
 
   assign refill_rd_data = {{(128 - ENTRY_W){1'b0}}, refill_line};
@@ -211,25 +229,55 @@ module mmrx_rdpath
   for (genvar index = 0; index < SKID_DEPTH; index++) begin : g_skid
     logic allocate;
     logic fill;
+    logic beat_clock;
+    logic line_clock;
+    logic stored_sop;
+    logic stored_eop;
+    logic [3:0] stored_bytes;
+    logic [DESC_W-1:0] stored_desc;
+    logic [127:0] stored_data;
 
     assign allocate = issue && write_pointer == 2'(index);
     assign fill = read_valid && fill_pointer == 2'(index);
 
-    always_ff @(posedge gclk) begin
-      if (allocate) begin
-        skid_sop[index] <= first;
-        skid_eop[index] <= last;
-        skid_bytes[index] <= last ? last_bytes : 4'd15;
-        skid_desc[index] <= desc;
-      end
+    mmrx_clock_gate u_beat_gate (
+      .clk     (gclk),
+      .enable  (allocate),
+      .scan_en (scan_en),
+      .gclk    (beat_clock)
+    );
+
+    mmrx_clock_gate u_line_gate (
+      .clk     (gclk),
+      .enable  (fill),
+      .scan_en (scan_en),
+      .gclk    (line_clock)
+    );
+
+    always_ff @(posedge beat_clock) begin
+      stored_sop <= first;
+      stored_eop <= last;
+      stored_bytes <= last ? last_bytes : 4'd15;
+      stored_desc <= desc;
     end
 
-    always_ff @(posedge gclk) begin
-      if (fill) begin
-        skid_data[index] <= line;
-      end
+    always_ff @(posedge line_clock) begin
+      stored_data <= line;
     end
+
+    assign skid_sop[index] = stored_sop;
+    assign skid_eop[index] = stored_eop;
+    assign skid_bytes[index] = stored_bytes;
+    assign skid_desc[index] = stored_desc;
+    assign skid_data[index] = stored_data;
   end
+
+  // skid buffer head
+  assign head_sop = read_pointer[1] ? skid_sop[2] : read_pointer[0] ? skid_sop[1] : skid_sop[0];
+  assign head_eop = read_pointer[1] ? skid_eop[2] : read_pointer[0] ? skid_eop[1] : skid_eop[0];
+  assign head_bytes = read_pointer[1] ? skid_bytes[2] : read_pointer[0] ? skid_bytes[1] : skid_bytes[0];
+  assign head_desc = read_pointer[1] ? skid_desc[2] : read_pointer[0] ? skid_desc[1] : skid_desc[0];
+  assign head_data = read_pointer[1] ? skid_data[2] : read_pointer[0] ? skid_data[1] : skid_data[0];
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -260,23 +308,28 @@ module mmrx_rdpath
     end
   end
 
-  always_ff @(posedge gclk or negedge rst_n) begin
+  mmrx_clock_gate u_output_gate (
+    .clk     (gclk),
+    .enable  (output_load),
+    .scan_en (scan_en),
+    .gclk    (output_clock)
+  );
+
+  always_ff @(posedge output_clock or negedge rst_n) begin
     if (!rst_n) begin
       fab_sop <= 1'b0;
       fab_eop <= 1'b0;
       fab_bytes <= '0;
-    end else if (output_load) begin
-      fab_sop <= skid_sop[read_pointer];
-      fab_eop <= skid_eop[read_pointer];
-      fab_bytes <= skid_bytes[read_pointer];
+    end else begin
+      fab_sop <= head_sop;
+      fab_eop <= head_eop;
+      fab_bytes <= head_bytes;
     end
   end
 
-  always_ff @(posedge gclk) begin
-    if (output_load) begin
-      fab_data <= skid_data[read_pointer];
-      fab_desc <= skid_desc[read_pointer];
-    end
+  always_ff @(posedge output_clock) begin
+    fab_data <= head_data;
+    fab_desc <= head_desc;
   end
 
 endmodule
