@@ -1,0 +1,91 @@
+# inputs
+FLOW_DESIGN ?= mmrx
+FLOW_NETLIST ?= build/synth/mmrx.v
+FLOW_SDC ?= constraints/func.sdc
+FLOW_THREADS ?= 6
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/sky130hd
+TECH_LEF ?= $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+CELL_LEF_SOURCE ?= build/kit/lef/sky130_fd_sc_hd.lef
+# the database writer refuses a library named as the full kit that holds fewer cells, so
+# the restricted LEF is read from a run-time copy under a name of its own
+CELL_LEF ?= build/flow/kit/restricted_hd.lef
+CELL_LIST ?= build/kit/cells.txt
+LIB_SLOW ?= build/kit/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+SRAM_MASTER = sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_LIB ?= build/kit/lib/$(SRAM_MASTER)_TT_1p8V_25C.lib
+SRAM_LEF_SOURCE = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(SRAM_MASTER).lef
+# run-time copy with a gate area on every input pin, so that the router protects them
+SRAM_LEF ?= build/flow/macro/$(SRAM_MASTER).lef
+SRAM_ANTENNA_GATE_AREA = 0.06
+
+# floorplan
+# Core = (cell area x (1 + growth) + macro area x (1 - tap share)) / (utilization - tap share).
+# The cell area is that of the scan netlist (every flop at its scan twin's size).
+# Growth of 10% covers the clock tree, repair and hold buffers.
+# A tap (0.46 um wide) every 28 um of each row is a tap share of 0.46 / 28 = 1.6% of the rows.
+# Ten macros of 683.10 x 416.54 um are 2.845 mm2.
+CORE_UTILIZATION = 0.46
+CORE_ASPECT = 1.6
+CELL_GROWTH = 0.10
+DIE_MARGIN = 20
+TAP_MASTER = sky130_fd_sc_hd__tapvpwrvgnd_1
+TAP_DISTANCE = 14
+SITE = unithd
+
+# macros
+# Macro tops sit 0.8 um above a multiple of 6.9 um, which routed on sky130.
+# A macro pitch of 74 x 6.9 = 510.6 um leaves channels of 94.06 um.
+MACRO_GRID = 6.9
+MACRO_TOP_OFFSET = 0.8
+MACRO_PITCH_STEPS = 74
+MACRO_COLUMN_GAP = 70
+MACRO_SOUTH_MARGIN = 40
+MACRO_HALO = 5
+ROW_MIN_WIDTH = 14
+CHANNEL_MOUTH = 40
+
+# pins
+PIN_ORDER = flow/pins.order
+PIN_LAYER_SOUTH = met2
+PIN_LAYER_SIDE = met3
+FABRIC_PIN_CENTER = 0.62
+
+# power grid
+POWER_NET = VPWR
+GROUND_NET = VGND
+RAIL_WIDTH = 0.48
+STRAP_WIDTH = 1.6
+STRAP4_PITCH = 55.2
+STRAP5_PITCH = 55.2
+MACRO_GRID_HALO = 2
+
+# sram pin drivers
+DRIVER_REACH = 20
+
+# scan
+SCAN_CHAINS_CLK = 8
+SCAN_CHAINS_PCLK = 1
+SCAN_BAND = 20
+SCAN_FANOUT = 24
+SCAN_BUFFER = sky130_fd_sc_hd__buf_4
+SYNC_FIRST_STAGE = (^|[./])(first|first_reg)$$
+
+# placement
+PLACE_DENSITY = 0.60
+PLACE_PAD = 1
+
+# timing repair
+SETUP_MARGIN = 0.0
+SETUP_TARGET = -0.64
+
+# clock tree
+CTS_BUFFERS = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
+CTS_ROOT_BUFFER = sky130_fd_sc_hd__clkbuf_8
+CTS_SINK_CLUSTER = 20
+CTS_MAX_SKEW = 0.4
+INSERTION_BUDGET = 3.0
+SKEW_BUDGET = 0.6
+
+# routing layers
+SIGNAL_LAYERS = met1-met4
+CLOCK_LAYERS = met3-met4

@@ -1,0 +1,84 @@
+include flow/config.mk
+-include tools/layout.mk
+
+FLOW_OUT := build/flow
+FLOW_REPORTS := $(FLOW_OUT)/reports
+FLOW_LOGS := $(FLOW_OUT)/logs
+PNR ?= openroad -no_splash -threads $(FLOW_THREADS) -exit
+FLOW_PYTHON ?= python3
+CTS_EXTRA_ARGS ?=
+
+export FLOW_DESIGN FLOW_NETLIST FLOW_SDC PLATFORM_DIR TECH_LEF CELL_LEF CELL_LIST LIB_SLOW
+export SRAM_MASTER SRAM_LIB SRAM_LEF
+export CORE_UTILIZATION CORE_ASPECT CELL_GROWTH DIE_MARGIN TAP_MASTER TAP_DISTANCE SITE
+export MACRO_GRID MACRO_TOP_OFFSET MACRO_PITCH_STEPS MACRO_COLUMN_GAP MACRO_SOUTH_MARGIN
+export MACRO_HALO ROW_MIN_WIDTH CHANNEL_MOUTH
+export PIN_ORDER PIN_LAYER_SOUTH PIN_LAYER_SIDE FABRIC_PIN_CENTER
+export POWER_NET GROUND_NET RAIL_WIDTH STRAP_WIDTH STRAP4_PITCH STRAP5_PITCH MACRO_GRID_HALO
+export DRIVER_REACH SCAN_CHAINS_CLK SCAN_CHAINS_PCLK SCAN_BAND SCAN_FANOUT SCAN_BUFFER SYNC_FIRST_STAGE
+export PLACE_DENSITY PLACE_PAD SETUP_MARGIN SETUP_TARGET
+export CTS_EXTRA_ARGS CTS_BUFFERS CTS_ROOT_BUFFER CTS_SINK_CLUSTER CTS_MAX_SKEW INSERTION_BUDGET SKEW_BUDGET
+export SIGNAL_LAYERS CLOCK_LAYERS
+export FLOW_REPORTS
+export FLOW_DIR := $(FLOW_OUT)
+export FLOW_SCRIPTS := $(CURDIR)/flow
+
+FLOW_COMMON := flow/load.tcl flow/config.mk $(CELL_LIST) $(LIB_SLOW) $(SRAM_LIB) $(FLOW_SDC)
+
+# stage NAME from the database of stage INPUT; a constraint that matches nothing stops it
+define run_stage
+	@mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS)
+	@start=$$(date +%s); \
+	$(if $(2),FLOW_INPUT=$(FLOW_OUT)/$(2).odb) FLOW_OUTPUT=$(FLOW_OUT)/$(1).odb.tmp \
+	  $(PNR) flow/$(1).tcl > $(FLOW_LOGS)/$(1).log 2>&1; status=$$?; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(FLOW_LOGS)/times.txt; \
+	tail -n 5 $(FLOW_LOGS)/$(1).log; \
+	if grep -E '^\[WARNING STA-[0-9]+\].* not found' $(FLOW_LOGS)/$(1).log; then \
+	  echo "$(1): a constraint matches nothing"; exit 1; fi; \
+	if [ $$status -ne 0 ] || [ ! -s $(FLOW_OUT)/$(1).odb.tmp ]; then \
+	  echo "$(1): failed, see $(FLOW_LOGS)/$(1).log"; exit 1; fi
+	@mv $(FLOW_OUT)/$(1).odb.tmp $(FLOW_OUT)/$(1).odb
+endef
+
+.PHONY: floorplan place place-def cts-trial layout-check layout-check-negative layout-picture flow-clean
+
+$(CELL_LEF): $(CELL_LEF_SOURCE)
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(SRAM_LEF): $(SRAM_LEF_SOURCE) flow/config.mk
+	@mkdir -p $(dir $@)
+	sed -E '/^ *DIRECTION INPUT *;/a\      ANTENNAGATEAREA $(SRAM_ANTENNA_GATE_AREA) ;' $< > $@
+
+$(FLOW_OUT)/1_floorplan.odb: flow/1_floorplan.tcl $(FLOW_NETLIST) $(SRAM_LEF) $(CELL_LEF) $(FLOW_COMMON)
+	$(call run_stage,1_floorplan,)
+
+$(FLOW_OUT)/2_macros.odb: flow/2_macros.tcl $(FLOW_OUT)/1_floorplan.odb $(FLOW_COMMON)
+	$(call run_stage,2_macros,1_floorplan)
+
+$(FLOW_OUT)/3_pins.odb: flow/3_pins.tcl $(PIN_ORDER) $(FLOW_OUT)/2_macros.odb $(FLOW_COMMON)
+	$(call run_stage,3_pins,2_macros)
+
+$(FLOW_OUT)/4_grid.odb: flow/4_grid.tcl $(FLOW_OUT)/3_pins.odb $(FLOW_COMMON)
+	$(call run_stage,4_grid,3_pins)
+
+$(FLOW_OUT)/5_drivers.odb: flow/5_drivers.tcl $(FLOW_OUT)/4_grid.odb $(FLOW_COMMON)
+	$(call run_stage,5_drivers,4_grid)
+
+$(FLOW_OUT)/6_global_place.odb: flow/6_global_place.tcl flow/scan.tcl $(FLOW_OUT)/5_drivers.odb $(FLOW_COMMON)
+	$(call run_stage,6_global_place,5_drivers)
+
+$(FLOW_OUT)/7_place.odb: flow/7_place.tcl $(FLOW_OUT)/6_global_place.odb $(FLOW_COMMON)
+	$(call run_stage,7_place,6_global_place)
+
+$(FLOW_OUT)/8_cts.odb: flow/8_cts.tcl $(FLOW_OUT)/7_place.odb $(FLOW_COMMON)
+	$(call run_stage,8_cts,7_place)
+
+floorplan: $(FLOW_OUT)/5_drivers.odb
+
+place: $(FLOW_OUT)/7_place.odb
+
+cts-trial: $(FLOW_OUT)/8_cts.odb
+
+flow-clean:
+	rm -rf $(FLOW_OUT)/*.odb $(FLOW_OUT)/*.def $(FLOW_LOGS) $(FLOW_REPORTS)
