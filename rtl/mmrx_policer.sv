@@ -62,10 +62,11 @@ module mmrx_policer
     end
   end
 
+  // the count follows the tick by one cycle to keep the carry chain out of the increment
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       time_now <= '0;
-    end else if (carry) begin
+    end else if (tick) begin
       time_now <= time_now + 24'd1;
     end
   end
@@ -102,8 +103,8 @@ module mmrx_policer
 
   assign core_ready = init_done;
 
-  // unit clock gate
-  assign unit_enable = !init_done | win_valid | req_valid | tick | scrub_pending | s1_valid | s2_valid | written_valid;
+  // unit clock gate, open in reset so that simulation applies the reset even without a reset edge
+  assign unit_enable = !rst_n | !init_done | win_valid | req_valid | tick | scrub_pending | s1_valid | s2_valid | written_valid;
 
   mmrx_clock_gate u_unit_gate (
     .clk     (clk),
@@ -279,7 +280,8 @@ module mmrx_policer
   assign credit_account = account + now_units - stamp_units - {11'd0, low_borrow};
   assign spent_account = account + now_units - stamp_units - {11'd0, low_borrow} - FRAME_UNITS;
 
-  // a frame is in the account when it holds 256 units before or after the credit
+  // a frame is in the account when the cap allows one and the account holds 256 units
+  // before or after the credit, because the account never exceeds the cap
   logic [8:0]  need;
   logic [23:0] need_ticks;
   logic        has_frame;
@@ -288,7 +290,7 @@ module mmrx_policer
 
   assign need = 9'd256 - {1'b0, account[7:0]};
   assign need_ticks = {15'd0, need} << bag;
-  assign has_frame = full ? (cap[11:8] != 4'd0) : ((account[11:8] != 4'd0) | (elapsed >= need_ticks));
+  assign has_frame = (cap[11:8] != 4'd0) & (full | (account[11:8] != 4'd0) | (elapsed >= need_ticks));
   assign fits = {1'b0, s2_length} <= maximum;
   assign accept = s2_table & enable & fits & has_frame;
 
