@@ -35,13 +35,14 @@ set core_area [expr {($grown + $macro_area * (1.0 - $tap_share)) / ($utilization
 set core_height [expr {sqrt($core_area / $::env(CORE_ASPECT))}]
 set core_height [expr {round($core_height / $row_height) * $row_height}]
 set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
-set margin $::env(DIE_MARGIN)
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
+set margin_x [expr {ceil($::env(DIE_MARGIN) / $site_width) * $site_width}]
+set margin_y [expr {ceil($::env(DIE_MARGIN) / $row_height) * $row_height}]
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
 
 initialize_floorplan -site $::env(SITE) \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 
 # tracks as the technology's pitches
 make_tracks li1 -x_offset 0.23 -x_pitch 0.46 -y_offset 0.17 -y_pitch 0.34

@@ -19,42 +19,138 @@ set_placement_padding -global -left $::env(PLACE_PAD) -right $::env(PLACE_PAD)
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_SINK_CLUSTER) {*}$::env(CTS_EXTRA_ARGS)
 
-# leaves: nets of tree buffers that clock registers directly from clk
-set leaves {}
-foreach net [$block getNets] {
-  set driver ""
-  set sinks 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    } elseif {[[$iterm getMTerm] getName] eq "CLK" && [regexp {__sdf} [[[$iterm getInst] getMaster] getName]]} {
-      incr sinks
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# target: the mean arrival at the registers of clk
+set sum 0.0
+set count 0
+foreach inst [$block getInsts] {
+  if {[regexp {__sdf[xrs]tp_} [[$inst getMaster] getName]]} {
+    set clock_pin [$inst findITerm CLK]
+    if {[clock_port [$clock_pin getNet]] eq "clk"} {
+      set sum [expr {$sum + [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]}]
+      incr count
     }
   }
-  if {$driver ne "" && $sinks > 0 && [regexp {__clkbuf_} [[$driver getMaster] getName]] && [clock_port $net] eq "clk"} {
-    lappend leaves [list $net [centre $driver]]
+}
+set target [expr {$sum / $count}]
+
+# tree nets ahead of every clock gate
+set free_nets {}
+set frontier [list [[$block findBTerm clk] getNet]]
+while {[llength $frontier] > 0} {
+  set net [lindex $frontier 0]
+  set frontier [lrange $frontier 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {__clk(buf|inv)_} [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm [expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}]] getNet]
+      if {$output ne "NULL"} {
+        lappend free_nets [list $output [centre $inst] [get_property [get_pins [$inst getName]/[expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}]] arrival_max_rise]]
+        lappend frontier $output
+      }
+    }
   }
 }
-if {[llength $leaves] == 0} {
-  error "no leaf of the clk tree found for the macro clock pins"
+if {[llength $free_nets] == 0} {
+  error "the clk tree has no buffer ahead of its clock gates"
 }
+
+proc clock_buffer {name x y input_net} {
+  set inst [new_buffer $::env(MACRO_CLOCK_BUFFER) $name [list $x $y]]
+  [$inst findITerm A] connect $input_net
+  set output [signal_net $name]
+  $output setSigType CLOCK
+  [$inst findITerm X] connect $output
+  return [list $inst $output]
+}
+
+# a branch of buffers from a tree net to the pin, padded at the pin towards the target arrival
+proc branch {iterm candidate prefix} {
+  lassign $candidate net place
+  lassign $place from_x from_y
+  set box [$iterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set distance [expr {abs($from_x - $pin_x) + abs($from_y - $pin_y)}]
+  set hops [expr {max(1, int(ceil($distance / double($::step))))}]
+  set created {}
+  for {set hop 1} {$hop <= $hops} {incr hop} {
+    set x [expr {$from_x + ($pin_x - $from_x) * $hop / $hops}]
+    set y [expr {$from_y + ($pin_y - $from_y) * $hop / $hops}]
+    lassign [clock_buffer "${prefix}_$hop" $x $y $net] inst net
+    lappend created $inst $net
+  }
+  $iterm connect $net
+  set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  estimate_parasitics -placement
+  set arrival [get_property [get_pins $pin_name] arrival_max_rise]
+  while {$arrival < $::target - $::env(MACRO_CLOCK_TOLERANCE) && $hops < $::env(MACRO_CLOCK_STAGES)} {
+    incr hops
+    $iterm disconnect
+    lassign [clock_buffer "${prefix}_$hops" $pin_x $pin_y $net] inst net
+    lappend created $inst $net
+    $iterm connect $net
+    estimate_parasitics -placement
+    set arrival [get_property [get_pins $pin_name] arrival_max_rise]
+  }
+  return [list $arrival $hops $created]
+}
+
+proc remove_branch {iterm created} {
+  $iterm disconnect
+  foreach {inst net} $created {
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+}
+
+# each macro clock pin gets the branch, from one of the early enough tree nets whose estimate is best,
+# that comes closest to the registers' mean arrival
+set step [expr {$::env(MACRO_CLOCK_SPACING) * $dbu}]
 set report [open $::env(FLOW_REPORTS)/8_cts_macros.txt w]
+puts $report [format "target %.3f" $target]
+set index 0
 foreach iterm $macro_pins {
   set box [$iterm getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best ""
-  set best_distance 0
-  foreach leaf $leaves {
-    lassign [lindex $leaf 1] leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best [lindex $leaf 0]
-      set best_distance $distance
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set ranked {}
+  foreach candidate $free_nets {
+    lassign $candidate net place arrival
+    lassign $place x y
+    if {$arrival < $target - $::env(MACRO_CLOCK_LEAD)} {
+      set hops [expr {max(1, int(ceil((abs($x - $pin_x) + abs($y - $pin_y)) / double($step))))}]
+      lappend ranked [list [expr {abs($arrival + $hops * $::env(MACRO_CLOCK_HOP_DELAY) - $target)}] $candidate]
     }
   }
-  $iterm connect $best
-  puts $report [format "%s/%s %s %.1f" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+  if {[llength $ranked] == 0} {
+    error "no tree net early enough for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  set best ""
+  set trial 0
+  foreach item [lrange [lsort -real -index 0 $ranked] 0 [expr {$::env(MACRO_CLOCK_TRIALS) - 1}]] {
+    set result [branch $iterm [lindex $item 1] "macro_clock_${index}_$trial"]
+    set result_net [$iterm getNet]
+    set error [expr {abs([lindex $result 0] - $target)}]
+    if {$best eq "" || $error < $best_error} {
+      if {$best ne ""} {
+        remove_branch $iterm [lindex $best 2]
+        $iterm connect $result_net
+      }
+      set best [concat $result [list $result_net]]
+      set best_error $error
+    } else {
+      remove_branch $iterm [lindex $result 2]
+      $iterm connect [lindex $best 3]
+    }
+    incr trial
+  }
+  estimate_parasitics -placement
+  set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  puts $report [format "%s buffers %d arrival %.3f" $pin_name [lindex $best 1] [get_property [get_pins $pin_name] arrival_max_rise]]
+  incr index
 }
 close $report
 
@@ -64,7 +160,6 @@ set_placement_padding -global -left 0 -right 0
 check_placement -verbose
 
 # insertion delay and skew at the slow corner
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set reports $::env(FLOW_REPORTS)
 report_clock_latency -clock clk > $reports/8_cts_latency.txt

@@ -17,6 +17,7 @@ export PIN_ORDER PIN_LAYER_SOUTH PIN_LAYER_SIDE FABRIC_PIN_CENTER
 export POWER_NET GROUND_NET RAIL_WIDTH STRAP_WIDTH STRAP4_PITCH STRAP5_PITCH MACRO_GRID_HALO
 export DRIVER_REACH SCAN_CHAINS_CLK SCAN_CHAINS_PCLK SCAN_BAND SCAN_FANOUT SCAN_BUFFER SYNC_FIRST_STAGE
 export PLACE_DENSITY PLACE_PAD SETUP_MARGIN SETUP_TARGET
+export MACRO_CLOCK_BUFFER MACRO_CLOCK_SPACING MACRO_CLOCK_TRIALS MACRO_CLOCK_HOP_DELAY MACRO_CLOCK_LEAD MACRO_CLOCK_TOLERANCE MACRO_CLOCK_STAGES
 export CTS_EXTRA_ARGS CTS_BUFFERS CTS_ROOT_BUFFER CTS_SINK_CLUSTER CTS_MAX_SKEW INSERTION_BUDGET SKEW_BUDGET
 export SIGNAL_LAYERS CLOCK_LAYERS
 export FLOW_REPORTS
@@ -82,3 +83,33 @@ cts-trial: $(FLOW_OUT)/8_cts.odb
 
 flow-clean:
 	rm -rf $(FLOW_OUT)/*.odb $(FLOW_OUT)/*.def $(FLOW_LOGS) $(FLOW_REPORTS)
+
+# floorplan and scan targets on the placed design
+LAYOUT_DEF ?= $(FLOW_OUT)/7_place.def
+LAYOUT_CHECK = $(FLOW_PYTHON) scripts/check_layout.py --settings flow/config.mk --pins $(PIN_ORDER) \
+  --lef $(CELL_LEF) --lef $(SRAM_LEF)
+
+place-def: $(FLOW_OUT)/7_place.odb
+
+layout-check: $(FLOW_OUT)/7_place.odb
+	$(LAYOUT_CHECK) --def $(LAYOUT_DEF)
+
+# passes only when the check rejects the bad case, for the reasons planted in it
+layout-check-negative: $(CELL_LEF) $(SRAM_LEF)
+	@if $(LAYOUT_CHECK) --def tests/cases/layout_bad.def > $(FLOW_OUT)/layout_bad.txt; then \
+	  echo "the layout check passed a bad layout"; exit 1; fi
+	@for reason in orientation "pin sides" keep-out "macro grid" layers utilization; do \
+	  grep -q "^FAIL  $$reason" $(FLOW_OUT)/layout_bad.txt || { echo "the layout check missed: $$reason"; exit 1; }; done
+	@echo "the layout check rejects tests/cases/layout_bad.def"
+
+# placement picture for the documents
+PICTURE_WIDTH ?= 2400
+layout-picture: $(FLOW_OUT)/7_place.odb
+	TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEF=$(SRAM_LEF) PICTURE_DEF=$(FLOW_OUT)/7_place.def \
+	PICTURE_WIDTH=$(PICTURE_WIDTH) PICTURE_FILE=$(FLOW_OUT)/placement_full.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit scripts/layout_picture.tcl
+	convert $(FLOW_OUT)/placement_full.png -resize 1000x -colors 64 doc/images/placement.png
+
+# constraints and taps of the placed design
+flow-early: $(FLOW_OUT)/7_place.odb
+	signoff run signoff/mmrx.toml --early $(FLOW_OUT)/7_place.def --out $(FLOW_OUT)/early
