@@ -81,19 +81,33 @@ module mmrx_apb (
   end
 
   // held for the core until the access ends
-  always_ff @(posedge gpclk) begin
-    if (start) begin
-      reg_write <= apb_pwrite;
-      reg_addr <= apb_paddr;
-      reg_wdata <= apb_pwdata;
-    end
+  logic hold_clk;
+
+  mmrx_clock_gate u_hold_gate (
+    .clk     (gpclk),
+    .enable  (start),
+    .scan_en (scan_en),
+    .gclk    (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    reg_write <= apb_pwrite;
+    reg_addr <= apb_paddr;
+    reg_wdata <= apb_pwdata;
   end
 
   // read data of the core, stable since before its acknowledge toggled
-  always_ff @(posedge gpclk) begin
-    if (complete | abort) begin
-      apb_prdata <= abort ? 32'd0 : reg_rdata;
-    end
+  logic read_clk;
+
+  mmrx_clock_gate u_read_gate (
+    .clk     (gpclk),
+    .enable  (complete | abort),
+    .scan_en (scan_en),
+    .gclk    (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    apb_prdata <= abort ? 32'd0 : reg_rdata;
   end
 
   mmrx_sync u_ack_sync (

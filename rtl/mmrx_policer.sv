@@ -179,14 +179,21 @@ module mmrx_policer
     end
   end
 
-  always_ff @(posedge gclk) begin
-    if (s0_valid) begin
-      s1_kind <= s0_kind;
-      s1_table <= s0_table;
-      s1_index <= s0_index;
-      s1_ctx <= req_ctx;
-      s1_length <= req_length;
-    end
+  logic s1_clk;
+
+  mmrx_clock_gate u_s1_gate (
+    .clk     (gclk),
+    .enable  (s0_valid),
+    .scan_en (scan_en),
+    .gclk    (s1_clk)
+  );
+
+  always_ff @(posedge s1_clk) begin
+    s1_kind <= s0_kind;
+    s1_table <= s0_table;
+    s1_index <= s0_index;
+    s1_ctx <= req_ctx;
+    s1_length <= req_length;
   end
 
   // newest state first: the request in cycle 2, then the write at the last edge, then the macro
@@ -211,15 +218,22 @@ module mmrx_policer
     end
   end
 
-  always_ff @(posedge gclk) begin
-    if (s1_valid) begin
-      s2_kind <= s1_kind;
-      s2_table <= s1_table;
-      s2_index <= s1_index;
-      s2_ctx <= s1_ctx;
-      s2_length <= s1_length;
-      s2_entry <= s1_entry;
-    end
+  logic s2_clk;
+
+  mmrx_clock_gate u_s2_gate (
+    .clk     (gclk),
+    .enable  (s1_valid),
+    .scan_en (scan_en),
+    .gclk    (s2_clk)
+  );
+
+  always_ff @(posedge s2_clk) begin
+    s2_kind <= s1_kind;
+    s2_table <= s1_table;
+    s2_index <= s1_index;
+    s2_ctx <= s1_ctx;
+    s2_length <= s1_length;
+    s2_entry <= s1_entry;
   end
 
   // entry fields
@@ -358,11 +372,18 @@ module mmrx_policer
     end
   end
 
-  always_ff @(posedge gclk) begin
-    if (s2_write) begin
-      written_index <= s2_index;
-      written_entry <= s2_result;
-    end
+  logic written_clk;
+
+  mmrx_clock_gate u_written_gate (
+    .clk     (gclk),
+    .enable  (s2_write),
+    .scan_en (scan_en),
+    .gclk    (written_clk)
+  );
+
+  always_ff @(posedge written_clk) begin
+    written_index <= s2_index;
+    written_entry <= s2_result;
   end
 
   // verdicts and window results

@@ -132,11 +132,18 @@ module mmrx_regs
     end
   end
 
-  always_ff @(posedge gclk) begin
-    if (req_valid) begin
-      req_rdata <= read_data;
-      req_error <= access_error;
-    end
+  logic response_clk;
+
+  mmrx_clock_gate u_response_gate (
+    .clk     (gclk),
+    .enable  (req_valid),
+    .scan_en (scan_en),
+    .gclk    (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    req_rdata <= read_data;
+    req_error <= access_error;
   end
 
   // configuration
@@ -198,19 +205,29 @@ module mmrx_regs
       logic        express_hit;
       logic [16:0] sum;
       logic        counter_load;
-      logic [15:0] counter_next;
+      logic        counter_clk;
+      logic [15:0] count;
 
       assign preemptable_hit = cnt_valid[2 * link] & (cnt_code[2 * link] == 4'(code));
       assign express_hit = cnt_valid[2 * link + 1] & (cnt_code[2 * link + 1] == 4'(code));
-      assign sum = {1'b0, counter[link][code]} + {15'd0, preemptable_hit & express_hit, preemptable_hit ^ express_hit};
+      assign counter[link][code] = count;
+      assign sum = {1'b0, count} + {15'd0, preemptable_hit & express_hit, preemptable_hit ^ express_hit};
       assign counter_load = clear | preemptable_hit | express_hit;
-      assign counter_next = clear ? 16'd0 : (sum[16] ? 16'hFFFF : sum[15:0]);
 
-      always_ff @(posedge gclk or negedge rst_n) begin
+      mmrx_clock_gate u_gate (
+        .clk     (gclk),
+        .enable  (counter_load),
+        .scan_en (scan_en),
+        .gclk    (counter_clk)
+      );
+
+      always_ff @(posedge counter_clk or negedge rst_n) begin
         if (!rst_n) begin
-          counter[link][code] <= '0;
-        end else if (counter_load) begin
-          counter[link][code] <= counter_next;
+          count <= '0;
+        end else if (clear) begin
+          count <= '0;
+        end else begin
+          count <= sum[15:0] | {16{sum[16]}};
         end
       end
     end
