@@ -46,7 +46,7 @@ module mmrx_descq
   logic [POINTER_W-1:0] write_pointer;
   logic [POINTER_W-1:0] read_pointer;
   logic [5:0]           count;
-  logic [ENTRY_W-1:0]   entry [DQ_DEPTH];
+  logic [ENTRY_W-1:0]   selected [DQ_DEPTH];
 
   // unit clock gate
   assign unit_enable = push | pop | ovf_valid | refill_busy;
@@ -133,9 +133,15 @@ module mmrx_descq
       stored <= write_entry;
     end
 
-    assign entry[index] = stored;
+    assign selected[index] = (read_pointer == POINTER_W'(index)) ? stored : '0;
   end
 
-  assign pop_entry = entry[read_pointer];
+  // read select as an and-or tree, so that a depth that is no power of two never reads past the end
+  always_comb begin
+    pop_entry = '0;
+    for (int index = 0; index < DQ_DEPTH; index++) begin
+      pop_entry = pop_entry | selected[index];
+    end
+  end
 
 endmodule

@@ -68,7 +68,11 @@ module mmrx_rdpath
   logic [1:0]          read_pointer;
   logic [1:0]          skid_count;
   logic                skid_ready;
+  logic                output_free;
   logic                output_load;
+  logic                bypass;
+  logic                skid_fill;
+  logic                skid_take;
   logic [127:0]        line;
   logic                skid_sop [SKID_DEPTH];
   logic                skid_eop [SKID_DEPTH];
@@ -223,8 +227,13 @@ module mmrx_rdpath
 
   // skid buffer
   // an entry takes its beat fields at issue and its line when the data arrives a cycle later
+  // a line that finds the skid buffer empty and the output free goes straight to the output, and its entry is passed over
   assign line = read_bank ? ram_rd_data[1] : ram_rd_data[0];
-  assign output_load = skid_ready & (!fab_valid | fab_ready);
+  assign output_free = !fab_valid | fab_ready;
+  assign output_load = output_free & (skid_ready | read_valid);
+  assign bypass = output_free & read_valid & !skid_ready;
+  assign skid_fill = read_valid & !bypass;
+  assign skid_take = output_free & skid_ready;
 
   for (genvar index = 0; index < SKID_DEPTH; index++) begin : g_skid
     logic allocate;
@@ -238,7 +247,7 @@ module mmrx_rdpath
     logic [127:0] stored_data;
 
     assign allocate = issue && write_pointer == 2'(index);
-    assign fill = read_valid && fill_pointer == 2'(index);
+    assign fill = skid_fill && fill_pointer == 2'(index);
 
     mmrx_clock_gate u_beat_gate (
       .clk     (gclk),
@@ -277,7 +286,7 @@ module mmrx_rdpath
   assign head_eop = read_pointer[1] ? skid_eop[2] : read_pointer[0] ? skid_eop[1] : skid_eop[0];
   assign head_bytes = read_pointer[1] ? skid_bytes[2] : read_pointer[0] ? skid_bytes[1] : skid_bytes[0];
   assign head_desc = read_pointer[1] ? skid_desc[2] : read_pointer[0] ? skid_desc[1] : skid_desc[0];
-  assign head_data = read_pointer[1] ? skid_data[2] : read_pointer[0] ? skid_data[1] : skid_data[0];
+  assign head_data = !skid_ready ? line : read_pointer[1] ? skid_data[2] : read_pointer[0] ? skid_data[1] : skid_data[0];
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -291,9 +300,9 @@ module mmrx_rdpath
       if (output_load) begin
         read_pointer <= (read_pointer == 2'd2) ? 2'd0 : read_pointer + 2'd1;
       end
-      if (read_valid && !output_load) begin
+      if (skid_fill && !skid_take) begin
         skid_count <= skid_count + 2'd1;
-      end else if (output_load && !read_valid) begin
+      end else if (skid_take && !skid_fill) begin
         skid_count <= skid_count - 2'd1;
       end
     end
@@ -304,7 +313,7 @@ module mmrx_rdpath
     if (!rst_n) begin
       fab_valid <= 1'b0;
     end else begin
-      fab_valid <= skid_ready | (fab_valid & !fab_ready);
+      fab_valid <= skid_ready | read_valid | (fab_valid & !fab_ready);
     end
   end
 
