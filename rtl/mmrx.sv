@@ -231,8 +231,8 @@ module mmrx
   logic               refill_rd_grant;
   logic               refill_rd_valid;
   logic [127:0]       refill_rd_data;
-  logic [SEG_W-1:0]   link_addr;
-  logic [SEG_W-1:0]   link_data;
+  logic [SEG_W-1:0]   table_addr;
+  logic [SEG_W-1:0]   table_data;
   logic               rel_valid;
   logic [SEG_W-1:0]   rel_head;
   logic [SEG_W-1:0]   rel_tail;
@@ -382,8 +382,8 @@ module mmrx
     .ovf_head        (ovf_head),
     .refill_done     (refill_done),
     .refill_tail     (refill_tail),
-    .link_addr       (link_addr),
-    .link_data       (link_data),
+    .link_addr       (table_addr),
+    .link_data       (table_data),
     .rel_valid       (rel_valid),
     .rel_head        (rel_head),
     .rel_tail        (rel_tail),
@@ -456,8 +456,8 @@ module mmrx
     .dq_valid        (dq_pop_valid),
     .dq_entry        (dq_pop_entry),
     .dq_pop          (dq_pop),
-    .link_addr       (link_addr),
-    .link_data       (link_data),
+    .link_addr       (table_addr),
+    .link_data       (table_data),
     .rel_valid       (rel_valid),
     .rel_head        (rel_head),
     .rel_tail        (rel_tail),
