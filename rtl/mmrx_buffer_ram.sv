@@ -63,7 +63,9 @@ module mmrx_buffer_ram (
     .wmask0 (a0_wmask0),
     .addr0  (a0_addr0),
     .din0   (wr_data[0][31:0]),
+    /* verilator lint_off PINCONNECTEMPTY */
     .dout0  (),
+    /* verilator lint_on PINCONNECTEMPTY */
     .clk1   (clk),
     .csb1   (rd_off[0]),
     .addr1  (a0_addr1),
@@ -111,7 +113,9 @@ module mmrx_buffer_ram (
     .wmask0 (a1_wmask0),
     .addr0  (a1_addr0),
     .din0   (wr_data[0][63:32]),
+    /* verilator lint_off PINCONNECTEMPTY */
     .dout0  (),
+    /* verilator lint_on PINCONNECTEMPTY */
     .clk1   (clk),
     .csb1   (rd_off[0]),
     .addr1  (a1_addr1),
@@ -159,7 +163,9 @@ module mmrx_buffer_ram (
     .wmask0 (a2_wmask0),
     .addr0  (a2_addr0),
     .din0   (wr_data[0][95:64]),
+    /* verilator lint_off PINCONNECTEMPTY */
     .dout0  (),
+    /* verilator lint_on PINCONNECTEMPTY */
     .clk1   (clk),
     .csb1   (rd_off[0]),
     .addr1  (a2_addr1),
@@ -207,7 +213,9 @@ module mmrx_buffer_ram (
     .wmask0 (a3_wmask0),
     .addr0  (a3_addr0),
     .din0   (wr_data[0][127:96]),
+    /* verilator lint_off PINCONNECTEMPTY */
     .dout0  (),
+    /* verilator lint_on PINCONNECTEMPTY */
     .clk1   (clk),
     .csb1   (rd_off[0]),
     .addr1  (a3_addr1),
@@ -255,7 +263,9 @@ module mmrx_buffer_ram (
     .wmask0 (b0_wmask0),
     .addr0  (b0_addr0),
     .din0   (wr_data[1][31:0]),
+    /* verilator lint_off PINCONNECTEMPTY */
     .dout0  (),
+    /* verilator lint_on PINCONNECTEMPTY */
     .clk1   (clk),
     .csb1   (rd_off[1]),
     .addr1  (b0_addr1),
@@ -303,7 +313,9 @@ module mmrx_buffer_ram (
     .wmask0 (b1_wmask0),
     .addr0  (b1_addr0),
     .din0   (wr_data[1][63:32]),
+    /* verilator lint_off PINCONNECTEMPTY */
     .dout0  (),
+    /* verilator lint_on PINCONNECTEMPTY */
     .clk1   (clk),
     .csb1   (rd_off[1]),
     .addr1  (b1_addr1),
@@ -351,7 +363,9 @@ module mmrx_buffer_ram (
     .wmask0 (b2_wmask0),
     .addr0  (b2_addr0),
     .din0   (wr_data[1][95:64]),
+    /* verilator lint_off PINCONNECTEMPTY */
     .dout0  (),
+    /* verilator lint_on PINCONNECTEMPTY */
     .clk1   (clk),
     .csb1   (rd_off[1]),
     .addr1  (b2_addr1),
@@ -399,7 +413,9 @@ module mmrx_buffer_ram (
     .wmask0 (b3_wmask0),
     .addr0  (b3_addr0),
     .din0   (wr_data[1][127:96]),
+    /* verilator lint_off PINCONNECTEMPTY */
     .dout0  (),
+    /* verilator lint_on PINCONNECTEMPTY */
     .clk1   (clk),
     .csb1   (rd_off[1]),
     .addr1  (b3_addr1),

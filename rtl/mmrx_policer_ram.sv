@@ -60,7 +60,9 @@ module mmrx_policer_ram (
     .wmask0 (p0_wmask0),
     .addr0  (p0_addr0),
     .din0   (wr_data[31:0]),
+    /* verilator lint_off PINCONNECTEMPTY */
     .dout0  (),
+    /* verilator lint_on PINCONNECTEMPTY */
     .clk1   (clk),
     .csb1   (rd_off),
     .addr1  (p0_addr1),
@@ -108,7 +110,9 @@ module mmrx_policer_ram (
     .wmask0 (p1_wmask0),
     .addr0  (p1_addr0),
     .din0   (wr_data[63:32]),
+    /* verilator lint_off PINCONNECTEMPTY */
     .dout0  (),
+    /* verilator lint_on PINCONNECTEMPTY */
     .clk1   (clk),
     .csb1   (rd_off),
     .addr1  (p1_addr1),
