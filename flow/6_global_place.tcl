@@ -57,8 +57,7 @@ set buffers [buffer_tree $scan_enable $::env(SCAN_FANOUT) $::env(SCAN_BUFFER)]
 puts "scan_en tree: $buffers buffers"
 source $::env(FLOW_SCRIPTS)/supply.tcl
 
-if {![check_setup -verbose -unconstrained_endpoints]} {
-  error "unconstrained endpoints after scan stitching"
-}
+source $::env(FLOW_SCRIPTS)/endpoints.tcl
+require_constrained_endpoints $::env(FLOW_REPORTS)/6_global_place_unconstrained.txt
 
 write_db $::env(FLOW_OUTPUT)

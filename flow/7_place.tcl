@@ -21,14 +21,13 @@ estimate_parasitics -placement
 report_worst_slack -max > $reports/7_place_slack.txt
 report_tns >> $reports/7_place_slack.txt
 report_worst_slack -min >> $reports/7_place_slack.txt
-report_checks -path_delay max -group_path_count 40 -format summary > $reports/7_place_paths.txt
+report_checks -path_delay max -group_path_count 40 -sort_by_slack -format summary > $reports/7_place_paths.txt
 report_checks -path_delay max -group_path_count 3 -fields {fanout capacitance slew} -digits 3 > $reports/7_place_worst.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/7_place_limits.txt
 report_design_area > $reports/7_place_area.txt
 
-if {![check_setup -verbose -unconstrained_endpoints]} {
-  error "unconstrained endpoints after placement"
-}
+source $::env(FLOW_SCRIPTS)/endpoints.tcl
+require_constrained_endpoints $::env(FLOW_REPORTS)/7_place_unconstrained.txt
 set worst [sta::worst_slack_cmd max]
 if {$worst < $::env(SETUP_TARGET)} {
   puts [format "worst setup slack %.3f ns is below the target of %.2f ns" $worst $::env(SETUP_TARGET)]

@@ -159,6 +159,12 @@ detailed_placement
 set_placement_padding -global -left 0 -right 0
 check_placement -verbose
 
+# port budgets now count from the mean arrival of the built tree
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+read_sdc $::env(FLOW_SCAN_SDC)
+set_propagated_clock [all_clocks]
+
 # insertion delay and skew at the slow corner
 estimate_parasitics -placement
 set reports $::env(FLOW_REPORTS)
@@ -169,5 +175,7 @@ report_clock_skew -setup -clock pclk >> $reports/8_cts_skew.txt
 report_worst_slack -max > $reports/8_cts_slack.txt
 report_tns >> $reports/8_cts_slack.txt
 report_worst_slack -min >> $reports/8_cts_slack.txt
+report_checks -path_delay max -group_path_count 40 -sort_by_slack -format summary > $reports/8_cts_paths.txt
+report_checks -path_delay min -group_path_count 40 -sort_by_slack -format summary > $reports/8_cts_hold_paths.txt
 
 write_db $::env(FLOW_OUTPUT)

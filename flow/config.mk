@@ -2,6 +2,7 @@
 FLOW_DESIGN ?= mmrx
 FLOW_NETLIST ?= build/synth/mmrx.v
 FLOW_SDC ?= constraints/func.sdc
+FLOW_SCAN_SDC ?= flow/scan_ports.sdc
 FLOW_THREADS ?= 6
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/sky130hd
 TECH_LEF ?= $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
@@ -25,6 +26,9 @@ SRAM_ANTENNA_GATE_AREA = 0.06
 # A tap (0.46 um wide) every 28 um of each row is a tap share of 0.46 / 28 = 1.6% of the rows.
 # Ten macros of 683.10 x 416.54 um are 2.845 mm2.
 CORE_UTILIZATION = 0.46
+# The placed design may sit up to 2 points off the target: the tree and hold repair still add
+# about 1.5 points after placement, and the row and site grid move the outline by a fraction of one.
+UTILIZATION_TOLERANCE = 0.02
 CORE_ASPECT = 1.6
 CELL_GROWTH = 0.10
 DIE_MARGIN = 20
@@ -68,7 +72,7 @@ SCAN_CHAINS_PCLK = 1
 SCAN_BAND = 20
 SCAN_FANOUT = 24
 SCAN_BUFFER = sky130_fd_sc_hd__buf_4
-SYNC_FIRST_STAGE = (^|[./])(first|first_reg)$$
+SYNC_FIRST_STAGE = (sync|reset)[a-z_]*[./]first([$$].*)?$$
 
 # placement
 PLACE_DENSITY = 0.60

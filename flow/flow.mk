@@ -1,14 +1,14 @@
 include flow/config.mk
 -include tools/layout.mk
 
-FLOW_OUT := build/flow
+FLOW_OUT ?= build/flow
 FLOW_REPORTS := $(FLOW_OUT)/reports
 FLOW_LOGS := $(FLOW_OUT)/logs
 PNR ?= openroad -no_splash -threads $(FLOW_THREADS) -exit
 FLOW_PYTHON ?= python3
 CTS_EXTRA_ARGS ?=
 
-export FLOW_DESIGN FLOW_NETLIST FLOW_SDC PLATFORM_DIR TECH_LEF CELL_LEF CELL_LIST LIB_SLOW
+export FLOW_DESIGN FLOW_NETLIST FLOW_SDC FLOW_SCAN_SDC PLATFORM_DIR TECH_LEF CELL_LEF CELL_LIST LIB_SLOW
 export SRAM_MASTER SRAM_LIB SRAM_LEF
 export CORE_UTILIZATION CORE_ASPECT CELL_GROWTH DIE_MARGIN TAP_MASTER TAP_DISTANCE SITE
 export MACRO_GRID MACRO_TOP_OFFSET MACRO_PITCH_STEPS MACRO_COLUMN_GAP MACRO_SOUTH_MARGIN
@@ -24,7 +24,7 @@ export FLOW_REPORTS
 export FLOW_DIR := $(FLOW_OUT)
 export FLOW_SCRIPTS := $(CURDIR)/flow
 
-FLOW_COMMON := flow/load.tcl flow/config.mk $(CELL_LIST) $(LIB_SLOW) $(SRAM_LIB) $(FLOW_SDC)
+FLOW_COMMON := flow/load.tcl flow/config.mk $(CELL_LIST) $(LIB_SLOW) $(SRAM_LIB) $(FLOW_SDC) $(FLOW_SCAN_SDC)
 
 # stage NAME from the database of stage INPUT; a constraint that matches nothing stops it
 define run_stage
@@ -66,10 +66,10 @@ $(FLOW_OUT)/4_grid.odb: flow/4_grid.tcl $(FLOW_OUT)/3_pins.odb $(FLOW_COMMON)
 $(FLOW_OUT)/5_drivers.odb: flow/5_drivers.tcl $(FLOW_OUT)/4_grid.odb $(FLOW_COMMON)
 	$(call run_stage,5_drivers,4_grid)
 
-$(FLOW_OUT)/6_global_place.odb: flow/6_global_place.tcl flow/scan.tcl $(FLOW_OUT)/5_drivers.odb $(FLOW_COMMON)
+$(FLOW_OUT)/6_global_place.odb: flow/6_global_place.tcl flow/scan.tcl flow/endpoints.tcl $(FLOW_OUT)/5_drivers.odb $(FLOW_COMMON)
 	$(call run_stage,6_global_place,5_drivers)
 
-$(FLOW_OUT)/7_place.odb: flow/7_place.tcl $(FLOW_OUT)/6_global_place.odb $(FLOW_COMMON)
+$(FLOW_OUT)/7_place.odb: flow/7_place.tcl flow/endpoints.tcl $(FLOW_OUT)/6_global_place.odb $(FLOW_COMMON)
 	$(call run_stage,7_place,6_global_place)
 
 $(FLOW_OUT)/8_cts.odb: flow/8_cts.tcl $(FLOW_OUT)/7_place.odb $(FLOW_COMMON)
@@ -113,3 +113,11 @@ layout-picture: $(FLOW_OUT)/7_place.odb
 # constraints and taps of the placed design
 flow-early: $(FLOW_OUT)/7_place.odb
 	signoff run signoff/mmrx.toml --early $(FLOW_OUT)/7_place.def --out $(FLOW_OUT)/early
+
+# passes only when the floorplan stage stops on a constraint that matches nothing
+flow-check-negative: $(CELL_LEF) $(SRAM_LEF)
+	@if $(MAKE) --no-print-directory -f flow/flow.mk FLOW_OUT=$(FLOW_OUT)/negative FLOW_SDC=tests/cases/unmatched.sdc \
+	  $(FLOW_OUT)/negative/1_floorplan.odb > $(FLOW_OUT)/negative.log 2>&1; then \
+	  echo "the floorplan stage accepted a constraint that matches nothing"; exit 1; fi
+	@grep -q "a constraint matches nothing" $(FLOW_OUT)/negative.log || { cat $(FLOW_OUT)/negative.log; exit 1; }
+	@echo "the floorplan stage stops on tests/cases/unmatched.sdc"

@@ -12,6 +12,7 @@ if {[info exists ::env(FLOW_INPUT)]} {
 }
 
 read_sdc $::env(FLOW_SDC)
+read_sdc $::env(FLOW_SCAN_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {[info exists ::env(FLOW_INPUT)]} {
   set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
