@@ -102,9 +102,8 @@ module mmrx_rdpath
   );
 
   // read issue
-  // the output register counts as a place, so a read is issued only while every read in flight and the new one fit
   assign skid_ready = skid_count != 2'd0;
-  assign room = (3'(skid_count) + 3'(read_valid) + 3'(fab_valid)) < 3'd4;
+  assign room = 2'(read_valid) + skid_count < 2'(SKID_DEPTH);
   assign issue = active & room;
   assign last_issue = issue & last;
   assign dq_pop = core_ready & dq_valid & (!active | last_issue);
