@@ -1,0 +1,630 @@
+module mmrx_rx
+  import mmrx_pkg::*;
+(
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+  input  logic             core_ready,
+
+  input  logic             rx_valid,
+  input  logic             rx_sop,
+  input  logic             rx_eop,
+  input  logic             rx_err,
+  input  logic [1:0]       rx_bytes,
+  input  logic [31:0]      rx_data,
+
+  input  logic             tick,
+  input  logic [7:0]       abandon_ticks,
+  input  logic             reclaim,
+
+  output logic             word_valid,
+  output logic             word_express,
+  output logic [2:0]       word_count,
+  output logic [31:0]      word_data,
+
+  output logic             ev_valid,
+  output logic             ev_express,
+  output logic [1:0]       ev_kind,
+  output logic [3:0]       ev_cause,
+  output logic [LEN_W-1:0] ev_length,
+  output logic [VL_W-1:0]  ev_vl,
+  output logic             ev_preempted
+);
+
+  localparam logic [31:0] CRC_POLY = 32'hEDB88320;
+  localparam logic [31:0] CRC_PRESET = 32'hFFFFFFFF;
+  localparam logic [31:0] FCS_RESIDUE = 32'hDEBB20E3;
+  localparam logic [31:0] MCRC_RESIDUE = 32'hBE2612FF;
+
+  // register value before an mcrc is ~(mcrc ^ 0x0000ffff)
+  localparam logic [31:0] MCRC_TO_CONTEXT = 32'hFFFF0000;
+
+  localparam logic [1:0] STATE_IDLE = 2'd0;
+  localparam logic [1:0] STATE_ACTIVE = 2'd1;
+  localparam logic [1:0] STATE_DISCARD = 2'd2;
+
+  localparam int EVENT_W = 7;
+  localparam int QUEUE_DEPTH = 4;
+  localparam int PUSH_SLOTS = 4;
+
+  // row i: the state bits that reach bit i after four zero bytes
+  function automatic logic [31:0][31:0] crc_word_rows();
+    logic [31:0][31:0] rows;
+    logic [31:0] state;
+    rows = '0;
+    for (int column = 0; column < 32; column++) begin
+      state = 32'd1 << column;
+      for (int step = 0; step < 32; step++) begin
+        state = state[0] ? ((state >> 1) ^ CRC_POLY) : (state >> 1);
+      end
+      for (int row = 0; row < 32; row++) begin
+        rows[row][column] = state[row];
+      end
+    end
+    return rows;
+  endfunction
+
+  localparam logic [31:0][31:0] CRC_ROWS = crc_word_rows();
+
+  // input register
+  logic        in_valid;
+  logic        in_sop;
+  logic        in_eop;
+  logic        in_err;
+  logic [1:0]  in_bytes;
+  logic [31:0] in_data;
+  logic        accept;
+
+  assign accept = rx_valid & core_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_valid <= 1'b0;
+    end else begin
+      in_valid <= accept;
+    end
+  end
+
+  // unit clock
+  logic gclk;
+  logic unit_enable;
+  logic suspended;
+  logic [2:0] queue_count;
+  logic tail_valid;
+
+  assign unit_enable = accept | in_valid | tail_valid | (queue_count != 3'd0) | (suspended & (tick | reclaim));
+
+  mmrx_clock_gate u_gate (
+    .clk     (clk),
+    .enable  (unit_enable),
+    .scan_en (scan_en),
+    .gclk    (gclk)
+  );
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_sop <= 1'b0;
+      in_eop <= 1'b0;
+      in_err <= 1'b0;
+      in_bytes <= 2'd0;
+    end else if (accept) begin
+      in_sop <= rx_sop;
+      in_eop <= rx_eop;
+      in_err <= rx_err;
+      in_bytes <= rx_bytes;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (accept) begin
+      in_data <= rx_data;
+    end
+  end
+
+  // frame state
+  logic                   packet_live;
+  logic                   packet_express;
+  logic                   held_valid;
+  logic [31:0]            held;
+  logic [31:0]            crc;
+  logic [31:0]            saved_crc;
+  logic [LEN_W-1:0]       length_express;
+  logic [LEN_W-1:0]       length_preempt;
+  logic [VL_W-1:0]        vl_express;
+  logic [VL_W-1:0]        vl_preempt;
+  logic [1:0]             preempt_state;
+  logic [1:0]             frame_number;
+  logic [1:0]             fragment_count;
+  logic                   preempted;
+  logic [7:0]             idle_ticks;
+  logic [QUEUE_DEPTH-1:0][EVENT_W-1:0] queue;
+
+  // sop word decode
+  logic [7:0] smd;
+  logic [7:0] count_code;
+  logic       smd_e;
+  logic       smd_s;
+  logic       smd_c;
+  logic       smd_verify;
+  logic [1:0] smd_number;
+  logic       count_known;
+  logic [1:0] count_number;
+
+  assign smd = in_data[7:0];
+  assign count_code = in_data[15:8];
+  assign smd_e = smd == SMD_E;
+  assign smd_s = (smd == SMD_S0) | (smd == SMD_S1) | (smd == SMD_S2) | (smd == SMD_S3);
+  assign smd_c = (smd == SMD_C0) | (smd == SMD_C1) | (smd == SMD_C2) | (smd == SMD_C3);
+  assign smd_verify = (smd == SMD_V) | (smd == SMD_R);
+  assign count_known = (count_code == SMD_S0) | (count_code == SMD_S1) | (count_code == SMD_S2) | (count_code == SMD_S3);
+
+  always_comb begin
+    smd_number = 2'd0;
+    if ((smd == SMD_S1) | (smd == SMD_C1)) begin
+      smd_number = 2'd1;
+    end
+    if ((smd == SMD_S2) | (smd == SMD_C2)) begin
+      smd_number = 2'd2;
+    end
+    if ((smd == SMD_S3) | (smd == SMD_C3)) begin
+      smd_number = 2'd3;
+    end
+  end
+
+  always_comb begin
+    count_number = 2'd0;
+    if (count_code == SMD_S1) begin
+      count_number = 2'd1;
+    end
+    if (count_code == SMD_S2) begin
+      count_number = 2'd2;
+    end
+    if (count_code == SMD_S3) begin
+      count_number = 2'd3;
+    end
+  end
+
+  // crc over 1 to 4 bytes
+  // the low bytes are moved to the top so that one four-byte matrix serves every count
+  logic [31:0] crc_mixed;
+  logic [31:0] crc_aligned;
+  logic [31:0] crc_shifted;
+  logic [31:0] crc_update;
+  logic        fcs_good;
+  logic        mcrc_good;
+
+  assign crc_mixed = crc ^ in_data;
+
+  always_comb begin
+    crc_aligned = crc_mixed;
+    crc_shifted = 32'd0;
+    if (in_eop) begin
+      case (in_bytes)
+        2'd0: begin
+          crc_aligned = {crc_mixed[7:0], 24'd0};
+          crc_shifted = {8'd0, crc[31:8]};
+        end
+        2'd1: begin
+          crc_aligned = {crc_mixed[15:0], 16'd0};
+          crc_shifted = {16'd0, crc[31:16]};
+        end
+        2'd2: begin
+          crc_aligned = {crc_mixed[23:0], 8'd0};
+          crc_shifted = {24'd0, crc[31:24]};
+        end
+        default: begin
+          crc_aligned = crc_mixed;
+          crc_shifted = 32'd0;
+        end
+      endcase
+    end
+  end
+
+  for (genvar row = 0; row < 32; row++) begin : g_crc
+    assign crc_update[row] = (^(crc_aligned & CRC_ROWS[row])) ^ crc_shifted[row];
+  end
+
+  assign fcs_good = crc_update == FCS_RESIDUE;
+  assign mcrc_good = crc_update == MCRC_RESIDUE;
+
+  // last four bytes of the mpacket, formed at its eop word
+  logic [31:0] tail_word;
+
+  always_comb begin
+    case (in_bytes)
+      2'd0: tail_word = {in_data[7:0], held[31:8]};
+      2'd1: tail_word = {in_data[15:0], held[31:16]};
+      2'd2: tail_word = {in_data[23:0], held[31:24]};
+      default: tail_word = in_data;
+    endcase
+  end
+
+  // lengths of the open class
+  logic [LEN_W-1:0] length_now;
+  logic [2:0]       head_count;
+  logic [LEN_W-1:0] pass_length;
+  logic [LEN_W-1:0] head_length;
+  logic [LEN_W-1:0] end_length;
+  logic             over_head;
+  logic             over_end;
+  logic             runt;
+  logic             short_packet;
+
+  assign length_now = packet_express ? length_express : length_preempt;
+  assign head_count = in_eop ? ({1'b0, in_bytes} + 3'd1) : 3'd4;
+  assign pass_length = length_now + LEN_W'(head_count);
+  assign head_length = held_valid ? pass_length : length_now;
+  assign end_length = head_length + LEN_W'(4);
+  assign over_head = held_valid & (pass_length > LEN_W'(MAX_FRAME));
+  assign over_end = end_length > LEN_W'(MAX_FRAME);
+  assign runt = end_length < LEN_W'(MIN_FRAME);
+  assign short_packet = ~held_valid & (in_bytes != 2'd3);
+
+  // abandon timer
+  logic [8:0] ticks_plus;
+  logic       abandon_due;
+
+  assign suspended = (preempt_state == STATE_ACTIVE) & ~(packet_live & ~packet_express);
+  assign ticks_plus = {1'b0, idle_ticks} + 9'd1;
+  assign abandon_due = (abandon_ticks != 8'd0) & (ticks_plus >= {1'b0, abandon_ticks});
+
+  // word and event decisions
+  logic                   sop_word;
+  logic                   data_word;
+  logic                   pass_head;
+  logic [PUSH_SLOTS-1:0]  push_valid;
+  logic [PUSH_SLOTS-1:0][EVENT_W-1:0] push_event;
+  logic                   packet_live_next;
+  logic                   packet_express_next;
+  logic                   held_valid_next;
+  logic                   held_load;
+  logic [31:0]            held_next;
+  logic                   tail_valid_next;
+  logic                   crc_load;
+  logic [31:0]            crc_next;
+  logic                   saved_load;
+  logic                   length_load;
+  logic [LEN_W-1:0]       length_next;
+  logic                   start_frame;
+  logic [1:0]             preempt_state_next;
+  logic [1:0]             frame_number_next;
+  logic [1:0]             fragment_count_next;
+  logic                   preempted_next;
+  logic [7:0]             idle_ticks_next;
+  logic [1:0]             state_after_close;
+  logic                   new_live;
+  logic                   new_express;
+
+  assign sop_word = in_valid & in_sop;
+  assign data_word = in_valid & ~in_sop & packet_live;
+
+  always_comb begin
+    push_valid = '0;
+    push_event = '0;
+    pass_head = 1'b0;
+    packet_live_next = packet_live;
+    packet_express_next = packet_express;
+    held_valid_next = held_valid;
+    held_load = 1'b0;
+    held_next = in_data;
+    tail_valid_next = 1'b0;
+    crc_load = 1'b0;
+    crc_next = crc_update;
+    saved_load = 1'b0;
+    length_load = 1'b0;
+    length_next = head_length;
+    start_frame = 1'b0;
+    preempt_state_next = preempt_state;
+    frame_number_next = frame_number;
+    fragment_count_next = fragment_count;
+    preempted_next = preempted;
+    idle_ticks_next = idle_ticks;
+    state_after_close = preempt_state;
+    new_live = 1'b0;
+    new_express = 1'b0;
+
+    // suspended preemptable frame
+    if (suspended & ~sop_word) begin
+      if (reclaim) begin
+        push_valid[0] = 1'b1;
+        push_event[0] = {1'b0, EV_DROP, CNT_ABANDON};
+        preempt_state_next = STATE_DISCARD;
+      end else if (tick) begin
+        idle_ticks_next = ticks_plus[8] ? 8'hFF : ticks_plus[7:0];
+        if (abandon_due) begin
+          push_valid[0] = 1'b1;
+          push_event[0] = {1'b0, EV_DROP, CNT_ABANDON};
+          preempt_state_next = STATE_DISCARD;
+        end
+      end
+    end
+
+    // smd word
+    if (sop_word) begin
+      held_valid_next = 1'b0;
+      packet_live_next = 1'b0;
+      if (packet_live) begin
+        push_valid[0] = 1'b1;
+        push_event[0] = {packet_express, EV_DROP, CNT_RXERR};
+        if (~packet_express) begin
+          state_after_close = STATE_DISCARD;
+          preempt_state_next = STATE_DISCARD;
+        end
+      end
+      if (smd_e) begin
+        new_live = 1'b1;
+        new_express = 1'b1;
+        start_frame = 1'b1;
+        crc_load = 1'b1;
+        crc_next = CRC_PRESET;
+        push_valid[2] = 1'b1;
+        push_event[2] = {1'b1, EV_START, CNT_ACCEPT};
+      end else if (smd_s) begin
+        if (state_after_close == STATE_ACTIVE) begin
+          push_valid[1] = 1'b1;
+          push_event[1] = {1'b0, EV_DROP, CNT_SMD};
+        end
+        new_live = 1'b1;
+        start_frame = 1'b1;
+        crc_load = 1'b1;
+        crc_next = CRC_PRESET;
+        preempt_state_next = STATE_ACTIVE;
+        frame_number_next = smd_number;
+        fragment_count_next = 2'd0;
+        preempted_next = 1'b0;
+        idle_ticks_next = 8'd0;
+        push_valid[2] = 1'b1;
+        push_event[2] = {1'b0, EV_START, CNT_ACCEPT};
+      end else if (smd_c) begin
+        if (state_after_close == STATE_ACTIVE) begin
+          if (count_known & (smd_number == frame_number) & (count_number == fragment_count)) begin
+            new_live = 1'b1;
+            crc_load = 1'b1;
+            crc_next = saved_crc;
+            preempted_next = 1'b1;
+          end else begin
+            push_valid[1] = 1'b1;
+            push_event[1] = {1'b0, EV_DROP, CNT_SMD};
+            preempt_state_next = STATE_DISCARD;
+          end
+        end else if (state_after_close == STATE_IDLE) begin
+          push_valid[1] = 1'b1;
+          push_event[1] = {1'b0, EV_COUNT, CNT_SMD};
+        end
+      end else if (smd_verify) begin
+        push_valid[1] = 1'b1;
+        push_event[1] = {1'b0, EV_COUNT, CNT_VERIFY};
+      end else begin
+        push_valid[1] = 1'b1;
+        push_event[1] = {1'b0, EV_COUNT, CNT_SMD};
+      end
+
+      // an smd word with err or eop leaves no frame bytes
+      if (new_live) begin
+        packet_express_next = new_express;
+        if (in_err | in_eop) begin
+          push_valid[3] = 1'b1;
+          push_event[3] = {new_express, EV_DROP, in_err ? CNT_RXERR : CNT_CRC};
+          if (~new_express) begin
+            preempt_state_next = STATE_DISCARD;
+          end
+        end else begin
+          packet_live_next = 1'b1;
+        end
+      end
+    end
+
+    // frame words
+    if (data_word) begin
+      if (in_err) begin
+        packet_live_next = 1'b0;
+        push_valid[3] = 1'b1;
+        push_event[3] = {packet_express, EV_DROP, CNT_RXERR};
+        if (~packet_express) begin
+          preempt_state_next = STATE_DISCARD;
+        end
+      end else if (over_head) begin
+        packet_live_next = 1'b0;
+        push_valid[3] = 1'b1;
+        push_event[3] = {packet_express, EV_DROP, CNT_OVERSIZE};
+        if (~packet_express) begin
+          preempt_state_next = STATE_DISCARD;
+        end
+      end else if (~in_eop) begin
+        pass_head = held_valid;
+        length_load = held_valid;
+        held_valid_next = 1'b1;
+        held_load = 1'b1;
+        crc_load = 1'b1;
+      end else begin
+        pass_head = held_valid;
+        length_load = held_valid;
+        packet_live_next = 1'b0;
+        held_valid_next = 1'b0;
+        if (short_packet) begin
+          push_valid[3] = 1'b1;
+          push_event[3] = {packet_express, EV_DROP, CNT_CRC};
+          if (~packet_express) begin
+            preempt_state_next = STATE_DISCARD;
+          end
+        end else if (fcs_good) begin
+          if (over_end) begin
+            push_valid[3] = 1'b1;
+            push_event[3] = {packet_express, EV_DROP, CNT_OVERSIZE};
+            if (~packet_express) begin
+              preempt_state_next = STATE_DISCARD;
+            end
+          end else if (runt) begin
+            push_valid[3] = 1'b1;
+            push_event[3] = {packet_express, EV_DROP, CNT_RUNT};
+            if (~packet_express) begin
+              preempt_state_next = STATE_IDLE;
+            end
+          end else begin
+            push_valid[3] = 1'b1;
+            push_event[3] = {packet_express, EV_END, CNT_ACCEPT};
+            length_load = 1'b1;
+            length_next = end_length;
+            held_load = 1'b1;
+            held_next = tail_word;
+            tail_valid_next = 1'b1;
+            if (~packet_express) begin
+              preempt_state_next = STATE_IDLE;
+            end
+          end
+        end else if (mcrc_good & ~packet_express) begin
+          saved_load = 1'b1;
+          fragment_count_next = fragment_count + 2'd1;
+          idle_ticks_next = 8'd0;
+        end else begin
+          push_valid[3] = 1'b1;
+          push_event[3] = {packet_express, EV_DROP, CNT_CRC};
+          if (~packet_express) begin
+            preempt_state_next = STATE_DISCARD;
+          end
+        end
+      end
+    end
+  end
+
+  // vl id from frame bytes 4 and 5
+  logic [VL_W-1:0] vl_now;
+  logic [VL_W-1:0] vl_next;
+
+  assign vl_now = packet_express ? vl_express : vl_preempt;
+
+  always_comb begin
+    vl_next = vl_now;
+    for (int index = 0; index < 4; index++) begin
+      if (index < int'(head_count)) begin
+        if (length_now == LEN_W'(4 - index)) begin
+          vl_next[15:8] = held[8*index +: 8];
+        end
+        if (length_now == LEN_W'(5 - index)) begin
+          vl_next[7:0] = held[8*index +: 8];
+        end
+      end
+    end
+  end
+
+  // frame registers
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      packet_live <= 1'b0;
+      packet_express <= 1'b0;
+      held_valid <= 1'b0;
+      tail_valid <= 1'b0;
+      preempt_state <= STATE_IDLE;
+      frame_number <= 2'd0;
+      fragment_count <= 2'd0;
+      preempted <= 1'b0;
+      idle_ticks <= 8'd0;
+    end else begin
+      packet_live <= packet_live_next;
+      packet_express <= packet_express_next;
+      held_valid <= held_valid_next;
+      tail_valid <= tail_valid_next;
+      preempt_state <= preempt_state_next;
+      frame_number <= frame_number_next;
+      fragment_count <= fragment_count_next;
+      preempted <= preempted_next;
+      idle_ticks <= idle_ticks_next;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (held_load) begin
+      held <= held_next;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (crc_load) begin
+      crc <= crc_next;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (saved_load) begin
+      saved_crc <= tail_word ^ MCRC_TO_CONTEXT;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (start_frame & new_express) begin
+      length_express <= '0;
+      vl_express <= '0;
+    end else if (length_load & packet_express) begin
+      length_express <= length_next;
+      vl_express <= vl_next;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (start_frame & ~new_express) begin
+      length_preempt <= '0;
+      vl_preempt <= '0;
+    end else if (length_load & ~packet_express) begin
+      length_preempt <= length_next;
+      vl_preempt <= vl_next;
+    end
+  end
+
+  // event queue
+  // one smd word can raise four events, so they are queued and leave one per cycle
+  logic [2:0] queue_count_next;
+  logic [QUEUE_DEPTH-1:0][EVENT_W-1:0] queue_next;
+  logic       queue_overflow;
+
+  always_comb begin
+    queue_next = queue;
+    queue_count_next = queue_count;
+    queue_overflow = 1'b0;
+    if (queue_count != 3'd0) begin
+      for (int index = 0; index < QUEUE_DEPTH - 1; index++) begin
+        queue_next[index] = queue[index + 1];
+      end
+      queue_count_next = queue_count - 3'd1;
+    end
+    for (int slot = 0; slot < PUSH_SLOTS; slot++) begin
+      if (push_valid[slot]) begin
+        if (queue_count_next < 3'(QUEUE_DEPTH)) begin
+          queue_next[queue_count_next[1:0]] = push_event[slot];
+          queue_count_next = queue_count_next + 3'd1;
+        end else begin
+          queue_overflow = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_count <= 3'd0;
+      queue <= '0;
+    end else begin
+      queue_count <= queue_count_next;
+      queue <= queue_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    assert (!queue_overflow)
+      else $error("mmrx_rx: event queue overflow");
+  end
+
+  // outputs
+  assign word_valid = tail_valid | (data_word & pass_head);
+  assign word_express = packet_express;
+  assign word_count = tail_valid ? 3'd4 : head_count;
+  assign word_data = held;
+
+  assign ev_valid = queue_count != 3'd0;
+  assign ev_express = queue[0][6];
+  assign ev_kind = queue[0][5:4];
+  assign ev_cause = queue[0][3:0];
+  assign ev_length = ev_express ? length_express : length_preempt;
+  assign ev_vl = ev_express ? vl_express : vl_preempt;
+  assign ev_preempted = ~ev_express & preempted;
+
+endmodule
