@@ -1,5 +1,15 @@
 source $::env(FLOW_SCRIPTS)/load.tcl
 source $::env(FLOW_SCRIPTS)/scan.tcl
+source $::env(FLOW_SCRIPTS)/clock.tcl
+
+# local copies of wide clock gates
+set copies [split_wide_gates [expr {$::env(GATE_SPAN) * $dbu}]]
+puts "clock gate copies: $copies"
+source $::env(FLOW_SCRIPTS)/supply.tcl
+estimate_parasitics -placement
+repair_design
+set_placement_padding -global -left $::env(PLACE_PAD) -right $::env(PLACE_PAD)
+detailed_placement
 
 # The tree builder would put the macros on a tree of their own and clock them early,
 # so their clock pins leave the net now and join the register tree's leaves afterwards.

@@ -18,7 +18,7 @@ export POWER_NET GROUND_NET RAIL_WIDTH STRAP_WIDTH STRAP4_PITCH STRAP5_PITCH MAC
 export DRIVER_REACH SCAN_CHAINS_CLK SCAN_CHAINS_PCLK SCAN_BAND SCAN_FANOUT SCAN_BUFFER SYNC_FIRST_STAGE
 export PLACE_DENSITY PLACE_PAD SETUP_MARGIN SETUP_TARGET
 export MACRO_CLOCK_BUFFER MACRO_CLOCK_SPACING MACRO_CLOCK_TRIALS MACRO_CLOCK_HOP_DELAY MACRO_CLOCK_LEAD MACRO_CLOCK_TOLERANCE MACRO_CLOCK_STAGES
-export CTS_EXTRA_ARGS CTS_BUFFERS CTS_ROOT_BUFFER CTS_SINK_CLUSTER CTS_MAX_SKEW INSERTION_BUDGET SKEW_BUDGET
+export GATE_SPAN CTS_EXTRA_ARGS CTS_BUFFERS CTS_ROOT_BUFFER CTS_SINK_CLUSTER CTS_MAX_SKEW INSERTION_BUDGET SKEW_BUDGET
 export SIGNAL_LAYERS CLOCK_LAYERS
 export FLOW_REPORTS
 export FLOW_DIR := $(FLOW_OUT)
@@ -72,7 +72,7 @@ $(FLOW_OUT)/6_global_place.odb: flow/6_global_place.tcl flow/scan.tcl flow/endpo
 $(FLOW_OUT)/7_place.odb: flow/7_place.tcl flow/endpoints.tcl $(FLOW_OUT)/6_global_place.odb $(FLOW_COMMON)
 	$(call run_stage,7_place,6_global_place)
 
-$(FLOW_OUT)/8_cts.odb: flow/8_cts.tcl $(FLOW_OUT)/7_place.odb $(FLOW_COMMON)
+$(FLOW_OUT)/8_cts.odb: flow/8_cts.tcl flow/clock.tcl $(FLOW_OUT)/7_place.odb $(FLOW_COMMON)
 	$(call run_stage,8_cts,7_place)
 
 floorplan: $(FLOW_OUT)/5_drivers.odb
@@ -108,7 +108,9 @@ layout-picture: $(FLOW_OUT)/7_place.odb
 	TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEF=$(SRAM_LEF) PICTURE_DEF=$(FLOW_OUT)/7_place.def \
 	PICTURE_WIDTH=$(PICTURE_WIDTH) PICTURE_FILE=$(FLOW_OUT)/placement_full.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit scripts/layout_picture.tcl
-	convert $(FLOW_OUT)/placement_full.png -resize 1000x -colors 64 doc/images/placement.png
+	convert $(FLOW_OUT)/placement_full.png -resize 1000x -colors 64 \
+	  -set comment "made by make layout-picture (scripts/layout_picture.tcl) from $(FLOW_OUT)/7_place.def" \
+	  doc/images/placement.png
 
 # constraints and taps of the placed design
 flow-early: $(FLOW_OUT)/7_place.odb
