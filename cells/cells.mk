@@ -1,5 +1,8 @@
 # approved cells: restricted views and the netlist check
 
+ifndef CELL_LIST_RULES
+CELL_LIST_RULES := 1
+
 PYTHON ?= python3
 KIT_DIR ?= build/kit
 CELL_MACROS ?= sky130_sram_2kbyte_1rw1r_32x512_8
@@ -43,3 +46,5 @@ test-cells:
 	  [ $$status -eq 1 ] || { echo "list check exited $$status, expected 1"; exit 1; }; \
 	  [ $$(grep -c 'cells_banned_list.txt:' $(KIT_DIR)/test/list.txt) -eq 8 ] || { echo "list check did not name the 8 banned entries"; exit 1; }
 	@echo "cell checks refuse the banned test inputs"
+
+endif
