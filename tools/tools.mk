@@ -1,0 +1,109 @@
+# synthesis, simulation and equivalence with the installed tools
+
+include cells/cells.mk
+
+PYTHON ?= python3
+KIT_DIR ?= build/kit
+PDK_ROOT ?= /opt/pdk
+PDK ?= sky130A
+DESIGN_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+BENCH_TOP := $(shell $(PYTHON) -c "import json; print(json.load(open('design.json'))['bench']['top'])")
+BENCH_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+BENCH_TESTS := $(shell $(PYTHON) -c "import json; print(' '.join(a.split('=', 1)[1] for a in json.load(open('design.json'))['bench']['plusargs']))")
+KIT_MODELS = $(addprefix -v $(PDK_ROOT)/$(PDK)/libs.ref/sky130_fd_sc_hd/verilog/,primitives.v sky130_fd_sc_hd.v)
+SRAM_MODEL = tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v
+
+.PHONY: synth synth-sizes equiv equiv-mutant equiv-layout sim sim-netlist
+
+# synthesis
+SYNTH_DIR ?= build/synth
+SYNTH_THREADS ?= 4
+DQ_DEPTH ?=
+SYNTH_NETLIST = $(SYNTH_DIR)/mmrx.v
+
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(DESIGN_FILES) constraints/func.sdc tools/synth.tcl $(KIT_DIR)/cells.txt
+	@mkdir -p $(SYNTH_DIR)
+	env KIT_DIR=$(KIT_DIR) SYNTH_DIR=$(SYNTH_DIR) DQ_DEPTH=$(DQ_DEPTH) SDC=constraints/func.sdc \
+	  RTL_FILES="$(DESIGN_FILES)" SYNTH_THREADS=$(SYNTH_THREADS) \
+	  gatesyn tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { grep -A3 ERROR $(SYNTH_DIR)/synth.log; rm -f $@; exit 1; }
+	@grep 'FLOW-040' $(SYNTH_DIR)/synth.log
+	@cat $(SYNTH_DIR)/reports/counts.txt
+	$(CELL_CHECK) --pre-scan $@
+
+# cell counts at the three accepted queue depths
+synth-sizes:
+	for depth in 16 32 48; do \
+	  $(MAKE) --no-print-directory synth DQ_DEPTH=$$depth SYNTH_DIR=build/synth/dq$$depth || exit 1; \
+	done
+	@for depth in 16 32 48; do echo "DQ_DEPTH $$depth:"; cat build/synth/dq$$depth/reports/counts.txt; done
+
+# equivalence of the synthesized netlist with the RTL
+# The checker refuses inputs behind a link and inputs in its working folder,
+# so it runs in the real path of the build folder with its inputs one level down.
+EQUIV_DIR = $(SYNTH_DIR)/equiv
+
+equiv: $(SYNTH_NETLIST)
+	cp $(KIT_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(EQUIV_DIR)/in/cells.lib
+	cp $(KIT_DIR)/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib $(EQUIV_DIR)/in/sram.lib
+	cp tools/equiv_synth.yaml $(EQUIV_DIR)/job.yaml
+	cd "$$(realpath $(EQUIV_DIR))" && eqcheck --config job.yaml > eqcheck.out 2>&1; \
+	  status=$$?; tail -3 eqcheck.out; \
+	  [ $$status -eq 0 ] || { echo "equivalence exited $$status"; exit 1; }
+
+# the same job on a netlist with one gate changed must find the difference
+equiv-mutant: $(SYNTH_NETLIST)
+	rm -rf $(SYNTH_DIR)/mutant && mkdir -p $(SYNTH_DIR)/mutant/in
+	cp -r $(EQUIV_DIR)/in/ref.v $(EQUIV_DIR)/in/ref.v.boxes $(EQUIV_DIR)/in/stages $(SYNTH_DIR)/mutant/in/
+	cp $(KIT_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(SYNTH_DIR)/mutant/in/cells.lib
+	cp $(KIT_DIR)/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib $(SYNTH_DIR)/mutant/in/sram.lib
+	sed '0,/sky130_fd_sc_hd__nand2_1 /s//sky130_fd_sc_hd__nor2_1 /' $(EQUIV_DIR)/in/net.v > $(SYNTH_DIR)/mutant/in/net.v
+	! cmp -s $(EQUIV_DIR)/in/net.v $(SYNTH_DIR)/mutant/in/net.v
+	cp tools/equiv_synth.yaml $(SYNTH_DIR)/mutant/job.yaml
+	cd "$$(realpath $(SYNTH_DIR)/mutant)" && eqcheck --config job.yaml > eqcheck.out 2>&1; \
+	  status=$$?; tail -3 eqcheck.out; \
+	  [ $$status -eq 1 ] || { echo "equivalence on the changed netlist exited $$status, expected 1"; exit 1; }
+
+# equivalence of the placed netlist with scan, in functional mode
+LAYOUT_NETLIST ?=
+LAYOUT_EQUIV_DIR = $(SYNTH_DIR)/equiv_layout
+
+equiv-layout: $(SYNTH_NETLIST)
+	@test -n "$(LAYOUT_NETLIST)" || { echo "LAYOUT_NETLIST is not set"; exit 1; }
+	rm -rf $(LAYOUT_EQUIV_DIR) && mkdir -p $(LAYOUT_EQUIV_DIR)/in
+	cp -r $(EQUIV_DIR)/in/ref.v $(EQUIV_DIR)/in/ref.v.boxes $(EQUIV_DIR)/in/stages $(LAYOUT_EQUIV_DIR)/in/
+	cp $(KIT_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(LAYOUT_EQUIV_DIR)/in/cells.lib
+	cp $(KIT_DIR)/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib $(LAYOUT_EQUIV_DIR)/in/sram.lib
+	$(PYTHON) scripts/remove_ports.py --top mmrx --port scan_out $(LAYOUT_NETLIST) $(LAYOUT_EQUIV_DIR)/in/net.v
+	cp tools/equiv_layout.yaml $(LAYOUT_EQUIV_DIR)/job.yaml
+	cd "$$(realpath $(LAYOUT_EQUIV_DIR))" && eqcheck --config job.yaml > eqcheck.out 2>&1; \
+	  status=$$?; tail -3 eqcheck.out; \
+	  [ $$status -eq 0 ] || { echo "equivalence exited $$status"; exit 1; }
+
+# simulation of the testbench, one run per test
+SIM_DIR ?= build/sim
+SIM_SEED ?= 1
+SIM_DEFINES = -DFUNCTIONAL -DUNIT_DELAY=
+
+sim: $(foreach test,$(BENCH_TESTS),$(SIM_DIR)/rtl_$(test).log)
+
+$(SIM_DIR)/rtl_%.log: $(DESIGN_FILES) $(BENCH_FILES) $(SRAM_MODEL)
+	@mkdir -p $(SIM_DIR)
+	poppy sim $(SIM_DEFINES) $(KIT_MODELS) -v $(SRAM_MODEL) \
+	  $(DESIGN_FILES) $(BENCH_FILES) --top $(BENCH_TOP) --seed $(SIM_SEED) +test=$* > $@.run 2>&1; \
+	  status=$$?; tail -1 $@.run; \
+	  [ $$status -eq 0 ] && [ "$$(tail -1 $@.run)" = "BENCH PASS" ] || { echo "simulation $* failed (exit $$status)"; exit 1; }
+	mv $@.run $@
+
+# the synthesized netlist under the same bench, from unknown register values
+sim-netlist: $(foreach test,$(BENCH_TESTS),$(SIM_DIR)/netlist_$(test).log)
+
+$(SIM_DIR)/netlist_%.log: $(SYNTH_NETLIST) $(BENCH_FILES) $(SRAM_MODEL)
+	@mkdir -p $(SIM_DIR)
+	poppy sim $(SIM_DEFINES) -nospecify $(KIT_MODELS) -v $(SRAM_MODEL) \
+	  $(SYNTH_NETLIST) $(BENCH_FILES) --top $(BENCH_TOP) --seed $(SIM_SEED) +test=$* > $@.run 2>&1; \
+	  status=$$?; tail -1 $@.run; \
+	  [ $$status -eq 0 ] && [ "$$(tail -1 $@.run)" = "BENCH PASS" ] || { echo "netlist simulation $* failed (exit $$status)"; exit 1; }
+	mv $@.run $@
