@@ -83,7 +83,7 @@ SETUP_MARGIN = 0.0
 SETUP_TARGET = -0.64
 
 # clock tree
-GATE_SPAN = 500
+GATE_SPAN = 1000
 CTS_BUFFERS = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
 CTS_ROOT_BUFFER = sky130_fd_sc_hd__clkbuf_8
 CTS_SINK_CLUSTER = 20

@@ -1,17 +1,14 @@
 # scan ports in the layout flow
-# The functional constraints leave the scan ports untimed, and sign-off times them in shift mode alone.
-# The flow gives them the shift budgets against the functional clocks, so that every chain end is a
-# constrained endpoint and gets hold repair.
+# The functional constraints leave the scan ports untimed, and sign-off times them in shift mode
+# alone, where 40 ns of the 50 ns period are left to the chain ends. The flow times them against
+# the functional clocks with no port delay, so that every chain end is a constrained endpoint, fits
+# in one functional period and gets hold repair.
 source /opt/signoff/sdc.tcl
 set scan_core_clock [at_mean_arrival clk]
 set scan_apb_clock [at_mean_arrival pclk]
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_input_delay {*}$scan_core_clock -max 10.0 $core_scan_inputs
-set_input_delay {*}$scan_core_clock -min 0.0 $core_scan_inputs
-set_output_delay {*}$scan_core_clock -max 10.0 $core_scan_outputs
-set_output_delay {*}$scan_core_clock -min 0.0 $core_scan_outputs
-set_input_delay {*}$scan_apb_clock -max 10.0 [get_ports {scan_in[8]}]
-set_input_delay {*}$scan_apb_clock -min 0.0 [get_ports {scan_in[8]}]
-set_output_delay {*}$scan_apb_clock -max 10.0 [get_ports {scan_out[8]}]
-set_output_delay {*}$scan_apb_clock -min 0.0 [get_ports {scan_out[8]}]
+set_input_delay {*}$scan_core_clock 0.0 $core_scan_inputs
+set_output_delay {*}$scan_core_clock 0.0 $core_scan_outputs
+set_input_delay {*}$scan_apb_clock 0.0 [get_ports {scan_in[8]}]
+set_output_delay {*}$scan_apb_clock 0.0 [get_ports {scan_out[8]}]
