@@ -1,3 +1,4 @@
 run,commit,stage reached,WNS,TNS,hold,overflow,DRC count,area
 placement-first-netlist,7ba4ddb,placement (7_place),0.39,0.00,0.23,0.0994,not routed,3644301
 clock-tree-trial-1,7ba4ddb,trial clock tree (8_cts),-6.39,-117.98,-0.31,0.0994,not routed,3644301
+clock-tree-trial-2,eeeacfb,trial clock tree (8_cts),-2.18,-49.44,-0.08,0.0994,not routed,3644959
