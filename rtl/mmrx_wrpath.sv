@@ -1,0 +1,177 @@
+module mmrx_wrpath
+  import mmrx_pkg::*;
+(
+  input  logic                           clk,
+  input  logic                           rst_n,
+  input  logic                           scan_en,
+
+  input  logic [LINKS-1:0]               req_valid,
+  input  logic [LINKS-1:0]               req_express,
+  input  logic [LINKS-1:0]               req_last,
+  input  logic [LINKS-1:0][SLOT_W-1:0]   req_slot,
+  input  logic [LINKS-1:0][127:0]        req_data,
+  input  logic [LINKS-1:0][15:0]         req_mask,
+  output logic [LINKS-1:0]               grant,
+
+  input  logic [CONTEXTS-1:0][SEG_W-1:0] ctx_cur_seg,
+  input  logic [CONTEXTS-1:0]            ctx_dead,
+  input  logic [SEG_W-1:0]               free_head,
+  input  logic                           free_ok,
+  output logic [1:0]                     gnt_valid,
+  output logic [1:0][3:0]                gnt_ctx,
+  output logic [1:0][SLOT_W-1:0]         gnt_slot,
+  output logic [1:0]                     gnt_last,
+  output logic                           nobuf_valid,
+  output logic [3:0]                     nobuf_ctx,
+
+  input  logic                           ovf_wr_valid,
+  input  logic [ROW_W-1:0]               ovf_wr_row,
+  input  logic [127:0]                   ovf_wr_data,
+
+  output logic [1:0]                     ram_wr_en,
+  output logic [1:0][ROW_W-1:0]          ram_wr_row,
+  output logic [1:0][127:0]              ram_wr_data,
+  output logic [1:0][15:0]               ram_wr_mask
+);
+
+  function automatic logic [LINKS-1:0] round_robin(input logic [LINKS-1:0] request, input logic [2:0] last);
+    logic [LINKS-1:0] pick;
+    logic seen;
+    pick = '0;
+    seen = 1'b0;
+    for (int i = 0; i < LINKS; i++) begin
+      if (request[i] && (i > int'(last)) && !seen) begin
+        pick[i] = 1'b1;
+      end
+      seen = seen | (request[i] & (i > int'(last)));
+    end
+    for (int i = 0; i < LINKS; i++) begin
+      if (request[i] && !seen) begin
+        pick[i] = 1'b1;
+      end
+      seen = seen | request[i];
+    end
+    return pick;
+  endfunction
+
+  function automatic logic [2:0] encode(input logic [LINKS-1:0] onehot);
+    logic [2:0] index;
+    index = '0;
+    for (int i = 0; i < LINKS; i++) begin
+      if (onehot[i]) begin
+        index = index | 3'(i);
+      end
+    end
+    return index;
+  endfunction
+
+  // unit clock
+  logic unit_enable;
+  logic gclk;
+
+  assign unit_enable = (|req_valid) | ovf_wr_valid | (|ram_wr_en);
+
+  mmrx_clock_gate u_gate (
+    .clk     (clk),
+    .enable  (unit_enable),
+    .scan_en (scan_en),
+    .gclk    (gclk)
+  );
+
+  // requests by bank
+  logic [LINKS-1:0] live;
+  logic [1:0][LINKS-1:0] bank_request;
+
+  for (genvar link = 0; link < LINKS; link++) begin : g_request
+    assign live[link] = req_valid[link] & !ctx_dead[{3'(link), req_express[link]}];
+    assign bank_request[0][link] = live[link] & !req_slot[link][0];
+    assign bank_request[1][link] = live[link] & req_slot[link][0] & !ovf_wr_valid;
+  end
+
+  // round-robin arbitration
+  logic [1:0][2:0] last_winner;
+  logic [1:0][LINKS-1:0] pick;
+  logic [1:0][2:0] winner;
+  logic [1:0] contender;
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_arbiter
+    assign pick[bank] = round_robin(bank_request[bank], last_winner[bank]);
+    assign winner[bank] = encode(pick[bank]);
+    assign contender[bank] = |bank_request[bank];
+    assign gnt_ctx[bank] = {winner[bank], req_express[winner[bank]]};
+    assign gnt_slot[bank] = req_slot[winner[bank]];
+    assign gnt_last[bank] = req_last[winner[bank]];
+  end
+
+  // segment allocation on bank 0
+  logic new_segment;
+  logic [1:0][SEG_W-1:0] segment;
+
+  assign new_segment = gnt_slot[0][2:0] == 3'd0;
+  assign gnt_valid[0] = contender[0] & (free_ok | !new_segment);
+  assign gnt_valid[1] = contender[1];
+  assign nobuf_valid = contender[0] & new_segment & !free_ok;
+  assign nobuf_ctx = gnt_ctx[0];
+  assign segment[0] = new_segment ? free_head : ctx_cur_seg[gnt_ctx[0]];
+  assign segment[1] = ctx_cur_seg[gnt_ctx[1]];
+
+  assign grant = ({LINKS{gnt_valid[0]}} & pick[0]) | ({LINKS{gnt_valid[1]}} & pick[1]);
+
+  // write registers
+  logic bank1_load;
+
+  assign bank1_load = gnt_valid[1] | ovf_wr_valid;
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      ram_wr_en <= '0;
+    end else begin
+      ram_wr_en[0] <= gnt_valid[0];
+      ram_wr_en[1] <= bank1_load;
+    end
+  end
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_winner[0] <= '0;
+    end else if (contender[0]) begin
+      last_winner[0] <= winner[0];
+    end
+  end
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_winner[1] <= '0;
+    end else if (gnt_valid[1]) begin
+      last_winner[1] <= winner[1];
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (gnt_valid[0]) begin
+      ram_wr_row[0] <= {segment[0], gnt_slot[0][2:1]};
+      ram_wr_data[0] <= req_data[winner[0]];
+      ram_wr_mask[0] <= req_mask[winner[0]];
+    end
+  end
+
+  // the overflow descriptor line takes bank 1 ahead of every link
+  always_ff @(posedge gclk) begin
+    if (bank1_load) begin
+      ram_wr_row[1] <= ovf_wr_valid ? ovf_wr_row : {segment[1], gnt_slot[1][2:1]};
+      ram_wr_data[1] <= ovf_wr_valid ? ovf_wr_data : req_data[winner[1]];
+      ram_wr_mask[1] <= req_mask[winner[1]] | {16{ovf_wr_valid}};
+    end
+  end
+
+  // invariants
+  for (genvar bank = 0; bank < 2; bank++) begin : g_check
+    assert property (@(posedge clk) disable iff (!rst_n) gnt_valid[bank] |-> !ctx_dead[gnt_ctx[bank]]);
+    assert property (@(posedge clk) disable iff (!rst_n) gnt_valid[bank] |-> req_valid[winner[bank]]);
+    assert property (@(posedge clk) disable iff (!rst_n) gnt_valid[bank] |-> (req_slot[winner[bank]][0] == 1'(bank)));
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) !(gnt_valid[1] && ovf_wr_valid));
+  assert property (@(posedge clk) disable iff (!rst_n) (gnt_valid[0] && new_segment) |-> free_ok);
+
+endmodule
