@@ -7,14 +7,21 @@ module mmrx_reset_sync (
 
   logic first;
   logic second;
+  logic release_level;
 
-  // the raw reset is the first stage's D so that no constant reaches a flop
+  // a kept buffer feeds the first stage, since synthesis would reduce
+  // the reset input itself to a constant 1 there and no tie cell is approved
+  sky130_fd_sc_hd__buf_1 u_release (
+    .A (rst_in_n),
+    .X (release_level)
+  );
+
   always_ff @(posedge clk or negedge rst_in_n) begin
     if (!rst_in_n) begin
       first <= 1'b0;
       second <= 1'b0;
     end else begin
-      first <= rst_in_n;
+      first <= release_level;
       second <= first;
     end
   end
