@@ -86,6 +86,7 @@ proc place_driver {inst pin_x pin_y side macro_box} {
   $inst setOrient $orient
   $inst setLocation $x $y
   $inst setPlacementStatus FIRM
+  $inst setDoNotTouch 1
   dict lappend ::taken $y [list $x [expr {$x + $width}]]
   return $best_distance
 }

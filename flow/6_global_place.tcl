@@ -61,3 +61,4 @@ source $::env(FLOW_SCRIPTS)/endpoints.tcl
 require_constrained_endpoints $::env(FLOW_REPORTS)/6_global_place_unconstrained.txt
 
 write_db $::env(FLOW_OUTPUT)
+write_verilog -remove_cells $::env(TAP_MASTER) $::env(FLOW_DIR)/6_global_place.v

@@ -35,3 +35,4 @@ if {$worst < $::env(SETUP_TARGET)} {
 
 write_db $::env(FLOW_OUTPUT)
 write_def $::env(FLOW_DIR)/7_place.def
+write_verilog -remove_cells $::env(TAP_MASTER) $::env(FLOW_DIR)/7_place.v

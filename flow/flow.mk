@@ -43,6 +43,9 @@ endef
 
 .PHONY: floorplan place place-def cts-trial layout-check layout-check-negative layout-picture flow-clean
 
+# the restricted views come with the cell list
+$(LIB_SLOW) $(SRAM_LIB) $(CELL_LEF_SOURCE): $(CELL_LIST) ;
+
 $(CELL_LEF): $(CELL_LEF_SOURCE)
 	@mkdir -p $(dir $@)
 	cp $< $@
