@@ -72,10 +72,34 @@ module mmrx_rx
   logic        in_eop;
   logic        in_err;
   logic [1:0]  in_bytes;
+  logic [3:0]  in_size;
   logic [31:0] in_data;
   logic        accept;
+  logic [3:0]  rx_size;
 
   assign accept = rx_valid & core_ready;
+
+  // bit k: the word carries k + 1 frame bytes
+  assign rx_size[0] = rx_eop & ~rx_sop & (rx_bytes == 2'd0);
+  assign rx_size[1] = rx_eop & ~rx_sop & (rx_bytes == 2'd1);
+  assign rx_size[2] = rx_eop & ~rx_sop & (rx_bytes == 2'd2);
+  assign rx_size[3] = ~(rx_eop & ~rx_sop) | (rx_bytes == 2'd3);
+
+  // the bytes of a short eop word are stored in the top lanes, where the crc and the tail word want them
+  logic [31:0] rx_aligned;
+
+  always_comb begin
+    rx_aligned = rx_data;
+    if (rx_size[0]) begin
+      rx_aligned = {rx_data[7:0], 24'd0};
+    end
+    if (rx_size[1]) begin
+      rx_aligned = {rx_data[15:0], 16'd0};
+    end
+    if (rx_size[2]) begin
+      rx_aligned = {rx_data[23:0], 8'd0};
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -90,9 +114,10 @@ module mmrx_rx
   logic unit_enable;
   logic suspended;
   logic [2:0] queue_count;
+  logic       queue_valid;
   logic tail_valid;
 
-  assign unit_enable = accept | in_valid | tail_valid | (queue_count != 3'd0) | (suspended & (tick | reclaim));
+  assign unit_enable = accept | in_valid | tail_valid | length_settle | queue_valid | (suspended & (tick | reclaim | abandon_due));
 
   mmrx_clock_gate u_gate (
     .clk     (clk),
@@ -107,17 +132,19 @@ module mmrx_rx
       in_eop <= 1'b0;
       in_err <= 1'b0;
       in_bytes <= 2'd0;
+      in_size <= 4'd0;
     end else if (accept) begin
       in_sop <= rx_sop;
       in_eop <= rx_eop;
       in_err <= rx_err;
       in_bytes <= rx_bytes;
+      in_size <= rx_size;
     end
   end
 
   always_ff @(posedge gclk) begin
     if (accept) begin
-      in_data <= rx_data;
+      in_data <= rx_aligned;
     end
   end
 
@@ -185,40 +212,35 @@ module mmrx_rx
   end
 
   // crc over 1 to 4 bytes
-  // the low bytes are moved to the top so that one four-byte matrix serves every count
-  logic [31:0] crc_mixed;
+  // the bytes are in the top lanes, so one four-byte matrix serves every count
+  logic [31:0] crc_part;
   logic [31:0] crc_aligned;
   logic [31:0] crc_shifted;
   logic [31:0] crc_update;
   logic        fcs_good;
   logic        mcrc_good;
 
-  assign crc_mixed = crc ^ in_data;
-
   always_comb begin
-    crc_aligned = crc_mixed;
+    crc_part = 32'd0;
     crc_shifted = 32'd0;
-    if (in_eop) begin
-      case (in_bytes)
-        2'd0: begin
-          crc_aligned = {crc_mixed[7:0], 24'd0};
-          crc_shifted = {8'd0, crc[31:8]};
-        end
-        2'd1: begin
-          crc_aligned = {crc_mixed[15:0], 16'd0};
-          crc_shifted = {16'd0, crc[31:16]};
-        end
-        2'd2: begin
-          crc_aligned = {crc_mixed[23:0], 8'd0};
-          crc_shifted = {24'd0, crc[31:24]};
-        end
-        default: begin
-          crc_aligned = crc_mixed;
-          crc_shifted = 32'd0;
-        end
-      endcase
+    if (in_size[0]) begin
+      crc_part = crc_part | {crc[7:0], 24'd0};
+      crc_shifted = crc_shifted | {8'd0, crc[31:8]};
+    end
+    if (in_size[1]) begin
+      crc_part = crc_part | {crc[15:0], 16'd0};
+      crc_shifted = crc_shifted | {16'd0, crc[31:16]};
+    end
+    if (in_size[2]) begin
+      crc_part = crc_part | {crc[23:0], 8'd0};
+      crc_shifted = crc_shifted | {24'd0, crc[31:24]};
+    end
+    if (in_size[3]) begin
+      crc_part = crc_part | crc;
     end
   end
+
+  assign crc_aligned = crc_part ^ in_data;
 
   for (genvar row = 0; row < 32; row++) begin : g_crc
     assign crc_update[row] = (^(crc_aligned & CRC_ROWS[row])) ^ crc_shifted[row];
@@ -231,20 +253,26 @@ module mmrx_rx
   logic [31:0] tail_word;
 
   always_comb begin
-    case (in_bytes)
-      2'd0: tail_word = {in_data[7:0], held[31:8]};
-      2'd1: tail_word = {in_data[15:0], held[31:16]};
-      2'd2: tail_word = {in_data[23:0], held[31:24]};
-      default: tail_word = in_data;
-    endcase
+    tail_word = in_data;
+    if (in_size[0]) begin
+      tail_word = tail_word | {8'd0, held[31:8]};
+    end
+    if (in_size[1]) begin
+      tail_word = tail_word | {16'd0, held[31:16]};
+    end
+    if (in_size[2]) begin
+      tail_word = tail_word | {24'd0, held[31:24]};
+    end
   end
 
   // lengths of the open class
   logic [LEN_W-1:0] length_now;
   logic [2:0]       head_count;
-  logic [LEN_W-1:0] pass_length;
+  logic [3:0]       head_added;
   logic [LEN_W-1:0] head_length;
   logic [LEN_W-1:0] end_length;
+  logic [3:0]       over_express;
+  logic [3:0]       over_preempt;
   logic             over_head;
   logic             over_end;
   logic             runt;
@@ -252,21 +280,37 @@ module mmrx_rx
 
   assign length_now = packet_express ? length_express : length_preempt;
   assign head_count = in_eop ? ({1'b0, in_bytes} + 3'd1) : 3'd4;
-  assign pass_length = length_now + LEN_W'(head_count);
-  assign head_length = held_valid ? pass_length : length_now;
-  assign end_length = head_length + LEN_W'(4);
-  assign over_head = held_valid & (pass_length > LEN_W'(MAX_FRAME));
+  assign head_added = held_valid ? {1'b0, head_count} : 4'd0;
+  assign head_length = length_now + LEN_W'(head_added);
+  assign end_length = length_now + LEN_W'(head_added) + LEN_W'(4);
   assign over_end = end_length > LEN_W'(MAX_FRAME);
   assign runt = end_length < LEN_W'(MIN_FRAME);
   assign short_packet = ~held_valid & (in_bytes != 2'd3);
 
+  // bit k: k + 1 more bytes pass the limit
+  // the flags are registered in the cycle after a length changes, which is before the next word can come
+  logic length_settle;
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      over_express <= 4'd0;
+      over_preempt <= 4'd0;
+    end else if (length_settle) begin
+      for (int count = 0; count < 4; count++) begin
+        over_express[count] <= length_express > LEN_W'(MAX_FRAME - count - 1);
+        over_preempt[count] <= length_preempt > LEN_W'(MAX_FRAME - count - 1);
+      end
+    end
+  end
+
+  assign over_head = held_valid & (|(in_size & (packet_express ? over_express : over_preempt)));
+
   // abandon timer
-  logic [8:0] ticks_plus;
+  // the count is compared as registered, so the drop follows the tick that reaches the limit by a cycle
   logic       abandon_due;
 
   assign suspended = (preempt_state == STATE_ACTIVE) & ~(packet_live & ~packet_express);
-  assign ticks_plus = {1'b0, idle_ticks} + 9'd1;
-  assign abandon_due = (abandon_ticks != 8'd0) & (ticks_plus >= {1'b0, abandon_ticks});
+  assign abandon_due = (abandon_ticks != 8'd0) & (idle_ticks >= abandon_ticks);
 
   // word and event decisions
   logic                   sop_word;
@@ -325,17 +369,12 @@ module mmrx_rx
 
     // suspended preemptable frame
     if (suspended & ~sop_word) begin
-      if (reclaim) begin
+      if (reclaim | abandon_due) begin
         push_valid[0] = 1'b1;
         push_event[0] = {1'b0, EV_DROP, CNT_ABANDON};
         preempt_state_next = STATE_DISCARD;
-      end else if (tick) begin
-        idle_ticks_next = ticks_plus[8] ? 8'hFF : ticks_plus[7:0];
-        if (abandon_due) begin
-          push_valid[0] = 1'b1;
-          push_event[0] = {1'b0, EV_DROP, CNT_ABANDON};
-          preempt_state_next = STATE_DISCARD;
-        end
+      end else if (tick & (idle_ticks != 8'hFF)) begin
+        idle_ticks_next = idle_ticks + 8'd1;
       end
     end
 
@@ -438,7 +477,10 @@ module mmrx_rx
         crc_load = 1'b1;
       end else begin
         pass_head = held_valid;
-        length_load = held_valid;
+        held_load = 1'b1;
+        held_next = tail_word;
+        length_load = 1'b1;
+        length_next = (mcrc_good & ~packet_express) ? head_length : end_length;
         packet_live_next = 1'b0;
         held_valid_next = 1'b0;
         if (short_packet) begin
@@ -463,10 +505,6 @@ module mmrx_rx
           end else begin
             push_valid[3] = 1'b1;
             push_event[3] = {packet_express, EV_END, CNT_ACCEPT};
-            length_load = 1'b1;
-            length_next = end_length;
-            held_load = 1'b1;
-            held_next = tail_word;
             tail_valid_next = 1'b1;
             if (~packet_express) begin
               preempt_state_next = STATE_IDLE;
@@ -519,6 +557,7 @@ module mmrx_rx
       fragment_count <= 2'd0;
       preempted <= 1'b0;
       idle_ticks <= 8'd0;
+      length_settle <= 1'b0;
     end else begin
       packet_live <= packet_live_next;
       packet_express <= packet_express_next;
@@ -529,6 +568,7 @@ module mmrx_rx
       fragment_count <= fragment_count_next;
       preempted <= preempted_next;
       idle_ticks <= idle_ticks_next;
+      length_settle <= start_frame | length_load;
     end
   end
 
@@ -572,38 +612,43 @@ module mmrx_rx
 
   // event queue
   // one smd word can raise four events, so they are queued and leave one per cycle
-  logic [2:0] queue_count_next;
+  logic [2:0]            queue_count_next;
   logic [QUEUE_DEPTH-1:0][EVENT_W-1:0] queue_next;
-  logic       queue_overflow;
+  logic                  queue_overflow;
+  logic [2:0]            queue_base;
+  logic [PUSH_SLOTS-1:0][2:0] push_place;
+  logic [2:0]            push_total;
+
+  // entries left after this cycle's pop, then each pushed event takes the next place in slot order
+  assign queue_base = queue_valid ? queue_count - 3'd1 : 3'd0;
+
+  assign push_place[0] = queue_base;
+  assign push_place[1] = queue_base + 3'(push_valid[0]);
+  assign push_place[2] = queue_base + 3'(push_valid[0]) + 3'(push_valid[1]);
+  assign push_place[3] = queue_base + 3'(push_valid[0]) + 3'(push_valid[1]) + 3'(push_valid[2]);
+  assign push_total = push_place[3] + 3'(push_valid[3]);
 
   always_comb begin
-    queue_next = queue;
-    queue_count_next = queue_count;
-    queue_overflow = 1'b0;
-    if (queue_count != 3'd0) begin
-      for (int index = 0; index < QUEUE_DEPTH - 1; index++) begin
-        queue_next[index] = queue[index + 1];
-      end
-      queue_count_next = queue_count - 3'd1;
-    end
-    for (int slot = 0; slot < PUSH_SLOTS; slot++) begin
-      if (push_valid[slot]) begin
-        if (queue_count_next < 3'(QUEUE_DEPTH)) begin
-          queue_next[queue_count_next[1:0]] = push_event[slot];
-          queue_count_next = queue_count_next + 3'd1;
-        end else begin
-          queue_overflow = 1'b1;
+    for (int index = 0; index < QUEUE_DEPTH; index++) begin
+      queue_next[index] = (index < QUEUE_DEPTH - 1) ? queue[(index + 1) % QUEUE_DEPTH] : queue[index];
+      for (int slot = 0; slot < PUSH_SLOTS; slot++) begin
+        if (push_valid[slot] & (push_place[slot] == 3'(index))) begin
+          queue_next[index] = push_event[slot];
         end
       end
     end
+    queue_overflow = push_total > 3'(QUEUE_DEPTH);
+    queue_count_next = queue_overflow ? 3'(QUEUE_DEPTH) : push_total;
   end
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       queue_count <= 3'd0;
+      queue_valid <= 1'b0;
       queue <= '0;
     end else begin
       queue_count <= queue_count_next;
+      queue_valid <= queue_count_next != 3'd0;
       queue <= queue_next;
     end
   end
@@ -619,7 +664,7 @@ module mmrx_rx
   assign word_count = tail_valid ? 3'd4 : head_count;
   assign word_data = held;
 
-  assign ev_valid = queue_count != 3'd0;
+  assign ev_valid = queue_valid;
   assign ev_express = queue[0][6];
   assign ev_kind = queue[0][5:4];
   assign ev_cause = queue[0][3:0];

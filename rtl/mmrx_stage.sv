@@ -138,6 +138,7 @@ module mmrx_stage
   assign upper_mask = 16'hFFFF << word_offset;
 
   // state after the word, for an end in the same cycle
+  // a live frame always has bytes in its fill line at its end, because its last word comes with the end or before it
   logic [1:0][3:0] offset_now;
   logic [1:0]      complete_now;
   logic [1:0]      flush_want;
@@ -150,12 +151,13 @@ module mmrx_stage
         offset_now[class_index] = offset_after;
         complete_now[class_index] = word_exact;
       end
-      flush_want[class_index] = alive[class_index] & ~start_now[class_index] & (flush[class_index] | (end_now[class_index] & (complete_now[class_index] | (offset_now[class_index] != 4'd0))));
+      flush_want[class_index] = alive[class_index] & ~start_now[class_index] & (flush[class_index] | end_now[class_index]);
     end
   end
 
   // full-line register arbitration
   // a completing line never waits: without room it drops its frame, while a last line may wait
+  // in a cycle with a word only its class may load, so the data source is known before the move and the grant
   logic       full_free;
   logic       load_move;
   logic       load_flush_express;
@@ -171,10 +173,10 @@ module mmrx_stage
   assign full_free = ~full_valid | grant | discard_line;
   assign load_move = word_move & full_free;
   assign overrun_now = word_move & ~full_free;
-  assign load_flush_express = full_free & ~word_move & flush_want[1];
-  assign load_flush_preempt = full_free & ~word_move & ~flush_want[1] & flush_want[0];
+  assign load_class = word_valid ? word_class : flush_want[1];
+  assign load_flush_express = full_free & ~word_move & flush_want[1] & load_class;
+  assign load_flush_preempt = full_free & ~word_move & flush_want[0] & ~load_class;
   assign full_load = load_move | load_flush_express | load_flush_preempt;
-  assign load_class = load_move ? word_class : load_flush_express;
   assign apply_word = word_take & (word_class == load_class) & ~word_held_line;
 
   always_comb begin
@@ -187,15 +189,20 @@ module mmrx_stage
     end
   end
 
+  // a last line flushed with a word of its own class holds the bytes below the offset and the word
   always_comb begin
-    if (load_move | complete_now[load_class]) begin
+    if (word_move) begin
+      full_mask_next = 16'hFFFF;
+    end else if (apply_word) begin
+      full_mask_next = ~upper_mask | write_mask;
+    end else if (complete[load_class]) begin
       full_mask_next = 16'hFFFF;
     end else begin
-      full_mask_next = ~(16'hFFFF << offset_now[load_class]);
+      full_mask_next = ~(16'hFFFF << offset[load_class]);
     end
   end
 
-  assign full_slot_next = load_move ? word_slot : slot[load_class];
+  assign full_slot_next = word_valid ? word_slot : slot[load_class];
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -212,7 +219,7 @@ module mmrx_stage
       full_slot <= '0;
     end else if (full_load) begin
       full_express <= load_class;
-      full_last <= ~load_move;
+      full_last <= ~word_move;
       full_slot <= full_slot_next;
     end
   end
