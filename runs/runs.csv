@@ -2,3 +2,5 @@ run,commit,stage reached,WNS,TNS,hold,overflow,DRC count,area
 placement-first-netlist,7ba4ddb,placement (7_place),0.39,0.00,0.23,0.0994,not routed,3644301
 clock-tree-trial-1,7ba4ddb,trial clock tree (8_cts),-6.39,-117.98,-0.31,0.0994,not routed,3644301
 clock-tree-trial-2,eeeacfb,trial clock tree (8_cts),-2.18,-49.44,-0.08,0.0994,not routed,3644959
+placement-fixed-drivers,fcdb0e7,placement (7_place),0.84,0.00,0.23,0.0997,not routed,3644101
+clock-tree-trial-3,fcdb0e7,trial clock tree (8_cts),-1.30,-27.64,-0.06,0.0997,not routed,3644101
