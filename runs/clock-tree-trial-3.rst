@@ -28,8 +28,9 @@ Before the tree the worst setup paths, at +0.84 ns, run from ``u_regs.tick_incre
 
 After the tree every miss is a clock gating check at the enable of a descriptor queue entry gate
 (``u_descq.g_entry[N].u_entry_gate``), worst -1.30 ns at entry 19. The path starts at
-``u_policer.time_now[1]`` and passes about 25 gates, through the policer's credit and decision, the
-tracker's commit and the queue's push, to the entry enable (5.2 ns of logic). The gate's clock pin
-sits 1.5 to 2 ns earlier in the tree than the registers, and the check loses that. Registering the
+``u_policer.time_now[1]`` (clock at 7.08 ns) and takes 10.96 ns through the policer's credit and
+decision, the tracker's commit and the queue's push to the entry enable. The gate's clock pin is
+reached at 4.97 ns, 2.1 ns before the start register, and the gate's own setup is 0.78 ns, so the
+check fails although the path fits in the period. Registering the
 push before the entry enables, or the verdict before the commit, would remove the path from one
 cycle, and the RTL owners should weigh it against the latency budget.
