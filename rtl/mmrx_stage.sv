@@ -51,7 +51,7 @@ module mmrx_stage
   logic gclk;
   logic unit_enable;
 
-  assign unit_enable = word_valid | ev_valid | kill_valid | full_valid | (|flush) | overrun_valid;
+  assign unit_enable = word_valid | ev_valid | kill_valid | full_valid | side_valid | (|flush) | overrun_valid;
 
   mmrx_clock_gate u_gate (
     .clk     (clk),
@@ -111,7 +111,7 @@ module mmrx_stage
   assign word_spill = ~word_held_line & word_end[4] & (word_end[3:0] != 4'd0);
   assign word_exact = ~word_held_line & (word_end == 5'd16);
   assign word_move = word_take & (word_held_line | word_spill);
-  assign offset_after = word_held_line ? {1'b0, word_count} : word_end[3:0];
+  assign offset_after = word_end[3:0];
 
   always_comb begin
     case (word_offset[1:0])
@@ -156,8 +156,9 @@ module mmrx_stage
   end
 
   // full-line register arbitration
-  // a completing line never waits: without room it drops its frame, while a last line may wait
-  // in a cycle with a word only its class may load, so the data source is known before the move and the grant
+  // A completing line that finds the register busy stays in its fill line, and the bytes of the next
+  // line wait in the side register, so the frame is dropped only if another word of it comes first.
+  // In a cycle with a word only its class may load, so the data source is known before the move and the grant.
   logic       full_free;
   logic       load_move;
   logic       load_flush_express;
@@ -165,18 +166,29 @@ module mmrx_stage
   logic       full_load;
   logic       load_class;
   logic       overrun_now;
+  logic       park_now;
+  logic       unpark_idle;
+  logic       unpark_word;
+  logic [1:0] parked;
+  logic [1:0] flush_ready;
   logic       apply_word;
   logic [127:0] full_data_next;
   logic [15:0]  full_mask_next;
   logic [SLOT_W-1:0] full_slot_next;
 
+  assign parked[0] = side_valid & ~side_class;
+  assign parked[1] = side_valid & side_class;
+  assign flush_ready = flush_want & ~parked;
   assign full_free = ~full_valid | grant | discard_line;
   assign load_move = word_move & full_free;
-  assign overrun_now = word_move & ~full_free;
-  assign load_class = word_valid ? word_class : flush_want[1];
-  assign load_flush_express = full_free & ~word_move & flush_want[1] & load_class;
-  assign load_flush_preempt = full_free & ~word_move & flush_want[0] & ~load_class;
-  assign full_load = load_move | load_flush_express | load_flush_preempt;
+  assign park_now = word_move & ~full_free & ~side_valid;
+  assign overrun_now = word_move & ~full_free & side_valid;
+  assign unpark_word = load_move & parked[word_class];
+  assign unpark_idle = side_valid & alive[side_class] & ~start_now[side_class] & full_free & ~word_valid;
+  assign load_class = word_valid ? word_class : (side_valid ? side_class : flush_want[1]);
+  assign load_flush_express = full_free & ~word_move & ~unpark_idle & flush_ready[1] & load_class;
+  assign load_flush_preempt = full_free & ~word_move & ~unpark_idle & flush_ready[0] & ~load_class;
+  assign full_load = load_move | unpark_idle | load_flush_express | load_flush_preempt;
   assign apply_word = word_take & (word_class == load_class) & ~word_held_line;
 
   always_comb begin
@@ -219,7 +231,7 @@ module mmrx_stage
       full_slot <= '0;
     end else if (full_load) begin
       full_express <= load_class;
-      full_last <= ~word_move;
+      full_last <= ~(word_move | unpark_idle);
       full_slot <= full_slot_next;
     end
   end
@@ -231,16 +243,62 @@ module mmrx_stage
     end
   end
 
+  // side register for the bytes of the next line
+  logic        side_valid;
+  logic        side_class;
+  logic [31:0] side_data;
+  logic [3:0]  side_mask;
+  logic [1:0]  unpark;
+
+  assign side_mask = ~(4'hF << offset[side_class]);
+  assign unpark[0] = (unpark_idle & ~side_class) | (unpark_word & ~word_class);
+  assign unpark[1] = (unpark_idle & side_class) | (unpark_word & word_class);
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      side_valid <= 1'b0;
+      side_class <= 1'b0;
+    end else begin
+      side_valid <= park_now | (side_valid & ~(|unpark) & alive[side_class] & ~start_now[side_class]);
+      if (park_now) begin
+        side_class <= word_class;
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (park_now) begin
+      side_data <= line_rotated[31:0];
+    end
+  end
+
   // fill lines, one load group per byte
+  // a parked word writes only the bytes that complete its line
+  logic [15:0] word_fill_mask;
+
+  always_comb begin
+    word_fill_mask = write_mask;
+    if (park_now) begin
+      word_fill_mask = word_held_line ? 16'h0000 : (write_mask & upper_mask);
+    end
+  end
+
   for (genvar class_index = 0; class_index < 2; class_index++) begin : g_class
     for (genvar byte_index = 0; byte_index < 16; byte_index++) begin : g_byte
       logic byte_load;
+      logic byte_side;
 
-      assign byte_load = word_take & (word_class == 1'(class_index)) & write_mask[byte_index];
+      if (byte_index < 4) begin : g_side
+        assign byte_side = unpark[class_index] & side_mask[byte_index];
+      end else begin : g_word
+        assign byte_side = 1'b0;
+      end
+
+      assign byte_load = byte_side | (word_take & (word_class == 1'(class_index)) & word_fill_mask[byte_index]);
 
       always_ff @(posedge gclk) begin
         if (byte_load) begin
-          fill[class_index][8*byte_index +: 8] <= line_rotated[8*byte_index +: 8];
+          fill[class_index][8*byte_index +: 8] <= byte_side ? side_data[8*(byte_index % 4) +: 8] : line_rotated[8*byte_index +: 8];
         end
       end
     end
@@ -248,6 +306,7 @@ module mmrx_stage
 
   // class state
   logic [1:0]             flushed;
+  logic [1:0]             moved;
   logic [1:0][3:0]        offset_next;
   logic [1:0]             complete_next;
   logic [1:0][SLOT_W-1:0] slot_next;
@@ -257,13 +316,23 @@ module mmrx_stage
   always_comb begin
     for (int class_index = 0; class_index < 2; class_index++) begin
       flushed[class_index] = (load_flush_express & (class_index == 1)) | (load_flush_preempt & (class_index == 0));
+      moved[class_index] = (load_move & (word_class == class_index[0])) | (unpark_idle & (side_class == class_index[0]));
       offset_next[class_index] = offset_now[class_index];
       complete_next[class_index] = complete_now[class_index];
       slot_next[class_index] = start_now[class_index] ? '0 : slot[class_index];
       dead_next[class_index] = ~alive[class_index];
       flush_next[class_index] = flush_want[class_index] & ~flushed[class_index];
-      if (word_move & (word_class == class_index[0])) begin
+      if (moved[class_index]) begin
+        slot_next[class_index] = (slot[class_index] == '0) ? SLOT_W'(2) : slot[class_index] + SLOT_W'(1);
+      end
+      if (moved[class_index] & (word_class == class_index[0]) & word_valid) begin
         slot_next[class_index] = word_slot_next;
+      end
+      if (park_now & (word_class == class_index[0])) begin
+        complete_next[class_index] = 1'b1;
+      end
+      if (unpark_idle & (side_class == class_index[0])) begin
+        complete_next[class_index] = 1'b0;
       end
       if (overrun_now & (word_class == class_index[0])) begin
         dead_next[class_index] = 1'b1;
@@ -297,7 +366,7 @@ module mmrx_stage
 
   // the write path bounds the wait so that a last line always leaves before the next start
   always_ff @(posedge clk) begin
-    assert (!(start_now[0] & flush[0]) && !(start_now[1] & flush[1]))
+    assert (!(start_now[0] & (flush[0] | parked[0])) && !(start_now[1] & (flush[1] | parked[1])))
       else $error("mmrx_stage: start while the last line of the previous frame waits");
   end
 
