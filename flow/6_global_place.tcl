@@ -7,7 +7,8 @@ set swapped [swap_scan_flops $scan_enable]
 puts "swapped $swapped flops to their scan twins"
 source $::env(FLOW_SCRIPTS)/supply.tcl
 
-# global placement
+# global placement; the scan enable keeps its loads for the tree built below
+$scan_enable setDoNotTouch 1
 set_placement_padding -global -left $::env(PLACE_PAD) -right $::env(PLACE_PAD)
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
@@ -53,6 +54,7 @@ foreach flops $chains {
 close $report
 
 # scan enable tree
+$scan_enable setDoNotTouch 0
 set buffers [buffer_tree $scan_enable $::env(SCAN_FANOUT) $::env(SCAN_BUFFER)]
 puts "scan_en tree: $buffers buffers"
 source $::env(FLOW_SCRIPTS)/supply.tcl

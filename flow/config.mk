@@ -70,7 +70,7 @@ DRIVER_REACH = 20
 SCAN_CHAINS_CLK = 8
 SCAN_CHAINS_PCLK = 1
 SCAN_BAND = 20
-SCAN_FANOUT = 24
+SCAN_FANOUT = 40
 SCAN_BUFFER = sky130_fd_sc_hd__buf_4
 SYNC_FIRST_STAGE = (sync|reset)[a-z_]*[./]first([$$].*)?$$
 

@@ -41,7 +41,7 @@ define run_stage
 	@mv $(FLOW_OUT)/$(1).odb.tmp $(FLOW_OUT)/$(1).odb
 endef
 
-.PHONY: floorplan place place-def cts-trial layout-check layout-check-negative layout-picture flow-clean
+.PHONY: floorplan global-place place place-def cts-trial layout-check layout-check-negative layout-picture flow-early flow-check-negative flow-clean
 
 # the restricted views come with the cell list
 $(LIB_SLOW) $(SRAM_LIB) $(CELL_LEF_SOURCE): $(CELL_LIST) ;
@@ -79,6 +79,8 @@ $(FLOW_OUT)/8_cts.odb: flow/8_cts.tcl flow/clock.tcl $(FLOW_OUT)/7_place.odb $(F
 	$(call run_stage,8_cts,7_place)
 
 floorplan: $(FLOW_OUT)/5_drivers.odb
+
+global-place: $(FLOW_OUT)/6_global_place.odb
 
 place: $(FLOW_OUT)/7_place.odb
 
