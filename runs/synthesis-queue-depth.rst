@@ -110,6 +110,16 @@ in 20 s, with both clocks listed and ``control_rule`` off. ``make equiv-mutant``
 NAND2 of an earlier netlist turned into a NOR2, ended in a difference (exit 1) after 11 minutes and
 named the changed gate as the suspect.
 
+Cell check
+----------
+
+The cell check passed every synthesized netlist in its synthesis mode (plain flops allowed), and
+passed the placed design of the layout flow (``build/flow/7_place.def`` written as Verilog,
+147,451 instances with 67,971 taps and every flop at its scan twin) in its strict mode. That placed
+design was built from an earlier netlist than the reference of these runs, so ``make equiv-layout``
+against this reference found a difference (exit 1, at the registers' clears) and is no result for
+the layout.
+
 Not run
 -------
 
