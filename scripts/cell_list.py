@@ -16,7 +16,7 @@ SRAM_LIMITED_BUSES = ("addr0", "addr1", "wmask0")
 ROOT = Path(__file__).resolve().parent.parent
 DEFAULT_LIST = ROOT / "cells" / "approved.txt"
 
-# families of the statement of work's approved list and their allowed drives
+# approved families and their drives
 LOGIC_DRIVES = {1, 2, 4}
 CLOCK_DRIVES = {1, 2, 4, 8}
 FAMILIES = {
@@ -49,7 +49,7 @@ def pdk_root():
 
 
 def read_list(path):
-    """Return {short name: tag or ''} from the approved list, checked against the statement's rules."""
+    """Return {short name: tag or ''} from the approved list, checked against the approved families."""
     cells = {}
     errors = []
     for number, raw in enumerate(Path(path).read_text().splitlines(), 1):
@@ -362,7 +362,7 @@ def main():
     kit = commands.add_parser("kit", help="write the restricted views")
     kit.add_argument("--list", default=DEFAULT_LIST)
     kit.add_argument("--out", default=ROOT / "build" / "kit")
-    lint = commands.add_parser("lint", help="check the approved list against the statement's rules")
+    lint = commands.add_parser("lint", help="check the list against the approved families and drives")
     lint.add_argument("--list", default=DEFAULT_LIST)
     check = commands.add_parser("check", help="check netlists for unapproved instances")
     check.add_argument("--list", default=DEFAULT_LIST)
