@@ -11,10 +11,9 @@ ROOT := $(CURDIR)
 BUILD := build
 PYTHON ?= python3
 THREADS ?= 8
-DQ_DEPTH ?= 32
 SIGNOFF_CONFIG := signoff/mmrx.toml
 
-export DQ_DEPTH THREADS
+export THREADS
 
 .PHONY: all bench mutants coverage synth place signoff ci model early clean
 

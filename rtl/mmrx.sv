@@ -1,7 +1,7 @@
 module mmrx
   import mmrx_pkg::*;
 #(
-  parameter int DQ_DEPTH = 32
+  parameter int DQ_DEPTH = 16
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -26,7 +26,12 @@ module mmrx_reset_sync (
     end
   end
 
-  // scan controls the reset directly
-  assign rst_out_n = test_mode ? rst_in_n : second;
+  // scan controls the reset directly; a mux cell, so the clears see no gate-built glitch
+  sky130_fd_sc_hd__mux2_1 u_bypass (
+    .A0 (second),
+    .A1 (rst_in_n),
+    .S  (test_mode),
+    .X  (rst_out_n)
+  );
 
 endmodule
