@@ -4,3 +4,4 @@ clock-tree-trial-1,7ba4ddb,trial clock tree (8_cts),-6.39,-117.98,-0.31,0.0994,n
 clock-tree-trial-2,eeeacfb,trial clock tree (8_cts),-2.18,-49.44,-0.08,0.0994,not routed,3644959
 placement-fixed-drivers,fcdb0e7,placement (7_place),0.84,0.00,0.23,0.0997,not routed,3644101
 clock-tree-trial-3,fcdb0e7,trial clock tree (8_cts),-1.30,-27.64,-0.06,0.0997,not routed,3644101
+clock-tree-trial-4,f83edff,trial clock tree (8_cts),-2.24,-58.11,-0.35,0.1000,not routed,3645092
