@@ -5,3 +5,5 @@ clock-tree-trial-2,eeeacfb,trial clock tree (8_cts),-2.18,-49.44,-0.08,0.0994,no
 placement-fixed-drivers,fcdb0e7,placement (7_place),0.84,0.00,0.23,0.0997,not routed,3644101
 clock-tree-trial-3,fcdb0e7,trial clock tree (8_cts),-1.30,-27.64,-0.06,0.0997,not routed,3644101
 clock-tree-trial-4,f83edff,trial clock tree (8_cts),-2.24,-58.11,-0.35,0.1000,not routed,3645092
+placement-queue-depth-16,f83edff,placement (7_place),1.24,0.00,0.24,0.0989,not routed,3603608
+clock-tree-queue-depth-16,f83edff,trial clock tree (8_cts),-1.37,-11.75,-0.18,0.0989,not routed,3603608
