@@ -90,7 +90,7 @@ dict for {short inst} $macros {
   lappend boxes [list $short [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
-# rows around the macros; pieces too short for a tap are dropped
+# rows cut around the macros, without pieces too short for a tap
 cut_rows -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO) \
   -row_min_width $::env(ROW_MIN_WIDTH)
 

@@ -7,7 +7,7 @@ set swapped [swap_scan_flops $scan_enable]
 puts "swapped $swapped flops to their scan twins"
 source $::env(FLOW_SCRIPTS)/supply.tcl
 
-# global placement; the scan enable keeps its loads for the tree built below
+# global placement, with the scan enable's loads kept for the tree built below
 $scan_enable setDoNotTouch 1
 set_placement_padding -global -left $::env(PLACE_PAD) -right $::env(PLACE_PAD)
 global_placement -timing_driven -density $::env(PLACE_DENSITY)

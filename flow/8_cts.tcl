@@ -11,7 +11,7 @@ repair_design
 set_placement_padding -global -left $::env(PLACE_PAD) -right $::env(PLACE_PAD)
 detailed_placement
 
-# The tree builder would put the macros on a tree of their own and clock them early,
+# the tree builder would put the macros on a tree of their own and clock them early,
 # so their clock pins leave the net now and join the register tree's leaves afterwards.
 set macro_pins {}
 foreach inst [$block getInsts] {

@@ -83,7 +83,7 @@ proc group_centre {iterms} {
   return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
 }
 
-# A clock gate whose registers spread wide gets a copy for each local group of them, on the same
+# a clock gate whose registers spread wide gets a copy for each local group of them, on the same
 # clock, enable and scan enable, so that the tree behind each copy stays short.
 proc split_wide_gates {span} {
   set gates {}

@@ -20,14 +20,14 @@ SRAM_LEF ?= build/flow/macro/$(SRAM_MASTER).lef
 SRAM_ANTENNA_GATE_AREA = 0.06
 
 # floorplan
-# Core = (cell area x (1 + growth) + macro area x (1 - tap share)) / (utilization - tap share).
-# The cell area is that of the scan netlist (every flop at its scan twin's size).
-# Growth of 10% covers the clock tree, repair and hold buffers.
-# A tap (0.46 um wide) every 28 um of each row is a tap share of 0.46 / 28 = 1.6% of the rows.
-# Ten macros of 683.10 x 416.54 um are 2.845 mm2.
+# core = (cell area x (1 + growth) + macro area x (1 - tap share)) / (utilization - tap share).
+# the cell area is that of the scan netlist (every flop at its scan twin's size).
+# growth of 10% covers the clock tree, repair and hold buffers.
+# a tap (0.46 um wide) every 28 um of each row is a tap share of 0.46 / 28 = 1.6% of the rows.
+# ten macros of 683.10 x 416.54 um are 2.845 mm2.
 CORE_UTILIZATION = 0.46
-# The placed design may sit up to 2 points off the target: the tree and hold repair still add
-# about 1.5 points after placement, and the row and site grid move the outline by a fraction of one.
+# the placed design may sit up to 2 points off the target, because the tree adds about 0.2 points
+# after placement, hold buffers (at most 8% of the cell area) up to 0.7, and the grid snaps the outline
 UTILIZATION_TOLERANCE = 0.02
 CORE_ASPECT = 1.6
 CELL_GROWTH = 0.10
@@ -37,8 +37,8 @@ TAP_DISTANCE = 14
 SITE = unithd
 
 # macros
-# Macro tops sit 0.8 um above a multiple of 6.9 um, which routed on sky130.
-# A macro pitch of 74 x 6.9 = 510.6 um leaves channels of 94.06 um.
+# macro tops sit 0.8 um above a multiple of 6.9 um, which routed on sky130.
+# a macro pitch of 74 x 6.9 = 510.6 um leaves channels of 94.06 um.
 MACRO_GRID = 6.9
 MACRO_TOP_OFFSET = 0.8
 MACRO_PITCH_STEPS = 74

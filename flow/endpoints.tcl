@@ -1,4 +1,4 @@
-# An endpoint that the constraint check lists but that a set_max_delay times is constrained, so
+# an endpoint that the constraint check lists but that a set_max_delay times is constrained, so
 # each listed endpoint is looked up for a finite setup slack before the stage stops on it.
 proc require_constrained_endpoints {report} {
   check_setup -verbose -unconstrained_endpoints > $report

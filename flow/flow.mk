@@ -26,7 +26,7 @@ export FLOW_SCRIPTS := $(CURDIR)/flow
 
 FLOW_COMMON := flow/load.tcl flow/config.mk $(CELL_LIST) $(LIB_SLOW) $(SRAM_LIB) $(FLOW_SDC) $(FLOW_SCAN_SDC)
 
-# stage NAME from the database of stage INPUT; a constraint that matches nothing stops it
+# stage NAME from the database of stage INPUT, stopped by a constraint that matches nothing
 define run_stage
 	@mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS)
 	@start=$$(date +%s); \

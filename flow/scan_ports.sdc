@@ -1,6 +1,6 @@
 # scan ports in the layout flow
-# The functional constraints leave the scan ports untimed, and sign-off times them in shift mode
-# alone, where 40 ns of the 50 ns period are left to the chain ends. The flow times them against
+# the functional constraints leave the scan ports untimed, and sign-off times them in shift mode
+# alone, where 40 ns of the 50 ns period are left to the chain ends. the flow times them against
 # the functional clocks with no port delay, so that every chain end is a constrained endpoint, fits
 # in one functional period and gets hold repair.
 source /opt/signoff/sdc.tcl
