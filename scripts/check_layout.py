@@ -129,6 +129,9 @@ class Checker:
 
 
 def check_settings(check, settings):
+    for key in ("SIGNAL_LAYERS", "CLOCK_LAYERS"):
+        layers = re.match(r"^met(\d)-met(\d)$", settings.get(key, ""))
+        check.expect(bool(layers) and int(layers.group(2)) <= 4, "layers", "%s = %s (met4 at most)" % (key, settings.get(key)))
     for key, value in TARGETS.items():
         if key not in settings:
             check.expect(False, "settings", "%s is not set" % key)
