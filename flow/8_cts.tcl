@@ -182,6 +182,24 @@ report_clock_latency -clock clk > $reports/8_cts_latency.txt
 report_clock_latency -clock pclk >> $reports/8_cts_latency.txt
 report_clock_skew -setup -clock clk > $reports/8_cts_skew.txt
 report_clock_skew -setup -clock pclk >> $reports/8_cts_skew.txt
+set earliest 1e9
+set latest -1e9
+foreach pin [get_pins -hierarchical */CLK] {
+  if {[get_property $pin is_register_clock] && [lsearch [get_name [get_property $pin clocks]] clk] >= 0} {
+    set arrival [get_property $pin arrival_max_rise]
+    set earliest [expr {min($earliest, $arrival)}]
+    set latest [expr {max($latest, $arrival)}]
+  }
+}
+foreach iterm $macro_pins {
+  set arrival [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+  set earliest [expr {min($earliest, $arrival)}]
+  set latest [expr {max($latest, $arrival)}]
+}
+set budget [open $reports/8_cts_budget.txt w]
+puts $budget [format "clk insertion %.2f to %.2f ns, budget %.2f ns" $earliest $latest $::env(INSERTION_BUDGET)]
+puts $budget [format "clk arrival spread %.2f ns, skew budget %.2f ns" [expr {$latest - $earliest}] $::env(SKEW_BUDGET)]
+close $budget
 report_worst_slack -max > $reports/8_cts_slack.txt
 report_tns >> $reports/8_cts_slack.txt
 report_worst_slack -min >> $reports/8_cts_slack.txt
