@@ -156,9 +156,9 @@ module mmrx_stage
   end
 
   // full-line register arbitration
-  // A completing line that finds the register busy stays in its fill line, and the bytes of the next
-  // line wait in the side register, so the frame is dropped only if another word of it comes first.
-  // In a cycle with a word only its class may load, so the data source is known before the move and the grant.
+  // a completing line that finds the register busy stays in its fill line and the bytes of the next
+  // line wait in the side register, so the frame is dropped only if another word of it comes first
+  // in a cycle with a word only its class may load, so the data source is known before the move and the grant
   logic       full_free;
   logic       load_move;
   logic       load_flush_express;
