@@ -7,3 +7,4 @@ clock-tree-trial-3,fcdb0e7,trial clock tree (8_cts),-1.30,-27.64,-0.06,0.0997,no
 clock-tree-trial-4,f83edff,trial clock tree (8_cts),-2.24,-58.11,-0.35,0.1000,not routed,3645092
 placement-queue-depth-16,f83edff,placement (7_place),1.24,0.00,0.24,0.0989,not routed,3603608
 clock-tree-queue-depth-16,f83edff,trial clock tree (8_cts),-1.37,-11.75,-0.18,0.0989,not routed,3603608
+clock-tree-own-trunk,7f68cbe,trial clock tree (8_cts),-4.37,-899.36,-6.72,0.0989,not routed,3603608
