@@ -25,5 +25,6 @@ builder with gate copies.
 
 Three ways have now missed the 3.0 ns budget and the 3.5 ns cap: the builder's own settings, gate
 copies of 250 to 1,000 um, and this trunk. The best figure on this netlist stays the builder's, with
-late arrivals of 6.74 to 7.94 ns. The cause is the distance from the south-edge pin to the registers (up to 3,232 um) at about
-1.5 ns a millimetre at the slow corner, before any gate or leaf tree.
+late arrivals of 6.74 to 7.94 ns. The cause is the distance from the south-edge pin to the registers
+(median 2,266 um, at most 3,253 um on this placement) at about 1.5 ns a millimetre at the slow
+corner, before any gate or leaf tree.
