@@ -110,4 +110,22 @@ set p_bottom [lindex [dict get $places u_p0] 1]
 create_blockage -soft -region [list [expr {$column_p - $mouth}] [expr {$p_top + $halo}] \
   [expr {$column_p + $width + $mouth}] [expr {$p_bottom - $halo}]]
 
+# read side units (read path, queue, tracker) in the east region above the policer macros
+set region [odb::dbRegion_create $block east_units]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [micron [expr {$east_left + $::env(REGION_MARGIN)}]] \
+  [micron [expr {$p_top + $pitch + $::env(REGION_MARGIN)}]] [$core xMax] [$core yMax]
+set group [odb::dbGroup_create $region east_units]
+set members 0
+foreach inst [$block getInsts] {
+  if {[regexp "^([join $::env(EAST_UNITS) |])\[./\]" [$inst getName]]} {
+    $group addInst $inst
+    incr members
+  }
+}
+if {$members == 0} {
+  error "no instance of $::env(EAST_UNITS) found for the east region"
+}
+puts "east region: $members instances"
+
 write_db $::env(FLOW_OUTPUT)

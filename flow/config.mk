@@ -47,6 +47,8 @@ MACRO_SOUTH_MARGIN = 40
 MACRO_HALO = 5
 ROW_MIN_WIDTH = 14
 CHANNEL_MOUTH = 40
+EAST_UNITS = u_tracker u_descq u_rdpath
+REGION_MARGIN = 20
 
 # pins
 PIN_ORDER = flow/pins.order

@@ -19,8 +19,12 @@ proc swap_scan_flops {scan_enable} {
         lappend connections [[$iterm getMTerm] getName] [$iterm getNet]
       }
     }
+    set group [$inst getGroup]
     odb::dbInst_destroy $inst
     set inst [odb::dbInst_create $::block $twin $name]
+    if {$group ne "NULL"} {
+      $group addInst $inst
+    }
     foreach {pin net} $connections {
       [$inst findITerm $pin] connect $net
     }
