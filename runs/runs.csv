@@ -8,3 +8,5 @@ clock-tree-trial-4,f83edff,trial clock tree (8_cts),-2.24,-58.11,-0.35,0.1000,no
 placement-queue-depth-16,f83edff,placement (7_place),1.24,0.00,0.24,0.0989,not routed,3603608
 clock-tree-queue-depth-16,f83edff,trial clock tree (8_cts),-1.37,-11.75,-0.18,0.0989,not routed,3603608
 clock-tree-own-trunk,7f68cbe,trial clock tree (8_cts),-4.37,-899.36,-6.72,0.0989,not routed,3603608
+placement-east-region,68dac9f,placement (7_place),0.93,0.00,0.24,0.0986,not routed,3638041
+clock-tree-east-region,68dac9f,trial clock tree (8_cts),-2.01,-9.85,-0.12,0.0986,not routed,3638041
