@@ -25,7 +25,7 @@ total negative slack                     -117.98 ns      -49.44 ns
 worst hold slack                         -0.31 ns        -0.08 ns
 =======================================  ==============  ==============  ==============
 
-The 38 setup misses left are clock gating checks. Thirty-two end at the GATE pins of the descriptor
+Of the 37 setup misses left, 36 are clock gating checks. Thirty-two end at the GATE pins of the descriptor
 queue's entry gates (``u_descq.g_entry[N].u_entry_gate``), all from ``u_policer.time_now[1]``
 (-2.18 ns). That start point feeding the queue's entry enables looks like two registers that
 synthesis joined because they are equal from reset, and the RTL owners should confirm it. The

@@ -25,7 +25,7 @@ clock gate copies                        51              40
 
 The region was kept: it follows the plan and brings the tree 1 ns earlier. Before the tree the worst
 paths now run from the A bank's read data (``u_buffer_ram.u_a2/dout1[14]``) across the B column to
-the fabric output registers (``u_rdpath.fab_data[78]``, +0.93 ns). After the tree 25 of the 28
+the fabric output registers (``u_rdpath.fab_data[78]``, +0.93 ns). After the tree 25 of the 26
 misses are recovery checks of ``u_tracker`` registers from ``u_core_reset.second`` (worst
 -1.36 ns), whose reset net the placement repair buffered before the tree existed. The worst single
 miss is the enable of ``u_policer.u_unit_gate``, also from ``u_core_reset.second`` (-2.01 ns).

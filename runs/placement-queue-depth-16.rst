@@ -40,7 +40,7 @@ Stage times: floorplan to pin drivers 2 s together, scan swap with global placem
 13 s, detailed placement and repair 8 s, trial tree 11 s.
 
 Before the tree the worst setup path runs inside the link 5 receiver, from
-``g_link[5].u_rx.in_size[2]`` to ``g_link[5].u_rx.queue[4]`` (+1.24 ns). After the tree all 28
+``g_link[5].u_rx.in_size[2]`` to ``g_link[5].u_rx.queue[4]`` (+1.24 ns). After the tree all 27
 misses are clock gating checks. The worst start at ``g_link[5].u_rx.queue_valid`` and end at the
 enables of the tracker's per-context end gates (``u_tracker.g_context[N].u_end_gate``, -1.37 ns).
 The hold misses are link inputs (``rx4_data``) before any hold repair.
