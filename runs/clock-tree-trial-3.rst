@@ -26,8 +26,8 @@ Worst paths
 Before the tree the worst setup paths, at +0.84 ns, run from ``u_regs.tick_increment[0]`` and
 ``u_policer.fraction[1]`` into the policer time base (``u_policer.fraction[31]``, ``u_policer.tick``).
 
-After the tree every miss is a clock gating check at the enable of a descriptor queue entry gate
-(``u_descq.g_entry[N].u_entry_gate``), worst -1.30 ns at entry 19. The path starts at
+After the tree the worst misses are clock gating checks at the enables of the descriptor queue
+entry gates (``u_descq.g_entry[N].u_entry_gate``), worst -1.30 ns at entry 19. The path starts at
 ``u_policer.time_now[1]`` (clock at 7.08 ns) and takes 10.96 ns through the policer's credit and
 decision, the tracker's commit and the queue's push to the entry enable. The gate's clock pin is
 reached at 4.97 ns, 2.1 ns before the start register, and the gate's own setup is 0.78 ns, so the
