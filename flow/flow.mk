@@ -119,7 +119,7 @@ layout-picture: $(FLOW_OUT)/7_place.odb
 
 # constraints and taps of the placed design
 flow-early: $(FLOW_OUT)/7_place.odb
-	signoff run signoff/mmrx.toml --early $(FLOW_OUT)/7_place.def --out $(FLOW_OUT)/early
+	signoff run signoff/mmrx.toml --early $(FLOW_OUT)/7_place.def --out $(FLOW_OUT)/early -j $(FLOW_THREADS)
 
 # passes only when the floorplan stage stops on a constraint that matches nothing
 flow-check-negative: $(CELL_LEF) $(SRAM_LEF)
