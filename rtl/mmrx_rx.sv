@@ -126,14 +126,23 @@ module mmrx_rx
     .gclk    (gclk)
   );
 
-  always_ff @(posedge gclk or negedge rst_n) begin
+  logic in_clk;
+
+  mmrx_clock_gate u_in_gate (
+    .clk     (gclk),
+    .enable  (accept),
+    .scan_en (scan_en),
+    .gclk    (in_clk)
+  );
+
+  always_ff @(posedge in_clk or negedge rst_n) begin
     if (!rst_n) begin
       in_sop <= 1'b0;
       in_eop <= 1'b0;
       in_err <= 1'b0;
       in_bytes <= 2'd0;
       in_size <= 4'd0;
-    end else if (accept) begin
+    end else begin
       in_sop <= rx_sop;
       in_eop <= rx_eop;
       in_err <= rx_err;
@@ -142,10 +151,8 @@ module mmrx_rx
     end
   end
 
-  always_ff @(posedge gclk) begin
-    if (accept) begin
-      in_data <= rx_aligned;
-    end
+  always_ff @(posedge in_clk) begin
+    in_data <= rx_aligned;
   end
 
   // frame state
@@ -572,42 +579,73 @@ module mmrx_rx
     end
   end
 
-  always_ff @(posedge gclk) begin
-    if (held_load) begin
-      held <= held_next;
-    end
+  // leaf gates of the wide registers
+  logic held_clk;
+  logic crc_clk;
+  logic saved_clk;
+  logic express_clk;
+  logic preempt_clk;
+  logic express_load;
+  logic preempt_load;
+
+  assign express_load = (start_frame & new_express) | (length_load & packet_express);
+  assign preempt_load = (start_frame & ~new_express) | (length_load & ~packet_express);
+
+  mmrx_clock_gate u_held_gate (
+    .clk     (gclk),
+    .enable  (held_load),
+    .scan_en (scan_en),
+    .gclk    (held_clk)
+  );
+
+  mmrx_clock_gate u_crc_gate (
+    .clk     (gclk),
+    .enable  (crc_load),
+    .scan_en (scan_en),
+    .gclk    (crc_clk)
+  );
+
+  mmrx_clock_gate u_saved_gate (
+    .clk     (gclk),
+    .enable  (saved_load),
+    .scan_en (scan_en),
+    .gclk    (saved_clk)
+  );
+
+  mmrx_clock_gate u_express_gate (
+    .clk     (gclk),
+    .enable  (express_load),
+    .scan_en (scan_en),
+    .gclk    (express_clk)
+  );
+
+  mmrx_clock_gate u_preempt_gate (
+    .clk     (gclk),
+    .enable  (preempt_load),
+    .scan_en (scan_en),
+    .gclk    (preempt_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held <= held_next;
   end
 
-  always_ff @(posedge gclk) begin
-    if (crc_load) begin
-      crc <= crc_next;
-    end
+  always_ff @(posedge crc_clk) begin
+    crc <= crc_next;
   end
 
-  always_ff @(posedge gclk) begin
-    if (saved_load) begin
-      saved_crc <= tail_word ^ MCRC_TO_CONTEXT;
-    end
+  always_ff @(posedge saved_clk) begin
+    saved_crc <= tail_word ^ MCRC_TO_CONTEXT;
   end
 
-  always_ff @(posedge gclk) begin
-    if (start_frame & new_express) begin
-      length_express <= '0;
-      vl_express <= '0;
-    end else if (length_load & packet_express) begin
-      length_express <= length_next;
-      vl_express <= vl_next;
-    end
+  always_ff @(posedge express_clk) begin
+    length_express <= start_frame ? '0 : length_next;
+    vl_express <= start_frame ? '0 : vl_next;
   end
 
-  always_ff @(posedge gclk) begin
-    if (start_frame & ~new_express) begin
-      length_preempt <= '0;
-      vl_preempt <= '0;
-    end else if (length_load & ~packet_express) begin
-      length_preempt <= length_next;
-      vl_preempt <= vl_next;
-    end
+  always_ff @(posedge preempt_clk) begin
+    length_preempt <= start_frame ? '0 : length_next;
+    vl_preempt <= start_frame ? '0 : vl_next;
   end
 
   // event queue

@@ -224,23 +224,30 @@ module mmrx_stage
     end
   end
 
-  always_ff @(posedge gclk or negedge rst_n) begin
+  logic full_clk;
+
+  mmrx_clock_gate u_full_gate (
+    .clk     (gclk),
+    .enable  (full_load),
+    .scan_en (scan_en),
+    .gclk    (full_clk)
+  );
+
+  always_ff @(posedge full_clk or negedge rst_n) begin
     if (!rst_n) begin
       full_express <= 1'b0;
       full_last <= 1'b0;
       full_slot <= '0;
-    end else if (full_load) begin
+    end else begin
       full_express <= load_class;
       full_last <= ~(word_move | unpark_idle);
       full_slot <= full_slot_next;
     end
   end
 
-  always_ff @(posedge gclk) begin
-    if (full_load) begin
-      full_data <= full_data_next;
-      full_mask <= full_mask_next;
-    end
+  always_ff @(posedge full_clk) begin
+    full_data <= full_data_next;
+    full_mask <= full_mask_next;
   end
 
   // side register for the bytes of the next line
@@ -266,13 +273,20 @@ module mmrx_stage
     end
   end
 
-  always_ff @(posedge gclk) begin
-    if (park_now) begin
-      side_data <= line_rotated[31:0];
-    end
+  logic side_clk;
+
+  mmrx_clock_gate u_side_gate (
+    .clk     (gclk),
+    .enable  (park_now),
+    .scan_en (scan_en),
+    .gclk    (side_clk)
+  );
+
+  always_ff @(posedge side_clk) begin
+    side_data <= line_rotated[31:0];
   end
 
-  // fill lines, one load group per byte
+  // fill lines, one leaf gate per byte
   // a parked word writes only the bytes that complete its line
   logic [15:0] word_fill_mask;
 
@@ -285,8 +299,10 @@ module mmrx_stage
 
   for (genvar class_index = 0; class_index < 2; class_index++) begin : g_class
     for (genvar byte_index = 0; byte_index < 16; byte_index++) begin : g_byte
-      logic byte_load;
-      logic byte_side;
+      logic       byte_load;
+      logic       byte_side;
+      logic       byte_clk;
+      logic [7:0] byte_stored;
 
       if (byte_index < 4) begin : g_side
         assign byte_side = unpark[class_index] & side_mask[byte_index];
@@ -296,11 +312,18 @@ module mmrx_stage
 
       assign byte_load = byte_side | (word_take & (word_class == 1'(class_index)) & word_fill_mask[byte_index]);
 
-      always_ff @(posedge gclk) begin
-        if (byte_load) begin
-          fill[class_index][8*byte_index +: 8] <= byte_side ? side_data[8*(byte_index % 4) +: 8] : line_rotated[8*byte_index +: 8];
-        end
+      mmrx_clock_gate u_byte_gate (
+        .clk     (gclk),
+        .enable  (byte_load),
+        .scan_en (scan_en),
+        .gclk    (byte_clk)
+      );
+
+      always_ff @(posedge byte_clk) begin
+        byte_stored <= byte_side ? side_data[8*(byte_index % 4) +: 8] : line_rotated[8*byte_index +: 8];
       end
+
+      assign fill[class_index][8*byte_index +: 8] = byte_stored;
     end
   end
 
