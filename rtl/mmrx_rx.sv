@@ -115,7 +115,9 @@ module mmrx_rx
   logic suspended;
   logic [2:0] queue_count;
   logic       queue_valid;
-  logic tail_valid;
+  logic       tail_valid;
+  logic       length_settle;
+  logic       abandon_due;
 
   assign unit_enable = accept | in_valid | tail_valid | length_settle | queue_valid | (suspended & (tick | reclaim | abandon_due));
 
@@ -296,8 +298,6 @@ module mmrx_rx
 
   // bit k: k + 1 more bytes pass the limit
   // the flags are registered in the cycle after a length changes, which is before the next word can come
-  logic length_settle;
-
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       over_express <= 4'd0;
@@ -314,8 +314,6 @@ module mmrx_rx
 
   // abandon timer
   // the count is compared as registered, so the drop follows the tick that reaches the limit by a cycle
-  logic       abandon_due;
-
   assign suspended = (preempt_state == STATE_ACTIVE) & ~(packet_live & ~packet_express);
   assign abandon_due = (abandon_ticks != 8'd0) & (idle_ticks >= abandon_ticks);
 
@@ -691,10 +689,8 @@ module mmrx_rx
     end
   end
 
-  always_ff @(posedge clk) begin
-    assert (!queue_overflow)
-      else $error("mmrx_rx: event queue overflow");
-  end
+  assert property (@(posedge clk) !(queue_overflow === 1'b1))
+    else $error("mmrx_rx: event queue overflow");
 
   // outputs
   assign word_valid = tail_valid | (data_word & pass_head);

@@ -39,13 +39,16 @@ module mmrx_stage
   logic [1:0]             dead;
   logic [1:0]             flush;
 
-  // full-line request register
+  // full-line request register and the side register for the bytes of the next line
   logic              full_valid;
   logic              full_express;
   logic              full_last;
   logic [SLOT_W-1:0] full_slot;
   logic [127:0]      full_data;
   logic [15:0]       full_mask;
+  logic              side_valid;
+  logic              side_class;
+  logic [31:0]       side_data;
 
   // unit clock
   logic gclk;
@@ -250,10 +253,7 @@ module mmrx_stage
     full_mask <= full_mask_next;
   end
 
-  // side register for the bytes of the next line
-  logic        side_valid;
-  logic        side_class;
-  logic [31:0] side_data;
+  // side register
   logic [3:0]  side_mask;
   logic [1:0]  unpark;
 
@@ -388,10 +388,8 @@ module mmrx_stage
   end
 
   // the write path bounds the wait so that a last line always leaves before the next start
-  always_ff @(posedge clk) begin
-    assert (!(start_now[0] & (flush[0] | parked[0])) && !(start_now[1] & (flush[1] | parked[1])))
-      else $error("mmrx_stage: start while the last line of the previous frame waits");
-  end
+  assert property (@(posedge clk) !(((start_now & (flush | parked)) != 2'b00) === 1'b1))
+    else $error("mmrx_stage: start while the last line of the previous frame waits");
 
   // requests
   assign req_valid = full_valid & ~discard_line;
