@@ -107,3 +107,11 @@ $(SIM_DIR)/netlist_%.log: $(SYNTH_NETLIST) $(BENCH_FILES) $(SRAM_MODEL)
 	  status=$$?; tail -1 $@.run; \
 	  [ $$status -eq 0 ] && [ "$$(tail -1 $@.run)" = "BENCH PASS" ] || { echo "netlist simulation $* failed (exit $$status)"; exit 1; }
 	mv $@.run $@
+
+# the installed tools that the make recipes call
+.PHONY: tools-check
+tools-check:
+	@for command in gatesyn laypnr poppy eqcheck; do \
+	  command -v $$command > /dev/null || { echo "missing tool: $$command"; exit 1; }; \
+	done
+	@echo "synthesis, layout, simulation and equivalence tools found"
