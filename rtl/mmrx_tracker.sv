@@ -64,9 +64,6 @@ module mmrx_tracker
   output logic [7:0]                     ovf_frames
 );
 
-  // position of a segment in its frame's chain, 0 for the head
-  localparam int INDEX_W = 4;
-
   function automatic logic [CONTEXTS-1:0] round_robin(input logic [CONTEXTS-1:0] request, input logic [3:0] last);
     logic [CONTEXTS-1:0] pick;
     logic seen;
@@ -111,14 +108,13 @@ module mmrx_tracker
 
   // link table, free list and overflow list
   logic [SEG_W-1:0]   link_table [SEGMENTS];
-  logic [INDEX_W-1:0] head_index [SEGMENTS];
   logic [SEG_W-1:0]   free_tail;
+  logic [SEG_W-1:0]   counted_tail;
   logic [SEG_W-1:0]   ovf_tail;
 
   // open record
   logic [CONTEXTS-1:0][SEG_W-1:0]   frame_head;
   logic [CONTEXTS-1:0][SEG_W-1:0]   frame_tail;
-  logic [CONTEXTS-1:0][INDEX_W-1:0] frame_index;
   logic [CONTEXTS-1:0]              frame_held;
   logic [CONTEXTS-1:0]              frame_open;
   logic [CONTEXTS-1:0]              frame_dead;
@@ -130,7 +126,6 @@ module mmrx_tracker
   logic [CONTEXTS-1:0]              close_written;
   logic [CONTEXTS-1:0][SEG_W-1:0]   close_head;
   logic [CONTEXTS-1:0][SEG_W-1:0]   close_tail;
-  logic [CONTEXTS-1:0][INDEX_W-1:0] close_index;
   logic [CONTEXTS-1:0][LEN_W-1:0]   close_length;
   logic [CONTEXTS-1:0][VL_W-1:0]    close_vl;
   logic [CONTEXTS-1:0]              close_preempted;
@@ -144,23 +139,20 @@ module mmrx_tracker
   logic [CONTEXTS-1:0]              owed_valid;
   logic [CONTEXTS-1:0][3:0]         owed_code;
 
-  // events by ctx
+  // events by context
   logic [CONTEXTS-1:0] event_any;
 
   // apply stage: one splice or commit decided in the previous cycle
   logic                apply_splice;
-  logic                apply_commit;
   logic                apply_append;
   logic [SEG_W-1:0]    apply_head;
   logic [SEG_W-1:0]    apply_tail;
-  logic [INDEX_W-1:0]  apply_index;
   logic [DESC_W-1:0]   apply_desc;
 
   // release stage
   logic                release_valid;
   logic [SEG_W-1:0]    release_head;
   logic [SEG_W-1:0]    release_tail;
-  logic [INDEX_W-1:0]  release_index;
 
   // allocation link write, one cycle after the grant
   logic                alloc_valid;
@@ -230,8 +222,12 @@ module mmrx_tracker
   logic                apply_load;
   logic [DESC_W-1:0]   commit_desc;
 
-  // a ctx with an event this cycle waits, so that its counts do not collide
-  assign retire_request = (splice_pending | close_ready) & ~event_any;
+  logic [CONTEXTS-1:0] link_write_op;
+
+  // A splice or an append waits out a release, so that the table needs one splice port.
+  // A context with an event this cycle waits, so that its counts do not collide.
+  assign link_write_op = splice_pending | (close_ready & (~close_accept | {CONTEXTS{!push_ok}}));
+  assign retire_request = (splice_pending | close_ready) & ~event_any & ~(link_write_op & {CONTEXTS{rel_valid}});
   assign retire_pick = round_robin(retire_request, retire_last);
   assign retire_context = encode(retire_pick);
   assign retire_any = |retire_request;
@@ -251,7 +247,7 @@ module mmrx_tracker
   assign commit = (retire_close & close_accept[retire_context]) | fresh_commit;
   assign refuse = retire_close & !close_accept[retire_context];
   assign append = commit & !push_ok;
-  assign apply_load = retire_open | retire_close | fresh_commit;
+  assign apply_load = retire_open | refuse | append;
 
   assign commit_desc = {close_vl[commit_context], close_preempted[commit_context], commit_context,
                         close_length[commit_context]};
@@ -270,11 +266,9 @@ module mmrx_tracker
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       apply_splice <= 1'b0;
-      apply_commit <= 1'b0;
       apply_append <= 1'b0;
     end else begin
       apply_splice <= retire_open | refuse;
-      apply_commit <= commit;
       apply_append <= append;
     end
   end
@@ -283,7 +277,6 @@ module mmrx_tracker
     if (apply_load) begin
       apply_head <= retire_open ? frame_head[retire_context] : close_head[commit_context];
       apply_tail <= retire_open ? frame_tail[retire_context] : close_tail[commit_context];
-      apply_index <= retire_open ? frame_index[retire_context] : close_index[commit_context];
     end
   end
 
@@ -314,48 +307,59 @@ module mmrx_tracker
     if (rel_valid) begin
       release_head <= rel_head;
       release_tail <= rel_tail;
-      release_index <= head_index[rel_head];
     end
   end
 
-  // splices onto the free list, the release first when both come
-  logic [7:0]       apply_count;
-  logic [7:0]       release_count;
-  logic [7:0]       returned_count;
-  logic             tail_write;
-  logic [SEG_W-1:0] tail_data;
+  // one splice onto the free list or one append to the overflow list
   logic             list_stays;
-  logic             second_write;
-  logic [SEG_W-1:0] second_address;
+  logic             table_write;
+  logic [SEG_W-1:0] table_address;
+  logic [SEG_W-1:0] table_data;
 
-  assign apply_count = apply_splice ? 8'(apply_index) + 8'd1 : 8'd0;
-  assign release_count = release_valid ? 8'(release_index) + 8'd1 : 8'd0;
-  assign returned_count = free_count + apply_count + release_count;
-  assign tail_write = apply_splice | release_valid;
-  assign tail_data = release_valid ? release_head : apply_head;
   assign list_stays = (ovf_frames != 8'd0) & !((ovf_frames == 8'd1) & refill_done);
-  assign second_write = (apply_splice & release_valid) | (apply_append & list_stays);
-  assign second_address = apply_append ? ovf_tail : release_tail;
+  assign table_write = release_valid | apply_splice | (apply_append & list_stays);
+  assign table_address = apply_append ? ovf_tail : free_tail;
+  assign table_data = release_valid ? release_head : apply_head;
+
+  // The free count follows a pointer that walks the free list one segment a cycle behind the
+  // splices, because a released chain comes without its length. It lags, never leads.
+  logic             counted_pop;
+  logic             counted_step;
+  logic [SEG_W-1:0] shared_address;
+  logic [SEG_W-1:0] shared_data;
+  logic [SEG_W-1:0] pop_data;
+
+  assign pop_data = link_table[free_head];
+  assign shared_address = refill_done ? refill_tail : counted_tail;
+  assign shared_data = link_table[shared_address];
+  assign counted_pop = pop & (free_head == counted_tail);
+  assign counted_step = counted_pop | ((counted_tail != free_tail) & !refill_done);
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       free_head <= '0;
       free_tail <= SEG_W'(SEGMENTS - 1);
+      counted_tail <= SEG_W'(SEGMENTS - 1);
       free_count <= 8'(SEGMENTS);
     end else begin
       if (pop) begin
-        free_head <= link_table[free_head];
+        free_head <= pop_data;
       end
       if (apply_splice) begin
         free_tail <= apply_tail;
       end else if (release_valid) begin
         free_tail <= release_tail;
       end
-      free_count <= pop ? returned_count - 8'd1 : returned_count;
+      if (counted_pop) begin
+        counted_tail <= pop_data;
+      end else if (counted_step) begin
+        counted_tail <= shared_data;
+      end
+      free_count <= free_count + 8'(counted_step) - 8'(pop);
     end
   end
 
-  assign free_ok = free_count >= 8'd2;
+  assign free_ok = free_head != free_tail;
   assign reclaim = {LINKS{free_count < {1'b0, reclaim_level}}};
 
   // overflow list
@@ -366,7 +370,7 @@ module mmrx_tracker
       ovf_frames <= '0;
     end else begin
       if (refill_done && ovf_frames > 8'd1) begin
-        ovf_head <= link_table[refill_tail];
+        ovf_head <= shared_data;
       end else if (apply_append && !list_stays) begin
         ovf_head <= apply_head;
       end
@@ -379,25 +383,33 @@ module mmrx_tracker
 
   assign ovf_valid = ovf_frames != 8'd0;
 
-  // link table
+  // link table, each entry behind a leaf gate
   for (genvar segment = 0; segment < SEGMENTS; segment++) begin : g_segment
-    always_ff @(posedge gclk or negedge rst_n) begin
+    logic alloc_hit;
+    logic table_hit;
+    logic entry_clock;
+
+    assign alloc_hit = alloc_valid && (alloc_address == SEG_W'(segment));
+    assign table_hit = table_write && (table_address == SEG_W'(segment));
+
+    mmrx_clock_gate u_entry_gate (
+      .clk     (gclk),
+      .enable  (alloc_hit | table_hit),
+      .scan_en (scan_en),
+      .gclk    (entry_clock)
+    );
+
+    logic [SEG_W-1:0] entry;
+
+    always_ff @(posedge entry_clock or negedge rst_n) begin
       if (!rst_n) begin
-        link_table[segment] <= SEG_W'((segment + 1) % SEGMENTS);
-      end else if (alloc_valid && alloc_address == SEG_W'(segment)) begin
-        link_table[segment] <= alloc_segment;
-      end else if (tail_write && free_tail == SEG_W'(segment)) begin
-        link_table[segment] <= tail_data;
-      end else if (second_write && second_address == SEG_W'(segment)) begin
-        link_table[segment] <= apply_head;
+        entry <= SEG_W'((segment + 1) % SEGMENTS);
+      end else begin
+        entry <= alloc_hit ? alloc_segment : table_data;
       end
     end
 
-    always_ff @(posedge gclk) begin
-      if (apply_commit && apply_head == SEG_W'(segment)) begin
-        head_index[segment] <= apply_index;
-      end
-    end
+    assign link_table[segment] = entry;
   end
 
   assign link_data = link_table[link_addr];
@@ -418,7 +430,6 @@ module mmrx_tracker
     logic last_grant;
     logic [SEG_W-1:0] head_after;
     logic [SEG_W-1:0] tail_after;
-    logic [INDEX_W-1:0] index_after;
     logic held_after;
     logic live;
     logic own_overrun;
@@ -452,7 +463,6 @@ module mmrx_tracker
                      || (gnt_valid[1] && gnt_last[1] && (gnt_ctx[1] == 4'(ctx)));
     assign head_after = chain_start ? free_head : frame_head[ctx];
     assign tail_after = new_segment ? free_head : frame_tail[ctx];
-    assign index_after = chain_start ? '0 : frame_index[ctx] + INDEX_W'(new_segment);
     assign held_after = (frame_held[ctx] || new_segment) && !last_grant;
 
     // drops
@@ -494,10 +504,8 @@ module mmrx_tracker
     always_ff @(posedge gclk or negedge rst_n) begin
       if (!rst_n) begin
         frame_tail[ctx] <= '0;
-        frame_index[ctx] <= '0;
       end else if (new_segment) begin
         frame_tail[ctx] <= free_head;
-        frame_index[ctx] <= index_after;
       end
     end
 
@@ -525,26 +533,46 @@ module mmrx_tracker
       end
     end
 
-    // closing record
-    always_ff @(posedge gclk or negedge rst_n) begin
-      if (!rst_n) begin
-        close_head[ctx] <= '0;
-        close_tail[ctx] <= '0;
-        close_index[ctx] <= '0;
-      end else if (last_grant) begin
-        close_head[ctx] <= head_after;
-        close_tail[ctx] <= tail_after;
-        close_index[ctx] <= index_after;
-      end
+    // closing record, data behind leaf gates
+    logic chain_clock;
+    logic end_clock;
+
+    mmrx_clock_gate u_chain_gate (
+      .clk     (gclk),
+      .enable  (last_grant),
+      .scan_en (scan_en),
+      .gclk    (chain_clock)
+    );
+
+    mmrx_clock_gate u_end_gate (
+      .clk     (gclk),
+      .enable  (end_accept),
+      .scan_en (scan_en),
+      .gclk    (end_clock)
+    );
+
+    logic [SEG_W-1:0] chain_head;
+    logic [SEG_W-1:0] chain_tail;
+    logic [LEN_W-1:0] end_length;
+    logic [VL_W-1:0]  end_vl;
+    logic             end_preempted;
+
+    always_ff @(posedge chain_clock) begin
+      chain_head <= head_after;
+      chain_tail <= tail_after;
     end
 
-    always_ff @(posedge gclk) begin
-      if (end_accept) begin
-        close_length[ctx] <= ev_length[LINK];
-        close_vl[ctx] <= ev_vl[LINK];
-        close_preempted[ctx] <= ev_preempted[LINK];
-      end
+    always_ff @(posedge end_clock) begin
+      end_length <= ev_length[LINK];
+      end_vl <= ev_vl[LINK];
+      end_preempted <= ev_preempted[LINK];
     end
+
+    assign close_head[ctx] = chain_head;
+    assign close_tail[ctx] = chain_tail;
+    assign close_length[ctx] = end_length;
+    assign close_vl[ctx] = end_vl;
+    assign close_preempted[ctx] = end_preempted;
 
     always_ff @(posedge gclk or negedge rst_n) begin
       if (!rst_n) begin
@@ -660,7 +688,8 @@ module mmrx_tracker
 
   assign unit_enable = (|ev_valid) | (|overrun_valid) | nobuf_valid | (|gnt_valid) | pol_done_valid
                      | refill_done | rel_valid | (|close_valid) | (|splice_pending) | (|kill_pending)
-                     | (|owed_valid) | (|cnt_valid) | apply_splice | apply_commit | release_valid | alloc_valid;
+                     | (|owed_valid) | (|cnt_valid) | apply_splice | apply_append | release_valid | alloc_valid
+                     | (counted_tail != free_tail);
 
   // invariants
   assert property (@(posedge clk) disable iff (!rst_n) free_count <= 8'(SEGMENTS));
@@ -671,8 +700,7 @@ module mmrx_tracker
   assert property (@(posedge clk) disable iff (!rst_n) gnt_valid[1] |-> !ctx_dead[gnt_ctx[1]]);
   assert property (@(posedge clk) disable iff (!rst_n) gnt_valid[0] |-> (gnt_slot[0] != 7'd1));
   assert property (@(posedge clk) disable iff (!rst_n) gnt_valid[1] |-> (gnt_slot[1] != 7'd1));
-  assert property (@(posedge clk) disable iff (!rst_n) !(alloc_valid && tail_write && alloc_address == free_tail));
-  assert property (@(posedge clk) disable iff (!rst_n) !(alloc_valid && second_write && alloc_address == second_address));
-  assert property (@(posedge clk) disable iff (!rst_n) !(tail_write && second_write && free_tail == second_address));
+  assert property (@(posedge clk) disable iff (!rst_n) !(alloc_valid && table_write && alloc_address == table_address));
+  assert property (@(posedge clk) disable iff (!rst_n) !(release_valid && (apply_splice || apply_append)));
 
 endmodule

@@ -147,21 +147,43 @@ module mmrx_wrpath
     end
   end
 
-  always_ff @(posedge gclk) begin
-    if (gnt_valid[0]) begin
-      ram_wr_row[0] <= {segment[0], gnt_slot[0][2:1]};
-      ram_wr_data[0] <= req_data[winner[0]];
-      ram_wr_mask[0] <= req_mask[winner[0]];
-    end
-  end
-
   // the overflow descriptor line takes bank 1 ahead of every link
-  always_ff @(posedge gclk) begin
-    if (bank1_load) begin
-      ram_wr_row[1] <= ovf_wr_valid ? ovf_wr_row : {segment[1], gnt_slot[1][2:1]};
-      ram_wr_data[1] <= ovf_wr_valid ? ovf_wr_data : req_data[winner[1]];
-      ram_wr_mask[1] <= req_mask[winner[1]] | {16{ovf_wr_valid}};
+  logic [1:0]             line_load;
+  logic [1:0][ROW_W-1:0]  row_next;
+  logic [1:0][127:0]      data_next;
+  logic [1:0][15:0]       mask_next;
+
+  assign line_load = {bank1_load, gnt_valid[0]};
+  assign row_next[0] = {segment[0], gnt_slot[0][2:1]};
+  assign row_next[1] = ovf_wr_valid ? ovf_wr_row : {segment[1], gnt_slot[1][2:1]};
+  assign data_next[0] = req_data[winner[0]];
+  assign data_next[1] = ovf_wr_valid ? ovf_wr_data : req_data[winner[1]];
+  assign mask_next[0] = req_mask[winner[0]];
+  assign mask_next[1] = req_mask[winner[1]] | {16{ovf_wr_valid}};
+
+  // line registers behind leaf gates
+  for (genvar bank = 0; bank < 2; bank++) begin : g_line
+    logic               line_clock;
+    logic [ROW_W-1:0]   row;
+    logic [127:0]       data;
+    logic [15:0]        mask;
+
+    mmrx_clock_gate u_line_gate (
+      .clk     (gclk),
+      .enable  (line_load[bank]),
+      .scan_en (scan_en),
+      .gclk    (line_clock)
+    );
+
+    always_ff @(posedge line_clock) begin
+      row <= row_next[bank];
+      data <= data_next[bank];
+      mask <= mask_next[bank];
     end
+
+    assign ram_wr_row[bank] = row;
+    assign ram_wr_data[bank] = data;
+    assign ram_wr_mask[bank] = mask;
   end
 
   // invariants
