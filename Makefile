@@ -15,7 +15,7 @@ SIGNOFF_CONFIG := signoff/mmrx.toml
 
 export THREADS
 
-.PHONY: all bench mutants coverage synth place signoff ci model early clean
+.PHONY: all bench mutants coverage signoff ci ci-function ci-flow clean
 
 all: place
 
@@ -34,3 +34,14 @@ coverage:
 
 clean:
 	rm -rf $(BUILD)/*
+
+# every landing: bench through the sign-off command, then the flow through placement
+ci: tools-check ci-function ci-flow
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci-function
+
+ci-flow: test-cells synth global-place place
+	$(MAKE) --no-print-directory equiv-layout LAYOUT_NETLIST=$(BUILD)/flow/6_global_place.v
+	$(MAKE) --no-print-directory layout-check layout-check-negative flow-check-negative
+	$(MAKE) --no-print-directory flow-early

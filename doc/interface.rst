@@ -141,8 +141,8 @@ preemptable frame, and the mCRC on every other fragment.
 
 The FCS is the Ethernet CRC-32 of the frame, sent least significant byte first. The mCRC of a
 fragment is the FCS value that the frame's bytes up to the end of that fragment would have,
-XORed with 0x0000FFFF and sent in the same byte order. The first fragment after an SMD-S has
-fragment count 0 on its successor, and the count rises by one, modulo 4, on every SMD-C.
+XORed with 0x0000FFFF and sent in the same byte order. The first SMD-C after an SMD-S carries
+fragment count 0, and each later SMD-C of the frame carries the next count, modulo 4.
 
 The frame length counts the frame's bytes from the destination address to the FCS, without SMD
 words and mCRCs. The FCS is stored and delivered. The VL ID is bytes 4 and 5 of the frame (the

@@ -426,6 +426,7 @@ module mmrx_rx
             crc_load = 1'b1;
             crc_next = saved_crc;
             preempted_next = 1'b1;
+            fragment_count_next = fragment_count + 2'd1;
           end else begin
             push_valid[1] = 1'b1;
             push_event[1] = {1'b0, EV_DROP, CNT_SMD};
@@ -517,7 +518,6 @@ module mmrx_rx
           end
         end else if (mcrc_good & ~packet_express) begin
           saved_load = 1'b1;
-          fragment_count_next = fragment_count + 2'd1;
           idle_ticks_next = 8'd0;
         end else begin
           push_valid[3] = 1'b1;
