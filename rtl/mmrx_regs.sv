@@ -196,8 +196,10 @@ module mmrx_regs
 
   // error counters: the two contexts of a link may count the same code in one cycle
   logic clear;
+  logic flush;
 
   assign clear = do_write & (word == ADDR_CLEAR);
+  assign flush = clear | !rst_n;
 
   for (genvar link = 0; link < LINKS; link++) begin : g_link
     for (genvar code = 0; code < COUNTERS; code++) begin : g_code
@@ -212,7 +214,7 @@ module mmrx_regs
       assign express_hit = cnt_valid[2 * link + 1] & (cnt_code[2 * link + 1] == 4'(code));
       assign counter[link][code] = count;
       assign sum = {1'b0, count} + {15'd0, preemptable_hit & express_hit, preemptable_hit ^ express_hit};
-      assign counter_load = clear | preemptable_hit | express_hit;
+      assign counter_load = flush | preemptable_hit | express_hit;
 
       mmrx_clock_gate u_gate (
         .clk     (gclk),
