@@ -49,7 +49,9 @@ module mmrx_descq
   logic [ENTRY_W-1:0]   selected [DQ_DEPTH];
 
   // unit clock gate
-  assign unit_enable = push | pop | ovf_valid | refill_busy;
+  // the clock runs during reset, so that a simulation started with the reset already low
+  // still clears the registers behind the gate
+  assign unit_enable = !rst_n | push | pop | ovf_valid | refill_busy;
 
   mmrx_clock_gate u_unit_gate (
     .clk     (clk),

@@ -92,7 +92,9 @@ module mmrx_rdpath
   logic                refill_clock;
 
   // unit clock gate
-  assign unit_enable = dq_valid | active | read_valid | skid_ready | fab_valid | refill_rd_req | refill_read | refill_rd_valid | rel_valid;
+  // the clock runs during reset, so that a simulation started with the reset already low
+  // still clears the registers behind the gate
+  assign unit_enable = !rst_n | dq_valid | active | read_valid | skid_ready | fab_valid | refill_rd_req | refill_read | refill_rd_valid | rel_valid;
 
   mmrx_clock_gate u_unit_gate (
     .clk     (clk),
@@ -318,7 +320,7 @@ module mmrx_rdpath
 
   mmrx_clock_gate u_output_gate (
     .clk     (gclk),
-    .enable  (output_load),
+    .enable  (output_load | !rst_n),
     .scan_en (scan_en),
     .gclk    (output_clock)
   );

@@ -119,7 +119,9 @@ module mmrx_rx
   logic       length_settle;
   logic       abandon_due;
 
-  assign unit_enable = accept | in_valid | tail_valid | length_settle | queue_valid | (suspended & (tick | reclaim | abandon_due));
+  // the clock runs during reset, so that a simulation started with the reset already low
+  // still clears the registers behind the gate
+  assign unit_enable = !rst_n | accept | in_valid | tail_valid | length_settle | queue_valid | (suspended & (tick | reclaim | abandon_due));
 
   mmrx_clock_gate u_gate (
     .clk     (clk),
@@ -132,7 +134,7 @@ module mmrx_rx
 
   mmrx_clock_gate u_in_gate (
     .clk     (gclk),
-    .enable  (accept),
+    .enable  (accept | !rst_n),
     .scan_en (scan_en),
     .gclk    (in_clk)
   );

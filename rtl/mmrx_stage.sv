@@ -54,7 +54,9 @@ module mmrx_stage
   logic gclk;
   logic unit_enable;
 
-  assign unit_enable = word_valid | ev_valid | kill_valid | full_valid | side_valid | (|flush) | overrun_valid;
+  // the clock runs during reset, so that a simulation started with the reset already low
+  // still clears the registers behind the gate
+  assign unit_enable = !rst_n | word_valid | ev_valid | kill_valid | full_valid | side_valid | (|flush) | overrun_valid;
 
   mmrx_clock_gate u_gate (
     .clk     (clk),
@@ -231,7 +233,7 @@ module mmrx_stage
 
   mmrx_clock_gate u_full_gate (
     .clk     (gclk),
-    .enable  (full_load),
+    .enable  (full_load | !rst_n),
     .scan_en (scan_en),
     .gclk    (full_clk)
   );
