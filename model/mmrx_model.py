@@ -652,7 +652,16 @@ def check_case(case):
 
 
 def export_case(case, out):
-    """Write a case as plain lines for a testbench to read with $fscanf."""
+    """Write a case as plain lines for a testbench to read with $fscanf.
+
+    Stimulus lines come in order: config, table (a window write before
+    traffic), at (wait for that tick, counted from the table writes), ticks,
+    word (link sop eop err bytes data), gap (the mPacket on that link ends),
+    window_write, window_read and drain.  Expected lines follow: frame (link,
+    express, descriptor, bytes) in commit order, which binds only within one
+    link and class, read (configuration and the account credited to the
+    read's tick) and counter (link, code, value).
+    """
     frames = case_frames(case)
     config = case.get("config", {})
     out.write(f"config abandon_ticks {config.get('abandon_ticks', DEFAULT_ABANDON_TICKS)}\n")
