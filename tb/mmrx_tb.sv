@@ -1,0 +1,2101 @@
+`timescale 1ns/1ps
+
+module mmrx_tb;
+  import mmrx_tb_pkg::*;
+
+  // clocks and resets
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic presetn = 1'b0;
+  real period_ns = 12.8;
+  longint cycle = 0;
+
+  // link ports
+  logic [7:0] rx_valid = '0;
+  logic [7:0] rx_sop = '0;
+  logic [7:0] rx_eop = '0;
+  logic [7:0] rx_err = '0;
+  logic [1:0] rx_bytes [8];
+  logic [31:0] rx_data [8];
+
+  // fabric port
+  logic fab_valid;
+  logic fab_sop;
+  logic fab_eop;
+  logic fab_ready = 1'b1;
+  logic [127:0] fab_data;
+  logic [3:0] fab_bytes;
+  logic [31:0] fab_desc;
+
+  // apb
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
+  logic apb_pwrite = 1'b0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+
+  logic [8:0] scan_out;
+
+  mmrx dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .pclk        (pclk),
+    .presetn     (presetn),
+    .rx0_valid   (rx_valid[0]),
+    .rx0_sop     (rx_sop[0]),
+    .rx0_eop     (rx_eop[0]),
+    .rx0_err     (rx_err[0]),
+    .rx0_bytes   (rx_bytes[0]),
+    .rx0_data    (rx_data[0]),
+    .rx1_valid   (rx_valid[1]),
+    .rx1_sop     (rx_sop[1]),
+    .rx1_eop     (rx_eop[1]),
+    .rx1_err     (rx_err[1]),
+    .rx1_bytes   (rx_bytes[1]),
+    .rx1_data    (rx_data[1]),
+    .rx2_valid   (rx_valid[2]),
+    .rx2_sop     (rx_sop[2]),
+    .rx2_eop     (rx_eop[2]),
+    .rx2_err     (rx_err[2]),
+    .rx2_bytes   (rx_bytes[2]),
+    .rx2_data    (rx_data[2]),
+    .rx3_valid   (rx_valid[3]),
+    .rx3_sop     (rx_sop[3]),
+    .rx3_eop     (rx_eop[3]),
+    .rx3_err     (rx_err[3]),
+    .rx3_bytes   (rx_bytes[3]),
+    .rx3_data    (rx_data[3]),
+    .rx4_valid   (rx_valid[4]),
+    .rx4_sop     (rx_sop[4]),
+    .rx4_eop     (rx_eop[4]),
+    .rx4_err     (rx_err[4]),
+    .rx4_bytes   (rx_bytes[4]),
+    .rx4_data    (rx_data[4]),
+    .rx5_valid   (rx_valid[5]),
+    .rx5_sop     (rx_sop[5]),
+    .rx5_eop     (rx_eop[5]),
+    .rx5_err     (rx_err[5]),
+    .rx5_bytes   (rx_bytes[5]),
+    .rx5_data    (rx_data[5]),
+    .rx6_valid   (rx_valid[6]),
+    .rx6_sop     (rx_sop[6]),
+    .rx6_eop     (rx_eop[6]),
+    .rx6_err     (rx_err[6]),
+    .rx6_bytes   (rx_bytes[6]),
+    .rx6_data    (rx_data[6]),
+    .rx7_valid   (rx_valid[7]),
+    .rx7_sop     (rx_sop[7]),
+    .rx7_eop     (rx_eop[7]),
+    .rx7_err     (rx_err[7]),
+    .rx7_bytes   (rx_bytes[7]),
+    .rx7_data    (rx_data[7]),
+    .fab_valid   (fab_valid),
+    .fab_sop     (fab_sop),
+    .fab_eop     (fab_eop),
+    .fab_ready   (fab_ready),
+    .fab_data    (fab_data),
+    .fab_bytes   (fab_bytes),
+    .fab_desc    (fab_desc),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .scan_en     (1'b0),
+    .test_mode   (1'b0),
+    .scan_in     (9'd0),
+    .scan_out    (scan_out)
+  );
+
+  // run control
+  string test_name = "";
+  longint watchdog_cycles = 200000;
+  bit failed = 1'b0;
+
+  function automatic void fail(string reason);
+    if (!failed) begin
+      $display("BENCH FAIL %s (test %s, cycle %0d)", reason, test_name, cycle);
+    end
+    failed = 1'b1;
+    $finish;
+  endfunction
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    forever begin
+      #12.5;
+      pclk = ~pclk;
+    end
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (cycle > watchdog_cycles) begin
+      fail("watchdog expired");
+    end
+  end
+
+  // link drivers
+
+  typedef struct {
+    bit valid;
+    bit sop;
+    bit eop;
+    bit err;
+    bit [1:0] bytes;
+    bit [31:0] data;
+    int id;
+  } slot_t;
+
+  slot_t link_q [8][$];
+  bit links_go = 1'b0;
+  bit pace_fast [8];
+  int word_phase [8];
+  int gap_phase [8];
+  int frame_number [8];
+
+  initial begin
+    for (int l = 0; l < 8; l++) begin
+      rx_bytes[l] = 2'd0;
+      rx_data[l] = 32'd0;
+      pace_fast[l] = 1'b0;
+      word_phase[l] = 0;
+      gap_phase[l] = 0;
+      frame_number[l] = 0;
+    end
+  end
+
+  always @(negedge clk) begin
+    for (int l = 0; l < 8; l++) begin
+      if (links_go && link_q[l].size() > 0) begin
+        slot_t s;
+        s = link_q[l].pop_front();
+        rx_valid[l] <= s.valid;
+        rx_sop[l] <= s.sop;
+        rx_eop[l] <= s.eop;
+        rx_err[l] <= s.err;
+        if (s.valid) begin
+          rx_bytes[l] <= s.bytes;
+          rx_data[l] <= s.data;
+        end
+        if (s.id >= 0) begin
+          frames[s.id].last_word_cycle = cycle;
+        end
+      end else begin
+        rx_valid[l] <= 1'b0;
+        rx_sop[l] <= 1'b0;
+        rx_eop[l] <= 1'b0;
+        rx_err[l] <= 1'b0;
+      end
+    end
+  end
+
+  // link contract
+  bit gap_open [8];
+  int gap_count [8];
+  bit [7:0] valid_last = '0;
+
+  always @(posedge clk) begin
+    for (int l = 0; l < 8; l++) begin
+      if (rx_valid[l] && valid_last[l]) begin
+        fail($sformatf("link %0d contract: words in consecutive cycles", l));
+      end
+      if (rx_valid[l] && rx_sop[l] && gap_open[l] && gap_count[l] < 8) begin
+        fail($sformatf("link %0d contract: sop %0d idle cycles after eop", l, gap_count[l]));
+      end
+      if (rx_valid[l]) begin
+        gap_open[l] = rx_eop[l];
+        gap_count[l] = 0;
+      end else begin
+        gap_count[l] = gap_count[l] + 1;
+      end
+    end
+    valid_last = rx_valid;
+  end
+
+  function automatic void push_idle(int link, int count);
+    slot_t s;
+    s.valid = 1'b0;
+    s.sop = 1'b0;
+    s.eop = 1'b0;
+    s.err = 1'b0;
+    s.bytes = 2'd0;
+    s.data = 32'd0;
+    s.id = -1;
+    for (int i = 0; i < count; i++) begin
+      link_q[link].push_back(s);
+    end
+  endfunction
+
+  function automatic int word_gap(int link);
+    if (pace_fast[link]) begin
+      return 1;
+    end
+    word_phase[link] = word_phase[link] + 1;
+    return (word_phase[link] % 2 == 1) ? 1 : 2;
+  endfunction
+
+  function automatic int packet_gap(int link);
+    if (pace_fast[link]) begin
+      return 8;
+    end
+    gap_phase[link] = gap_phase[link] + 1;
+    return (gap_phase[link] % 2 == 1) ? 12 : 13;
+  endfunction
+
+  // one mPacket: the smd word, then the payload bytes; open leaves out the eop
+  function automatic void push_mpacket(int link, bit [7:0] smd, bit [7:0] code, bit [7:0] payload [$],
+                                       int err_word = -1, int end_id = -1, bit open = 1'b0);
+    int count = payload.size();
+    int words = 1 + (count + 3) / 4;
+    for (int w = 0; w < words; w++) begin
+      slot_t s;
+      s.valid = 1'b1;
+      s.sop = (w == 0);
+      s.eop = (w == words - 1) && !open;
+      s.err = (w == err_word);
+      s.bytes = 2'd0;
+      s.id = -1;
+      if (w == 0) begin
+        s.data = {8'($urandom), 8'($urandom), code, smd};
+      end else begin
+        for (int b = 0; b < 4; b++) begin
+          int index = (w - 1) * 4 + b;
+          s.data[8 * b +: 8] = (index < count) ? payload[index] : 8'($urandom);
+        end
+      end
+      if (s.eop) begin
+        s.bytes = (count == 0) ? 2'd0 : 2'((count - 1) % 4);
+        s.id = end_id;
+      end
+      link_q[link].push_back(s);
+      if (w < words - 1) begin
+        push_idle(link, word_gap(link));
+      end
+    end
+    if (!open) begin
+      push_idle(link, packet_gap(link));
+    end
+  endfunction
+
+  // pad every link to the same queue length and pace phase, so that they run in lock step
+  function automatic void align_links();
+    int longest = 0;
+    for (int l = 0; l < 8; l++) begin
+      if (link_q[l].size() > longest) begin
+        longest = link_q[l].size();
+      end
+    end
+    for (int l = 0; l < 8; l++) begin
+      push_idle(l, longest - link_q[l].size());
+      word_phase[l] = 0;
+      gap_phase[l] = 0;
+    end
+  endfunction
+
+  task automatic wait_links_empty();
+      bit busy = 1'b1;
+    while (busy) begin
+      @(posedge clk);
+      busy = 1'b0;
+      for (int l = 0; l < 8; l++) begin
+        if (link_q[l].size() > 0) begin
+          busy = 1'b1;
+        end
+      end
+    end
+    repeat (4) @(posedge clk);
+  endtask
+
+  // frames and expectations
+
+  Frame frames [$];
+  int expect_q [16][$];
+  int must_pending = 0;
+  int delivered [8];
+  int missing [8];
+  int exp_count [8][CODES];
+  bit [CODES-1:0] may_codes = '0;
+  int vl_pool [$];
+  int vl_uses [int];
+
+  initial begin
+    for (int l = 0; l < 8; l++) begin
+      delivered[l] = 0;
+      missing[l] = 0;
+      for (int c = 0; c < CODES; c++) begin
+        exp_count[l][c] = 0;
+      end
+    end
+  end
+
+  function automatic void add_count(int link, int code, int amount = 1);
+    exp_count[link][code] = exp_count[link][code] + amount;
+  endfunction
+
+  // pick a programmed VL with credit left (a generous entry holds 15 frames)
+  function automatic int pick_vl();
+    int open [$];
+    foreach (vl_pool[i]) begin
+      if (vl_uses[vl_pool[i]] < 15) begin
+        open.push_back(vl_pool[i]);
+        if (open.size() == 4) begin
+          break;
+        end
+      end
+    end
+    if (open.size() == 0) begin
+      fail("bench VL pool exhausted");
+      return 0;
+    end
+    begin
+      int vl = open[$urandom_range(open.size() - 1, 0)];
+      vl_uses[vl] = vl_uses[vl] + 1;
+      return vl;
+    end
+  endfunction
+
+  function automatic void choose_pool(int size);
+    int all [$];
+    vl_pool.delete();
+    for (int v = 0; v < 512; v++) begin
+      all.push_back(v);
+    end
+    all.shuffle();
+    for (int i = 0; i < size; i++) begin
+      vl_pool.push_back(all[i]);
+      vl_uses[all[i]] = 0;
+    end
+  endfunction
+
+  function automatic Frame make_frame(int link, bit express, int length, fate_t fate = MUST, int vl = -1);
+    Frame f = new;
+    bit [31:0] crc;
+    f.id = frames.size();
+    f.link = link;
+    f.express = express;
+    f.preempted = 1'b0;
+    f.fate = fate;
+    f.group = 0;
+    f.delivered = 1'b0;
+    f.last_word_cycle = -1;
+    f.vl = (vl < 0) ? pick_vl() : vl;
+    for (int i = 0; i < length - 4; i++) begin
+      bit [7:0] value;
+      case (i)
+        0: value = 8'h03;
+        1, 2, 3: value = 8'h00;
+        4: value = f.vl[15:8];
+        5: value = f.vl[7:0];
+        6: value = 8'h02;
+        7: value = 8'(link);
+        8, 9, 10, 11: value = f.id[8 * (i - 8) +: 8];
+        12: value = 8'h08;
+        13: value = 8'h00;
+        default: value = 8'($urandom);
+      endcase
+      f.data.push_back(value);
+    end
+    crc = ~f.crc_register(f.data.size());
+    for (int b = 0; b < 4; b++) begin
+      f.data.push_back(crc[8 * b +: 8]);
+    end
+    frames.push_back(f);
+    if (fate != NEVER) begin
+      expect_q[link * 2 + int'(express)].push_back(f.id);
+    end
+    if (fate == MUST) begin
+      must_pending++;
+    end
+    return f;
+  endfunction
+
+  function automatic bit [7:0] next_smd_s(int link);
+    bit [7:0] smd = SMD_S[frame_number[link]];
+    frame_number[link] = (frame_number[link] + 1) % 4;
+    return smd;
+  endfunction
+
+  function automatic void bytes_of(Frame f, int first, int last, ref bit [7:0] out [$]);
+    out.delete();
+    for (int i = first; i < last; i++) begin
+      out.push_back(f.data[i]);
+    end
+  endfunction
+
+  function automatic void send_frame(Frame f, int err_word = -1);
+    bit [7:0] smd = f.express ? SMD_E : next_smd_s(f.link);
+    push_mpacket(f.link, smd, 8'($urandom), f.data, err_word, f.id);
+  endfunction
+
+  function automatic void append_mcrc(Frame f, int count, ref bit [7:0] out [$]);
+    bit [31:0] mcrc = ~f.crc_register(count) ^ 32'h0000FFFF;
+    for (int b = 0; b < 4; b++) begin
+      out.push_back(mcrc[8 * b +: 8]);
+    end
+  endfunction
+
+  function automatic void start_preemptable(Frame f, int cuts [$]);
+    f.number = frame_number[f.link];
+    void'(next_smd_s(f.link));
+    f.preempted = (cuts.size() > 0);
+  endfunction
+
+  // fragment index of a preemptable frame that ends at the given byte offsets; error variants
+  // take another fragment count code or frame number, a damaged mCRC or rx_err on a word
+  function automatic void send_fragment(Frame f, int cuts [$], int index, int err_word = -1,
+                                        int code_value = -1, int number_value = -1, bit bad_mcrc = 1'b0);
+    bit [7:0] payload [$];
+    bit final_fragment = (index == cuts.size());
+    int start = (index == 0) ? 0 : cuts[index - 1];
+    int stop = final_fragment ? f.data.size() : cuts[index];
+    int number = (number_value >= 0) ? number_value : f.number;
+    bit [7:0] code = (code_value >= 0) ? 8'(code_value) : SMD_S[(index + 3) % 4];
+    bytes_of(f, start, stop, payload);
+    if (!final_fragment) begin
+      append_mcrc(f, stop, payload);
+      if (bad_mcrc) begin
+        payload[payload.size() - 2] = payload[payload.size() - 2] ^ 8'h10;
+      end
+    end
+    if (index == 0) begin
+      push_mpacket(f.link, SMD_S[number], 8'($urandom), payload, err_word, -1);
+    end else begin
+      push_mpacket(f.link, SMD_C[number], code, payload, err_word, final_fragment ? f.id : -1);
+    end
+  endfunction
+
+  // a whole preempted frame with express frames between its fragments
+  function automatic void send_fragments(Frame f, int cuts [$], int express_between = 1, int filler_length = 0);
+    start_preemptable(f, cuts);
+    for (int i = 0; i <= cuts.size(); i++) begin
+      send_fragment(f, cuts, i);
+      if (i < cuts.size()) begin
+        for (int e = 0; e < express_between; e++) begin
+          int length = (filler_length > 0) ? filler_length : $urandom_range(100, 64);
+          send_frame(make_frame(f.link, 1'b1, length));
+        end
+      end
+    end
+  endfunction
+
+  function automatic void random_cuts(int length, int pieces, ref int cuts [$]);
+    int piece = length / pieces;
+    cuts.delete();
+    for (int i = 1; i < pieces; i++) begin
+      cuts.push_back(i * piece + $urandom_range(piece / 4, 0) - piece / 8);
+    end
+  endfunction
+
+  function automatic int random_length();
+    int pick = $urandom_range(99, 0);
+    if (pick < 40) begin
+      return $urandom_range(128, 64);
+    end else if (pick < 80) begin
+      return $urandom_range(600, 129);
+    end
+    return $urandom_range(1518, 601);
+  endfunction
+
+  // one frame of ordinary traffic: express, whole preemptable, or preempted
+  function automatic void send_traffic(int link, int length, int express_percent, int preempt_percent);
+    bit express = ($urandom_range(99, 0) < express_percent);
+    Frame f = make_frame(link, express, length);
+    if (!express && length >= 128 && $urandom_range(99, 0) < preempt_percent) begin
+      int cuts [$];
+      random_cuts(length, $urandom_range(4, 2), cuts);
+      send_fragments(f, cuts, $urandom_range(2, 0));
+    end else begin
+      send_frame(f);
+    end
+  endfunction
+
+  // fabric port
+
+  typedef enum int {READY_HIGH, READY_LOW, READY_RANDOM} ready_mode_t;
+  ready_mode_t ready_mode = READY_HIGH;
+  int ready_percent = 50;
+  int ready_hold = 0;
+
+  always @(negedge clk) begin
+    case (ready_mode)
+      READY_HIGH: fab_ready <= 1'b1;
+      READY_LOW: fab_ready <= 1'b0;
+      default: begin
+        if (ready_hold > 0) begin
+          ready_hold = ready_hold - 1;
+        end else begin
+          fab_ready <= ($urandom_range(99, 0) < ready_percent);
+          ready_hold = ($urandom_range(9, 0) == 0) ? $urandom_range(60, 1) : 0;
+        end
+      end
+    endcase
+  end
+
+  bit monitor_on = 1'b0;
+  bit fabric_quiet = 1'b0;
+  bit in_frame = 1'b0;
+  bit held = 1'b0;
+  bit [127:0] held_data;
+  bit [3:0] held_bytes;
+  bit [31:0] held_desc;
+  bit held_sop;
+  bit held_eop;
+  bit [31:0] frame_desc;
+  bit [7:0] frame_bytes [$];
+  longint beats = 0;
+  bit measure_latency = 1'b0;
+  longint latency_max = -1;
+  int latency_count = 0;
+
+  always @(posedge clk) begin
+    if (monitor_on) begin
+      if (fabric_quiet && fab_valid) begin
+        fail("fab_valid high while the core is in reset or initialization");
+      end
+      if (held) begin
+        if (!fab_valid) begin
+          fail("fab_valid fell while fab_ready was low");
+        end else if (fab_data != held_data || fab_bytes != held_bytes || fab_desc != held_desc
+                     || fab_sop != held_sop || fab_eop != held_eop) begin
+          fail("held beat changed while fab_ready was low");
+        end
+      end
+      if (fab_valid && fab_sop && !held && measure_latency) begin
+        take_latency();
+      end
+      held = fab_valid && !fab_ready;
+      held_data = fab_data;
+      held_bytes = fab_bytes;
+      held_desc = fab_desc;
+      held_sop = fab_sop;
+      held_eop = fab_eop;
+      if (fab_valid && fab_ready) begin
+        take_beat();
+      end
+    end
+  end
+
+  function automatic void take_latency();
+    int id = int'(fab_data[95:64]);
+    if (id >= 0 && id < frames.size() && frames[id].last_word_cycle >= 0) begin
+      longint latency = cycle - frames[id].last_word_cycle;
+      if (latency > latency_max) begin
+        latency_max = latency;
+      end
+      latency_count++;
+    end
+  endfunction
+
+  function automatic void take_beat();
+    int count;
+    if (!in_frame) begin
+      if (!fab_sop) begin
+        fail("beat without sop outside a frame");
+      end
+      in_frame = 1'b1;
+      frame_desc = fab_desc;
+      frame_bytes.delete();
+    end else begin
+      if (fab_sop) begin
+        fail("sop inside a frame");
+      end
+      if (fab_desc != frame_desc) begin
+        fail($sformatf("fab_desc changed within a frame: %h then %h", frame_desc, fab_desc));
+      end
+    end
+    if (!fab_eop && fab_bytes != 4'd15) begin
+      fail($sformatf("fab_bytes %0d on a beat that is not the last", fab_bytes));
+    end
+    count = fab_eop ? int'(fab_bytes) + 1 : 16;
+    for (int b = 0; b < count; b++) begin
+      frame_bytes.push_back(fab_data[8 * b +: 8]);
+    end
+    beats++;
+    if (fab_eop) begin
+      in_frame = 1'b0;
+      check_frame();
+    end
+  endfunction
+
+  function automatic void check_frame();
+    int length = frame_bytes.size();
+    int id;
+    int context_index;
+    Frame f;
+    if (length < 12) begin
+      fail($sformatf("frame of %0d bytes delivered", length));
+      return;
+    end
+    id = {frame_bytes[11], frame_bytes[10], frame_bytes[9], frame_bytes[8]};
+    if (id < 0 || id >= frames.size()) begin
+      fail($sformatf("unknown frame delivered (descriptor %h)", frame_desc));
+      return;
+    end
+    f = frames[id];
+    if (f.fate == NEVER) begin
+      fail($sformatf("frame %0d (link %0d) should have been dropped but was delivered", id, f.link));
+    end
+    if (f.delivered) begin
+      fail($sformatf("frame %0d delivered twice", id));
+    end
+    if (frame_desc != f.descriptor()) begin
+      fail($sformatf("frame %0d descriptor %h, expected %h", id, frame_desc, f.descriptor()));
+    end
+    if (length != f.length()) begin
+      fail($sformatf("frame %0d has %0d bytes, expected %0d", id, length, f.length()));
+    end
+    for (int i = 0; i < length; i++) begin
+      if (frame_bytes[i] != f.data[i]) begin
+        fail($sformatf("frame %0d byte %0d is %h, expected %h", id, i, frame_bytes[i], f.data[i]));
+        break;
+      end
+    end
+    context_index = f.link * 2 + int'(f.express);
+    while (expect_q[context_index].size() > 0 && expect_q[context_index][0] != id) begin
+      Frame skipped = frames[expect_q[context_index][0]];
+      if (skipped.fate == MUST) begin
+        fail($sformatf("frame %0d (link %0d, %s) lost or overtaken by frame %0d", skipped.id, skipped.link,
+                       skipped.express ? "express" : "preemptable", id));
+      end
+      missing[skipped.link]++;
+      void'(expect_q[context_index].pop_front());
+    end
+    if (expect_q[context_index].size() == 0) begin
+      fail($sformatf("frame %0d (link %0d) delivered out of order", id, f.link));
+      return;
+    end
+    void'(expect_q[context_index].pop_front());
+    f.delivered = 1'b1;
+    delivered[f.link]++;
+    if (f.fate == MUST) begin
+      must_pending--;
+    end
+  endfunction
+
+  task automatic wait_delivered(int timeout);
+      int waited = 0;
+    while (must_pending > 0 || in_frame) begin
+      @(posedge clk);
+      waited++;
+      if (waited > timeout) begin
+        report_pending();
+        fail($sformatf("%0d frames not delivered", must_pending));
+      end
+    end
+  endtask
+
+  function automatic void report_pending();
+    for (int c = 0; c < 16; c++) begin
+      if (expect_q[c].size() > 0) begin
+        Frame f = frames[expect_q[c][0]];
+        $display("pending: link %0d %s frame %0d of %0d bytes, %0d more behind it", f.link,
+                 f.express ? "express" : "preemptable", f.id, f.length(), expect_q[c].size() - 1);
+      end
+    end
+  endfunction
+
+  // apb master
+
+  longint pcycle = 0;
+  always @(posedge pclk) begin
+    pcycle <= pcycle + 1;
+  end
+
+  // one process drives the bus, so that callers stay small
+  typedef enum int {APB_FULL, APB_START, APB_FINISH, APB_ABORT} apb_op_t;
+  apb_op_t apb_op = APB_FULL;
+  bit apb_busy = 1'b0;
+  bit apb_op_write;
+  bit [11:0] apb_op_address;
+  bit [31:0] apb_op_wdata;
+  bit [31:0] apb_op_rdata;
+  bit apb_op_error;
+
+  initial begin
+    forever begin
+      wait (apb_busy);
+      if (apb_op == APB_ABORT) begin
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+      end
+      if (apb_op == APB_FULL || apb_op == APB_START) begin
+        @(negedge pclk);
+        apb_psel = 1'b1;
+        apb_penable = 1'b0;
+        apb_pwrite = apb_op_write;
+        apb_paddr = apb_op_address;
+        apb_pwdata = apb_op_wdata;
+        @(negedge pclk);
+        apb_penable = 1'b1;
+      end
+      if (apb_op == APB_FULL || apb_op == APB_FINISH) begin
+        int waited = 0;
+        forever begin
+          @(posedge pclk);
+          if (apb_pready) begin
+            break;
+          end
+          waited++;
+          if (waited > 8000) begin
+            fail($sformatf("apb access to %h never completed", apb_paddr));
+          end
+        end
+        apb_op_rdata = apb_prdata;
+        apb_op_error = apb_pslverr;
+        @(negedge pclk);
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+      end
+      apb_busy = 1'b0;
+    end
+  end
+
+  task automatic apb_call(apb_op_t op, bit write = 1'b0, bit [11:0] address = '0, bit [31:0] wdata = '0);
+    apb_op = op;
+    apb_op_write = write;
+    apb_op_address = address;
+    apb_op_wdata = wdata;
+    apb_busy = 1'b1;
+    wait (!apb_busy);
+  endtask
+
+  task automatic apb_start(bit write, bit [11:0] address, bit [31:0] wdata);
+    apb_call(APB_START, write, address, wdata);
+  endtask
+
+  task automatic apb_finish(output bit [31:0] rdata, output bit error);
+    apb_call(APB_FINISH);
+    rdata = apb_op_rdata;
+    error = apb_op_error;
+  endtask
+
+  task automatic apb_access(bit write, bit [11:0] address, bit [31:0] wdata, output bit [31:0] rdata,
+                            output bit error);
+    apb_call(APB_FULL, write, address, wdata);
+    rdata = apb_op_rdata;
+    error = apb_op_error;
+  endtask
+
+  task automatic apb_write(bit [11:0] address, bit [31:0] wdata);
+      bit [31:0] rdata;
+    bit error;
+    apb_access(1'b1, address, wdata, rdata, error);
+    if (error) begin
+      fail($sformatf("apb write to %h answered pslverr", address));
+    end
+  endtask
+
+  task automatic apb_read(bit [11:0] address, output bit [31:0] rdata);
+      bit error;
+    apb_access(1'b0, address, 32'd0, rdata, error);
+    if (error) begin
+      fail($sformatf("apb read of %h answered pslverr", address));
+    end
+  endtask
+
+  task automatic apb_expect(bit [11:0] address, bit [31:0] value, bit [31:0] mask = 32'hFFFFFFFF);
+      bit [31:0] rdata;
+    apb_read(address, rdata);
+    if ((rdata & mask) != (value & mask)) begin
+      fail($sformatf("register %h reads %h, expected %h", address, rdata, value));
+    end
+  endtask
+
+  task automatic apb_expect_error(bit write, bit [11:0] address);
+      bit [31:0] rdata;
+    bit error;
+    apb_access(write, address, 32'hA5A5A5A5, rdata, error);
+    if (!error) begin
+      fail($sformatf("apb %s of %h answered without pslverr", write ? "write" : "read", address));
+    end
+    if (!write && rdata != 32'd0) begin
+      fail($sformatf("refused read of %h returned %h", address, rdata));
+    end
+  endtask
+
+  function automatic bit [11:0] counter_address(int link, int code);
+    return REG_COUNTERS + 12'(link * 'h40 + code * 4);
+  endfunction
+
+  // policer table
+
+  function automatic bit [63:0] table_entry(bit enable, int bag, int maximum, int cap);
+    return {24'd0, 12'd0, 12'(cap), 12'(maximum), 3'(bag), enable};
+  endfunction
+
+  task automatic table_idle();
+      bit [31:0] rdata;
+    for (int tries = 0; tries < 50; tries++) begin
+      apb_read(REG_TABLE_COMMAND, rdata);
+      if (!rdata[0]) begin
+        return;
+      end
+    end
+    fail("TABLE_COMMAND stays busy");
+  endtask
+
+  task automatic table_write(int index, bit [63:0] entry);
+      apb_write(REG_TABLE_INDEX, 32'(index));
+    apb_write(REG_TABLE_DATA0, entry[31:0]);
+    apb_write(REG_TABLE_DATA1, entry[63:32]);
+    apb_write(REG_TABLE_COMMAND, 32'd2);
+    table_idle();
+  endtask
+
+  task automatic table_read(int index, output bit [63:0] entry);
+      bit [31:0] low;
+    bit [31:0] high;
+    apb_write(REG_TABLE_INDEX, 32'(index));
+    apb_write(REG_TABLE_COMMAND, 32'd1);
+    table_idle();
+    apb_read(REG_TABLE_DATA0, low);
+    apb_read(REG_TABLE_DATA1, high);
+    entry = {high, low};
+  endtask
+
+  // every VL that the generated traffic uses gets BAG 1 ms, 1,518 bytes and a cap of 16 frames
+  task automatic program_used_vls();
+      bit [63:0] entry = table_entry(1'b1, 0, 1518, 4095);
+    apb_write(REG_TABLE_DATA0, entry[31:0]);
+    apb_write(REG_TABLE_DATA1, entry[63:32]);
+    foreach (vl_uses[vl]) begin
+      if (vl_uses[vl] > 0) begin
+        apb_write(REG_TABLE_INDEX, 32'(vl));
+        apb_write(REG_TABLE_COMMAND, 32'd2);
+        table_idle();
+      end
+    end
+  endtask
+
+  // reset, initialization and end of run
+
+  task automatic reset_block();
+      bit [31:0] status;
+    monitor_on = 1'b0;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    repeat (10) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    monitor_on = 1'b1;
+    apb_read(REG_STATUS, status);
+    if (status != 32'h00008001) begin
+      fail($sformatf("STATUS after initialization is %h", status));
+    end
+  endtask
+
+  task automatic check_idle_status();
+      bit [31:0] status;
+    for (int tries = 0; tries < 40; tries++) begin
+      apb_read(REG_STATUS, status);
+      if (status == 32'h00008001) begin
+        return;
+      end
+    end
+    fail($sformatf("STATUS %h at the end: %0d free segments, %0d overflow frames, %0d queued", status,
+                   status[15:8], status[23:16], status[29:24]));
+  endtask
+
+  task automatic check_counters();
+      for (int l = 0; l < 8; l++) begin
+      int may_total = 0;
+      for (int c = 0; c < CODES; c++) begin
+        bit [31:0] value;
+        int expected = (c == CNT_ACCEPT) ? delivered[l] : exp_count[l][c];
+        apb_read(counter_address(l, c), value);
+        if (may_codes[c]) begin
+          may_total += int'(value) - expected;
+          if (int'(value) < expected) begin
+            fail($sformatf("link %0d counter %0d is %0d, expected at least %0d", l, c, value, expected));
+          end
+        end else if (value != 32'(expected > 'hFFFF ? 'hFFFF : expected)) begin
+          fail($sformatf("link %0d counter %0d is %0d, expected %0d", l, c, value, expected));
+        end
+      end
+      if (may_total != missing[l]) begin
+        fail($sformatf("link %0d lost %0d frames but its drop counters add %0d", l, missing[l], may_total));
+      end
+    end
+  endtask
+
+  task automatic finish_run();
+      wait_links_empty();
+    wait_delivered(60000);
+    repeat (300) @(posedge clk);
+    if (in_frame) begin
+      fail("frame still open at the end");
+    end
+    check_idle_status();
+    for (int c = 0; c < 16; c++) begin
+      while (expect_q[c].size() > 0) begin
+        Frame f = frames[expect_q[c].pop_front()];
+        missing[f.link]++;
+      end
+    end
+    check_counters();
+    if (!failed) begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  endtask
+
+  // runs
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    case (test_name)
+      "workload": test_workload();
+      "idle": test_idle();
+      "latency": test_latency();
+      "saturate": test_saturate();
+      "errors": test_errors();
+      "exhaust": test_exhaust();
+      "backpressure": test_backpressure();
+      "queue": test_queue();
+      "policer": test_policer();
+      "apb": test_apb();
+      "reset": test_reset();
+      "preempt": test_preempt();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+  end
+
+  // common steps
+
+  task automatic program_pool();
+      foreach (vl_pool[i]) begin
+      vl_uses[vl_pool[i]] = 1;
+    end
+    program_used_vls();
+    foreach (vl_pool[i]) begin
+      vl_uses[vl_pool[i]] = 0;
+    end
+  endtask
+
+  task automatic start_links(int pool_size, bit fast);
+      choose_pool(pool_size);
+    program_pool();
+    for (int l = 0; l < 8; l++) begin
+      pace_fast[l] = fast;
+    end
+    links_go = 1'b1;
+  endtask
+
+  task automatic go_links(bit fast);
+      program_used_vls();
+    for (int l = 0; l < 8; l++) begin
+      pace_fast[l] = fast;
+    end
+    @(negedge clk);
+    links_go = 1'b1;
+  endtask
+
+  function automatic void forget_expectations();
+    for (int c = 0; c < 16; c++) begin
+      expect_q[c].delete();
+    end
+    must_pending = 0;
+    in_frame = 1'b0;
+    for (int l = 0; l < 8; l++) begin
+      delivered[l] = 0;
+      missing[l] = 0;
+      for (int c = 0; c < CODES; c++) begin
+        exp_count[l][c] = 0;
+      end
+    end
+  endfunction
+
+  function automatic void flush_links();
+    for (int l = 0; l < 8; l++) begin
+      link_q[l].delete();
+      push_idle(l, 10);
+    end
+  endfunction
+
+  function automatic void print_figure(string name, real value, int decimals = 0);
+    if (decimals == 0) begin
+      $display("FIGURE %s %0d", name, longint'(value));
+    end else begin
+      $display("FIGURE %s %.3f", name, value);
+    end
+  endfunction
+
+  // workload: eight links at 1 Gb/s with preemption, fabric always ready
+
+  task automatic test_workload();
+      int traffic_cycles = 24000;
+    watchdog_cycles = 80000;
+    reset_block();
+    choose_pool(300);
+    for (int l = 0; l < 8; l++) begin
+      while (link_q[l].size() < traffic_cycles) begin
+        send_traffic(l, random_length(), 30, 40);
+      end
+    end
+    program_used_vls();
+    print_figure("traffic_start_ns", $realtime);
+    links_go = 1'b1;
+    wait_links_empty();
+    print_figure("traffic_end_ns", $realtime);
+    finish_run();
+  endtask
+
+  // idle: a short burst, then nothing
+
+  task automatic test_idle();
+      watchdog_cycles = 30000;
+    reset_block();
+    start_links(8, 1'b0);
+    for (int l = 0; l < 8; l++) begin
+      send_traffic(l, random_length(), 50, 50);
+    end
+    wait_links_empty();
+    wait_delivered(5000);
+    repeat (100) @(posedge clk);
+    print_figure("idle_start_ns", $realtime);
+    repeat (8000) @(posedge clk);
+    print_figure("idle_end_ns", $realtime);
+    finish_run();
+  endtask
+
+  // latency: one frame at a time on every link and class
+
+  task automatic test_latency();
+      int lengths [$] = '{64, 65, 66, 67, 68, 79, 80, 81, 95, 96, 97, 100, 127, 128, 129, 130, 143, 144, 160, 200,
+                        255, 256, 257, 300};
+    int frames_sent = 0;
+    watchdog_cycles = 40000;
+    reset_block();
+    start_links(8, 1'b0);
+    measure_latency = 1'b1;
+    for (int l = 0; l < 8; l++) begin
+      for (int kind = 0; kind < 3; kind++) begin
+        int length = lengths[(l * 3 + kind) % lengths.size()];
+        Frame f = make_frame(l, kind == 0, length);
+        if (kind == 2) begin
+          int cuts [$];
+          cuts.push_back(length / 2 + l);
+          send_fragments(f, cuts, 0);
+        end else begin
+          send_frame(f);
+        end
+        frames_sent++;
+        wait_links_empty();
+        wait_delivered(2000);
+        repeat (20) @(posedge clk);
+      end
+    end
+    measure_latency = 1'b0;
+    if (latency_count != frames_sent) begin
+      fail($sformatf("latency measured for %0d of %0d frames", latency_count, frames_sent));
+    end
+    print_figure("latency_cycles", real'(latency_max));
+    finish_run();
+  endtask
+
+  // saturation: every link at the contract's limit, first in lock step
+
+  task automatic test_saturate();
+      int steady_cycles = 14000;
+    int warmup_cycles = 2500;
+    int lock_length;
+    int shortest;
+    longint window_start;
+    longint window_end;
+    longint beats_start;
+    real lines_per_cycle;
+    watchdog_cycles = 60000;
+    reset_block();
+    choose_pool(200);
+    for (int l = 0; l < 8; l++) begin
+      pace_fast[l] = 1'b1;
+    end
+
+    // lock step, the next sop at the earliest
+    for (int r = 0; r < 12; r++) begin
+      for (int l = 0; l < 8; l++) begin
+        send_frame(make_frame(l, 1'b1, 68));
+      end
+    end
+    for (int r = 0; r < 8; r++) begin
+      int length = $urandom_range(1518, 64);
+      for (int l = 0; l < 8; l++) begin
+        send_frame(make_frame(l, r % 4 == 0, length));
+      end
+    end
+    align_links();
+    lock_length = link_q[0].size();
+
+    // independent random traffic
+    for (int l = 0; l < 8; l++) begin
+      while (link_q[l].size() < lock_length + steady_cycles) begin
+        send_traffic(l, $urandom_range(1518, 64), 25, 0);
+      end
+    end
+    shortest = link_q[0].size();
+    for (int l = 1; l < 8; l++) begin
+      if (link_q[l].size() < shortest) begin
+        shortest = link_q[l].size();
+      end
+    end
+
+    program_used_vls();
+    @(negedge clk);
+    links_go = 1'b1;
+    window_start = cycle + lock_length + warmup_cycles;
+    window_end = cycle + shortest;
+    wait (cycle >= window_start);
+    beats_start = beats;
+    wait (cycle >= window_end);
+    lines_per_cycle = real'(beats - beats_start) / real'(window_end - window_start);
+    print_figure("fabric_lines_per_cycle", lines_per_cycle, 3);
+    finish_run();
+  endtask
+
+  // errors: every drop cause of the receiver, each followed by a good frame
+
+  task automatic test_errors();
+      int cuts [$];
+    bit [7:0] payload [$];
+    Frame f;
+    int longest;
+    watchdog_cycles = 90000;
+    reset_block();
+    choose_pool(80);
+
+    // link 0: lost final fragment (review E1), wrong frame number
+    f = make_frame(0, 1'b0, 1200, NEVER);
+    cuts = '{600, 1000};
+    start_preemptable(f, cuts);
+    send_fragment(f, cuts, 0);
+    send_frame(make_frame(0, 1'b1, 80));
+    send_fragment(f, cuts, 1);
+    add_count(0, CNT_SMD);
+    send_frame(make_frame(0, 1'b0, 200));
+    send_frame(make_frame(0, 1'b1, 64));
+    f = make_frame(0, 1'b0, 300, NEVER);
+    cuts = '{150};
+    start_preemptable(f, cuts);
+    send_fragment(f, cuts, 0);
+    send_fragment(f, cuts, 1, -1, -1, (f.number + 1) % 4);
+    add_count(0, CNT_SMD);
+    send_fragment(f, cuts, 1);
+    send_frame(make_frame(0, 1'b0, 150));
+
+    // link 1: wrong fragment count, unknown count code, continuation with no frame
+    f = make_frame(1, 1'b0, 500, NEVER);
+    cuts = '{200, 350};
+    start_preemptable(f, cuts);
+    send_fragment(f, cuts, 0);
+    send_fragment(f, cuts, 1, -1, SMD_S[1]);
+    add_count(1, CNT_SMD);
+    send_fragment(f, cuts, 1);
+    send_fragment(f, cuts, 2);
+    send_frame(make_frame(1, 1'b0, 333));
+    f = make_frame(1, 1'b0, 300, NEVER);
+    cuts = '{100};
+    start_preemptable(f, cuts);
+    send_fragment(f, cuts, 0);
+    send_fragment(f, cuts, 1, -1, 8'h00);
+    add_count(1, CNT_SMD);
+    send_frame(make_frame(1, 1'b0, 64));
+    f = make_frame(1, 1'b0, 300, NEVER);
+    cuts = '{100};
+    f.number = frame_number[1];
+    send_fragment(f, cuts, 1);
+    add_count(1, CNT_SMD);
+    send_frame(make_frame(1, 1'b0, 99));
+    send_frame(make_frame(1, 1'b1, 98));
+
+    // link 2: rx_err mid-fragment, on an express frame, on an eop word, and a sop with no eop
+    f = make_frame(2, 1'b0, 900, NEVER);
+    cuts = '{300, 600};
+    start_preemptable(f, cuts);
+    send_fragment(f, cuts, 0);
+    send_frame(make_frame(2, 1'b1, 70));
+    send_fragment(f, cuts, 1, 20);
+    add_count(2, CNT_RXERR);
+    send_fragment(f, cuts, 2);
+    send_frame(make_frame(2, 1'b0, 128));
+    f = make_frame(2, 1'b1, 200, NEVER);
+    send_frame(f, 6);
+    add_count(2, CNT_RXERR);
+    send_frame(make_frame(2, 1'b1, 201));
+    f = make_frame(2, 1'b0, 64, NEVER);
+    send_frame(f, 16);
+    add_count(2, CNT_RXERR);
+    send_frame(make_frame(2, 1'b0, 65));
+    f = make_frame(2, 1'b1, 400, NEVER);
+    push_mpacket(2, SMD_E, 8'h00, f.data, -1, -1, 1'b1);
+    push_idle(2, 12);
+    add_count(2, CNT_RXERR);
+    send_frame(make_frame(2, 1'b1, 90));
+
+    // link 3: longest frame, oversize and jabber (review E4)
+    send_frame(make_frame(3, 1'b1, 1518));
+    send_frame(make_frame(3, 1'b1, 1519, NEVER));
+    add_count(3, CNT_OVERSIZE);
+    send_frame(make_frame(3, 1'b0, 2000, NEVER));
+    add_count(3, CNT_OVERSIZE);
+    f = make_frame(3, 1'b0, 2200, NEVER);
+    cuts = '{1000, 2000};
+    send_fragments(f, cuts, 1);
+    add_count(3, CNT_OVERSIZE);
+    f = make_frame(3, 1'b1, 4000, NEVER);
+    push_mpacket(3, SMD_E, 8'h00, f.data, -1, -1, 1'b1);
+    push_idle(3, 12);
+    add_count(3, CNT_OVERSIZE);
+    send_frame(make_frame(3, 1'b1, 100));
+    send_frame(make_frame(3, 1'b0, 1518));
+
+    // link 4: FCS and mCRC errors
+    f = make_frame(4, 1'b1, 300, NEVER);
+    f.data[150] = f.data[150] ^ 8'h01;
+    send_frame(f);
+    add_count(4, CNT_CRC);
+    send_frame(make_frame(4, 1'b1, 300));
+    f = make_frame(4, 1'b0, 500, NEVER);
+    f.data[499] = f.data[499] ^ 8'h80;
+    send_frame(f);
+    add_count(4, CNT_CRC);
+    send_frame(make_frame(4, 1'b0, 500));
+    f = make_frame(4, 1'b0, 600, NEVER);
+    cuts = '{200, 400};
+    start_preemptable(f, cuts);
+    send_fragment(f, cuts, 0, -1, -1, -1, 1'b1);
+    add_count(4, CNT_CRC);
+    send_frame(make_frame(4, 1'b1, 64));
+    send_fragment(f, cuts, 1);
+    send_fragment(f, cuts, 2);
+    send_frame(make_frame(4, 1'b0, 77));
+    f = make_frame(4, 1'b0, 600, NEVER);
+    f.data[598] = f.data[598] ^ 8'h04;
+    cuts = '{300};
+    send_fragments(f, cuts, 1);
+    add_count(4, CNT_CRC);
+    send_frame(make_frame(4, 1'b0, 78));
+    f = make_frame(4, 1'b1, 200, NEVER);
+    bytes_of(f, 0, 196, payload);
+    append_mcrc(f, 196, payload);
+    push_mpacket(4, SMD_E, 8'h00, payload);
+    add_count(4, CNT_CRC);
+    send_frame(make_frame(4, 1'b1, 79));
+
+    // link 5: runts and frames too short for a CRC
+    send_frame(make_frame(5, 1'b1, 63, NEVER));
+    add_count(5, CNT_RUNT);
+    send_frame(make_frame(5, 1'b1, 64));
+    send_frame(make_frame(5, 1'b0, 60, NEVER));
+    add_count(5, CNT_RUNT);
+    send_frame(make_frame(5, 1'b0, 64));
+    f = make_frame(5, 1'b0, 50, NEVER);
+    cuts = '{24};
+    send_fragments(f, cuts, 1);
+    add_count(5, CNT_RUNT);
+    payload = '{8'h03, 8'h00};
+    push_mpacket(5, SMD_E, 8'h00, payload);
+    add_count(5, CNT_CRC);
+    payload.delete();
+    push_mpacket(5, SMD_E, 8'h00, payload);
+    add_count(5, CNT_CRC);
+    send_frame(make_frame(5, 1'b1, 65));
+
+    // link 6: verify, respond and unknown SMD codes, also between fragments
+    payload.delete();
+    for (int i = 0; i < 60; i++) begin
+      payload.push_back(8'($urandom));
+    end
+    push_mpacket(6, SMD_V, 8'h00, payload);
+    add_count(6, CNT_VERIFY);
+    push_mpacket(6, SMD_R, 8'h00, payload);
+    add_count(6, CNT_VERIFY);
+    push_mpacket(6, 8'h55, 8'h00, payload);
+    add_count(6, CNT_SMD);
+    push_mpacket(6, 8'h00, 8'h00, payload);
+    add_count(6, CNT_SMD);
+    send_frame(make_frame(6, 1'b0, 100));
+    f = make_frame(6, 1'b0, 700);
+    cuts = '{250, 500};
+    start_preemptable(f, cuts);
+    send_fragment(f, cuts, 0);
+    push_mpacket(6, 8'hAA, 8'h00, payload);
+    add_count(6, CNT_SMD);
+    send_fragment(f, cuts, 1);
+    push_mpacket(6, SMD_V, 8'h00, payload);
+    add_count(6, CNT_VERIFY);
+    send_frame(make_frame(6, 1'b1, 66));
+    send_fragment(f, cuts, 2);
+
+    // link 7: ordinary traffic with one bad FCS
+    for (int i = 0; i < 6; i++) begin
+      send_traffic(7, random_length(), 30, 60);
+    end
+    f = make_frame(7, 1'b1, 90, NEVER);
+    f.data[20] = ~f.data[20];
+    send_frame(f);
+    add_count(7, CNT_CRC);
+
+    // good traffic on every link for as long as link 3 runs its long frames
+    longest = 0;
+    for (int l = 0; l < 8; l++) begin
+      if (link_q[l].size() > longest) begin
+        longest = link_q[l].size();
+      end
+    end
+    for (int l = 0; l < 8; l++) begin
+      while (link_q[l].size() < longest + 500) begin
+        send_traffic(l, random_length(), 30, 40);
+      end
+    end
+    go_links(1'b0);
+    finish_run();
+  endtask
+
+  // buffer exhaustion (review E2) and abandoned frames (review C2)
+
+  task automatic test_exhaust();
+      Frame held [8];
+    int cuts [$];
+    int lost;
+    watchdog_cycles = 150000;
+    reset_block();
+    start_links(80, 1'b0);
+    may_codes[CNT_NOBUF] = 1'b1;
+
+    // suspended frames and express frames beyond the buffer
+    apb_write(REG_RECLAIM_LEVEL, 32'd0);
+    apb_write(REG_ABANDON_TICKS, 32'd0);
+    ready_mode = READY_LOW;
+    cuts = '{1400};
+    for (int l = 0; l < 8; l++) begin
+      held[l] = make_frame(l, 1'b0, 1500);
+      start_preemptable(held[l], cuts);
+      send_fragment(held[l], cuts, 0);
+      for (int i = 0; i < 3; i++) begin
+        send_frame(make_frame(l, 1'b1, 1518, MAY));
+      end
+    end
+    wait_links_empty();
+    repeat (200) @(posedge clk);
+    ready_mode = READY_HIGH;
+    repeat (3000) @(posedge clk);
+    lost = 0;
+    for (int l = 0; l < 8; l++) begin
+      send_fragment(held[l], cuts, 1);
+      send_frame(make_frame(l, 1'b1, random_length()));
+      send_frame(make_frame(l, 1'b0, random_length()));
+    end
+    wait_links_empty();
+    wait_delivered(10000);
+    for (int l = 0; l < 8; l++) begin
+      lost += missing[l];
+    end
+    for (int c = 0; c < 16; c++) begin
+      if (c % 2 == 1) begin
+        lost += expect_q[c].size();
+      end
+    end
+    if (lost == 0) begin
+      fail("no express frame was refused a buffer, so exhaustion was not reached");
+    end
+
+    // reclaim below RECLAIM_LEVEL lets express frames in
+    apb_write(REG_RECLAIM_LEVEL, 32'd40);
+    for (int l = 0; l < 8; l++) begin
+      held[l] = make_frame(l, 1'b0, 1500, NEVER);
+      start_preemptable(held[l], cuts);
+      send_fragment(held[l], cuts, 0);
+      add_count(l, CNT_ABANDON);
+    end
+    wait_links_empty();
+    repeat (100) @(posedge clk);
+    ready_mode = READY_LOW;
+    for (int l = 0; l < 8; l++) begin
+      send_frame(make_frame(l, 1'b1, 1518));
+    end
+    wait_links_empty();
+    repeat (100) @(posedge clk);
+    ready_mode = READY_HIGH;
+    for (int l = 0; l < 8; l++) begin
+      send_fragment(held[l], cuts, 1);
+      send_frame(make_frame(l, 1'b0, random_length()));
+    end
+    wait_links_empty();
+    wait_delivered(10000);
+    apb_write(REG_RECLAIM_LEVEL, 32'd24);
+
+    // abandon timeout, and a frame whose pauses stay under it
+    apb_write(REG_TICK_INCREMENT, 32'h10000000);
+    apb_write(REG_ABANDON_TICKS, 32'd4);
+    for (int l = 0; l < 8; l++) begin
+      Frame f = make_frame(l, 1'b0, 400, NEVER);
+      cuts = '{200};
+      start_preemptable(f, cuts);
+      send_fragment(f, cuts, 0);
+      push_idle(l, 600);
+      send_fragment(f, cuts, 1);
+      add_count(l, CNT_ABANDON);
+      f = make_frame(l, 1'b0, 600);
+      cuts = '{200, 400};
+      start_preemptable(f, cuts);
+      send_fragment(f, cuts, 0);
+      push_idle(l, 20);
+      send_fragment(f, cuts, 1);
+      push_idle(l, 20);
+      send_fragment(f, cuts, 2);
+      send_frame(make_frame(l, 1'b1, random_length()));
+    end
+    wait_links_empty();
+    wait_delivered(10000);
+    apb_write(REG_TICK_INCREMENT, TICK_DEFAULT);
+    apb_write(REG_ABANDON_TICKS, 32'd64);
+    finish_run();
+  endtask
+
+  // backpressure: the queue fills, the overflow list carries frames, then the buffer runs out
+
+  task automatic test_backpressure();
+      bit [31:0] status;
+    int lost;
+    watchdog_cycles = 120000;
+    reset_block();
+    start_links(80, 1'b0);
+    may_codes[CNT_NOBUF] = 1'b1;
+
+    // 96 short frames with the fabric stopped fit the buffer
+    ready_mode = READY_LOW;
+    for (int l = 0; l < 8; l++) begin
+      for (int i = 0; i < 12; i++) begin
+        send_frame(make_frame(l, $urandom_range(1, 0), 64));
+      end
+    end
+    wait_links_empty();
+    repeat (100) @(posedge clk);
+    apb_read(REG_STATUS, status);
+    if (status[15:8] != 8'd32 || status[23:16] == 8'd0 || status[29:24] == 6'd0) begin
+      fail($sformatf("STATUS %h with 96 frames held: expected 32 free segments and a used overflow list", status));
+    end
+    ready_mode = READY_HIGH;
+    wait_delivered(5000);
+
+    // random backpressure within the buffer
+    ready_mode = READY_RANDOM;
+    ready_percent = 70;
+    for (int l = 0; l < 6; l++) begin
+      while (link_q[l].size() < 8000) begin
+        send_traffic(l, $urandom_range(600, 64), 30, 40);
+      end
+    end
+    wait_links_empty();
+    ready_mode = READY_HIGH;
+    wait_delivered(10000);
+
+    // long stop beyond the buffer
+    ready_mode = READY_LOW;
+    for (int l = 0; l < 8; l++) begin
+      for (int i = 0; i < 10; i++) begin
+        send_frame(make_frame(l, $urandom_range(1, 0), 256, MAY));
+      end
+    end
+    wait_links_empty();
+    repeat (100) @(posedge clk);
+    apb_read(REG_STATUS, status);
+    if (status[15:8] > 8'd8) begin
+      fail($sformatf("STATUS %h: the buffer should be full", status));
+    end
+    ready_mode = READY_RANDOM;
+    ready_percent = 50;
+    repeat (2000) @(posedge clk);
+    ready_mode = READY_HIGH;
+    for (int l = 0; l < 8; l++) begin
+      for (int i = 0; i < 4; i++) begin
+        send_traffic(l, random_length(), 30, 40);
+      end
+    end
+    wait_links_empty();
+    wait_delivered(10000);
+    lost = 0;
+    for (int c = 0; c < 16; c++) begin
+      for (int i = 0; i < expect_q[c].size(); i++) begin
+        if (frames[expect_q[c][i]].fate == MAY) begin
+          lost++;
+        end
+      end
+    end
+    for (int l = 0; l < 8; l++) begin
+      lost += missing[l];
+    end
+    if (lost == 0) begin
+      fail("no frame was refused a buffer in the long stop");
+    end
+    finish_run();
+  endtask
+
+  // review C1: eight 1,518-byte frames end together, then short frames at 1 Gb/s
+
+  task automatic test_queue();
+      int own_vl [8];
+    int most_overflow = 0;
+    bit polling = 1'b1;
+    watchdog_cycles = 40000;
+    reset_block();
+    choose_pool(24);
+    for (int l = 0; l < 8; l++) begin
+      own_vl[l] = vl_pool[16 + l];
+      vl_uses[own_vl[l]] = 15;
+    end
+    for (int l = 0; l < 8; l++) begin
+      send_frame(make_frame(l, 1'b0, 1518));
+    end
+    for (int i = 0; i < 14; i++) begin
+      for (int l = 0; l < 8; l++) begin
+        send_frame(make_frame(l, 1'b0, 64, MUST, own_vl[l]));
+      end
+    end
+    go_links(1'b0);
+    fork
+      begin
+        bit [31:0] status;
+        while (polling) begin
+          apb_read(REG_STATUS, status);
+          if (int'(status[23:16]) > most_overflow) begin
+            most_overflow = int'(status[23:16]);
+          end
+        end
+      end
+      begin
+        wait_links_empty();
+        wait_delivered(10000);
+        polling = 1'b0;
+      end
+    join
+    $display("overflow list held up to %0d frames", most_overflow);
+    if (most_overflow == 0) begin
+      fail("the descriptor queue never overflowed");
+    end
+    finish_run();
+  endtask
+
+  // policer: exact-BAG traffic (review O2), forwarding, refusals, stale writes (review C4)
+
+  task automatic test_policer();
+      int frames_per_bag [8] = '{12, 10, 5, 3, 3, 3, 3, 3};
+    int bag_vl [8];
+    int pair_vl;
+    int short_vl;
+    int off_vl;
+    int alias_vl;
+    int stale_vl;
+    int gone_vl;
+    int pair_delivered;
+    bit [63:0] stale;
+    bit [63:0] entry;
+    Frame pair [4];
+    Frame f;
+    watchdog_cycles = 250000;
+    reset_block();
+    choose_pool(16);
+    for (int l = 0; l < 8; l++) begin
+      pace_fast[l] = 1'b1;
+      bag_vl[l] = vl_pool[l];
+    end
+    pair_vl = vl_pool[8];
+    short_vl = vl_pool[9];
+    off_vl = vl_pool[10];
+    alias_vl = vl_pool[11];
+    stale_vl = vl_pool[12];
+    gone_vl = vl_pool[13];
+    may_codes[CNT_POLICE] = 1'b1;
+
+    // a tick every two cycles, so that a BAG of 128 ms is 65,536 cycles
+    apb_write(REG_TICK_INCREMENT, 32'h80000000);
+    for (int k = 0; k < 8; k++) begin
+      table_write(bag_vl[k], table_entry(1'b1, k, 1518, 257));
+    end
+    table_write(pair_vl, table_entry(1'b1, 7, 1518, 768));
+    table_write(short_vl, table_entry(1'b1, 0, 100, 4095));
+    table_write(alias_vl, table_entry(1'b1, 0, 1518, 4095));
+    table_write(stale_vl, table_entry(1'b1, 7, 1518, 256));
+    table_write(gone_vl, table_entry(1'b1, 0, 1518, 4095));
+
+    // link k sends 64-byte frames exactly one BAG of 2^k ms apart, then one a quarter BAG early
+    for (int k = 0; k < 8; k++) begin
+      int bag_cycles = 512 << k;
+      int next_eop = 100 + 37 * k;
+      for (int i = 0; i <= frames_per_bag[k]; i++) begin
+        bit last = (i == frames_per_bag[k]);
+        f = make_frame(k, i % 2 == 0, 64, last ? NEVER : MUST, bag_vl[k]);
+        push_idle(k, next_eop - 32 - link_q[k].size());
+        send_frame(f);
+        if (last) begin
+          add_count(k, CNT_POLICE);
+        end
+        next_eop += last ? 0 : ((i == frames_per_bag[k] - 1) ? bag_cycles / 4 : bag_cycles);
+      end
+    end
+    @(negedge clk);
+    links_go = 1'b1;
+
+    // links 0 to 3 are free once their exact-BAG frames are out
+    while (link_q[0].size() + link_q[1].size() + link_q[2].size() + link_q[3].size() > 0) begin
+      @(posedge clk);
+    end
+    repeat (200) @(posedge clk);
+
+    // four frames on one VL in lock step, with credit for three
+    for (int l = 0; l < 4; l++) begin
+      pair[l] = make_frame(l, 1'b1, 64, MAY, pair_vl);
+      pair[l].group = 1;
+      send_frame(pair[l]);
+    end
+
+    // over-length, disabled and out-of-range VLs
+    send_frame(make_frame(0, 1'b0, 100, MUST, short_vl));
+    send_frame(make_frame(0, 1'b0, 101, NEVER, short_vl));
+    send_frame(make_frame(0, 1'b0, 1518, NEVER, short_vl));
+    send_frame(make_frame(0, 1'b1, 64, MUST, short_vl));
+    add_count(0, CNT_POLICE, 2);
+    send_frame(make_frame(1, 1'b0, 64, NEVER, off_vl));
+    add_count(1, CNT_POLICE);
+    send_frame(make_frame(2, 1'b0, 64, NEVER, alias_vl + 512));
+    send_frame(make_frame(2, 1'b0, 64, NEVER, 16'hFFFF));
+    send_frame(make_frame(2, 1'b1, 64, NEVER, 16'h8000 | alias_vl));
+    add_count(2, CNT_POLICE, 3);
+    send_frame(make_frame(2, 1'b0, 64, MUST, alias_vl));
+    send_frame(make_frame(1, 1'b1, 64, MUST, gone_vl));
+    wait_links_empty();
+    repeat (100) @(posedge clk);
+    table_write(gone_vl, table_entry(1'b0, 0, 1518, 4095));
+    send_frame(make_frame(1, 1'b1, 64, NEVER, gone_vl));
+    add_count(1, CNT_POLICE);
+
+    // a stale copy written back must not restore spent credit
+    table_read(stale_vl, stale);
+    if (stale[39:28] != 12'd256 || stale[27:0] != table_entry(1'b1, 7, 1518, 256)) begin
+      fail($sformatf("entry %0d reads %h after it was enabled", stale_vl, stale));
+    end
+    send_frame(make_frame(3, 1'b0, 64, MUST, stale_vl));
+    wait_links_empty();
+    repeat (100) @(posedge clk);
+    table_write(stale_vl, stale);
+    send_frame(make_frame(3, 1'b0, 64, NEVER, stale_vl));
+    add_count(3, CNT_POLICE);
+    wait_links_empty();
+    repeat (100) @(posedge clk);
+    table_read(stale_vl, entry);
+    if (entry[39:28] >= 12'd64) begin
+      fail($sformatf("entry %0d holds %0d/256 frames after a stale write", stale_vl, entry[39:28]));
+    end
+    table_write(stale_vl, table_entry(1'b0, 7, 1518, 256));
+    table_write(stale_vl, table_entry(1'b1, 7, 1518, 256));
+    send_frame(make_frame(3, 1'b1, 64, MUST, stale_vl));
+
+    wait_links_empty();
+    wait_delivered(10000);
+    pair_delivered = 0;
+    for (int l = 0; l < 4; l++) begin
+      pair_delivered += pair[l].delivered;
+    end
+    if (pair_delivered != 3) begin
+      fail($sformatf("%0d of 4 frames passed on a VL with credit for 3", pair_delivered));
+    end
+    finish_run();
+  endtask
+
+  // apb: registers, refusals, the table window and counter clear
+
+  task automatic test_apb();
+      bit [11:0] refused [$] = '{12'h01C, 12'h030, 12'h034, 12'h0FC, 12'h12C, 12'h13C, 12'h16C, 12'h2EC, 12'h2FC,
+                               12'h300, 12'h400, 12'h800, 12'hFFC};
+    bit [11:0] read_only [$] = '{REG_ID, REG_STATUS, REG_TIME, 12'h100, 12'h168, 12'h2E8};
+    bit [31:0] first;
+    bit [31:0] second;
+    bit [63:0] entry;
+    longint start_cycle;
+    int shared_vl;
+    int test_vl;
+    int blank_vl;
+    watchdog_cycles = 80000;
+    reset_block();
+
+    // reset values
+    apb_expect(REG_ID, ID_VALUE);
+    apb_expect(12'h003, ID_VALUE);
+    apb_expect(REG_TICK_INCREMENT, TICK_DEFAULT);
+    apb_expect(REG_ABANDON_TICKS, 32'd64);
+    apb_expect(REG_RECLAIM_LEVEL, 32'd24);
+    apb_expect(REG_TABLE_INDEX, 32'd0);
+    apb_expect(REG_TABLE_DATA0, 32'd0);
+    apb_expect(REG_TABLE_DATA1, 32'd0);
+    apb_expect(REG_TABLE_COMMAND, 32'd0);
+
+    // time base at the default rate, then a tick every two cycles
+    apb_read(REG_TIME, first);
+    start_cycle = cycle;
+    repeat (3000) @(posedge clk);
+    apb_read(REG_TIME, second);
+    if (second - first + 2 < 32'((cycle - start_cycle) * 64 / 19500) || second - first > 32'((cycle - start_cycle) * 64 / 19500) + 2) begin
+      fail($sformatf("TIME advanced %0d ticks in %0d cycles", second - first, cycle - start_cycle));
+    end
+    apb_write(REG_TICK_INCREMENT, 32'h80000000);
+    apb_expect(REG_TICK_INCREMENT, 32'h80000000);
+    apb_read(REG_TIME, first);
+    start_cycle = cycle;
+    repeat (1000) @(posedge clk);
+    apb_read(REG_TIME, second);
+    if (second - first < 32'((cycle - start_cycle) / 2 - 40) || second - first > 32'((cycle - start_cycle) / 2 + 40)) begin
+      fail($sformatf("TIME advanced %0d ticks in %0d cycles at a tick every two", second - first, cycle - start_cycle));
+    end
+    apb_write(REG_TICK_INCREMENT, TICK_DEFAULT);
+
+    // field widths
+    apb_write(REG_ABANDON_TICKS, 32'hFFFFFFFF);
+    apb_expect(REG_ABANDON_TICKS, 32'h000000FF);
+    apb_write(REG_ABANDON_TICKS, 32'h0000005A);
+    apb_expect(REG_ABANDON_TICKS, 32'h0000005A);
+    apb_write(REG_RECLAIM_LEVEL, 32'hFFFFFFFF);
+    apb_expect(REG_RECLAIM_LEVEL, 32'h0000007F);
+    apb_write(REG_RECLAIM_LEVEL, 32'h00000015);
+    apb_expect(REG_RECLAIM_LEVEL, 32'h00000015);
+    apb_write(REG_TABLE_INDEX, 32'hFFFFFFFF);
+    apb_expect(REG_TABLE_INDEX, 32'h000001FF);
+    apb_write(REG_TABLE_DATA0, 32'hDEADBEEF);
+    apb_write(REG_TABLE_DATA1, 32'h12345678);
+    apb_expect(REG_TABLE_DATA0, 32'hDEADBEEF);
+    apb_expect(REG_TABLE_DATA1, 32'h12345678);
+
+    // refusals leave every register as it was
+    foreach (read_only[i]) begin
+      apb_expect_error(1'b1, read_only[i]);
+    end
+    foreach (refused[i]) begin
+      apb_expect_error(1'b0, refused[i]);
+      apb_expect_error(1'b1, refused[i]);
+    end
+    apb_expect(REG_ID, ID_VALUE);
+    apb_expect(REG_ABANDON_TICKS, 32'h0000005A);
+    apb_expect(REG_RECLAIM_LEVEL, 32'h00000015);
+    apb_expect(REG_TICK_INCREMENT, TICK_DEFAULT);
+    apb_expect(REG_TABLE_DATA0, 32'hDEADBEEF);
+    apb_write(REG_ABANDON_TICKS, 32'd64);
+    apb_write(REG_RECLAIM_LEVEL, 32'd24);
+
+    // table window
+    choose_pool(24);
+    test_vl = vl_pool.pop_back();
+    blank_vl = vl_pool.pop_back();
+    shared_vl = vl_pool.pop_back();
+    program_pool();
+    links_go = 1'b1;
+    table_read(blank_vl, entry);
+    if (entry != 64'd0) begin
+      fail($sformatf("entry %0d reads %h, never written", blank_vl, entry));
+    end
+    apb_read(REG_TIME, first);
+    table_write(test_vl, table_entry(1'b1, 5, 1000, 3000));
+    apb_read(REG_TIME, second);
+    table_read(test_vl, entry);
+    if (entry[27:0] != table_entry(1'b1, 5, 1000, 3000) || entry[39:28] != 12'd3000
+        || entry[63:40] < first[23:0] || entry[63:40] > second[23:0]) begin
+      fail($sformatf("entry %0d reads %h after it was enabled between ticks %0d and %0d", test_vl, entry, first,
+                     second));
+    end
+    table_write(test_vl, table_entry(1'b0, 2, 900, 1000));
+    table_read(test_vl, entry);
+    if (entry[27:0] != table_entry(1'b0, 2, 900, 1000) || entry[39:28] != 12'd1000) begin
+      fail($sformatf("entry %0d reads %h after a lower cap", test_vl, entry));
+    end
+
+    // window reads and a write while frames on the same VL are policed
+    table_write(shared_vl, table_entry(1'b1, 7, 1518, 4095));
+    for (int i = 0; i < 12; i++) begin
+      send_frame(make_frame(i % 8, i % 3 == 0, $urandom_range(200, 64), MUST, shared_vl));
+    end
+    for (int i = 0; i < 6; i++) begin
+      table_read(shared_vl, entry);
+      if ((4095 - int'(entry[39:28])) % 256 != 0 || entry[27:0] != table_entry(1'b1, 7, 1518, 4095)) begin
+        fail($sformatf("entry %0d reads %h while its frames pass", shared_vl, entry));
+      end
+      if (i == 2) begin
+        table_write(shared_vl, table_entry(1'b1, 7, 1518, 4095));
+      end
+    end
+    wait_links_empty();
+    wait_delivered(5000);
+    table_read(shared_vl, entry);
+    if (entry[39:28] != 12'd1023) begin
+      fail($sformatf("entry %0d holds %0d/256 frames after 12 frames, expected 1023", shared_vl, entry[39:28]));
+    end
+
+    // counters, then counter clear
+    for (int l = 0; l < 8; l++) begin
+      Frame f = make_frame(l, 1'b1, 80, NEVER);
+      bit [7:0] payload [$] = '{8'h01, 8'h02, 8'h03, 8'h04};
+      f.data[40] = ~f.data[40];
+      send_frame(f);
+      add_count(l, CNT_CRC);
+      push_mpacket(l, SMD_V, 8'h00, payload);
+      add_count(l, CNT_VERIFY);
+      send_traffic(l, random_length(), 50, 50);
+    end
+    wait_links_empty();
+    wait_delivered(5000);
+    repeat (50) @(posedge clk);
+    check_counters();
+    apb_write(REG_COUNTER_CLEAR, 32'h00000001);
+    forget_expectations();
+    check_counters();
+    for (int l = 0; l < 8; l++) begin
+      send_traffic(l, random_length(), 50, 50);
+    end
+    finish_run();
+  endtask
+
+  // resets (review E3, E5 and C3)
+
+  bit core_resetting = 1'b0;
+
+  always @(posedge pclk) begin
+    if (core_resetting && apb_pready && !apb_pslverr) begin
+      fail("apb_pready without pslverr while the core is in reset or initialization");
+    end
+  end
+
+  task automatic core_reset_start();
+      rst_n = 1'b0;
+    core_resetting = 1'b1;
+    fabric_quiet = 1'b1;
+    flush_links();
+    forget_expectations();
+  endtask
+
+  // ends the core reset and checks that an access started at once waits for initialization
+  task automatic core_reset_end(int low_cycles, bit [11:0] address, bit [31:0] value);
+      bit [31:0] rdata;
+    bit error;
+    longint released;
+    repeat (low_cycles) @(posedge clk);
+    fork
+      begin
+        @(negedge clk);
+        rst_n = 1'b1;
+        released = cycle;
+        repeat (500) @(posedge clk);
+        core_resetting = 1'b0;
+      end
+      begin
+        @(posedge clk);
+        #1;
+        apb_access(1'b0, address, 32'd0, rdata, error);
+      end
+    join
+    if (error || rdata != value) begin
+      fail($sformatf("first access after a core reset read %h (error %0d), expected %h", rdata, error, value));
+    end
+    if (cycle - released < 512) begin
+      fail($sformatf("first access after a core reset completed %0d cycles after release", cycle - released));
+    end
+    fabric_quiet = 1'b0;
+  endtask
+
+  task automatic traffic_for(int traffic_cycles, fate_t fate, int longest = 1518);
+      for (int l = 0; l < 8; l++) begin
+      int target = link_q[l].size() + traffic_cycles;
+      while (link_q[l].size() < target) begin
+        int length = random_length();
+        send_frame(make_frame(l, $urandom_range(1, 0), length > longest ? longest : length, fate));
+      end
+    end
+  endtask
+
+  task automatic test_reset();
+      bit [31:0] rdata;
+    bit error;
+    bit [63:0] entry;
+    int old_vl;
+    watchdog_cycles = 120000;
+    reset_block();
+    start_links(40, 1'b0);
+
+    // core reset alone, in mid-traffic and mid-read, while the links go on sending
+    apb_write(REG_TICK_INCREMENT, 32'h20000000);
+    apb_write(REG_ABANDON_TICKS, 32'd9);
+    apb_write(REG_RECLAIM_LEVEL, 32'd30);
+    traffic_for(3000, MAY);
+    repeat (1500) @(posedge clk);
+    apb_start(1'b0, counter_address(3, CNT_ACCEPT), 32'd0);
+    @(posedge pclk);
+    #3;
+    core_reset_start();
+    apb_finish(rdata, error);
+    if (!error || rdata != 32'd0) begin
+      fail($sformatf("read cut by a core reset ended with %h, error %0d", rdata, error));
+    end
+    traffic_for(250, NEVER, 256);
+    core_reset_end(30, REG_ID, ID_VALUE);
+    wait_links_empty();
+    repeat (100) @(posedge clk);
+    check_counters();
+    apb_expect(REG_STATUS, 32'h00008001);
+    apb_expect(REG_TICK_INCREMENT, TICK_DEFAULT);
+    apb_expect(REG_ABANDON_TICKS, 32'd64);
+    apb_expect(REG_RECLAIM_LEVEL, 32'd24);
+    old_vl = vl_pool[0];
+    table_read(old_vl, entry);
+    if (entry != 64'd0) begin
+      fail($sformatf("entry %0d reads %h after a core reset", old_vl, entry));
+    end
+    send_frame(make_frame(0, 1'b0, 64, NEVER, old_vl));
+    add_count(0, CNT_POLICE);
+    wait_links_empty();
+    repeat (100) @(posedge clk);
+    program_pool();
+    traffic_for(1000, MUST);
+    wait_links_empty();
+    wait_delivered(5000);
+
+    // apb reset alone in mid-traffic and mid-write, then an access in its first cycle
+    traffic_for(2500, MUST);
+    repeat (300) @(posedge clk);
+    apb_start(1'b1, REG_ABANDON_TICKS, 32'd33);
+    @(posedge pclk);
+    #3;
+    presetn = 1'b0;
+    apb_call(APB_ABORT);
+    repeat (4) @(posedge pclk);
+    #3;
+    presetn = 1'b1;
+    apb_access(1'b0, REG_ABANDON_TICKS, 32'd0, rdata, error);
+    if (error || (rdata != 32'd33 && rdata != 32'd64)) begin
+      fail($sformatf("first access after an apb reset read %h (error %0d)", rdata, error));
+    end
+    apb_write(REG_ABANDON_TICKS, 32'd44);
+    repeat (20) @(posedge pclk);
+    apb_expect(REG_ABANDON_TICKS, 32'd44);
+    apb_expect(REG_ID, ID_VALUE);
+
+    // apb reset with no access must not replay the last one (a counter clear)
+    wait_links_empty();
+    wait_delivered(5000);
+    apb_write(REG_COUNTER_CLEAR, 32'd1);
+    forget_expectations();
+    for (int l = 0; l < 8; l++) begin
+      Frame f = make_frame(l, 1'b1, 70, NEVER);
+      f.data[30] = ~f.data[30];
+      send_frame(f);
+      add_count(l, CNT_CRC);
+    end
+    wait_links_empty();
+    repeat (100) @(posedge clk);
+    @(posedge pclk);
+    #3;
+    presetn = 1'b0;
+    repeat (3) @(posedge pclk);
+    #3;
+    presetn = 1'b1;
+    repeat (30) @(posedge pclk);
+    check_counters();
+
+    // core reset during a write, then an access in its first cycle
+    traffic_for(1500, MAY);
+    repeat (700) @(posedge clk);
+    apb_start(1'b1, REG_RECLAIM_LEVEL, 32'd5);
+    @(posedge pclk);
+    #3;
+    core_reset_start();
+    apb_finish(rdata, error);
+    if (!error) begin
+      fail("write cut by a core reset ended without pslverr");
+    end
+    core_reset_end(20, REG_STATUS, 32'h00008001);
+    apb_expect(REG_RECLAIM_LEVEL, 32'd24);
+
+    // both resets together, and a core reset that must not replay the last write
+    program_pool();
+    apb_write(REG_ABANDON_TICKS, 32'd5);
+    traffic_for(1500, MAY);
+    repeat (600) @(posedge clk);
+    presetn = 1'b0;
+    core_reset_start();
+    repeat (5) @(posedge pclk);
+    presetn = 1'b1;
+    core_reset_end(10, REG_ABANDON_TICKS, 32'd64);
+    check_counters();
+
+    // traffic on the reprogrammed table
+    program_pool();
+    traffic_for(2000, MUST);
+    finish_run();
+  endtask
+
+  // review C5: lock-step ends, next sop at the earliest, express between fragments, count wrap
+
+  task automatic test_preempt();
+      int cuts [$];
+    watchdog_cycles = 80000;
+    reset_block();
+    choose_pool(120);
+    for (int l = 0; l < 8; l++) begin
+      pace_fast[l] = 1'b1;
+    end
+
+    // same class back to back in lock step
+    for (int r = 0; r < 10; r++) begin
+      for (int l = 0; l < 8; l++) begin
+        send_frame(make_frame(l, 1'b0, 64));
+      end
+    end
+    for (int r = 0; r < 10; r++) begin
+      for (int l = 0; l < 8; l++) begin
+        send_frame(make_frame(l, 1'b1, 64 + r));
+      end
+    end
+    for (int r = 0; r < 6; r++) begin
+      int length = $urandom_range(300, 64);
+      for (int l = 0; l < 8; l++) begin
+        send_frame(make_frame(l, r % 2 == 1, length));
+      end
+    end
+
+    // preempted frames in lock step
+    for (int r = 0; r < 4; r++) begin
+      int length = $urandom_range(800, 200);
+      random_cuts(length, r % 3 + 2, cuts);
+      for (int l = 0; l < 8; l++) begin
+        send_fragments(make_frame(l, 1'b0, length), cuts, 1, 64 + r);
+      end
+    end
+
+    // fragment counts past 3, and independent preemption
+    for (int l = 0; l < 8; l++) begin
+      random_cuts(1200, 6, cuts);
+      send_fragments(make_frame(l, 1'b0, 1200), cuts, 1);
+      for (int i = 0; i < 6; i++) begin
+        int length = $urandom_range(900, 128);
+        random_cuts(length, $urandom_range(4, 2), cuts);
+        send_fragments(make_frame(l, 1'b0, length), cuts, $urandom_range(2, 1));
+      end
+    end
+    go_links(1'b1);
+    finish_run();
+  endtask
+
+endmodule
