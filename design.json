@@ -20,24 +20,72 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 12.8, "target_ns": 12.8},
-    {"port": "pclk", "period_ns": 25.0, "target_ns": 25.0}
+    {
+      "port": "clk",
+      "period_ns": 12.8,
+      "target_ns": 12.8
+    },
+    {
+      "port": "pclk",
+      "period_ns": 25.0,
+      "target_ns": 25.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "mmrx_tb",
-    "files": ["tb/mmrx_tb.sv"],
+    "files": [
+      "tb/mmrx_tb_pkg.sv",
+      "tb/mmrx_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=idle", "+test=latency", "+test=saturate"]
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=latency",
+      "+test=saturate",
+      "+test=errors",
+      "+test=exhaust",
+      "+test=backpressure",
+      "+test=queue",
+      "+test=policer",
+      "+test=apb",
+      "+test=reset",
+      "+test=preempt"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/mmrx_model.py",
-  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8"],
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
