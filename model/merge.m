@@ -269,7 +269,7 @@ begin
   undefine full_open;
 end;
 
--- Drop the open frame of a class: its own lines are discarded, and the lines
+-- drop the open frame of a class: its own lines are discarded, and the lines
 -- of the frame before it, still in the request register or waiting to flush,
 -- are kept.  The request register marks a line of the open frame for that.
 procedure drop(class: class_t);
@@ -331,7 +331,7 @@ begin
   closing[class].valid := false;
 end;
 
--- The frame moves to its closing record at its end rather than at the grant
+-- the frame moves to its closing record at its end rather than at the grant
 -- of its last line, because the next frame of the class can start before
 -- that grant.  Until the closing record is written, every line of the class
 -- in the request register is the ended frame's.
@@ -498,7 +498,7 @@ begin
   end;
 end;
 
--- A new frame's bytes while the last line of the frame before is still in
+-- a new frame's bytes while the last line of the frame before is still in
 -- the fill line cannot be packed.
 rule "bytes behind a pending flush"
   packet = LIVE_PACKET & stage[packet_class].live & stage[packet_class].flush

@@ -61,7 +61,7 @@ def crc_update(register, data):
     return register
 
 
-# The register update is linear, so the mCRC mask moves the residue by the
+# the register update is linear, so the mCRC mask moves the residue by the
 # update of the mask bytes alone from a zero register.
 MCRC_RESIDUE = FCS_RESIDUE ^ crc_update(0, MCRC_MASK.to_bytes(4, "little"))
 
@@ -171,13 +171,13 @@ class Policer:
             entry["account"] += units
             entry["stamp"] = (entry["stamp"] + (units << entry["bag"])) & TIME_MASK
         else:
-            # stamp set to now on every visit, the rule that review O2 rejected
+            # stamp set to now on every visit, which drops the ticks short of a unit
             entry["account"] += units
             entry["stamp"] = self.now
         return entry
 
     def tick(self, count=1):
-        # With the exact rule only the last visit of a stretch changes the
+        # with the exact rule only the last visit of a stretch changes the
         # result, so long stretches visit each enabled entry once.
         while count:
             step = min(count, 4096) if self.exact else 1
@@ -211,7 +211,7 @@ class Policer:
         return accept
 
     def window_write(self, index, word):
-        # Credit is applied with the old settings before they change, so that
+        # credit is applied with the old settings before they change, so that
         # a new cap or BAG never acts on ticks that were not yet credited.
         entry = self.credit(self.table[index])
         new = unpack_entry(word)

@@ -41,7 +41,7 @@ const
   ACCOUNT_MAX: 3;
   BAG_MAX: 1;
 
-  -- A window write first credits the entry with its old BAG and cap.  Set
+  -- a window write first credits the entry with its old BAG and cap; set
   -- false, the checker finds a cap raised on a full account that gets credit
   -- for the ticks it spent at the old cap.
   CREDIT_ON_WRITE: true;
