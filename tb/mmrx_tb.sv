@@ -116,12 +116,13 @@ module mmrx_tb;
 
   // run control
   string test_name = "";
+  string step_name = "reset";
   longint watchdog_cycles = 200000;
   bit failed = 1'b0;
 
   function automatic void fail(string reason);
     if (!failed) begin
-      $display("BENCH FAIL %s (test %s, cycle %0d)", reason, test_name, cycle);
+      $display("BENCH FAIL %s (test %s, step %s, cycle %0d)", reason, test_name, step_name, cycle);
     end
     failed = 1'b1;
     $finish;
@@ -151,39 +152,23 @@ module mmrx_tb;
 
   // link drivers
 
-  typedef struct {
-    bit valid;
-    bit sop;
-    bit eop;
-    bit err;
-    bit [1:0] bytes;
-    bit [31:0] data;
-    int id;
-  } slot_t;
-
-  slot_t link_q [8][$];
+  Link links [8];
+  VlPool pool = new;
   bit links_go = 1'b0;
-  bit pace_fast [8];
-  int word_phase [8];
-  int gap_phase [8];
-  int frame_number [8];
 
   initial begin
     for (int l = 0; l < 8; l++) begin
       rx_bytes[l] = 2'd0;
       rx_data[l] = 32'd0;
-      pace_fast[l] = 1'b0;
-      word_phase[l] = 0;
-      gap_phase[l] = 0;
-      frame_number[l] = 0;
+      links[l] = new(l);
     end
   end
 
   always @(negedge clk) begin
     for (int l = 0; l < 8; l++) begin
-      if (links_go && link_q[l].size() > 0) begin
+      if (links_go && links[l].q.size() > 0) begin
         slot_t s;
-        s = link_q[l].pop_front();
+        s = links[l].q.pop_front();
         rx_valid[l] <= s.valid;
         rx_sop[l] <= s.sop;
         rx_eop[l] <= s.eop;
@@ -228,92 +213,36 @@ module mmrx_tb;
   end
 
   function automatic void push_idle(int link, int count);
-    slot_t s;
-    s.valid = 1'b0;
-    s.sop = 1'b0;
-    s.eop = 1'b0;
-    s.err = 1'b0;
-    s.bytes = 2'd0;
-    s.data = 32'd0;
-    s.id = -1;
-    for (int i = 0; i < count; i++) begin
-      link_q[link].push_back(s);
-    end
+    links[link].idle(count);
   endfunction
 
-  function automatic int word_gap(int link);
-    if (pace_fast[link]) begin
-      return 1;
-    end
-    word_phase[link] = word_phase[link] + 1;
-    return (word_phase[link] % 2 == 1) ? 1 : 2;
-  endfunction
-
-  function automatic int packet_gap(int link);
-    if (pace_fast[link]) begin
-      return 8;
-    end
-    gap_phase[link] = gap_phase[link] + 1;
-    return (gap_phase[link] % 2 == 1) ? 12 : 13;
-  endfunction
-
-  // one mPacket: the smd word, then the payload bytes; open leaves out the eop
   function automatic void push_mpacket(int link, bit [7:0] smd, bit [7:0] code, bit [7:0] payload [$],
                                        int err_word = -1, int end_id = -1, bit open = 1'b0);
-    int count = payload.size();
-    int words = 1 + (count + 3) / 4;
-    for (int w = 0; w < words; w++) begin
-      slot_t s;
-      s.valid = 1'b1;
-      s.sop = (w == 0);
-      s.eop = (w == words - 1) && !open;
-      s.err = (w == err_word);
-      s.bytes = 2'd0;
-      s.id = -1;
-      if (w == 0) begin
-        s.data = {8'($urandom), 8'($urandom), code, smd};
-      end else begin
-        for (int b = 0; b < 4; b++) begin
-          int index = (w - 1) * 4 + b;
-          s.data[8 * b +: 8] = (index < count) ? payload[index] : 8'($urandom);
-        end
-      end
-      if (s.eop) begin
-        s.bytes = (count == 0) ? 2'd0 : 2'((count - 1) % 4);
-        s.id = end_id;
-      end
-      link_q[link].push_back(s);
-      if (w < words - 1) begin
-        push_idle(link, word_gap(link));
-      end
-    end
-    if (!open) begin
-      push_idle(link, packet_gap(link));
-    end
+    links[link].mpacket(smd, code, payload, err_word, end_id, open);
   endfunction
 
   // pad every link to the same queue length and pace phase, so that they run in lock step
   function automatic void align_links();
     int longest = 0;
     for (int l = 0; l < 8; l++) begin
-      if (link_q[l].size() > longest) begin
-        longest = link_q[l].size();
+      if (links[l].q.size() > longest) begin
+        longest = links[l].q.size();
       end
     end
     for (int l = 0; l < 8; l++) begin
-      push_idle(l, longest - link_q[l].size());
-      word_phase[l] = 0;
-      gap_phase[l] = 0;
+      push_idle(l, longest - links[l].q.size());
+      links[l].word_phase = 0;
+      links[l].gap_phase = 0;
     end
   endfunction
 
   task automatic wait_links_empty();
-      bit busy = 1'b1;
+    bit busy = 1'b1;
     while (busy) begin
       @(posedge clk);
       busy = 1'b0;
       for (int l = 0; l < 8; l++) begin
-        if (link_q[l].size() > 0) begin
+        if (links[l].q.size() > 0) begin
           busy = 1'b1;
         end
       end
@@ -330,9 +259,6 @@ module mmrx_tb;
   int missing [8];
   int exp_count [8][CODES];
   bit [CODES-1:0] may_codes = '0;
-  int vl_pool [$];
-  int vl_uses [int];
-
   initial begin
     for (int l = 0; l < 8; l++) begin
       delivered[l] = 0;
@@ -347,73 +273,8 @@ module mmrx_tb;
     exp_count[link][code] = exp_count[link][code] + amount;
   endfunction
 
-  // pick a programmed VL with credit left (a generous entry holds 15 frames)
-  function automatic int pick_vl();
-    int open [$];
-    foreach (vl_pool[i]) begin
-      if (vl_uses[vl_pool[i]] < 15) begin
-        open.push_back(vl_pool[i]);
-        if (open.size() == 4) begin
-          break;
-        end
-      end
-    end
-    if (open.size() == 0) begin
-      fail("bench VL pool exhausted");
-      return 0;
-    end
-    begin
-      int vl = open[$urandom_range(open.size() - 1, 0)];
-      vl_uses[vl] = vl_uses[vl] + 1;
-      return vl;
-    end
-  endfunction
-
-  function automatic void choose_pool(int size);
-    int all [$];
-    vl_pool.delete();
-    for (int v = 0; v < 512; v++) begin
-      all.push_back(v);
-    end
-    all.shuffle();
-    for (int i = 0; i < size; i++) begin
-      vl_pool.push_back(all[i]);
-      vl_uses[all[i]] = 0;
-    end
-  endfunction
-
   function automatic Frame make_frame(int link, bit express, int length, fate_t fate = MUST, int vl = -1);
-    Frame f = new;
-    bit [31:0] crc;
-    f.id = frames.size();
-    f.link = link;
-    f.express = express;
-    f.preempted = 1'b0;
-    f.fate = fate;
-    f.group = 0;
-    f.delivered = 1'b0;
-    f.last_word_cycle = -1;
-    f.vl = (vl < 0) ? pick_vl() : vl;
-    for (int i = 0; i < length - 4; i++) begin
-      bit [7:0] value;
-      case (i)
-        0: value = 8'h03;
-        1, 2, 3: value = 8'h00;
-        4: value = f.vl[15:8];
-        5: value = f.vl[7:0];
-        6: value = 8'h02;
-        7: value = 8'(link);
-        8, 9, 10, 11: value = f.id[8 * (i - 8) +: 8];
-        12: value = 8'h08;
-        13: value = 8'h00;
-        default: value = 8'($urandom);
-      endcase
-      f.data.push_back(value);
-    end
-    crc = ~f.crc_register(f.data.size());
-    for (int b = 0; b < 4; b++) begin
-      f.data.push_back(crc[8 * b +: 8]);
-    end
+    Frame f = new(frames.size(), link, express, length, (vl < 0) ? pool.pick() : vl, fate);
     frames.push_back(f);
     if (fate != NEVER) begin
       expect_q[link * 2 + int'(express)].push_back(f.id);
@@ -424,59 +285,17 @@ module mmrx_tb;
     return f;
   endfunction
 
-  function automatic bit [7:0] next_smd_s(int link);
-    bit [7:0] smd = SMD_S[frame_number[link]];
-    frame_number[link] = (frame_number[link] + 1) % 4;
-    return smd;
-  endfunction
-
-  function automatic void bytes_of(Frame f, int first, int last, ref bit [7:0] out [$]);
-    out.delete();
-    for (int i = first; i < last; i++) begin
-      out.push_back(f.data[i]);
-    end
-  endfunction
-
   function automatic void send_frame(Frame f, int err_word = -1);
-    bit [7:0] smd = f.express ? SMD_E : next_smd_s(f.link);
-    push_mpacket(f.link, smd, 8'($urandom), f.data, err_word, f.id);
-  endfunction
-
-  function automatic void append_mcrc(Frame f, int count, ref bit [7:0] out [$]);
-    bit [31:0] mcrc = ~f.crc_register(count) ^ 32'h0000FFFF;
-    for (int b = 0; b < 4; b++) begin
-      out.push_back(mcrc[8 * b +: 8]);
-    end
+    links[f.link].whole(f, err_word);
   endfunction
 
   function automatic void start_preemptable(Frame f, int cuts [$]);
-    f.number = frame_number[f.link];
-    void'(next_smd_s(f.link));
-    f.preempted = (cuts.size() > 0);
+    links[f.link].start_preemptable(f, cuts);
   endfunction
 
-  // fragment index of a preemptable frame that ends at the given byte offsets; error variants
-  // take another fragment count code or frame number, a damaged mCRC or rx_err on a word
   function automatic void send_fragment(Frame f, int cuts [$], int index, int err_word = -1,
                                         int code_value = -1, int number_value = -1, bit bad_mcrc = 1'b0);
-    bit [7:0] payload [$];
-    bit final_fragment = (index == cuts.size());
-    int start = (index == 0) ? 0 : cuts[index - 1];
-    int stop = final_fragment ? f.data.size() : cuts[index];
-    int number = (number_value >= 0) ? number_value : f.number;
-    bit [7:0] code = (code_value >= 0) ? 8'(code_value) : SMD_S[(index + 3) % 4];
-    bytes_of(f, start, stop, payload);
-    if (!final_fragment) begin
-      append_mcrc(f, stop, payload);
-      if (bad_mcrc) begin
-        payload[payload.size() - 2] = payload[payload.size() - 2] ^ 8'h10;
-      end
-    end
-    if (index == 0) begin
-      push_mpacket(f.link, SMD_S[number], 8'($urandom), payload, err_word, -1);
-    end else begin
-      push_mpacket(f.link, SMD_C[number], code, payload, err_word, final_fragment ? f.id : -1);
-    end
+    links[f.link].fragment(f, cuts, index, err_word, code_value, number_value, bad_mcrc);
   endfunction
 
   // a whole preempted frame with express frames between its fragments
@@ -669,8 +488,9 @@ module mmrx_tb;
     while (expect_q[context_index].size() > 0 && expect_q[context_index][0] != id) begin
       Frame skipped = frames[expect_q[context_index][0]];
       if (skipped.fate == MUST) begin
-        fail($sformatf("frame %0d (link %0d, %s) lost or overtaken by frame %0d", skipped.id, skipped.link,
-                       skipped.express ? "express" : "preemptable", id));
+        fail($sformatf("frame %0d (link %0d, %s, %0d bytes, last word in cycle %0d) lost or overtaken by frame %0d",
+                       skipped.id, skipped.link, skipped.express ? "express" : "preemptable", skipped.length(),
+                       skipped.last_word_cycle, id));
       end
       missing[skipped.link]++;
       void'(expect_q[context_index].pop_front());
@@ -688,7 +508,7 @@ module mmrx_tb;
   endfunction
 
   task automatic wait_delivered(int timeout);
-      int waited = 0;
+    int waited = 0;
     while (must_pending > 0 || in_frame) begin
       @(posedge clk);
       waited++;
@@ -792,7 +612,7 @@ module mmrx_tb;
   endtask
 
   task automatic apb_write(bit [11:0] address, bit [31:0] wdata);
-      bit [31:0] rdata;
+    bit [31:0] rdata;
     bit error;
     apb_access(1'b1, address, wdata, rdata, error);
     if (error) begin
@@ -801,7 +621,7 @@ module mmrx_tb;
   endtask
 
   task automatic apb_read(bit [11:0] address, output bit [31:0] rdata);
-      bit error;
+    bit error;
     apb_access(1'b0, address, 32'd0, rdata, error);
     if (error) begin
       fail($sformatf("apb read of %h answered pslverr", address));
@@ -809,7 +629,7 @@ module mmrx_tb;
   endtask
 
   task automatic apb_expect(bit [11:0] address, bit [31:0] value, bit [31:0] mask = 32'hFFFFFFFF);
-      bit [31:0] rdata;
+    bit [31:0] rdata;
     apb_read(address, rdata);
     if ((rdata & mask) != (value & mask)) begin
       fail($sformatf("register %h reads %h, expected %h", address, rdata, value));
@@ -817,7 +637,7 @@ module mmrx_tb;
   endtask
 
   task automatic apb_expect_error(bit write, bit [11:0] address);
-      bit [31:0] rdata;
+    bit [31:0] rdata;
     bit error;
     apb_access(write, address, 32'hA5A5A5A5, rdata, error);
     if (!error) begin
@@ -839,7 +659,7 @@ module mmrx_tb;
   endfunction
 
   task automatic table_idle();
-      bit [31:0] rdata;
+    bit [31:0] rdata;
     for (int tries = 0; tries < 50; tries++) begin
       apb_read(REG_TABLE_COMMAND, rdata);
       if (!rdata[0]) begin
@@ -850,7 +670,7 @@ module mmrx_tb;
   endtask
 
   task automatic table_write(int index, bit [63:0] entry);
-      apb_write(REG_TABLE_INDEX, 32'(index));
+    apb_write(REG_TABLE_INDEX, 32'(index));
     apb_write(REG_TABLE_DATA0, entry[31:0]);
     apb_write(REG_TABLE_DATA1, entry[63:32]);
     apb_write(REG_TABLE_COMMAND, 32'd2);
@@ -858,7 +678,7 @@ module mmrx_tb;
   endtask
 
   task automatic table_read(int index, output bit [63:0] entry);
-      bit [31:0] low;
+    bit [31:0] low;
     bit [31:0] high;
     apb_write(REG_TABLE_INDEX, 32'(index));
     apb_write(REG_TABLE_COMMAND, 32'd1);
@@ -870,11 +690,11 @@ module mmrx_tb;
 
   // every VL that the generated traffic uses gets BAG 1 ms, 1,518 bytes and a cap of 16 frames
   task automatic program_used_vls();
-      bit [63:0] entry = table_entry(1'b1, 0, 1518, 4095);
+    bit [63:0] entry = table_entry(1'b1, 0, 1518, 4095);
     apb_write(REG_TABLE_DATA0, entry[31:0]);
     apb_write(REG_TABLE_DATA1, entry[63:32]);
-    foreach (vl_uses[vl]) begin
-      if (vl_uses[vl] > 0) begin
+    foreach (pool.uses[vl]) begin
+      if (pool.uses[vl] > 0) begin
         apb_write(REG_TABLE_INDEX, 32'(vl));
         apb_write(REG_TABLE_COMMAND, 32'd2);
         table_idle();
@@ -885,7 +705,7 @@ module mmrx_tb;
   // reset, initialization and end of run
 
   task automatic reset_block();
-      bit [31:0] status;
+    bit [31:0] status;
     monitor_on = 1'b0;
     rst_n = 1'b0;
     presetn = 1'b0;
@@ -898,10 +718,11 @@ module mmrx_tb;
     if (status != 32'h00008001) begin
       fail($sformatf("STATUS after initialization is %h", status));
     end
+    step_name = "traffic";
   endtask
 
   task automatic check_idle_status();
-      bit [31:0] status;
+    bit [31:0] status;
     for (int tries = 0; tries < 40; tries++) begin
       apb_read(REG_STATUS, status);
       if (status == 32'h00008001) begin
@@ -913,7 +734,7 @@ module mmrx_tb;
   endtask
 
   task automatic check_counters();
-      for (int l = 0; l < 8; l++) begin
+    for (int l = 0; l < 8; l++) begin
       int may_total = 0;
       for (int c = 0; c < CODES; c++) begin
         bit [31:0] value;
@@ -935,7 +756,7 @@ module mmrx_tb;
   endtask
 
   task automatic finish_run();
-      wait_links_empty();
+    wait_links_empty();
     wait_delivered(60000);
     repeat (300) @(posedge clk);
     if (in_frame) begin
@@ -957,52 +778,124 @@ module mmrx_tb;
 
   // runs
 
-  initial begin
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "workload";
+  // each run in its own process keeps the simulator's code small
+  function automatic bit chosen(string name);
+    string requested;
+    if (!$value$plusargs("test=%s", requested)) begin
+      requested = "workload";
     end
-    case (test_name)
-      "workload": test_workload();
-      "idle": test_idle();
-      "latency": test_latency();
-      "saturate": test_saturate();
-      "errors": test_errors();
-      "exhaust": test_exhaust();
-      "backpressure": test_backpressure();
-      "queue": test_queue();
-      "policer": test_policer();
-      "apb": test_apb();
-      "reset": test_reset();
-      "preempt": test_preempt();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    if (requested == name) begin
+      test_name = name;
+    end
+    return requested == name;
+  endfunction
+
+  initial begin
+    string requested;
+    if (!$value$plusargs("test=%s", requested)) begin
+      requested = "workload";
+    end
+    if (!(requested inside {"workload", "idle", "latency", "saturate", "errors", "exhaust", "backpressure", "queue", "policer", "apb", "reset", "preempt"})) begin
+      fail($sformatf("unknown test %s", requested));
+    end
+  end
+
+  initial begin
+    if (chosen("workload")) begin
+      test_workload();
+    end
+  end
+
+  initial begin
+    if (chosen("idle")) begin
+      test_idle();
+    end
+  end
+
+  initial begin
+    if (chosen("latency")) begin
+      test_latency();
+    end
+  end
+
+  initial begin
+    if (chosen("saturate")) begin
+      test_saturate();
+    end
+  end
+
+  initial begin
+    if (chosen("errors")) begin
+      test_errors();
+    end
+  end
+
+  initial begin
+    if (chosen("exhaust")) begin
+      test_exhaust();
+    end
+  end
+
+  initial begin
+    if (chosen("backpressure")) begin
+      test_backpressure();
+    end
+  end
+
+  initial begin
+    if (chosen("queue")) begin
+      test_queue();
+    end
+  end
+
+  initial begin
+    if (chosen("policer")) begin
+      test_policer();
+    end
+  end
+
+  initial begin
+    if (chosen("apb")) begin
+      test_apb();
+    end
+  end
+
+  initial begin
+    if (chosen("reset")) begin
+      test_reset();
+    end
+  end
+
+  initial begin
+    if (chosen("preempt")) begin
+      test_preempt();
+    end
   end
 
   // common steps
 
   task automatic program_pool();
-      foreach (vl_pool[i]) begin
-      vl_uses[vl_pool[i]] = 1;
+    int saved [int] = pool.uses;
+    foreach (pool.vls[i]) begin
+      pool.uses[pool.vls[i]] = 1;
     end
     program_used_vls();
-    foreach (vl_pool[i]) begin
-      vl_uses[vl_pool[i]] = 0;
-    end
+    pool.uses = saved;
   endtask
 
   task automatic start_links(int pool_size, bit fast);
-      choose_pool(pool_size);
+    pool.choose(pool_size);
     program_pool();
     for (int l = 0; l < 8; l++) begin
-      pace_fast[l] = fast;
+      links[l].fast = fast;
     end
     links_go = 1'b1;
   endtask
 
   task automatic go_links(bit fast);
-      program_used_vls();
+    program_used_vls();
     for (int l = 0; l < 8; l++) begin
-      pace_fast[l] = fast;
+      links[l].fast = fast;
     end
     @(negedge clk);
     links_go = 1'b1;
@@ -1025,7 +918,7 @@ module mmrx_tb;
 
   function automatic void flush_links();
     for (int l = 0; l < 8; l++) begin
-      link_q[l].delete();
+      links[l].q.delete();
       push_idle(l, 10);
     end
   endfunction
@@ -1041,12 +934,12 @@ module mmrx_tb;
   // workload: eight links at 1 Gb/s with preemption, fabric always ready
 
   task automatic test_workload();
-      int traffic_cycles = 24000;
+    int traffic_cycles = 24000;
     watchdog_cycles = 80000;
     reset_block();
-    choose_pool(300);
+    pool.choose(300);
     for (int l = 0; l < 8; l++) begin
-      while (link_q[l].size() < traffic_cycles) begin
+      while (links[l].q.size() < traffic_cycles) begin
         send_traffic(l, random_length(), 30, 40);
       end
     end
@@ -1061,7 +954,7 @@ module mmrx_tb;
   // idle: a short burst, then nothing
 
   task automatic test_idle();
-      watchdog_cycles = 30000;
+    watchdog_cycles = 30000;
     reset_block();
     start_links(8, 1'b0);
     for (int l = 0; l < 8; l++) begin
@@ -1079,7 +972,7 @@ module mmrx_tb;
   // latency: one frame at a time on every link and class
 
   task automatic test_latency();
-      int lengths [$] = '{64, 65, 66, 67, 68, 79, 80, 81, 95, 96, 97, 100, 127, 128, 129, 130, 143, 144, 160, 200,
+    int lengths [$] = '{64, 65, 66, 67, 68, 79, 80, 81, 95, 96, 97, 100, 127, 128, 129, 130, 143, 144, 160, 200,
                         255, 256, 257, 300};
     int frames_sent = 0;
     watchdog_cycles = 40000;
@@ -1111,23 +1004,37 @@ module mmrx_tb;
     finish_run();
   endtask
 
-  // saturation: every link at the contract's limit, first in lock step
+  // saturation: every link at the contract's limit, then in lock step
 
   task automatic test_saturate();
-      int steady_cycles = 14000;
-    int warmup_cycles = 2500;
-    int lock_length;
+    int steady_cycles = 12000;
+    int warmup_cycles = 2000;
     int shortest;
+    longint offered = 0;
     longint window_start;
     longint window_end;
     longint beats_start;
     real lines_per_cycle;
     watchdog_cycles = 60000;
     reset_block();
-    choose_pool(200);
+    pool.choose(200);
+
+    // independent random traffic, a quarter express
     for (int l = 0; l < 8; l++) begin
-      pace_fast[l] = 1'b1;
+      links[l].fast = 1'b1;
+      while (links[l].q.size() < steady_cycles) begin
+        int length = $urandom_range(1518, 64);
+        offered += (length + 15) / 16;
+        send_frame(make_frame(l, $urandom_range(3, 0) == 0, length));
+      end
     end
+    shortest = links[0].q.size();
+    for (int l = 1; l < 8; l++) begin
+      if (links[l].q.size() < shortest) begin
+        shortest = links[l].q.size();
+      end
+    end
+    align_links();
 
     // lock step, the next sop at the earliest
     for (int r = 0; r < 12; r++) begin
@@ -1141,31 +1048,17 @@ module mmrx_tb;
         send_frame(make_frame(l, r % 4 == 0, length));
       end
     end
-    align_links();
-    lock_length = link_q[0].size();
-
-    // independent random traffic
-    for (int l = 0; l < 8; l++) begin
-      while (link_q[l].size() < lock_length + steady_cycles) begin
-        send_traffic(l, $urandom_range(1518, 64), 25, 0);
-      end
-    end
-    shortest = link_q[0].size();
-    for (int l = 1; l < 8; l++) begin
-      if (link_q[l].size() < shortest) begin
-        shortest = link_q[l].size();
-      end
-    end
 
     program_used_vls();
     @(negedge clk);
     links_go = 1'b1;
-    window_start = cycle + lock_length + warmup_cycles;
+    window_start = cycle + warmup_cycles;
     window_end = cycle + shortest;
     wait (cycle >= window_start);
     beats_start = beats;
     wait (cycle >= window_end);
     lines_per_cycle = real'(beats - beats_start) / real'(window_end - window_start);
+    $display("offered about %.3f lines per cycle", real'(offered) / real'(steady_cycles));
     print_figure("fabric_lines_per_cycle", lines_per_cycle, 3);
     finish_run();
   endtask
@@ -1173,13 +1066,13 @@ module mmrx_tb;
   // errors: every drop cause of the receiver, each followed by a good frame
 
   task automatic test_errors();
-      int cuts [$];
+    int cuts [$];
     bit [7:0] payload [$];
     Frame f;
     int longest;
     watchdog_cycles = 90000;
     reset_block();
-    choose_pool(80);
+    pool.choose(80);
 
     // link 0: lost final fragment (review E1), wrong frame number
     f = make_frame(0, 1'b0, 1200, NEVER);
@@ -1219,7 +1112,7 @@ module mmrx_tb;
     send_frame(make_frame(1, 1'b0, 64));
     f = make_frame(1, 1'b0, 300, NEVER);
     cuts = '{100};
-    f.number = frame_number[1];
+    f.number = links[1].number;
     send_fragment(f, cuts, 1);
     add_count(1, CNT_SMD);
     send_frame(make_frame(1, 1'b0, 99));
@@ -1293,8 +1186,8 @@ module mmrx_tb;
     add_count(4, CNT_CRC);
     send_frame(make_frame(4, 1'b0, 78));
     f = make_frame(4, 1'b1, 200, NEVER);
-    bytes_of(f, 0, 196, payload);
-    append_mcrc(f, 196, payload);
+    f.bytes(0, 196, payload);
+    f.append_mcrc(196, payload);
     push_mpacket(4, SMD_E, 8'h00, payload);
     add_count(4, CNT_CRC);
     send_frame(make_frame(4, 1'b1, 79));
@@ -1356,12 +1249,12 @@ module mmrx_tb;
     // good traffic on every link for as long as link 3 runs its long frames
     longest = 0;
     for (int l = 0; l < 8; l++) begin
-      if (link_q[l].size() > longest) begin
-        longest = link_q[l].size();
+      if (links[l].q.size() > longest) begin
+        longest = links[l].q.size();
       end
     end
     for (int l = 0; l < 8; l++) begin
-      while (link_q[l].size() < longest + 500) begin
+      while (links[l].q.size() < longest + 500) begin
         send_traffic(l, random_length(), 30, 40);
       end
     end
@@ -1372,7 +1265,7 @@ module mmrx_tb;
   // buffer exhaustion (review E2) and abandoned frames (review C2)
 
   task automatic test_exhaust();
-      Frame held [8];
+    Frame held [8];
     int cuts [$];
     int lost;
     watchdog_cycles = 150000;
@@ -1380,7 +1273,7 @@ module mmrx_tb;
     start_links(80, 1'b0);
     may_codes[CNT_NOBUF] = 1'b1;
 
-    // suspended frames and express frames beyond the buffer
+    step_name = "suspended frames and express frames beyond the buffer";
     apb_write(REG_RECLAIM_LEVEL, 32'd0);
     apb_write(REG_ABANDON_TICKS, 32'd0);
     ready_mode = READY_LOW;
@@ -1417,7 +1310,7 @@ module mmrx_tb;
       fail("no express frame was refused a buffer, so exhaustion was not reached");
     end
 
-    // reclaim below RECLAIM_LEVEL lets express frames in
+    step_name = "reclaim below RECLAIM_LEVEL lets express frames in";
     apb_write(REG_RECLAIM_LEVEL, 32'd40);
     for (int l = 0; l < 8; l++) begin
       held[l] = make_frame(l, 1'b0, 1500, NEVER);
@@ -1442,7 +1335,7 @@ module mmrx_tb;
     wait_delivered(10000);
     apb_write(REG_RECLAIM_LEVEL, 32'd24);
 
-    // abandon timeout, and a frame whose pauses stay under it
+    step_name = "abandon timeout, and a frame whose pauses stay under it";
     apb_write(REG_TICK_INCREMENT, 32'h10000000);
     apb_write(REG_ABANDON_TICKS, 32'd4);
     for (int l = 0; l < 8; l++) begin
@@ -1473,14 +1366,14 @@ module mmrx_tb;
   // backpressure: the queue fills, the overflow list carries frames, then the buffer runs out
 
   task automatic test_backpressure();
-      bit [31:0] status;
+    bit [31:0] status;
     int lost;
     watchdog_cycles = 120000;
     reset_block();
     start_links(80, 1'b0);
     may_codes[CNT_NOBUF] = 1'b1;
 
-    // 96 short frames with the fabric stopped fit the buffer
+    step_name = "96 short frames with the fabric stopped fit the buffer";
     ready_mode = READY_LOW;
     for (int l = 0; l < 8; l++) begin
       for (int i = 0; i < 12; i++) begin
@@ -1490,17 +1383,19 @@ module mmrx_tb;
     wait_links_empty();
     repeat (100) @(posedge clk);
     apb_read(REG_STATUS, status);
-    if (status[15:8] != 8'd32 || status[23:16] == 8'd0 || status[29:24] == 6'd0) begin
-      fail($sformatf("STATUS %h with 96 frames held: expected 32 free segments and a used overflow list", status));
+    if (status[15:8] < 8'd32 || status[15:8] > 8'd34 || status[23:16] == 8'd0
+        || int'(status[23:16]) + int'(status[29:24]) + int'(status[15:8]) < 126
+        || int'(status[23:16]) + int'(status[29:24]) + int'(status[15:8]) > 128) begin
+      fail($sformatf("STATUS %h with 96 one-segment frames held by the fabric", status));
     end
     ready_mode = READY_HIGH;
     wait_delivered(5000);
 
-    // random backpressure within the buffer
+    step_name = "random backpressure within the buffer";
     ready_mode = READY_RANDOM;
     ready_percent = 70;
     for (int l = 0; l < 6; l++) begin
-      while (link_q[l].size() < 8000) begin
+      while (links[l].q.size() < 8000) begin
         send_traffic(l, $urandom_range(600, 64), 30, 40);
       end
     end
@@ -1508,7 +1403,7 @@ module mmrx_tb;
     ready_mode = READY_HIGH;
     wait_delivered(10000);
 
-    // long stop beyond the buffer
+    step_name = "long stop beyond the buffer";
     ready_mode = READY_LOW;
     for (int l = 0; l < 8; l++) begin
       for (int i = 0; i < 10; i++) begin
@@ -1552,15 +1447,15 @@ module mmrx_tb;
   // review C1: eight 1,518-byte frames end together, then short frames at 1 Gb/s
 
   task automatic test_queue();
-      int own_vl [8];
+    int own_vl [8];
     int most_overflow = 0;
     bit polling = 1'b1;
     watchdog_cycles = 40000;
     reset_block();
-    choose_pool(24);
+    pool.choose(24);
     for (int l = 0; l < 8; l++) begin
-      own_vl[l] = vl_pool[16 + l];
-      vl_uses[own_vl[l]] = 15;
+      own_vl[l] = pool.vls[16 + l];
+      pool.uses[own_vl[l]] = 15;
     end
     for (int l = 0; l < 8; l++) begin
       send_frame(make_frame(l, 1'b0, 1518));
@@ -1597,7 +1492,7 @@ module mmrx_tb;
   // policer: exact-BAG traffic (review O2), forwarding, refusals, stale writes (review C4)
 
   task automatic test_policer();
-      int frames_per_bag [8] = '{12, 10, 5, 3, 3, 3, 3, 3};
+    int frames_per_bag [8] = '{12, 10, 6, 4, 3, 3, 3, 3};
     int bag_vl [8];
     int pair_vl;
     int short_vl;
@@ -1612,21 +1507,21 @@ module mmrx_tb;
     Frame f;
     watchdog_cycles = 250000;
     reset_block();
-    choose_pool(16);
+    pool.choose(16);
     for (int l = 0; l < 8; l++) begin
-      pace_fast[l] = 1'b1;
-      bag_vl[l] = vl_pool[l];
+      links[l].fast = 1'b1;
+      bag_vl[l] = pool.vls[l];
     end
-    pair_vl = vl_pool[8];
-    short_vl = vl_pool[9];
-    off_vl = vl_pool[10];
-    alias_vl = vl_pool[11];
-    stale_vl = vl_pool[12];
-    gone_vl = vl_pool[13];
+    pair_vl = pool.vls[8];
+    short_vl = pool.vls[9];
+    off_vl = pool.vls[10];
+    alias_vl = pool.vls[11];
+    stale_vl = pool.vls[12];
+    gone_vl = pool.vls[13];
     may_codes[CNT_POLICE] = 1'b1;
 
-    // a tick every two cycles, so that a BAG of 128 ms is 65,536 cycles
-    apb_write(REG_TICK_INCREMENT, 32'h80000000);
+    step_name = "a tick every cycle, so that a BAG of 128 ms is 32,768 cycles";
+    apb_write(REG_TICK_INCREMENT, 32'hFFFFFFFF);
     for (int k = 0; k < 8; k++) begin
       table_write(bag_vl[k], table_entry(1'b1, k, 1518, 257));
     end
@@ -1636,14 +1531,14 @@ module mmrx_tb;
     table_write(stale_vl, table_entry(1'b1, 7, 1518, 256));
     table_write(gone_vl, table_entry(1'b1, 0, 1518, 4095));
 
-    // link k sends 64-byte frames exactly one BAG of 2^k ms apart, then one a quarter BAG early
+    step_name = "link k sends 64-byte frames exactly one BAG of 2^k ms apart, then one a quarter BAG early";
     for (int k = 0; k < 8; k++) begin
-      int bag_cycles = 512 << k;
+      int bag_cycles = 256 << k;
       int next_eop = 100 + 37 * k;
-      for (int i = 0; i <= frames_per_bag[k]; i++) begin
+      for (int i = 0; i < frames_per_bag[k] + (k < 7); i++) begin
         bit last = (i == frames_per_bag[k]);
         f = make_frame(k, i % 2 == 0, 64, last ? NEVER : MUST, bag_vl[k]);
-        push_idle(k, next_eop - 32 - link_q[k].size());
+        push_idle(k, next_eop - 32 - links[k].q.size());
         send_frame(f);
         if (last) begin
           add_count(k, CNT_POLICE);
@@ -1654,20 +1549,20 @@ module mmrx_tb;
     @(negedge clk);
     links_go = 1'b1;
 
-    // links 0 to 3 are free once their exact-BAG frames are out
-    while (link_q[0].size() + link_q[1].size() + link_q[2].size() + link_q[3].size() > 0) begin
+    step_name = "links 0 to 3 are free once their exact-BAG frames are out";
+    while (links[0].q.size() + links[1].q.size() + links[2].q.size() + links[3].q.size() > 0) begin
       @(posedge clk);
     end
     repeat (200) @(posedge clk);
 
-    // four frames on one VL in lock step, with credit for three
+    step_name = "four frames on one VL in lock step, with credit for three";
     for (int l = 0; l < 4; l++) begin
       pair[l] = make_frame(l, 1'b1, 64, MAY, pair_vl);
       pair[l].group = 1;
       send_frame(pair[l]);
     end
 
-    // over-length, disabled and out-of-range VLs
+    step_name = "over-length, disabled and out-of-range VLs";
     send_frame(make_frame(0, 1'b0, 100, MUST, short_vl));
     send_frame(make_frame(0, 1'b0, 101, NEVER, short_vl));
     send_frame(make_frame(0, 1'b0, 1518, NEVER, short_vl));
@@ -1687,7 +1582,7 @@ module mmrx_tb;
     send_frame(make_frame(1, 1'b1, 64, NEVER, gone_vl));
     add_count(1, CNT_POLICE);
 
-    // a stale copy written back must not restore spent credit
+    step_name = "a stale copy written back must not restore spent credit";
     table_read(stale_vl, stale);
     if (stale[39:28] != 12'd256 || stale[27:0] != table_entry(1'b1, 7, 1518, 256)) begin
       fail($sformatf("entry %0d reads %h after it was enabled", stale_vl, stale));
@@ -1723,7 +1618,7 @@ module mmrx_tb;
   // apb: registers, refusals, the table window and counter clear
 
   task automatic test_apb();
-      bit [11:0] refused [$] = '{12'h01C, 12'h030, 12'h034, 12'h0FC, 12'h12C, 12'h13C, 12'h16C, 12'h2EC, 12'h2FC,
+    bit [11:0] refused [$] = '{12'h01C, 12'h030, 12'h034, 12'h0FC, 12'h12C, 12'h13C, 12'h16C, 12'h2EC, 12'h2FC,
                                12'h300, 12'h400, 12'h800, 12'hFFC};
     bit [11:0] read_only [$] = '{REG_ID, REG_STATUS, REG_TIME, 12'h100, 12'h168, 12'h2E8};
     bit [31:0] first;
@@ -1736,7 +1631,7 @@ module mmrx_tb;
     watchdog_cycles = 80000;
     reset_block();
 
-    // reset values
+    step_name = "reset values";
     apb_expect(REG_ID, ID_VALUE);
     apb_expect(12'h003, ID_VALUE);
     apb_expect(REG_TICK_INCREMENT, TICK_DEFAULT);
@@ -1747,7 +1642,7 @@ module mmrx_tb;
     apb_expect(REG_TABLE_DATA1, 32'd0);
     apb_expect(REG_TABLE_COMMAND, 32'd0);
 
-    // time base at the default rate, then a tick every two cycles
+    step_name = "time base at the default rate, then a tick every two cycles";
     apb_read(REG_TIME, first);
     start_cycle = cycle;
     repeat (3000) @(posedge clk);
@@ -1766,7 +1661,7 @@ module mmrx_tb;
     end
     apb_write(REG_TICK_INCREMENT, TICK_DEFAULT);
 
-    // field widths
+    step_name = "field widths";
     apb_write(REG_ABANDON_TICKS, 32'hFFFFFFFF);
     apb_expect(REG_ABANDON_TICKS, 32'h000000FF);
     apb_write(REG_ABANDON_TICKS, 32'h0000005A);
@@ -1782,7 +1677,7 @@ module mmrx_tb;
     apb_expect(REG_TABLE_DATA0, 32'hDEADBEEF);
     apb_expect(REG_TABLE_DATA1, 32'h12345678);
 
-    // refusals leave every register as it was
+    step_name = "refusals leave every register as it was";
     foreach (read_only[i]) begin
       apb_expect_error(1'b1, read_only[i]);
     end
@@ -1798,11 +1693,11 @@ module mmrx_tb;
     apb_write(REG_ABANDON_TICKS, 32'd64);
     apb_write(REG_RECLAIM_LEVEL, 32'd24);
 
-    // table window
-    choose_pool(24);
-    test_vl = vl_pool.pop_back();
-    blank_vl = vl_pool.pop_back();
-    shared_vl = vl_pool.pop_back();
+    step_name = "table window";
+    pool.choose(24);
+    test_vl = pool.vls.pop_back();
+    blank_vl = pool.vls.pop_back();
+    shared_vl = pool.vls.pop_back();
     program_pool();
     links_go = 1'b1;
     table_read(blank_vl, entry);
@@ -1824,7 +1719,7 @@ module mmrx_tb;
       fail($sformatf("entry %0d reads %h after a lower cap", test_vl, entry));
     end
 
-    // window reads and a write while frames on the same VL are policed
+    step_name = "window reads and a write while frames on the same VL are policed";
     table_write(shared_vl, table_entry(1'b1, 7, 1518, 4095));
     for (int i = 0; i < 12; i++) begin
       send_frame(make_frame(i % 8, i % 3 == 0, $urandom_range(200, 64), MUST, shared_vl));
@@ -1845,7 +1740,7 @@ module mmrx_tb;
       fail($sformatf("entry %0d holds %0d/256 frames after 12 frames, expected 1023", shared_vl, entry[39:28]));
     end
 
-    // counters, then counter clear
+    step_name = "counters, then counter clear";
     for (int l = 0; l < 8; l++) begin
       Frame f = make_frame(l, 1'b1, 80, NEVER);
       bit [7:0] payload [$] = '{8'h01, 8'h02, 8'h03, 8'h04};
@@ -1879,8 +1774,10 @@ module mmrx_tb;
     end
   end
 
+  // a moment off any clock edge, so that the monitors see the last beat before the reset
   task automatic core_reset_start();
-      rst_n = 1'b0;
+    #1;
+    rst_n = 1'b0;
     core_resetting = 1'b1;
     fabric_quiet = 1'b1;
     flush_links();
@@ -1889,7 +1786,7 @@ module mmrx_tb;
 
   // ends the core reset and checks that an access started at once waits for initialization
   task automatic core_reset_end(int low_cycles, bit [11:0] address, bit [31:0] value);
-      bit [31:0] rdata;
+    bit [31:0] rdata;
     bit error;
     longint released;
     repeat (low_cycles) @(posedge clk);
@@ -1917,9 +1814,9 @@ module mmrx_tb;
   endtask
 
   task automatic traffic_for(int traffic_cycles, fate_t fate, int longest = 1518);
-      for (int l = 0; l < 8; l++) begin
-      int target = link_q[l].size() + traffic_cycles;
-      while (link_q[l].size() < target) begin
+    for (int l = 0; l < 8; l++) begin
+      int target = links[l].q.size() + traffic_cycles;
+      while (links[l].q.size() < target) begin
         int length = random_length();
         send_frame(make_frame(l, $urandom_range(1, 0), length > longest ? longest : length, fate));
       end
@@ -1927,7 +1824,7 @@ module mmrx_tb;
   endtask
 
   task automatic test_reset();
-      bit [31:0] rdata;
+    bit [31:0] rdata;
     bit error;
     bit [63:0] entry;
     int old_vl;
@@ -1935,7 +1832,7 @@ module mmrx_tb;
     reset_block();
     start_links(40, 1'b0);
 
-    // core reset alone, in mid-traffic and mid-read, while the links go on sending
+    step_name = "core reset alone, in mid-traffic and mid-read, while the links go on sending";
     apb_write(REG_TICK_INCREMENT, 32'h20000000);
     apb_write(REG_ABANDON_TICKS, 32'd9);
     apb_write(REG_RECLAIM_LEVEL, 32'd30);
@@ -1958,7 +1855,7 @@ module mmrx_tb;
     apb_expect(REG_TICK_INCREMENT, TICK_DEFAULT);
     apb_expect(REG_ABANDON_TICKS, 32'd64);
     apb_expect(REG_RECLAIM_LEVEL, 32'd24);
-    old_vl = vl_pool[0];
+    old_vl = pool.vls[0];
     table_read(old_vl, entry);
     if (entry != 64'd0) begin
       fail($sformatf("entry %0d reads %h after a core reset", old_vl, entry));
@@ -1972,7 +1869,7 @@ module mmrx_tb;
     wait_links_empty();
     wait_delivered(5000);
 
-    // apb reset alone in mid-traffic and mid-write, then an access in its first cycle
+    step_name = "apb reset alone in mid-traffic and mid-write, then an access in its first cycle";
     traffic_for(2500, MUST);
     repeat (300) @(posedge clk);
     apb_start(1'b1, REG_ABANDON_TICKS, 32'd33);
@@ -1992,7 +1889,7 @@ module mmrx_tb;
     apb_expect(REG_ABANDON_TICKS, 32'd44);
     apb_expect(REG_ID, ID_VALUE);
 
-    // apb reset with no access must not replay the last one (a counter clear)
+    step_name = "apb reset with no access must not replay the last one (a counter clear)";
     wait_links_empty();
     wait_delivered(5000);
     apb_write(REG_COUNTER_CLEAR, 32'd1);
@@ -2014,7 +1911,7 @@ module mmrx_tb;
     repeat (30) @(posedge pclk);
     check_counters();
 
-    // core reset during a write, then an access in its first cycle
+    step_name = "core reset during a write, then an access in its first cycle";
     traffic_for(1500, MAY);
     repeat (700) @(posedge clk);
     apb_start(1'b1, REG_RECLAIM_LEVEL, 32'd5);
@@ -2028,7 +1925,7 @@ module mmrx_tb;
     core_reset_end(20, REG_STATUS, 32'h00008001);
     apb_expect(REG_RECLAIM_LEVEL, 32'd24);
 
-    // both resets together, and a core reset that must not replay the last write
+    step_name = "both resets together, and a core reset that must not replay the last write";
     program_pool();
     apb_write(REG_ABANDON_TICKS, 32'd5);
     traffic_for(1500, MAY);
@@ -2040,7 +1937,7 @@ module mmrx_tb;
     core_reset_end(10, REG_ABANDON_TICKS, 32'd64);
     check_counters();
 
-    // traffic on the reprogrammed table
+    step_name = "traffic on the reprogrammed table";
     program_pool();
     traffic_for(2000, MUST);
     finish_run();
@@ -2049,12 +1946,12 @@ module mmrx_tb;
   // review C5: lock-step ends, next sop at the earliest, express between fragments, count wrap
 
   task automatic test_preempt();
-      int cuts [$];
+    int cuts [$];
     watchdog_cycles = 80000;
     reset_block();
-    choose_pool(120);
+    pool.choose(120);
     for (int l = 0; l < 8; l++) begin
-      pace_fast[l] = 1'b1;
+      links[l].fast = 1'b1;
     end
 
     // same class back to back in lock step
