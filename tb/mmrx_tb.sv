@@ -152,6 +152,7 @@ module mmrx_tb;
 
   // link drivers
 
+  Frame frames [$];
   Link links [8];
   VlPool pool = new;
   bit links_go = 1'b0;
@@ -252,7 +253,6 @@ module mmrx_tb;
 
   // frames and expectations
 
-  Frame frames [$];
   int expect_q [16][$];
   int must_pending = 0;
   int delivered [8];
@@ -564,7 +564,8 @@ module mmrx_tb;
         apb_penable = 1'b1;
       end
       if (apb_op == APB_FULL || apb_op == APB_FINISH) begin
-        int waited = 0;
+        int waited;
+        waited = 0;
         forever begin
           @(posedge pclk);
           if (apb_pready) begin
