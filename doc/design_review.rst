@@ -145,9 +145,9 @@ README.
        the entry back with a new maximum, the old account and the old stamp. The next frame 1 ms
        later is accepted, where it should be refused for 127 ms more.
      - serious
-     - A table write changes only the configuration fields. The account is kept, limited to the
-       new cap, and the stamp is kept. A VL newly enabled starts with a full account and the
-       stamp at now.
+     - A table write changes only the configuration fields. The entry is credited under its old
+       settings first, then the account is kept, limited to the new cap, with its stamp. A VL
+       newly enabled starts with a full account and the stamp at now.
      - ``test=policer``; the policer pipeline model
    * - C5
      - Eight links end frames in one cycle. The single policer pipeline decides the last of them

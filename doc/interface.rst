@@ -339,10 +339,11 @@ frame. Besides frames, a scrubber visits one entry on every tick, so each entry 
 least every 512 ticks (2 ms), far inside the stamp's wrap of 2^24 ticks.
 
 A read command returns the entry as it stands after every earlier frame. A write command changes
-only the enable, BAG exponent, maximum and cap. The account is kept, limited to the new cap, and
-the stamp is kept, so writing back a stale copy can never return credit that was spent. When the
-write turns the enable from 0 to 1, the account is set to the cap and the stamp to the current
-time.
+only the enable, BAG exponent, maximum and cap. An enabled entry is first credited under its old
+settings, and its account is then kept, limited to the new cap, with its stamp, so writing back a
+stale copy can never return credit that was spent, and a raised cap does not earn the time spent
+at the old one. When the write turns the enable from 0 to 1, the account is set to the cap and
+the stamp to the current time.
 
 Resets and initialization
 -------------------------

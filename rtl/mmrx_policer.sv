@@ -322,24 +322,30 @@ module mmrx_policer
   end
 
   // table write: configuration only, account limited to the new cap, stamp kept unless enabled now
+  // an enabled entry is credited under its old settings first, so that ticks spent at the old
+  // cap are not credited again under a higher one
   logic [11:0] new_cap;
   logic        enabling;
+  logic [11:0] base_account;
+  logic [23:0] base_stamp;
   logic [11:0] write_account;
   logic [23:0] write_stamp;
 
   assign new_cap = win_wdata[27:16];
   assign enabling = win_wdata[0] & !enable;
+  assign base_account = enable ? visit_account : account;
+  assign base_stamp = enable ? visit_stamp : stamp;
 
   always_comb begin
     if (enabling) begin
       write_account = new_cap;
       write_stamp = time_now;
-    end else if (account > new_cap) begin
+    end else if (base_account > new_cap) begin
       write_account = new_cap;
-      write_stamp = stamp;
+      write_stamp = base_stamp;
     end else begin
-      write_account = account;
-      write_stamp = stamp;
+      write_account = base_account;
+      write_stamp = base_stamp;
     end
   end
 
