@@ -394,7 +394,7 @@ module mmrx_tracker
 
     mmrx_clock_gate u_entry_gate (
       .clk     (gclk),
-      .enable  (alloc_hit | table_hit),
+      .enable  (alloc_hit | table_hit | !rst_n),
       .scan_en (scan_en),
       .gclk    (entry_clock)
     );
@@ -475,7 +475,7 @@ module mmrx_tracker
     assign lost_close = drop_now && waiting_last;
     assign end_accept = end_here && live && !close_valid[ctx] && !side_drop;
     assign drop_code = drop_here ? ev_cause[LINK] : (own_overrun || !nobuf_here) ? CNT_OVERRUN : CNT_NOBUF;
-    assign splice_start = held_after && (drop_now || (start_abandon && !waiting_last));
+    assign splice_start = held_after && !splice_pending[ctx] && (drop_now || (start_abandon && !waiting_last));
 
     // retire and policer
     assign retire_open_here = retire_open && (retire_context == 4'(ctx));
@@ -679,14 +679,16 @@ module mmrx_tracker
     assert property (@(posedge clk) disable iff (!rst_n) new_segment |-> (frame_held[ctx] == (gnt_slot[0][6:3] != 4'd0)));
     assert property (@(posedge clk) disable iff (!rst_n) last_grant |-> (frame_held[ctx] || new_segment));
     assert property (@(posedge clk) disable iff (!rst_n) last_grant |-> (close_valid[ctx] && !close_written[ctx]));
-    assert property (@(posedge clk) disable iff (!rst_n) !(splice_start && splice_pending[ctx]));
+    assert property (@(posedge clk) disable iff (!rst_n) splice_pending[ctx] |-> !new_segment);
     assert property (@(posedge clk) disable iff (!rst_n) !count_lost);
   end
 
   assign ctx_cur_seg = frame_tail;
   assign ctx_dead = frame_dead | splice_pending;
 
-  assign unit_enable = (|ev_valid) | (|overrun_valid) | nobuf_valid | (|gnt_valid) | pol_done_valid
+  // The clocks also run while the reset is low, so that a simulator that starts with the reset
+  // already asserted, and so sees no edge on it, still applies the reset values.
+  assign unit_enable = !rst_n | (|ev_valid) | (|overrun_valid) | nobuf_valid | (|gnt_valid) | pol_done_valid
                      | refill_done | rel_valid | (|close_valid) | (|splice_pending) | (|kill_pending)
                      | (|owed_valid) | (|cnt_valid) | apply_splice | apply_append | release_valid | alloc_valid
                      | (counted_tail != free_tail);

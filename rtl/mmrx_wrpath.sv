@@ -69,7 +69,8 @@ module mmrx_wrpath
   logic unit_enable;
   logic gclk;
 
-  assign unit_enable = (|req_valid) | ovf_wr_valid | (|ram_wr_en);
+  // the clock also runs while the reset is low, so that a reset asserted from time zero applies
+  assign unit_enable = !rst_n | (|req_valid) | ovf_wr_valid | (|ram_wr_en);
 
   mmrx_clock_gate u_gate (
     .clk     (clk),
