@@ -195,6 +195,13 @@ module mmrx_tb;
   int gap_count [8];
   bit [7:0] valid_last = '0;
 
+  initial begin
+    for (int l = 0; l < 8; l++) begin
+      gap_open[l] = 1'b0;
+      gap_count[l] = 0;
+    end
+  end
+
   always @(posedge clk) begin
     for (int l = 0; l < 8; l++) begin
       if (rx_valid[l] && valid_last[l]) begin
@@ -531,11 +538,6 @@ module mmrx_tb;
 
   // apb master
 
-  longint pcycle = 0;
-  always @(posedge pclk) begin
-    pcycle <= pcycle + 1;
-  end
-
   // one process drives the bus, so that callers stay small
   typedef enum int {APB_FULL, APB_START, APB_FINISH, APB_ABORT} apb_op_t;
   apb_op_t apb_op = APB_FULL;
@@ -689,7 +691,7 @@ module mmrx_tb;
     entry = {high, low};
   endtask
 
-  // every VL that the generated traffic uses gets BAG 1 ms, 1,518 bytes and a cap of 16 frames
+  // every VL that the generated traffic uses gets BAG 1 ms, 1,518 bytes and the largest cap
   task automatic program_used_vls();
     bit [63:0] entry = table_entry(1'b1, 0, 1518, 4095);
     apb_write(REG_TABLE_DATA0, entry[31:0]);
@@ -777,9 +779,7 @@ module mmrx_tb;
     $finish;
   endtask
 
-  // runs
-
-  // each run in its own process keeps the simulator's code small
+  // each run in its own process, which keeps the simulator's code small
   function automatic bit chosen(string name);
     string requested;
     if (!$value$plusargs("test=%s", requested)) begin
@@ -796,7 +796,8 @@ module mmrx_tb;
     if (!$value$plusargs("test=%s", requested)) begin
       requested = "workload";
     end
-    if (!(requested inside {"workload", "idle", "latency", "saturate", "errors", "exhaust", "backpressure", "queue", "policer", "apb", "reset", "preempt"})) begin
+    if (!(requested inside {"workload", "idle", "latency", "saturate", "errors", "exhaust", "backpressure", "queue",
+                            "policer", "apb", "reset", "preempt"})) begin
       fail($sformatf("unknown test %s", requested));
     end
   end
@@ -893,11 +894,8 @@ module mmrx_tb;
     links_go = 1'b1;
   endtask
 
-  task automatic go_links(bit fast);
+  task automatic go_links();
     program_used_vls();
-    for (int l = 0; l < 8; l++) begin
-      links[l].fast = fast;
-    end
     @(negedge clk);
     links_go = 1'b1;
   endtask
@@ -1064,190 +1062,216 @@ module mmrx_tb;
     finish_run();
   endtask
 
-  // errors: every drop cause of the receiver, each followed by a good frame
+  // errors: every drop cause of the receiver on every link, each followed by a good frame
 
-  task automatic test_errors();
+  function automatic void error_case(int l, int kind);
     int cuts [$];
     bit [7:0] payload [$];
+    bit [7:0] filler [$];
     Frame f;
-    int longest;
-    watchdog_cycles = 90000;
-    reset_block();
-    pool.choose(80);
-
-    // link 0: lost final fragment (review E1), wrong frame number
-    f = make_frame(0, 1'b0, 1200, NEVER);
-    cuts = '{600, 1000};
-    start_preemptable(f, cuts);
-    send_fragment(f, cuts, 0);
-    send_frame(make_frame(0, 1'b1, 80));
-    send_fragment(f, cuts, 1);
-    add_count(0, CNT_SMD);
-    send_frame(make_frame(0, 1'b0, 200));
-    send_frame(make_frame(0, 1'b1, 64));
-    f = make_frame(0, 1'b0, 300, NEVER);
-    cuts = '{150};
-    start_preemptable(f, cuts);
-    send_fragment(f, cuts, 0);
-    send_fragment(f, cuts, 1, -1, -1, (f.number + 1) % 4);
-    add_count(0, CNT_SMD);
-    send_fragment(f, cuts, 1);
-    send_frame(make_frame(0, 1'b0, 150));
-
-    // link 1: wrong fragment count, unknown count code, continuation with no frame
-    f = make_frame(1, 1'b0, 500, NEVER);
-    cuts = '{200, 350};
-    start_preemptable(f, cuts);
-    send_fragment(f, cuts, 0);
-    send_fragment(f, cuts, 1, -1, SMD_S[1]);
-    add_count(1, CNT_SMD);
-    send_fragment(f, cuts, 1);
-    send_fragment(f, cuts, 2);
-    send_frame(make_frame(1, 1'b0, 333));
-    f = make_frame(1, 1'b0, 300, NEVER);
-    cuts = '{100};
-    start_preemptable(f, cuts);
-    send_fragment(f, cuts, 0);
-    send_fragment(f, cuts, 1, -1, 8'h00);
-    add_count(1, CNT_SMD);
-    send_frame(make_frame(1, 1'b0, 64));
-    f = make_frame(1, 1'b0, 300, NEVER);
-    cuts = '{100};
-    f.number = links[1].number;
-    send_fragment(f, cuts, 1);
-    add_count(1, CNT_SMD);
-    send_frame(make_frame(1, 1'b0, 99));
-    send_frame(make_frame(1, 1'b1, 98));
-
-    // link 2: rx_err mid-fragment, on an express frame, on an eop word, and a sop with no eop
-    f = make_frame(2, 1'b0, 900, NEVER);
-    cuts = '{300, 600};
-    start_preemptable(f, cuts);
-    send_fragment(f, cuts, 0);
-    send_frame(make_frame(2, 1'b1, 70));
-    send_fragment(f, cuts, 1, 20);
-    add_count(2, CNT_RXERR);
-    send_fragment(f, cuts, 2);
-    send_frame(make_frame(2, 1'b0, 128));
-    f = make_frame(2, 1'b1, 200, NEVER);
-    send_frame(f, 6);
-    add_count(2, CNT_RXERR);
-    send_frame(make_frame(2, 1'b1, 201));
-    f = make_frame(2, 1'b0, 64, NEVER);
-    send_frame(f, 16);
-    add_count(2, CNT_RXERR);
-    send_frame(make_frame(2, 1'b0, 65));
-    f = make_frame(2, 1'b1, 400, NEVER);
-    push_mpacket(2, SMD_E, 8'h00, f.data, -1, -1, 1'b1);
-    push_idle(2, 12);
-    add_count(2, CNT_RXERR);
-    send_frame(make_frame(2, 1'b1, 90));
-
-    // link 3: longest frame, oversize and jabber (review E4)
-    send_frame(make_frame(3, 1'b1, 1518));
-    send_frame(make_frame(3, 1'b1, 1519, NEVER));
-    add_count(3, CNT_OVERSIZE);
-    send_frame(make_frame(3, 1'b0, 2000, NEVER));
-    add_count(3, CNT_OVERSIZE);
-    f = make_frame(3, 1'b0, 2200, NEVER);
-    cuts = '{1000, 2000};
-    send_fragments(f, cuts, 1);
-    add_count(3, CNT_OVERSIZE);
-    f = make_frame(3, 1'b1, 4000, NEVER);
-    push_mpacket(3, SMD_E, 8'h00, f.data, -1, -1, 1'b1);
-    push_idle(3, 12);
-    add_count(3, CNT_OVERSIZE);
-    send_frame(make_frame(3, 1'b1, 100));
-    send_frame(make_frame(3, 1'b0, 1518));
-
-    // link 4: FCS and mCRC errors
-    f = make_frame(4, 1'b1, 300, NEVER);
-    f.data[150] = f.data[150] ^ 8'h01;
-    send_frame(f);
-    add_count(4, CNT_CRC);
-    send_frame(make_frame(4, 1'b1, 300));
-    f = make_frame(4, 1'b0, 500, NEVER);
-    f.data[499] = f.data[499] ^ 8'h80;
-    send_frame(f);
-    add_count(4, CNT_CRC);
-    send_frame(make_frame(4, 1'b0, 500));
-    f = make_frame(4, 1'b0, 600, NEVER);
-    cuts = '{200, 400};
-    start_preemptable(f, cuts);
-    send_fragment(f, cuts, 0, -1, -1, -1, 1'b1);
-    add_count(4, CNT_CRC);
-    send_frame(make_frame(4, 1'b1, 64));
-    send_fragment(f, cuts, 1);
-    send_fragment(f, cuts, 2);
-    send_frame(make_frame(4, 1'b0, 77));
-    f = make_frame(4, 1'b0, 600, NEVER);
-    f.data[598] = f.data[598] ^ 8'h04;
-    cuts = '{300};
-    send_fragments(f, cuts, 1);
-    add_count(4, CNT_CRC);
-    send_frame(make_frame(4, 1'b0, 78));
-    f = make_frame(4, 1'b1, 200, NEVER);
-    f.bytes(0, 196, payload);
-    f.append_mcrc(196, payload);
-    push_mpacket(4, SMD_E, 8'h00, payload);
-    add_count(4, CNT_CRC);
-    send_frame(make_frame(4, 1'b1, 79));
-
-    // link 5: runts and frames too short for a CRC
-    send_frame(make_frame(5, 1'b1, 63, NEVER));
-    add_count(5, CNT_RUNT);
-    send_frame(make_frame(5, 1'b1, 64));
-    send_frame(make_frame(5, 1'b0, 60, NEVER));
-    add_count(5, CNT_RUNT);
-    send_frame(make_frame(5, 1'b0, 64));
-    f = make_frame(5, 1'b0, 50, NEVER);
-    cuts = '{24};
-    send_fragments(f, cuts, 1);
-    add_count(5, CNT_RUNT);
-    payload = '{8'h03, 8'h00};
-    push_mpacket(5, SMD_E, 8'h00, payload);
-    add_count(5, CNT_CRC);
-    payload.delete();
-    push_mpacket(5, SMD_E, 8'h00, payload);
-    add_count(5, CNT_CRC);
-    send_frame(make_frame(5, 1'b1, 65));
-
-    // link 6: verify, respond and unknown SMD codes, also between fragments
-    payload.delete();
     for (int i = 0; i < 60; i++) begin
-      payload.push_back(8'($urandom));
+      filler.push_back(8'($urandom));
     end
-    push_mpacket(6, SMD_V, 8'h00, payload);
-    add_count(6, CNT_VERIFY);
-    push_mpacket(6, SMD_R, 8'h00, payload);
-    add_count(6, CNT_VERIFY);
-    push_mpacket(6, 8'h55, 8'h00, payload);
-    add_count(6, CNT_SMD);
-    push_mpacket(6, 8'h00, 8'h00, payload);
-    add_count(6, CNT_SMD);
-    send_frame(make_frame(6, 1'b0, 100));
-    f = make_frame(6, 1'b0, 700);
-    cuts = '{250, 500};
-    start_preemptable(f, cuts);
-    send_fragment(f, cuts, 0);
-    push_mpacket(6, 8'hAA, 8'h00, payload);
-    add_count(6, CNT_SMD);
-    send_fragment(f, cuts, 1);
-    push_mpacket(6, SMD_V, 8'h00, payload);
-    add_count(6, CNT_VERIFY);
-    send_frame(make_frame(6, 1'b1, 66));
-    send_fragment(f, cuts, 2);
+    case (kind)
+      0: begin
+        // lost final fragment after 62 lines and 8 bytes (review E1)
+        f = make_frame(l, 1'b0, 1200, NEVER);
+        cuts = '{600, 1000};
+        start_preemptable(f, cuts);
+        send_fragment(f, cuts, 0);
+        send_frame(make_frame(l, 1'b1, 80));
+        send_fragment(f, cuts, 1);
+        add_count(l, CNT_SMD);
+        send_frame(make_frame(l, 1'b0, 200));
+      end
+      1: begin
+        // wrong frame number, then the right fragment is ignored
+        f = make_frame(l, 1'b0, 300, NEVER);
+        cuts = '{150};
+        start_preemptable(f, cuts);
+        send_fragment(f, cuts, 0);
+        send_fragment(f, cuts, 1, -1, -1, (f.number + 1) % 4);
+        add_count(l, CNT_SMD);
+        send_fragment(f, cuts, 1);
+        send_frame(make_frame(l, 1'b0, 150));
+      end
+      2: begin
+        // wrong fragment count
+        f = make_frame(l, 1'b0, 500, NEVER);
+        cuts = '{200, 350};
+        start_preemptable(f, cuts);
+        send_fragment(f, cuts, 0);
+        send_fragment(f, cuts, 1, -1, SMD_S[1]);
+        add_count(l, CNT_SMD);
+        send_fragment(f, cuts, 1);
+        send_fragment(f, cuts, 2);
+        send_frame(make_frame(l, 1'b0, 333));
+      end
+      3: begin
+        // unknown fragment count code
+        f = make_frame(l, 1'b0, 300, NEVER);
+        cuts = '{100};
+        start_preemptable(f, cuts);
+        send_fragment(f, cuts, 0);
+        send_fragment(f, cuts, 1, -1, 8'h00);
+        add_count(l, CNT_SMD);
+        send_frame(make_frame(l, 1'b0, 64));
+      end
+      4: begin
+        // continuation with no frame
+        f = make_frame(l, 1'b0, 300, NEVER);
+        cuts = '{100};
+        f.number = links[l].number;
+        send_fragment(f, cuts, 1);
+        add_count(l, CNT_SMD);
+        send_frame(make_frame(l, 1'b0, 99));
+      end
+      5: begin
+        // rx_err in the middle fragment
+        f = make_frame(l, 1'b0, 900, NEVER);
+        cuts = '{300, 600};
+        start_preemptable(f, cuts);
+        send_fragment(f, cuts, 0);
+        send_frame(make_frame(l, 1'b1, 70));
+        send_fragment(f, cuts, 1, 20);
+        add_count(l, CNT_RXERR);
+        send_fragment(f, cuts, 2);
+        send_frame(make_frame(l, 1'b0, 128));
+      end
+      6: begin
+        // rx_err on an express frame and on an eop word
+        send_frame(make_frame(l, 1'b1, 200, NEVER), 6);
+        send_frame(make_frame(l, 1'b1, 201));
+        send_frame(make_frame(l, 1'b0, 64, NEVER), 16);
+        add_count(l, CNT_RXERR, 2);
+        send_frame(make_frame(l, 1'b0, 65));
+      end
+      7: begin
+        // sop while the mPacket is open
+        f = make_frame(l, 1'b1, 400, NEVER);
+        push_mpacket(l, SMD_E, 8'h00, f.data, -1, -1, 1'b1);
+        push_idle(l, 12);
+        add_count(l, CNT_RXERR);
+        send_frame(make_frame(l, 1'b1, 90));
+      end
+      8: begin
+        // longest frames, and one byte more (review E4)
+        send_frame(make_frame(l, 1'b1, 1518));
+        send_frame(make_frame(l, 1'b1, 1519, NEVER));
+        send_frame(make_frame(l, 1'b0, 1600, NEVER));
+        add_count(l, CNT_OVERSIZE, 2);
+        send_frame(make_frame(l, 1'b0, 1518));
+      end
+      9: begin
+        // oversize across fragments, and jabber ended by the next sop
+        f = make_frame(l, 1'b0, 1800, NEVER);
+        cuts = '{1000, 1600};
+        send_fragments(f, cuts, 1);
+        f = make_frame(l, 1'b1, 2000, NEVER);
+        push_mpacket(l, SMD_E, 8'h00, f.data, -1, -1, 1'b1);
+        push_idle(l, 12);
+        add_count(l, CNT_OVERSIZE, 2);
+        send_frame(make_frame(l, 1'b1, 100));
+      end
+      10: begin
+        // bad FCS on both classes
+        f = make_frame(l, 1'b1, 300, NEVER);
+        f.data[150] = f.data[150] ^ 8'h01;
+        send_frame(f);
+        send_frame(make_frame(l, 1'b1, 300));
+        f = make_frame(l, 1'b0, 500, NEVER);
+        f.data[499] = f.data[499] ^ 8'h80;
+        send_frame(f);
+        add_count(l, CNT_CRC, 2);
+        send_frame(make_frame(l, 1'b0, 500));
+      end
+      11: begin
+        // bad mCRC, bad FCS after fragments, and an express frame that ends in an mCRC
+        f = make_frame(l, 1'b0, 600, NEVER);
+        cuts = '{200, 400};
+        start_preemptable(f, cuts);
+        send_fragment(f, cuts, 0, -1, -1, -1, 1'b1);
+        send_frame(make_frame(l, 1'b1, 64));
+        send_fragment(f, cuts, 1);
+        send_fragment(f, cuts, 2);
+        send_frame(make_frame(l, 1'b0, 77));
+        f = make_frame(l, 1'b0, 600, NEVER);
+        f.data[598] = f.data[598] ^ 8'h04;
+        cuts = '{300};
+        send_fragments(f, cuts, 1);
+        send_frame(make_frame(l, 1'b0, 78));
+        f = make_frame(l, 1'b1, 200, NEVER);
+        f.bytes(0, 196, payload);
+        f.append_mcrc(196, payload);
+        push_mpacket(l, SMD_E, 8'h00, payload);
+        add_count(l, CNT_CRC, 3);
+        send_frame(make_frame(l, 1'b1, 79));
+      end
+      12: begin
+        // runts, and mPackets too short for a CRC
+        send_frame(make_frame(l, 1'b1, 63, NEVER));
+        send_frame(make_frame(l, 1'b1, 64));
+        send_frame(make_frame(l, 1'b0, 60, NEVER));
+        send_frame(make_frame(l, 1'b0, 64));
+        f = make_frame(l, 1'b0, 50, NEVER);
+        cuts = '{24};
+        send_fragments(f, cuts, 1);
+        add_count(l, CNT_RUNT, 3);
+        payload = '{8'h03, 8'h00};
+        push_mpacket(l, SMD_E, 8'h00, payload);
+        payload.delete();
+        push_mpacket(l, SMD_E, 8'h00, payload);
+        add_count(l, CNT_CRC, 2);
+        send_frame(make_frame(l, 1'b1, 65));
+      end
+      13: begin
+        // verify, respond and unknown SMD codes
+        push_mpacket(l, SMD_V, 8'h00, filler);
+        push_mpacket(l, SMD_R, 8'h00, filler);
+        add_count(l, CNT_VERIFY, 2);
+        push_mpacket(l, 8'h55, 8'h00, filler);
+        push_mpacket(l, 8'h00, 8'h00, filler);
+        add_count(l, CNT_SMD, 2);
+        send_frame(make_frame(l, 1'b0, 100));
+      end
+      default: begin
+        // unknown SMD and SMD-V between fragments leave the frame going
+        f = make_frame(l, 1'b0, 700);
+        cuts = '{250, 500};
+        start_preemptable(f, cuts);
+        send_fragment(f, cuts, 0);
+        push_mpacket(l, 8'hAA, 8'h00, filler);
+        add_count(l, CNT_SMD);
+        send_fragment(f, cuts, 1);
+        push_mpacket(l, SMD_V, 8'h00, filler);
+        add_count(l, CNT_VERIFY);
+        send_frame(make_frame(l, 1'b1, 66));
+        send_fragment(f, cuts, 2);
+      end
+    endcase
+  endfunction
 
-    // link 7: ordinary traffic with one bad FCS
-    for (int i = 0; i < 6; i++) begin
-      send_traffic(7, random_length(), 30, 60);
+  task automatic test_errors();
+    int kinds [$];
+    int longest;
+    watchdog_cycles = 120000;
+    reset_block();
+    pool.choose(150);
+
+    // every case on every link, in another order on each
+    for (int l = 0; l < 8; l++) begin
+      kinds.delete();
+      for (int k = 0; k < 15; k++) begin
+        kinds.push_back(k);
+      end
+      kinds.shuffle();
+      foreach (kinds[i]) begin
+        error_case(l, kinds[i]);
+        send_traffic(l, random_length(), 30, 40);
+      end
     end
-    f = make_frame(7, 1'b1, 90, NEVER);
-    f.data[20] = ~f.data[20];
-    send_frame(f);
-    add_count(7, CNT_CRC);
 
-    // good traffic on every link for as long as link 3 runs its long frames
+    // drops under contention: lock step at the contract's limit
     longest = 0;
     for (int l = 0; l < 8; l++) begin
       if (links[l].q.size() > longest) begin
@@ -1255,11 +1279,35 @@ module mmrx_tb;
       end
     end
     for (int l = 0; l < 8; l++) begin
-      while (links[l].q.size() < longest + 500) begin
+      while (links[l].q.size() < longest) begin
         send_traffic(l, random_length(), 30, 40);
       end
     end
-    go_links(1'b0);
+    align_links();
+    for (int l = 0; l < 8; l++) begin
+      links[l].fast = 1'b1;
+    end
+    for (int r = 0; r < 24; r++) begin
+      int length = $urandom_range(300, 64);
+      bit express = $urandom_range(1, 0);
+      for (int l = 0; l < 8; l++) begin
+        int kind = $urandom_range(3, 0);
+        Frame f = make_frame(l, express, length, kind == 0 ? NEVER : MUST);
+        if (kind == 0) begin
+          if ($urandom_range(1, 0) == 1) begin
+            f.data[length - 3] = ~f.data[length - 3];
+            send_frame(f);
+            add_count(l, CNT_CRC);
+          end else begin
+            send_frame(f, $urandom_range((length + 3) / 4, 1));
+            add_count(l, CNT_RXERR);
+          end
+        end else begin
+          send_frame(f);
+        end
+      end
+    end
+    go_links();
     finish_run();
   endtask
 
@@ -1466,7 +1514,7 @@ module mmrx_tb;
         send_frame(make_frame(l, 1'b0, 64, MUST, own_vl[l]));
       end
     end
-    go_links(1'b0);
+    go_links();
     fork
       begin
         bit [31:0] status;
@@ -1695,7 +1743,7 @@ module mmrx_tb;
     apb_write(REG_RECLAIM_LEVEL, 32'd24);
 
     step_name = "table window";
-    pool.choose(24);
+    pool.choose(40);
     test_vl = pool.vls.pop_back();
     blank_vl = pool.vls.pop_back();
     shared_vl = pool.vls.pop_back();
@@ -1741,6 +1789,22 @@ module mmrx_tb;
       fail($sformatf("entry %0d holds %0d/256 frames after 12 frames, expected 1023", shared_vl, entry[39:28]));
     end
 
+    step_name = "window commands while every link sends";
+    for (int l = 0; l < 8; l++) begin
+      while (links[l].q.size() < 2500) begin
+        send_frame(make_frame(l, $urandom_range(1, 0), $urandom_range(128, 64)));
+      end
+    end
+    for (int i = 0; i < 30; i++) begin
+      int vl = pool.vls[$urandom_range(pool.vls.size() - 1, 0)];
+      table_read(vl, entry);
+      if (entry[27:0] != table_entry(1'b1, 0, 1518, 4095)) begin
+        fail($sformatf("entry %0d reads %h while traffic passes", vl, entry));
+      end
+    end
+    wait_links_empty();
+    wait_delivered(5000);
+
     step_name = "counters, then counter clear";
     for (int l = 0; l < 8; l++) begin
       Frame f = make_frame(l, 1'b1, 80, NEVER);
@@ -1785,31 +1849,38 @@ module mmrx_tb;
     forget_expectations();
   endtask
 
-  // ends the core reset and checks that an access started at once waits for initialization
-  task automatic core_reset_end(int low_cycles, bit [11:0] address, bit [31:0] value);
+  // ends the core reset with a read that starts while the reset is still asserted, or in the first
+  // pclk cycle after its release; either one must wait for initialization and then complete
+  task automatic core_reset_end(int low_cycles, bit [11:0] address, bit [31:0] value, bit during);
     bit [31:0] rdata;
     bit error;
     longint released;
+    if (during) begin
+      apb_start(1'b0, address, 32'd0);
+    end
     repeat (low_cycles) @(posedge clk);
+    @(posedge pclk);
+    #1;
+    rst_n = 1'b1;
+    released = cycle;
     fork
       begin
-        @(negedge clk);
-        rst_n = 1'b1;
-        released = cycle;
         repeat (500) @(posedge clk);
         core_resetting = 1'b0;
       end
       begin
-        @(posedge clk);
-        #1;
-        apb_access(1'b0, address, 32'd0, rdata, error);
+        if (during) begin
+          apb_finish(rdata, error);
+        end else begin
+          apb_access(1'b0, address, 32'd0, rdata, error);
+        end
       end
     join
     if (error || rdata != value) begin
-      fail($sformatf("first access after a core reset read %h (error %0d), expected %h", rdata, error, value));
+      fail($sformatf("read across a core reset returned %h (error %0d), expected %h", rdata, error, value));
     end
     if (cycle - released < 512) begin
-      fail($sformatf("first access after a core reset completed %0d cycles after release", cycle - released));
+      fail($sformatf("read across a core reset completed %0d cycles after the release", cycle - released));
     end
     fabric_quiet = 1'b0;
   endtask
@@ -1848,7 +1919,7 @@ module mmrx_tb;
       fail($sformatf("read cut by a core reset ended with %h, error %0d", rdata, error));
     end
     traffic_for(250, NEVER, 256);
-    core_reset_end(30, REG_ID, ID_VALUE);
+    core_reset_end(30, REG_ID, ID_VALUE, 1'b1);
     wait_links_empty();
     repeat (100) @(posedge clk);
     check_counters();
@@ -1923,7 +1994,7 @@ module mmrx_tb;
     if (!error) begin
       fail("write cut by a core reset ended without pslverr");
     end
-    core_reset_end(20, REG_STATUS, 32'h00008001);
+    core_reset_end(20, REG_STATUS, 32'h00008001, 1'b0);
     apb_expect(REG_RECLAIM_LEVEL, 32'd24);
 
     step_name = "both resets together, and a core reset that must not replay the last write";
@@ -1935,7 +2006,7 @@ module mmrx_tb;
     core_reset_start();
     repeat (5) @(posedge pclk);
     presetn = 1'b1;
-    core_reset_end(10, REG_ABANDON_TICKS, 32'd64);
+    core_reset_end(10, REG_ABANDON_TICKS, 32'd64, 1'b0);
     check_counters();
 
     step_name = "traffic on the reprogrammed table";
@@ -1966,10 +2037,11 @@ module mmrx_tb;
         send_frame(make_frame(l, 1'b1, 64 + r));
       end
     end
-    for (int r = 0; r < 6; r++) begin
-      int length = $urandom_range(300, 64);
+    for (int r = 0; r < 24; r++) begin
+      int length = $urandom_range(200, 64);
+      bit express = $urandom_range(1, 0);
       for (int l = 0; l < 8; l++) begin
-        send_frame(make_frame(l, r % 2 == 1, length));
+        send_frame(make_frame(l, express, length));
       end
     end
 
@@ -1992,7 +2064,7 @@ module mmrx_tb;
         send_fragments(make_frame(l, 1'b0, length), cuts, $urandom_range(2, 1));
       end
     end
-    go_links(1'b1);
+    go_links();
     finish_run();
   endtask
 
