@@ -1118,7 +1118,8 @@ module mmrx_tb;
         send_frame(make_frame(l, 1'b0, 64));
       end
       4: begin
-        // continuation with no frame
+        // continuation with no frame, which is counted only when no frame was dropped before it
+        send_frame(make_frame(l, 1'b0, 64));
         f = make_frame(l, 1'b0, 300, NEVER);
         cuts = '{100};
         f.number = links[l].number;
@@ -1172,6 +1173,7 @@ module mmrx_tb;
         push_idle(l, 12);
         add_count(l, CNT_OVERSIZE, 2);
         send_frame(make_frame(l, 1'b1, 100));
+        send_frame(make_frame(l, 1'b0, 100));
       end
       10: begin
         // bad FCS on both classes
