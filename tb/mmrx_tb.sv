@@ -264,12 +264,14 @@ module mmrx_tb;
   int must_pending = 0;
   int delivered [8];
   int missing [8];
+  int may_extra [8];
   int exp_count [8][CODES];
   bit [CODES-1:0] may_codes = '0;
   initial begin
     for (int l = 0; l < 8; l++) begin
       delivered[l] = 0;
       missing[l] = 0;
+      may_extra[l] = 0;
       for (int c = 0; c < CODES; c++) begin
         exp_count[l][c] = 0;
       end
@@ -752,8 +754,9 @@ module mmrx_tb;
           fail($sformatf("link %0d counter %0d is %0d, expected %0d", l, c, value, expected));
         end
       end
-      if (may_total != missing[l]) begin
-        fail($sformatf("link %0d lost %0d frames but its drop counters add %0d", l, missing[l], may_total));
+      if (may_total != missing[l] + may_extra[l]) begin
+        fail($sformatf("link %0d lost %0d frames and dropped %0d bad ones, but its drop counters add %0d", l,
+                       missing[l], may_extra[l], may_total));
       end
     end
   endtask
@@ -909,6 +912,7 @@ module mmrx_tb;
     for (int l = 0; l < 8; l++) begin
       delivered[l] = 0;
       missing[l] = 0;
+      may_extra[l] = 0;
       for (int c = 0; c < CODES; c++) begin
         exp_count[l][c] = 0;
       end
@@ -1148,12 +1152,16 @@ module mmrx_tb;
         send_frame(make_frame(l, 1'b0, 65));
       end
       7: begin
-        // sop while the mPacket is open
+        // sop while the mPacket is open, after a long and after the shortest pause
         f = make_frame(l, 1'b1, 400, NEVER);
         push_mpacket(l, SMD_E, 8'h00, f.data, -1, -1, 1'b1);
         push_idle(l, 12);
-        add_count(l, CNT_RXERR);
         send_frame(make_frame(l, 1'b1, 90));
+        f = make_frame(l, 1'b1, 130, NEVER);
+        push_mpacket(l, SMD_E, 8'h00, f.data, -1, -1, 1'b1);
+        push_idle(l, 1);
+        add_count(l, CNT_RXERR, 2);
+        send_frame(make_frame(l, 1'b1, 91));
       end
       8: begin
         // longest frames, and one byte more (review E4)
@@ -1323,6 +1331,7 @@ module mmrx_tb;
     reset_block();
     start_links(80, 1'b0);
     may_codes[CNT_NOBUF] = 1'b1;
+    may_codes[CNT_CRC] = 1'b1;
 
     step_name = "suspended frames and express frames beyond the buffer";
     apb_write(REG_RECLAIM_LEVEL, 32'd0);
@@ -1333,8 +1342,14 @@ module mmrx_tb;
       held[l] = make_frame(l, 1'b0, 1500);
       start_preemptable(held[l], cuts);
       send_fragment(held[l], cuts, 0);
+      // a frame already refused a buffer is counted once, whatever else is wrong with it
       for (int i = 0; i < 3; i++) begin
-        send_frame(make_frame(l, 1'b1, 1518, MAY));
+        Frame f = make_frame(l, 1'b1, 1518, i == 1 ? NEVER : MAY);
+        if (i == 1) begin
+          f.data[1515] = ~f.data[1515];
+          may_extra[l]++;
+        end
+        send_frame(f);
       end
     end
     wait_links_empty();
@@ -1793,11 +1808,15 @@ module mmrx_tb;
 
     step_name = "window commands while every link sends";
     for (int l = 0; l < 8; l++) begin
-      while (links[l].q.size() < 2500) begin
+      while (links[l].q.size() < 3000) begin
         send_frame(make_frame(l, $urandom_range(1, 0), $urandom_range(128, 64)));
       end
     end
-    for (int i = 0; i < 30; i++) begin
+    apb_write(REG_TABLE_INDEX, 32'(pool.vls[0]));
+    while (links[0].q.size() > 100) begin
+      apb_write(REG_TABLE_COMMAND, 32'd1);
+    end
+    for (int i = 0; i < 4; i++) begin
       int vl = pool.vls[$urandom_range(pool.vls.size() - 1, 0)];
       table_read(vl, entry);
       if (entry[27:0] != table_entry(1'b1, 0, 1518, 4095)) begin
