@@ -70,7 +70,7 @@ module mmrx_wrpath
   logic gclk;
 
   // the clock also runs while the reset is low, so that a reset asserted from time zero applies
-  assign unit_enable = !rst_n | (|req_valid) | ovf_wr_valid | (|ram_wr_en);
+  assign unit_enable = !rst_n | (|req_valid) | ovf_wr_valid | (|ram_wr_en) | (|granted);
 
   mmrx_clock_gate u_gate (
     .clk     (clk),
@@ -91,12 +91,22 @@ module mmrx_wrpath
 
   // round-robin arbitration
   logic [1:0][2:0] last_winner;
+  logic [LINKS-1:0] granted;
+  logic [LINKS-1:0] urgent;
+  logic [1:0][LINKS-1:0] urgent_request;
   logic [1:0][LINKS-1:0] pick;
   logic [1:0][2:0] winner;
   logic [1:0] contender;
 
+  // A frame's last line, and a line asked for right after its link's previous grant, go ahead of
+  // other lines on their bank. In lockstep traffic the link that a round serves last otherwise keeps
+  // a line parked in its stage and a full round behind, and its last line is still waiting when the
+  // next frame starts.
+  assign urgent = req_last | granted;
+
   for (genvar bank = 0; bank < 2; bank++) begin : g_arbiter
-    assign pick[bank] = round_robin(bank_request[bank], last_winner[bank]);
+    assign urgent_request[bank] = bank_request[bank] & urgent;
+    assign pick[bank] = round_robin((|urgent_request[bank]) ? urgent_request[bank] : bank_request[bank], last_winner[bank]);
     assign winner[bank] = encode(pick[bank]);
     assign contender[bank] = |bank_request[bank];
     assign gnt_ctx[bank] = {winner[bank], req_express[winner[bank]]};
@@ -126,9 +136,11 @@ module mmrx_wrpath
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       ram_wr_en <= '0;
+      granted <= '0;
     end else begin
       ram_wr_en[0] <= gnt_valid[0];
       ram_wr_en[1] <= bank1_load;
+      granted <= grant;
     end
   end
 
