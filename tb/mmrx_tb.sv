@@ -165,11 +165,16 @@ module mmrx_tb;
     end
   end
 
+  // sop, eop, err, bytes and data only count with valid, so idle cycles carry noise outside the power runs
+  bit link_noise = 1'b1;
+
   always @(negedge clk) begin
     for (int l = 0; l < 8; l++) begin
+      bit sent = 1'b0;
       if (links_go && links[l].q.size() > 0) begin
         slot_t s;
         s = links[l].q.pop_front();
+        sent = s.valid;
         rx_valid[l] <= s.valid;
         rx_sop[l] <= s.sop;
         rx_eop[l] <= s.eop;
@@ -186,6 +191,13 @@ module mmrx_tb;
         rx_sop[l] <= 1'b0;
         rx_eop[l] <= 1'b0;
         rx_err[l] <= 1'b0;
+      end
+      if (link_noise && !sent) begin
+        rx_sop[l] <= 1'($urandom);
+        rx_eop[l] <= 1'($urandom);
+        rx_err[l] <= 1'($urandom);
+        rx_bytes[l] <= 2'($urandom);
+        rx_data[l] <= $urandom;
       end
     end
   end
@@ -241,6 +253,21 @@ module mmrx_tb;
       push_idle(l, longest - links[l].q.size());
       links[l].word_phase = 0;
       links[l].gap_phase = 0;
+    end
+  endfunction
+
+  // pads each link so that the eop words of the next mPackets, of these payload sizes, fall in one cycle
+  function automatic void align_ends(int payload [8]);
+    int ends [8];
+    int latest = 0;
+    for (int l = 0; l < 8; l++) begin
+      ends[l] = links[l].q.size() + 2 * ((payload[l] + 3) / 4);
+      if (ends[l] > latest) begin
+        latest = ends[l];
+      end
+    end
+    for (int l = 0; l < 8; l++) begin
+      push_idle(l, latest - ends[l]);
     end
   endfunction
 
@@ -939,6 +966,7 @@ module mmrx_tb;
   task automatic test_workload();
     int traffic_cycles = 24000;
     watchdog_cycles = 80000;
+    link_noise = 1'b0;
     reset_block();
     pool.choose(300);
     for (int l = 0; l < 8; l++) begin
@@ -958,6 +986,7 @@ module mmrx_tb;
 
   task automatic test_idle();
     watchdog_cycles = 30000;
+    link_noise = 1'b0;
     reset_block();
     start_links(8, 1'b0);
     for (int l = 0; l < 8; l++) begin
@@ -1298,9 +1327,15 @@ module mmrx_tb;
       links[l].fast = 1'b1;
     end
     for (int r = 0; r < 24; r++) begin
-      int length = $urandom_range(300, 64);
+      int base = $urandom_range(300, 64);
+      int sizes [8];
       bit express = $urandom_range(1, 0);
       for (int l = 0; l < 8; l++) begin
+        sizes[l] = base + 16 * (l % 2);
+      end
+      align_ends(sizes);
+      for (int l = 0; l < 8; l++) begin
+        int length = sizes[l];
         int kind = $urandom_range(3, 0);
         Frame f = make_frame(l, express, length, kind == 0 ? NEVER : MUST);
         if (kind == 0) begin
@@ -2066,8 +2101,22 @@ module mmrx_tb;
       end
     end
 
+    // ends in one cycle, lengths a line apart and both classes, so that contexts close together
+    for (int r = 0; r < 16; r++) begin
+      int base = $urandom_range(200, 64);
+      int sizes [8];
+      for (int l = 0; l < 8; l++) begin
+        sizes[l] = base + 16 * $urandom_range(1, 0);
+      end
+      align_ends(sizes);
+      for (int l = 0; l < 8; l++) begin
+        send_frame(make_frame(l, $urandom_range(1, 0), sizes[l]));
+      end
+    end
+    align_links();
+
     // preempted frames in lock step
-    for (int r = 0; r < 4; r++) begin
+    for (int r = 0; r < 8; r++) begin
       int length = $urandom_range(800, 200);
       random_cuts(length, r % 3 + 2, cuts);
       for (int l = 0; l < 8; l++) begin
