@@ -206,6 +206,43 @@ After every core reset the policer writes all 512 entries to zero, one per cycle
 macros hold random data at power-up and stale stamps after a reset, against a time base that
 restarts from zero.
 
+Model checking
+--------------
+
+The merge reassembly rules and the policer pipeline were model-checked in Murphi before their RTL,
+and ``make model`` runs both models with the reference model's self-test (outside CI, about 2.5
+minutes on two threads).
+
+The merge model holds one link with both classes, staging, the tracker's open and closing records,
+a free list of three segments with one held back, a queue of depth one with its overflow list, and
+the read path. It checks that every segment is in exactly one place, that every line read belongs
+to its frame, that frames leave in commit order, and that the buffer can always drain. It leaves
+out link words, CRC values, counters and cycle timing, so any step may come in any order. It found
+four places where the rules first written lose a frame or a line, and the design follows the
+decisions taken there:
+
+* A frame moves to its context's closing record at its end event, not at its last line's grant,
+  and grants of that class go to the closing record until its last line is written. Otherwise the
+  next frame's start, 10 cycles after the ``eop``, clears a frame whose lines still wait for a
+  bank.
+* A pending last line survives the next frame's start. Otherwise the buffer cannot drain.
+* A drop discards only the lines of the open frame, which the line request marks, and never those
+  of a frame that has already ended.
+* When the last line of an ended frame needs a segment and none is free, the ended frame is
+  dropped and its pending line discarded.
+
+The policer model runs the read-modify-write pipeline cycle by cycle for two entries, a 3-bit time
+base and both forwarding paths, and checks that every request sees the entry left by all earlier
+requests and that every enabled account equals that of an entry credited on every tick. It found
+that a table write which kept the stamp credited the ticks spent at the old cap once the cap was
+raised, so a write now credits the entry under its old settings first. The first SMD-C of a frame
+carries fragment count 0, as 802.3br numbers it. Each counterexample is a case file under
+tests/cases/ that the reference model checks.
+
+The models were each seen to fail on broken copies (a segment leak, commits out of order, no
+held-back segment, a drop that keeps the fill line, and each forwarding path removed). A merge
+model with four segments took 15 minutes and is not part of ``make model``.
+
 Latency budget
 --------------
 
