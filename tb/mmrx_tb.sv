@@ -170,7 +170,8 @@ module mmrx_tb;
 
   always @(negedge clk) begin
     for (int l = 0; l < 8; l++) begin
-      bit sent = 1'b0;
+      bit sent;
+      sent = 1'b0;
       if (links_go && links[l].q.size() > 0) begin
         slot_t s;
         s = links[l].q.pop_front();
@@ -1326,7 +1327,7 @@ module mmrx_tb;
     for (int l = 0; l < 8; l++) begin
       links[l].fast = 1'b1;
     end
-    for (int r = 0; r < 24; r++) begin
+    for (int r = 0; r < 40; r++) begin
       int base = $urandom_range(300, 64);
       int sizes [8];
       bit express = $urandom_range(1, 0);
@@ -1344,7 +1345,8 @@ module mmrx_tb;
             send_frame(f);
             add_count(l, CNT_CRC);
           end else begin
-            send_frame(f, $urandom_range((length + 3) / 4, 1));
+            // the word after a line is complete, while that line may still wait for its bank
+            send_frame(f, 4 * $urandom_range(((length + 3) / 4 - 1) / 4, 1) + 1);
             add_count(l, CNT_RXERR);
           end
         end else begin
@@ -2116,7 +2118,7 @@ module mmrx_tb;
     align_links();
 
     // preempted frames in lock step
-    for (int r = 0; r < 8; r++) begin
+    for (int r = 0; r < 12; r++) begin
       int length = $urandom_range(800, 200);
       random_cuts(length, r % 3 + 2, cuts);
       for (int l = 0; l < 8; l++) begin
