@@ -1332,15 +1332,15 @@ module mmrx_tb;
       int sizes [8];
       bit express = $urandom_range(1, 0);
       for (int l = 0; l < 8; l++) begin
-        sizes[l] = base + 16 * (l % 2);
+        sizes[l] = base + 16 * (l % 2) * (r % 2);
       end
       align_ends(sizes);
       for (int l = 0; l < 8; l++) begin
         int length = sizes[l];
-        int kind = $urandom_range(3, 0);
+        int kind = $urandom_range(1, 0);
         Frame f = make_frame(l, express, length, kind == 0 ? NEVER : MUST);
         if (kind == 0) begin
-          if ($urandom_range(1, 0) == 1) begin
+          if ($urandom_range(2, 0) == 0) begin
             f.data[length - 3] = ~f.data[length - 3];
             send_frame(f);
             add_count(l, CNT_CRC);
@@ -1505,6 +1505,18 @@ module mmrx_tb;
     wait_links_empty();
     ready_mode = READY_HIGH;
     wait_delivered(10000);
+
+    step_name = "every link with random backpressure, drops counted";
+    ready_mode = READY_RANDOM;
+    ready_percent = 55;
+    for (int l = 0; l < 8; l++) begin
+      while (links[l].q.size() < 5000) begin
+        send_frame(make_frame(l, $urandom_range(1, 0), $urandom_range(300, 64), MAY));
+      end
+    end
+    wait_links_empty();
+    ready_mode = READY_HIGH;
+    repeat (1500) @(posedge clk);
 
     step_name = "long stop beyond the buffer";
     ready_mode = READY_LOW;
