@@ -29,6 +29,31 @@ set_placement_padding -global -left $::env(PLACE_PAD) -right $::env(PLACE_PAD)
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_SINK_CLUSTER) {*}$::env(CTS_EXTRA_ARGS)
 
+# the top levels of the clk tree run with double width and spacing
+create_ndr -name clock_trunk -width *2 -spacing *2
+set trunk {}
+set level_nets [list [[$block findBTerm clk] getNet]]
+for {set level 0} {$level < $::env(TRUNK_NDR_LEVELS) && [llength $level_nets] > 0} {incr level} {
+  set next {}
+  foreach net $level_nets {
+    lappend trunk $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {__clk(buf|inv)_} [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm [expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}]] getNet]
+        if {$output ne "NULL"} {
+          lappend next $output
+        }
+      }
+    }
+  }
+  set level_nets $next
+}
+foreach net $trunk {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+puts "trunk nets with the wide rule: [llength $trunk]"
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -12,6 +12,7 @@ CELL_LEF_SOURCE ?= build/kit/lef/sky130_fd_sc_hd.lef
 CELL_LEF ?= build/flow/kit/restricted_hd.lef
 CELL_LIST ?= build/kit/cells.txt
 LIB_SLOW ?= build/kit/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+LIB_FAST_VIEW ?= build/kit/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 SRAM_MASTER = sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_LIB ?= build/kit/lib/$(SRAM_MASTER)_TT_1p8V_25C.lib
 SRAM_LEF_SOURCE = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(SRAM_MASTER).lef
@@ -88,7 +89,11 @@ SETUP_TARGET = -0.64
 GATE_SPAN = 1000
 CTS_BUFFERS = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
 CTS_ROOT_BUFFER = sky130_fd_sc_hd__clkbuf_8
-CTS_SINK_CLUSTER = 20
+# leaves of up to 64 registers at a slew of 0.35 ns and buffers up to 1,000 um apart cut the
+# tree from 19-25 levels to 11-18 on this outline
+CTS_SINK_CLUSTER = 64
+CTS_MAX_SLEW = 0.35
+CTS_BUFFER_DISTANCE = 1000
 CTS_MAX_SKEW = 0.4
 MACRO_CLOCK_BUFFER = sky130_fd_sc_hd__clkbuf_4
 MACRO_CLOCK_SPACING = 200
@@ -97,9 +102,37 @@ MACRO_CLOCK_HOP_DELAY = 0.4
 MACRO_CLOCK_LEAD = 0.4
 MACRO_CLOCK_TOLERANCE = 0.1
 MACRO_CLOCK_STAGES = 12
+TRUNK_NDR_LEVELS = 4
 INSERTION_BUDGET = 3.0
 SKEW_BUDGET = 0.6
 
 # routing layers
 SIGNAL_LAYERS = met1-met4
 CLOCK_LAYERS = met3-met4
+
+# repair after the tree
+# a hold margin of 0.15 ns at the fast corner held hold through routing on large sky130 blocks.
+# hold buffers must stay under 8% of the cell area, and repair stops at that share.
+HOLD_MARGIN = 0.15
+HOLD_BUFFER_PERCENT = 8
+
+# global routing
+# capacity cuts of 0.6, 0.45, 0.2 and 0.15 on met1 to met4 eased detailed routing of large sky130 blocks
+ROUTE_ADJUST_MET1 = 0.6
+ROUTE_ADJUST_MET2 = 0.45
+ROUTE_ADJUST_MET3 = 0.2
+ROUTE_ADJUST_MET4 = 0.15
+ROUTE_ITERATIONS = 50
+# detailed routing starts only with no overflow and setup within this slack
+ROUTE_SETUP_LIMIT = -0.5
+DIODE_MASTER = sky130_fd_sc_hd__diode_2
+ANTENNA_MARGIN = 30
+
+# detailed routing and finishing
+ROUTE_TIME_LIMIT = 3600
+FILL_MASTERS = sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
+
+# layout stream
+GDS_TECH = $(PLATFORM_DIR)/sky130hd.lyt
+CELL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+SRAM_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM_MASTER).gds

@@ -12,6 +12,11 @@ proc require_constrained_endpoints {report} {
       set object [get_pins -quiet $name]
     } else {
       set object [get_ports -quiet $name]
+      # an input that drives no pin starts no path, and the check lists it once a tree is built
+      set bterm [[ord::get_db_block] findBTerm $name]
+      if {$bterm ne "NULL" && ([$bterm getNet] eq "NULL" || [llength [[$bterm getNet] getITerms]] == 0)} {
+        continue
+      }
     }
     if {$object eq ""} {
       lappend open_endpoints $name

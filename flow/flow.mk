@@ -18,19 +18,22 @@ export POWER_NET GROUND_NET RAIL_WIDTH STRAP_WIDTH STRAP4_PITCH STRAP5_PITCH MAC
 export DRIVER_REACH SCAN_CHAINS_CLK SCAN_CHAINS_PCLK SCAN_BAND SCAN_FANOUT SCAN_BUFFER SYNC_FIRST_STAGE
 export PLACE_DENSITY PLACE_PAD SETUP_MARGIN SETUP_TARGET
 export MACRO_CLOCK_BUFFER MACRO_CLOCK_SPACING MACRO_CLOCK_TRIALS MACRO_CLOCK_HOP_DELAY MACRO_CLOCK_LEAD MACRO_CLOCK_TOLERANCE MACRO_CLOCK_STAGES
-export GATE_SPAN CTS_EXTRA_ARGS CTS_BUFFERS CTS_ROOT_BUFFER CTS_SINK_CLUSTER CTS_MAX_SKEW INSERTION_BUDGET SKEW_BUDGET
+export GATE_SPAN CTS_EXTRA_ARGS CTS_MAX_SLEW CTS_BUFFER_DISTANCE CTS_BUFFERS CTS_ROOT_BUFFER CTS_SINK_CLUSTER CTS_MAX_SKEW INSERTION_BUDGET SKEW_BUDGET
 export SIGNAL_LAYERS CLOCK_LAYERS
+export TRUNK_NDR_LEVELS HOLD_MARGIN HOLD_BUFFER_PERCENT
+export ROUTE_ADJUST_MET1 ROUTE_ADJUST_MET2 ROUTE_ADJUST_MET3 ROUTE_ADJUST_MET4 ROUTE_ITERATIONS
+export DIODE_MASTER ANTENNA_MARGIN ROUTE_TIME_LIMIT FILL_MASTERS
 export FLOW_REPORTS
 export FLOW_DIR := $(FLOW_OUT)
 export FLOW_SCRIPTS := $(CURDIR)/flow
 
 FLOW_COMMON := flow/load.tcl flow/config.mk $(CELL_LIST) $(LIB_SLOW) $(SRAM_LIB) $(FLOW_SDC) $(FLOW_SCAN_SDC)
 
-# stage NAME from the database of stage INPUT, stopped by a constraint that matches nothing
+# stage NAME from the database of stage INPUT, with settings ENV, stopped by a constraint that matches nothing
 define run_stage
 	@mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS)
 	@start=$$(date +%s); \
-	$(if $(2),FLOW_INPUT=$(FLOW_OUT)/$(2).odb) FLOW_OUTPUT=$(FLOW_OUT)/$(1).odb.tmp \
+	$(if $(2),FLOW_INPUT=$(FLOW_OUT)/$(2).odb) $(3) FLOW_OUTPUT=$(FLOW_OUT)/$(1).odb.tmp \
 	  $(PNR) flow/$(1).tcl > $(FLOW_LOGS)/$(1).log 2>&1; status=$$?; \
 	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(FLOW_LOGS)/times.txt; \
 	tail -n 5 $(FLOW_LOGS)/$(1).log; \
@@ -41,7 +44,7 @@ define run_stage
 	@mv $(FLOW_OUT)/$(1).odb.tmp $(FLOW_OUT)/$(1).odb
 endef
 
-.PHONY: floorplan global-place place place-def cts-trial layout-check layout-check-negative layout-picture flow-early flow-check-negative flow-clean
+.PHONY: floorplan global-place place place-def cts cts-trial cts-repair global-route route finish gds layout-check layout-check-negative layout-picture flow-early flow-check-negative flow-clean
 
 # the restricted views come with the cell list
 $(LIB_SLOW) $(SRAM_LIB) $(CELL_LEF_SOURCE): $(CELL_LIST) ;
@@ -78,16 +81,50 @@ $(FLOW_OUT)/7_place.odb: flow/7_place.tcl flow/endpoints.tcl $(FLOW_OUT)/6_globa
 $(FLOW_OUT)/8_cts.odb: flow/8_cts.tcl flow/clock.tcl $(FLOW_OUT)/7_place.odb $(FLOW_COMMON)
 	$(call run_stage,8_cts,7_place)
 
+# stages after the tree time the fast corner too
+FAST := LIB_FAST=$(LIB_FAST_VIEW)
+
+$(FLOW_OUT)/9_cts_repair.odb: flow/9_cts_repair.tcl flow/endpoints.tcl $(FLOW_OUT)/8_cts.odb $(FLOW_COMMON) $(LIB_FAST_VIEW)
+	$(call run_stage,9_cts_repair,8_cts,$(FAST))
+
+$(FLOW_OUT)/10_global_route.odb: flow/10_global_route.tcl $(FLOW_OUT)/9_cts_repair.odb $(FLOW_COMMON)
+	$(call run_stage,10_global_route,9_cts_repair,$(FAST))
+	@$(FLOW_PYTHON) flow/route_gate.py --log $(FLOW_LOGS)/10_global_route.log \
+	  --slack $(FLOW_REPORTS)/10_global_route_slack.txt --setup-limit $(ROUTE_SETUP_LIMIT) \
+	  > $(FLOW_REPORTS)/10_route_gate.txt; status=$$?; cat $(FLOW_REPORTS)/10_route_gate.txt; \
+	  if [ $$status -ne 0 ]; then mv $@ $(FLOW_OUT)/10_global_route.held.odb; exit 1; fi
+
+$(FLOW_OUT)/11_detail_route.odb: flow/11_detail_route.tcl $(FLOW_OUT)/10_global_route.odb $(FLOW_COMMON)
+	$(call run_stage,11_detail_route,10_global_route,$(FAST))
+
+$(FLOW_OUT)/12_finish.odb: flow/12_finish.tcl $(FLOW_OUT)/11_detail_route.odb $(FLOW_COMMON)
+	$(call run_stage,12_finish,11_detail_route,$(FAST))
+
+$(FLOW_OUT)/final.gds: flow/gds.py $(FLOW_OUT)/12_finish.odb
+	$(PYTHON_EXE) flow/gds.py --def $(FLOW_OUT)/final.def --tech $(GDS_TECH) --top $(FLOW_DESIGN) \
+	  --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF) --gds $(CELL_GDS) --gds $(SRAM_GDS) --out $@.tmp
+	mv $@.tmp $@
+
 floorplan: $(FLOW_OUT)/5_drivers.odb
 
 global-place: $(FLOW_OUT)/6_global_place.odb
 
 place: $(FLOW_OUT)/7_place.odb
 
-cts-trial: $(FLOW_OUT)/8_cts.odb
+cts cts-trial: $(FLOW_OUT)/8_cts.odb
+
+cts-repair: $(FLOW_OUT)/9_cts_repair.odb
+
+global-route: $(FLOW_OUT)/10_global_route.odb
+
+route: $(FLOW_OUT)/11_detail_route.odb
+
+finish: $(FLOW_OUT)/12_finish.odb
+
+gds: $(FLOW_OUT)/final.gds
 
 flow-clean:
-	rm -rf $(FLOW_OUT)/*.odb $(FLOW_OUT)/*.def $(FLOW_LOGS) $(FLOW_REPORTS)
+	rm -rf $(FLOW_OUT)/*.odb $(FLOW_OUT)/*.def $(FLOW_OUT)/*.gds $(FLOW_LOGS) $(FLOW_REPORTS)
 
 # floorplan and scan targets on the placed design
 LAYOUT_DEF ?= $(FLOW_OUT)/7_place.def

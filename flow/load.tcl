@@ -1,5 +1,14 @@
-read_liberty $::env(LIB_SLOW)
-read_liberty $::env(SRAM_LIB)
+# stages after the tree time the slow and the fast corner together
+if {[info exists ::env(LIB_FAST)]} {
+  define_corners slow fast
+  read_liberty -corner slow $::env(LIB_SLOW)
+  read_liberty -corner slow $::env(SRAM_LIB)
+  read_liberty -corner fast $::env(LIB_FAST)
+  read_liberty -corner fast $::env(SRAM_LIB)
+} else {
+  read_liberty $::env(LIB_SLOW)
+  read_liberty $::env(SRAM_LIB)
+}
 
 if {[info exists ::env(FLOW_INPUT)]} {
   read_db $::env(FLOW_INPUT)

@@ -1,0 +1,11 @@
+source $::env(FLOW_SCRIPTS)/load.tcl
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+read_sdc $::env(FLOW_SCAN_SDC)
+set_propagated_clock [all_clocks]
+set reports $::env(FLOW_REPORTS)
+
+detailed_route -output_drc $reports/11_route_drc.rpt -droute_time_limit $::env(ROUTE_TIME_LIMIT) -verbose 1
+check_antennas -report_file $reports/11_antennas.txt
+
+write_db $::env(FLOW_OUTPUT)
