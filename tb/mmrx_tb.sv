@@ -1327,7 +1327,7 @@ module mmrx_tb;
     for (int l = 0; l < 8; l++) begin
       links[l].fast = 1'b1;
     end
-    for (int r = 0; r < 40; r++) begin
+    for (int r = 0; r < 64; r++) begin
       int base = $urandom_range(300, 64);
       int sizes [8];
       bit express = $urandom_range(1, 0);
@@ -1477,22 +1477,24 @@ module mmrx_tb;
     may_codes[CNT_NOBUF] = 1'b1;
 
     step_name = "96 short frames with the fabric stopped fit the buffer";
-    ready_mode = READY_LOW;
-    for (int l = 0; l < 8; l++) begin
-      for (int i = 0; i < 12; i++) begin
-        send_frame(make_frame(l, $urandom_range(1, 0), 64));
+    for (int pass = 0; pass < 2; pass++) begin
+      ready_mode = READY_LOW;
+      for (int l = 0; l < 8; l++) begin
+        for (int i = 0; i < 12; i++) begin
+          send_frame(make_frame(l, $urandom_range(1, 0), 64));
+        end
       end
+      wait_links_empty();
+      repeat (100) @(posedge clk);
+      apb_read(REG_STATUS, status);
+      if (status[15:8] < 8'd32 || status[15:8] > 8'd34 || status[23:16] == 8'd0
+          || int'(status[23:16]) + int'(status[29:24]) + int'(status[15:8]) < 126
+          || int'(status[23:16]) + int'(status[29:24]) + int'(status[15:8]) > 128) begin
+        fail($sformatf("STATUS %h with 96 one-segment frames held by the fabric", status));
+      end
+      ready_mode = READY_HIGH;
+      wait_delivered(5000);
     end
-    wait_links_empty();
-    repeat (100) @(posedge clk);
-    apb_read(REG_STATUS, status);
-    if (status[15:8] < 8'd32 || status[15:8] > 8'd34 || status[23:16] == 8'd0
-        || int'(status[23:16]) + int'(status[29:24]) + int'(status[15:8]) < 126
-        || int'(status[23:16]) + int'(status[29:24]) + int'(status[15:8]) > 128) begin
-      fail($sformatf("STATUS %h with 96 one-segment frames held by the fabric", status));
-    end
-    ready_mode = READY_HIGH;
-    wait_delivered(5000);
 
     step_name = "random backpressure within the buffer";
     ready_mode = READY_RANDOM;
@@ -2107,7 +2109,7 @@ module mmrx_tb;
         send_frame(make_frame(l, 1'b1, 64 + r));
       end
     end
-    for (int r = 0; r < 24; r++) begin
+    for (int r = 0; r < 40; r++) begin
       int length = $urandom_range(200, 64);
       bit express = $urandom_range(1, 0);
       for (int l = 0; l < 8; l++) begin
@@ -2116,7 +2118,7 @@ module mmrx_tb;
     end
 
     // ends in one cycle, lengths a line apart and both classes, so that contexts close together
-    for (int r = 0; r < 16; r++) begin
+    for (int r = 0; r < 32; r++) begin
       int base = $urandom_range(200, 64);
       int sizes [8];
       for (int l = 0; l < 8; l++) begin
