@@ -224,10 +224,15 @@ module mmrx_tracker
 
   logic [CONTEXTS-1:0] link_write_op;
 
-  // A splice or an append waits out a release, so that the table needs one splice port.
-  // A context with an event this cycle waits, so that its counts do not collide.
+  logic append_taken;
+  logic append_hold;
+
+  // A splice or an append waits out a release, so that the table needs one splice port, and waits
+  // while an append is held for bank 1. A context with an event this cycle waits, so that its counts
+  // do not collide.
   assign link_write_op = splice_pending | (close_ready & (~close_accept | {CONTEXTS{!push_ok}}));
-  assign retire_request = (splice_pending | close_ready) & ~event_any & ~(link_write_op & {CONTEXTS{rel_valid}});
+  assign retire_request = (splice_pending | close_ready) & ~event_any
+                        & ~(link_write_op & {CONTEXTS{rel_valid | append_hold}});
   assign retire_pick = round_robin(retire_request, retire_last);
   assign retire_context = encode(retire_pick);
   assign retire_any = |retire_request;
@@ -269,7 +274,7 @@ module mmrx_tracker
       apply_append <= 1'b0;
     end else begin
       apply_splice <= retire_open | refuse;
-      apply_append <= append;
+      apply_append <= append | append_hold;
     end
   end
 
@@ -286,11 +291,15 @@ module mmrx_tracker
     end
   end
 
-  // descriptor line of an overflow frame, written to slot 1 of its head segment
+  // Descriptor line of an overflow frame, written to slot 1 of its head segment. It is offered
+  // outside release cycles and taken in a cycle in which the write path grants no link bank 1.
+  // The list changes only when it is taken, so a refill never reads the line before it lands.
   logic [ENTRY_W-1:0] ovf_line;
 
   assign ovf_line = {apply_tail, apply_desc};
-  assign ovf_wr_valid = apply_append;
+  assign ovf_wr_valid = apply_append & !release_valid;
+  assign append_taken = ovf_wr_valid & !gnt_valid[1];
+  assign append_hold = apply_append & !append_taken;
   assign ovf_wr_row = {apply_head, 2'b00};
   assign ovf_wr_data = {ovf_line[10:0], ovf_line, ovf_line, ovf_line};
 
@@ -317,8 +326,8 @@ module mmrx_tracker
   logic [SEG_W-1:0] table_data;
 
   assign list_stays = (ovf_frames != 8'd0) & !((ovf_frames == 8'd1) & refill_done);
-  assign table_write = release_valid | apply_splice | (apply_append & list_stays);
-  assign table_address = apply_append ? ovf_tail : free_tail;
+  assign table_write = release_valid | apply_splice | (append_taken & list_stays);
+  assign table_address = append_taken ? ovf_tail : free_tail;
   assign table_data = release_valid ? release_head : apply_head;
 
   // The free count follows a pointer that walks the free list one segment a cycle behind the
@@ -371,13 +380,13 @@ module mmrx_tracker
     end else begin
       if (refill_done && ovf_frames > 8'd1) begin
         ovf_head <= shared_data;
-      end else if (apply_append && !list_stays) begin
+      end else if (append_taken && !list_stays) begin
         ovf_head <= apply_head;
       end
-      if (apply_append) begin
+      if (append_taken) begin
         ovf_tail <= apply_tail;
       end
-      ovf_frames <= ovf_frames + 8'(apply_append) - 8'(refill_done);
+      ovf_frames <= ovf_frames + 8'(append_taken) - 8'(refill_done);
     end
   end
 
@@ -703,6 +712,7 @@ module mmrx_tracker
   assert property (@(posedge clk) disable iff (!rst_n) gnt_valid[0] |-> (gnt_slot[0] != 7'd1));
   assert property (@(posedge clk) disable iff (!rst_n) gnt_valid[1] |-> (gnt_slot[1] != 7'd1));
   assert property (@(posedge clk) disable iff (!rst_n) !(alloc_valid && table_write && alloc_address == table_address));
-  assert property (@(posedge clk) disable iff (!rst_n) !(release_valid && (apply_splice || apply_append)));
+  assert property (@(posedge clk) disable iff (!rst_n) !(release_valid && (apply_splice || append_taken)));
+  assert property (@(posedge clk) disable iff (!rst_n) !(apply_splice && apply_append));
 
 endmodule

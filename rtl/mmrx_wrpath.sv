@@ -81,12 +81,15 @@ module mmrx_wrpath
 
   // requests by bank
   logic [LINKS-1:0] live;
+  logic [LINKS-1:0] bank1_live;
   logic [1:0][LINKS-1:0] bank_request;
+  logic ovf_take;
 
   for (genvar link = 0; link < LINKS; link++) begin : g_request
     assign live[link] = req_valid[link] & !ctx_dead[{3'(link), req_express[link]}];
+    assign bank1_live[link] = live[link] & req_slot[link][0];
     assign bank_request[0][link] = live[link] & !req_slot[link][0];
-    assign bank_request[1][link] = live[link] & req_slot[link][0] & !ovf_wr_valid;
+    assign bank_request[1][link] = bank1_live[link] & !ovf_take;
   end
 
   // round-robin arbitration
@@ -103,6 +106,10 @@ module mmrx_wrpath
   // a line parked in its stage and a full round behind, and its last line is still waiting when the
   // next frame starts.
   assign urgent = req_last | granted;
+
+  // The overflow descriptor line takes bank 1 only when no link asks for it, because a frame's
+  // lines have a deadline and the line does not. The tracker holds it until then.
+  assign ovf_take = ovf_wr_valid & !(|bank1_live);
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_arbiter
     assign urgent_request[bank] = bank_request[bank] & urgent;
@@ -131,7 +138,7 @@ module mmrx_wrpath
   // write registers
   logic bank1_load;
 
-  assign bank1_load = gnt_valid[1] | ovf_wr_valid;
+  assign bank1_load = gnt_valid[1] | ovf_take;
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -160,7 +167,7 @@ module mmrx_wrpath
     end
   end
 
-  // the overflow descriptor line takes bank 1 ahead of every link
+  // line registers
   logic [1:0]             line_load;
   logic [1:0][ROW_W-1:0]  row_next;
   logic [1:0][127:0]      data_next;
@@ -168,11 +175,11 @@ module mmrx_wrpath
 
   assign line_load = {bank1_load, gnt_valid[0]};
   assign row_next[0] = {segment[0], gnt_slot[0][2:1]};
-  assign row_next[1] = ovf_wr_valid ? ovf_wr_row : {segment[1], gnt_slot[1][2:1]};
+  assign row_next[1] = ovf_take ? ovf_wr_row : {segment[1], gnt_slot[1][2:1]};
   assign data_next[0] = req_data[winner[0]];
-  assign data_next[1] = ovf_wr_valid ? ovf_wr_data : req_data[winner[1]];
+  assign data_next[1] = ovf_take ? ovf_wr_data : req_data[winner[1]];
   assign mask_next[0] = req_mask[winner[0]];
-  assign mask_next[1] = req_mask[winner[1]] | {16{ovf_wr_valid}};
+  assign mask_next[1] = req_mask[winner[1]] | {16{ovf_take}};
 
   // line registers behind leaf gates
   for (genvar bank = 0; bank < 2; bank++) begin : g_line
@@ -206,7 +213,8 @@ module mmrx_wrpath
     assert property (@(posedge clk) disable iff (!rst_n) gnt_valid[bank] |-> (req_slot[winner[bank]][0] == 1'(bank)));
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(gnt_valid[1] && ovf_wr_valid));
+  assert property (@(posedge clk) disable iff (!rst_n) !(gnt_valid[1] && ovf_take));
+  assert property (@(posedge clk) disable iff (!rst_n) ovf_wr_valid |-> (ovf_take || gnt_valid[1]));
   assert property (@(posedge clk) disable iff (!rst_n) (gnt_valid[0] && new_segment) |-> free_ok);
 
 endmodule
