@@ -1,2 +1,3 @@
 PNR = laypnr -no_splash -threads $(FLOW_THREADS) -exit
 CTS_EXTRA_ARGS = -max_skew $(CTS_MAX_SKEW) -max_slew $(CTS_MAX_SLEW) -distance_between_buffers $(CTS_BUFFER_DISTANCE) -no_tree_balance -apply_ndr none
+ROUTE_REPAIR_HOOK = tools/route_repair.tcl
