@@ -13,7 +13,23 @@ set_global_routing_layer_adjustment met4 $::env(ROUTE_ADJUST_MET4)
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
 global_route -verbose -allow_congestion -congestion_iterations $::env(ROUTE_ITERATIONS) \
-  -congestion_report_file $reports/10_congestion.rpt -guide_file $::env(FLOW_DIR)/10_global_route.guide
+  -congestion_report_file $reports/10_congestion.rpt
+
+# setup and hold on the global routes, then the routes of the changed nets
+estimate_parasitics -global_routing
+set slack $reports/10_global_route_before.txt
+report_worst_slack -max > $slack
+report_tns >> $slack
+report_worst_slack -min >> $slack
+global_route -start_incremental
+set_placement_padding -global -left $::env(PLACE_PAD) -right $::env(PLACE_PAD)
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+source $::env(FLOW_SCRIPTS)/supply.tcl
+detailed_placement
+set_placement_padding -global -left 0 -right 0
+global_route -end_incremental
 
 # diodes on the global routes, with a margin under the ratios because the router's
 # detours add metal after this check
@@ -21,6 +37,10 @@ repair_antennas $::env(DIODE_MASTER) -ratio_margin $::env(ANTENNA_MARGIN)
 source $::env(FLOW_SCRIPTS)/supply.tcl
 detailed_placement
 check_placement -verbose
+
+# a fresh route of the repaired design gives the guides and the overflow that decide detailed routing
+global_route -verbose -allow_congestion -congestion_iterations $::env(ROUTE_ITERATIONS) \
+  -congestion_report_file $reports/10_congestion_final.rpt -guide_file $::env(FLOW_DIR)/10_global_route.guide
 
 # timing on the global routes at both corners
 estimate_parasitics -global_routing

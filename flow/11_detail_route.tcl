@@ -6,6 +6,11 @@ set_propagated_clock [all_clocks]
 set reports $::env(FLOW_REPORTS)
 
 detailed_route -output_drc $reports/11_route_drc.rpt -droute_time_limit $::env(ROUTE_TIME_LIMIT) -verbose 1
+# repair on extracted wires, where the router offers it
+if {$::env(ROUTE_REPAIR_HOOK) ne ""} {
+  source $::env(ROUTE_REPAIR_HOOK)
+}
 check_antennas -report_file $reports/11_antennas.txt
+drt::check_drc -output_file $reports/11_route_drc_final.rpt
 
 write_db $::env(FLOW_OUTPUT)

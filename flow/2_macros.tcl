@@ -53,9 +53,9 @@ for {set index 0} {$index < 4} {incr index} {
   dict set places u_b$index [list $column_b $y]
 }
 
-# policer macros stacked at the south of the east region
+# policer macros stacked at the south-east corner
 set east_left [expr {$column_b + $width}]
-set column_p [expr {$core_left + round((($east_left + $core_right - $width) / 2.0 - $core_left) / $site) * $site}]
+set column_p [expr {$core_left + floor(($core_right - $::env(POLICER_MACRO_EAST_MARGIN) - $width - $core_left) / $site) * $site}]
 set p_top [expr {ceil(($core_bottom + $::env(MACRO_SOUTH_MARGIN) + $height - $top_offset) / $grid) * $grid + $top_offset}]
 dict set places u_p1 [list $column_p [expr {$p_top - $height}]]
 dict set places u_p0 [list $column_p [expr {$p_top - $height + $pitch}]]
@@ -108,24 +108,26 @@ create_blockage -soft -region [list [expr {$column_a + $width + $halo}] $stack_b
   [expr {$column_b - $halo}] $stack_top]
 set p_bottom [lindex [dict get $places u_p0] 1]
 create_blockage -soft -region [list [expr {$column_p - $mouth}] [expr {$p_top + $halo}] \
-  [expr {$column_p + $width + $mouth}] [expr {$p_bottom - $halo}]]
+  [expr {min($core_right, $column_p + $width + $mouth)}] [expr {$p_bottom - $halo}]]
 
 # read side units (read path, queue, tracker) in the east region above the policer macros
-set region [odb::dbRegion_create $block east_units]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region [micron [expr {$east_left + $::env(REGION_MARGIN)}]] \
-  [micron [expr {$p_top + $pitch + $::env(REGION_MARGIN)}]] [$core xMax] [$core yMax]
-set group [odb::dbGroup_create $region east_units]
-set members 0
-foreach inst [$block getInsts] {
-  if {[regexp "^([join $::env(EAST_UNITS) |])\[./\]" [$inst getName]]} {
-    $group addInst $inst
-    incr members
+if {[llength $::env(EAST_UNITS)] > 0} {
+  set region [odb::dbRegion_create $block east_units]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [micron [expr {$east_left + $::env(REGION_MARGIN)}]] \
+    [micron [expr {$p_top + $pitch + $::env(REGION_MARGIN)}]] [$core xMax] [$core yMax]
+  set group [odb::dbGroup_create $region east_units]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[regexp "^([join $::env(EAST_UNITS) |])\[./\]" [$inst getName]]} {
+      $group addInst $inst
+      incr members
+    }
   }
+  if {$members == 0} {
+    error "no instance of $::env(EAST_UNITS) found for the east region"
+  }
+  puts "east region: $members instances"
 }
-if {$members == 0} {
-  error "no instance of $::env(EAST_UNITS) found for the east region"
-}
-puts "east region: $members instances"
 
 write_db $::env(FLOW_OUTPUT)

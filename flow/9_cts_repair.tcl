@@ -15,8 +15,9 @@ foreach corner {slow fast} {
   report_checks -path_delay min -corner $corner -group_path_count 1 -format summary >> $reports/9_cts_repair_before.txt
 }
 
-# slew and load, then setup at the slow corner
+# a buffer at every port that switches, then slew and load, then setup at the slow corner
 set_placement_padding -global -left $::env(PLACE_PAD) -right $::env(PLACE_PAD)
+buffer_ports -buffer_cell $::env(PORT_BUFFER)
 repair_design
 source $::env(FLOW_SCRIPTS)/supply.tcl
 detailed_placement
@@ -30,6 +31,12 @@ set area_before [rsz::design_area]
 set cells_before [llength [$block getInsts]]
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+
+# the functional constraints hold scan_en at 0, which hides the shift paths into the scan pins.
+# they get hold repair of their own with scan_en free, and the case analysis is then restored.
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+set_case_analysis 0 [get_ports scan_en]
 source $::env(FLOW_SCRIPTS)/supply.tcl
 detailed_placement
 set_placement_padding -global -left 0 -right 0

@@ -93,6 +93,8 @@ proc split_wide_gates {span} {
     }
   }
   set copies 0
+  set family [dict create]
+  set root [dict create]
   foreach item [lsort -integer -index 0 $gates] {
     set gate [lindex $item 1]
     set output [[$gate findITerm GCLK] getNet]
@@ -129,8 +131,51 @@ proc split_wide_gates {span} {
       lassign [group_centre $group] x y
       $copy setLocation [expr {$x - $width / 2}] $y
       $copy setPlacementStatus PLACED
+      dict lappend family [$gate getName] $copy
+      dict set root [$copy getName] [$gate getName]
       incr index
       incr copies
+    }
+  }
+
+  # a gate behind a copied gate takes its clock from the nearest copy, so that the tree
+  # behind each copy stays local
+  foreach inst [$::block getInsts] {
+    if {![regexp {__sdlclkp_} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set clock_net [[$inst findITerm CLK] getNet]
+    set parent ""
+    foreach iterm [$clock_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set parent [$iterm getInst]
+      }
+    }
+    if {$parent eq ""} {
+      continue
+    }
+    set key [$parent getName]
+    if {[dict exists $root $key]} {
+      set key [dict get $root $key]
+    }
+    if {![dict exists $family $key]} {
+      continue
+    }
+    lassign [centre $inst] x y
+    set best $parent
+    lassign [centre $parent] parent_x parent_y
+    set best_distance [expr {abs($parent_x - $x) + abs($parent_y - $y)}]
+    foreach copy [concat [list [$::block findInst $key]] [dict get $family $key]] {
+      lassign [centre $copy] copy_x copy_y
+      set distance [expr {abs($copy_x - $x) + abs($copy_y - $y)}]
+      if {$distance < $best_distance} {
+        set best $copy
+        set best_distance $distance
+      }
+    }
+    if {$best ne $parent} {
+      [$inst findITerm CLK] disconnect
+      [$inst findITerm CLK] connect [[$best findITerm GCLK] getNet]
     }
   }
   return $copies

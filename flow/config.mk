@@ -48,7 +48,13 @@ MACRO_SOUTH_MARGIN = 40
 MACRO_HALO = 5
 ROW_MIN_WIDTH = 14
 CHANNEL_MOUTH = 40
-EAST_UNITS = u_tracker u_descq u_rdpath
+# the policer macros sit 40 um from the east edge of the core, which keeps rows for the drivers of
+# their east address pins and leaves the channel to the B column 1.8 times as wide as with them
+# centred, where global routing overflowed
+POLICER_MACRO_EAST_MARGIN = 40
+# no region for the read side units: their registers held in the north-east overflowed global
+# routing on 13% of the die, against 1% with the placer alone
+EAST_UNITS =
 REGION_MARGIN = 20
 
 # pins
@@ -111,25 +117,33 @@ SIGNAL_LAYERS = met1-met4
 CLOCK_LAYERS = met3-met4
 
 # repair after the tree
+PORT_BUFFER = sky130_fd_sc_hd__buf_2
 # a hold margin of 0.15 ns at the fast corner held hold through routing on large sky130 blocks.
 # hold buffers must stay under 8% of the cell area, and repair stops at that share.
 HOLD_MARGIN = 0.15
 HOLD_BUFFER_PERCENT = 8
 
 # global routing
-# capacity cuts of 0.6, 0.45, 0.2 and 0.15 on met1 to met4 eased detailed routing of large sky130 blocks
-ROUTE_ADJUST_MET1 = 0.6
-ROUTE_ADJUST_MET2 = 0.45
-ROUTE_ADJUST_MET3 = 0.2
-ROUTE_ADJUST_MET4 = 0.15
-ROUTE_ITERATIONS = 50
+# capacity cuts of 0.45, 0.35, 0.1 and 0.1 on met1 to met4 leave room for detailed routing, as on
+# flat sky130 blocks with SRAMs
+ROUTE_ADJUST_MET1 = 0.45
+ROUTE_ADJUST_MET2 = 0.35
+ROUTE_ADJUST_MET3 = 0.1
+ROUTE_ADJUST_MET4 = 0.1
+ROUTE_ITERATIONS = 100
 # detailed routing starts only with no overflow and setup within this slack
 ROUTE_SETUP_LIMIT = -0.5
+ROUTE_OVERFLOW_LIMIT = 0
 DIODE_MASTER = sky130_fd_sc_hd__diode_2
 ANTENNA_MARGIN = 30
 
 # detailed routing and finishing
 ROUTE_TIME_LIMIT = 3600
+# setup margin on extracted wires: the flow's extraction read the worst path 0.17 ns better than
+# sign-off on the first routed design
+ROUTED_SETUP_MARGIN = 0.25
+ROUTED_HOLD_MARGIN = 0.05
+ROUTE_REPAIR_HOOK ?=
 FILL_MASTERS = sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
 
 # layout stream

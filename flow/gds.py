@@ -27,9 +27,16 @@ if top is None:
     sys.exit(f"{args.def_file} has no cell {args.top}")
 
 # cell and macro abstracts give way to their drawn layouts
+macros = set()
+for path in args.lef:
+    with open(path) as lef:
+        for line in lef:
+            words = line.split()
+            if len(words) == 2 and words[0] == "MACRO":
+                macros.add(words[1])
 abstracts = set()
 for cell in layout.each_cell():
-    if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
+    if cell.name in macros:
         abstracts.add(cell.name)
         cell.clear()
 merge = db.LoadLayoutOptions()
@@ -58,5 +65,7 @@ for metal in range(68, 73):
         top.shapes(drawing).insert(shape)
         copied += 1
 
-layout.write(args.out)
+stream = db.SaveLayoutOptions()
+stream.format = "GDS2"
+layout.write(args.out, stream)
 print(f"wrote {args.out}: {len(abstracts)} cells from {len(args.gds)} GDS files, {copied} pin shapes copied")

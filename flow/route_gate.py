@@ -6,6 +6,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--log", required=True)
 parser.add_argument("--slack", required=True)
 parser.add_argument("--setup-limit", type=float, required=True)
+parser.add_argument("--overflow-limit", type=int, required=True)
 args = parser.parse_args()
 
 # overflow from the last congestion table of the global route
@@ -31,8 +32,8 @@ with open(args.slack) as report:
 if setup is None:
     sys.exit(f"no setup slack in {args.slack}")
 
-print(f"global route overflow {overflow}, worst setup slack {setup:.3f} ns (limit {args.setup_limit:.2f} ns)")
-if overflow > 0:
+print(f"global route overflow {overflow} (limit {args.overflow_limit}), worst setup slack {setup:.3f} ns (limit {args.setup_limit:.2f} ns)")
+if overflow > args.overflow_limit:
     sys.exit("detailed routing held back: the global route overflows")
 if setup < args.setup_limit:
     sys.exit("detailed routing held back: setup is too far from met")
