@@ -22,6 +22,7 @@ all: place
 -include tools/tools.mk
 -include flow/flow.mk
 -include model/model.mk
+-include signoff/signoff.mk
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench

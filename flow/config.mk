@@ -92,25 +92,7 @@ SETUP_MARGIN = 0.0
 SETUP_TARGET = -0.64
 
 # clock tree
-GATE_SPAN = 1000
-CTS_BUFFERS = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
-CTS_ROOT_BUFFER = sky130_fd_sc_hd__clkbuf_8
-# leaves of up to 64 registers at a slew of 0.35 ns and buffers up to 1,000 um apart cut the
-# tree from 19-25 levels to 11-18 on this outline
-CTS_SINK_CLUSTER = 64
-CTS_MAX_SLEW = 0.35
-CTS_BUFFER_DISTANCE = 1000
-CTS_MAX_SKEW = 0.4
-MACRO_CLOCK_BUFFER = sky130_fd_sc_hd__clkbuf_4
-MACRO_CLOCK_SPACING = 200
-MACRO_CLOCK_TRIALS = 6
-MACRO_CLOCK_HOP_DELAY = 0.4
-MACRO_CLOCK_LEAD = 0.4
-MACRO_CLOCK_TOLERANCE = 0.1
-MACRO_CLOCK_STAGES = 12
-TRUNK_NDR_LEVELS = 4
-INSERTION_BUDGET = 3.0
-SKEW_BUDGET = 0.6
+include flow/clock.mk
 
 # routing layers
 SIGNAL_LAYERS = met1-met4

@@ -28,7 +28,7 @@ export FLOW_REPORTS
 export FLOW_DIR := $(FLOW_OUT)
 export FLOW_SCRIPTS := $(CURDIR)/flow
 
-FLOW_COMMON := flow/load.tcl flow/config.mk $(CELL_LIST) $(LIB_SLOW) $(SRAM_LIB) $(FLOW_SDC) $(FLOW_SCAN_SDC)
+FLOW_COMMON := flow/load.tcl flow/config.mk flow/clock.mk $(CELL_LIST) $(LIB_SLOW) $(SRAM_LIB) $(FLOW_SDC) $(FLOW_SCAN_SDC)
 
 # stage NAME from the database of stage INPUT, with settings ENV, stopped by a constraint that matches nothing
 define run_stage

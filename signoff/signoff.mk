@@ -1,0 +1,1 @@
+# sign-off run and the project's own checks
