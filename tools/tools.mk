@@ -115,3 +115,4 @@ tools-check:
 	  command -v $$command > /dev/null || { echo "missing tool: $$command"; exit 1; }; \
 	done
 	@echo "synthesis, layout, simulation and equivalence tools found"
+include tools/sim.mk

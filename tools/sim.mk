@@ -1,0 +1,1 @@
+# simulations outside the sign-off command
