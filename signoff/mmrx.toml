@@ -2,6 +2,9 @@ include = "signoff/mmrx.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+power_test = "workload"
+
 [files]
 synth = "build/synth/mmrx.v"
 def = "build/flow/final.def"
@@ -9,6 +12,7 @@ gds = "build/flow/final.gds"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/flow/macro/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[mode]]
@@ -25,5 +29,72 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after placement"
 
+[[timing.macro_pin]]
+name = [
+  "u_buffer_ram.u_a0/addr0",
+  "u_buffer_ram.u_a0/addr1",
+  "u_buffer_ram.u_a0/wmask0",
+  "u_buffer_ram.u_a1/addr0",
+  "u_buffer_ram.u_a1/addr1",
+  "u_buffer_ram.u_a1/wmask0",
+  "u_buffer_ram.u_a2/addr0",
+  "u_buffer_ram.u_a2/addr1",
+  "u_buffer_ram.u_a2/wmask0",
+  "u_buffer_ram.u_a3/addr0",
+  "u_buffer_ram.u_a3/addr1",
+  "u_buffer_ram.u_a3/wmask0",
+  "u_buffer_ram.u_b0/addr0",
+  "u_buffer_ram.u_b0/addr1",
+  "u_buffer_ram.u_b0/wmask0",
+  "u_buffer_ram.u_b1/addr0",
+  "u_buffer_ram.u_b1/addr1",
+  "u_buffer_ram.u_b1/wmask0",
+  "u_buffer_ram.u_b2/addr0",
+  "u_buffer_ram.u_b2/addr1",
+  "u_buffer_ram.u_b2/wmask0",
+  "u_buffer_ram.u_b3/addr0",
+  "u_buffer_ram.u_b3/addr1",
+  "u_buffer_ram.u_b3/wmask0",
+  "u_policer_ram.u_p0/addr0",
+  "u_policer_ram.u_p0/addr1",
+  "u_policer_ram.u_p0/wmask0",
+  "u_policer_ram.u_p1/addr0",
+  "u_policer_ram.u_p1/addr1",
+  "u_policer_ram.u_p1/wmask0"
+]
+reason = "the SRAM view limits its address and mask pins to 0.04 ns, below the slew that any approved driver gives at a pin (a clkinv_8 beside the pin gives about 0.08 ns at ff and 0.2 ns at ss), so these pins are held to the max transition of the constraints instead"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request_toggle"]
+reason = "request toggle of the APB handshake, pclk to clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.ack_toggle"]
+reason = "acknowledge toggle of the APB handshake, clk to pclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.reg_write", "u_apb.reg_addr", "u_apb.reg_wdata"]
+reason = "access held in pclk from the request toggle until the acknowledge returns, read in clk only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.req_rdata", "u_regs.req_error"]
+reason = "read data and error held in clk from before the acknowledge toggle, loaded in pclk only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "in test mode the reset synchronizers are bypassed by a mux, so scan controls every asynchronous clear directly from the reset ports"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "core and APB resets, asserted asynchronously and released through two-flop synchronizers in clk and in pclk"
+
 [power]
-workload = "test=workload"
+workload = "test=$power_test"
