@@ -121,6 +121,7 @@ module mmrx_xcheck_tb;
   int unsigned misses = 0;
   int unsigned core_checks = 0;
   int unsigned apb_checks = 0;
+  int unsigned unknown_data = 0;
   logic        checking = 1'b0;
 
   // Outputs are sampled on the falling edge, half a cycle after they change.
@@ -131,6 +132,9 @@ module mmrx_xcheck_tb;
       if ($isunknown({fab_valid, fab_sop, fab_eop})) begin
         misses++;
         $error("core cycle %0d: fab_valid %b fab_sop %b fab_eop %b", core_checks, fab_valid, fab_sop, fab_eop);
+      end
+      if ($isunknown(fab_data)) begin
+        unknown_data++;
       end
       if (fab_valid === 1'b1 && $isunknown({fab_data, fab_bytes, fab_desc})) begin
         misses++;
@@ -204,6 +208,7 @@ module mmrx_xcheck_tb;
     repeat (16) @(posedge clk);
 
     $display("checked %0d core cycles and %0d APB cycles", core_checks, apb_checks);
+    $display("fab_data unknown with fab_valid low in %0d core cycles", unknown_data);
     if (misses == 0) begin
       $display("XCHECK PASS");
     end else begin
