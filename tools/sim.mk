@@ -12,7 +12,7 @@ SCAN_BENCH = tb/scan/mmrx_scan_tb.sv
 
 # A run passes only on exit 0 with the bench's pass line, so a failed build or a missing file fails it.
 define sim_result
-status=$$?; grep -E '^(XCHECK|SCAN|chain|core ready|checked)' $(1) || true; \
+status=$$?; grep -E '^(XCHECK|SCAN|chain|core ready|checked|fab_data)' $(1) || true; \
   [ $$status -eq 0 ] && grep -qx '$(2) PASS' $(1) && ! grep -q '$(2) FAIL' $(1) \
   || { echo "$(3) failed (exit $$status), log $(1)"; exit 1; }
 endef
