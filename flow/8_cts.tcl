@@ -95,7 +95,8 @@ if {[llength $free_nets] == 0} {
 proc clock_buffer {name x y input_net} {
   set inst [new_buffer $::env(MACRO_CLOCK_BUFFER) $name [list $x $y]]
   [$inst findITerm A] connect $input_net
-  set output [signal_net $name]
+  # the net takes a name of its own, because a netlist reader refuses a net named like an instance
+  set output [signal_net "${name}_net"]
   $output setSigType CLOCK
   [$inst findITerm X] connect $output
   return [list $inst $output]
