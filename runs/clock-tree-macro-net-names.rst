@@ -1,0 +1,66 @@
+Macro clock branch names and the tree at three corners
+======================================================
+
+The last routed run wrote a netlist that no reader could load. The macro clock branches of the
+tree stage gave each new buffer and its output net the same name (``macro_clock_N_M_K``), and a
+Verilog reader refuses a cell named like a signal::
+
+  ERROR: Cannot add cell `\macro_clock_0_0_1' because a signal with the same name was already created
+
+The same clash left 358 nets without parasitics at sign-off, which blocked gate-level simulation,
+power, IR drop and equivalence on that netlist. The branch nets now take the suffix ``_net``
+(commit 44948f2). The tree itself is unchanged: gate copies, the tree builder and the macro
+branches, with the settings of the clock make include.
+
+Run
+---
+
+Placement, tree and post-tree repair of the current netlist (59,240 cells, 11,739 registers, 624
+clock gates) in build/s2_cts at four threads, from commit 44948f2. The working tree also held
+uncommitted edits outside the clock scripts (constraints, global placement and scan), so the
+placement is not exactly that of the commit. Make rebuilt the synthesized netlist from the RTL
+before placement. Arrivals were read from 9_cts_repair.odb with one corner loaded at a time
+(sky130_fd_sc_hd at ss 100C 1.60 V, tt 25C 1.80 V and ff -40C 1.95 V, placement parasitics,
+typical SRAM view at every corner, so the macro pin figures are estimates).
+
+After the fix, the netlist written from 9_cts_repair.odb still fails to load, and a scan of the
+database finds 253 instance and net names in common, all
+``scan_en_tree_*`` from the scan enable tree built at global placement. None comes from the clock
+tree.
+
+Results
+-------
+
+====================  ==============  ==============  ==============
+sink, clk             ss              tt              ff
+====================  ==============  ==============  ==============
+registers (11,654)    5.30-6.68 ns    2.96-3.73 ns    2.00-2.52 ns
+clock gates (650)     2.98-6.21 ns    1.67-3.46 ns    1.14-2.33 ns
+SRAM clk0/clk1 (20)   5.37-6.47 ns    2.99-3.60 ns    2.02-2.43 ns
+====================  ==============  ==============  ==============
+
+Each range runs from the earliest early arrival to the latest late arrival. Against the 3.5 ns cap
+and 0.6 ns skew, the tree misses the cap at ss by 3.2 ns and at tt by 0.2 ns, and meets it at ff.
+The register spread is 1.38 ns at ss, 0.77 at tt and 0.52 at ff. The 85 ``pclk`` registers arrive at
+3.38 to 3.90 ns at ss, behind gates at 1.07 to 3.27 ns.
+
+=========================  ==============  ==============
+tree stage and repair      8_cts           9_cts_repair
+=========================  ==============  ==============
+setup WNS (ss)             -1.95 ns        0.70 ns
+setup TNS (ss)             -25.88 ns       0.00 ns
+hold WNS (ss and ff)       -0.21 ns        0.15 ns
+hold repair                                1,181 cells, 5,338 um2
+=========================  ==============  ==============
+
+Hold buffers take about 0.7% of the standard cell area (3,582,901 um2 of design area less ten
+macros of 284,539 um2 each), well under the 8% limit. The report of the stage gives the clk late
+arrival as 5.85 to 6.68 ns, with a spread of 0.82 ns.
+
+Not done
+--------
+
+The designed top of the tree (trunk on met4 with the wide rule, an H-tree of clkbuf_8 with few long
+stages, unit gates at its taps and the tree builder only below them) was not built in this run, so
+the cause recorded for the earlier trials stands: cell delay of many short stages between the
+south-edge pin and registers up to 3.2 mm away. Global routing of the tree was not run.
