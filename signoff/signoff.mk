@@ -1,1 +1,55 @@
 # sign-off run and the project's own checks
+
+SIGNOFF_OUT ?= $(BUILD)/signoff/mmrx
+SIGNOFF_IDLE_OUT ?= $(BUILD)/signoff/mmrx-idle
+SIGNOFF_JOBS ?= 2
+OWN_CHECKS_OUT ?= $(BUILD)/signoff/own
+ROUTED_NETLIST ?= $(FLOW_OUT)/final.v
+ROUTED_DEF ?= $(FLOW_OUT)/final.def
+
+.PHONY: signoff signoff-run signoff-idle-power signoff-own signoff-checks-negative
+
+# a miss of an own check is accepted only while signoff/pending has a row under its key
+define own_check
+	@mkdir -p $(OWN_CHECKS_OUT)
+	@echo "== $(1)"
+	@if $(2) > $(OWN_CHECKS_OUT)/$(1).txt 2>&1; then cat $(OWN_CHECKS_OUT)/$(1).txt; \
+	else cat $(OWN_CHECKS_OUT)/$(1).txt; \
+	  if grep -q "^$(1) " signoff/pending 2>/dev/null; then echo "$(1): pending"; \
+	  else echo "$(1): missed, with no pending row"; touch $(OWN_CHECKS_OUT)/missed; fi; fi
+endef
+
+signoff: gds
+	@rm -f $(OWN_CHECKS_OUT)/missed $(OWN_CHECKS_OUT)/command_failed
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) || touch $(OWN_CHECKS_OUT)/command_failed
+	$(MAKE) --no-print-directory signoff-own
+	@if [ -e $(OWN_CHECKS_OUT)/command_failed ]; then echo "sign-off command failed"; exit 1; fi
+
+# idle activity from the bench's idle test, in a power run of its own
+signoff-idle-power:
+	-signoff run $(SIGNOFF_CONFIG) --only power -D power_test=idle --out $(SIGNOFF_IDLE_OUT) -j $(SIGNOFF_JOBS)
+
+signoff-own: signoff-idle-power $(CELL_LEF) $(SRAM_LEF)
+	@mkdir -p $(OWN_CHECKS_OUT)
+	$(call own_check,clock_tree,$(PYTHON) scripts/check_clock_tree.py $(SIGNOFF_OUT)/report.json)
+	$(call own_check,idle_power,$(PYTHON) scripts/check_idle_power.py --workload $(SIGNOFF_OUT)/report.json --idle $(SIGNOFF_IDLE_OUT)/report.json)
+	$(call own_check,netlist_figures,$(PYTHON) scripts/check_netlist_figures.py --netlist $(ROUTED_NETLIST) --lef $(CELL_LEF))
+	$(call own_check,cell_list,$(CELL_CHECK) $(ROUTED_NETLIST))
+	$(call own_check,routed_layout,$(LAYOUT_CHECK) --def $(ROUTED_DEF))
+	@if [ -e $(OWN_CHECKS_OUT)/missed ]; then echo "own checks missed"; exit 1; fi
+
+# each own check on its bad case must fail for the planted reason
+signoff-checks-negative: $(CELL_LEF) $(SRAM_LEF)
+	@mkdir -p $(OWN_CHECKS_OUT)/negative
+	@set -e; out=$(OWN_CHECKS_OUT)/negative; \
+	expect() { if "$${@:3}" > $$out/$$1.txt 2>&1; then echo "$$1 passed its bad case"; exit 1; fi; \
+	  grep -q "$$2" $$out/$$1.txt || { cat $$out/$$1.txt; echo "$$1 failed, but not for: $$2"; exit 1; }; \
+	  echo "$$1 rejects its bad case: $$2"; }; \
+	expect clock_insertion "^FAIL  clock insertion clk ss_100C_1v60" $(PYTHON) scripts/check_clock_tree.py tests/cases/clock_tree_bad.json; \
+	expect clock_skew "^FAIL  clock skew" $(PYTHON) scripts/check_clock_tree.py tests/cases/clock_tree_bad.json; \
+	expect idle_power "^FAIL  idle_power 30.00" $(PYTHON) scripts/check_idle_power.py --workload tests/cases/idle_power_workload.json --idle tests/cases/idle_power_idle_bad.json; \
+	expect idle_power_missing "^FAIL  input" $(PYTHON) scripts/check_idle_power.py --workload tests/cases/idle_power_workload.json --idle tests/cases/clock_tree_bad.json; \
+	expect clock_gating "^FAIL  clock_gating 50.00" $(PYTHON) scripts/check_netlist_figures.py --netlist tests/cases/netlist_figures_bad.v --lef $(CELL_LEF); \
+	expect hold_buffers "^FAIL  hold_buffers" $(PYTHON) scripts/check_netlist_figures.py --netlist tests/cases/netlist_figures_bad.v --lef $(CELL_LEF); \
+	expect cell_list "u_adder (sky130_fd_sc_hd__fa_1): not an approved cell" $(CELL_CHECK) tests/cases/cells_banned.v; \
+	expect routed_layout "^FAIL  utilization" $(LAYOUT_CHECK) --def tests/cases/layout_bad.def
