@@ -33,7 +33,7 @@ global_route -end_incremental
 
 # diodes on the global routes, with a margin under the ratios because the router's
 # detours add metal after this check
-repair_antennas $::env(DIODE_MASTER) -ratio_margin $::env(ANTENNA_MARGIN)
+repair_antennas $::env(DIODE_MASTER) -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN)
 source $::env(FLOW_SCRIPTS)/supply.tcl
 detailed_placement
 check_placement -verbose

@@ -34,17 +34,11 @@ set chains [concat \
   [chain_order [dict get $domains clk] $::env(SCAN_CHAINS_CLK) [expr {$::env(SCAN_BAND) * $dbu}]] \
   [chain_order [dict get $domains pclk] $::env(SCAN_CHAINS_PCLK) [expr {$::env(SCAN_BAND) * $dbu}]]]
 
-# no chain ends on a synchronizer's first stage
+# no chain starts or ends on a synchronizer's first stage
 set report [open $::env(FLOW_REPORTS)/6_scan.txt w]
 set index 0
 foreach flops $chains {
-  set guard 0
-  while {[regexp $::env(SYNC_FIRST_STAGE) [[lindex $flops end] getName]]} {
-    set flops [concat [list [lindex $flops end]] [lrange $flops 0 end-1]]
-    if {[incr guard] > [llength $flops]} {
-      error "chain $index holds only synchronizer first stages"
-    }
-  }
+  set flops [move_off_ends $flops $::env(SYNC_FIRST_STAGE)]
   stitch_chain $index $flops $::env(SCAN_BUFFER)
   set domain [expr {$index < $::env(SCAN_CHAINS_CLK) ? "clk" : "pclk"}]
   puts $report [format "chain %d %s flops %d first %s last %s" $index $domain [llength $flops] \

@@ -106,12 +106,13 @@ HOLD_MARGIN = 0.15
 HOLD_BUFFER_PERCENT = 8
 
 # global routing
-# capacity cuts of 0.45, 0.35, 0.1 and 0.1 on met1 to met4 leave room for detailed routing, as on
-# flat sky130 blocks with SRAMs
-ROUTE_ADJUST_MET1 = 0.45
-ROUTE_ADJUST_MET2 = 0.35
-ROUTE_ADJUST_MET3 = 0.1
-ROUTE_ADJUST_MET4 = 0.1
+# capacity cuts of 0.2, 0.15, 0 and 0 on met1 to met4. the design fills about 18% of each layer, and
+# the larger cuts of 0.45, 0.35, 0.1 and 0.1 left a few hundred gcells one or two tracks over around
+# the macro pin drivers, where the router then found room on every earlier routed run
+ROUTE_ADJUST_MET1 = 0.20
+ROUTE_ADJUST_MET2 = 0.15
+ROUTE_ADJUST_MET3 = 0.0
+ROUTE_ADJUST_MET4 = 0.0
 ROUTE_ITERATIONS = 100
 # detailed routing starts only with no overflow and setup within this slack
 ROUTE_SETUP_LIMIT = -0.5

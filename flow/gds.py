@@ -1,5 +1,6 @@
 import argparse
 import os
+import re
 import sys
 
 import klayout.db as db
@@ -65,7 +66,33 @@ for metal in range(68, 73):
         top.shapes(drawing).insert(shape)
         copied += 1
 
+# metal fill of the DEF goes on the kit's fill datatypes, which the technology's layer map leaves out
+fill_layers = {"met1": (36, 28), "met2": (41, 28), "met3": (34, 28), "met4": (51, 28), "met5": (59, 28)}
+fill_pattern = re.compile(r"^\s*- LAYER (\S+) RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;")
+fills = 0
+with open(args.def_file) as design:
+    units = 1000
+    section = False
+    for line in design:
+        if line.startswith("UNITS DISTANCE MICRONS"):
+            units = int(line.split()[3])
+        elif line.startswith("FILLS "):
+            section = True
+        elif line.startswith("END FILLS"):
+            break
+        elif section:
+            match = fill_pattern.match(line)
+            if match is None:
+                sys.exit(f"unparsed fill line in {args.def_file}: {line.strip()}")
+            name, x1, y1, x2, y2 = match.groups()
+            if name not in fill_layers:
+                sys.exit(f"fill on layer {name}, which has no fill datatype here")
+            scale = 1 / (units * layout.dbu)
+            box = db.Box(*(round(int(value) * scale) for value in (x1, y1, x2, y2)))
+            top.shapes(layout.layer(*fill_layers[name])).insert(box)
+            fills += 1
+
 stream = db.SaveLayoutOptions()
 stream.format = "GDS2"
 layout.write(args.out, stream)
-print(f"wrote {args.out}: {len(abstracts)} cells from {len(args.gds)} GDS files, {copied} pin shapes copied")
+print(f"wrote {args.out}: {len(abstracts)} cells from {len(args.gds)} GDS files, {copied} pin shapes copied, {fills} fill shapes")

@@ -119,6 +119,25 @@ proc chain_order {insts chains band} {
   return $result
 }
 
+# flops whose names match the pattern move from the chain's ends to just inside its first and last
+# ordinary flops, because a scan path into or out of a synchronizer's first stage fails the crossing check
+proc move_off_ends {flops pattern} {
+  set head {}
+  while {[llength $flops] > 0 && [regexp $pattern [[lindex $flops 0] getName]]} {
+    lappend head [lindex $flops 0]
+    set flops [lrange $flops 1 end]
+  }
+  set tail {}
+  while {[llength $flops] > 0 && [regexp $pattern [[lindex $flops end] getName]]} {
+    set tail [linsert $tail 0 [lindex $flops end]]
+    set flops [lrange $flops 0 end-1]
+  }
+  if {[llength $flops] < 2} {
+    error "a chain has fewer than two flops outside synchronizer first stages"
+  }
+  return [concat [lrange $flops 0 0] $head [lrange $flops 1 end-1] $tail [lrange $flops end end]]
+}
+
 proc new_buffer {master name location} {
   set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
   lassign $location x y

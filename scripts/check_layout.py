@@ -370,6 +370,7 @@ def trace_chains(check, design, settings):
         check.expect(ended and members, "chains", "chain %d reaches scan_out[%d] through %d flops" % (index, index, len(members)))
         check.expect(domains == {domain}, "chains", "chain %d clocked by %s (target %s)" % (index, " ".join(sorted(str(value) for value in domains)), domain))
         if members:
+            check.expect(not sync_first.search(members[0].replace("\\", "")), "chains", "chain %d starts on %s, no synchronizer's first stage" % (index, members[0]))
             check.expect(not sync_first.search(members[-1].replace("\\", "")), "chains", "chain %d ends on %s, no synchronizer's first stage" % (index, members[-1]))
         repeated = seen.intersection(members)
         check.expect(not repeated, "chains", "chain %d shares no flop with another" % index)
