@@ -63,4 +63,15 @@ Not done
 The designed top of the tree (trunk on met4 with the wide rule, an H-tree of clkbuf_8 with few long
 stages, unit gates at its taps and the tree builder only below them) was not built in this run, so
 the cause recorded for the earlier trials stands: cell delay of many short stages between the
-south-edge pin and registers up to 3.2 mm away. Global routing of the tree was not run.
+south-edge pin and registers up to 3.2 mm away.
+
+Global routing
+--------------
+
+A global route of the same database (make global-route in build/s2_cts, with the same uncommitted
+edits in the working tree) routed every net of the tree with the wide rule on its top levels::
+
+  global route overflow 0 (limit 0), worst setup slack 0.050 ns (limit -0.50 ns)
+
+Setup was -0.84 ns (TNS -145.01 ns) on the global routes before their repair and 0.05 ns after it,
+and hold 0.14 ns after it. Detailed routing was not run.
