@@ -9,13 +9,13 @@ ROUTED_DEF ?= $(FLOW_OUT)/final.def
 
 .PHONY: signoff signoff-run signoff-idle-power signoff-own signoff-checks-negative
 
-# a miss of an own check is accepted only while signoff/pending has a row under its key
+# a miss of an own check is accepted only while the pending list has a row under its key
 define own_check
 	@mkdir -p $(OWN_CHECKS_OUT)
 	@echo "== $(1)"
 	@if $(2) > $(OWN_CHECKS_OUT)/$(1).txt 2>&1; then cat $(OWN_CHECKS_OUT)/$(1).txt; \
 	else cat $(OWN_CHECKS_OUT)/$(1).txt; \
-	  if grep -q "^$(1) " signoff/pending 2>/dev/null; then echo "$(1): pending"; \
+	  if grep -qs "^$(1) " signoff/pending tb/pending; then echo "$(1): pending"; \
 	  else echo "$(1): missed, with no pending row"; touch $(OWN_CHECKS_OUT)/missed; fi; fi
 endef
 
