@@ -57,6 +57,32 @@ Hold buffers take about 0.7% of the standard cell area (3,582,901 um2 of design 
 macros of 284,539 um2 each), well under the 8% limit. The report of the stage gives the clk late
 arrival as 5.85 to 6.68 ns, with a spread of 0.82 ns.
 
+Path to the latest register
+---------------------------
+
+The latest register at ss (``u_tracker.g_segment[41].entry[0]``, 6.68 ns) is clocked through two
+gates. Late arrival at each cell output, with its location in um:
+
+================================  ===============  =======
+cell                              location         arrival
+================================  ===============  =======
+clkbuf_8 (root, at the pin)       1738, 22         0.58 ns
+clkbuf_4                          1812, 408        1.37 ns
+clkbuf_8, clkbuf_8, clkbuf_8      2023-2284, 1160  2.63 ns
+five clkbuf_4 within 10 um        2604-2611, 1320  4.33 ns
+clkbuf_8, clkbuf_4                2623-2819, 1230  5.17 ns
+unit gate copy (sdlclkp_1)        2667, 1238       5.52 ns
+clkbuf_8, clkbuf_8                2675, 1200-1235  6.16 ns
+leaf gate (sdlclkp_2)             2680, 1170       6.68 ns
+================================  ===============  =======
+
+The root output already arrives at 0.58 ns, because the port's driver sees the root buffer and its
+wire. The five clkbuf_4 that sit together add 1.3 ns and carry no distance. The tree builder puts
+them there to bring the unit gate's clock pin level with the registers of the free branches, as if
+the gate were a leaf, and the gated subtree then adds another 1.5 ns below it. The unit gate copy
+is also a drive 1 gate, smaller than the wrapper's drive 4. So the tree spends about 2.8 ns on
+balancing and on the gated subtree, and only 2.6 ns on reaching the region.
+
 Not done
 --------
 
