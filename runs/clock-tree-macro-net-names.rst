@@ -77,11 +77,12 @@ leaf gate (sdlclkp_2)             2680, 1170       6.68 ns
 ================================  ===============  =======
 
 The root output already arrives at 0.58 ns, because the port's driver sees the root buffer and its
-wire. The five clkbuf_4 that sit together add 1.3 ns and carry no distance. The tree builder puts
+wire. The five clkbuf_4 that sit together add 1.7 ns, and only the first of them moves the
+clock (320 um). The tree builder puts
 them there to bring the unit gate's clock pin level with the registers of the free branches, as if
 the gate were a leaf, and the gated subtree then adds another 1.5 ns below it. The unit gate copy
-is also a drive 1 gate, smaller than the wrapper's drive 4. So the tree spends about 2.8 ns on
-balancing and on the gated subtree, and only 2.6 ns on reaching the region.
+is also a drive 1 gate, smaller than the wrapper's drive 4. So the tree spends about 3.2 ns on
+the stacked buffers and the gated subtree, against 2.6 ns to reach the region from the pin.
 
 Not done
 --------
