@@ -13,6 +13,7 @@ CELL_LEF ?= build/flow/kit/restricted_hd.lef
 CELL_LIST ?= build/kit/cells.txt
 LIB_SLOW ?= build/kit/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 LIB_FAST_VIEW ?= build/kit/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+LIB_TYPICAL_VIEW ?= build/kit/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 SRAM_MASTER = sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_LIB ?= build/kit/lib/$(SRAM_MASTER)_TT_1p8V_25C.lib
 SRAM_LEF_SOURCE = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(SRAM_MASTER).lef

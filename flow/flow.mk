@@ -45,7 +45,7 @@ define run_stage
 	@mv $(FLOW_OUT)/$(1).odb.tmp $(FLOW_OUT)/$(1).odb
 endef
 
-.PHONY: floorplan global-place place place-def cts cts-trial cts-repair global-route route finish gds layout-check layout-check-negative layout-picture flow-early flow-check-negative flow-clean
+.PHONY: views floorplan global-place place place-def cts cts-trial cts-repair global-route route finish gds layout-check layout-check-negative layout-picture flow-early flow-check-negative flow-clean
 
 # the restricted views come with the cell list
 $(LIB_SLOW) $(SRAM_LIB) $(CELL_LEF_SOURCE): $(CELL_LIST) ;
@@ -105,6 +105,29 @@ $(FLOW_OUT)/final.gds: flow/gds.py $(FLOW_OUT)/12_finish.odb
 	$(PYTHON_EXE) flow/gds.py --def $(FLOW_OUT)/final.def --tech $(GDS_TECH) --top $(FLOW_DESIGN) \
 	  --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF) --gds $(CELL_GDS) --gds $(SRAM_GDS) --out $@.tmp
 	mv $@.tmp $@
+
+# hand-off views of the routed design, each corner in a session of its own
+VIEWS := $(FLOW_OUT)/views
+VIEW_LIB_ss := $(LIB_SLOW)
+VIEW_LIB_tt := $(LIB_TYPICAL_VIEW)
+VIEW_LIB_ff := $(LIB_FAST_VIEW)
+
+# the views' constraints leave out the port drivers, which name the slow library
+$(VIEWS)/$(FLOW_DESIGN).sdc: $(FLOW_SDC)
+	@mkdir -p $(VIEWS)
+	sed '/set_driving_cell/d' $< > $@
+
+$(VIEWS)/$(FLOW_DESIGN)_%.lib: flow/views.tcl $(FLOW_OUT)/12_finish.odb $(VIEWS)/$(FLOW_DESIGN).sdc
+	@mkdir -p $(FLOW_LOGS)
+	FLOW_INPUT=$(FLOW_OUT)/12_finish.odb VIEW_CORNER=$* VIEW_LIB=$(VIEW_LIB_$*) VIEW_DIR=$(VIEWS) \
+	  VIEW_SDC=$(VIEWS)/$(FLOW_DESIGN).sdc $(PNR) flow/views.tcl > $(FLOW_LOGS)/views_$*.log 2>&1 || \
+	  { tail -n 20 $(FLOW_LOGS)/views_$*.log; exit 1; }
+	@test -s $@ && test -s $(VIEWS)/$(FLOW_DESIGN)_$*.spef
+
+views: $(FLOW_OUT)/final.gds $(foreach corner,ss tt ff,$(VIEWS)/$(FLOW_DESIGN)_$(corner).lib)
+	@test -s $(VIEWS)/$(FLOW_DESIGN).lef && test -s $(VIEWS)/$(FLOW_DESIGN).v
+	cp $(FLOW_OUT)/final.gds $(VIEWS)/$(FLOW_DESIGN).gds
+	@ls $(VIEWS)
 
 floorplan: $(FLOW_OUT)/5_drivers.odb
 
