@@ -118,14 +118,31 @@ a byte mask and is marked last.
 Write path and staging rate
 ---------------------------
 
-Each bank grants one line per cycle, round-robin over the eight links whose request is for that
-bank. A link fills a line in 4 words, so at most every 8 cycles within the link contract, and
-within one link the two classes never have lines waiting together, because an mPacket of the
-other class starts at least 10 cycles after an ``eop``. In the worst case all eight links request
-the same bank in the same cycle, and the last of them is granted 7 cycles later, one cycle before
-its next line can be complete. So a fill line never completes while its link's request is still
-waiting. Should it ever happen, the frame is dropped and counted as an overrun, and no line is
-overwritten.
+Each bank grants one line per cycle to one of the links whose request is for that bank. A frame's
+last line, and a line that a link asks for in the cycle after its previous grant, go first. Among
+those, and otherwise among all requests, the bank takes the next link after its last winner. The
+overflow descriptor line (see the descriptor queue below) takes bank 1 only in a cycle in which no
+link asks for bank 1, so it never delays a frame's line.
+
+A link completes a line at most every 8 cycles, because it needs 4 words and a word comes at most
+every other cycle. A completed line stays in its fill line until the next byte of its class or the
+frame's end arrives, and only then moves to the request register. If the register is still busy,
+the completed line stays where it is and the bytes of the new word wait in a side register. The
+frame is lost only if a further word of that class arrives before the register is granted. So a
+line must be granted within 10 cycles of its request, which is the 8-cycle refill plus the 2 cycles
+that the side register adds. The last line of a frame is flushed when the register is free and must
+have left the fill line before the next frame of that class starts, which is at least 8 idle cycles
+after the ``eop`` at the port.
+
+With plain round-robin, each other link is served at most once ahead of a waiting line, so the wait
+is at most 7 cycles, within the 10-cycle allowance. The priority for last and backlogged lines breaks
+that bound. One link can send two requests to the same bank within 15 cycles (data lines 0 and 1 of
+a frame are both on bank 0, and an express frame's last line and the resumed preemptable frame's
+next line can share a bank), so a line that is neither last nor backlogged can be passed twice by
+each of the seven other links and wait up to 14 cycles by this count. The count does not show that
+the link contract allows such a wait, and no testbench run has lost a frame to a staging overrun. If a line does wait
+longer than its allowance, the frame is dropped and counted as a staging overrun (counter code 9),
+and no line is overwritten.
 
 A line whose slot is a multiple of 8 takes the head of the free list as its segment. The tracker
 links it behind the frame's previous segment, or makes it the frame's head for slot 0. The write
