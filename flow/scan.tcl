@@ -254,7 +254,7 @@ proc buffer_tree {net fanout master} {
       set count [llength $group]
       set name "[$net getName]_tree_${level}_$created"
       set buffer [new_buffer $master $name [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]]
-      set branch [signal_net $name]
+      set branch [signal_net "${name}_net"]
       foreach iterm $group {
         $iterm disconnect
         $iterm connect $branch
