@@ -62,17 +62,20 @@ figure                                        second routed run     this run
 global route overflow                         598 (limit raised)    0
 setup on global routes (flow)                 -0.41 ns              +0.05 ns
 setup, extracted (flow)                                             +0.24 ns
+setup, func, ss (sign-off)                    +0.164 ns             +0.428 ns
 hold, shift, ff (sign-off)                    -0.068 ns, 1 end      +0.124 ns
 hold, func, ff (sign-off)                     met                   +0.190 ns
 SRAM address and mask pins over their limit   220                   0 (220 listed pins)
 antenna nets (flow's check)                   0                     0
 antenna nets (sign-off)                       29                    22
 router violations                             0                     0
+routing check (sign-off)                      passed                passed
+wire length (sign-off)                        5,003,600 um          4,927,900 um
 design area with macros                       3,598,257 um2         3,604,717 um2 (46%)
 hold buffers from the tree repair                                   1,181 cells, 5,338 um2
 ============================================  ====================  ====================
 
-The slack and electrical checks fail only on their pending rows (shift hold and SRAM pin slew),
+The routing check passed. The slack and electrical checks fail only on their pending rows (shift hold and SRAM pin slew),
 under which nothing fails any more.
 
 Not met or not checked

@@ -14,4 +14,4 @@ clock-tree-builder-settings,8412b2d,clock tree (8_cts),-2.60,-17.46,-0.07,0.0984
 route-east-region,8412b2d,global routing (10_global_route; held),-6.17,-1850.34,-2.39,225359,not routed,3618939
 route-first-pass,8412b2d with uncommitted changes (route-first-pass.rst),GDS (final.gds),-0.437,-3.161,0.05,66,0,3606910
 route-second-pass,5c1f1a5 with 0cc87e8,GDS (final.gds),0.164,0.00,-0.068,598,0,3598257
-route-third-pass,74af9bf,GDS (final.gds),0.24,0.00,0.124,0,0,3604717
+route-third-pass,74af9bf,GDS (final.gds),0.428,0.00,0.124,0,0,3604717
