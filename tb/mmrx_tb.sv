@@ -1463,7 +1463,60 @@ module mmrx_tb;
     wait_delivered(10000);
     apb_write(REG_TICK_INCREMENT, TICK_DEFAULT);
     apb_write(REG_ABANDON_TICKS, 32'd64);
+
+    step_name = "last line refused a buffer after the policer request, then a refused frame, on every context";
+    ready_mode = READY_LOW;
+    fill_buffer(2);
+    for (int c = 0; c < 16; c++) begin
+      int l = c / 2;
+      bit express = c[0];
+      send_frame(make_frame(l, express, $urandom_range(128, 113), NEVER));
+      add_count(l, CNT_NOBUF);
+      wait_links_empty();
+      repeat (20) @(posedge clk);
+      send_frame(make_frame(l, express, 64, NEVER, disabled_vl()));
+      add_count(l, CNT_POLICE);
+      wait_links_empty();
+      repeat (20) @(posedge clk);
+    end
+    check_free(2);
+    ready_mode = READY_HIGH;
     finish_run();
+  endtask
+
+  // a VL that no step enabled, so its entry still reads zero
+  function automatic int disabled_vl();
+    for (int vl = 511; vl >= 0; vl--) begin
+      if (!pool.uses.exists(vl)) begin
+        return vl;
+      end
+    end
+    return 0;
+  endfunction
+
+  task automatic check_free(int expected);
+    bit [31:0] status;
+    apb_read(REG_STATUS, status);
+    if (int'(status[15:8]) != expected) begin
+      fail($sformatf("STATUS %h: %0d free segments, expected %0d", status, status[15:8], expected));
+    end
+  endtask
+
+  // with the fabric stopped, one-segment frames until the free list holds the given count
+  task automatic fill_buffer(int target);
+    bit [31:0] status;
+    for (int tries = 0; tries < 4; tries++) begin
+      apb_read(REG_STATUS, status);
+      if (int'(status[15:8]) <= target) begin
+        break;
+      end
+      for (int i = 0; i < int'(status[15:8]) - target; i++) begin
+        send_frame(make_frame(i % 8, i % 3 == 0, $urandom_range(112, 64)));
+      end
+      wait_links_empty();
+      repeat (100) @(posedge clk);
+    end
+    check_free(target);
   endtask
 
   // backpressure: the queue fills, the overflow list carries frames, then the buffer runs out
@@ -2149,6 +2202,21 @@ module mmrx_tb;
         random_cuts(length, $urandom_range(4, 2), cuts);
         send_fragments(make_frame(l, 1'b0, length), cuts, $urandom_range(2, 1));
       end
+    end
+
+    // each link in turn a cycle further ahead of the others every round, so that its line waits
+    // behind a full round of the others and the next line of its frame parks in the stage
+    align_links();
+    for (int k = 0; k < 8; k++) begin
+      for (int r = 0; r < 6; r++) begin
+        for (int l = 0; l < 8; l++) begin
+          if (l != k) begin
+            push_idle(l, 1);
+          end
+          send_frame(make_frame(l, r % 2 == 1, 68));
+        end
+      end
+      align_links();
     end
     go_links();
     finish_run();
