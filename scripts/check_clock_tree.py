@@ -1,40 +1,56 @@
 #!/usr/bin/env python3
-"""Clock insertion delay and skew of the routed design, from a sign-off report."""
+"""Clock insertion delay and skew over every clock sink, from per-corner arrival tables."""
 
 import argparse
-import json
+import csv
 import sys
 
 CORNERS = ("ss_100C_1v60", "tt_025C_1v80", "ff_n40C_1v95")
+CLOCKS = ("clk", "pclk")
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("report")
-    parser.add_argument("--clock", action="append", default=None)
-    parser.add_argument("--mode", default="func")
+    parser.add_argument("tables", nargs="+", help="arrival tables written by scripts/clock_arrivals.tcl")
     parser.add_argument("--max-insertion-ns", type=float, default=3.5)
     parser.add_argument("--max-skew-ns", type=float, default=0.6)
     arguments = parser.parse_args()
-    clocks = arguments.clock or ["clk", "pclk"]
 
+    arrivals = {}
     try:
-        figures = json.load(open(arguments.report))["figures"]
-        rows = []
-        for clock in clocks:
-            for corner in CORNERS:
-                key = "clock_arrival_%s_%s_%s_ns" % (clock, arguments.mode, corner)
-                rows.append(("insertion %s %s" % (clock, corner), float(figures[key]), arguments.max_insertion_ns))
-        rows.append(("skew all clocks, worst corner", float(figures["clock_skew_ns"]), arguments.max_skew_ns))
-    except (OSError, ValueError, KeyError, TypeError) as error:
-        print("FAIL  input: missing or unreadable figure %s" % error)
+        for path in arguments.tables:
+            with open(path) as table:
+                for row in csv.DictReader(table, delimiter="\t"):
+                    key = (row["clock"], row["corner"])
+                    kind = "macro" if "sram" in row["cell"] else "register"
+                    arrivals.setdefault(key, []).append((float(row["arrival_ns"]), row["sink"], kind))
+    except (OSError, KeyError, ValueError, TypeError) as error:
+        print("FAIL  input: unreadable arrival table (%s)" % error)
         return 1
 
     misses = 0
-    for name, value, limit in rows:
-        status = "pass" if value <= limit else "FAIL"
-        misses += status == "FAIL"
-        print("%-5s clock %s %.3f ns (at most %.1f ns)" % (status, name, value, limit))
+    for clock in CLOCKS:
+        for corner in CORNERS:
+            sinks = arrivals.get((clock, corner))
+            if not sinks:
+                print("FAIL  input: no sinks of %s at %s" % (clock, corner))
+                misses += 1
+                continue
+            latest = max(sinks)
+            earliest = min(sinks)
+            macros = [sink for sink in sinks if sink[2] == "macro"]
+            status = "pass" if latest[0] <= arguments.max_insertion_ns else "FAIL"
+            misses += status == "FAIL"
+            print("%-5s clock insertion %s %s %.3f ns (at most %.2f), latest %s, %d sinks, %d macro clock pins"
+                  % (status, clock, corner, latest[0], arguments.max_insertion_ns, latest[1], len(sinks), len(macros)))
+            skew = latest[0] - earliest[0]
+            status = "pass" if skew <= arguments.max_skew_ns else "FAIL"
+            misses += status == "FAIL"
+            print("%-5s clock skew %s %s %.3f ns (at most %.2f), earliest %s at %.3f ns"
+                  % (status, clock, corner, skew, arguments.max_skew_ns, earliest[1], earliest[0]))
+            if macros:
+                print("      macro clock pins %s %s %.3f to %.3f ns"
+                      % (clock, corner, min(macros)[0], max(macros)[0]))
     return 1 if misses else 0
 
 

@@ -7,7 +7,7 @@ OWN_CHECKS_OUT ?= $(BUILD)/signoff/own
 ROUTED_NETLIST ?= $(FLOW_OUT)/final.v
 ROUTED_DEF ?= $(FLOW_OUT)/final.def
 
-.PHONY: signoff signoff-run signoff-idle-power signoff-own signoff-checks-negative
+.PHONY: signoff signoff-run signoff-idle-power signoff-own signoff-checks-negative clock-arrivals
 
 # a miss of an own check is accepted only while the pending list has a row under its key
 define own_check
@@ -29,9 +29,23 @@ signoff: gds
 signoff-idle-power:
 	-signoff run $(SIGNOFF_CONFIG) --only power -D power_test=idle --out $(SIGNOFF_IDLE_OUT) -j $(SIGNOFF_JOBS)
 
-signoff-own: signoff-idle-power $(CELL_LEF) $(SRAM_LEF)
+# clock arrivals at every sink, one corner a session, on the sign-off run's extracted parasitics
+CLOCK_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+CLOCK_TABLES = $(foreach corner,$(CLOCK_CORNERS),$(OWN_CHECKS_OUT)/clock_$(corner).tsv)
+
+clock-arrivals: $(CELL_LEF) $(SRAM_LEF) $(KIT_LIBS)
 	@mkdir -p $(OWN_CHECKS_OUT)
-	$(call own_check,clock_tree,$(PYTHON) scripts/check_clock_tree.py $(SIGNOFF_OUT)/report.json)
+	@for corner in $(CLOCK_CORNERS); do \
+	  CLOCK_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" CLOCK_LIBS="$(KIT_DIR)/lib/sky130_fd_sc_hd__$$corner.lib $(KIT_SRAM_LIB)" \
+	  CLOCK_DEF=$(ROUTED_DEF) CLOCK_SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef CLOCK_SDC=constraints/func.sdc \
+	  CLOCK_CORNER=$$corner CLOCK_OUT=$(OWN_CHECKS_OUT)/clock_$$corner.tsv \
+	  openroad -no_splash -exit scripts/clock_arrivals.tcl > $(OWN_CHECKS_OUT)/clock_$$corner.log 2>&1 \
+	  || { tail -5 $(OWN_CHECKS_OUT)/clock_$$corner.log; rm -f $(OWN_CHECKS_OUT)/clock_$$corner.tsv; }; \
+	done
+
+signoff-own: signoff-idle-power clock-arrivals $(CELL_LEF) $(SRAM_LEF)
+	@mkdir -p $(OWN_CHECKS_OUT)
+	$(call own_check,clock_tree,$(PYTHON) scripts/check_clock_tree.py $(CLOCK_TABLES))
 	$(call own_check,idle_power,$(PYTHON) scripts/check_idle_power.py --workload $(SIGNOFF_OUT)/report.json --idle $(SIGNOFF_IDLE_OUT)/report.json)
 	$(call own_check,netlist_figures,$(PYTHON) scripts/check_netlist_figures.py --netlist $(ROUTED_NETLIST) --lef $(CELL_LEF))
 	$(call own_check,cell_list,$(CELL_CHECK) $(ROUTED_NETLIST))
@@ -45,10 +59,11 @@ signoff-checks-negative: $(CELL_LEF) $(SRAM_LEF)
 	expect() { if "$${@:3}" > $$out/$$1.txt 2>&1; then echo "$$1 passed its bad case"; exit 1; fi; \
 	  grep -q "$$2" $$out/$$1.txt || { cat $$out/$$1.txt; echo "$$1 failed, but not for: $$2"; exit 1; }; \
 	  echo "$$1 rejects its bad case: $$2"; }; \
-	expect clock_insertion "^FAIL  clock insertion clk ss_100C_1v60" $(PYTHON) scripts/check_clock_tree.py tests/cases/clock_tree_bad.json; \
-	expect clock_skew "^FAIL  clock skew" $(PYTHON) scripts/check_clock_tree.py tests/cases/clock_tree_bad.json; \
+	expect clock_insertion "^FAIL  clock insertion clk ss_100C_1v60" $(PYTHON) scripts/check_clock_tree.py tests/cases/clock_tree_bad.tsv; \
+	expect clock_skew "^FAIL  clock skew clk ss_100C_1v60" $(PYTHON) scripts/check_clock_tree.py tests/cases/clock_tree_bad.tsv; \
+	expect clock_corner "^FAIL  input: no sinks of pclk at ff_n40C_1v95" $(PYTHON) scripts/check_clock_tree.py tests/cases/clock_tree_bad.tsv; \
 	expect idle_power "^FAIL  idle_power 30.00" $(PYTHON) scripts/check_idle_power.py --workload tests/cases/idle_power_workload.json --idle tests/cases/idle_power_idle_bad.json; \
-	expect idle_power_missing "^FAIL  input" $(PYTHON) scripts/check_idle_power.py --workload tests/cases/idle_power_workload.json --idle tests/cases/clock_tree_bad.json; \
+	expect idle_power_missing "^FAIL  input" $(PYTHON) scripts/check_idle_power.py --workload tests/cases/idle_power_workload.json --idle tests/cases/idle_power_no_figure.json; \
 	expect clock_gating "^FAIL  clock_gating 50.00" $(PYTHON) scripts/check_netlist_figures.py --netlist tests/cases/netlist_figures_bad.v --lef $(CELL_LEF); \
 	expect hold_buffers "^FAIL  hold_buffers" $(PYTHON) scripts/check_netlist_figures.py --netlist tests/cases/netlist_figures_bad.v --lef $(CELL_LEF); \
 	expect cell_list "u_adder (sky130_fd_sc_hd__fa_1): not an approved cell" $(CELL_CHECK) tests/cases/cells_banned.v; \
