@@ -22,9 +22,12 @@ README.
        ``eop``. The eighth request on a bank waits longer than the time to refill its line, and a
        line is overwritten in a frame that then commits with a good CRC.
      - serious
-     - The link contract requires 8 idle cycles between ``eop`` and ``sop``, link 7 included. The
-       worst bank wait (7 cycles) is derived against the 8-cycle refill in the specification. An
-       overrun, should one happen, drops and counts the frame instead of overwriting a line.
+     - The link contract requires 8 idle cycles between ``eop`` and ``sop``, link 7 included. A
+       line must be granted within 10 cycles (the 8-cycle refill and the side register), and an
+       overrun, should one happen, drops and counts the frame instead of overwriting a line. Plain
+       round-robin bounds the wait at 7 cycles, but the write path serves last and backlogged
+       lines first, and the specification's count then allows up to 14 cycles. That the link
+       contract excludes such a wait is not shown, so the row stays open in the pending list.
      - ``test=saturate`` (lock step at the contract's limit, overrun counters checked), the
        bench's assertion on the link contract
    * - O2

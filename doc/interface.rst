@@ -390,5 +390,6 @@ Where requests meet
      - the frames wait in the buffer, linked in commit order, and move into the queue as it
        drains; delivery order stays the commit order
    * - line writes of several links to one bank
-     - round-robin, one line per bank per cycle; within the link contract no line waits longer
-       than 7 cycles, and no overrun occurs
+     - one line per bank per cycle, a frame's last line and backlogged lines first, then
+       round-robin; a word that arrives while its class's line and side register both still wait
+       drops the frame as a staging overrun (counter code 9), and no line is overwritten
