@@ -93,8 +93,8 @@ $(SIM_DIR)/rtl_%.log: $(DESIGN_FILES) $(BENCH_FILES) $(SRAM_MODEL)
 	@mkdir -p $(SIM_DIR)
 	poppy sim $(SIM_DEFINES) $(KIT_MODELS) -v $(SRAM_MODEL) \
 	  $(DESIGN_FILES) $(BENCH_FILES) --top $(BENCH_TOP) --seed $(SIM_SEED) +test=$* > $@.run 2>&1; \
-	  status=$$?; tail -1 $@.run; \
-	  [ $$status -eq 0 ] && [ "$$(tail -1 $@.run)" = "BENCH PASS" ] || { echo "simulation $* failed (exit $$status)"; exit 1; }
+	  status=$$?; grep -m1 "^BENCH" $@.run; \
+	  [ $$status -eq 0 ] && grep -qx "BENCH PASS" $@.run && ! grep -q "BENCH FAIL" $@.run || { echo "simulation $* failed (exit $$status)"; exit 1; }
 	mv $@.run $@
 
 # the synthesized netlist under the same bench, from unknown register values
@@ -104,8 +104,8 @@ $(SIM_DIR)/netlist_%.log: $(SYNTH_NETLIST) $(BENCH_FILES) $(SRAM_MODEL)
 	@mkdir -p $(SIM_DIR)
 	poppy sim $(SIM_DEFINES) -nospecify $(KIT_MODELS) -v $(SRAM_MODEL) \
 	  $(SYNTH_NETLIST) $(BENCH_FILES) --top $(BENCH_TOP) --seed $(SIM_SEED) +test=$* > $@.run 2>&1; \
-	  status=$$?; tail -1 $@.run; \
-	  [ $$status -eq 0 ] && [ "$$(tail -1 $@.run)" = "BENCH PASS" ] || { echo "netlist simulation $* failed (exit $$status)"; exit 1; }
+	  status=$$?; grep -m1 "^BENCH" $@.run; \
+	  [ $$status -eq 0 ] && grep -qx "BENCH PASS" $@.run && ! grep -q "BENCH FAIL" $@.run || { echo "netlist simulation $* failed (exit $$status)"; exit 1; }
 	mv $@.run $@
 
 # the installed tools that the make recipes call
