@@ -1,6 +1,8 @@
 # simulations outside the sign-off command
 
-SIM_CHECK_DIR ?= build/s2_sim
+SIM_CHECK_DIR ?= build/sim-checks
+# 1 where the routed netlist must be there, as in the sign-off run
+XCHECK_ROUTED ?= 0
 SIM_CHECK_THREADS ?= 2
 SIM_RUN = poppy sim --threads $(SIM_CHECK_THREADS) $(SIM_DEFINES) $(KIT_MODELS) -v $(SRAM_MODEL)
 ROUTED_NETLIST ?= build/flow/final.v
@@ -27,6 +29,8 @@ sim-xcheck: $(SYNTH_NETLIST)
 	@if [ -f $(ROUTED_NETLIST) ]; then \
 	  $(SIM_RUN) -nospecify $(ROUTED_NETLIST) $(XCHECK_BENCH) --top mmrx_xcheck_tb > $(SIM_CHECK_DIR)/xcheck_routed.log 2>&1; \
 	  $(call sim_result,$(SIM_CHECK_DIR)/xcheck_routed.log,XCHECK,reset check on $(ROUTED_NETLIST)); \
+	elif [ "$(XCHECK_ROUTED)" = 1 ]; then \
+	  echo "reset check: the routed netlist $(ROUTED_NETLIST) is missing"; exit 1; \
 	else \
 	  echo "NOT RUN: reset check on the routed netlist, $(ROUTED_NETLIST) is missing"; \
 	fi
