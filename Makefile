@@ -45,4 +45,6 @@ ci-function:
 ci-flow: test-cells synth global-place place
 	$(MAKE) --no-print-directory equiv-layout LAYOUT_NETLIST=$(BUILD)/flow/6_global_place.v
 	$(MAKE) --no-print-directory layout-check layout-check-negative flow-check-negative signoff-checks-negative
+	$(MAKE) --no-print-directory sim-xcheck sim-xcheck-negative
+	$(MAKE) --no-print-directory scan-sim scan-sim-negative SCAN_NETLIST=$(BUILD)/flow/7_place.v
 	$(MAKE) --no-print-directory flow-early
