@@ -78,6 +78,22 @@ hold buffers from the tree repair                                   1,181 cells,
 The routing check passed. The slack and electrical checks fail only on their pending rows (shift hold and SRAM pin slew),
 under which nothing fails any more.
 
+Rerun on the new clock tree
+---------------------------
+
+The flow was run again from the clock tree stage after the clock tree of commit 44948f2 landed
+(same netlist and settings, ``build/s2_flow``, then ``make views``). Global routing left no
+overflow, setup on the global routes was +0.30 ns and on extracted wires +0.40 ns, the router left
+no violation, and the design area was 3,609,022 um2. Sign-off (``build/s2_flow/so2``) read hold
++0.123 ns in shift mode and +0.177 ns in functional mode at ff. Its electrical check now fails on
+33 pins over the 1.5 ns slew limit at ss::
+
+  fail slew/func/ss_100C_1v60: 33 pins over; worst load_slew15349/A 1.871 ns (at most 1.5),
+  u_tracker.u_gate.u_gate_copy_10/SCE 1.826 ns (at most 1.5)
+
+These are the scan enable loads of the new gate copies and a repair buffer, which the first run of
+this pass did not have. They were not repaired, and 24 antenna nets are open on this run.
+
 Not met or not checked
 ----------------------
 
