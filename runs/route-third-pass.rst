@@ -81,7 +81,8 @@ under which nothing fails any more.
 Rerun on the new clock tree
 ---------------------------
 
-The flow was run again from the clock tree stage after the clock tree of commit 44948f2 landed
+The flow was run again from the clock tree stage after the clock tree of commit 44948f2 landed, with
+that commit's clock tree files as edited but not yet committed at the time of the run
 (same netlist and settings, ``build/s2_flow``, then ``make views``). Global routing left no
 overflow, setup on the global routes was +0.30 ns and on extracted wires +0.40 ns, the router left
 no violation, and the design area was 3,609,022 um2. Sign-off (``build/s2_flow/so2``) read hold
