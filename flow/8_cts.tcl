@@ -29,6 +29,25 @@ set_placement_padding -global -left $::env(PLACE_PAD) -right $::env(PLACE_PAD)
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_SINK_CLUSTER) {*}$::env(CTS_EXTRA_ARGS)
 
+# the root buffer moves beside the pin, because the builder leaves it up to 240 um away and
+# the port's weak driver then pays for that wire in delay and in slew (0.33 ns at ss)
+set clock_port [$block findBTerm clk]
+set root_buffer ""
+foreach iterm [[$clock_port getNet] getITerms] {
+  if {[$iterm isInputSignal]} {
+    set root_buffer [$iterm getInst]
+  }
+}
+if {$root_buffer eq ""} {
+  error "the clk port drives no root buffer"
+}
+set port_box [$clock_port getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set core [$block getCoreArea]
+lassign [$root_buffer getLocation] root_x root_y
+$root_buffer setLocation [expr {$port_x - [[$root_buffer getMaster] getWidth] / 2}] [$core yMin]
+puts "root buffer [$root_buffer getName] moved from [expr {$root_x / $dbu}] [expr {$root_y / $dbu}] to the pin column at [expr {$port_x / $dbu}]"
+
 # the top levels of the clk tree run with double width and spacing
 create_ndr -name clock_trunk -width *2 -spacing *2
 set trunk {}
@@ -111,7 +130,9 @@ proc branch {iterm candidate prefix} {
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
   set distance [expr {abs($from_x - $pin_x) + abs($from_y - $pin_y)}]
   set hops [expr {max(1, int(ceil($distance / double($::step))))}]
-  set created {}
+  # the first buffer sits at the tap, so that the branch wire loads no register of the tree
+  lassign [clock_buffer "${prefix}_0" $from_x $from_y $net] inst net
+  set created [list $inst $net]
   for {set hop 1} {$hop <= $hops} {incr hop} {
     set x [expr {$from_x + ($pin_x - $from_x) * $hop / $hops}]
     set y [expr {$from_y + ($pin_y - $from_y) * $hop / $hops}]
@@ -157,7 +178,7 @@ foreach iterm $macro_pins {
     lassign $candidate net place arrival
     lassign $place x y
     if {$arrival < $target - $::env(MACRO_CLOCK_LEAD)} {
-      set hops [expr {max(1, int(ceil((abs($x - $pin_x) + abs($y - $pin_y)) / double($step))))}]
+      set hops [expr {1 + max(1, int(ceil((abs($x - $pin_x) + abs($y - $pin_y)) / double($step))))}]
       lappend ranked [list [expr {abs($arrival + $hops * $::env(MACRO_CLOCK_HOP_DELAY) - $target)}] $candidate]
     }
   }
