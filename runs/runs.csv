@@ -15,3 +15,4 @@ route-east-region,8412b2d,global routing (10_global_route; held),-6.17,-1850.34,
 route-first-pass,8412b2d with uncommitted changes (route-first-pass.rst),GDS (final.gds),-0.437,-3.161,0.05,66,0,3606910
 route-second-pass,5c1f1a5 with 0cc87e8,GDS (final.gds),0.164,0.00,-0.068,598,0,3598257
 route-third-pass,74af9bf,GDS (final.gds),0.428,0.00,0.124,0,0,3604717
+clock-tree-insertion,b7f2596,global route (10_global_route),0.16,0.00,0.13,1,not routed,3585640
