@@ -163,7 +163,10 @@ def filter_lef(text, keep):
             dropping = inside not in keep
             if not dropping:
                 kept.append(inside)
-        if not dropping:
+        # the kit gives the diode's pin a gate area as well, which lets the router's antenna check
+        # count a diode as a gate and pass nets that the sign-off check fails
+        diode_gate = inside is not None and "__diode_" in inside and words[:1] == ["ANTENNAGATEAREA"]
+        if not dropping and not diode_gate:
             out.append(line)
         if inside is not None and words[:2] == ["END", inside]:
             inside = None
