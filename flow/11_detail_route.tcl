@@ -23,3 +23,4 @@ check_antennas -report_file $reports/11_antennas.txt
 drt::check_drc -output_file $reports/11_route_drc_final.rpt
 
 write_db $::env(FLOW_OUTPUT)
+write_def $::env(FLOW_DIR)/11_detail_route.def

@@ -107,11 +107,12 @@ HOLD_MARGIN = 0.15
 HOLD_BUFFER_PERCENT = 8
 
 # global routing
-# capacity cuts of 0.2, 0.15, 0 and 0 on met1 to met4. the design fills about 18% of each layer, and
+# capacity cuts of 0.2, 0.1, 0 and 0 on met1 to met4. the design fills about 18% of each layer, and
 # the larger cuts of 0.45, 0.35, 0.1 and 0.1 left a few hundred gcells one or two tracks over around
-# the macro pin drivers, where the router then found room on every earlier routed run
+# the macro pin drivers, where the router then found room on every earlier routed run. once antenna
+# repair placed repeaters, a met2 cut of 0.15 left one vertical gcell edge one track over.
 ROUTE_ADJUST_MET1 = 0.20
-ROUTE_ADJUST_MET2 = 0.15
+ROUTE_ADJUST_MET2 = 0.10
 ROUTE_ADJUST_MET3 = 0.0
 ROUTE_ADJUST_MET4 = 0.0
 ROUTE_ITERATIONS = 100

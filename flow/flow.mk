@@ -45,7 +45,7 @@ define run_stage
 	@mv $(FLOW_OUT)/$(1).odb.tmp $(FLOW_OUT)/$(1).odb
 endef
 
-.PHONY: views floorplan global-place place place-def cts cts-trial cts-repair global-route route finish gds layout-check layout-check-negative layout-picture flow-early flow-check-negative flow-clean
+.PHONY: views floorplan global-place place place-def cts cts-trial cts-repair global-route route eco finish gds layout-check layout-check-negative layout-picture routed-picture flow-early flow-check-negative flow-clean
 
 # the restricted views come with the cell list
 $(LIB_SLOW) $(SRAM_LIB) $(CELL_LEF_SOURCE): $(CELL_LIST) ;
@@ -98,8 +98,22 @@ $(FLOW_OUT)/10_global_route.odb: flow/10_global_route.tcl $(FLOW_OUT)/9_cts_repa
 $(FLOW_OUT)/11_detail_route.odb: flow/11_detail_route.tcl $(ROUTE_REPAIR_HOOK) $(FLOW_OUT)/10_global_route.odb $(FLOW_COMMON)
 	$(call run_stage,11_detail_route,10_global_route,$(FAST))
 
-$(FLOW_OUT)/12_finish.odb: flow/12_finish.tcl $(FLOW_OUT)/11_detail_route.odb $(FLOW_COMMON)
-	$(call run_stage,12_finish,11_detail_route,$(FAST))
+# the open checker lists the pins over an antenna ratio, which the router's own check passes,
+# and the ECO puts a diode beside each and routes them on the routed database
+ANTENNA_CHECK = TECH_LEF=$(TECH_LEF) ANTENNA_CELL_LEF=$(CELL_LEF) SRAM_LEF=$(SRAM_LEF) \
+  openroad -no_splash -exit flow/antenna_nets.tcl
+
+$(FLOW_OUT)/11_eco.odb: flow/11_eco.tcl flow/antenna_nets.tcl $(FLOW_OUT)/11_detail_route.odb $(FLOW_COMMON)
+	ANTENNA_DEF=$(FLOW_OUT)/11_detail_route.def ANTENNA_LIST=$(FLOW_REPORTS)/11_antenna_pins.txt \
+	  $(ANTENNA_CHECK) > $(FLOW_LOGS)/11_antenna_pins.log 2>&1 || { tail -5 $(FLOW_LOGS)/11_antenna_pins.log; exit 1; }
+	@tail -1 $(FLOW_LOGS)/11_antenna_pins.log
+	$(call run_stage,11_eco,11_detail_route,$(FAST) ANTENNA_LIST=$(FLOW_REPORTS)/11_antenna_pins.txt)
+	ANTENNA_DEF=$(FLOW_OUT)/11_eco.def ANTENNA_LIST=$(FLOW_REPORTS)/11_eco_antenna_pins.txt \
+	  $(ANTENNA_CHECK) > $(FLOW_LOGS)/11_eco_antenna_pins.log 2>&1 || { tail -5 $(FLOW_LOGS)/11_eco_antenna_pins.log; exit 1; }
+	@tail -1 $(FLOW_LOGS)/11_eco_antenna_pins.log
+
+$(FLOW_OUT)/12_finish.odb: flow/12_finish.tcl $(FLOW_OUT)/11_eco.odb $(FLOW_COMMON)
+	$(call run_stage,12_finish,11_eco,$(FAST))
 
 $(FLOW_OUT)/final.gds: flow/gds.py $(FLOW_OUT)/12_finish.odb
 	$(PYTHON_EXE) flow/gds.py --def $(FLOW_OUT)/final.def --tech $(GDS_TECH) --top $(FLOW_DESIGN) \
@@ -143,6 +157,8 @@ global-route: $(FLOW_OUT)/10_global_route.odb
 
 route: $(FLOW_OUT)/11_detail_route.odb
 
+eco: $(FLOW_OUT)/11_eco.odb
+
 finish: $(FLOW_OUT)/12_finish.odb
 
 gds: $(FLOW_OUT)/final.gds
@@ -177,6 +193,15 @@ layout-picture: $(FLOW_OUT)/7_place.odb
 	convert $(FLOW_OUT)/placement_full.png -resize 1000x -colors 64 \
 	  -set comment "made by make layout-picture (scripts/layout_picture.tcl) from $(FLOW_OUT)/7_place.def" \
 	  doc/images/placement.png
+
+# the routed design, with its wiring, for the README
+routed-picture: $(FLOW_OUT)/12_finish.odb
+	TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEF=$(SRAM_LEF) PICTURE_DEF=$(FLOW_OUT)/final.def \
+	PICTURE_WIDTH=$(PICTURE_WIDTH) PICTURE_FILE=$(FLOW_OUT)/routed_full.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit scripts/layout_picture.tcl
+	convert $(FLOW_OUT)/routed_full.png -resize 1000x -colors 64 \
+	  -set comment "made by make routed-picture (scripts/layout_picture.tcl) from $(FLOW_OUT)/final.def" \
+	  doc/images/layout.png
 
 # constraints and taps of the placed design
 flow-early: $(FLOW_OUT)/7_place.odb
