@@ -3,6 +3,8 @@
 SIGNOFF_OUT ?= $(BUILD)/signoff/mmrx
 SIGNOFF_IDLE_OUT ?= $(BUILD)/signoff/mmrx-idle
 SIGNOFF_JOBS ?= 2
+# --record renews runs/signoff.csv, which is then committed
+SIGNOFF_ARGS ?=
 OWN_CHECKS_OUT ?= $(BUILD)/signoff/own
 ROUTED_NETLIST ?= $(FLOW_OUT)/final.v
 ROUTED_DEF ?= $(FLOW_OUT)/final.def
@@ -21,7 +23,7 @@ endef
 
 signoff: gds
 	@rm -f $(OWN_CHECKS_OUT)/missed $(OWN_CHECKS_OUT)/command_failed
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) || touch $(OWN_CHECKS_OUT)/command_failed
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || touch $(OWN_CHECKS_OUT)/command_failed
 	$(MAKE) --no-print-directory signoff-own
 	@if [ -e $(OWN_CHECKS_OUT)/command_failed ]; then echo "sign-off command failed"; exit 1; fi
 
