@@ -53,6 +53,7 @@ signoff-own: signoff-idle-power clock-arrivals $(CELL_LEF) $(SRAM_LEF)
 	$(call own_check,cell_list,$(CELL_CHECK) $(ROUTED_NETLIST))
 	$(call own_check,routed_layout,$(LAYOUT_CHECK) --def $(ROUTED_DEF))
 	$(call own_check,reset_xcheck,$(MAKE) --no-print-directory sim-xcheck XCHECK_ROUTED=1)
+	$(call own_check,areas,$(PYTHON) scripts/layout_areas.py --def $(ROUTED_DEF) --lef $(CELL_LEF) --lef $(SRAM_LEF))
 	$(call own_check,scan_shift,$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(ROUTED_NETLIST))
 	@if [ -e $(OWN_CHECKS_OUT)/missed ]; then echo "own checks missed"; exit 1; fi
 
