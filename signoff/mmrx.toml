@@ -64,6 +64,11 @@ name = [
 ]
 reason = "the SRAM view limits its address and mask pins to 0.04 ns, below the slew that any approved driver gives at a pin (a clkinv_8 beside the pin gives about 0.08 ns at ff and 0.2 ns at ss), so these pins are held to the max transition of the constraints instead"
 
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words, so the two byte-address bits of the APB address are ignored"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb.request_toggle"]
@@ -83,12 +88,6 @@ reason = "access held in pclk from the request toggle until the acknowledge retu
 scheme = "qualified"
 from = ["u_regs.req_rdata", "u_regs.req_error"]
 reason = "read data and error held in clk from before the acknowledge toggle, loaded in pclk only after the synchronized acknowledge"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "in test mode the reset synchronizers are bypassed by a mux, so scan controls every asynchronous clear directly from the reset ports"
 
 [[crossing]]
 scheme = "reset"

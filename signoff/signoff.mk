@@ -22,6 +22,7 @@ define own_check
 endef
 
 signoff: gds
+	@mkdir -p $(OWN_CHECKS_OUT)
 	@rm -f $(OWN_CHECKS_OUT)/missed $(OWN_CHECKS_OUT)/command_failed
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || touch $(OWN_CHECKS_OUT)/command_failed
 	$(MAKE) --no-print-directory signoff-own
