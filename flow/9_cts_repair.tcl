@@ -18,6 +18,35 @@ foreach corner {slow fast} {
 # a buffer at every port that switches, then slew and load, then setup at the slow corner
 set_placement_padding -global -left $::env(PLACE_PAD) -right $::env(PLACE_PAD)
 buffer_ports -buffer_cell $::env(PORT_BUFFER)
+
+# the clock gate copies of the tree stage join the scan_en branch of their original gate, far from
+# its other loads, and repair leaves nets under case analysis alone. such branches split again.
+source $::env(FLOW_SCRIPTS)/scan.tcl
+set span_limit [expr {$::env(SCAN_BRANCH_SPAN) * $dbu}]
+set split 0
+foreach net [$block getNets] {
+  if {![string match "scan_en_tree_*" [$net getName]]} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [centre [$iterm getInst]] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $xs] < 2} {
+    continue
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  if {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0] > $span_limit} {
+    incr split [buffer_tree $net $::env(SCAN_BRANCH_FANOUT) $::env(SCAN_BUFFER)]
+  }
+}
+puts "scan_en branches split with $split buffers"
 repair_design
 source $::env(FLOW_SCRIPTS)/supply.tcl
 detailed_placement

@@ -82,6 +82,9 @@ SCAN_CHAINS_PCLK = 1
 SCAN_BAND = 20
 SCAN_FANOUT = 40
 SCAN_BUFFER = sky130_fd_sc_hd__buf_4
+# a scan_en branch wider than this after the clock gate copies is split into groups of this size
+SCAN_BRANCH_SPAN = 600
+SCAN_BRANCH_FANOUT = 8
 SYNC_FIRST_STAGE = (sync|reset)[a-z_]*[./]first([$$].*)?$$
 
 # placement
@@ -107,12 +110,13 @@ HOLD_MARGIN = 0.15
 HOLD_BUFFER_PERCENT = 8
 
 # global routing
-# capacity cuts of 0.2, 0.1, 0 and 0 on met1 to met4. the design fills about 18% of each layer, and
+# capacity cuts of 0.2, 0.05, 0 and 0 on met1 to met4. the design fills about 18% of each layer, and
 # the larger cuts of 0.45, 0.35, 0.1 and 0.1 left a few hundred gcells one or two tracks over around
 # the macro pin drivers, where the router then found room on every earlier routed run. once antenna
-# repair placed repeaters, a met2 cut of 0.15 left one vertical gcell edge one track over.
+# repair placed repeaters, a met2 cut of 0.15 left one vertical gcell edge one track over, and once
+# the scan_en branches were split, a cut of 0.1 left one such edge in the tracker's area.
 ROUTE_ADJUST_MET1 = 0.20
-ROUTE_ADJUST_MET2 = 0.10
+ROUTE_ADJUST_MET2 = 0.05
 ROUTE_ADJUST_MET3 = 0.0
 ROUTE_ADJUST_MET4 = 0.0
 ROUTE_ITERATIONS = 100
