@@ -7,56 +7,71 @@ of eight SRAM macros and hands them to the switch fabric over one 128-bit valid/
 APB registers and error counters. It is one flat block on sky130_fd_sc_hd, restricted to the
 approved cell list, at 78 MHz, with ten sky130_sram_2kbyte_1rw1r_32x512_8 macros.
 
-![placement of the block](doc/images/placement.png)
+![routed layout of the block](doc/images/layout.png)
 
-The picture shows the placed design of the run named in the table below: the link receivers and
-staging in the west, the two buffer banks as columns in the middle, the read path, queue and
-tracker in the east, and the policer macros in the south-east.
+The picture shows the routed design of the run release-first (commit fac723e), made by
+`make routed-picture`: the link receivers and staging in the west, the two buffer banks as columns
+in the middle, the read path, queue and tracker east of them, and the policer macros in the
+south-east. [doc/images/placement.png](doc/images/placement.png) shows the placement alone.
 
 ## Targets and results
 
-Figures from the clean-checkout CI run of commit 32b8f1b (`make ci`), unless a run record is named.
+Figures from the whole sign-off run and the own checks of the run release-first on commit fac723e
+([runs/release-first.rst](runs/release-first.rst)), unless another source is named. The tool that
+signs off is the machine's `signoff` command, and only its verdict SIGNOFF PASS counts.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| bench runs | all pass | 12 of 12 pass (simulator seed 1) | CI, commit 32b8f1b |
-| latency, last link word to descriptor | at most 11 cycles | 9 cycles | CI, `test=latency` |
-| fabric lines per cycle, saturation | at least 0.80 | 0.98 | CI, `test=saturate` |
-| mutants caught, all modules | 26 of 30 | 24 of 30 (open) | CI, commit 32b8f1b |
-| mutants caught, control logic | 14 of 20 | passes | CI, commit 32b8f1b |
-| cells after synthesis, `DQ_DEPTH` 16 | about 37,000 planned | 59,230 (11,739 registers, 624 clock gates) | CI synthesis |
-| setup slack after placement, ss 1.60 V 100 C | within 0.64 ns of 12.8 ns | +1.17 ns, TNS 0 | CI placement |
-| utilization | 46% | 46% | CI placement and layout check (143 of 143) |
-| equivalence, stitched netlist against RTL | equivalent | equivalent | CI |
-| early sign-off on the placed DEF | pass | lock, placement, sdc, constrained, exceptions pass | CI |
-| clock insertion delay, ss | 3.0 ns budget, 3.5 ns cap | 6.5 to 7.6 ns (miss) | runs/clock-tree-builder-settings.rst |
-| setup after routing, ss (sign-off slack) | 0 ns | +0.164 ns | runs/route-second-pass in runs/runs.csv |
-| SRAM address and mask pin transition | 0.04 ns | 0.20 ns at ss on 220 pins (miss) | runs/route-first-pass.rst |
+| sign-off verdict | SIGNOFF PASS | FAIL: 26 checks pass; structure, crossings, electrical fail | release-first |
+| structure, crossings | pass | pass after the configuration fix of the next commit | `--only structure,crossings` on the same layout |
+| bench runs, RTL and gate level | all pass | 12 of 12; 24 of 24 at gate level | release-first |
+| latency, last link word to descriptor | at most 11 cycles | 9 cycles | release-first, `test=latency` |
+| fabric lines per cycle, saturation | at least 0.80 | 0.982 | release-first, `test=saturate` |
+| line and branch coverage | 90% | pass | release-first |
+| mutants, all modules / control logic | 26 of 30 / 14 of 20 | 26 of 30 / pass | release-first |
+| cells after synthesis, `DQ_DEPTH` 16 | about 37,000 planned | 59,230 (11,739 registers, 624 clock gates) | release-first |
+| setup, worst mode and corner | 0 ns | +0.422 ns | release-first |
+| hold, worst mode and corner | 0 ns | +0.087 ns | release-first |
+| slew, capacitance, fanout | Liberty and constraints | 32 scan_en pins at ss over 1.5 ns (1.908 ns) (open) | release-first |
+| DRC, LVS, antennas, IR drop | pass | pass | release-first |
+| power, workload | | 135.9 mW, 60 mW of it the SRAMs as stated | release-first |
+| clock insertion delay | at most 3.5 ns | clk 6.27 ns at ss (open), 3.42 at tt, 2.21 at ff; pclk 3.70 ns at ss (open) | own check, release-first |
+| clock skew | at most 0.6 ns | clk 0.90 ns at ss (open), 0.45 at tt, 0.27 at ff | own check, release-first |
+| idle standard-cell power | at most 15% of workload | 18.0% (open) | own check, release-first |
+| flops behind a clock gate | at least 90% | 99.3% | own check, release-first |
+| hold buffer area | under 8% of cell area | 2.0% | own check, release-first |
+| approved cells in the routed netlist | all | 71,655 instances, none outside | own check, release-first |
+| utilization | 46% | 46.3% | own check, release-first |
+| scan shift through nine chains | every bit | pass | own check, release-first |
+| four-state reset, control outputs | never unknown | pass on RTL, synthesized and routed netlist | own check, release-first |
 
 ## Status
 
-The design is not signed off. No whole `signoff run` has been made yet.
+The design is not signed off. Every open item stands in `signoff/pending` with its figure.
 
-Done: the specification, interface and review table; the Python reference model and both Murphi
-models (`make model`); the full RTL of all nine units; the testbench with twelve runs; the cell
-list and its check; both modes' constraints; synthesis; the layout flow through placement on the
-designed floorplan, with setup met at the slow corner; CI as above. A first routed design and GDS
-exist from the layout stages after placement (runs/route-first-pass.rst), outside CI.
+RTL freeze: the RTL is frozen at commit fac723e, whose RTL last changed in 2769a03. Later RTL
+changes need a reason from a report, a review or a failing test. The routed design of that commit
+has standard cells of 681,509 um2, taps of 81,419 um2 and ten macros of 2,845,385 um2, together
+3,608,313 um2, which at the 46% utilization of the floorplan gives the core of 3,530 x 2,209 um and,
+with the 20 um margin, the die of 3,571 x 2,252 um (8,042,418 um2).
 
-Open, each with its figure in `tb/pending` or in the run records:
+Open:
 
-* mutants: 24 of 30 caught against 26;
-* the preempt run loses frames as staging overruns at other simulator seeds than the one the
-  sign-off bench uses (`bench_seeds` in `tb/pending`), so the staging and write path still have a
-  fault under lock-step traffic at the contract's limit;
-* the synthesized design is 59,230 cells against the planned 37,000 at the smallest accepted queue
-  depth, so the planned size must be corrected; the tracker (link table with three read ports)
-  and the 88 error counters are most of the difference;
-* clock insertion delay of 6.5 to 7.6 ns at ss against the 3.5 ns cap, with two levels of clock
-  gates and the clock pin up to 3.2 mm from the farthest register;
-* the SRAM address and mask pins' 0.04 ns transition limit, which no approved cell meets;
-* the whole sign-off run in both modes, scan shift simulation, the four-state reset simulation and
-  the project's own power, gating, insertion and utilization scripts.
+* clock insertion delay and skew at ss: the tree builder stacks balancing buffers and the gated
+  subtrees add about 1.9 ns below the unit gates; a tree built by the flow above the unit gates,
+  as the specification plans, is not yet written (runs/clock-tree-insertion.rst);
+* 32 scan_en pins over the slew limit at ss in the whole run; the commit after fac723e splits the
+  stretched scan_en branches, which left 12 pins at 1.621 ns in a partial run, and no whole run has
+  been made on it;
+* idle standard-cell power at 18.0% of the workload's, against 15%;
+* the staging rate argument: the write path's grant order allows a count of 14 cycles of bank wait
+  against a 10-cycle allowance, which no run has shown and no proof excludes;
+* the synthesized design is 59,230 cells against the planned 37,000 at the smallest accepted
+  queue depth; the tracker and the 88 error counters are most of the difference;
+* four mutants survive (3, 7, 18 and 26 of the whole-design draw), which the bench reaches with no
+  traffic inside the link contract by its own reasoning, not by proof;
+* the antenna ECO stage had no pin to mend in this run, so its insertion has not yet run on a real
+  violation.
 
 ## Documents
 
@@ -80,7 +95,7 @@ Open, each with its figure in `tb/pending` or in the run records:
 | cells/, scripts/ | the approved cell list, the cell-list script and the layout checks |
 | flow/ | the layout stages, their settings and the pin order |
 | tools/ | everything that names the installed synthesis, layout, simulation and equivalence tools |
-| signoff/ | the sign-off configuration, the locked limits and the open items |
+| signoff/ | the sign-off configuration, the locked limits, the open items and the make include of the sign-off run and own checks |
 
 ## Tools
 
@@ -95,7 +110,12 @@ PDK under `$PDK_ROOT`. The Murphi models need the Debian package rumur (`make mo
 make ci
 ```
 
-This runs the testbench and its mutants through the sign-off command, the cell check's negative
-test, synthesis, the layout flow through placement, equivalence of the stitched netlist with the
-RTL, the floorplan and scan checks with their negative tests, and the early sign-off of the placed
-design. CI runs the same command on a clean checkout (`.ci/run`).
+This runs the testbench, its coverage and its mutants through the sign-off command, the cell
+check's negative test, synthesis, the layout flow through placement, equivalence of the stitched
+netlist with the RTL, the floorplan and scan checks with their negative tests, the early sign-off
+of the placed design, the bad inputs of every own check, the four-state reset check and the scan
+shift of the placed netlist. CI runs the same command on a clean checkout (`.ci/run`).
+
+`make signoff` builds the GDS and runs the whole sign-off and the own checks (about an hour).
+`make views` writes the hand-off views of the routed design (LEF, Liberty for ss, tt and ff,
+netlist, SPEF and SDC).
