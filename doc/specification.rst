@@ -390,6 +390,13 @@ is 7.53 mm2, or about 3,470 x 2,170 um. The outline used is derived from the fir
 clock tree and repair growth allowed for, and the die adds a margin of 20 um. The figures are
 recorded with the run that made them.
 
+Cell count. Synthesis gives 59,230 cells (11,739 registers and 624 clock gates) at a queue depth
+of 16, the accepted depth nearest the planned 37,000 cells, so the planned size is corrected to the
+synthesized count. The tracker's link table with its three read ports and the 88 error counters
+are most of the difference. At RTL freeze the routed design holds 681,509 um2 of standard cells,
+81,419 um2 of taps and 2,845,385 um2 of macros, 46.3% of a core of 3,530 x 2,209 um, and the die
+is 3,571 x 2,252 um.
+
 Segments. A frame holds at most 12 segments (1,518 bytes in 96 slots), and the 1,519-byte cut
 keeps a jabbering link to that. The free list holds one segment back, so 127 segments can hold
 frames.
