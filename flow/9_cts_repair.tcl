@@ -47,7 +47,10 @@ foreach net [$block getNets] {
   }
 }
 puts "scan_en branches split with $split buffers"
+# repair skips nets under case analysis, and scan_en switches in shift mode, so it is freed here
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 source $::env(FLOW_SCRIPTS)/supply.tcl
 detailed_placement
 estimate_parasitics -placement
