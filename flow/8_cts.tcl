@@ -29,6 +29,11 @@ set_placement_padding -global -left $::env(PLACE_PAD) -right $::env(PLACE_PAD)
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_SINK_CLUSTER) {*}$::env(CTS_EXTRA_ARGS)
 
+# the tree builder stacks buffers on pclk to balance its gated branches, so that 85 registers
+# wait 3.8 ns at ss, and pclk's tree is replaced by one of the flow's own
+puts "pclk: [remove_tree_buffers pclk] buffers of the tree builder removed"
+puts "pclk tree: [own_tree pclk] buffers and a root"
+
 # the root buffer moves beside the pin, because the builder leaves it up to 240 um away and
 # the port's weak driver then pays for that wire in delay and in slew (0.33 ns at ss)
 set clock_port [$block findBTerm clk]
@@ -211,8 +216,18 @@ foreach iterm $macro_pins {
 }
 close $report
 
+# branches whose registers all arrive early get buffers ahead of them
 source $::env(FLOW_SCRIPTS)/supply.tcl
 detailed_placement
+set_propagated_clock [all_clocks]
+set ::pad_count 0
+for {set round 1} {$round <= $::env(BALANCE_ROUNDS)} {incr round} {
+  foreach port {clk pclk} {
+    puts "$port balance round $round: [balance_tree $port] buffers"
+  }
+  source $::env(FLOW_SCRIPTS)/supply.tcl
+  detailed_placement
+}
 set_placement_padding -global -left 0 -right 0
 check_placement -verbose
 

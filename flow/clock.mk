@@ -18,3 +18,24 @@ MACRO_CLOCK_STAGES = 12
 TRUNK_NDR_LEVELS = 4
 INSERTION_BUDGET = 3.0
 SKEW_BUDGET = 0.6
+
+# pclk's own tree: gate copies, buffer stages for registers behind fewer gates, tree levels.
+# leaf gates driving a star wire of up to 500 um left 27 pclk clock pins at 183 ps at tt, over
+# the 150 ps that sign-off allows.
+GATE_CELL = sky130_fd_sc_hd__sdlclkp_4
+LEAF_GATE_WIRE = 250
+LEAF_GATE_FANOUT = 12
+UNIT_GATE_WIRE = 600
+UNIT_GATE_FANOUT = 12
+PAD_WIRE = 250
+PAD_FANOUT = 24
+PAD_BUFFER = sky130_fd_sc_hd__clkbuf_4
+TREE_BUFFER = sky130_fd_sc_hd__clkbuf_8
+TREE_WIRE = 1000
+TREE_FANOUT = 16
+
+# balancing of both trees. a clkbuf_2 with one near load takes about 0.2 ns at ss, and the step
+# is a little longer, so that no branch is padded past the latest.
+BALANCE_ROUNDS = 2
+BALANCE_STEP = 0.25
+BALANCE_BUFFER = sky130_fd_sc_hd__clkbuf_2
