@@ -4,6 +4,8 @@ patience = 3
 
 [vars]
 power_test = "workload"
+power_from = "traffic_start_ns"
+power_to = "traffic_end_ns"
 
 [files]
 synth = "build/synth/mmrx.v"
@@ -95,5 +97,9 @@ from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "core and APB resets, asserted asynchronously and released through two-flop synchronizers in clk and in pclk"
 
+# power is averaged over the window that the test marks: the links' traffic in the workload, and
+# the quiet period after the last frame in the idle test, without reset and programming
 [power]
 workload = "test=$power_test"
+from_ns = "$power_from"
+to_ns = "$power_to"

@@ -28,9 +28,10 @@ signoff: gds
 	$(MAKE) --no-print-directory signoff-own
 	@if [ -e $(OWN_CHECKS_OUT)/command_failed ]; then echo "sign-off command failed"; exit 1; fi
 
-# idle activity from the bench's idle test, in a power run of its own
+# idle activity from the bench's idle test, over its quiet period, in a power run of its own
 signoff-idle-power:
-	-signoff run $(SIGNOFF_CONFIG) --only power -D power_test=idle --out $(SIGNOFF_IDLE_OUT) -j $(SIGNOFF_JOBS)
+	-signoff run $(SIGNOFF_CONFIG) --only power -D power_test=idle -D power_from=idle_start_ns -D power_to=idle_end_ns \
+	  --out $(SIGNOFF_IDLE_OUT) -j $(SIGNOFF_JOBS)
 
 # clock arrivals at every sink, one corner a session, on the sign-off run's extracted parasitics
 CLOCK_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
