@@ -93,13 +93,16 @@ README.
      - Two levels of clock gating, unit gates near the root and leaf gates. Only link valid,
        synchronizer, time base and reset flops run free. The scrubber is rate-limited to one visit
        per tick.
-     - own idle-power check on the routed netlist (``test=idle`` against ``test=workload``)
+     - own idle-power check on the routed netlist (``test=idle`` over its quiet period against
+       ``test=workload`` over its traffic)
    * - B2
      - A sink at the north-west corner is 3.7 mm from a south-edge root, and a clkbuf_8 chain with
        an extra gate level reaches 3.3 to 4.3 ns at ss, over the 3.5 ns limit.
      - serious
-     - ``clk`` at the middle of the south edge, trunk on met4 at double width and spacing, unit
-       gates in place of a tree stage, and an insertion budget of 3.0 ns.
+     - ``clk`` at the middle of the south edge, unit gates as tree stages, and an insertion budget
+       of 3.0 ns. The tree builder's top four levels carry double width and spacing from a root
+       beside the pin, since a trunk of the flow's own to the core centre gave a slower tree. The
+       built tree misses the budget and the limit at ss, which stays open.
      - trial clock tree on the placed design; own insertion and skew check at every corner
    * - B3
      - The plan's unit estimates sum to 40,500 cells, not 37,000, and the outline left out about

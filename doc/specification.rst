@@ -406,4 +406,19 @@ core centre, 1.2 ns of H-tree, 0.5 ns of unit gate and 0.7 ns of leaf gate and n
 against the limit of 3.5 ns. The unit gates replace a tree stage rather than add one. The twenty
 macro clock pins are sinks of the same tree and are balanced against the flops.
 
-Power. Static drop is at most 3% per rail with 6 mW per SRAM macro.
+Clock trees as built. The ``clk`` tree is built by the tree builder through the unit and leaf
+gates, after every gate whose registers span more than 1,000 um gets a copy for each local group.
+Its root buffer stands beside the pin, its top four levels carry double width and spacing, and
+each macro clock pin hangs on a branch of clkbuf_8 cells padded towards the registers' mean
+arrival. The ``pclk`` tree is the flow's own: sdlclkp_4 gates, each copied so that it drives at
+most 12 loads within 250 um, buffer stages for registers behind fewer gates, and levels split
+from the top down with a root buffer at the pin. A last pass pads early branches of both trees
+with clkbuf_2 cells in steps of 0.25 ns. Each stage of a tree costs 0.3 to 0.6 ns at ss, and
+the latest ``clk`` register sits fourteen stages from the pin (twelve buffers and two gates), so
+the tree misses the insertion budget above at ss. The trials that led to this are recorded in
+the runs folder (Own pclk tree and a balancing pass).
+
+Power. Static drop is at most 3% per rail with 6 mW per SRAM macro. Full-load power is the
+average over the workload test's traffic, between the bench's marks ``traffic_start_ns`` and
+``traffic_end_ns``, and idle power the average over the idle test's quiet period, between
+``idle_start_ns`` and ``idle_end_ns``. Reset and programming fall outside both.

@@ -5,16 +5,16 @@ mmrx,bench_idle_start_ns,25158
 mmrx,bench_latency_cycles,9
 mmrx,bench_traffic_end_ns,355539
 mmrx,bench_traffic_start_ns,43275
-mmrx,cell_area_um2,681509
+mmrx,cell_area_um2,683243
 mmrx,core_area_um2,7.7976e+06
 mmrx,die_area_um2,8.04242e+06
-mmrx,excepted_endpoints,8146
+mmrx,excepted_endpoints,8178
 mmrx,exceptions,24
-mmrx,hold_slack_ns,0.087079
+mmrx,hold_slack_ns,0.09962
 mmrx,max_delays_ns,12.8
 mmrx,period_ns,12.8
-mmrx,power_mw,135.938
-mmrx,setup_slack_ns,0.422006
+mmrx,power_mw,136.025
+mmrx,setup_slack_ns,0.386374
 mmrx,synth_cells,59230
-mmrx,timed_endpoints,54005
-mmrx,wire_length_um,4.92882e+06
+mmrx,timed_endpoints,54042
+mmrx,wire_length_um,4.93912e+06

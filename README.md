@@ -9,69 +9,80 @@ approved cell list, at 78 MHz, with ten sky130_sram_2kbyte_1rw1r_32x512_8 macros
 
 ![routed layout of the block](doc/images/layout.png)
 
-The picture shows the routed design of the run release-first (commit fac723e), made by
+The picture shows the routed design of the run release-second (commit 8a6da78), made by
 `make routed-picture`: the link receivers and staging in the west, the two buffer banks as columns
 in the middle, the read path, queue and tracker east of them, and the policer macros in the
 south-east. [doc/images/placement.png](doc/images/placement.png) shows the placement alone.
 
 ## Targets and results
 
-Figures from the whole sign-off run and the own checks of the run release-first on commit fac723e
-([runs/release-first.rst](runs/release-first.rst)), unless another source is named. The tool that
+Figures from the whole sign-off run and the own checks of the run release-second on commit 8a6da78
+([runs/release-second.rst](runs/release-second.rst)), unless another source is named. The tool that
 signs off is the machine's `signoff` command, and only its verdict SIGNOFF PASS counts.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | FAIL: 26 checks pass; structure, crossings, electrical fail | release-first |
-| structure, crossings | pass | pass after the configuration fix of the next commit | `--only structure,crossings` on the same layout |
-| bench runs, RTL and gate level | all pass | 12 of 12; 24 of 24 at gate level | release-first |
-| latency, last link word to descriptor | at most 11 cycles | 9 cycles | release-first, `test=latency` |
-| fabric lines per cycle, saturation | at least 0.80 | 0.982 | release-first, `test=saturate` |
-| line and branch coverage | 90% | pass | release-first |
-| mutants, all modules / control logic | 26 of 30 / 14 of 20 | 26 of 30 / pass | release-first |
-| cells after synthesis, `DQ_DEPTH` 16 | about 37,000 planned | 59,230 (11,739 registers, 624 clock gates) | release-first |
-| setup, worst mode and corner | 0 ns | +0.422 ns | release-first |
-| hold, worst mode and corner | 0 ns | +0.087 ns | release-first |
-| slew, capacitance, fanout | Liberty and constraints | 32 scan_en pins at ss over 1.5 ns (1.908 ns) (open) | release-first |
-| DRC, LVS, antennas, IR drop | pass | pass | release-first |
-| power, workload | | 135.9 mW, 60 mW of it the SRAMs as stated | release-first |
-| clock insertion delay | at most 3.5 ns | clk 6.27 ns at ss (open), 3.42 at tt, 2.21 at ff; pclk 3.70 ns at ss (open) | own check, release-first |
-| clock skew | at most 0.6 ns | clk 0.90 ns at ss (open), 0.45 at tt, 0.27 at ff | own check, release-first |
-| idle standard-cell power | at most 15% of workload | 18.0% (open) | own check, release-first |
-| flops behind a clock gate | at least 90% | 99.3% | own check, release-first |
-| hold buffer area | under 8% of cell area | 2.0% | own check, release-first |
-| approved cells in the routed netlist | all | 71,655 instances, none outside | own check, release-first |
-| utilization | 46% | 46.3% | own check, release-first |
-| scan shift through nine chains | every bit | pass | own check, release-first |
-| four-state reset, control outputs | never unknown | pass on RTL, synthesized and routed netlist | own check, release-first |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, 5 not applicable | release-second |
+| own checks | all pass | clock insertion and skew of clk at ss missed (open) | release-second |
+| bench runs, RTL and gate level | all pass | 12 of 12; 24 of 24 at gate level | release-second |
+| latency, last link word to descriptor | at most 11 cycles | 9 cycles | release-second, `test=latency` |
+| fabric lines per cycle, saturation | at least 0.80 | 0.982 | release-second, `test=saturate` |
+| line and branch coverage | 90% | 98.36% and 97.31% | release-second |
+| mutants, all modules / control logic | 85% / 70% | 26 of 30 / 19 of 20 | release-second |
+| cells after synthesis, `DQ_DEPTH` 16 | about 37,000 planned | 59,230 (11,739 registers, 624 clock gates) | release-second |
+| setup, worst mode and corner | 0 ns | +0.386 ns | release-second |
+| hold, worst mode and corner | 0 ns | +0.100 ns | release-second |
+| slew, capacitance, fanout | Liberty and constraints | pass, worst slew 0.254 ns at ss | release-second |
+| DRC, LVS, antennas, IR drop | pass | pass (IR drop 0.08%) | release-second |
+| power, workload traffic | | 141.7 mW, 60 mW of it the SRAMs as stated | `--only power` on the layout of release-second, with c5b673a |
+| clock insertion delay | at most 3.5 ns | clk 6.22 ns at ss (open), 3.39 at tt, 2.19 at ff; pclk 3.14, 1.68, 1.08 ns | own check, release-second |
+| clock skew | at most 0.6 ns | clk 0.69 ns at ss (open), 0.35 at tt, 0.21 at ff; pclk 0.55, 0.27, 0.16 ns | own check, release-second |
+| idle standard-cell power | at most 15% of workload | 12.4% (4.759 against 38.370 mW) | two `--only power` runs on the layout of release-second, with c5b673a |
+| flops behind a clock gate | at least 90% | 99.33% | own check, release-second |
+| hold buffer area | under 8% of cell area | 1.91% | own check, release-second |
+| approved cells in the routed netlist | all | 71,687 instances, none outside | own check, release-second |
+| utilization | 46% | 46.3% | own check, release-second |
+| scan shift through nine chains | every bit | pass | own check, release-second |
+| four-state reset, control outputs | never unknown | pass on RTL, synthesized and routed netlist | own check, release-second |
+
+The sign-off command's verdict is SIGNOFF PASS. The clock insertion and skew targets, which the
+own check measures, are still missed for clk at ss. The idle power of the make target in release-second was still the whole-run average
+(18.2%); commit c5b673a measures both tests over the windows that the bench marks, and the figure
+above comes from that configuration on the same layout
+([runs/idle-power-window.rst](runs/idle-power-window.rst)).
 
 ## Status
 
-The design is not signed off. Every open item stands in `signoff/pending` with its figure.
+Every open item stands in `signoff/pending` with its figure.
 
 RTL freeze: the RTL is frozen at commit fac723e, whose RTL last changed in 2769a03. Later RTL
-changes need a reason from a report, a review or a failing test. The routed design of that commit
-has standard cells of 681,509 um2, taps of 81,419 um2 and ten macros of 2,845,385 um2, together
-3,608,313 um2, which at the 46% utilization of the floorplan gives the core of 3,530 x 2,209 um and,
-with the 20 um margin, the die of 3,571 x 2,252 um (8,042,418 um2).
+changes need a reason from a report, a review or a failing test; none has been made. The routed
+design of release-second has standard cells of 683,243 um2, taps of 81,419 um2 and ten macros of
+2,845,385 um2, together 3,610,047 um2, which at the 46% utilization of the floorplan gives the
+core of 3,530 x 2,209 um and, with the 20 um margin, the die of 3,571 x 2,252 um (8,042,418 um2).
+
+Closed since the run release-first: structure and crossings (configuration), the scan_en slew at
+ss (repair after the tree with `scan_en` free), the pclk insertion delay (a tree of the flow's
+own), and idle power (measured over the marked windows).
 
 Open:
 
-* clock insertion delay and skew at ss: the tree builder stacks balancing buffers and the gated
-  subtrees add about 1.9 ns below the unit gates; a tree built by the flow above the unit gates,
-  as the specification plans, is not yet written (runs/clock-tree-insertion.rst);
-* 32 scan_en pins over the slew limit at ss in the whole run; the commit after fac723e splits the
-  stretched scan_en branches, which left 12 pins at 1.621 ns in a partial run, and no whole run has
-  been made on it;
-* idle standard-cell power at 18.0% of the workload's, against 15%;
+* clk insertion delay (6.22 ns) and skew (0.69 ns) at ss: the latest register sits fourteen
+  stages from the pin, and a tree of the flow's own with the planned trunk to the core centre was
+  slower than the tree builder's
+  ([runs/clock-tree-pclk-balance.rst](runs/clock-tree-pclk-balance.rst));
+* the planned trunk on met4 to the core centre is not built; the tree builder's top four levels
+  carry the double-width rule from a root beside the pin instead;
 * the staging rate argument: the write path's grant order allows a count of 14 cycles of bank wait
   against a 10-cycle allowance, which no run has shown and no proof excludes;
 * the synthesized design is 59,230 cells against the planned 37,000 at the smallest accepted
   queue depth; the tracker and the 88 error counters are most of the difference;
 * four mutants survive (3, 7, 18 and 26 of the whole-design draw), which the bench reaches with no
   traffic inside the link contract by its own reasoning, not by proof;
-* the antenna ECO stage had no pin to mend in this run, so its insertion has not yet run on a real
-  violation.
+* the antenna ECO stage had no pin to mend in either whole run, so its insertion has not yet run on
+  a real violation;
+* the SRAM clock branches cost 2.2 mW in 122 clkbuf_8 cells, mostly padding; smaller padding cells
+  have not been tried.
 
 ## Documents
 
