@@ -49,25 +49,7 @@ proc sink_groups {iterms span} {
       lappend done $group
       continue
     }
-    set keyed {}
-    set xs {}
-    set ys {}
-    foreach iterm $group {
-      lassign [centre [$iterm getInst]] x y
-      lappend keyed [list $x $y $iterm]
-      lappend xs $x
-      lappend ys $y
-    }
-    set xs [lsort -integer $xs]
-    set ys [lsort -integer $ys]
-    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
-    set keyed [lsort -integer -index $axis $keyed]
-    set half [expr {[llength $keyed] / 2}]
-    set low {}
-    set high {}
-    foreach item [lrange $keyed 0 [expr {$half - 1}]] { lappend low [lindex $item 2] }
-    foreach item [lrange $keyed $half end] { lappend high [lindex $item 2] }
-    lappend groups $low $high
+    lappend groups {*}[median_halves $group]
   }
   return $done
 }
@@ -91,6 +73,26 @@ proc group_centre {iterms} {
     incr sum_y $y
   }
   return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+
+# a copy of a clock gate on the same clock, enable and scan enable, placed at the centre of the
+# loads that it takes over
+proc copy_gate {gate loads suffix} {
+  set copy [odb::dbInst_create $::block [$gate getMaster] "[$gate getName]$suffix"]
+  foreach pin {CLK GATE SCE} {
+    [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+  }
+  set net [signal_net "[[[$gate findITerm GCLK] getNet] getName]$suffix"]
+  $net setSigType CLOCK
+  [$copy findITerm GCLK] connect $net
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  lassign [group_centre $loads] x y
+  $copy setLocation [expr {$x - [[$gate getMaster] getWidth] / 2}] $y
+  $copy setPlacementStatus PLACED
+  return $copy
 }
 
 # a clock gate whose registers spread wide gets a copy for each local group of them, on the same
@@ -126,21 +128,7 @@ proc split_wide_gates {span} {
     $gate setLocation [expr {$x - $width / 2}] $y
     set index 1
     foreach group [lrange $groups 1 end] {
-      set name "[$gate getName]_copy_$index"
-      set copy [odb::dbInst_create $::block [$gate getMaster] $name]
-      foreach pin {CLK GATE SCE} {
-        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
-      }
-      set net [signal_net "[$output getName]_copy_$index"]
-      $net setSigType CLOCK
-      [$copy findITerm GCLK] connect $net
-      foreach iterm $group {
-        $iterm disconnect
-        $iterm connect $net
-      }
-      lassign [group_centre $group] x y
-      $copy setLocation [expr {$x - $width / 2}] $y
-      $copy setPlacementStatus PLACED
+      set copy [copy_gate $gate $group "_copy_$index"]
       dict lappend family [$gate getName] $copy
       dict set root [$copy getName] [$gate getName]
       incr index
@@ -223,25 +211,7 @@ proc wire_groups {iterms wire fanout} {
       lappend done $group
       continue
     }
-    set keyed {}
-    set xs {}
-    set ys {}
-    foreach iterm $group {
-      lassign [pin_centre $iterm] x y
-      lappend keyed [list $x $y $iterm]
-      lappend xs $x
-      lappend ys $y
-    }
-    set xs [lsort -integer $xs]
-    set ys [lsort -integer $ys]
-    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
-    set keyed [lsort -integer -index $axis $keyed]
-    set half [expr {[llength $keyed] / 2}]
-    set low {}
-    set high {}
-    foreach item [lrange $keyed 0 [expr {$half - 1}]] { lappend low [lindex $item 2] }
-    foreach item [lrange $keyed $half end] { lappend high [lindex $item 2] }
-    lappend groups $low $high
+    lappend groups {*}[median_halves $group]
   }
   return $done
 }
@@ -283,19 +253,7 @@ proc split_gates {port depth wire fanout} {
     place_at $gate {*}[group_centre [lindex $groups 0]]
     set index 1
     foreach group [lrange $groups 1 end] {
-      set name "[$gate getName]_local_$index"
-      set copy [odb::dbInst_create $::block [$gate getMaster] $name]
-      foreach pin {CLK GATE SCE} {
-        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
-      }
-      set net [signal_net "[$output getName]_local_$index"]
-      $net setSigType CLOCK
-      [$copy findITerm GCLK] connect $net
-      foreach iterm $group {
-        $iterm disconnect
-        $iterm connect $net
-      }
-      place_at $copy {*}[group_centre $group]
+      copy_gate $gate $group "_local_$index"
       incr index
       incr copies
     }
@@ -532,13 +490,7 @@ proc own_tree {port} {
   $trunk setSigType CLOCK
   [$root findITerm X] connect $trunk
   # the trunk drives the top node's loads itself, which spares a stage
-  set top_net [[$top findITerm X] getNet]
-  foreach iterm [net_loads $top_net] {
-    $iterm disconnect
-    $iterm connect $trunk
-  }
-  odb::dbInst_destroy $top
-  odb::dbNet_destroy $top_net
+  bypass $top $trunk
   return [expr {$::tree_buffers - 1}]
 }
 
@@ -552,6 +504,17 @@ proc balance_tree {port} {
   return [pad_branches $net $::env(BALANCE_STEP) $::env(BALANCE_BUFFER) "${port}_balance" $target 0]
 }
 
+# a buffer's loads move to another net, and the buffer and its net go
+proc bypass {buffer net} {
+  set output [[$buffer findITerm X] getNet]
+  foreach iterm [net_loads $output] {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+}
+
 # the tree builder's buffers on one clock come out again, their loads back on their input nets
 proc remove_tree_buffers {port} {
   set removed 0
@@ -563,13 +526,7 @@ proc remove_tree_buffers {port} {
     if {[clock_port $input] ne $port} {
       continue
     }
-    set output [[$inst findITerm X] getNet]
-    foreach iterm [net_loads $output] {
-      $iterm disconnect
-      $iterm connect $input
-    }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
+    bypass $inst $input
     incr removed
   }
   return $removed

@@ -70,6 +70,29 @@ proc centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# two halves of equal count, split across the longer side of their bounding box
+proc median_halves {iterms} {
+  set keyed {}
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [centre [$iterm getInst]] x y
+    lappend keyed [list $x $y $iterm]
+    lappend xs $x
+    lappend ys $y
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+  set keyed [lsort -integer -index $axis $keyed]
+  set half [expr {[llength $keyed] / 2}]
+  set low {}
+  set high {}
+  foreach item [lrange $keyed 0 [expr {$half - 1}]] { lappend low [lindex $item 2] }
+  foreach item [lrange $keyed $half end] { lappend high [lindex $item 2] }
+  return [list $low $high]
+}
+
 # order by location: bands of the given height, serpentine across each band, upward or downward
 proc serpentine {insts band upward} {
   set keyed {}
@@ -222,25 +245,7 @@ proc buffer_tree {net fanout master} {
         lappend done $group
         continue
       }
-      set keyed {}
-      set xs {}
-      set ys {}
-      foreach iterm $group {
-        lassign [centre [$iterm getInst]] x y
-        lappend keyed [list $x $y $iterm]
-        lappend xs $x
-        lappend ys $y
-      }
-      set xs [lsort -integer $xs]
-      set ys [lsort -integer $ys]
-      set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
-      set keyed [lsort -integer -index $axis $keyed]
-      set half [expr {[llength $keyed] / 2}]
-      set low {}
-      set high {}
-      foreach item [lrange $keyed 0 [expr {$half - 1}]] { lappend low [lindex $item 2] }
-      foreach item [lrange $keyed $half end] { lappend high [lindex $item 2] }
-      lappend groups $low $high
+      lappend groups {*}[median_halves $group]
     }
     set next {}
     foreach group $done {
