@@ -46,10 +46,10 @@ signs off is the machine's `signoff` command, and only its verdict SIGNOFF PASS 
 | four-state reset, control outputs | never unknown | pass on RTL, synthesized and routed netlist | own check, release-second |
 
 The sign-off command's verdict is SIGNOFF PASS. The clock insertion and skew targets, which the
-own check measures, are still missed for clk at ss. The idle power of the make target in release-second was still the whole-run average
-(18.2%); commit c5b673a measures both tests over the windows that the bench marks, and the figure
-above comes from that configuration on the same layout
-([runs/idle-power-window.rst](runs/idle-power-window.rst)).
+own check measures, are still missed for clk at ss. The idle power of the make target in
+release-second was still the whole-run average (18.2%). Commit c5b673a measures both tests over
+the windows that the bench marks, and the figure above comes from that configuration on the same
+layout ([runs/idle-power-window.rst](runs/idle-power-window.rst)).
 
 ## Status
 
