@@ -4,6 +4,7 @@
 # make synth      synthesis to build/synth
 # make place      floorplan, grid, scan and placement to build/flow
 # make signoff    the whole sign-off run and the project's own checks
+# make views      hand-off views of the routed design, read back by views-check
 # make ci         what CI runs on every landing
 
 SHELL := /bin/bash
@@ -44,7 +45,7 @@ ci-function:
 
 ci-flow: test-cells synth global-place place
 	$(MAKE) --no-print-directory equiv-layout LAYOUT_NETLIST=$(BUILD)/flow/6_global_place.v
-	$(MAKE) --no-print-directory layout-check layout-check-negative flow-check-negative signoff-checks-negative
+	$(MAKE) --no-print-directory layout-check layout-check-negative flow-check-negative views-check-negative signoff-checks-negative
 	$(MAKE) --no-print-directory sim-xcheck sim-xcheck-negative
 	$(MAKE) --no-print-directory scan-sim scan-sim-negative SCAN_NETLIST=$(BUILD)/flow/7_place.v
 	$(MAKE) --no-print-directory flow-early

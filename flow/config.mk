@@ -139,3 +139,9 @@ FILL_MASTERS = sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_h
 GDS_TECH = $(PLATFORM_DIR)/sky130hd.lyt
 CELL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 SRAM_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM_MASTER).gds
+
+# hand-off views
+# wire rules of each corner as sign-off extracts them: slow with the largest RC, fast with the least
+VIEW_RC_ss = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+VIEW_RC_tt = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
+VIEW_RC_ff = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre

@@ -45,7 +45,7 @@ define run_stage
 	@mv $(FLOW_OUT)/$(1).odb.tmp $(FLOW_OUT)/$(1).odb
 endef
 
-.PHONY: views floorplan global-place place place-def cts cts-trial cts-repair global-route route eco finish gds layout-check layout-check-negative layout-picture routed-picture flow-early flow-check-negative flow-clean
+.PHONY: views views-check views-check-negative floorplan global-place place place-def cts cts-trial cts-repair global-route route eco finish gds layout-check layout-check-negative layout-picture routed-picture flow-early flow-check-negative flow-clean
 
 # the restricted views come with the cell list
 $(LIB_SLOW) $(SRAM_LIB) $(CELL_LEF_SOURCE): $(CELL_LIST) ;
@@ -125,23 +125,59 @@ VIEWS := $(FLOW_OUT)/views
 VIEW_LIB_ss := $(LIB_SLOW)
 VIEW_LIB_tt := $(LIB_TYPICAL_VIEW)
 VIEW_LIB_ff := $(LIB_FAST_VIEW)
+VIEW_SDC := $(FLOW_OUT)/views_timing.sdc
+VIEW_CORNERS := ss tt ff
 
-# the views' constraints leave out the port drivers, which name the slow library
-$(VIEWS)/$(FLOW_DESIGN).sdc: $(FLOW_SDC)
-	@mkdir -p $(VIEWS)
-	sed '/set_driving_cell/d' $< > $@
+# the timing views leave out the port drivers, which name the slow library and which the chip
+# counts itself, and leave scan_en and test_mode free, so that the test ports carry arcs as well
+$(VIEW_SDC): $(FLOW_SDC)
+	@mkdir -p $(dir $@)
+	sed -e '/set_driving_cell/d' -e '/set_case_analysis .*scan_en/d' -e '/set_case_analysis .*test_mode/d' $< > $@
 
-$(VIEWS)/$(FLOW_DESIGN)_%.lib: flow/views.tcl $(FLOW_OUT)/12_finish.odb $(VIEWS)/$(FLOW_DESIGN).sdc
-	@mkdir -p $(FLOW_LOGS)
-	FLOW_INPUT=$(FLOW_OUT)/12_finish.odb VIEW_CORNER=$* VIEW_LIB=$(VIEW_LIB_$*) VIEW_DIR=$(VIEWS) \
-	  VIEW_SDC=$(VIEWS)/$(FLOW_DESIGN).sdc $(PNR) flow/views.tcl > $(FLOW_LOGS)/views_$*.log 2>&1 || \
-	  { tail -n 20 $(FLOW_LOGS)/views_$*.log; exit 1; }
-	@test -s $@ && test -s $(VIEWS)/$(FLOW_DESIGN)_$*.spef
+$(VIEWS)/$(FLOW_DESIGN)_%.lib: flow/views.tcl $(FLOW_OUT)/12_finish.odb $(VIEW_SDC) $(VIEW_LIB_tt) $(VIEW_LIB_ff)
+	@mkdir -p $(VIEWS) $(FLOW_LOGS) $(FLOW_REPORTS)
+	FLOW_INPUT=$(FLOW_OUT)/12_finish.odb VIEW_CORNER=$* VIEW_LIB=$(VIEW_LIB_$*) VIEW_RC=$(VIEW_RC_$*) VIEW_DIR=$(VIEWS) \
+	  VIEW_SDC=$(VIEW_SDC) VIEW_PORTS=$(FLOW_REPORTS)/views_ports_$*.tsv \
+	  $(PNR) flow/views.tcl > $(FLOW_LOGS)/views_$*.log 2>&1 || \
+	  { tail -n 20 $(FLOW_LOGS)/views_$*.log; rm -f $@; exit 1; }
+	@test -s $(VIEWS)/$(FLOW_DESIGN)_$*.spef && test -s $(FLOW_REPORTS)/views_ports_$*.tsv || { rm -f $@; exit 1; }
 
-views: $(FLOW_OUT)/final.gds $(foreach corner,ss tt ff,$(VIEWS)/$(FLOW_DESIGN)_$(corner).lib)
-	@test -s $(VIEWS)/$(FLOW_DESIGN).lef && test -s $(VIEWS)/$(FLOW_DESIGN).v
-	cp $(FLOW_OUT)/final.gds $(VIEWS)/$(FLOW_DESIGN).gds
+# abstract and netlists come with the typical corner
+$(VIEWS)/$(FLOW_DESIGN).lef $(VIEWS)/$(FLOW_DESIGN).v $(VIEWS)/$(FLOW_DESIGN)_supply.v: $(VIEWS)/$(FLOW_DESIGN)_tt.lib
+	@test -s $@
+
+views: $(FLOW_OUT)/final.gds $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(FLOW_DESIGN)_$(corner).lib) \
+  $(VIEWS)/$(FLOW_DESIGN).lef $(VIEWS)/$(FLOW_DESIGN).v $(VIEWS)/$(FLOW_DESIGN)_supply.v
+	ln -f $(FLOW_OUT)/final.gds $(VIEWS)/$(FLOW_DESIGN).gds
+	cp constraints/func.sdc $(VIEWS)/$(FLOW_DESIGN)_func.sdc
+	cp constraints/shift.sdc $(VIEWS)/$(FLOW_DESIGN)_shift.sdc
+	cp $(PIN_ORDER) $(VIEWS)/$(FLOW_DESIGN).pins
+	@mkdir -p $(VIEWS)/cells
+	cp cells/approved.txt scripts/cell_list.py $(VIEWS)/cells/
 	@ls $(VIEWS)
+
+# the views read back: pins against the routed DEF and the pin order, arcs on every port, and
+# the port timing of each corner's model against the block's own
+VIEW_CHECK = $(FLOW_PYTHON) scripts/check_views.py --pins $(PIN_ORDER)
+
+views-check: views
+	$(VIEW_CHECK) --sdc $(VIEW_SDC) --def $(FLOW_OUT)/final.def --lef $(VIEWS)/$(FLOW_DESIGN).lef \
+	  $(foreach corner,$(VIEW_CORNERS),--corner $(corner) $(VIEWS)/$(FLOW_DESIGN)_$(corner).lib $(FLOW_REPORTS)/views_ports_$(corner).tsv)
+
+# passes only when the check rejects the bad case, for the reasons planted in it
+VIEW_BAD := tests/cases/views_bad
+
+views-check-negative:
+	@mkdir -p $(FLOW_OUT)
+	@if $(FLOW_PYTHON) scripts/check_views.py --pins $(VIEW_BAD)/pins.order --sdc $(FLOW_SDC) --def $(VIEW_BAD)/mmrx.def \
+	  --lef $(VIEW_BAD)/mmrx.lef --corner ss $(VIEW_BAD)/mmrx_ss.lib $(VIEW_BAD)/ports_ss.tsv > $(FLOW_OUT)/views_bad.txt; then \
+	  echo "the views check passed bad views"; exit 1; fi
+	@for reason in "supply pins: VGND" "pin sides: rx0_sop on east met3" "pin sides: fab_valid on east, the pin order" \
+	  "obstructions: met5" "arcs: rx0_sop" "port timing: rx0_valid setup"; do \
+	  grep -q "^FAIL  $$reason" $(FLOW_OUT)/views_bad.txt || { cat $(FLOW_OUT)/views_bad.txt; echo "the views check missed: $$reason"; exit 1; }; done
+	@if grep -q "^FAIL .*\(apb_paddr\|fab_valid \(max\|min\)\|rx0_valid hold\)" $(FLOW_OUT)/views_bad.txt; then \
+	  cat $(FLOW_OUT)/views_bad.txt; echo "the views check failed a sound part of the bad case"; exit 1; fi
+	@echo "the views check rejects $(VIEW_BAD)"
 
 floorplan: $(FLOW_OUT)/5_drivers.odb
 

@@ -57,6 +57,7 @@ signoff-own: signoff-idle-power clock-arrivals $(CELL_LEF) $(SRAM_LEF)
 	$(call own_check,reset_xcheck,$(MAKE) --no-print-directory sim-xcheck XCHECK_ROUTED=1)
 	$(call own_check,areas,$(PYTHON) scripts/layout_areas.py --def $(ROUTED_DEF) --lef $(CELL_LEF) --lef $(SRAM_LEF))
 	$(call own_check,scan_shift,$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(ROUTED_NETLIST))
+	$(call own_check,views,$(MAKE) --no-print-directory views-check)
 	@if [ -e $(OWN_CHECKS_OUT)/missed ]; then echo "own checks missed"; exit 1; fi
 
 # each own check on its bad case must fail for the planted reason
