@@ -165,3 +165,15 @@ README.
        frame.
      - ``test=preempt`` (lock-step frame ends with the next ``sop`` at the earliest); the merge
        model's open and closing records
+   * - C6
+     - A frame carries a VL ID of 512 or more, such as 512 + n or 0x8000 + n, where entry n is an
+       enabled VL. The table has 512 entries, so a lookup by the low 9 bits of the VL ID polices
+       the frame against entry n, spends that VL's credit and passes a frame that no entry
+       describes.
+     - serious
+     - Every frame with a VL ID of 512 or more is refused and counted under the policer cause
+       (code 7). Its request reads no entry and writes none back, so entry n is not changed.
+     - ``test=policer`` (on one link, frames with VL IDs n + 512, 0xFFFF and 0x8000 + n, the last
+       one express, each refused and counted, then a frame on VL n, which must be delivered). Entry
+       n is not read back, and its cap of about 16 frames would hide credit spent by the refused
+       frames, so that entry n is unchanged rests on the RTL as written, not on the test.
