@@ -91,6 +91,7 @@ Open:
 | [doc/specification.rst](doc/specification.rst) | units, buffer layout, pipeline, derived sizes and margins, clocks, floorplan |
 | [doc/interface.rst](doc/interface.rst) | ports, link and fabric formats, drop causes, registers, policer table, resets |
 | [doc/design_review.rst](doc/design_review.rst) | review findings with their fixes and the runs that cover them |
+| [doc/integration.rst](doc/integration.rst) | hand-off views, outline, supply, clocks, port timing, resets and scan for the chip |
 | [tools/README.rst](tools/README.rst) | the installed tools, their versions and which one runs each step |
 | [runs/](runs/) | the run table and a record of each run that decided something |
 
@@ -128,5 +129,5 @@ of the placed design, the bad inputs of every own check, the four-state reset ch
 shift of the placed netlist. CI runs the same command on a clean checkout (`.ci/run`).
 
 `make signoff` builds the GDS and runs the whole sign-off and the own checks (about an hour).
-`make views` writes the hand-off views of the routed design (LEF, Liberty for ss, tt and ff,
-netlist, SPEF and SDC).
+`make views` writes the hand-off views of the routed design (GDS, LEF, Liberty for ss, tt and ff,
+netlists, SPEF, SDC of both modes, pin order and cell list), and `make views-check` reads them back.
