@@ -1,12 +1,13 @@
 mmrx design review
 ==================
 
-The plan of the block was reviewed before design work by reviewers who had only the statement
-of work and the plan, and a second set of cases was later found by reading the plan against the
-statement of work. Each finding below gives the failing case, its severity, the fix now in the
-design (or the reason for none), and the testbench run or flow run that covers it. Bench runs are
-named by their plusargs (``test=NAME``). The status of each run on the current design is in the
-README.
+The plan of the block was reviewed before design work by reviewers who had only the statement of
+work and the plan, a second set of cases was later found by reading the plan against the statement
+of work, and the revised clock tree plan (rows K1 to K7) was reviewed by a reviewer who had only the
+statement of work and the specification's clock tree section. Each finding below gives the failing
+case, its severity, the fix now in the design (or the reason for none), and the testbench run or
+flow run that covers it. Bench runs are named by their plusargs (``test=NAME``). The status of each
+run on the current design is in the README.
 
 .. list-table::
    :header-rows: 1
@@ -177,3 +178,68 @@ README.
        one express, each refused and counted, then a frame on VL n, which must be delivered). Entry
        n is not read back, and its cap of about 16 frames would hide credit spent by the refused
        frames, so that entry n is unchanged rests on the RTL as written, not on the test.
+   * - K1
+     - The revised clock tree plan took each clkbuf_8 stage at an input slew of 80 ps. With the
+       slew carried from stage to stage at the plan's own loads, the root takes 0.24 ns (not 0.12),
+       the tap 0.36 ns and the two cluster levels 0.89 ns, so the tree takes 3.42 ns at placement
+       and about 3.82 ns after routing, over the limit of 3.5 ns.
+     - serious
+     - The budget in the specification (Clock tree) is recomputed with the slew carried forward.
+       Correcting the rows does not meet the limit, which stays in the pending list.
+     - own clock check (``make clock-arrivals``) in the whole run; run record Designed clk tree
+       attempts
+   * - K2
+     - The plan's loads are lower than the clusters give. Four quadrant centres of the west
+       cluster need at least 1,750 um of wire (243 fF, 0.82 ns), the second level 194 fF
+       (0.81 ns), a unit gate copy 84 fF and a leaf gate copy 52 fF, so the tree takes 4.57 ns at
+       placement. A tree with one gate level and no stage over 180 fF still needs nine stages to
+       cover the 3.4 mm to the farthest register, 4.15 ns at ss.
+     - serious
+     - None after RTL freeze. A clock pin for each cluster (about 1.3 ns less) and one gate level
+       with the unit enable folded into the leaf enables (about 0.5 ns less) change the ports and
+       the RTL. The specification states the limit as out of reach on this floorplan, and the
+       best measured tree stays in the pending list.
+     - run record Designed clk tree attempts (trees built to the plan reached 5.7 ns at placement)
+   * - K3
+     - A unit gate copy serves at most 8 x 12 = 96 registers, so the west cluster needs at least
+       77 unit gate copies and the east cluster 44, while two levels of four give 16 taps a
+       cluster. Each second-level buffer then drives at least 20 gate clock pins, or the tree
+       needs a third level.
+     - serious
+     - The specification budgets the second level at its real load. The trees built to the plan
+       copied unit gates by load (558 to 727 copies) and needed three to four levels a cluster.
+     - run record Designed clk tree attempts
+   * - K4
+     - At tt an sdlclkp_4 reaches the 150 ps slew limit at clock pins at about 47 fF. The plan's
+       leaf rule (twelve registers within 250 um) allows 54 to 64 fF, or 0.165 to 0.20 ns at the
+       register pins.
+     - serious
+     - A leaf stays under 45 fF in the specification. The tree as built aims at 0.2 ns at ss at
+       every register pin, which is about 0.12 ns at tt.
+     - sign-off clock check (slew at clock pins) in the whole run
+   * - K5
+     - The macros' two clock pins lie on two edges, about 1,030 um apart, away from every cluster,
+       and no budget row covers their wire. A clkbuf_4 in place of a gate takes 0.36 ns against
+       0.42 ns at ss, and after balancing at ss it arrives 0.07 ns late at ff. The macro model
+       charges 13.8 pJ on every clock edge, selected or not, about 43 mW at idle.
+     - minor
+     - The macro pins are sinks of the same balancing passes and of the own clock check at every
+       corner. A gate for each macro port needs an RTL change after freeze and is not made. The
+       macro figures rest on the typical-only view and are estimates, and the macro power falls
+       outside the standard-cell idle ratio.
+     - own clock check at ss, tt and ff; sign-off power
+   * - K6
+     - The macros block met1 to met4 over almost all of their area, so the branches must pass
+       between stacked macros or detour by up to 420 um. The west branch is 1,250 um, not 1.2 mm.
+     - minor
+     - The budget uses 1,250 um. The built tree's branches run through the channels between
+       macros, and the trunk through the 70 um gap between the columns.
+     - global and detailed routing in the whole run (overflow and DRC)
+   * - K7
+     - With the unit gates off, the trunk, branches, cluster levels and at least 121 unit gate
+       clock pins still toggle, 14 to 19 pJ a cycle at tt, and free registers add up to 69 pJ.
+       Idle power exceeds 15% of full load if full load is below about 590 pJ a cycle.
+     - minor
+     - None needed as measured. 79 registers (0.7%) run free, and idle standard-cell power is
+       12.4% of full load on the routed design of 8a6da78 over the bench's marked windows.
+     - own idle-power script in ``make signoff``

@@ -401,10 +401,98 @@ Segments. A frame holds at most 12 segments (1,518 bytes in 96 slots), and the 1
 keeps a jabbering link to that. The free list holds one segment back, so 127 segments can hold
 frames.
 
-Clock insertion. The budget at ss is 0.6 ns of trunk from the middle of the south edge to the
-core centre, 1.2 ns of H-tree, 0.5 ns of unit gate and 0.7 ns of leaf gate and net, 3.0 ns
-against the limit of 3.5 ns. The unit gates replace a tree stage rather than add one. The twenty
-macro clock pins are sinks of the same tree and are balanced against the flops.
+Power. Static drop is at most 3% per rail with 6 mW per SRAM macro. Full-load power is the
+average over the workload test's traffic, between the bench's marks ``traffic_start_ns`` and
+``traffic_end_ns``, and idle power the average over the idle test's quiet period, between
+``idle_start_ns`` and ``idle_end_ns``. Reset and programming fall outside both.
+
+Clock tree
+----------
+
+The ``clk`` tree carries the clock from the pin at the middle of the south edge to 11,739
+registers and the twenty macro clock pins. The registers lie in two clusters: the receivers,
+staging and write path west of the macro columns (about 7,300 registers within 1,100 x 1,300 um,
+centred near x = 550 um, y = 950 um), and the tracker, queue, read path, registers and policer
+east of them (about 4,200 registers within 600 x 1,600 um, centred near x = 2,650 um,
+y = 800 um). The pin is 2.2 mm (Manhattan) from the west centre and 1.7 mm from the east centre,
+and the farthest register is 3.4 mm from it, so distance, and not fan-out alone, sets the
+insertion delay.
+
+The planned tree has one root buffer at the pin, a trunk north to a centre tap, one buffer at the
+tap for each cluster, a branch to each cluster's centre, two levels of four within the cluster, a
+unit gate copy at each tap of the cluster tree and leaf gate copies beside their registers. A unit
+gate copy drives at most eight leaf gate copies within 400 um of wire, and a leaf gate copy at
+most twelve registers. Registers behind fewer gates take a clkbuf_4 for each missing gate, and the
+macro clock pins are treated in the same way, so that every sink sits as many stages below the
+pin. The table gives each stage at ss from the Liberty of the slow corner, with the input slew
+carried from the stage before, at the loads of the plan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cell
+     - load
+     - delay at ss
+   * - root buffer at the pin
+     - clkbuf_8
+     - 20 fF
+     - 0.24 ns
+   * - trunk to the centre tap, 950 um on met4
+     - clkbuf_8
+     - 130 fF
+     - 0.46 ns
+   * - one buffer at the tap for each branch
+     - clkbuf_8
+     - 20 fF
+     - 0.36 ns
+   * - branch to the cluster centre, up to 1,250 um
+     - clkbuf_8
+     - 160 fF
+     - 0.52 ns
+   * - two levels of the cluster tree
+     - clkbuf_8
+     - 60 to 80 fF
+     - 0.89 ns
+   * - unit gate copy
+     - sdlclkp_4
+     - 40 fF
+     - 0.47 ns
+   * - leaf gate copy
+     - sdlclkp_4
+     - 25 fF
+     - 0.43 ns
+   * - register clock pin
+     -
+     -
+     - 0.05 ns
+   * - total at placement
+     -
+     -
+     - 3.42 ns
+
+The routed tree of the first full pass came out 0.4 ns later than its placement estimate, so the
+planned tree reaches 3.8 ns after routing. The loads of the table are also lower than the clusters
+give. Four quadrant centres of the west cluster need at least 1,750 um of wire (243 fF), the
+second level at least 875 um and twenty gate clock pins (194 fF), since a unit gate copy serves at
+most 96 registers and the west cluster needs at least 77 of them, a unit gate copy 84 fF and a
+leaf gate copy 52 fF. At those loads the tree takes 4.6 ns at placement. The limit of 3.5 ns at
+ss is therefore out of reach for a tree from one south-edge pin through two gate levels on this
+floorplan. It would take a clock pin for each cluster (about 1.3 ns less) and one gate level with
+each unit enable folded into its leaf enables (about 0.5 ns less), which change the ports and the
+RTL after freeze. At tt the same tree takes 2.4 to 2.6 ns. Trees built to this plan are recorded
+in the runs folder (Designed clk tree attempts), and the limit is listed as pending.
+
+Skew follows the stage delays across corners. With a common trunk and little wire delay, a spread
+of 0.4 ns at ss falls to about 0.16 ns at ff. Routing spreads the arrivals that the tree stage
+balanced on placement estimates, so after detailed routing the flow extracts the wires and pads
+each branch whose sinks all arrive at least 0.25 ns before the latest sink with clkbuf_2 cells,
+and routes only the nets that this touches.
+
+At tt a leaf gate copy reaches the 150 ps slew limit at clock pins at about 47 fF, so a leaf
+stays under 45 fF. The macros' clock pins sit on two edges of each macro, about 1,030 um apart,
+away from every cluster, and their wire has no row in the budget. Their figures rest on the
+typical-only macro view and are estimates.
 
 Clock trees as built. The ``clk`` tree is built by the tree builder through the unit and leaf
 gates, after every gate whose registers span more than 1,000 um gets a copy for each local group.
@@ -412,13 +500,8 @@ Its root buffer stands beside the pin, its top four levels carry double width an
 each macro clock pin hangs on a branch of clkbuf_8 cells padded towards the registers' mean
 arrival. The ``pclk`` tree is the flow's own: sdlclkp_4 gates, each copied so that it drives at
 most 12 loads within 250 um, buffer stages for registers behind fewer gates, and levels split
-from the top down with a root buffer at the pin. A last pass pads early branches of both trees
-with clkbuf_2 cells in steps of 0.25 ns. Each stage of a tree costs 0.3 to 0.6 ns at ss, and
-the latest ``clk`` register sits fourteen stages from the pin (twelve buffers and two gates), so
-the tree misses the insertion budget above at ss. The trials that led to this are recorded in
-the runs folder (Own pclk tree and a balancing pass).
-
-Power. Static drop is at most 3% per rail with 6 mW per SRAM macro. Full-load power is the
-average over the workload test's traffic, between the bench's marks ``traffic_start_ns`` and
-``traffic_end_ns``, and idle power the average over the idle test's quiet period, between
-``idle_start_ns`` and ``idle_end_ns``. Reset and programming fall outside both.
+from the top down with a root buffer at the pin. A last pass at placement pads early branches of
+both trees with clkbuf_2 cells in steps of 0.25 ns, and the pass after routing does the same for
+``clk``. The latest ``clk`` register sits thirteen to fifteen stages from the pin, because the
+builder stacks levels of single buffers where a branch's sinks lie close together and puts a
+buffer behind most gate copies.
