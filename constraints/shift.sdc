@@ -29,7 +29,8 @@ set_load 0.010 [all_inputs]
 
 # slew limit
 # The SRAM view limits its address and mask pins to 0.04 ns, which no approved cell meets behind any wire.
-# Those pins are held to this design limit instead, the standard cells' own default.
+# A slew limit here can name only the design, ports or clocks, so the layout flow holds every SRAM input
+# pin to 0.25 ns through its own copy of the view. Sign-off holds them to this design limit.
 set_max_transition 1.5 [current_design]
 
 # port budgets from the mean clock arrival

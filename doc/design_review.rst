@@ -118,8 +118,9 @@ run on the current design is in the README.
      - serious
      - A clkinv_8 within 20 um of every address and mask pin, and a buffer beside every used
        data output, placed by script. Pins that still miss the limit are listed with the
-       measured reason.
-     - sign-off electrical check on the macro pins
+       measured reason, and the layout flow holds every SRAM input pin to 0.25 ns.
+     - sign-off electrical check on the macro pins; the flow's slew reports and ``make sram-slews``
+       on the sign-off run's parasitics
    * - C1
      - Eight links finish a 1,518-byte frame together, then send 64-byte frames at 1 Gb/s, each on
        its own VL. Long frames read slowly while short ones arrive fast, so 37 descriptors wait

@@ -378,7 +378,8 @@ are the block's power pins and meet the chip grid.
 The macro pins' Liberty sets a transition limit of 0.04 ns on every address and mask pin, which
 one register driving a whole column cannot meet. Each such pin therefore has its own clkinv_8
 placed within 20 um, and each used data output its own buffer beside the macro, all instantiated
-in the memory wrappers and placed by script.
+in the memory wrappers and placed by script. Every SRAM input pin is held to 0.25 ns, as derived
+under sizes and margins below.
 
 Sizes and margins
 -----------------
@@ -400,6 +401,19 @@ is 3,571 x 2,252 um.
 Segments. A frame holds at most 12 segments (1,518 bytes in 96 slots), and the 1,519-byte cut
 keeps a jabbering link to that. The free list holds one segment back, so 127 segments can hold
 frames.
+
+SRAM timing. The SRAM view is characterized at the typical corner only, with input slews up to
+0.04 ns, so every SRAM setup, hold and output delay figure at ss and ff is an estimate on that
+view, and the constraints give the macros twice the derate of the cells for it. No approved cell
+reaches 0.04 ns at a pin. At ss a clkinv_8 that drives the pin's 6.9 fF and 20 um of met1 (3.4 fF)
+gives 0.03 ns from a sharp input, and at most 0.234 ns rising and 0.214 ns falling from an input at
+the design limit of 1.5 ns (Liberty tables). Every SRAM input pin is therefore held to 0.25 ns,
+which leaves 0.016 ns for the wire and covers the clock pins as well. The data, chip select and
+write enable pins have no placed driver, and repair meets the same limit with buffers. A slew
+limit in the constraints can name only the design, ports and clocks, so the layout flow reads a
+copy of the SRAM view with this limit on every input pin. Sign-off reads the kit's view and holds
+the address and mask pins, which are listed as macro pins, to the design limit of 1.5 ns. The
+measured slews are therefore estimates too, and are recorded with the run that made them.
 
 Power. Static drop is at most 3% per rail with 6 mW per SRAM macro. Full-load power is the
 average over the workload test's traffic, between the bench's marks ``traffic_start_ns`` and

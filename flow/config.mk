@@ -15,7 +15,12 @@ LIB_SLOW ?= build/kit/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 LIB_FAST_VIEW ?= build/kit/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 LIB_TYPICAL_VIEW ?= build/kit/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 SRAM_MASTER = sky130_sram_2kbyte_1rw1r_32x512_8
-SRAM_LIB ?= build/kit/lib/$(SRAM_MASTER)_TT_1p8V_25C.lib
+SRAM_LIB_SOURCE = build/kit/lib/$(SRAM_MASTER)_TT_1p8V_25C.lib
+# run-time copy with a max transition on every input pin, since the constraints can set one only
+# on the design, ports or clocks. a clkinv_8 within 20 um of an address or mask pin gives at most
+# 0.234 ns at ss from an input at the 1.5 ns design limit.
+SRAM_LIB ?= build/flow/macro/$(SRAM_MASTER)_TT_1p8V_25C.lib
+SRAM_INPUT_SLEW = 0.25
 SRAM_LEF_SOURCE = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(SRAM_MASTER).lef
 # run-time copy with a gate area on every input pin, so that the router protects them
 SRAM_LEF ?= build/flow/macro/$(SRAM_MASTER).lef

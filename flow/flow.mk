@@ -48,11 +48,17 @@ endef
 .PHONY: views views-check views-check-negative floorplan global-place place place-def cts cts-trial cts-repair global-route route eco finish gds layout-check layout-check-negative layout-picture routed-picture flow-early flow-check-negative flow-clean
 
 # the restricted views come with the cell list
-$(LIB_SLOW) $(SRAM_LIB) $(CELL_LEF_SOURCE): $(CELL_LIST) ;
+$(LIB_SLOW) $(SRAM_LIB_SOURCE) $(CELL_LEF_SOURCE): $(CELL_LIST) ;
 
 $(CELL_LEF): $(CELL_LEF_SOURCE)
 	@mkdir -p $(dir $@)
 	cp $< $@
+
+$(SRAM_LIB): $(SRAM_LIB_SOURCE) flow/config.mk
+	@mkdir -p $(dir $@)
+	sed -E '/^ *direction *: *input *; *$$/a\        max_transition : $(SRAM_INPUT_SLEW) ;' $< > $@
+	@limits=$$(grep -c 'max_transition : $(SRAM_INPUT_SLEW) ;' $@); inputs=$$(grep -cE '^ *direction *: *input *; *$$' $<); \
+	  if [ $$inputs -eq 0 ] || [ $$limits -ne $$inputs ]; then echo "$@: $$limits limits for $$inputs input pin groups"; rm -f $@; exit 1; fi
 
 $(SRAM_LEF): $(SRAM_LEF_SOURCE) flow/config.mk
 	@mkdir -p $(dir $@)

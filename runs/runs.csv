@@ -18,3 +18,4 @@ route-third-pass,74af9bf,GDS (final.gds),0.428,0.00,0.124,0,0,3604717
 clock-tree-insertion,b7f2596,global route (10_global_route),0.16,0.00,0.13,1,not routed,3585640
 release-first,fac723e,sign-off (whole run; GDS),0.422,0.00,0.087,0,0,3608313
 release-second,8a6da78,sign-off (whole run; GDS),0.386,0.00,0.100,0,0,3610047
+sram-input-slew,d2ef01c with the changes of its commit (sram-input-slew.rst),partial sign-off (parasitics; slack; electrical; GDS),0.072,0.00,0.000,0,0,3618898

@@ -64,7 +64,7 @@ name = [
   "u_policer_ram.u_p1/addr1",
   "u_policer_ram.u_p1/wmask0"
 ]
-reason = "the SRAM view limits its address and mask pins to 0.04 ns, below the slew that any approved driver gives at a pin (a clkinv_8 beside the pin gives about 0.08 ns at ff and 0.2 ns at ss), so these pins are held to the max transition of the constraints instead"
+reason = "the SRAM view limits its address and mask pins to 0.04 ns, below the slew that any approved driver gives at a pin (the clkinv_8 within 20 um of each gives up to 0.234 ns at ss); the layout flow holds every SRAM input pin to 0.25 ns through its copy of the view, which the constraints cannot name pin by pin, and these pins are held here to the constraints max transition of 1.5 ns"
 
 [[allow]]
 what = "unread_input"

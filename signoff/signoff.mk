@@ -9,7 +9,7 @@ OWN_CHECKS_OUT ?= $(BUILD)/signoff/own
 ROUTED_NETLIST ?= $(FLOW_OUT)/final.v
 ROUTED_DEF ?= $(FLOW_OUT)/final.def
 
-.PHONY: signoff signoff-run signoff-idle-power signoff-own signoff-checks-negative clock-arrivals
+.PHONY: signoff signoff-run signoff-idle-power signoff-own signoff-checks-negative clock-arrivals sram-slews
 
 # a miss of an own check is accepted only while the pending list has a row under its key
 define own_check
@@ -47,9 +47,23 @@ clock-arrivals: $(CELL_LEF) $(SRAM_LEF) $(KIT_LIBS)
 	  || { tail -5 $(OWN_CHECKS_OUT)/clock_$$corner.log; rm -f $(OWN_CHECKS_OUT)/clock_$$corner.tsv; }; \
 	done
 
+# worst slew on each SRAM input pin group, one corner a session, on the sign-off run's parasitics;
+# fails on a pin over the limit of the flow's copy of the SRAM view
+sram-slews: $(CELL_LEF) $(SRAM_LEF) $(SRAM_LIB) $(KIT_LIBS)
+	@mkdir -p $(OWN_CHECKS_OUT)
+	@for corner in $(CLOCK_CORNERS); do \
+	  SLEW_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" SLEW_LIBS="$(KIT_DIR)/lib/sky130_fd_sc_hd__$$corner.lib $(SRAM_LIB)" \
+	  SLEW_DEF=$(ROUTED_DEF) SLEW_SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef SLEW_SDC=constraints/func.sdc \
+	  SLEW_CORNER=$$corner SLEW_LIMIT=$(SRAM_INPUT_SLEW) SLEW_OUT=$(OWN_CHECKS_OUT)/sram_slew_$$corner.tsv \
+	  openroad -no_splash -exit scripts/sram_pin_slews.tcl > $(OWN_CHECKS_OUT)/sram_slew_$$corner.log 2>&1 \
+	  || { cat $(OWN_CHECKS_OUT)/sram_slew_$$corner.tsv; tail -3 $(OWN_CHECKS_OUT)/sram_slew_$$corner.log; exit 1; }; \
+	  cat $(OWN_CHECKS_OUT)/sram_slew_$$corner.tsv; tail -1 $(OWN_CHECKS_OUT)/sram_slew_$$corner.log; \
+	done
+
 signoff-own: signoff-idle-power clock-arrivals $(CELL_LEF) $(SRAM_LEF)
 	@mkdir -p $(OWN_CHECKS_OUT)
 	$(call own_check,clock_tree,$(PYTHON) scripts/check_clock_tree.py $(CLOCK_TABLES))
+	$(call own_check,sram_slew,$(MAKE) --no-print-directory sram-slews)
 	$(call own_check,idle_power,$(PYTHON) scripts/check_idle_power.py --workload $(SIGNOFF_OUT)/report.json --idle $(SIGNOFF_IDLE_OUT)/report.json)
 	$(call own_check,netlist_figures,$(PYTHON) scripts/check_netlist_figures.py --netlist $(ROUTED_NETLIST) --lef $(CELL_LEF))
 	$(call own_check,cell_list,$(CELL_CHECK) $(ROUTED_NETLIST))

@@ -30,9 +30,9 @@ signs off is the machine's `signoff` command, and only its verdict SIGNOFF PASS 
 | line and branch coverage | 90% | 98.36% and 97.31% | release-second |
 | mutants, all modules / control logic | 85% / 70% | 26 of 30 / 19 of 20 | release-second |
 | cells after synthesis, `DQ_DEPTH` 16 | about 37,000 planned | 59,230 (11,739 registers, 624 clock gates) | release-second |
-| setup, worst mode and corner | 0 ns | +0.386 ns | release-second |
+| setup, worst mode and corner | 0 ns | +0.386 ns (into an SRAM pin, an estimate on the typical-only SRAM view) | release-second |
 | hold, worst mode and corner | 0 ns | +0.100 ns | release-second |
-| slew, capacitance, fanout | Liberty and constraints | pass, worst slew 0.254 ns at ss | release-second |
+| slew, capacitance, fanout | Liberty and constraints | pass, worst slew 0.254 ns at ss (an SRAM address pin, an estimate) | release-second |
 | DRC, LVS, antennas, IR drop | pass | pass (IR drop 0.08%) | release-second |
 | power, workload traffic | | 141.7 mW, 60 mW of it the SRAMs as stated | `--only power` on the layout of release-second, with c5b673a |
 | clock insertion delay | at most 3.5 ns | clk 6.22 ns at ss (open), 3.39 at tt, 2.19 at ff; pclk 3.14, 1.68, 1.08 ns | own check, release-second |
