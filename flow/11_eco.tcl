@@ -12,52 +12,77 @@ set_global_routing_layer_adjustment met4 $::env(ROUTE_ADJUST_MET4)
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 global_route -start_incremental
 
-# a diode beside each pin that the open checker finds over a ratio.
-# the router's own check passes these pins, so they are listed by the checker that sign-off uses.
+# diodes beside each pin that the open checker finds over a ratio, then rounds on what is left.
+# one diode cannot cure a long met3 or met4 wire, so later rounds add as many diodes as the
+# excess over the required ratio asks for, each raising it by DIODE_RATIO_STEP.
+source $::env(FLOW_SCRIPTS)/antenna_pins.tcl
 set diode_master [[ord::get_db] findMaster $::env(DIODE_MASTER)]
-set touched {}
 set added 0
+set pins [dict create]
 set channel [open $::env(ANTENNA_LIST)]
 while {[gets $channel line] >= 0} {
-  lassign $line net_name inst_name
-  set net [$block findNet $net_name]
-  set inst [$block findInst $inst_name]
-  if {$net eq "NULL" || $inst eq "NULL"} {
-    error "antenna list names $net_name at $inst_name, which the design does not hold"
-  }
-  set diode [odb::dbInst_create $block $diode_master "antenna_eco_$added"]
-  lassign [$inst getLocation] x y
-  $diode setLocation $x $y
-  $diode setPlacementStatus PLACED
-  [$diode findITerm DIODE] connect $net
-  lappend touched $net
-  incr added
+  dict set pins [lrange $line 0 1] [lrange $line 2 3]
 }
 close $channel
-puts "antenna diodes added: $added"
 
-# only the new diodes move
-set locked {}
-foreach inst [$block getInsts] {
-  if {![string match "antenna_eco_*" [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+for {set round 1} {[dict size $pins] > 0 && $round <= $::env(ECO_ROUNDS)} {incr round} {
+  set touched {}
+  dict for {key figures} $pins {
+    lassign $key net_name inst_name
+    lassign $figures ratio required
+    set net [$block findNet $net_name]
+    set inst [$block findInst $inst_name]
+    if {$net eq "NULL" || $inst eq "NULL"} {
+      error "antenna list names $net_name at $inst_name, which the design does not hold"
+    }
+    set count 1
+    if {$round > 1} {
+      set target [expr {$ratio * (1 + $::env(ANTENNA_MARGIN) / 100.0)}]
+      set count [expr {max(1, int(ceil(($target - $required) / $::env(DIODE_RATIO_STEP))))}]
+    }
+    lassign [$inst getLocation] x y
+    for {set index 0} {$index < $count} {incr index} {
+      set diode [odb::dbInst_create $block $diode_master "antenna_eco_$added"]
+      $diode setLocation $x $y
+      $diode setPlacementStatus PLACED
+      [$diode findITerm DIODE] connect $net
+      incr added
+    }
+    lappend touched $net
   }
-}
-source $::env(FLOW_SCRIPTS)/supply.tcl
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+  puts "antenna round $round: [dict size $pins] pins, $added diodes in all"
 
-foreach net [lsort -unique $touched] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  # only the new diodes move
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {![string match "antenna_eco_*" [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
+  source $::env(FLOW_SCRIPTS)/supply.tcl
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  foreach net [lsort -unique $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $reports/11_eco_drc.rpt -droute_time_limit $::env(ROUTE_TIME_LIMIT) -verbose 1 \
+    {*}$::env(DETAIL_ROUTE_ARGS)
+  global_route -start_incremental
+
+  set report $reports/11_eco_round_$round.txt
+  check_antennas -report_file $report
+  set pins [antenna_pins $report]
 }
 global_route -end_incremental
-detailed_route -output_drc $reports/11_eco_drc.rpt -droute_time_limit $::env(ROUTE_TIME_LIMIT) -verbose 1
+puts "antenna diodes added: $added, pins left over a ratio: [dict size $pins]"
 drt::check_drc -output_file $reports/11_eco_drc_final.rpt
 
 write_db $::env(FLOW_OUTPUT)

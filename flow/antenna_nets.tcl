@@ -6,27 +6,11 @@ read_def $::env(ANTENNA_DEF)
 set report $::env(ANTENNA_LIST).rpt
 check_antennas -report_file $report
 
-# each violated pin once: net and instance
-set pins {}
-set net ""
-set pin ""
-set channel [open $report]
-while {[gets $channel line] >= 0} {
-  if {[regexp {^Net: (\S+)} $line -> net]} {
-    set pin ""
-  } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
-  } elseif {[string match "*VIOLATED*" $line] && $pin ne ""} {
-    set key [list $net [file dirname $pin]]
-    if {[lsearch -exact $pins $key] < 0} {
-      lappend pins $key
-    }
-  }
-}
-close $channel
-
+source [file dirname [info script]]/antenna_pins.tcl
+set pins [antenna_pins $report]
 set out [open $::env(ANTENNA_LIST) w]
-foreach key $pins {
-  puts $out [join $key " "]
+dict for {key figures} $pins {
+  puts $out [concat $key $figures]
 }
 close $out
-puts "antenna pins over a ratio: [llength $pins]"
+puts "antenna pins over a ratio: [dict size $pins]"

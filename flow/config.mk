@@ -130,9 +130,15 @@ ROUTE_SETUP_LIMIT = -0.5
 ROUTE_OVERFLOW_LIMIT = 0
 DIODE_MASTER = sky130_fd_sc_hd__diode_2
 ANTENNA_MARGIN = 30
+# a diode_2 has 0.4347 um2 of diffusion, and above 0.0225 um2 the technology LEF lets the side-area
+# ratio of met1 to met4 grow by 400 for each um2, so each diode allows 173.9 more
+DIODE_RATIO_STEP = 173.9
+ECO_ROUNDS = 3
 
 # detailed routing and finishing
 ROUTE_TIME_LIMIT = 3600
+# 0 leaves the antenna violations of detailed routing to the ECO stage, in trials of that stage
+ROUTE_ANTENNA_REPAIR ?= 1
 # setup margin on extracted wires: the flow's extraction read the worst path 0.17 ns better than
 # sign-off on the first routed design
 ROUTED_SETUP_MARGIN = 0.25
