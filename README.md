@@ -79,8 +79,10 @@ Open:
   queue depth; the tracker and the 88 error counters are most of the difference;
 * four mutants survive (3, 7, 18 and 26 of the whole-design draw), which the bench reaches with no
   traffic inside the link contract by its own reasoning, not by proof;
-* the antenna ECO stage had no pin to mend in either whole run, so its insertion has not yet run on
-  a real violation;
+* the antenna ECO stage has nothing to mend in a whole run, because the router cures antennas
+  itself; on a trial layout with that cure off it mended 1,138 pins with 2,957 diodes in three
+  rounds, and the sign-off antenna check passed
+  ([runs/antenna-eco-trial.rst](runs/antenna-eco-trial.rst));
 * the SRAM clock branches cost 2.2 mW in 122 clkbuf_8 cells, mostly padding; smaller padding cells
   have not been tried.
 
