@@ -7,6 +7,47 @@ set reports $::env(FLOW_REPORTS)
 
 detailed_route -output_drc $reports/11_route_drc.rpt -droute_time_limit $::env(ROUTE_TIME_LIMIT) -verbose 1 \
   {*}$::env(DETAIL_ROUTE_ARGS)
+
+# routing spreads the clk arrivals that the tree stage balanced on estimates, so early branches
+# get buffers ahead of them once more, judged on extracted wires, and only their nets are routed again
+source $::env(FLOW_SCRIPTS)/scan.tcl
+source $::env(FLOW_SCRIPTS)/clock.tcl
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(FLOW_DIR)/11_route_clock.spef
+read_spef $::env(FLOW_DIR)/11_route_clock.spef
+set clock_net [[$block findBTerm clk] getNet]
+set latest -1e9
+foreach iterm [net_loads $clock_net] {
+  set latest [expr {max($latest, [latest_below $iterm])}]
+}
+global_route -start_incremental
+set ::pad_count 0
+set padded [pad_branches $clock_net $::env(BALANCE_STEP) $::env(BALANCE_BUFFER) clk_routed_pad $latest 0]
+puts "routed clk tree: $padded buffers ahead of early branches, latest register at [format %.3f $latest] ns"
+set touched {}
+set locked {}
+foreach inst [$block getInsts] {
+  if {[string match clk_routed_pad_* [$inst getName]]} {
+    lappend touched [[$inst findITerm A] getNet] [[$inst findITerm X] getNet]
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+source $::env(FLOW_SCRIPTS)/supply.tcl
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+foreach net [lsort -unique $touched] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc $reports/11_route_drc_clock.rpt -droute_time_limit $::env(ROUTE_TIME_LIMIT) -verbose 1 \
+  {*}$::env(DETAIL_ROUTE_ARGS)
+
 # repair on extracted wires, where the router offers it
 if {$::env(ROUTE_REPAIR_HOOK) ne ""} {
   source $::env(ROUTE_REPAIR_HOOK)

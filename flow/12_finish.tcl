@@ -17,7 +17,9 @@ write_def $::env(FLOW_DIR)/final.def
 write_verilog -remove_cells "$::env(TAP_MASTER) $::env(FILL_MASTERS)" $::env(FLOW_DIR)/final.v
 
 # final timing on extracted wires at both corners
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(FLOW_DIR)/final.spef
+read_spef $::env(FLOW_DIR)/final.spef
 set slack $reports/12_final_slack.txt
 report_worst_slack -max > $slack
 report_tns >> $slack

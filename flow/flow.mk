@@ -102,7 +102,7 @@ $(FLOW_OUT)/10_global_route.odb: flow/10_global_route.tcl $(FLOW_OUT)/9_cts_repa
 	  > $(FLOW_REPORTS)/10_route_gate.txt; status=$$?; cat $(FLOW_REPORTS)/10_route_gate.txt; \
 	  if [ $$status -ne 0 ]; then mv $@ $(FLOW_OUT)/10_global_route.held.odb; exit 1; fi
 
-$(FLOW_OUT)/11_detail_route.odb: flow/11_detail_route.tcl $(ROUTE_REPAIR_HOOK) $(FLOW_OUT)/10_global_route.odb $(FLOW_COMMON)
+$(FLOW_OUT)/11_detail_route.odb: flow/11_detail_route.tcl flow/clock.tcl flow/scan.tcl $(ROUTE_REPAIR_HOOK) $(FLOW_OUT)/10_global_route.odb $(FLOW_COMMON)
 	$(call run_stage,11_detail_route,10_global_route,$(FAST))
 
 # the open checker lists the pins over an antenna ratio, which the router's own check passes,
