@@ -4,9 +4,9 @@ MODEL_TIMEOUT ?= 300
 MODEL_CC ?= cc
 MODEL_PYTHON ?= python3
 
-.PHONY: model model-tools model-selftest model-policer model-merge
+.PHONY: model model-tools model-selftest model-policer model-merge model-staging
 
-model: model-selftest model-policer model-merge
+model: model-selftest model-policer model-merge model-staging
 
 model-tools:
 	@command -v rumur >/dev/null || { echo "model: rumur is not installed (apt-get install rumur)" >&2; exit 1; }
@@ -26,3 +26,8 @@ model-policer model-merge: model-%: $(MODEL_BUILD)/%
 	sed -n '/^Status:/,$$p' $<.log; \
 	if [ $$status -ne 0 ] || ! grep -q "No error found" $<.log; then \
 	  echo "model: $* failed (exit $$status, log in $<.log)" >&2; exit 1; fi
+
+# staging and grant order over the lock-step family, which the frozen order must fail
+model-staging:
+	$(MODEL_PYTHON) model/staging.py --order waiting --threads $(MODEL_THREADS)
+	$(MODEL_PYTHON) model/staging.py --order last-first --expect-loss --threads $(MODEL_THREADS)
