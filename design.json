@@ -64,7 +64,8 @@
       "+test=policer",
       "+test=apb",
       "+test=reset",
-      "+test=preempt"
+      "+test=preempt",
+      "+test=staging"
     ],
     "timescale": "1ns/1ps"
   },

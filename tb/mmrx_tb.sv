@@ -828,7 +828,7 @@ module mmrx_tb;
       requested = "workload";
     end
     if (!(requested inside {"workload", "idle", "latency", "saturate", "errors", "exhaust", "backpressure", "queue",
-                            "policer", "apb", "reset", "preempt"})) begin
+                            "policer", "apb", "reset", "preempt", "staging"})) begin
       fail($sformatf("unknown test %s", requested));
     end
   end
@@ -902,6 +902,12 @@ module mmrx_tb;
   initial begin
     if (chosen("preempt")) begin
       test_preempt();
+    end
+  end
+
+  initial begin
+    if (chosen("staging")) begin
+      test_staging();
     end
   end
 
@@ -2219,6 +2225,29 @@ module mmrx_tb;
       align_links();
     end
     go_links();
+    finish_run();
+  endtask
+
+  // staging: the worst schedule that the staging search found, where link 7 resumes a preempted
+  // frame right after an express frame while the seven other links end 65-byte express frames
+  // together, so that a line of link 7 waits longest for bank 1
+  task automatic test_staging();
+    int cuts [$] = '{48};
+    watchdog_cycles = 60000;
+    reset_block();
+    pool.choose(16);
+    for (int l = 0; l < 8; l++) begin
+      links[l].fast = 1'b1;
+    end
+    for (int l = 0; l < 7; l++) begin
+      push_idle(l, 89);
+      send_frame(make_frame(l, 1'b1, 65));
+    end
+    push_idle(7, 40);
+    send_fragments(make_frame(7, 1'b0, 84), cuts, 1, 68);
+    go_links();
+    wait_links_empty();
+    wait_delivered(2000);
     finish_run();
   endtask
 
