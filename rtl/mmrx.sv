@@ -158,6 +158,7 @@ module mmrx
   logic [LINKS-1:0]             req_valid;
   logic [LINKS-1:0]             req_express;
   logic [LINKS-1:0]             req_last;
+  logic [LINKS-1:0]             req_waiting;
   logic [LINKS-1:0][SLOT_W-1:0] req_slot;
   logic [LINKS-1:0][127:0]      req_data;
   logic [LINKS-1:0][15:0]       req_mask;
@@ -297,6 +298,7 @@ module mmrx
       .req_valid       (req_valid[link]),
       .req_express     (req_express[link]),
       .req_last        (req_last[link]),
+      .req_waiting     (req_waiting[link]),
       .req_slot        (req_slot[link]),
       .req_data        (req_data[link]),
       .req_mask        (req_mask[link]),
@@ -313,6 +315,7 @@ module mmrx
     .req_valid    (req_valid),
     .req_express  (req_express),
     .req_last     (req_last),
+    .req_waiting  (req_waiting),
     .req_slot     (req_slot),
     .req_data     (req_data),
     .req_mask     (req_mask),

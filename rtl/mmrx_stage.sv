@@ -20,6 +20,7 @@ module mmrx_stage
   output logic              req_valid,
   output logic              req_express,
   output logic              req_last,
+  output logic              req_waiting,
   output logic [SLOT_W-1:0] req_slot,
   output logic [127:0]      req_data,
   output logic [15:0]       req_mask,
@@ -393,10 +394,24 @@ module mmrx_stage
   assert property (@(posedge clk) !(((start_now & (flush | parked)) != 2'b00) === 1'b1))
     else $error("mmrx_stage: start while the last line of the previous frame waits");
 
+  // class of the mPacket that the words come from
+  logic open_class;
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      open_class <= 1'b0;
+    end else if (word_valid) begin
+      open_class <= word_class;
+    end
+  end
+
   // requests
+  // The write path serves a line first while another line of this link is ready behind it: a parked
+  // word, a last line to flush, or a full line of the open class that the next word moves.
   assign req_valid = full_valid & ~discard_line;
   assign req_express = full_express;
   assign req_last = full_last;
+  assign req_waiting = side_valid | (|flush) | complete[open_class];
   assign req_slot = full_slot;
   assign req_data = full_data;
   assign req_mask = full_mask;

@@ -8,6 +8,7 @@ module mmrx_wrpath
   input  logic [LINKS-1:0]               req_valid,
   input  logic [LINKS-1:0]               req_express,
   input  logic [LINKS-1:0]               req_last,
+  input  logic [LINKS-1:0]               req_waiting,
   input  logic [LINKS-1:0][SLOT_W-1:0]   req_slot,
   input  logic [LINKS-1:0][127:0]        req_data,
   input  logic [LINKS-1:0][15:0]         req_mask,
@@ -70,7 +71,7 @@ module mmrx_wrpath
   logic gclk;
 
   // the clock also runs while the reset is low, so that a reset asserted from time zero applies
-  assign unit_enable = !rst_n | (|req_valid) | ovf_wr_valid | (|ram_wr_en) | (|granted);
+  assign unit_enable = !rst_n | (|req_valid) | ovf_wr_valid | (|ram_wr_en);
 
   mmrx_clock_gate u_gate (
     .clk     (clk),
@@ -94,18 +95,17 @@ module mmrx_wrpath
 
   // round-robin arbitration
   logic [1:0][2:0] last_winner;
-  logic [LINKS-1:0] granted;
   logic [LINKS-1:0] urgent;
   logic [1:0][LINKS-1:0] urgent_request;
   logic [1:0][LINKS-1:0] pick;
   logic [1:0][2:0] winner;
   logic [1:0] contender;
 
-  // A frame's last line, and a line asked for right after its link's previous grant, go ahead of
-  // other lines on their bank. In lockstep traffic the link that a round serves last otherwise keeps
-  // a line parked in its stage and a full round behind, and its last line is still waiting when the
-  // next frame starts.
-  assign urgent = req_last | granted;
+  // A line with another line of its link ready behind it goes ahead of other lines on its bank,
+  // because that link loses a line within a few cycles. A last line or a line asked for right after
+  // its link's previous grant is not in a hurry by itself, and favouring those let a line behind a
+  // resumed fragment wait past its allowance.
+  assign urgent = req_waiting;
 
   // The overflow descriptor line takes bank 1 only when no link asks for it, because a frame's
   // lines have a deadline and the line does not. The tracker holds it until then.
@@ -143,11 +143,9 @@ module mmrx_wrpath
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       ram_wr_en <= '0;
-      granted <= '0;
     end else begin
       ram_wr_en[0] <= gnt_valid[0];
       ram_wr_en[1] <= bank1_load;
-      granted <= grant;
     end
   end
 
