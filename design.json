@@ -64,8 +64,7 @@
       "+test=policer",
       "+test=apb",
       "+test=reset",
-      "+test=preempt",
-      "+test=staging"
+      "+test=preempt"
     ],
     "timescale": "1ns/1ps"
   },

@@ -2224,27 +2224,33 @@ module mmrx_tb;
       end
       align_links();
     end
+    staging_schedule();
     go_links();
     finish_run();
   endtask
 
-  // staging: the worst schedule that the staging search found, where link 7 resumes a preempted
-  // frame right after an express frame while the seven other links end 65-byte express frames
-  // together, so that a line of link 7 waits longest for bank 1
-  task automatic test_staging();
+  // the worst schedule that the staging search found: link 7 resumes a preempted frame right after
+  // an express frame while the seven other links end 65-byte express frames together, so that a
+  // line of link 7 waits longest for bank 1
+  function automatic void staging_schedule();
     int cuts [$] = '{48};
-    watchdog_cycles = 60000;
-    reset_block();
-    pool.choose(16);
-    for (int l = 0; l < 8; l++) begin
-      links[l].fast = 1'b1;
-    end
     for (int l = 0; l < 7; l++) begin
       push_idle(l, 89);
       send_frame(make_frame(l, 1'b1, 65));
     end
     push_idle(7, 40);
     send_fragments(make_frame(7, 1'b0, 84), cuts, 1, 68);
+  endfunction
+
+  // staging: that schedule alone from reset, with the arbiters as reset leaves them
+  task automatic test_staging();
+    watchdog_cycles = 60000;
+    reset_block();
+    pool.choose(16);
+    for (int l = 0; l < 8; l++) begin
+      links[l].fast = 1'b1;
+    end
+    staging_schedule();
     go_links();
     wait_links_empty();
     wait_delivered(2000);
