@@ -23,14 +23,16 @@ run on the current design is in the README.
        ``eop``. The eighth request on a bank waits longer than the time to refill its line, and a
        line is overwritten in a frame that then commits with a good CRC.
      - serious
-     - The link contract requires 8 idle cycles between ``eop`` and ``sop``, link 7 included. A
-       line must be granted within 10 cycles (the 8-cycle refill and the side register), and an
-       overrun, should one happen, drops and counts the frame instead of overwriting a line. Plain
-       round-robin bounds the wait at 7 cycles, but the write path serves last and backlogged
-       lines first, and the specification's count then allows up to 14 cycles. That the link
-       contract excludes such a wait is not shown, so the row stays open in the pending list.
-     - ``test=saturate`` (lock step at the contract's limit, overrun counters checked), the
-       bench's assertion on the link contract
+     - The link contract requires 8 idle cycles between ``eop`` and ``sop``, link 7 included, and
+       an overrun drops and counts the frame instead of overwriting a line. The allowance of a line
+       is shorter than the 8-cycle refill at the end of an express frame followed by a resumed
+       fragment, where the staging model found lines lost under the first grant order. A line
+       with another line of its link ready behind it is now served first, and the model loses no
+       line in its lock-step family. That search is not exhaustive, so the row stays open in the
+       pending list.
+     - ``test=saturate`` (lock step at the contract's limit, overrun counters checked),
+       ``test=staging`` and the end of ``test=preempt`` (the staging search's worst schedule), the
+       staging model's search, the bench's assertion on the link contract
    * - O2
      - A VL with a BAG of 128 ms and a cap of 257 units gets frames exactly every BAG, with a
        scrubber visit between them. Each visit that sets the stamp to now loses up to 127 ticks

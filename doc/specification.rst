@@ -118,31 +118,71 @@ a byte mask and is marked last.
 Write path and staging rate
 ---------------------------
 
-Each bank grants one line per cycle to one of the links whose request is for that bank. A frame's
-last line, and a line that a link asks for in the cycle after its previous grant, go first. Among
-those, and otherwise among all requests, the bank takes the next link after its last winner. The
-overflow descriptor line (see the descriptor queue below) takes bank 1 only in a cycle in which no
-link asks for bank 1, so it never delays a frame's line.
+Each bank grants one line per cycle to one of the links whose request is for that bank. A request
+goes first while its link has another line ready behind it: a word parked in the side register, a
+last line waiting to be flushed, or a full line of the open mPacket's class held in its fill line,
+which the next word of that class moves. Among those, and otherwise among all requests, the bank
+takes the next link after its last winner. The overflow descriptor line (see the descriptor queue
+below) takes bank 1 only in a cycle in which no link asks for bank 1, so it never delays a frame's
+line.
 
-A link completes a line at most every 8 cycles, because it needs 4 words and a word comes at most
-every other cycle. A completed line stays in its fill line until the next byte of its class or the
-frame's end arrives, and only then moves to the request register. If the register is still busy,
-the completed line stays where it is and the bytes of the new word wait in a side register. The
-frame is lost only if a further word of that class arrives before the register is granted. So a
-line must be granted within 10 cycles of its request, which is the 8-cycle refill plus the 2 cycles
-that the side register adds. The last line of a frame is flushed when the register is free and must
-have left the fill line before the next frame of that class starts, which is at least 8 idle cycles
-after the ``eop`` at the port.
+A completed line stays in its fill line until the next byte of its class or the frame's end
+arrives, and only then moves to the request register, which both classes of a link share. If the
+register is still busy, the completed line stays where it is and the bytes of the new word wait in
+the side register. A further word that needs the register before it is granted overruns, and the
+frame is dropped and counted as a staging overrun (counter code 9), so no line is overwritten. The
+last line of a frame is flushed when the register is free and must have left the fill line before
+the next frame of that class starts.
 
-With plain round-robin, each other link is served at most once ahead of a waiting line, so the wait
-is at most 7 cycles, within the 10-cycle allowance. The priority for last and backlogged lines breaks
-that bound. One link can send two requests to the same bank within 15 cycles (data lines 0 and 1 of
-a frame are both on bank 0, and an express frame's last line and the resumed preemptable frame's
-next line can share a bank), so a line that is neither last nor backlogged can be passed twice by
-each of the seven other links and wait up to 14 cycles by this count. The count does not show that
-the link contract allows such a wait, and no testbench run has lost a frame to a staging overrun. If a line does wait
-longer than its allowance, the frame is dropped and counted as a staging overrun (counter code 9),
-and no line is overwritten.
+The time that a line may wait is therefore set by the words behind it, not by a fixed count. In
+the middle of a frame a link completes a line at most every 8 cycles, and with the side register a
+line may wait 9 cycles after its first cycle of request (10 cycles of request in all). Lines come
+closer together at the end of an express frame. The FCS word reaches staging one cycle after the
+``eop`` word, so the line that it moves can follow the one before by 7 cycles, the last line
+follows straight behind, and a preempted frame resumed 8 idle cycles after the ``eop`` moves its
+held line with its first word. The express frame's last data line, the line moved by the FCS word
+and its last line must then all be granted before the second word of the resumed fragment, 20
+cycles after the first of them is requested. Three waits of 7 cycles do not fit, so the 7-cycle
+bound of plain round-robin is not enough, and neither was the earlier order, which served last
+lines and lines asked for right after their link's previous grant first.
+
+The bound was found with the staging model, which runs the receivers' word timing, the staging
+control and both bank arbiters cycle by cycle as the RTL does, and ``make model`` runs its search.
+The search covers a lock-step family of schedules: one link (7 or 3) sends the first fragment of a
+preemptable frame (ending with a full line or 13 to 15 bytes into one), an express frame of 68 or
+84 bytes and the rest of the preempted frame at the earliest, and the seven other links each send
+one express or preemptable frame of 64 to 100 bytes, all starting in the same cycle, at each of 60
+starting cycles. That is 71,040 schedules, with words every other cycle and 8 idle cycles between
+mPackets.
+
+.. list-table:: Staging search, lock-step family
+   :header-rows: 1
+
+   * - grant order
+     - worst wait, bank 0
+     - worst wait, bank 1
+     - schedules that lose a line
+   * - last and just-granted lines first
+     - 7 cycles
+     - 9 cycles
+     - 128
+   * - lines with another line ready behind them first
+     - 7 cycles
+     - 7 cycles
+     - 0
+
+The worst schedule for the earlier order is the testbench's staging run (``test=staging``): link 7
+resumes its preempted frame after a 68-byte express frame while the seven other links end 65-byte
+express frames together, and a line of link 7 waits behind their last lines on bank 1 until the
+resumed fragment's second word overruns. On the current design the run delivers every frame and
+the overrun counters stay at zero.
+
+The model leaves out data values and CRCs (words carry only byte counts), receiver errors and
+every drop, the tracker (the free list is never empty, no context is dead and nothing is killed),
+the overflow descriptor line, the descriptor queue and the policer. Words within an mPacket come
+at the contract's limit. The search does not cover every schedule that the link contract allows,
+because eight independent links make the joint state space too large to enumerate, so the bound
+of the current order is shown for the lock-step family and by the testbench runs, not proven.
 
 A line whose slot is a multiple of 8 takes the head of the free list as its segment. The tracker
 links it behind the frame's previous segment, or makes it the frame's head for slot 0. The write
@@ -228,7 +268,8 @@ Model checking
 
 The merge reassembly rules and the policer pipeline were model-checked in Murphi before their RTL,
 and ``make model`` runs both models with the reference model's self-test (outside CI, about 2.5
-minutes on two threads).
+minutes on two threads) and the staging search of the write path section (about 4 minutes for each
+grant order on four threads).
 
 The merge model holds one link with both classes, staging, the tracker's open and closing records,
 a free list of three segments with one held back, a queue of depth one with its overflow list, and
@@ -396,7 +437,8 @@ of 16, the accepted depth nearest the planned 37,000 cells, so the planned size 
 synthesized count. The tracker's link table with its three read ports and the 88 error counters
 are most of the difference. At RTL freeze the routed design holds 681,509 um2 of standard cells,
 81,419 um2 of taps and 2,845,385 um2 of macros, 46.3% of a core of 3,530 x 2,209 um, and the die
-is 3,571 x 2,252 um.
+is 3,571 x 2,252 um. The write path's later grant order change
+raises the synthesized count to 59,684 cells with the same registers and clock gates.
 
 Segments. A frame holds at most 12 segments (1,518 bytes in 96 slots), and the 1,519-byte cut
 keeps a jabbering link to that. The free list holds one segment back, so 127 segments can hold

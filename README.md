@@ -73,9 +73,12 @@ Open:
   ([runs/clock-tree-pclk-balance.rst](runs/clock-tree-pclk-balance.rst));
 * the planned trunk on met4 to the core centre is not built; the tree builder's top four levels
   carry the double-width rule from a root beside the pin instead;
-* the staging rate argument: the write path's grant order allows a count of 14 cycles of bank wait
-  against a 10-cycle allowance, which no run has shown and no proof excludes;
-* the synthesized design is 59,230 cells against the planned 37,000 at the smallest accepted
+* the staging rate bound: with lines that have another line ready behind them served first, the
+  staging model loses no line in 71,040 lock-step schedules (the frozen order lost one in 128),
+  but that search is not a proof for every schedule of the link contract
+  ([runs/staging-rate-bound.rst](runs/staging-rate-bound.rst));
+* the synthesized design is 59,230 cells (59,684 after the write path change, not yet laid out)
+  against the planned 37,000 at the smallest accepted
   queue depth; the tracker and the 88 error counters are most of the difference;
 * four mutants survive (3, 7, 18 and 26 of the whole-design draw), which the bench reaches with no
   traffic inside the link contract by its own reasoning, not by proof;
