@@ -9,10 +9,11 @@ detailed_route -output_drc $reports/11_route_drc.rpt -droute_time_limit $::env(R
   {*}$::env(DETAIL_ROUTE_ARGS)
 
 # routing spreads the clk arrivals that the tree stage balanced on estimates, so early branches
-# get buffers ahead of them once more, judged on extracted wires, and only their nets are routed again
+# get buffers ahead of them once more, judged on wires extracted as sign-off does at the slow
+# corner, and only their nets are routed again
 source $::env(FLOW_SCRIPTS)/scan.tcl
 source $::env(FLOW_SCRIPTS)/clock.tcl
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics -ext_model_file $::env(CLOCK_RC)
 write_spef $::env(FLOW_DIR)/11_route_clock.spef
 read_spef $::env(FLOW_DIR)/11_route_clock.spef
 set clock_net [[$block findBTerm clk] getNet]
@@ -47,6 +48,11 @@ foreach net [lsort -unique $touched] {
 global_route -end_incremental
 detailed_route -output_drc $reports/11_route_drc_clock.rpt -droute_time_limit $::env(ROUTE_TIME_LIMIT) -verbose 1 \
   {*}$::env(DETAIL_ROUTE_ARGS)
+
+# port budgets count from the mean arrival of the padded tree
+read_sdc $::env(FLOW_SDC)
+read_sdc $::env(FLOW_SCAN_SDC)
+set_propagated_clock [all_clocks]
 
 # repair on extracted wires, where the router offers it
 if {$::env(ROUTE_REPAIR_HOOK) ne ""} {

@@ -34,6 +34,8 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
 puts "pclk: [remove_tree_buffers pclk] buffers of the tree builder removed"
 puts "pclk tree: [own_tree pclk] buffers and a root"
 
+puts "clk: [collapse_chains clk [expr {$::env(COLLAPSE_REACH) * $dbu}]] single buffers taken out"
+
 # the root buffer moves beside the pin, because the builder leaves it up to 240 um away and
 # the port's weak driver then pays for that wire in delay and in slew (0.33 ns at ss)
 set clock_port [$block findBTerm clk]

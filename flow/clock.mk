@@ -39,3 +39,8 @@ TREE_FANOUT = 16
 BALANCE_ROUNDS = 2
 BALANCE_STEP = 0.25
 BALANCE_BUFFER = sky130_fd_sc_hd__clkbuf_2
+
+# single buffers that the tree builder leaves in chains are taken out where the driver then
+# reaches their loads within this wire. a clkbuf_8 drives 1 mm alone in about 0.5 ns at ss, less
+# than two stages of the chain.
+COLLAPSE_REACH = 1000

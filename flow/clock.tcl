@@ -531,3 +531,66 @@ proc remove_tree_buffers {port} {
   }
   return $removed
 }
+
+# register and macro clock pins among a net's loads
+proc sink_pins {net} {
+  set sinks {}
+  foreach iterm [net_loads $net] {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [regexp {__sdf} [$master getName]]} {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+# the tree builder leaves chains of single buffers where a branch has one sink cluster, stacked
+# in one place or strung along a route in short steps. a buffer that is the only load of another
+# clock buffer is taken out where the driver then reaches the buffer's loads within the given wire.
+# leaf buffers and buffers behind a gate stay, because a driver that took over a leaf's registers
+# from further away would miss the clock slew limit at tt.
+proc collapse_chains {port reach} {
+  set removed 0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach inst [$::block getInsts] {
+      set master [$inst getMaster]
+      if {![regexp {__clkbuf_} [$master getName]]} {
+        continue
+      }
+      set input [[$inst findITerm A] getNet]
+      if {$input eq "NULL" || [clock_port $input] ne $port || [llength [net_loads $input]] != 1} {
+        continue
+      }
+      set driver ""
+      foreach iterm [$input getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || ![regexp {__clkbuf_} [[$driver getMaster] getName]]} {
+        continue
+      }
+      set output [[$inst findITerm X] getNet]
+      if {[llength [sink_pins $output]] > 0} {
+        continue
+      }
+      set from [centre $driver]
+      set far 0
+      foreach load [net_loads $output] {
+        set far [expr {max($far, [distance $from [pin_centre $load]])}]
+      }
+      if {$far > $reach} {
+        continue
+      }
+      if {[$master getWidth] > [[$driver getMaster] getWidth]} {
+        $driver swapMaster $master
+      }
+      bypass $inst $input
+      incr removed
+      set changed 1
+    }
+  }
+  return $removed
+}

@@ -156,3 +156,6 @@ SRAM_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM_MASTER).gd
 VIEW_RC_ss = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 VIEW_RC_tt = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
 VIEW_RC_ff = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+# the routed clk tree is balanced on the slow corner's wires, which the nominal rules read up to
+# 0.5 ns early at the latest register
+CLOCK_RC = $(VIEW_RC_ss)
