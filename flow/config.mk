@@ -119,8 +119,10 @@ HOLD_BUFFER_PERCENT = 8
 # the larger cuts of 0.45, 0.35, 0.1 and 0.1 left a few hundred gcells one or two tracks over around
 # the macro pin drivers, where the router then found room on every earlier routed run. once antenna
 # repair placed repeaters, a met2 cut of 0.15 left one vertical gcell edge one track over, and once
-# the scan_en branches were split, a cut of 0.1 left one such edge in the tracker's area.
-ROUTE_ADJUST_MET1 = 0.20
+# the scan_en branches were split, a cut of 0.1 left one such edge in the tracker's area. once every
+# SRAM input pin was held to 0.25 ns, the repair buffers at the west edge of the A column left two
+# horizontal met1 edges one track over at a cut of 0.2, with free tracks on both.
+ROUTE_ADJUST_MET1 = 0.15
 ROUTE_ADJUST_MET2 = 0.05
 ROUTE_ADJUST_MET3 = 0.0
 ROUTE_ADJUST_MET4 = 0.0

@@ -9,6 +9,10 @@ set scan_apb_clock [at_mean_arrival pclk]
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_input_delay {*}$scan_core_clock 0.0 $core_scan_inputs
+# the chain heads' hold is repaired for an input 0.1 ns before the mean arrival, because the flow's
+# extraction read these port paths up to 0.05 ns better than sign-off does in shift mode at ff
+set_input_delay {*}$scan_core_clock -min -0.1 $core_scan_inputs
 set_output_delay {*}$scan_core_clock 0.0 $core_scan_outputs
 set_input_delay {*}$scan_apb_clock 0.0 [get_ports {scan_in[8]}]
+set_input_delay {*}$scan_apb_clock -min -0.1 [get_ports {scan_in[8]}]
 set_output_delay {*}$scan_apb_clock 0.0 [get_ports {scan_out[8]}]
