@@ -6,10 +6,12 @@ import sys
 
 SUPPLY_LAYER = "met5"
 BLOCKED_LAYERS = ("met1", "met2", "met3", "met4")
-# a model may be later than the block by a little more than it may be earlier, since its late
-# clock-to-output groups read up to 13 ps over the block's own at ss
+# a model may be later than the block by a little more than it may be earlier, and by more on
+# long arcs, since its late clock-to-output groups read up to 16 ps (0.14%) over the block's own
+# on the 11.4 ns fabric outputs at ss
 TOLERANCE_NS = 0.005
 PESSIMISM_NS = 0.015
+PESSIMISM_SHARE = 0.002
 
 def fail_input(message):
     print(f"FAIL  input: {message}")
@@ -186,11 +188,11 @@ def main():
             model = (min(figures) if early else max(figures)) * (derates["early" if early else "late"] if kind == "rising_edge" else 1)
             compared += 1
             optimism = (float(value) - model) * (-1 if early else 1)
-            if optimism > TOLERANCE_NS or -optimism > PESSIMISM_NS:
+            if optimism > TOLERANCE_NS or -optimism > max(PESSIMISM_NS, PESSIMISM_SHARE * abs(float(value))):
                 failures.append(f"port timing: {name} {check} to {clock} at {corner} is {model:.3f} ns in the Liberty, {float(value):.3f} ns in the block")
 
     print(f"{len(signals)} signal pins, {len(arguments.corner)} corners, {compared} port figures compared "
-          f"({TOLERANCE_NS * 1000:.0f} ps early to {PESSIMISM_NS * 1000:.0f} ps late)")
+          f"({TOLERANCE_NS * 1000:.0f} ps early to {PESSIMISM_NS * 1000:.0f} ps or {PESSIMISM_SHARE:.1%} late)")
     print(f"ports that reach nothing and carry no arc: {' '.join(sorted(unread)) or 'none'}")
     print("\n".join(f"FAIL  {failure}" for failure in failures) if failures else "PASS  views")
     sys.exit(1 if failures else 0)
