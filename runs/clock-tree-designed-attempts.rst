@@ -42,7 +42,33 @@ out, its loads moved to the driver, and gates that lost their buffer became sdlc
 out 393 buffers. The early branches came 2.4 ns earlier (3.35 ns), but the latest register did
 not move: its path has no stacked levels, only distance (2.5 mm from the pin) and two gate
 levels. After the balancing pass the tree spanned 5.32 to 5.75 ns, against 5.53 to 5.78 ns
-without the change, with 771 balancing buffers in place of 56. It was not kept.
+without the change, with 771 balancing buffers in place of 56. It was not kept then.
+
+The builder's result moves far with small changes of placement. Once the SRAM input pins were
+held to 0.25 ns (run record SRAM input slew), the same settings built a tree of 7.36 to 7.62 ns at
+placement, path depth 16 to 20, whose latest path ran west from the pin through eight clkbuf_8
+cells of one load each, 200 to 550 um apart::
+
+   clkbuf_1_0_0_clk   1940,  574   0.585 ns   108 fF
+   clkbuf_2_0_0_clk   1871, 1126   1.122 ns   110 fF
+   clkbuf_3_0_0_clk   1695, 1085   1.735 ns    80 fF
+   ...
+   clkbuf_8_0_0_clk    718,  968   3.515 ns    62 fF
+
+Taking out every single buffer whose driver then reaches its loads within a given wire makes the
+tree less sensitive to this. A clkbuf_8 drives 1 mm alone in about 0.5 ns at ss, less than two
+stages of such a chain, so the reach is 1,000 um (800 um gave 6.08 to 6.46 ns):
+
+==============================================  =================  =================
+placement                                       builder alone      chains taken out
+==============================================  =================  =================
+8a6da78 (no reach limit)                        5.53 to 5.78 ns    5.32 to 5.75 ns
+SRAM inputs held to 0.25 ns, RTL of 8a6da78     7.36 to 7.62 ns    5.86 to 6.23 ns
+the same with the write path's new grant order  not built          5.53 to 5.95 ns
+==============================================  =================  =================
+
+The tree stage keeps this step. It adds 600 to 750 clkbuf_2 cells in the balancing pass, where
+the builder's tree needed 56, because the shortened branches arrive early.
 
 Attempt 2: a tree of the flow's own to the plan
 -----------------------------------------------
@@ -96,6 +122,31 @@ spread over it (2.7 ns), then the two gates. The cluster levels are where the pl
 gives 0.89 ns, and they cost three times that at the loads that the cluster's size implies.
 After balancing, the tree would end near the macro branch's 5.84 ns, no earlier than the
 builder's, so it was not kept either.
+
+The pass after routing
+----------------------
+
+In release-second the tree was balanced at placement to 0.25 ns, but after routing the earliest
+sinks (SRAM clock pins at 5.53 ns, the read path's head registers at 5.57 ns) sat 0.69 ns before
+the latest. The detailed routing stage now extracts the routed wires, pads each ``clk`` branch
+whose sinks all arrive at least 0.25 ns before the latest sink with clkbuf_2 cells, and routes
+again only the nets that this touches, before timing repair. On the routed layout of 8a6da78 it
+placed 236 buffers:
+
+===============================================  ===================  ====================
+figure                                           release-second       with the pass
+===============================================  ===================  ====================
+clk spread at ss, flow extraction                0.77 ns              0.45 ns
+clk latest / spread at ss, own clock check       6.22 / 0.69 ns       6.25 / 0.49 ns
+clk latest / spread at tt, own clock check       3.39 / 0.35 ns       3.47 / 0.36 ns
+clk latest / spread at ff, own clock check       2.19 / 0.21 ns       2.26 / 0.23 ns
+setup / hold, partial sign-off run               +0.386 / +0.100 ns   +0.285 / +0.074 ns
+router DRC after the pass                        0                    0
+===============================================  ===================  ====================
+
+The own clock check figures with the pass come from a partial sign-off run (``--only
+parasitics,slack,clocks``) of that layout. The skew limit is met at every corner, and the
+insertion delay at ss stays where the attempts above leave it.
 
 What limits the tree
 --------------------
