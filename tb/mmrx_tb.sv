@@ -203,7 +203,8 @@ module mmrx_tb;
     end
   end
 
-  // link contract
+  // link contract, off only in the steps that break it on purpose
+  bit contract_check = 1'b1;
   bit gap_open [8];
   int gap_count [8];
   bit [7:0] valid_last = '0;
@@ -217,10 +218,10 @@ module mmrx_tb;
 
   always @(posedge clk) begin
     for (int l = 0; l < 8; l++) begin
-      if (rx_valid[l] && valid_last[l]) begin
+      if (contract_check && rx_valid[l] && valid_last[l]) begin
         fail($sformatf("link %0d contract: words in consecutive cycles", l));
       end
-      if (rx_valid[l] && rx_sop[l] && gap_open[l] && gap_count[l] < 8) begin
+      if (contract_check && rx_valid[l] && rx_sop[l] && gap_open[l] && gap_count[l] < 8) begin
         fail($sformatf("link %0d contract: sop %0d idle cycles after eop", l, gap_count[l]));
       end
       if (rx_valid[l]) begin
@@ -1361,7 +1362,89 @@ module mmrx_tb;
       end
     end
     go_links();
+    wait_links_empty();
+    wait_delivered(20000);
+    errors_beyond_contract();
     finish_run();
+  endtask
+
+  // VLs for each link that no other step uses, each with credit for 15 frames
+  int spare_vl [8][5];
+
+  task automatic program_spare_vls();
+    int vl = 511;
+    for (int l = 0; l < 8; l++) begin
+      for (int k = 0; k < 5; k++) begin
+        while (pool.uses.exists(vl)) begin
+          vl--;
+        end
+        spare_vl[l][k] = vl;
+        pool.uses[vl] = 15;
+        table_write(vl, table_entry(1'b1, 0, 1518, 4095));
+      end
+    end
+  endtask
+
+  // Words in consecutive cycles break the link contract, but the outcome is still defined: a sop
+  // inside an open mPacket drops the open frame as an rx error and starts the new one, and a line
+  // that misses its bank drops its frame as a staging overrun.
+  task automatic errors_beyond_contract();
+    int first;
+    int lost [16];
+    contract_check = 1'b0;
+    program_spare_vls();
+
+    // the new frame's start event waits behind the drop, so it meets the frame's first word in staging
+    step_name = "sop inside an open mPacket, words in consecutive cycles";
+    for (int l = 0; l < 8; l++) begin
+      for (int express = 1; express >= 0; express--) begin
+        Frame f = make_frame(l, 1'(express), 120, NEVER, spare_vl[l][0]);
+        links[l].burst = 1'b1;
+        push_mpacket(l, express ? SMD_E : links[l].next_smd_s(), 8'h00, f.data, -1, -1, 1'b1);
+        add_count(l, CNT_RXERR);
+        send_frame(make_frame(l, 1'(express), 100 + 4 * l + express, MUST, spare_vl[l][0]));
+        links[l].burst = 1'b0;
+        wait_links_empty();
+      end
+    end
+    wait_delivered(5000);
+
+    // each round a burst on every link in lock step, then a frame of the same class at the
+    // contract's pace, which must pass whatever the burst left behind in its context
+    step_name = "staging overruns, every link in lock step with words in consecutive cycles";
+    may_codes[CNT_OVERRUN] = 1'b1;
+    first = frames.size();
+    align_links();
+    for (int r = 0; r < 16; r++) begin
+      for (int l = 0; l < 8; l++) begin
+        bit express = 1'((r + l) % 2);
+        links[l].burst = 1'b1;
+        send_frame(make_frame(l, express, 160 + 32 * r, MAY, spare_vl[l][1 + r / 8]));
+        links[l].burst = 1'b0;
+        push_idle(l, 40);
+        send_frame(make_frame(l, express, 80 + 4 * r, MUST, spare_vl[l][3 + r / 8]));
+        push_idle(l, 40);
+      end
+    end
+    wait_links_empty();
+    wait_delivered(5000);
+    contract_check = 1'b1;
+
+    // every context must have lost a frame, or the step did not reach the overrun
+    for (int c = 0; c < 16; c++) begin
+      lost[c] = 0;
+    end
+    for (int i = first; i < frames.size(); i++) begin
+      if (!frames[i].delivered) begin
+        lost[frames[i].link * 2 + int'(frames[i].express)]++;
+      end
+    end
+    $display("frames lost to staging overruns, by context: %p", lost);
+    for (int c = 0; c < 16; c++) begin
+      if (lost[c] == 0) begin
+        fail($sformatf("no staging overrun on link %0d, %s", c / 2, c[0] ? "express" : "preemptable"));
+      end
+    end
   endtask
 
   // buffer exhaustion (review E2) and abandoned frames (review C2)

@@ -145,6 +145,7 @@ package mmrx_tb_pkg;
     int index;
     slot_t q[$];
     bit fast;
+    bit burst;
     int word_phase;
     int gap_phase;
     int number;
@@ -152,6 +153,7 @@ package mmrx_tb_pkg;
     function new(int index);
       this.index = index;
       fast = 1'b0;
+      burst = 1'b0;
       word_phase = 0;
       gap_phase = 0;
       number = 0;
@@ -171,7 +173,11 @@ package mmrx_tb_pkg;
       end
     endfunction
 
+    // burst breaks the link contract on purpose: words in consecutive cycles
     function int word_gap();
+      if (burst) begin
+        return 0;
+      end
       if (fast) begin
         return 1;
       end
