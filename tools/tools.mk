@@ -66,6 +66,43 @@ equiv-mutant: $(SYNTH_NETLIST)
 	  status=$$?; tail -3 eqcheck.out; \
 	  [ $$status -eq 1 ] || { echo "equivalence on the changed netlist exited $$status, expected 1"; exit 1; }
 
+# Surviving mutants of the sign-off draw, each unit against its RTL as written: mutants 7 and 93
+# with the express contexts' abandon code taken out by the wrapper (the property run shows that
+# no input gives it), and staging with the word count cleared while word_valid is low, one half of
+# the case for mutant 3. The last two jobs must end in a difference.
+MUTANT_DIR = build/proofs
+MUTANT_SYNTH_FLAGS = --dont-use 'sky130_fd_sc_hd__sdf*' --dont-use 'sky130_fd_sc_hd__clkbuf_*' \
+  --dont-use 'sky130_fd_sc_hd__clkinv_*' --dont-use 'sky130_fd_sc_hd__decap_*' --dont-use 'sky130_fd_sc_hd__diode_*' \
+  --same-polarity --no-loops --registers keep --threads $(SYNTH_THREADS)
+REGS_UNIT = rtl/mmrx_pkg.sv rtl/mmrx_clock_gate.sv rtl/mmrx_regs.sv tests/cases/mutant_regs_express.sv
+STAGE_UNIT = rtl/mmrx_pkg.sv rtl/mmrx_clock_gate.sv rtl/mmrx_stage.sv tests/cases/mutant_stage_word.sv
+
+# $(1) job folder, $(2) top, $(3) files, $(4) reference parameter, $(5) netlist parameter,
+# $(6) patch of the netlist's RTL or nothing, $(7) expected exit status
+define unit_equiv
+	rm -rf $(1) && mkdir -p $(1)/in $(1)/rtl
+	cp rtl/*.sv $(1)/rtl/
+	$(if $(6),patch -s -d $(1) -p1 < $(6))
+	cp $(KIT_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(1)/in/cells.lib
+	gatesyn ref --top $(2) -G $(4) --lib $(1)/in/cells.lib -o $(1)/in/ref.v $(3) \
+	  > $(1)/ref.log 2>&1 || { tail -3 $(1)/ref.log; exit 1; }
+	gatesyn --top $(2) -G $(5) --lib $(1)/in/cells.lib $(MUTANT_SYNTH_FLAGS) --stages $(1)/in/stages -o $(1)/in/net.v \
+	  $(patsubst rtl/%,$(1)/rtl/%,$(3)) > $(1)/synth.log 2>&1 || { tail -3 $(1)/synth.log; exit 1; }
+	sed 's/mmrx_regs_express/$(2)/' tools/equiv_mutant.yaml > $(1)/job.yaml
+	cd "$$(realpath $(1))" && eqcheck --config job.yaml > eqcheck.out 2>&1; \
+	  status=$$?; tail -1 eqcheck.out; \
+	  [ $$status -eq $(7) ] || { echo "$(1): equivalence exited $$status, expected $(7)"; exit 1; }
+endef
+
+.PHONY: equiv-survivors
+
+equiv-survivors: $(KIT_DIR)/cells.txt
+	$(call unit_equiv,$(MUTANT_DIR)/mutant_7,mmrx_regs_express,$(REGS_UNIT),LIMIT=1,LIMIT=1,tests/cases/mutant_7.patch,0)
+	$(call unit_equiv,$(MUTANT_DIR)/mutant_93,mmrx_regs_express,$(REGS_UNIT),LIMIT=1,LIMIT=1,tests/cases/mutant_93.patch,0)
+	$(call unit_equiv,$(MUTANT_DIR)/stage_word,mmrx_stage_word,$(STAGE_UNIT),MASK=0,MASK=1,,0)
+	$(call unit_equiv,$(MUTANT_DIR)/mutant_7_free,mmrx_regs_express,$(REGS_UNIT),LIMIT=0,LIMIT=0,tests/cases/mutant_7.patch,1)
+	$(call unit_equiv,$(MUTANT_DIR)/stage_word_bad,mmrx_stage_word,$(STAGE_UNIT),MASK=0,MASK=2,,1)
+
 # equivalence of the placed netlist with scan, in functional mode
 LAYOUT_NETLIST ?=
 LAYOUT_EQUIV_DIR = $(SYNTH_DIR)/equiv_layout
