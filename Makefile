@@ -5,6 +5,7 @@
 # make place      floorplan, grid, scan and placement to build/flow
 # make signoff    the whole sign-off run and the project's own checks
 # make views      hand-off views of the routed design, read back by views-check
+# make mutant-proofs   proofs for the surviving mutants
 # make ci         what CI runs on every landing
 
 SHELL := /bin/bash
@@ -16,7 +17,7 @@ SIGNOFF_CONFIG := signoff/mmrx.toml
 
 export THREADS
 
-.PHONY: all bench mutants coverage signoff ci ci-function ci-flow clean
+.PHONY: all bench mutants mutant-proofs coverage signoff ci ci-function ci-flow clean
 
 all: place
 
@@ -36,6 +37,23 @@ coverage:
 
 clean:
 	rm -rf $(BUILD)/*
+
+# Surviving mutants that no input reaches: unit equivalence (tools/tools.mk), then the property
+# checker on the receiver and the tracker. Each run must end as listed: PASS where it proves,
+# FAIL on its bad case.
+PROOF_DIR := $(BUILD)/proofs
+PROOF_RUNS := rx_express:PASS tracker_express:PASS rx_express_bad:FAIL tracker_free:FAIL
+
+mutant-proofs: equiv-survivors
+	@mkdir -p $(PROOF_DIR)
+	@for run in $(PROOF_RUNS); do \
+	  task=$${run%%:*}; want=$${run##*:}; \
+	  (cd tests/cases && timeout 1800 sby -f -d $(ROOT)/$(PROOF_DIR)/sby_$$task mutant_survivors.sby $$task) \
+	    > $(PROOF_DIR)/sby_$$task.log 2>&1; \
+	  result=$$(grep -o 'DONE ([A-Z]*' $(PROOF_DIR)/sby_$$task.log | tail -1 | cut -c7-); \
+	  echo "$$task: $${result:-no result} (expected $$want)"; \
+	  [ "$$result" = "$$want" ] || exit 1; \
+	done
 
 # every landing: bench through the sign-off command, then the flow through placement
 ci: tools-check ci-function ci-flow
