@@ -1,0 +1,128 @@
+Surviving mutants
+=================
+
+The sign-off command's mutant check draws 30 mutants over the whole design and 20 in control
+logic. On commit d2ef01c, ``signoff run signoff/mmrx.toml --only mutants --out
+build/signoff/mutants-before -j 4`` left mutants 3, 7, 18 and 26 of the whole-design draw and 93
+of the control draw alive, the same five as the run release-second. The command's own proof of
+each had given no answer. Two of them are now caught by the bench, two are proved to change no
+output, and one stays open.
+
+=======  ===========================================================  =====================================
+mutant   change                                                       result
+=======  ===========================================================  =====================================
+3        ``g_link[2].u_rx.in_eop`` is never reset                     survives, not proved (see below)
+7        ``u_regs.cnt_valid[1]`` stuck at 1 in the express hit of     survives, proved to change no output
+         link 0, code 8
+18       start offset 4 in place of 0 in ``g_link[2].u_stage``        caught by ``test=errors``
+26       overrun class inverted in ``u_tracker.g_context[6]``         caught by ``test=errors``
+93       express hit inverted in the counter load of link 7, code 8   survives, proved to change no output
+=======  ===========================================================  =====================================
+
+Tests beyond the link contract
+------------------------------
+
+Mutants 18 and 26 need words in consecutive cycles, which the link contract excludes but whose
+outcome the interface still defines. The errors run now ends with two such steps.
+
+In the first, every link and class sends an mPacket that stays open and then, in the next cycle, a
+new mPacket of the same class with its words in consecutive cycles. The drop of the open frame is
+queued ahead of the new frame's start event, so the start reaches staging in the same cycle as the
+new frame's first word, which under mutant 18 lands at byte 4 of the line. The open frame must be
+counted as an rx error and the new one delivered intact. Within the contract the first word comes
+two cycles after the start at the earliest, so the bench reached this mutant with no traffic
+inside the contract.
+
+In the second, all eight links send bursts in lock step for 16 rounds, so that lines wait for a
+bank and the next line finds the side register full. The burst frames may be lost, but only as
+staging overruns (code 9), and each is followed by a frame of the same class at the contract's
+pace that must pass. Under mutant 26 the overrun of link 3's preemptable frame never reaches its
+context, the frame waits in its closing record for a last line that staging has dropped, and the
+next frame of that context is dropped as an overrun. The step fails unless every context lost at
+least one frame::
+
+  frames lost to staging overruns, by context: '{'h3, 'h4, 'h2, 'h2, 'h5, 'h2, 'h2, 'h6, 'h5, 'h4, 'h6, 'h6, 'h3, 'h6, 'h6, 'h2}
+
+On the mutated design of the sign-off draw, built with the new bench, the run gave::
+
+  mutant 18: BENCH FAIL unknown frame delivered (descriptor 01ee286d) (test errors, step sop inside an open mPacket, words in consecutive cycles, ...)
+  mutant 26: BENCH FAIL frame 1249 (link 3, preemptable, 84 bytes, ...) lost or overtaken by frame 1280 (test errors, step staging overruns, ...)
+
+The errors run takes 2.6 s in the bench check (2.5 s before). The losses per context were the
+same for Verilator seeds 2 to 9, all with at least two.
+
+Proofs for mutants 7 and 93
+---------------------------
+
+Both mutants act only on code 8 (abandoned) of an express context. Only a suspended preemptable
+frame is abandoned, so no input gives an express context that code. ``make mutant-proofs`` shows
+this in three steps, each of which is also run on a bad case that must fail:
+
+=====================================================  ==============================  ===========
+claim                                                  run                             result
+=====================================================  ==============================  ===========
+no receiver event with the express flag carries        property checker, IC3, task     PASS
+code 8, for any link input and reset                   ``rx_express``                  (6 min)
+the same claim for code 3, which is false              task ``rx_express_bad``         FAIL
+given that, no express context of the tracker ever     task ``tracker_express``        PASS (7 s)
+reports code 8 to the counters
+the same without the input rule                        task ``tracker_free``           FAIL
+the counter unit with mutant 7, and with mutant 93,    equivalence, job                EQUIVALENT
+equals the unit as written when express code 8 is      ``build/proofs/mutant_7``,      (exit 0)
+taken out of its inputs                                ``mutant_93``
+the same for mutant 7 with the limit off               ``mutant_7_free``               NOT-EQUIVALENT
+                                                                                       (exit 1)
+=====================================================  ==============================  ===========
+
+The property runs use SymbiYosys with ABC's IC3 engine, since the equivalence checker does not
+prove properties, with a latch model of the clock gate (``tests/cases/formal_clock_gate.sv``), a
+clock that toggles at every step and the reset applied at the start. The proofs are unbounded.
+The design's own assertions are not read in these runs. The equivalence runs hold ``scan_en`` at
+0, as the mutant check does. Mutants 7 and 93 stay listed as survivors with these proofs.
+
+Mutant 3
+--------
+
+The register ``in_eop`` loads on the same edge as ``in_valid`` whenever a word is accepted, and
+every reader of it is gated by ``in_valid`` or by ``word_valid``, so its value while the reset is
+low should never be seen. Only half of this is proved. The equivalence job
+``build/proofs/stage_word`` shows that staging is unchanged when the word count is cleared while
+``word_valid`` is low (exit 0, and exit 1 when it is cleared while ``word_valid`` is high). The
+receiver half is not proved:
+
+* the equivalence checker on the receiver and staging of one link, original against mutant, with
+  ``scan_en`` at 0 and the reset named, ended with exit 2 (budget-exhausted, 2,639 compare points
+  not decided) after 400 s, and with ``scan_en`` free found a difference that needs shift mode;
+* IC3 on a miter of the two links had no answer after 20 minutes;
+* ABC's signal correspondence and ``dprove`` left the miter undecided after 110 s, because the
+  relation that is needed (equal ``in_eop`` whenever ``in_valid`` is high) is not a plain
+  equality of two registers;
+* a bounded run of the receiver miter reached 3 clock cycles in 25 minutes, a depth at which a
+  known-bad variant (``in_valid`` loaded from ``rx_valid``) was not found either, so it gives no
+  useful bound.
+
+These runs were made from files under ``build/proofs`` that are not kept in the repository.
+Mutant 3 stays a survivor, unproved, with the reasoning above.
+
+Result
+------
+
+==========================  ======================  ======================
+run                         whole design            control logic
+==========================  ======================  ======================
+before, d2ef01c             26 of 30 (86.7%)        19 of 20 (95%)
+after, 550fe08              28 of 30 (93.3%)        19 of 20 (95%)
+==========================  ======================  ======================
+
+The figures after come from ``signoff run signoff/mmrx.toml --only mutants --out
+build/signoff/mutants -j 4`` on the bench of 550fe08, which still lists mutants 3, 7 and 93. With
+``--only lock,design,bench`` (folder ``build/signoff/bench``) all twelve runs pass in 24 s, and
+``--only coverage`` (folder ``build/signoff/coverage``) gives 98.84% of lines and 97.70% of
+branches, against 98.36% and 97.31% in release-second. Gate-level runs of the new steps were not
+made.
+
+A weakness found by reasoning and not tested: if an express mPacket is open while a preemptable
+frame is suspended, a new SMD-S queues two drops ahead of its start event, and with words in
+consecutive cycles the new frame's first word reaches staging before the start and is discarded.
+By this reasoning the frame would then be stored without its first four bytes. This is outside the link contract,
+and the interface gives no outcome for it.

@@ -28,7 +28,7 @@ signs off is the machine's `signoff` command, and only its verdict SIGNOFF PASS 
 | latency, last link word to descriptor | at most 11 cycles | 9 cycles | release-second, `test=latency` |
 | fabric lines per cycle, saturation | at least 0.80 | 0.982 | release-second, `test=saturate` |
 | line and branch coverage | 90% | 98.36% and 97.31% | release-second |
-| mutants, all modules / control logic | 85% / 70% | 26 of 30 / 19 of 20 | release-second |
+| mutants, all modules / control logic | 85% / 70% | 28 of 30 / 19 of 20 | `--only mutants` on 550fe08 ([runs/mutant-survivors.rst](runs/mutant-survivors.rst)) |
 | cells after synthesis, `DQ_DEPTH` 16 | about 37,000 planned | 59,230 (11,739 registers, 624 clock gates) | release-second |
 | setup, worst mode and corner | 0 ns | +0.386 ns (into an SRAM pin, an estimate on the typical-only SRAM view) | release-second |
 | hold, worst mode and corner | 0 ns | +0.100 ns | release-second |
@@ -80,8 +80,9 @@ Open:
 * the synthesized design is 59,230 cells (59,684 after the write path change, not yet laid out)
   against the planned 37,000 at the smallest accepted
   queue depth; the tracker and the 88 error counters are most of the difference;
-* four mutants survive (3, 7, 18 and 26 of the whole-design draw), which the bench reaches with no
-  traffic inside the link contract by its own reasoning, not by proof;
+* three mutants survive: 7 and 93 are proved to change no output (`make mutant-proofs`), and 3
+  (the receiver's `in_eop` without reset) is unproved, because the equivalence and property runs
+  gave no answer ([runs/mutant-survivors.rst](runs/mutant-survivors.rst));
 * the antenna ECO stage has nothing to mend in a whole run, because the router cures antennas
   itself; on a trial layout with that cure off it mended 1,138 pins with 2,957 diodes in three
   rounds, and the sign-off antenna check passed
@@ -132,6 +133,9 @@ check's negative test, synthesis, the layout flow through placement, equivalence
 netlist with the RTL, the floorplan and scan checks with their negative tests, the early sign-off
 of the placed design, the bad inputs of every own check, the four-state reset check and the scan
 shift of the placed netlist. CI runs the same command on a clean checkout (`.ci/run`).
+
+`make mutant-proofs` runs the proofs that the surviving mutants 7 and 93 change no output
+(equivalence of units and the property checker SymbiYosys, about 7 minutes).
 
 `make signoff` builds the GDS and runs the whole sign-off and the own checks (about an hour).
 `make views` writes the hand-off views of the routed design (GDS, LEF, Liberty for ss, tt and ff,
