@@ -1410,14 +1410,15 @@ module mmrx_tb;
     wait_delivered(5000);
 
     // each round a burst on every link in lock step, then a frame of the same class at the
-    // contract's pace, which must pass whatever the burst left behind in its context
+    // contract's pace, which must pass whatever the burst left behind in its context. a class
+    // keeps its link for two rounds, since which lines miss their bank follows the round's parity.
     step_name = "staging overruns, every link in lock step with words in consecutive cycles";
     may_codes[CNT_OVERRUN] = 1'b1;
     first = frames.size();
     align_links();
     for (int r = 0; r < 16; r++) begin
       for (int l = 0; l < 8; l++) begin
-        bit express = 1'((r + l) % 2);
+        bit express = 1'((r / 2 + l) % 2);
         links[l].burst = 1'b1;
         send_frame(make_frame(l, express, 160 + 32 * r, MAY, spare_vl[l][1 + r / 8]));
         links[l].burst = 1'b0;
