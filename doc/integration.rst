@@ -7,10 +7,11 @@ its signal pins on three edges, its supply pins on met5 and its own clock trees 
 from the routed database of that build. Its function, ports and registers are given in the mmrx
 interface, and its sizes and floorplan in the mmrx specification.
 
-Measured figures below come from the whole sign-off run release-second on commit 8a6da78 (its run
-record and ``runs/signoff.csv``), unless a row names another run. The port timing comes from the
-views run, ``make views`` on the routed design of the current flow, whose final DEF and netlist
-are those of 8a6da78. Each figure stands once, in the tables of this page.
+Measured figures below come from the whole sign-off run of release 1.0 on commit 0f81290 (its run
+record and ``runs/signoff.csv``), unless a row names another run. The port timing table comes from
+the first views run (run record Hand-off views and their check), on the routed design of 8a6da78,
+and has not been renewed for release 1.0, whose views passed the same check. Each figure stands
+once, in the tables of this page.
 
 Views
 -----
@@ -59,7 +60,7 @@ Outline and placement
    * - item
      - value
    * - outline (LEF ``SIZE``)
-     - 3,570.98 x 2,252.16 um
+     - 3,573.74 x 2,252.16 um
    * - core inside the outline
      - 20 um margin on every side
    * - signal pins
@@ -110,7 +111,7 @@ the full width of the block, which the chip grid extends and feeds. The SRAMs' `
      - y = 49.36 + 55.2 k um, k = 0 to 39
    * - ``VGND`` strap centres
      - y = 76.96 + 55.2 k um, k = 0 to 39
-   * - block's own static drop, each rail (release-second)
+   * - block's own static drop, each rail (release 1.0)
      - 0.083%
    * - left for the chip grid, each rail
      - 2.917% of the 3% limit
@@ -126,7 +127,7 @@ Clocks
 
 Each clock has one pin on the south edge and a tree of the block's own. The latest arrival is the
 insertion delay from the pin to the latest sink, and the skew is the spread of arrivals over the
-registers, SRAM clock pins included, from the own clock check of release-second.
+registers, SRAM clock pins included, from the own clock check of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -139,43 +140,44 @@ registers, SRAM clock pins included, from the own clock check of release-second.
      - skew
      - mean at port registers
    * - ``clk``
-     - 1,785.49, 1.0
+     - 1,786.87, 1.0
      - ss
-     - 6.22 ns
-     - 0.69 ns
-     - 5.625 ns
+     - 6.94 ns
+     - 0.67 ns
+     - 6.271 ns
    * -
      -
      - tt
-     - 3.39 ns
-     - 0.35 ns
+     - 3.74 ns
+     - 0.37 ns
      -
    * -
      -
      - ff
-     - 2.19 ns
-     - 0.21 ns
+     - 2.41 ns
+     - 0.23 ns
      -
    * - ``pclk``
-     - 1,805.27, 1.0
+     - 1,806.65, 1.0
      - ss
-     - 3.14 ns
-     - 0.55 ns
-     - 2.765 ns
+     - 2.22 ns
+     - 0.17 ns
+     - 2.061 ns
    * -
      -
      - tt
-     - 1.68 ns
-     - 0.27 ns
+     - 1.19 ns
+     - 0.08 ns
      -
    * -
      -
      - ff
-     - 1.08 ns
-     - 0.16 ns
+     - 0.77 ns
+     - 0.05 ns
      -
 
-The ``clk`` tree misses the 3.5 ns insertion and 0.6 ns skew limits at ss, which stays open. The
+The ``clk`` tree misses the 3.5 ns insertion limit at ss and tt and the 0.6 ns skew limit at ss,
+which stays open. The
 three blocks are identical, so the chip balances them by giving their ``clk`` pins equal arrival.
 The MACs and the fabric see the block at its registers, not at its pin, so their clocks must be
 balanced to the pin arrival plus the mean arrival at the port registers above. The Liberty views
@@ -292,7 +294,7 @@ Every flop is a scan flop in one of nine chains, and no chain crosses a clock do
 
    * - chains
      - clock
-     - length (release-second)
+     - length (release 1.0)
      - ports
    * - 0 to 7
      - ``clk``
@@ -330,7 +332,8 @@ therefore an estimate. None of the port paths passes through an SRAM.
 
 The views check compares 3,306 port figures of the three Liberty views with the block's own
 timing. The models' late clock-to-output groups read later than the block, by up to 13 ps at ss,
-7 ps at tt and 3 ps at ff, and all other figures agree within 2.4 ps. The view writer leaves out path exceptions that end at a
+7 ps at tt and 3 ps at ff in the first views run and by up to 16 ps at ss in release 1.0, and all
+other figures agree within 2.4 ps in the first views run. The view writer leaves out path exceptions that end at a
 port, which touches only ``scan_out``. No chip-level run has used these views, the abstract has
 not been placed in a chip floorplan, and the LEF was not checked against the GDS by DRC or LVS at
 chip level.

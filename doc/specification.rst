@@ -552,12 +552,14 @@ typical-only macro view and are estimates.
 
 Clock trees as built. The ``clk`` tree is built by the tree builder through the unit and leaf
 gates, after every gate whose registers span more than 1,000 um gets a copy for each local group.
-Its root buffer stands beside the pin, its top four levels carry double width and spacing, and
+The builder leaves chains of single buffers where a branch has one sink cluster, and each buffer
+of such a chain is taken out where its driver then reaches the buffer's loads within 1,000 um
+(leaf buffers and buffers behind gates stay). Its root buffer stands beside the pin, its top four levels carry double width and spacing, and
 each macro clock pin hangs on a branch of clkbuf_8 cells padded towards the registers' mean
 arrival. The ``pclk`` tree is the flow's own: sdlclkp_4 gates, each copied so that it drives at
 most 12 loads within 250 um, buffer stages for registers behind fewer gates, and levels split
 from the top down with a root buffer at the pin. A last pass at placement pads early branches of
 both trees with clkbuf_2 cells in steps of 0.25 ns, and the pass after routing does the same for
-``clk``. The latest ``clk`` register sits thirteen to fifteen stages from the pin, because the
-builder stacks levels of single buffers where a branch's sinks lie close together and puts a
-buffer behind most gate copies.
+``clk`` on wires extracted with the slow corner's rules. The builder's result moves by more than a
+nanosecond with small changes of placement, and the trees that it builds here miss the budget
+above at ss by about 3.5 ns.

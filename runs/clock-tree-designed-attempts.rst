@@ -45,7 +45,7 @@ levels. After the balancing pass the tree spanned 5.32 to 5.75 ns, against 5.53 
 without the change, with 771 balancing buffers in place of 56. It was not kept then.
 
 The builder's result moves far with small changes of placement. Once the SRAM input pins were
-held to 0.25 ns (run record SRAM input slew), the same settings built a tree of 7.36 to 7.62 ns at
+held to 0.25 ns (run record SRAM input pin slew limit), the same settings built a tree of 7.36 to 7.62 ns at
 placement, path depth 16 to 20, whose latest path ran west from the pin through eight clkbuf_8
 cells of one load each, 200 to 550 um apart::
 
@@ -145,8 +145,10 @@ router DRC after the pass                        0                    0
 ===============================================  ===================  ====================
 
 The own clock check figures with the pass come from a partial sign-off run (``--only
-parasitics,slack,clocks``) of that layout. The skew limit is met at every corner, and the
-insertion delay at ss stays where the attempts above leave it.
+parasitics,slack,clocks``) of that layout, where the skew limit was met at every corner. On the
+layouts that followed, the nominal rules read the latest sink up to 0.5 ns earlier than sign-off,
+so the pass now extracts with the slow corner's rules, which still read it 0.19 ns early. In
+release 1.0 it placed 384 buffers and left a spread of 0.67 ns at ss, over the limit.
 
 What limits the tree
 --------------------
@@ -154,5 +156,8 @@ What limits the tree
 All three attempts end between 5.7 and 5.8 ns at placement, against 5.78 ns for the builder.
 The path from the pin to a west register crosses 2.2 to 3.4 mm and then fans out over a cluster
 of 1.1 x 1.3 mm through two gate levels, and at ss no split of that into stages costs less than
-about 4.6 ns before routing. The builder is kept, and the limit stays in the pending list with
-the figure of the whole run.
+about 4.6 ns before routing. The builder is kept, with its chains taken out, and the limit stays
+in the pending list with the figure of the whole run. In release 1.0 the tree spans 5.55 to
+5.99 ns at placement and routing adds 0.95 ns, twice what it added in release-second, since the
+chains taken out leave clkbuf_8 cells that drive up to 1,000 um, which the placement estimate
+prices low. Sign-off measured 6.94 ns at ss and 3.74 ns at tt (run record Release 1.0).

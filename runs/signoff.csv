@@ -5,16 +5,16 @@ mmrx,bench_idle_start_ns,25158
 mmrx,bench_latency_cycles,9
 mmrx,bench_traffic_end_ns,355539
 mmrx,bench_traffic_start_ns,43275
-mmrx,cell_area_um2,683243
-mmrx,core_area_um2,7.7976e+06
-mmrx,die_area_um2,8.04242e+06
-mmrx,excepted_endpoints,8178
+mmrx,cell_area_um2,688794
+mmrx,core_area_um2,7.8037e+06
+mmrx,die_area_um2,8.04863e+06
+mmrx,excepted_endpoints,8072
 mmrx,exceptions,24
-mmrx,hold_slack_ns,0.09962
+mmrx,hold_slack_ns,0.027303
 mmrx,max_delays_ns,12.8
 mmrx,period_ns,12.8
-mmrx,power_mw,136.025
-mmrx,setup_slack_ns,0.386374
-mmrx,synth_cells,59230
-mmrx,timed_endpoints,54042
-mmrx,wire_length_um,4.93912e+06
+mmrx,power_mw,144.333
+mmrx,setup_slack_ns,0.514255
+mmrx,synth_cells,59684
+mmrx,timed_endpoints,54020
+mmrx,wire_length_um,5.12081e+06

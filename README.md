@@ -9,86 +9,88 @@ approved cell list, at 78 MHz, with ten sky130_sram_2kbyte_1rw1r_32x512_8 macros
 
 ![routed layout of the block](doc/images/layout.png)
 
-The picture shows the routed design of the run release-second (commit 8a6da78), made by
-`make routed-picture`: the link receivers and staging in the west, the two buffer banks as columns
-in the middle, the read path, queue and tracker east of them, and the policer macros in the
-south-east. [doc/images/placement.png](doc/images/placement.png) shows the placement alone.
+The picture shows the routed design of release 1.0 (commit 0f81290), made by `make routed-picture`:
+the link receivers and staging in the west, the two buffer banks as columns in the middle, the read
+path, queue and tracker east of them, and the policer macros in the south-east.
+[doc/images/placement.png](doc/images/placement.png) shows an earlier placement alone.
 
-## Targets and results
+## Release 1.0 and its results
 
-Figures from the whole sign-off run and the own checks of the run release-second on commit 8a6da78
-([runs/release-second.rst](runs/release-second.rst)), unless another source is named. The tool that
-signs off is the machine's `signoff` command, and only its verdict SIGNOFF PASS counts.
+Release 1.0 is commit 0f81290. Its whole run, `make signoff SIGNOFF_ARGS=--record` on a clean
+checkout followed by `make views-check`, is recorded in
+[runs/release-1.0.rst](runs/release-1.0.rst), and every figure below comes from it unless another
+source is named. The tool that signs off is the machine's `signoff` command, and only its verdict
+SIGNOFF PASS counts. The command gave SIGNOFF PASS, but two own checks miss (the clk tree and one
+SRAM input pin's slew), so **the block is not signed off**. Both misses stand in `signoff/pending`
+with their figures.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, 5 not applicable | release-second |
-| own checks | all pass | clock insertion and skew of clk at ss missed (open) | release-second |
-| bench runs, RTL and gate level | all pass | 12 of 12; 24 of 24 at gate level | release-second |
-| latency, last link word to descriptor | at most 11 cycles | 9 cycles | release-second, `test=latency` |
-| fabric lines per cycle, saturation | at least 0.80 | 0.982 | release-second, `test=saturate` |
-| line and branch coverage | 90% | 98.36% and 97.31% | release-second |
-| mutants, all modules / control logic | 85% / 70% | 28 of 30 / 19 of 20 | `--only mutants` on 550fe08 ([runs/mutant-survivors.rst](runs/mutant-survivors.rst)) |
-| cells after synthesis, `DQ_DEPTH` 16 | about 37,000 planned | 59,230 (11,739 registers, 624 clock gates) | release-second |
-| setup, worst mode and corner | 0 ns | +0.386 ns (into an SRAM pin, an estimate on the typical-only SRAM view) | release-second |
-| hold, worst mode and corner | 0 ns | +0.100 ns | release-second |
-| slew, capacitance, fanout | Liberty and constraints | pass, worst slew 0.254 ns at ss (an SRAM address pin, an estimate) | release-second |
-| DRC, LVS, antennas, IR drop | pass | pass (IR drop 0.08%) | release-second |
-| power, workload traffic | | 141.7 mW, 60 mW of it the SRAMs as stated | `--only power` on the layout of release-second, with c5b673a |
-| clock insertion delay | at most 3.5 ns | clk 6.22 ns at ss (open), 3.39 at tt, 2.19 at ff; pclk 3.14, 1.68, 1.08 ns | own check, release-second |
-| clock skew | at most 0.6 ns | clk 0.69 ns at ss (open), 0.35 at tt, 0.21 at ff; pclk 0.55, 0.27, 0.16 ns | own check, release-second |
-| idle standard-cell power | at most 15% of workload | 12.4% (4.759 against 38.370 mW) | two `--only power` runs on the layout of release-second, with c5b673a |
-| flops behind a clock gate | at least 90% | 99.33% | own check, release-second |
-| hold buffer area | under 8% of cell area | 1.91% | own check, release-second |
-| approved cells in the routed netlist | all | 71,687 instances, none outside | own check, release-second |
-| utilization | 46% | 46.3% | own check, release-second |
-| scan shift through nine chains | every bit | pass | own check, release-second |
-| four-state reset, control outputs | never unknown | pass on RTL, synthesized and routed netlist | own check, release-second |
-
-The sign-off command's verdict is SIGNOFF PASS. The clock insertion and skew targets, which the
-own check measures, are still missed for clk at ss. The idle power of the make target in
-release-second was still the whole-run average (18.2%). Commit c5b673a measures both tests over
-the windows that the bench marks, and the figure above comes from that configuration on the same
-layout ([runs/idle-power-window.rst](runs/idle-power-window.rst)).
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, 5 not applicable | release-1.0 |
+| own checks | all pass | clk tree and SRAM input slew missed (pending); all others pass | release-1.0 |
+| bench runs, RTL and gate level | all pass | 12 of 12; 24 of 24 at gate level | release-1.0 |
+| latency, last link word to descriptor | at most 11 cycles | 9 cycles | release-1.0, `test=latency` |
+| fabric lines per cycle, saturation | at least 0.80 | 0.982 | release-1.0, `test=saturate` |
+| line and branch coverage | 90% | 98.85% and 97.71% | release-1.0 |
+| mutants, all modules / control logic | 85% / 70% | 26 of 30 / 18 of 20 | release-1.0 |
+| cells after synthesis, `DQ_DEPTH` 16 | about 37,000 planned | 59,684 (11,739 registers, 624 clock gates) | release-1.0 |
+| setup, worst mode and corner | 0 ns | +0.514 ns (into an SRAM pin, an estimate on the typical-only SRAM view) | release-1.0 |
+| hold, worst mode and corner | 0 ns | +0.027 ns (shift mode, ff, a scan input) | release-1.0 |
+| slew, capacitance, fanout | Liberty and constraints | pass, worst slew 0.289 ns at ss (an SRAM address pin, an estimate) | release-1.0 |
+| SRAM input slew | 0.25 ns, derived in the specification | 0.288 ns at one of 590 pins (pending), an estimate | own check, release-1.0 |
+| DRC, LVS, antennas, IR drop | pass, drop at most 3% | pass (IR drop 0.083%) | release-1.0 |
+| power, workload traffic | | 144.3 mW, 60 mW of it the SRAMs as stated | release-1.0 |
+| clock insertion delay | at most 3.5 ns | clk 6.94 ns at ss and 3.74 at tt (pending), 2.41 at ff; pclk 2.22, 1.19, 0.77 ns | own check, release-1.0 |
+| clock skew | at most 0.6 ns | clk 0.67 ns at ss (pending), 0.37 at tt, 0.23 at ff; pclk 0.17, 0.08, 0.05 ns | own check, release-1.0 |
+| idle standard-cell power | at most 15% of workload | 11.99% (4.910 against 40.965 mW) | own check, release-1.0 |
+| flops behind a clock gate | at least 90% | 99.33% | own check, release-1.0 |
+| hold buffer area | under 8% of cell area | 2.12% | own check, release-1.0 |
+| approved cells in the routed netlist | all | 73,133 instances, none outside | own check, release-1.0 |
+| outline and utilization | die 7.94 to 8.18 mm2, 46% | 8,048,634 um2, 46.3% | goal and own check, release-1.0 |
+| scan shift through nine chains | every bit | pass | own check, release-1.0 |
+| four-state reset, control outputs | never unknown | pass on RTL, synthesized and routed netlist | own check, release-1.0 |
+| hand-off views read back | match the block | pass at ss, tt and ff | own check, release-1.0 |
 
 ## Status
 
-Every open item stands in `signoff/pending` with its figure.
+Every open item stands in `signoff/pending` with its figure, or below.
 
-RTL freeze: the RTL is frozen at commit fac723e, whose RTL last changed in 2769a03. Later RTL
-changes need a reason from a report, a review or a failing test; none has been made. The routed
-design of release-second has standard cells of 683,243 um2, taps of 81,419 um2 and ten macros of
-2,845,385 um2, together 3,610,047 um2, which at the 46% utilization of the floorplan gives the
-core of 3,530 x 2,209 um and, with the 20 um margin, the die of 3,571 x 2,252 um (8,042,418 um2).
+RTL freeze: the RTL was frozen at commit fac723e. One change was made after freeze, with the review
+finding O1 and the staging model as its reason: the write path serves first a line whose link has
+another line ready behind it (run record [Staging rate bound](runs/staging-rate-bound.rst)), which
+took synthesis from 59,230 to 59,684 cells. The routed design of release 1.0 has standard cells of
+688,794 um2, taps of 81,499 um2 and ten macros of 2,845,385 um2, together 3,615,678 um2, 46.3% of a
+core of 7,803,700 um2; the die with its 20 um margin is 8,048,634 um2, within the outline goal.
 
-Closed since the run release-first: structure and crossings (configuration), the scan_en slew at
-ss (repair after the tree with `scan_en` free), the pclk insertion delay (a tree of the flow's
-own), and idle power (measured over the marked windows).
+Closed since release-second: the outline goal, the hand-off views with their check and the
+integration notes, the clk skew at tt and ff after routing (a balancing pass on extracted wires),
+the SRAM input pins held to 0.25 ns in the layout flow, the staging overrun that the frozen grant
+order allowed (the staging run fails on it and passes on the new order), mutants 18 and 26 (new
+tests), mutants 7 and 93 proved to change no output, and the antenna ECO stage shown on a trial
+with 1,138 real violations ([runs/antenna-eco-trial.rst](runs/antenna-eco-trial.rst)).
 
 Open:
 
-* clk insertion delay (6.22 ns) and skew (0.69 ns) at ss: the latest register sits fourteen
-  stages from the pin, and a tree of the flow's own with the planned trunk to the core centre was
-  slower than the tree builder's
-  ([runs/clock-tree-pclk-balance.rst](runs/clock-tree-pclk-balance.rst));
-* the planned trunk on met4 to the core centre is not built; the tree builder's top four levels
-  carry the double-width rule from a root beside the pin instead;
-* the staging rate bound: with lines that have another line ready behind them served first, the
-  staging model loses no line in 71,040 lock-step schedules (the frozen order lost one in 128),
-  but that search is not a proof for every schedule of the link contract
-  ([runs/staging-rate-bound.rst](runs/staging-rate-bound.rst));
-* the synthesized design is 59,230 cells (59,684 after the write path change, not yet laid out)
-  against the planned 37,000 at the smallest accepted
+* clk insertion delay at ss (6.94 ns) and tt (3.74 ns), and skew at ss (0.67 ns): three designed
+  trees at placement ended at 5.7 to 5.8 ns, and the review of the revised clock plan puts a tree
+  from one south-edge pin through two gate levels at about 4.6 ns before routing on this
+  floorplan; a clock pin for each cluster or one gate level would change the ports or the RTL
+  ([runs/clock-tree-designed-attempts.rst](runs/clock-tree-designed-attempts.rst)). The tree
+  builder's result moves by more than a nanosecond with small changes of placement, and release 1.0
+  is 0.7 ns later at ss than release-second;
+* one SRAM address pin at 0.288 ns at ss against its 0.25 ns limit, which the flow's repair met
+  on its own extraction;
+* the staging rate bound: the staging model loses no line in 71,040 lock-step schedules with the
+  new grant order, but that search is not a proof for every schedule of the link contract;
+* six mutants survive: 7 and 93 are proved to change no output (`make mutant-proofs`), 3 (the
+  receiver's `in_eop` without reset) is unproved ([runs/mutant-survivors.rst](runs/mutant-survivors.rst)),
+  and 2, 21 and 100, in the staging unit's park and unpark logic that the grant order change moved,
+  have no test or proof yet;
+* the hold margin in shift mode is +0.027 ns at ff, at a scan chain head;
+* the synthesized design is 59,684 cells against the planned 37,000 at the smallest accepted
   queue depth; the tracker and the 88 error counters are most of the difference;
-* three mutants survive: 7 and 93 are proved to change no output (`make mutant-proofs`), and 3
-  (the receiver's `in_eop` without reset) is unproved, because the equivalence and property runs
-  gave no answer ([runs/mutant-survivors.rst](runs/mutant-survivors.rst));
-* the antenna ECO stage has nothing to mend in a whole run, because the router cures antennas
-  itself; on a trial layout with that cure off it mended 1,138 pins with 2,957 diodes in three
-  rounds, and the sign-off antenna check passed
-  ([runs/antenna-eco-trial.rst](runs/antenna-eco-trial.rst));
-* the SRAM clock branches cost 2.2 mW in 122 clkbuf_8 cells, mostly padding; smaller padding cells
-  have not been tried.
+* the SRAM clock branches are clkbuf_8 chains padded towards the registers' arrival; a macro clock
+  gate for each port needs an RTL change and was not made.
 
 ## Documents
 
