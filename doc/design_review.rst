@@ -218,7 +218,7 @@ run on the current design is in the README.
        register pins.
      - serious
      - A leaf stays under 45 fF in the specification. The tree as built aims at 0.2 ns at ss at
-       every register pin, which is about 0.12 ns at tt.
+       every register pin, and release 1.0 measured 128.6 ps at tt.
      - sign-off clock check (slew at clock pins) in the whole run
    * - K5
      - The macros' two clock pins lie on two edges, about 1,030 um apart, away from every cluster,
@@ -244,5 +244,5 @@ run on the current design is in the README.
        Idle power exceeds 15% of full load if full load is below about 590 pJ a cycle.
      - minor
      - None needed as measured. 79 registers (0.7%) run free, and idle standard-cell power is
-       12.4% of full load on the routed design of 8a6da78 over the bench's marked windows.
+       11.99% of full load in release 1.0, over the bench's marked windows.
      - own idle-power script in ``make signoff``
