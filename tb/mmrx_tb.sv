@@ -2236,10 +2236,14 @@ module mmrx_tb;
     int cuts [$];
     watchdog_cycles = 80000;
     reset_block();
-    pool.choose(120);
+    pool.choose(150);
     for (int l = 0; l < 8; l++) begin
       links[l].fast = 1'b1;
     end
+
+    // parked words first, straight after reset, so that the arbiters' order and with it the
+    // words that park are the same in every simulator
+    parked_words();
 
     // same class back to back in lock step
     for (int r = 0; r < 10; r++) begin
@@ -2312,6 +2316,35 @@ module mmrx_tb;
     go_links();
     finish_run();
   endtask
+
+  // The seven other links end express frames together while the target's frame ends lag cycles
+  // later with a word that starts a new line. Where that word finds the line register still
+  // waiting for its bank it parks, and the frame ends while it is parked.
+  function automatic void park_schedule(int target, bit express, int length, int lag, int other);
+    int sizes [8];
+    for (int l = 0; l < 8; l++) begin
+      sizes[l] = (l == target) ? length : other;
+    end
+    align_ends(sizes);
+    push_idle(target, lag);
+    for (int l = 0; l < 8; l++) begin
+      send_frame(make_frame(l, (l == target) ? express : 1'b1, sizes[l]));
+    end
+    align_links();
+  endfunction
+
+  // preemptable words parked on link 5 and words of both classes on link 3, each at four lags
+  // because the round-robin order decides which of them park
+  function automatic void parked_words();
+    for (int lag = 0; lag < 4; lag++) begin
+      park_schedule(5, 1'b0, 84, lag, 80);
+      park_schedule(5, 1'b0, 68, lag, 65);
+      park_schedule(5, 1'b0, 65, lag, 65);
+      park_schedule(3, 1'b0, 84, lag, 80);
+      park_schedule(3, 1'b1, 84, lag, 80);
+      park_schedule(3, 1'b0, 68, lag, 65);
+    end
+  endfunction
 
   // the worst schedule that the staging search found: link 7 resumes a preempted frame right after
   // an express frame while the seven other links end 65-byte express frames together, so that a
