@@ -104,6 +104,68 @@ receiver half is not proved:
 These runs were made from files under ``build/proofs`` that are not kept in the repository.
 Mutant 3 stays a survivor, unproved, with the reasoning above.
 
+Mutants 2, 21 and 100
+---------------------
+
+The whole sign-off run of release 1.0 (commit 0f81290) drew three new survivors, all in the side
+register of the staging unit, whose logic moved with the write path's grant order:
+
+=======  =============================================================  ==========================
+mutant   change                                                         result
+=======  =============================================================  ==========================
+2        ``alive[side_class]`` inverted in the idle unpark of           caught by ``test=preempt``
+         ``g_link[5].u_stage``
+21       ``side_mask[0]`` stuck at 0 where byte 0 of the preemptable    caught by ``test=preempt``
+         fill line of ``g_link[5].u_stage`` loads from the side
+         register
+100      ``|unpark`` inverted in the next value of ``side_valid`` in    caught by ``test=preempt``
+         ``g_link[3].u_stage`` (control draw)
+=======  =============================================================  ==========================
+
+The specification (Write path and staging rate) gives the outcome that a parked word must have. A
+word that finds the line request register busy waits in the side register, and only a further
+word that needs the register before it is granted drops the frame. A parked word that is the last
+of its frame is therefore delivered with it, at the start of the frame's last line. The bench
+parked words before, but which links and classes parked followed the arbiters' state after the
+random traffic of earlier steps. Run by hand in the simulator, the bench of 0f81290 caught mutants
+2 and 21 through frames 767 and 768 of link 5, where the sign-off run, which simulates in
+Verilator with other random values, did not.
+
+The preempt run now starts, straight after reset, with 24 lock-step schedules at the contract's
+pace. In each, the seven other links end express frames of 65 or 80 bytes in one cycle, and the
+target link ends a frame of 65, 68 or 84 bytes 0 to 3 cycles later. The target's last word starts
+a new line, and where the line before it is still waiting for its bank, the word parks and the
+frame ends while it is parked. Link 5 sends preemptable frames and link 3 frames of both classes.
+Every frame must arrive intact, and the run's own end checks apply as before. The bench keeps its
+twelve runs, and the preempt run's VL pool grows from 120 to 150 for the 192 extra frames.
+
+The mutated designs were first built by hand in the simulator, each with its change applied to
+the one link of the draw, and run with ``+test=preempt``::
+
+  mutant 2:   BENCH FAIL frame 21 (link 5, preemptable, 65 bytes, last word in cycle 6556) lost or overtaken by frame 61 (test preempt, step traffic, cycle 6836)
+  mutant 21:  BENCH FAIL frame 21 byte 64 is e0, expected 2d (test preempt, step traffic, cycle 6596)
+  mutant 100: BENCH FAIL STATUS 00007c01 at the end: 124 free segments, 0 overflow frames, 0 queued (test preempt, step traffic, cycle 25965)
+
+Under mutant 2 the parked word of link 5 never leaves the side register, because the idle unpark
+then needs a dead class, so the frame never completes. Under mutant 21 the first byte of the last
+line keeps the value of an earlier line. Under mutant 100 the side register stays valid for one
+cycle after each unpark on link 3. Every frame was still delivered, but the run ended with 124
+free segments, which the end check fails.
+
+The sign-off command's mutant check (``signoff run signoff/mmrx.toml --only mutants --out
+build/signoff/mutants -j 4``, 298 s) on the bench of 5ef8f2c, with the same draw, lists all three
+as caught by ``test=preempt``, so the schedules reach them in Verilator too. With ``--only
+lock,design,bench`` (folder ``build/signoff/bench``) all twelve runs pass, the preempt run in 2.2 s
+of simulation.
+
+A monitor of the stage's ``park_now`` (a file under ``build/`` only, not part of the bench)
+counted the words that parked in the whole preempt run on the design as written, in the simulator:
+one preemptable word on link 5, in the 65-byte schedule with lag 0, and 3 preemptable and 9
+express words on link 3. The reach of mutants 2 and 21 thus rests on one schedule, which stays
+fixed because the step starts from reset and its timing does not depend on random data, but a
+change of the grant order can move it. The parks were not counted in Verilator. Coverage and
+gate-level runs of the new step were not made.
+
 Result
 ------
 
@@ -112,10 +174,13 @@ run                         whole design            control logic
 ==========================  ======================  ======================
 before, d2ef01c             26 of 30 (86.7%)        19 of 20 (95%)
 after, 550fe08              28 of 30 (93.3%)        19 of 20 (95%)
+release 1.0, 0f81290        26 of 30 (86.7%)        18 of 20 (90%)
+after, 5ef8f2c              28 of 30 (93.3%)        19 of 20 (95%)
 ==========================  ======================  ======================
 
-The figures after come from ``signoff run signoff/mmrx.toml --only mutants --out
-build/signoff/mutants -j 4`` on the bench of 550fe08, which still lists mutants 3, 7 and 93. With
+The last two rows are the draw of release 1.0, whose survivors after the preempt run's new
+schedules are again 3, 7 and 93. The figures of 550fe08 come from ``signoff run
+signoff/mmrx.toml --only mutants --out build/signoff/mutants -j 4`` on the bench of 550fe08, which still lists mutants 3, 7 and 93. With
 ``--only lock,design,bench`` (folder ``build/signoff/bench``) all twelve runs pass in 24 s, and
 ``--only coverage`` (folder ``build/signoff/coverage``) gives 98.84% of lines and 97.70% of
 branches, against 98.36% and 97.31% in release-second. Gate-level runs of the new steps were not

@@ -82,10 +82,11 @@ Open:
   on its own extraction;
 * the staging rate bound: the staging model loses no line in 71,040 lock-step schedules with the
   new grant order, but that search is not a proof for every schedule of the link contract;
-* six mutants survive: 7 and 93 are proved to change no output (`make mutant-proofs`), 3 (the
-  receiver's `in_eop` without reset) is unproved ([runs/mutant-survivors.rst](runs/mutant-survivors.rst)),
-  and 2, 21 and 100, in the staging unit's park and unpark logic that the grant order change moved,
-  have no test or proof yet;
+* three mutants survive: 7 and 93 are proved to change no output (`make mutant-proofs`), and 3
+  (the receiver's `in_eop` without reset) is unproved
+  ([runs/mutant-survivors.rst](runs/mutant-survivors.rst)); 2, 21 and 100, in the staging unit's
+  park and unpark logic, are now caught by the preempt run (28 of 30 and 19 of 20 on the release's
+  draw), whose link 5 case rests on a single parked word;
 * the hold margin in shift mode is +0.027 ns at ff, at a scan chain head;
 * the synthesized design is 59,684 cells against the planned 37,000 at the smallest accepted
   queue depth; the tracker and the 88 error counters are most of the difference;
