@@ -32,7 +32,7 @@ with their figures.
 | latency, last link word to descriptor | at most 11 cycles | 9 cycles | release-1.0, `test=latency` |
 | fabric lines per cycle, saturation | at least 0.80 | 0.982 | release-1.0, `test=saturate` |
 | line and branch coverage | 90% | 98.85% and 97.71% | release-1.0 |
-| mutants, all modules / control logic | 85% / 70% | 26 of 30 / 18 of 20 | release-1.0 |
+| mutants, all modules / control logic | 85% / 70% | 26 of 30 / 18 of 20; 28 of 30 / 19 of 20 with the bench of 7a8fa75 on the same draw | release-1.0; `--only mutants` on 7a8fa75 |
 | cells after synthesis, `DQ_DEPTH` 16 | about 37,000 planned | 59,684 (11,739 registers, 624 clock gates) | release-1.0 |
 | setup, worst mode and corner | 0 ns | +0.514 ns (into an SRAM pin, an estimate on the typical-only SRAM view) | release-1.0 |
 | hold, worst mode and corner | 0 ns | +0.027 ns (shift mode, ff, a scan input) | release-1.0 |
