@@ -145,6 +145,12 @@ ROUTE_ANTENNA_REPAIR ?= 1
 # sign-off on the first routed design
 ROUTED_SETUP_MARGIN = 0.25
 ROUTED_HOLD_MARGIN = 0.05
+# slew on the slow corner's extracted wires after routing. behind its clkinv_8 an SRAM address or
+# mask pin reads 0.22 ns at an inverter input of 1.10 ns and 0.29 ns at 1.45 ns (release 1.0), so
+# 0.25 ns needs an input under about 1.25 ns. every net is therefore held to 75% of the 1.5 ns
+# design limit (1.125 ns) on those wires, while the SRAM pins keep their own 0.25 ns.
+ROUTED_SLEW_RC = $(VIEW_RC_ss)
+ROUTED_SLEW_MARGIN = 25
 ROUTE_REPAIR_HOOK ?=
 FILL_MASTERS = sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
 
