@@ -13,6 +13,7 @@ detailed_route -output_drc $reports/11_route_drc.rpt -droute_time_limit $::env(R
 # corner, and only their nets are routed again
 source $::env(FLOW_SCRIPTS)/scan.tcl
 source $::env(FLOW_SCRIPTS)/clock.tcl
+source $::env(FLOW_SCRIPTS)/eco_place.tcl
 extract_parasitics -ext_model_file $::env(CLOCK_RC)
 write_spef $::env(FLOW_DIR)/11_route_clock.spef
 read_spef $::env(FLOW_DIR)/11_route_clock.spef
@@ -26,25 +27,12 @@ set ::pad_count 0
 set padded [pad_branches $clock_net $::env(BALANCE_STEP) $::env(BALANCE_BUFFER) clk_routed_pad $latest 0]
 puts "routed clk tree: $padded buffers ahead of early branches, latest register at [format %.3f $latest] ns"
 set touched {}
-set locked {}
 foreach inst [$block getInsts] {
   if {[string match clk_routed_pad_* [$inst getName]]} {
     lappend touched [[$inst findITerm A] getNet] [[$inst findITerm X] getNet]
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
   }
 }
-source $::env(FLOW_SCRIPTS)/supply.tcl
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-foreach net [lsort -unique $touched] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
+place_new_cells clk_routed_pad_* $touched
 global_route -end_incremental
 detailed_route -output_drc $reports/11_route_drc_clock.rpt -droute_time_limit $::env(ROUTE_TIME_LIMIT) -verbose 1 \
   {*}$::env(DETAIL_ROUTE_ARGS)

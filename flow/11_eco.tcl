@@ -16,6 +16,7 @@ global_route -start_incremental
 # one diode cannot cure a long met3 or met4 wire, so later rounds add as many diodes as the
 # excess over the required ratio asks for, each raising it by DIODE_RATIO_STEP.
 source $::env(FLOW_SCRIPTS)/antenna_pins.tcl
+source $::env(FLOW_SCRIPTS)/eco_place.tcl
 set diode_master [[ord::get_db] findMaster $::env(DIODE_MASTER)]
 set added 0
 set pins [dict create]
@@ -53,25 +54,9 @@ for {set round 1} {[dict size $pins] > 0 && $round <= $::env(ECO_ROUNDS)} {incr 
   puts "antenna round $round: [dict size $pins] pins, $added diodes in all"
 
   # only the new diodes move
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {![string match "antenna_eco_*" [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  source $::env(FLOW_SCRIPTS)/supply.tcl
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
+  place_new_cells antenna_eco_* $touched
   check_placement -verbose
 
-  foreach net [lsort -unique $touched] {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
   global_route -end_incremental
   detailed_route -output_drc $reports/11_eco_drc.rpt -droute_time_limit $::env(ROUTE_TIME_LIMIT) -verbose 1 \
     {*}$::env(DETAIL_ROUTE_ARGS)

@@ -102,7 +102,7 @@ $(FLOW_OUT)/10_global_route.odb: flow/10_global_route.tcl $(FLOW_OUT)/9_cts_repa
 	  > $(FLOW_REPORTS)/10_route_gate.txt; status=$$?; cat $(FLOW_REPORTS)/10_route_gate.txt; \
 	  if [ $$status -ne 0 ]; then mv $@ $(FLOW_OUT)/10_global_route.held.odb; exit 1; fi
 
-$(FLOW_OUT)/11_detail_route.odb: flow/11_detail_route.tcl flow/clock.tcl flow/scan.tcl $(ROUTE_REPAIR_HOOK) $(FLOW_OUT)/10_global_route.odb $(FLOW_COMMON)
+$(FLOW_OUT)/11_detail_route.odb: flow/11_detail_route.tcl flow/clock.tcl flow/scan.tcl flow/eco_place.tcl $(ROUTE_REPAIR_HOOK) $(FLOW_OUT)/10_global_route.odb $(FLOW_COMMON)
 	$(call run_stage,11_detail_route,10_global_route,$(FAST))
 
 # the open checker lists the pins over an antenna ratio, which the router's own check passes,
@@ -110,7 +110,7 @@ $(FLOW_OUT)/11_detail_route.odb: flow/11_detail_route.tcl flow/clock.tcl flow/sc
 ANTENNA_CHECK = TECH_LEF=$(TECH_LEF) ANTENNA_CELL_LEF=$(CELL_LEF) SRAM_LEF=$(SRAM_LEF) \
   openroad -no_splash -exit flow/antenna_nets.tcl
 
-$(FLOW_OUT)/11_eco.odb: flow/11_eco.tcl flow/antenna_nets.tcl flow/antenna_pins.tcl $(FLOW_OUT)/11_detail_route.odb $(FLOW_COMMON)
+$(FLOW_OUT)/11_eco.odb: flow/11_eco.tcl flow/antenna_nets.tcl flow/antenna_pins.tcl flow/eco_place.tcl $(FLOW_OUT)/11_detail_route.odb $(FLOW_COMMON)
 	ANTENNA_DEF=$(FLOW_OUT)/11_detail_route.def ANTENNA_LIST=$(FLOW_REPORTS)/11_antenna_pins.txt \
 	  $(ANTENNA_CHECK) > $(FLOW_LOGS)/11_antenna_pins.log 2>&1 || { tail -5 $(FLOW_LOGS)/11_antenna_pins.log; exit 1; }
 	@tail -1 $(FLOW_LOGS)/11_antenna_pins.log
