@@ -118,6 +118,13 @@ must keep this contract, and the end system's internal port (link 7) keeps it to
 A MAC at 1 Gb/s gives one word every 2.5 cycles on average and 12.5 idle cycles of gap, well
 inside the contract.
 
+The block does not check the contract. Two outcomes outside it are defined: a ``sop`` inside an
+open mPacket drops the open frame as an rx error (code 3) even when its words come in
+consecutive cycles, and a line that cannot be written in time drops its frame as an overrun
+(code 9). Any other break of the contract leaves the content of that link's frames undefined. For
+example, an SMD-S followed by a word in the next cycle can store the frame without its first
+word.
+
 The ``sop`` word carries the SMD in byte 0 and, after an SMD-C, the fragment count code in
 byte 1. Its other bytes are ignored. Frame bytes start with the next word. The frame bytes of an
 mPacket end with a 4-byte check field: the FCS on an express frame and on the last fragment of a
