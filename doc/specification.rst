@@ -451,7 +451,12 @@ reaches 0.04 ns at a pin. At ss a clkinv_8 that drives the pin's 6.9 fF and 20 u
 gives 0.03 ns from a sharp input, and at most 0.234 ns rising and 0.214 ns falling from an input at
 the design limit of 1.5 ns (Liberty tables). Every SRAM input pin is therefore held to 0.25 ns,
 which leaves 0.016 ns for the wire and covers the clock pins as well. The data, chip select and
-write enable pins have no placed driver, and repair meets the same limit with buffers. A slew
+write enable pins have no placed driver, and repair meets the same limit with buffers. On extracted
+wires the timer reads the pin about a third slower than the inverter's output: in release 1.0 an
+inverter input of 1.45 ns gave 0.216 ns at the output and 0.288 ns at the pin, and one of 1.10 ns
+gave 0.218 ns at the pin. The 0.25 ns limit thus needs an inverter input under about 1.25 ns, so
+after routing every net is held to 75% of the design limit (1.125 ns) on wires extracted with the
+slow corner's rules, while the SRAM pins keep their own limit. A slew
 limit in the constraints can name only the design, ports and clocks, so the layout flow reads a
 copy of the SRAM view with this limit on every input pin. Sign-off reads the kit's view and holds
 the address and mask pins, which are listed as macro pins, to the design limit of 1.5 ns. The

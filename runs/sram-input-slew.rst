@@ -103,3 +103,39 @@ hold buffers on it (+2.38 ns in release-second), and the worst hold is ``scan_in
 ``g_link[7].u_stage.side_data[19]`` in shift mode at ff. Hold repair added about 1,600 more
 buffers after the tree and at global routing than in release-second (4,514 against 2,934).
 Why the layout moved this far has not been analysed.
+
+Miss in release 1.0 and a slew margin after routing
+---------------------------------------------------
+
+Release 1.0 (commit 0f81290) left one pin over the limit::
+
+  ss_100C_1v60  addr0  0.288  u_policer_ram.u_p0/addr0[0]
+  sram input pins read: 590, over 0.25 ns: 1
+
+Its clkinv_8 sits 8 um from the pin, but the inverter's own input comes over 1.86 mm of wire from
+the address logic, at 1.451 ns on sign-off parasitics, just under the 1.5 ns design limit. The
+flow saw 0.95 ns on that net at global routing and 1.16 ns on its own extraction after routing,
+so nothing was repaired. The timer reads the SRAM pin about a third slower than the inverter's
+output (0.216 ns there), so the derivation in the specification, which took the output slew at
+1.5 ns, did not hold. Across the ten macros, inputs of 1.10 ns gave 0.218 ns at the pin.
+
+The repair after routing now makes a first round on wires extracted with the slow corner's
+rules, which are those of sign-off at ss, and holds every net there to 75% of the design limit
+(1.125 ns) while the SRAM pins keep their own 0.25 ns. The round found and mended the one net
+over its limit (two buffers and one resized cell), and the round on the flow's own extraction
+followed as before.
+
+``make gds FLOW_THREADS=4`` on commit 4102bf1, then ``signoff run signoff/mmrx.toml --only
+parasitics,slack,electrical --out build/signoff/s5a -j 4`` and ``make sram-slews``:
+
+=============================  ===============  =====================
+figure                         release 1.0      commit 4102bf1
+=============================  ===============  =====================
+u_p0/addr0[0] at ss            0.288 ns         0.208 ns
+worst SRAM input pin at ss     0.288 ns         0.218 ns (wmask0[0])
+pins over 0.25 ns              1 of 590         0 of 590
+setup, worst                   +0.514 ns        +0.518 ns
+hold, worst                    +0.027 ns        +0.028 ns
+=============================  ===============  =====================
+
+The clock tree was unchanged by this repair (clk 6.936 ns at ss in both runs).
