@@ -46,7 +46,7 @@ define run_stage
 	@mv $(FLOW_OUT)/$(1).odb.tmp $(FLOW_OUT)/$(1).odb
 endef
 
-.PHONY: views views-check views-check-negative floorplan global-place place place-def cts cts-trial cts-repair global-route route eco finish gds layout-check layout-check-negative layout-picture routed-picture flow-early flow-check-negative flow-clean
+.PHONY: views views-check views-check-negative port-timing floorplan global-place place place-def cts cts-trial cts-repair global-route route eco finish gds layout-check layout-check-negative layout-picture routed-picture flow-early flow-check-negative flow-clean
 
 # the restricted views come with the cell list
 $(LIB_SLOW) $(SRAM_LIB_SOURCE) $(CELL_LEF_SOURCE): $(CELL_LIST) ;
@@ -174,8 +174,16 @@ views-check: views
 # passes only when the check rejects the bad case, for the reasons planted in it
 VIEW_BAD := tests/cases/views_bad
 
+# rows of the port timing table in the integration notes
+port-timing: views
+	$(FLOW_PYTHON) scripts/port_timing.py $(foreach corner,$(VIEW_CORNERS),$(corner)=$(VIEWS)/$(FLOW_DESIGN)_$(corner).lib)
+
 views-check-negative:
 	@mkdir -p $(FLOW_OUT)
+	@if $(FLOW_PYTHON) scripts/port_timing.py ss=$(VIEW_BAD)/mmrx_ss.lib > $(FLOW_OUT)/port_timing_bad.txt; then \
+	  echo "the port timing table took bad views"; exit 1; fi
+	@grep -q "^FAIL  .*no setup_rising arc for group fab_ready setup" $(FLOW_OUT)/port_timing_bad.txt || \
+	  { cat $(FLOW_OUT)/port_timing_bad.txt; echo "the port timing table failed for another reason"; exit 1; }
 	@if $(FLOW_PYTHON) scripts/check_views.py --pins $(VIEW_BAD)/pins.order --sdc $(FLOW_SDC) --def $(VIEW_BAD)/mmrx.def \
 	  --lef $(VIEW_BAD)/mmrx.lef --corner ss $(VIEW_BAD)/mmrx_ss.lib $(VIEW_BAD)/ports_ss.tsv > $(FLOW_OUT)/views_bad.txt; then \
 	  echo "the views check passed bad views"; exit 1; fi
