@@ -44,7 +44,8 @@ clean:
 PROOF_DIR := $(BUILD)/proofs
 PROOF_RUNS := mutant_survivors:rx_express:PASS mutant_survivors:tracker_express:PASS \
   mutant_survivors:rx_express_bad:FAIL mutant_survivors:tracker_free:FAIL \
-  mutant_3:rx_lost_reset:PASS mutant_3:rx_lost_reset_late:FAIL mutant_3:rx_lost_reset_count:FAIL
+  mutant_3:rx_lost_reset:PASS mutant_3:rx_lost_reset_hold:PASS \
+  mutant_3:rx_lost_reset_late:FAIL mutant_3:rx_lost_reset_count:FAIL
 
 mutant-proofs: equiv-survivors mutant-3-inputs
 	@mkdir -p $(PROOF_DIR)

@@ -1,6 +1,7 @@
 module mmrx_rx_lost_reset_miter
   import mmrx_pkg::*;
 #(
+  parameter bit HOLD = 1'b0,
   parameter bit LATE = 1'b0
 ) (
   input  logic        clk,
@@ -76,6 +77,7 @@ module mmrx_rx_lost_reset_miter
   logic             mutant_ev_preempted;
 
   mmrx_rx_lost_reset #(
+    .HOLD (HOLD),
     .LATE (LATE)
   ) u_mutant (
     .clk           (clk),
