@@ -107,7 +107,9 @@ module mmrx_rx_lost_reset_miter
   );
 
   // register pairs
-  `include "mutant_3_registers.svh"
+  `define REGISTER_PAIR(index, name) assign register_equal[index] = u_original.name == u_mutant.name;
+  `include "mutant_3_rx_registers.svh"
+  `undef REGISTER_PAIR
 
   assign registers_equal = &register_equal;
   assign in_valid = u_original.in_valid;
