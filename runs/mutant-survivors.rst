@@ -5,13 +5,13 @@ The sign-off command's mutant check draws 30 mutants over the whole design and 2
 logic. On commit d2ef01c, ``signoff run signoff/mmrx.toml --only mutants --out
 build/signoff/mutants-before -j 4`` left mutants 3, 7, 18 and 26 of the whole-design draw and 93
 of the control draw alive, the same five as the run release-second. The command's own proof of
-each had given no answer. Two of them are now caught by the bench, two are proved to change no
-output, and one stays open.
+each had given no answer. Two of them are now caught by the bench, and three are proved to change
+no output.
 
 =======  ===========================================================  =====================================
 mutant   change                                                       result
 =======  ===========================================================  =====================================
-3        ``g_link[2].u_rx.in_eop`` is never reset                     survives, not proved (see below)
+3        ``g_link[2].u_rx.in_eop`` is never reset                     survives, proved to change no output
 7        ``u_regs.cnt_valid[1]`` stuck at 1 in the express hit of     survives, proved to change no output
          link 0, code 8
 18       start offset 4 in place of 0 in ``g_link[2].u_stage``        caught by ``test=errors``
@@ -84,25 +84,91 @@ Mutant 3
 --------
 
 The register ``in_eop`` loads on the same edge as ``in_valid`` whenever a word is accepted, and
-every reader of it is gated by ``in_valid`` or by ``word_valid``, so its value while the reset is
-low should never be seen. Only half of this is proved. The equivalence job
-``build/proofs/stage_word`` shows that staging is unchanged when the word count is cleared while
-``word_valid`` is low (exit 0, and exit 1 when it is cleared while ``word_valid`` is high). The
-receiver half is not proved:
+every reader of it is gated by ``in_valid``, except ``word_count``, which staging uses only while
+``word_valid`` is high. Its value after a reset is therefore never used. ``make mutant-proofs``
+now proves this with two miters in ``tests/cases/mutant_3.sby``, one for the receiver and one for
+staging. Together they cover the block, because ``word_count`` goes nowhere but to the staging
+unit of its own link.
 
-* the equivalence checker on the receiver and staging of one link, original against mutant, with
-  ``scan_en`` at 0 and the reset named, ended with exit 2 (budget-exhausted, 2,639 compare points
-  not decided) after 400 s, and with ``scan_en`` free found a difference that needs shift mode;
-* IC3 on a miter of the two links had no answer after 20 minutes;
-* ABC's signal correspondence and ``dprove`` left the miter undecided after 110 s, because the
-  relation that is needed (equal ``in_eop`` whenever ``in_valid`` is high) is not a plain
-  equality of two registers;
-* a bounded run of the receiver miter reached 3 clock cycles in 25 minutes, a depth at which a
-  known-bad variant (``in_valid`` loaded from ``rx_valid``) was not found either, so it gives no
-  useful bound.
+The receiver miter holds the receiver as written and a copy with mutant 3, made by
+``tests/cases/mutant_3.patch``, in which ``in_eop`` has no reset and loads ``rx_eop`` at every edge
+of the input gate, during reset too. Task ``rx_lost_reset_hold`` takes the other reading of a lost
+reset, in which the register holds its value while the reset is low. Both copies get the same
+inputs, all of them free, with ``scan_en`` at 0, and the reset is free in every step. They start
+from one state, except that ``in_eop`` may differ while ``in_valid`` is low. The clock gates are
+the latch model used for mutants 7 and 93. The checker asserts in every step:
 
-These runs were made from files under ``build/proofs`` that are not kept in the repository.
-Mutant 3 stays a survivor, unproved, with the reasoning above.
+=============================================================  ===========================
+claim                                                          assertion
+=============================================================  ===========================
+every register of the two copies equal, except ``in_eop``      35 pairs, 259 register bits
+                                                               with the seven gate latches
+``in_eop`` equal while ``in_valid`` is high                    one
+every output equal, except ``word_count``                      ten outputs
+``word_count`` equal while ``word_valid`` is high              one
+=============================================================  ===========================
+
+The mutant copy takes the CRC update (``crc_update``) of the copy as written. That value depends
+only on ``crc``, ``in_size`` and ``in_data``, which the first assertion holds equal, so up to the
+first failing step the two updates are equal, and the substitution cannot hide a failure. It
+removes the second copy of the 32 by 32 XOR matrix, on which the solver had stalled.
+
+The staging miter holds staging as written and a copy whose ``word_count`` input is cleared while
+``word_valid`` is low, with the same inputs, ``scan_en`` at 0, the reset free and one start state.
+It asserts that all 84 register pairs (510 bits) and all nine outputs stay equal. This replaces the
+equivalence job ``build/proofs/stage_word`` as the staging half, because that job leaves the
+output ``req_waiting`` unconnected and does not hold both sides to one start state. The job still
+runs in ``make equiv-survivors``.
+
+The register pairs of both miters are listed by ``make mutant-3-inputs``, which reads each unit
+with Yosys and writes ``build/proofs/mutant_3/mutant_3_rx_registers.svh`` and
+``mutant_3_stage_registers.svh``, so the lists follow the RTL. It fails on a memory, on a register
+without a name, and if ``in_eop`` is not among the receiver's registers.
+
+============================================================  ========================  ==========
+run                                                           task                      result
+============================================================  ========================  ==========
+receiver miter, induction depth 2                             ``rx_lost_reset``         PASS, 20 s
+the same, ``in_eop`` held while the reset is low              ``rx_lost_reset_hold``    PASS, 1 s
+copy that loads ``in_eop`` one edge after ``in_valid``, with  ``rx_lost_reset_late``    FAIL, 1 s
+only the output assertions
+``word_count`` compared in every cycle                        ``rx_lost_reset_count``   FAIL, 1 s
+staging miter, induction depth 2                              ``stage_count``           PASS, 5 s
+``word_count`` cleared while ``word_valid`` is high           ``stage_count_high``      FAIL, 1 s
+============================================================  ========================  ==========
+
+All runs use SymbiYosys with the smtbmc engine. The proofs are unbounded, since the base case and
+the induction step both passed at depth 2. In the late copy, a data word is accepted after
+``in_eop`` was last loaded by an eop word, so ``word_count`` is 4 in the receiver as written and 3
+in the copy while ``word_valid`` is high (step 1 of the counterexample). In the ``word_count`` case
+the reset is low, ``word_valid`` is low and the counts are 4 and 1, so that comparison must stay
+gated. In the staging bad case a register pair differs one step after the clear. The whole ``make
+mutant-proofs`` took 81 s on commit 8fa0fb7, all fifteen runs ending as listed. In that run task
+``rx_express`` proved in 4 s, where the table above gives 6 minutes.
+
+Runs that did not finish, none of them kept in the repository:
+
+==========================================================  =====================================
+run                                                         result
+==========================================================  =====================================
+equivalence checker, receiver and staging of one link,      exit 2 after 400 s (budget exhausted,
+original against mutant, ``scan_en`` at 0                   2,639 compare points not decided)
+IC3 on a miter of the two links                             no answer after 20 minutes
+ABC signal correspondence and ``dprove`` on that miter      undecided after 110 s
+bounded run of the receiver miter                           3 clock cycles in 25 minutes
+the receiver miter above without the CRC substitution,      induction step undecided after 4
+smtbmc at depth 2 and 3                                     minutes, stopped
+the same at the default depth 20                            no answer after 15 minutes, stopped
+without the substitution, ABC's IC3                         no answer after 4 minutes, stopped
+with the substitution and the reset low at the start,       no answer after 5 minutes (frame 18),
+ABC's IC3                                                   stopped
+==========================================================  =====================================
+
+What stays unchecked: the proof is made on the two units, with their inputs free, and not on the
+mutated design that the sign-off command builds, whose netlist was not read. The copies follow the
+check's own description (a lost reset) in both readings. The design's own assertions are not
+read, and no sign-off mutant run was made. Mutant 3 stays listed as a survivor with this proof, as
+7 and 93 are.
 
 Mutants 2, 21 and 100
 ---------------------

@@ -82,8 +82,9 @@ Open:
   on its own extraction;
 * the staging rate bound: the staging model loses no line in 71,040 lock-step schedules with the
   new grant order, but that search is not a proof for every schedule of the link contract;
-* three mutants survive: 7 and 93 are proved to change no output (`make mutant-proofs`), and 3
-  (the receiver's `in_eop` without reset) is unproved
+* three mutants survive, and all three are proved to change no output (`make mutant-proofs`): 7
+  and 93, and 3 (the receiver's `in_eop` without reset), for which miters of the receiver and of
+  staging show by unbounded induction that the register's value after a reset reaches no output
   ([runs/mutant-survivors.rst](runs/mutant-survivors.rst)); 2, 21 and 100, in the staging unit's
   park and unpark logic, are now caught by the preempt run (28 of 30 and 19 of 20 on the release's
   draw), whose link 5 case rests on a single parked word;
@@ -138,8 +139,8 @@ netlist with the RTL, the floorplan and scan checks with their negative tests, t
 of the placed design, the bad inputs of every own check, the four-state reset check and the scan
 shift of the placed netlist. CI runs the same command on a clean checkout (`.ci/run`).
 
-`make mutant-proofs` runs the proofs that the surviving mutants 7 and 93 change no output
-(equivalence of units and the property checker SymbiYosys, about 7 minutes).
+`make mutant-proofs` runs the proofs that the surviving mutants 3, 7 and 93 change no output
+(equivalence of units and the property checker SymbiYosys, 81 s on commit 8fa0fb7).
 
 `make signoff` builds the GDS and runs the whole sign-off and the own checks (about an hour).
 `make views` writes the hand-off views of the routed design (GDS, LEF, Liberty for ss, tt and ff,
