@@ -39,8 +39,8 @@ clean:
 	rm -rf $(BUILD)/*
 
 # Surviving mutants that no input reaches: unit equivalence (tools/tools.mk), then the property
-# checker on the receiver and the tracker. Each run must end as listed: PASS where it proves,
-# FAIL on its bad case.
+# checker on the receiver, staging and the tracker. Each run must end as listed: PASS where it
+# proves, FAIL on its bad case.
 PROOF_DIR := $(BUILD)/proofs
 PROOF_RUNS := mutant_survivors:rx_express:PASS mutant_survivors:tracker_express:PASS \
   mutant_survivors:rx_express_bad:FAIL mutant_survivors:tracker_free:FAIL \
