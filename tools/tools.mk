@@ -68,8 +68,9 @@ equiv-mutant: $(SYNTH_NETLIST)
 
 # Surviving mutants of the sign-off draw, each unit against its RTL as written: mutants 7 and 93
 # with the express contexts' abandon code taken out by the wrapper (the property run shows that
-# no input gives it), and staging with the word count cleared while word_valid is low, one half of
-# the case for mutant 3. The last two jobs must end in a difference.
+# no input gives it), and staging with the word count cleared while word_valid is low. The staging
+# job leaves req_waiting unconnected, so the staging half of mutant 3 rests on the property
+# checker's miter in tests/cases/mutant_3.sby. The last two jobs must end in a difference.
 MUTANT_DIR = build/proofs
 MUTANT_SYNTH_FLAGS = --dont-use 'sky130_fd_sc_hd__sdf*' --dont-use 'sky130_fd_sc_hd__clkbuf_*' \
   --dont-use 'sky130_fd_sc_hd__clkinv_*' --dont-use 'sky130_fd_sc_hd__decap_*' --dont-use 'sky130_fd_sc_hd__diode_*' \
