@@ -22,3 +22,4 @@ sram-input-slew,d2ef01c with the changes of its commit (sram-input-slew.rst),par
 antenna-eco-trial,c5d5b39 with the changes of e59f206 and 8ff95b3 (antenna-eco-trial.rst),finish (12_finish; trial with the router's antenna cure off),-0.11,-0.23,0.13,0,0,3625846
 release-1.0,0f81290,sign-off (whole run; GDS; views),0.514,0.00,0.027,0,0,3615678
 sram-slew-margin,4102bf1 (sram-input-slew.rst),partial sign-off (parasitics; slack; electrical; GDS),0.518,0.00,0.028,0,0,3615679
+whole-990771d,990771d,sign-off (whole run; GDS; views),0.518,0.00,0.028,0,0,3615679
