@@ -143,8 +143,8 @@ the induction step both passed at depth 2. In the late copy, a data word is acce
 in the copy while ``word_valid`` is high (step 1 of the counterexample). In the ``word_count`` case
 the reset is low, ``word_valid`` is low and the counts are 4 and 1, so that comparison must stay
 gated. In the staging bad case a register pair differs one step after the clear. The whole ``make
-mutant-proofs`` took 81 s on commit 8fa0fb7, all fifteen runs ending as listed. In that run task
-``rx_express`` proved in 4 s, where the table above gives 6 minutes.
+mutant-proofs`` took 74 s on commit 6476c17, all fifteen runs ending as listed. In that run task
+``rx_express`` proved in 1 s, where the table above gives 6 minutes.
 
 Runs that did not finish, none of them kept in the repository:
 

@@ -9,47 +9,48 @@ approved cell list, at 78 MHz, with ten sky130_sram_2kbyte_1rw1r_32x512_8 macros
 
 ![routed layout of the block](doc/images/layout.png)
 
-The picture shows the routed design of release 1.0 (commit 0f81290), made by `make routed-picture`:
+The picture shows the routed design of release 1.1 (commit 925ad76), made by `make routed-picture`:
 the link receivers and staging in the west, the two buffer banks as columns in the middle, the read
 path, queue and tracker east of them, and the policer macros in the south-east.
 [doc/images/placement.png](doc/images/placement.png) shows an earlier placement alone.
 
-## Release 1.0 and its results
+## Release 1.1 and its results
 
-Release 1.0 is commit 0f81290. Its whole run, `make signoff SIGNOFF_ARGS=--record` on a clean
+Release 1.1 is commit 925ad76. Its whole run, `make signoff SIGNOFF_ARGS=--record` on a clean
 checkout followed by `make views-check`, is recorded in
-[runs/release-1.0.rst](runs/release-1.0.rst), and every figure below comes from it unless another
+[runs/release-1.1.rst](runs/release-1.1.rst), and every figure below comes from it unless another
 source is named. The tool that signs off is the machine's `signoff` command, and only its verdict
-SIGNOFF PASS counts. The command gave SIGNOFF PASS, but two own checks miss (the clk tree and one
-SRAM input pin's slew), so **the block is not signed off**. Both misses stand in `signoff/pending`
-with their figures.
+SIGNOFF PASS counts. The command gave SIGNOFF PASS, but the own clk tree check misses its
+insertion delay and skew limits, so **the block is not signed off**. The miss stands in
+`signoff/pending` with its figures, beside the staging rate bound, which no run has yet shown for
+every schedule.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, 5 not applicable | release-1.0 |
-| own checks | all pass | clk tree and SRAM input slew missed (pending); all others pass | release-1.0 |
-| bench runs, RTL and gate level | all pass | 12 of 12; 24 of 24 at gate level | release-1.0 |
-| latency, last link word to descriptor | at most 11 cycles | 9 cycles | release-1.0, `test=latency` |
-| fabric lines per cycle, saturation | at least 0.80 | 0.982 | release-1.0, `test=saturate` |
-| line and branch coverage | 90% | 98.85% and 97.71% | release-1.0 |
-| mutants, all modules / control logic | 85% / 70% | 26 of 30 / 18 of 20; 28 of 30 / 19 of 20 with the bench of 7a8fa75 on the same draw | release-1.0; `--only mutants` on 7a8fa75 |
-| cells after synthesis, `DQ_DEPTH` 16 | about 37,000 planned | 59,684 (11,739 registers, 624 clock gates) | release-1.0 |
-| setup, worst mode and corner | 0 ns | +0.514 ns (into an SRAM pin, an estimate on the typical-only SRAM view) | release-1.0 |
-| hold, worst mode and corner | 0 ns | +0.027 ns (shift mode, ff, a scan input) | release-1.0 |
-| slew, capacitance, fanout | Liberty and constraints | pass, worst slew 0.289 ns at ss (an SRAM address pin, an estimate) | release-1.0 |
-| SRAM input slew | 0.25 ns, derived in the specification | 0.288 ns at one of 590 pins (pending), an estimate | own check, release-1.0 |
-| DRC, LVS, antennas, IR drop | pass, drop at most 3% | pass (IR drop 0.083%) | release-1.0 |
-| power, workload traffic | | 144.3 mW, 60 mW of it the SRAMs as stated | release-1.0 |
-| clock insertion delay | at most 3.5 ns | clk 6.94 ns at ss and 3.74 at tt (pending), 2.41 at ff; pclk 2.22, 1.19, 0.77 ns | own check, release-1.0 |
-| clock skew | at most 0.6 ns | clk 0.67 ns at ss (pending), 0.37 at tt, 0.23 at ff; pclk 0.17, 0.08, 0.05 ns | own check, release-1.0 |
-| idle standard-cell power | at most 15% of workload | 11.99% (4.910 against 40.965 mW) | own check, release-1.0 |
-| flops behind a clock gate | at least 90% | 99.33% | own check, release-1.0 |
-| hold buffer area | under 8% of cell area | 2.12% | own check, release-1.0 |
-| approved cells in the routed netlist | all | 73,133 instances, none outside | own check, release-1.0 |
-| outline and utilization | die 7.94 to 8.18 mm2, 46% | 8,048,634 um2, 46.3% | goal and own check, release-1.0 |
-| scan shift through nine chains | every bit | pass | own check, release-1.0 |
-| four-state reset, control outputs | never unknown | pass on RTL, synthesized and routed netlist | own check, release-1.0 |
-| hand-off views read back | match the block | pass at ss, tt and ff | own check, release-1.0 |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, 5 not applicable | release-1.1 |
+| own checks | all pass | clk tree missed (pending); all others pass | release-1.1 |
+| bench runs, RTL and gate level | all pass | 12 of 12; 24 of 24 at gate level | release-1.1 |
+| latency, last link word to descriptor | at most 11 cycles | 9 cycles | release-1.1, `test=latency` |
+| fabric lines per cycle, saturation | at least 0.80 | 0.982 | release-1.1, `test=saturate` |
+| line and branch coverage | 90% | 98.85% and 97.71% | release-1.1 |
+| mutants, all modules / control logic | 85% / 70% | 28 of 30 / 19 of 20 (survivors 3, 7 and 93, each proved to change no output) | release-1.1; `make mutant-proofs` |
+| cells after synthesis, `DQ_DEPTH` 16 | about 37,000 planned | 59,684 (11,739 registers, 624 clock gates) | release-1.1 |
+| setup, worst mode and corner | 0 ns | +0.518 ns (into an SRAM pin, an estimate on the typical-only SRAM view) | release-1.1 |
+| hold, worst mode and corner | 0 ns | +0.028 ns (shift mode, ff, a scan input) | release-1.1 |
+| slew, capacitance, fanout | Liberty and constraints | pass, worst slew 0.218 ns at ss (an SRAM mask pin, an estimate) | release-1.1 |
+| SRAM input slew | 0.25 ns, derived in the specification | 0.218 ns at ss, no pin of 590 over, an estimate | own check, release-1.1 |
+| DRC, LVS, antennas, IR drop | pass, drop at most 3% | pass (IR drop 0.083%) | release-1.1 |
+| power, workload traffic | | 144.3 mW, 60 mW of it the SRAMs as stated | release-1.1 |
+| clock insertion delay | at most 3.5 ns | clk 6.94 ns at ss and 3.74 at tt (pending), 2.41 at ff; pclk 2.22, 1.19, 0.77 ns | own check, release-1.1 |
+| clock skew | at most 0.6 ns | clk 0.67 ns at ss (pending), 0.36 at tt, 0.23 at ff; pclk 0.17, 0.08, 0.05 ns | own check, release-1.1 |
+| idle standard-cell power | at most 15% of workload | 11.99% (4.910 against 40.965 mW) | own check, release-1.1 |
+| flops behind a clock gate | at least 90% | 99.33% | own check, release-1.1 |
+| hold buffer area | under 8% of cell area | 2.12% | own check, release-1.1 |
+| approved cells in the routed netlist | all | 73,135 instances, none outside | own check, release-1.1 |
+| outline and utilization | die 7.94 to 8.18 mm2, 46% | 8,048,634 um2, 46.3% | goal and own check, release-1.1 |
+| scan shift through nine chains | every bit | pass | own check, release-1.1 |
+| four-state reset, control outputs | never unknown | pass on RTL, synthesized and routed netlist | own check, release-1.1 |
+| hand-off views read back | match the block | pass at ss, tt and ff | own check, release-1.1 |
 
 ## Status
 
@@ -58,16 +59,15 @@ Every open item stands in `signoff/pending` with its figure, or below.
 RTL freeze: the RTL was frozen at commit fac723e. One change was made after freeze, with the review
 finding O1 and the staging model as its reason: the write path serves first a line whose link has
 another line ready behind it (run record [Staging rate bound](runs/staging-rate-bound.rst)), which
-took synthesis from 59,230 to 59,684 cells. The routed design of release 1.0 has standard cells of
-688,794 um2, taps of 81,499 um2 and ten macros of 2,845,385 um2, together 3,615,678 um2, 46.3% of a
+took synthesis from 59,230 to 59,684 cells. The routed design of release 1.1 has standard cells of
+688,794 um2, taps of 81,499 um2 and ten macros of 2,845,385 um2, together 3,615,679 um2, 46.3% of a
 core of 7,803,700 um2; the die with its 20 um margin is 8,048,634 um2, within the outline goal.
 
-Closed since release-second: the outline goal, the hand-off views with their check and the
-integration notes, the clk skew at tt and ff after routing (a balancing pass on extracted wires),
-the SRAM input pins held to 0.25 ns in the layout flow, the staging overrun that the frozen grant
-order allowed (the staging run fails on it and passes on the new order), mutants 18 and 26 (new
-tests), mutants 7 and 93 proved to change no output, and the antenna ECO stage shown on a trial
-with 1,138 real violations ([runs/antenna-eco-trial.rst](runs/antenna-eco-trial.rst)).
+Closed since release 1.0: the SRAM input pin over its 0.25 ns limit (after routing, nets are held
+to 75% of the design slew limit on slow-corner wires, run record
+[SRAM input pin slew limit](runs/sram-input-slew.rst)), mutant 3 proved to change no output,
+mutants 2, 21 and 100 caught by the preempt run's parked-word schedules in the whole run, and the
+outcomes outside the link contract stated in the interface.
 
 Open:
 
@@ -76,19 +76,16 @@ Open:
   from one south-edge pin through two gate levels at about 4.6 ns before routing on this
   floorplan; a clock pin for each cluster or one gate level would change the ports or the RTL
   ([runs/clock-tree-designed-attempts.rst](runs/clock-tree-designed-attempts.rst)). The tree
-  builder's result moves by more than a nanosecond with small changes of placement, and release 1.0
-  is 0.7 ns later at ss than release-second;
-* one SRAM address pin at 0.288 ns at ss against its 0.25 ns limit, which the flow's repair met
-  on its own extraction;
+  builder's result moves by more than a nanosecond with small changes of placement. The best
+  routed figure was 6.22 ns at ss with 0.69 ns of skew (release-second);
 * the staging rate bound: the staging model loses no line in 71,040 lock-step schedules with the
   new grant order, but that search is not a proof for every schedule of the link contract;
 * three mutants survive, and all three are proved to change no output (`make mutant-proofs`): 7
   and 93, and 3 (the receiver's `in_eop` without reset), for which miters of the receiver and of
   staging show by unbounded induction that the register's value after a reset reaches no output
-  ([runs/mutant-survivors.rst](runs/mutant-survivors.rst)); 2, 21 and 100, in the staging unit's
-  park and unpark logic, are now caught by the preempt run (28 of 30 and 19 of 20 on the release's
-  draw), whose link 5 case rests on a single parked word;
-* the hold margin in shift mode is +0.027 ns at ff, at a scan chain head;
+  ([runs/mutant-survivors.rst](runs/mutant-survivors.rst)). The catch of mutants 2 and 21 rests on
+  a single parked word on link 5;
+* the hold margin in shift mode is +0.028 ns at ff, at a scan chain head;
 * the synthesized design is 59,684 cells against the planned 37,000 at the smallest accepted
   queue depth; the tracker and the 88 error counters are most of the difference;
 * the SRAM clock branches are clkbuf_8 chains padded towards the registers' arrival; a macro clock
@@ -140,7 +137,7 @@ of the placed design, the bad inputs of every own check, the four-state reset ch
 shift of the placed netlist. CI runs the same command on a clean checkout (`.ci/run`).
 
 `make mutant-proofs` runs the proofs that the surviving mutants 3, 7 and 93 change no output
-(equivalence of units and the property checker SymbiYosys, 81 s on commit 8fa0fb7).
+(equivalence of units and the property checker SymbiYosys, 74 s on commit 6476c17).
 
 `make signoff` builds the GDS and runs the whole sign-off and the own checks (about an hour).
 `make views` writes the hand-off views of the routed design (GDS, LEF, Liberty for ss, tt and ff,
