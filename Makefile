@@ -6,6 +6,7 @@
 # make signoff    the whole sign-off run and the project's own checks
 # make views      hand-off views of the routed design, read back by views-check
 # make mutant-proofs   proofs for the surviving mutants
+# make staging-proof   property checker on the staging rate bound
 # make ci         what CI runs on every landing
 
 SHELL := /bin/bash
@@ -17,7 +18,7 @@ SIGNOFF_CONFIG := signoff/mmrx.toml
 
 export THREADS
 
-.PHONY: all bench mutants mutant-proofs coverage signoff ci ci-function ci-flow clean
+.PHONY: all bench mutants mutant-proofs staging-proof coverage signoff ci ci-function ci-flow clean
 
 all: place
 
@@ -96,6 +97,22 @@ $(MUTANT_3_DIR)/mutant_3_rx_registers.svh: $(FORMAL_UNIT_FILES) rtl/mmrx_rx.sv
 
 $(MUTANT_3_DIR)/mutant_3_stage_registers.svh: $(FORMAL_UNIT_FILES) rtl/mmrx_stage.sv
 	$(call register_pairs,mmrx_stage,)
+
+# Staging rate bound: the eight receivers, staging units and the write path under the link contract.
+# The burst run, with words in consecutive cycles, must end in a lost line.
+STAGING_RUNS := burst:FAIL two_links:PASS prove:PASS
+STAGING_TIMEOUT ?= 3600
+
+staging-proof:
+	@mkdir -p $(PROOF_DIR)
+	@for run in $(STAGING_RUNS); do \
+	  task=$${run%%:*}; want=$${run##*:}; \
+	  (cd tests/cases && timeout $(STAGING_TIMEOUT) sby -f -d $(ROOT)/$(PROOF_DIR)/staging_$$task staging_rate.sby $$task) \
+	    > $(PROOF_DIR)/staging_$$task.log 2>&1; \
+	  result=$$(grep -o 'DONE ([A-Z]*' $(PROOF_DIR)/staging_$$task.log | tail -1 | cut -c7-); \
+	  echo "$$task: $${result:-no result} (expected $$want)"; \
+	  [ "$$result" = "$$want" ] || exit 1; \
+	done
 
 # every landing: bench through the sign-off command, then the flow through placement
 ci: tools-check ci-function ci-flow
