@@ -7,6 +7,10 @@ import sys
 LINKS = 8
 PACKET_GAP = 8
 
+# An SMD word with rx_err right after the gap gives its start and drop events 9 and 10 cycles after
+# the end event of the frame before, and a drop while that frame's last line waits loses the frame.
+LAST_LINE_LIMIT = PACKET_GAP + 2
+
 EV_START = 0
 EV_END = 1
 
@@ -261,8 +265,10 @@ def simulate(schedules, order="waiting", extra=40):
     stages = [Stage() for _ in range(LINKS)]
     path = WritePath(order)
     since = [None] * LINKS
+    ended = {}
     worst = [0, 0]
     worst_line = None
+    worst_last = 0
     losses = []
     lines = 0
     for cycle in range(length):
@@ -271,7 +277,16 @@ def simulate(schedules, order="waiting", extra=40):
         waiting = [stage.waiting() for stage in stages]
         grants = path.arbitrate(requests, waiting)
         for link, stage in enumerate(stages):
+            event = inputs[link][3]
+            if event is not None and event[1] == EV_END:
+                ended[(link, int(event[0]))] = cycle
             valid, bank, last, express = requests[link]
+            if grants[link] and last and (link, int(express)) in ended:
+                lag = cycle - ended.pop((link, int(express)))
+                worst_last = max(worst_last, lag)
+                if lag > LAST_LINE_LIMIT:
+                    losses.append({"cycle": cycle, "link": link, "class": "express" if express else "preemptable",
+                                   "kind": "last line after the next frame's drop"})
             if valid and since[link] is None:
                 since[link] = cycle
             if grants[link]:
@@ -290,7 +305,8 @@ def simulate(schedules, order="waiting", extra=40):
                 since[link] = None
         for link, receiver in enumerate(receivers):
             receiver.update(slots[link][cycle] if cycle < len(slots[link]) else None)
-    return {"worst_wait": worst, "worst_line": worst_line, "losses": losses, "lines": lines}
+    return {"worst_wait": worst, "worst_line": worst_line, "worst_last": worst_last, "losses": losses,
+            "lines": lines}
 
 
 # lock-step family: one link resumes a preempted frame straight after an express frame, and the
@@ -319,6 +335,7 @@ def sweep_part(arguments):
     order, part, parts = arguments
     worst = [0, 0]
     worst_case = None
+    worst_last = 0
     lost = []
     count = 0
     for index, case in enumerate(family()):
@@ -326,6 +343,7 @@ def sweep_part(arguments):
             continue
         count += 1
         result = simulate(family_schedule(*case), order=order, extra=30)
+        worst_last = max(worst_last, result["worst_last"])
         if result["losses"]:
             lost.append((case, result["losses"][0]))
         for bank in (0, 1):
@@ -333,7 +351,7 @@ def sweep_part(arguments):
                 worst[bank] = result["worst_wait"][bank]
                 if worst[bank] >= max(worst):
                     worst_case = (case, result["worst_line"])
-    return count, worst, worst_case, lost
+    return count, worst, worst_case, worst_last, lost
 
 
 def sweep(order, threads):
@@ -343,8 +361,9 @@ def sweep(order, threads):
     count = sum(part[0] for part in parts)
     worst = [max(part[1][bank] for part in parts) for bank in (0, 1)]
     worst_case = max((part for part in parts if part[2]), key=lambda part: max(part[1]))[2]
-    lost = sorted(loss for part in parts for loss in part[3])
-    return count, worst, worst_case, lost
+    worst_last = max(part[3] for part in parts)
+    lost = sorted(loss for part in parts for loss in part[4])
+    return count, worst, worst_case, worst_last, lost
 
 
 def main():
@@ -353,9 +372,10 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--expect-loss", action="store_true")
     arguments = parser.parse_args()
-    count, worst, worst_case, lost = sweep(arguments.order, arguments.threads)
+    count, worst, worst_case, worst_last, lost = sweep(arguments.order, arguments.threads)
     print(f"grant order {arguments.order}: {count} schedules")
     print(f"worst wait: bank 0 {worst[0]} cycles, bank 1 {worst[1]} cycles")
+    print(f"latest last line: {worst_last} cycles after its end event (limit {LAST_LINE_LIMIT})")
     print(f"longest wait in schedule {json.dumps(worst_case[0])}: {json.dumps(worst_case[1])}")
     print(f"schedules that lose a line: {len(lost)}")
     for case, loss in lost[:5]:
