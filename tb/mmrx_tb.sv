@@ -829,7 +829,7 @@ module mmrx_tb;
       requested = "workload";
     end
     if (!(requested inside {"workload", "idle", "latency", "saturate", "errors", "exhaust", "backpressure", "queue",
-                            "policer", "apb", "reset", "preempt", "staging"})) begin
+                            "policer", "apb", "reset", "preempt", "staging", "staging_drop"})) begin
       fail($sformatf("unknown test %s", requested));
     end
   end
@@ -909,6 +909,12 @@ module mmrx_tb;
   initial begin
     if (chosen("staging")) begin
       test_staging();
+    end
+  end
+
+  initial begin
+    if (chosen("staging_drop")) begin
+      test_staging_drop();
     end
   end
 
@@ -2368,6 +2374,41 @@ module mmrx_tb;
       links[l].fast = 1'b1;
     end
     staging_schedule();
+    go_links();
+    wait_links_empty();
+    wait_delivered(2000);
+    finish_run();
+  endtask
+
+  // the staging search's latest last line: link 7 ends a 68-byte express frame while the seven other
+  // links end 64-byte express frames, and its next express mPacket has rx_err on the SMD word right
+  // after the gap, so the drop comes 10 cycles after the end event, as the last line is granted
+  function automatic void staging_drop_schedule();
+    int cuts [$] = '{48};
+    Frame f;
+    for (int l = 0; l < 7; l++) begin
+      push_idle(l, 84);
+      send_frame(make_frame(l, 1'b1, 64));
+    end
+    push_idle(7, 40);
+    f = make_frame(7, 1'b0, 84);
+    start_preemptable(f, cuts);
+    send_fragment(f, cuts, 0);
+    send_frame(make_frame(7, 1'b1, 68));
+    send_frame(make_frame(7, 1'b1, 64, NEVER), 0);
+    add_count(7, CNT_RXERR);
+    send_fragment(f, cuts, 1);
+  endfunction
+
+  // staging drop: that schedule alone from reset
+  task automatic test_staging_drop();
+    watchdog_cycles = 60000;
+    reset_block();
+    pool.choose(16);
+    for (int l = 0; l < 8; l++) begin
+      links[l].fast = 1'b1;
+    end
+    staging_drop_schedule();
     go_links();
     wait_links_empty();
     wait_delivered(2000);
