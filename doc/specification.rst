@@ -146,6 +146,13 @@ cycles after the first of them is requested. Three waits of 7 cycles do not fit,
 bound of plain round-robin is not enough, and neither was the earlier order, which served last
 lines and lines asked for right after their link's previous grant first.
 
+The last line of a frame has a deadline of its own, set by the next frame of its class. An SMD
+word with ``rxN_err`` sent right after the gap gives that frame a start event 9 cycles and a drop
+event 10 cycles after the end event of the frame before. A drop while the last line still waits
+makes the tracker count the earlier frame lost under the drop's cause, and the dead context then
+holds the line. The last line must therefore be granted at most 10 cycles after its frame's end
+event. It is not served first, since no line waits behind it.
+
 The bound was found with the staging model, which runs the receivers' word timing, the staging
 control and both bank arbiters cycle by cycle as the RTL does, and ``make model`` runs its search.
 The search covers a lock-step family of schedules: one link (7 or 3) sends the first fragment of a
@@ -161,14 +168,17 @@ mPackets.
    * - grant order
      - worst wait, bank 0
      - worst wait, bank 1
+     - latest last line after its end event
      - schedules that lose a line
    * - last and just-granted lines first
      - 7 cycles
      - 9 cycles
-     - 128
+     - 12 cycles
+     - 320
    * - lines with another line ready behind them first
      - 7 cycles
      - 7 cycles
+     - 10 cycles
      - 0
 
 The worst schedule for the earlier order is the testbench's staging run (``test=staging``): link 7
@@ -177,12 +187,29 @@ express frames together, and a line of link 7 waits behind their last lines on b
 resumed fragment's second word overruns. On the current design the run delivers every frame and
 the overrun counters stay at zero.
 
+The current order meets the last line's deadline with no cycle to spare. In the family's worst
+case link 7's last express line is granted on bank 1 exactly 10 cycles after the end event, and
+the staging drop run (``test=staging_drop``) repeats that schedule with an erroneous SMD word
+right after the gap. Every frame arrives there and link 7 counts one rx error.
+
 The model leaves out data values and CRCs (words carry only byte counts), receiver errors and
 every drop, the tracker (the free list is never empty, no context is dead and nothing is killed),
 the overflow descriptor line, the descriptor queue and the policer. Words within an mPacket come
-at the contract's limit. The search does not cover every schedule that the link contract allows,
-because eight independent links make the joint state space too large to enumerate, so the bound
-of the current order is shown for the lock-step family and by the testbench runs, not proven.
+at the contract's limit.
+
+The property checker (``make staging-proof``) takes the RTL of the eight receivers, the eight
+staging units and the write path with every link port free within the link contract, receiver
+errors and drops included. It checks that no word overruns a waiting line and that no start or
+drop of a class meets the last line of the class's previous frame still waiting. Data words,
+codes, CRC results, the oversize cut and the abandon timer are free in every cycle, which only
+adds behaviour. The tracker is reduced to its dead flags for receiver drops, kills are free, the
+free list is never empty, and each clock gate is taken as an enable of the registers behind it.
+The checker proves the bound with two links active and the other six idle. With all eight links
+it has given no answer within an hour, so the bound of the current order for every schedule
+of the link contract is shown for two links, for the lock-step family and by the testbench runs,
+not proven. The run leaves out the tracker's own drops (a context stays dead while its dropped
+chain waits to be spliced, and a frame can end while the previous frame of its context still
+holds its closing record) and an empty free list, which stalls bank 0 at each refused line.
 
 A line whose slot is a multiple of 8 takes the head of the free list as its segment. The tracker
 links it behind the frame's previous segment, or makes it the frame's head for slot 0. The write

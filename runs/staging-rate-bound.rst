@@ -79,3 +79,127 @@ that the link contract allows, and the pending list keeps the row with that reas
 round-robin order was tried only on a smaller grid during the search and is not part of the
 figures. Coverage, mutants, gate-level simulation, equivalence and layout were not run on the
 changed RTL.
+
+Property checker
+----------------
+
+A run on the RTL was set up to show the bound for every schedule that the link contract allows,
+with SymbiYosys and ABC's IC3 engine (``make staging-proof``, files
+``tests/cases/staging_rate.sv``, ``staging_rate_rules.sv`` and ``staging_rate.sby``). It holds the
+eight receivers, the eight staging units and the write path as written, and checks three
+conditions on every link and class: no word overruns a waiting line (the condition behind counter
+code 9), no start of a frame meets the last line of the class's previous frame still in its fill
+line or parked, and no receiver drop of a class meets that last line still waiting anywhere in
+the stage. The third condition is new. An SMD word with ``rxN_err`` right after the gap gives the
+next frame a start and a drop event 9 and 10 cycles after the end event of the frame before, and
+the tracker counts that frame lost if its last line has not been granted by then.
+
+.. list-table::
+   :header-rows: 1
+
+   * - input or unit
+     - in the run
+     - why it is sound
+   * - link ports
+     - free, with at most one word in two cycles, 8 idle cycles after ``eop``, words only from
+       ``sop`` to ``eop`` and no ``sop`` inside an open mPacket
+     - exactly the link contract
+   * - data words, SMD and count codes, CRC results, oversize cut, abandon timer
+     - free in every cycle (cut points on ``in_data``, ``fcs_good``, ``mcrc_good``,
+       ``over_head``, ``over_end``, ``abandon_due``)
+     - adds behaviour only; the runt check keeps its length count in the eight-link run, because
+       frames under 64 bytes never end as frames
+   * - ``core_ready``, ``tick``, ``abandon_ticks``, ``reclaim``
+     - free, ``core_ready`` rising once
+     - the initialization pass ends once per reset
+   * - kills, overflow descriptor line
+     - free
+     - a kill only discards lines, and the overflow line takes bank 1 only when no link asks
+   * - tracker dead flags
+     - set by a receiver drop, cleared by a start
+     - the tracker's flag for receiver drops; its own drops are left out (below)
+   * - free list
+     - never empty
+     - left out (below)
+   * - clock gates
+     - a register behind gates loads when all its gate enables are high in that cycle
+       (``tests/cases/clock_gate_enable.py`` rewrites the netlist)
+     - the cycle model of an integrated clock gate
+   * - reset
+     - in the first cycle only
+     - a later core reset returns these units to the same state
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - ``burst``: words in consecutive cycles, bounded run
+     - FAIL, a staging overrun 13 cycles after reset (as it must)
+   * - ``two_links``: links 2 to 7 idle, runt check also free, IC3
+     - PASS, proved, 107 s
+   * - ``prove``: all eight links, IC3
+     - no answer: 43 minutes with the three conditions as separate outputs, and 63 minutes by hand
+       on the same model with them as one output and ABC's localization (``orpos; pdr -t``), still
+       at frame 13; the same with signal correspondence and CTG handling (``&scorr; pdr -t -c``)
+       for 11 minutes and ABC's ``dprove`` also gave none
+   * - three links, IC3 with localization
+     - no answer after 10 minutes
+   * - four links, IC3
+     - no answer after 30 minutes
+   * - all eight links, bounded run from reset
+     - no condition fails within 23 cycles (stopped after 11 minutes, which is too short for a
+       frame of 64 bytes to end)
+
+The first form of the run kept the latch model of the clock gate and a clock that toggles at every
+checker step, as the mutant proofs do. That doubles the steps and the registers, and even two
+links were not proved in 15 minutes. With the gates rewritten as enables the design has about 800
+registers after the checker's own reductions, and two links are proved in under two minutes. Why
+eight links do not converge is not known for certain. The bound rests on how many requests of all
+links can go ahead of a waiting line, and IC3's clauses over single registers express such a
+count poorly. A cover run with the runt check also free reached a last line's grant 6 cycles and a
+parked word 22 cycles after reset, so the assumptions leave those cases open. It was not repeated
+with the runt check kept, because frames of 64 bytes made it too slow.
+
+Last line after the next frame's drop
+-------------------------------------
+
+The staging model now counts a last line granted more than 10 cycles after its frame's end event as
+lost, as the property run does. Over the lock-step family (``make model-staging``, 17.5 minutes
+with two threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - frozen order
+     - lines ready behind first
+   * - schedules that lose a line (of 71,040)
+     - 320 (128 overruns, the rest last lines)
+     - 0
+   * - latest last line after its end event (limit 10 cycles)
+     - 12 cycles
+     - 10 cycles
+
+The current order meets the limit with no cycle to spare: in schedule ``[7, 48, 68, "E", 64,
+84]`` link 7's last express line is granted on bank 1 exactly 10 cycles after the end event,
+behind the bank 1 lines of the seven other links, two of them urgent. ``test=staging_drop`` runs that schedule
+with an express mPacket whose SMD word carries ``rxN_err`` straight after the gap, and the bench
+passes: every frame arrives and link 7 counts one rx error. A random search and a hill climb over
+other schedules (per-link offsets, lengths, frame kinds, preemption and single idle cycles between
+words) found none past the limit. Those searches ran from scripts under ``build/`` that are not
+kept.
+
+Unchecked
+~~~~~~~~~
+
+The row stays in the pending list: the bound is proved for two active links only. The run leaves
+out, and these stay weaknesses found by reading the RTL, not shown by any run:
+
+* the tracker's own drops. While a dropped chain waits to be spliced, its context stays dead, and
+  the splice waits out a release and a held overflow descriptor line, so under fabric
+  backpressure the first line of the context's next frame may wait past its allowance;
+* a frame that ends while the previous frame of its context still holds its closing record, which
+  the tracker counts as an overrun (code 9) and which depends on the policer and the commit path;
+* an empty free list, which stalls bank 0 for a cycle at each refused line and can delay lines of
+  other links.

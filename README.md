@@ -78,8 +78,13 @@ Open:
   ([runs/clock-tree-designed-attempts.rst](runs/clock-tree-designed-attempts.rst)). The tree
   builder's result moves by more than a nanosecond with small changes of placement. The best
   routed figure was 6.22 ns at ss with 0.69 ns of skew (release-second);
-* the staging rate bound: the staging model loses no line in 71,040 lock-step schedules with the
-  new grant order, but that search is not a proof for every schedule of the link contract;
+* the staging rate bound: the property checker proves it for every schedule of the link contract
+  with two links active and gave no answer with eight (`make staging-proof`); the staging model
+  loses no line in 71,040 lock-step schedules, and a frame's last line meets its 10-cycle limit
+  after the frame's end with no cycle to spare. Not covered by any run: a context held dead while
+  its dropped chain waits to be spliced under fabric backpressure, a frame ending while the
+  previous frame of its context still holds its closing record, and an empty free list stalling
+  bank 0 ([runs/staging-rate-bound.rst](runs/staging-rate-bound.rst));
 * three mutants survive, and all three are proved to change no output (`make mutant-proofs`): 7
   and 93, and 3 (the receiver's `in_eop` without reset), for which miters of the receiver and of
   staging show by unbounded induction that the register's value after a reset reaches no output
@@ -122,7 +127,7 @@ The project needs the machine's sign-off command `signoff` (only its verdict SIG
 signed off), Verilator, OpenROAD (pictures), Python 3, GNU make, and the synthesis, layout,
 simulation and equivalence tools listed in [tools/README.rst](tools/README.rst), with the sky130A
 PDK under `$PDK_ROOT`. The Murphi models need the Debian package rumur (`make model`, outside CI), and
-`make mutant-proofs` needs SymbiYosys and Yosys with its slang front end.
+`make mutant-proofs` and `make staging-proof` need SymbiYosys and Yosys with its slang front end.
 
 ## Test
 
@@ -138,6 +143,10 @@ shift of the placed netlist. CI runs the same command on a clean checkout (`.ci/
 
 `make mutant-proofs` runs the proofs that the surviving mutants 3, 7 and 93 change no output
 (equivalence of units and the property checker SymbiYosys, 74 s on commit 6476c17).
+
+`make staging-proof` runs the property checker on the staging rate bound: the burst case that must
+fail (half a minute), the two-link proof (2 minutes) and the eight-link proof, which has not
+finished and fails at its time limit of an hour (`STAGING_TIMEOUT`).
 
 `make signoff` builds the GDS and runs the whole sign-off and the own checks (about an hour).
 `make views` writes the hand-off views of the routed design (GDS, LEF, Liberty for ss, tt and ff,
