@@ -204,7 +204,7 @@ its link under exactly one cause, the first that applies:
        segments fell below ``RECLAIM_LEVEL`` while it was suspended
    * - 9
      - overrun
-     - a staging line could not be written in time (cannot happen within the link contract)
+     - a staging line could not be written in time (no run has shown one within the link contract)
    * - 10
      - verify
      - an SMD-V or SMD-R mPacket (counted and ignored, not a frame)
