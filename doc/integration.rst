@@ -7,11 +7,10 @@ its signal pins on three edges, its supply pins on met5 and its own clock trees 
 from the routed database of that build. Its function, ports and registers are given in the mmrx
 interface, and its sizes and floorplan in the mmrx specification.
 
-Measured figures below come from the whole sign-off run of release 1.0 on commit 0f81290 (its run
-record and ``runs/signoff.csv``), unless a row names another run. The port timing table comes from
-the first views run (run record Hand-off views and their check), on the routed design of 8a6da78,
-and has not been renewed for release 1.0, whose views passed the same check. Each figure stands
-once, in the tables of this page.
+Measured figures below come from the whole sign-off run of release 1.1 on commit 925ad76 (its run
+record and ``runs/signoff.csv``), unless a row names another run. The port timing table was written
+by ``make port-timing`` from the views of that run. Each figure stands once, in the tables of this
+page.
 
 Views
 -----
@@ -111,7 +110,7 @@ the full width of the block, which the chip grid extends and feeds. The SRAMs' `
      - y = 49.36 + 55.2 k um, k = 0 to 39
    * - ``VGND`` strap centres
      - y = 76.96 + 55.2 k um, k = 0 to 39
-   * - block's own static drop, each rail (release 1.0)
+   * - block's own static drop, each rail (release 1.1)
      - 0.083%
    * - left for the chip grid, each rail
      - 2.917% of the 3% limit
@@ -127,7 +126,7 @@ Clocks
 
 Each clock has one pin on the south edge and a tree of the block's own. The latest arrival is the
 insertion delay from the pin to the latest sink, and the skew is the spread of arrivals over the
-registers, SRAM clock pins included, from the own clock check of release 1.0.
+registers, SRAM clock pins included, from the own clock check of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -144,12 +143,12 @@ registers, SRAM clock pins included, from the own clock check of release 1.0.
      - ss
      - 6.94 ns
      - 0.67 ns
-     - 6.271 ns
+     - 6.270 ns
    * -
      -
      - tt
      - 3.74 ns
-     - 0.37 ns
+     - 0.36 ns
      -
    * -
      -
@@ -225,10 +224,10 @@ outside must hold each input until the clock reaches the registers.
      - ``u_apb.apb_prdata``, ``apb_pready``, ``apb_pslverr``
      - the APB master on ``pclk``
 
-Port timing of the views run, relative to the clock edge at the block's pin with ideal slews and
-no port load. Each cell gives the range over the ports of the group in ns. Setup and hold are the
-requirements of the Liberty arcs, and the outputs give the earliest to the latest clock-to-output
-delay after the 5% derate.
+Port timing of the views of release 1.1 (``make port-timing``), relative to the clock edge at the
+block's pin with ideal slews and no port load. Each cell gives the range over the ports of the
+group in ns. Setup and hold are the requirements of the Liberty arcs, and the outputs give the
+earliest to the latest clock-to-output delay after the 5% derate.
 
 .. list-table::
    :header-rows: 1
@@ -242,26 +241,26 @@ delay after the 5% derate.
      - APB inputs setup
      - APB outputs
    * - ss
-     - -3.98 to 0.06
-     - 3.77 to 4.97
-     - -1.10 / 4.57
-     - 6.66 to 8.87
-     - -1.75 to 1.09
-     - 3.36 to 5.15
+     - -4.68 to -0.36
+     - 4.45 to 5.85
+     - -1.19 / 5.48
+     - 8.03 to 9.27
+     - -0.85 to 0.70
+     - 2.78 to 4.05
    * - tt
-     - -2.15 to -0.14
-     - 2.05 to 2.64
-     - -0.63 / 2.43
-     - 3.50 to 4.60
-     - -0.93 to 0.51
-     - 1.72 to 2.57
+     - -2.47 to -0.45
+     - 2.35 to 3.05
+     - -0.74 / 2.90
+     - 4.17 to 4.80
+     - -0.47 to 0.32
+     - 1.43 to 2.02
    * - ff
-     - -1.40 to -0.15
-     - 1.36 to 1.70
-     - -0.45 / 1.58
-     - 2.25 to 2.92
-     - -0.59 to 0.29
-     - 1.09 to 1.58
+     - -1.60 to -0.35
+     - 1.54 to 1.96
+     - -0.51 / 1.86
+     - 2.65 to 3.01
+     - -0.30 to 0.21
+     - 0.91 to 1.24
 
 The hold requirements are large because they are counted from the pin, ahead of the clock tree.
 A chip that balances the MACs' clock to the block's registers, as above, meets them with the
@@ -294,7 +293,7 @@ Every flop is a scan flop in one of nine chains, and no chain crosses a clock do
 
    * - chains
      - clock
-     - length (release 1.0)
+     - length (release 1.1)
      - ports
    * - 0 to 7
      - ``clk``
@@ -333,7 +332,8 @@ therefore an estimate. None of the port paths passes through an SRAM.
 The views check compares 3,306 port figures of the three Liberty views with the block's own
 timing. The models' late clock-to-output groups read later than the block, by up to 13 ps at ss,
 7 ps at tt and 3 ps at ff in the first views run and by up to 16 ps at ss in release 1.0, and all
-other figures agree within 2.4 ps in the first views run. The view writer leaves out path exceptions that end at a
+other figures agree within 2.4 ps in the first views run. The views of release 1.1 passed the same
+check, which does not print its largest difference. The view writer leaves out path exceptions that end at a
 port, which touches only ``scan_out``. No chip-level run has used these views, the abstract has
 not been placed in a chip floorplan, and the LEF was not checked against the GDS by DRC or LVS at
 chip level.

@@ -23,3 +23,4 @@ antenna-eco-trial,c5d5b39 with the changes of e59f206 and 8ff95b3 (antenna-eco-t
 release-1.0,0f81290,sign-off (whole run; GDS; views),0.514,0.00,0.027,0,0,3615678
 sram-slew-margin,4102bf1 (sram-input-slew.rst),partial sign-off (parasitics; slack; electrical; GDS),0.518,0.00,0.028,0,0,3615679
 whole-990771d,990771d,sign-off (whole run; GDS; views),0.518,0.00,0.028,0,0,3615679
+release-1.1,925ad76,sign-off (whole run; GDS; views),0.518,0.00,0.028,0,0,3615679

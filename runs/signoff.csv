@@ -10,11 +10,11 @@ mmrx,core_area_um2,7.8037e+06
 mmrx,die_area_um2,8.04863e+06
 mmrx,excepted_endpoints,8072
 mmrx,exceptions,24
-mmrx,hold_slack_ns,0.027303
+mmrx,hold_slack_ns,0.027734
 mmrx,max_delays_ns,12.8
 mmrx,period_ns,12.8
-mmrx,power_mw,144.333
-mmrx,setup_slack_ns,0.514255
+mmrx,power_mw,144.332
+mmrx,setup_slack_ns,0.51789
 mmrx,synth_cells,59684
 mmrx,timed_endpoints,54020
-mmrx,wire_length_um,5.12081e+06
+mmrx,wire_length_um,5.12099e+06
