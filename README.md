@@ -19,7 +19,9 @@ path, queue and tracker east of them, and the policer macros in the south-east.
 Release 1.1 is commit 925ad76. Its whole run, `make signoff SIGNOFF_ARGS=--record` on a clean
 checkout followed by `make views-check`, is recorded in
 [runs/release-1.1.rst](runs/release-1.1.rst), and every figure below comes from it unless another
-source is named. The tool that signs off is the machine's `signoff` command, and only its verdict
+source is named. Later commits change the testbench by a directed run that sign-off does not call,
+the staging model and proofs, and documents; the bench, coverage and mutant checks on commit
+0d09081 gave the same figures. The tool that signs off is the machine's `signoff` command, and only its verdict
 SIGNOFF PASS counts. The command gave SIGNOFF PASS, but the own clk tree check misses its
 insertion delay and skew limits, so **the block is not signed off**. The miss stands in
 `signoff/pending` with its figures, beside the staging rate bound, which no run has yet shown for
