@@ -77,6 +77,14 @@ changed stage. Its pending row gives the cause and the three designed attempts. 
 at ss is a tracker register 14 stages from the pin, where stages of 0.7 to 0.97 ns drive 800 um
 of clock wire each.
 
+The balancing pass after routing put the latest sink at 6.75 ns on the flow's own timing. The
+finished design, extracted again with the flow's slow-corner rules and timed in OpenROAD, reads
+every clk sink 0.09 to 0.33 ns later than sign-off (0.23 ns on average), and its spread is 0.57 ns
+where sign-off reads 0.67 ns. The two extractions differ between sinks by more than the 0.07 ns
+that the skew misses by, so the pass cannot settle the skew at ss on the flow's wires. This
+comparison was made by hand on the routed design of 4102bf1, which is the same layout, and is not
+part of the flow.
+
 The staging rate bound stays in the pending list. It is proved by the property checker for two
 links only (run record Staging rate bound).
 
