@@ -82,8 +82,8 @@ finished design, extracted again with the flow's slow-corner rules and timed in 
 every clk sink 0.09 to 0.33 ns later than sign-off (0.23 ns on average), and its spread is 0.57 ns
 where sign-off reads 0.67 ns. The two extractions differ between sinks by more than the 0.07 ns
 that the skew misses by, so the pass cannot settle the skew at ss on the flow's wires. This
-comparison was made by hand on the routed design of 4102bf1, which is the same layout, and is not
-part of the flow.
+comparison was made by hand on the routed design of 4102bf1, whose DEF is byte for byte that of
+this run, and is not part of the flow.
 
 The staging rate bound stays in the pending list. It is proved by the property checker for two
 links only (run record Staging rate bound).
