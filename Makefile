@@ -99,15 +99,16 @@ $(MUTANT_3_DIR)/mutant_3_stage_registers.svh: $(FORMAL_UNIT_FILES) rtl/mmrx_stag
 	$(call register_pairs,mmrx_stage,)
 
 # Staging rate bound: the eight receivers, staging units and the write path under the link contract.
-# The burst run, with words in consecutive cycles, must end in a lost line.
-STAGING_RUNS := burst:FAIL two_links:PASS prove:PASS
+# The burst run, with words in consecutive cycles, must end in a lost line. The reach run covers one
+# link with free grants and must reach both of its covers.
+STAGING_RUNS := staging_rate:burst:FAIL staging_rate:two_links:PASS staging_link:reach:PASS staging_rate:prove:PASS
 STAGING_TIMEOUT ?= 3600
 
 staging-proof:
 	@mkdir -p $(PROOF_DIR)
 	@for run in $(STAGING_RUNS); do \
-	  task=$${run%%:*}; want=$${run##*:}; \
-	  (cd tests/cases && timeout $(STAGING_TIMEOUT) sby -f -d $(ROOT)/$(PROOF_DIR)/staging_$$task staging_rate.sby $$task) \
+	  file=$${run%%:*}; task=$${run#*:}; task=$${task%%:*}; want=$${run##*:}; \
+	  (cd tests/cases && timeout $(STAGING_TIMEOUT) sby -f -d $(ROOT)/$(PROOF_DIR)/staging_$$task $$file.sby $$task) \
 	    > $(PROOF_DIR)/staging_$$task.log 2>&1; \
 	  result=$$(grep -o 'DONE ([A-Z]*' $(PROOF_DIR)/staging_$$task.log | tail -1 | cut -c7-); \
 	  echo "$$task: $${result:-no result} (expected $$want)"; \

@@ -151,13 +151,15 @@ module mmrx_staging_rate (
   // no line is lost: no overrun, no frame start while the last line of the one before waits, and
   // no receiver drop of a class while the last line of its previous frame waits, because the
   // tracker then counts that frame lost
+  // A word parked without a pending flush belongs to the open frame, so a drop of that frame
+  // discards it as intended. A parked word of an ended frame always has its flush pending.
   for (genvar link = 0; link < 8; link++) begin : g_check
     logic [1:0] last_waiting;
     logic [1:0] parked;
 
     for (genvar class_index = 0; class_index < 2; class_index++) begin : g_class
       assign parked[class_index] = g_link[link].u_stage.side_valid && (g_link[link].u_stage.side_class == 1'(class_index));
-      assign last_waiting[class_index] = g_link[link].u_stage.flush[class_index] || parked[class_index]
+      assign last_waiting[class_index] = g_link[link].u_stage.flush[class_index]
                                       || (g_link[link].u_stage.full_valid && g_link[link].u_stage.full_last
                                           && (g_link[link].u_stage.full_express == 1'(class_index)) && !grant[link]);
     end

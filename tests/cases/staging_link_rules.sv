@@ -1,0 +1,163 @@
+module mmrx_staging_link_rules (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        core_ready,
+  input  logic        rx_valid,
+  input  logic        rx_sop,
+  input  logic        rx_eop,
+  input  logic        rx_err,
+  input  logic [1:0]  rx_bytes,
+  input  logic [31:0] rx_data,
+  input  logic        tick,
+  input  logic [7:0]  abandon_ticks,
+  input  logic        reclaim,
+  input  logic        kill_valid,
+  input  logic        kill_express,
+  input  logic        grant
+);
+
+  logic live;
+  logic bank;
+  logic waiting;
+  logic lost;
+
+  mmrx_staging_link u_link (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .core_ready    (core_ready),
+    .rx_valid      (rx_valid),
+    .rx_sop        (rx_sop),
+    .rx_eop        (rx_eop),
+    .rx_err        (rx_err),
+    .rx_bytes      (rx_bytes),
+    .rx_data       (rx_data),
+    .tick          (tick),
+    .abandon_ticks (abandon_ticks),
+    .reclaim       (reclaim),
+    .kill_valid    (kill_valid),
+    .kill_express  (kill_express),
+    .grant         (grant),
+    .live          (live),
+    .bank          (bank),
+    .waiting       (waiting),
+    .lost          (lost)
+  );
+
+  // the reset is applied in the first cycle only
+  reg started = 1'b0;
+
+  always @(posedge clk) begin
+    started <= 1'b1;
+  end
+
+  initial begin
+    assume (!rst_n);
+  end
+
+  always @* begin
+    if (started) begin
+      assume (rst_n);
+    end
+  end
+
+  // the initialization pass ends once
+  logic ready_last;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready_last <= 1'b0;
+    end else begin
+      ready_last <= core_ready;
+    end
+  end
+
+  always @* begin
+    if (ready_last) begin
+      assume (core_ready);
+    end
+  end
+
+  // link contract
+  logic       valid_last;
+  logic       packet_open;
+  logic [3:0] gap_left;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_last <= 1'b0;
+      packet_open <= 1'b0;
+      gap_left <= 4'd0;
+    end else begin
+      valid_last <= rx_valid;
+      if (rx_valid && rx_eop) begin
+        packet_open <= 1'b0;
+        gap_left <= 4'd8;
+      end else begin
+        if (rx_valid && rx_sop) begin
+          packet_open <= 1'b1;
+        end
+        if (gap_left != 4'd0) begin
+          gap_left <= gap_left - 4'd1;
+        end
+      end
+    end
+  end
+
+  always @* begin
+    assume (!(rx_valid && valid_last));
+    assume (!(rx_valid && (gap_left != 4'd0)));
+    if (packet_open) begin
+      assume (!(rx_valid && rx_sop));
+    end else begin
+      assume (!(rx_valid && !rx_sop));
+    end
+  end
+
+  // a grant only for a live request, as the write path gives it
+  always @* begin
+    if (rst_n && grant) begin
+      assume (live);
+    end
+  end
+
+  // request age and the last grant
+  logic [4:0] age;
+  logic       granted_last;
+  logic       bank_last;
+  logic [4:0] age_last;
+  logic [4:0] urgent_age;
+  logic       clean;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      age <= 5'd0;
+      granted_last <= 1'b0;
+      bank_last <= 1'b0;
+      age_last <= 5'd0;
+      urgent_age <= 5'd0;
+      clean <= 1'b1;
+    end else begin
+      age <= (live && !grant && (age != 5'd31)) ? age + 5'd1 : 5'd0;
+      granted_last <= grant;
+      bank_last <= bank;
+      age_last <= age;
+      urgent_age <= (live && waiting && !grant && (urgent_age != 5'd31)) ? urgent_age + 5'd1 : 5'd0;
+      clean <= clean && !lost;
+    end
+  end
+
+  // two grants on one bank in consecutive cycles
+  always @* begin
+    if (rst_n) begin
+      cover (clean && !lost && grant && granted_last && (bank == bank_last) && (age_last <= 5'd7));
+    end
+  end
+
+  // a loss soon after the request turns urgent
+  always @* begin
+    if (rst_n) begin
+      cover (clean && lost && (urgent_age <= 5'd7));
+    end
+  end
+
+endmodule
