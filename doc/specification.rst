@@ -198,18 +198,24 @@ the overflow descriptor line, the descriptor queue and the policer. Words within
 at the contract's limit.
 
 The property checker (``make staging-proof``) takes the RTL of the eight receivers, the eight
-staging units and the write path with every link port free within the link contract, receiver
-errors and drops included. It checks that no word overruns a waiting line and that no start or
-drop of a class meets the last line of the class's previous frame still waiting. Data words,
-codes, CRC results, the oversize cut and the abandon timer are free in every cycle, which only
-adds behaviour. The tracker is reduced to its dead flags for receiver drops, kills are free, the
-free list is never empty, and each clock gate is taken as an enable of the registers behind it.
-The checker proves the bound with two links active and the other six idle. With all eight links
-it has given no answer within an hour, so the bound of the current order for every schedule
-of the link contract is shown for two links, for the lock-step family and by the testbench runs,
-not proven. The run leaves out the tracker's own drops (a context stays dead while its dropped
-chain waits to be spliced, and a frame can end while the previous frame of its context still
-holds its closing record) and an empty free list, which stalls bank 0 at each refused line.
+staging units and the write path with every link port free within the link contract, receiver errors
+and drops included. It checks that no word overruns a waiting line and that no start or drop of a
+class meets the last line of the class's previous frame still waiting. For a drop, that line waits
+while its flush is pending or while it is in the request register. A parked word without a pending
+flush belongs to the frame being dropped, which discards it as intended. Data words, codes, CRC
+results, the oversize cut and the abandon timer are free in every cycle, which only adds behaviour.
+The tracker is reduced to its dead flags for receiver drops, kills are free, the free list is never
+empty, and each clock gate is taken as an enable of the registers behind it. The checker proves the
+bound with two links active and the other six idle. With all eight links it has given no answer
+within an hour, nor within 40 minutes with the drop condition above, so the bound of the current
+order for every schedule of the link contract is shown for two links, for the lock-step family and
+by the testbench runs, not proven. The bound also does not split into rules about single links. A
+last line waits behind every urgent line of its bank, and one link can take two grants on one bank
+in consecutive cycles, so a proof of the write path against rules of single links must allow such a
+pair during any last line's wait, for which the bound leaves no room. The run leaves out the
+tracker's own drops (a context stays dead while its dropped chain waits to be spliced, and a frame
+can end while the previous frame of its context still holds its closing record) and an empty free
+list, which stalls bank 0 at each refused line.
 
 A line whose slot is a multiple of 8 takes the head of the free list as its segment. The tracker
 links it behind the frame's previous segment, or makes it the frame's head for slot 0. The write

@@ -203,3 +203,86 @@ out, and these stay weaknesses found by reading the RTL, not shown by any run:
   the tracker counts as an overrun (code 9) and which depends on the policer and the commit path;
 * an empty free list, which stalls bank 0 for a cycle at each refused line and can delay lines of
   other links.
+
+Per-link guarantees
+-------------------
+
+The eight-link run was to be split by assume-guarantee. Each link (receiver and staging unit) would
+be proved on its own, with its grant free, to keep a few rules at its request interface (when a
+request rises, its bank, the flag of a line ready behind it, and how soon the link needs the request
+register again). The write path would then be proved with eight small machines that obey only those
+rules, and shown to grant every request in time. That is sound when each rule is proved as an
+assertion on the RTL of a link under every grant that the write path can give and is only assumed in
+the second step, because every run of the whole design then projects onto a run of each small
+machine. The split does not close, because the bound is not a property of single links.
+
+A frame's last line has no line ready behind it, so it waits behind every urgent line on its bank.
+In the staging model's worst lock-step schedule it is requested 3 cycles after the end event and
+granted 7 cycles later, after exactly one line of each other link. A miss needs eight grants to
+other links in those eight cycles, so one link must take two. One link alone does take two grants on
+one bank in consecutive cycles, on the RTL with free grants and in the staging model under the real
+grant order (table below). The second step must therefore allow such a pair from any of the seven
+other links during any last line's wait, and the rules of one link cannot forbid it, since whether a
+link is in that phase depends on what the other links sent before. The same holds for overruns. A
+line requested for 9 cycles overruns 3 cycles after it becomes urgent, while up to seven urgent
+lines of other links can go ahead of it, so its deadline depends on how long it waited before, and
+that wait is bounded only by the traffic of the other links. No rule about one link's requests,
+counters or spacing expresses that, so no set of rules was found that the second step could prove.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - ``reach`` (``tests/cases/staging_link.sby``): one receiver and staging unit under the link
+       contract, grant free for live requests, cover
+     - both covers reached, 17 s. At step 23 two grants on bank 0 in consecutive cycles, the
+       first after 7 cycles of wait, with no line lost. At step 24 an overrun of a line requested
+       9 cycles before, which had a line ready behind it for the last 3
+   * - staging model, lock-step family for link 7 with the 48-byte fragment (8,880 schedules, 28 s
+       with four threads)
+     - link 7 is granted on bank 0 in cycles 96 and 97 of schedule ``[7, 48, 68, "E", 65, 52]``,
+       after its first line waited 7 cycles behind the urgent lines of the seven other links
+   * - staging model, 76,734 random schedules of one to three frames per link (seven minutes with
+       four threads)
+     - latest last line 9 cycles after its end event, no line lost
+   * - one real link, seven links reduced to the rules above plus spacing limits, and the write
+       path, bounded run of 72 steps
+     - no answer: 24 steps in 28 minutes, the last one taking 12 minutes
+
+The bounded run of the last row was only meant to show the second step failing, and its files were
+not kept. The searches in the staging model ran from scripts under ``build/`` that are not kept.
+
+Drop condition
+~~~~~~~~~~~~~~
+
+The first run of the single-link covers reached a loss that is not one. A receiver drop of a frame
+whose own word waits in the side register was counted as a drop meeting the last line of the frame
+before, and the eight-link run has the same condition. The cover reached it at step 23, with a drop
+one cycle after the frame's word was parked behind a line whose grant was 7 cycles late. The real
+grant order does park words: in the lock-step family 1,084 of 17,760 schedules with the 48-byte
+fragment park one, for example link 0 in ``[7, 48, 68, "E", 65, 69]``, which parks its FCS word in
+the cycle of its end event. No run showed whether the eight-link run reaches a drop while a word is
+parked, so with the old condition that run could have ended in a failure where no line is lost. A
+parked word of an ended frame always has its flush pending, so a drop now counts only against a
+pending flush or a last line in the request register, in both the eight-link and the single-link
+harness. The start condition is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run, drop condition corrected
+     - result
+   * - ``burst``
+     - FAIL, a staging overrun at step 13 (as it must), 23 s
+   * - ``two_links``
+     - PASS, proved, 54 s
+   * - ``prove``
+     - no answer: IC3 at frame 14 when stopped after 40 minutes
+
+Unchecked
+~~~~~~~~~
+
+The row stays in the pending list for the reasons above. The bound for eight links rests on the
+lock-step family, the random searches and the testbench runs. The eight-link run was not tried with
+k-induction or with invariants taken from the clauses of the IC3 runs.
