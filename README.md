@@ -147,8 +147,9 @@ shift of the placed netlist. CI runs the same command on a clean checkout (`.ci/
 (equivalence of units and the property checker SymbiYosys, 74 s on commit 6476c17).
 
 `make staging-proof` runs the property checker on the staging rate bound: the burst case that must
-fail (half a minute), the two-link proof (2 minutes) and the eight-link proof, which has not
-finished and fails at its time limit of an hour (`STAGING_TIMEOUT`).
+fail (half a minute), the two-link proof (1 minute), a cover run on one link with free grants that
+reaches two grants on one bank in consecutive cycles (20 s), and the eight-link proof, which has
+not finished and fails at its time limit of an hour (`STAGING_TIMEOUT`).
 
 `make signoff` builds the GDS and runs the whole sign-off and the own checks (about an hour).
 `make views` writes the hand-off views of the routed design (GDS, LEF, Liberty for ss, tt and ff,
