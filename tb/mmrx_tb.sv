@@ -829,7 +829,8 @@ module mmrx_tb;
       requested = "workload";
     end
     if (!(requested inside {"workload", "idle", "latency", "saturate", "errors", "exhaust", "backpressure", "queue",
-                            "policer", "apb", "reset", "preempt", "staging", "staging_drop"})) begin
+                            "policer", "apb", "reset", "preempt", "staging", "staging_drop", "splice_wait",
+                            "close_overrun", "nobuf_stall"})) begin
       fail($sformatf("unknown test %s", requested));
     end
   end
@@ -915,6 +916,24 @@ module mmrx_tb;
   initial begin
     if (chosen("staging_drop")) begin
       test_staging_drop();
+    end
+  end
+
+  initial begin
+    if (chosen("splice_wait")) begin
+      test_splice_wait();
+    end
+  end
+
+  initial begin
+    if (chosen("close_overrun")) begin
+      test_close_overrun();
+    end
+  end
+
+  initial begin
+    if (chosen("nobuf_stall")) begin
+      test_nobuf_stall();
     end
   end
 
@@ -2412,6 +2431,136 @@ module mmrx_tb;
     go_links();
     wait_links_empty();
     wait_delivered(2000);
+    finish_run();
+  endtask
+
+  // with the fabric stopped, 64-byte frames on every link until the descriptor queue is full and
+  // the overflow list holds frames, so that every commit after them is an append
+  task automatic fill_queue(int rounds);
+    bit [31:0] status;
+    ready_mode = READY_LOW;
+    for (int r = 0; r < rounds; r++) begin
+      for (int l = 0; l < 8; l++) begin
+        send_frame(make_frame(l, r % 2 == 1, 64));
+      end
+    end
+    go_links();
+    wait_links_empty();
+    links_go = 1'b0;
+    repeat (50) @(posedge clk);
+    apb_read(REG_STATUS, status);
+    if (status[23:16] == 8'd0) begin
+      fail($sformatf("STATUS %h: no frame on the overflow list", status));
+    end
+  endtask
+
+  // The tracker retires one drop splice or commit a cycle in context order, and a splice or an
+  // append waits out every release and every cycle in which the held overflow descriptor line finds
+  // bank 1 busy. Every link sends the first 48 bytes of a preemptable frame and then an express
+  // frame, and with a tick every cycle the abandon timer drops all eight preemptable frames as the
+  // express frames end, so that eight splices, two express drops and five appended commits come
+  // ahead of link 7's express context, which a frame sent alone just before puts last in the order.
+  // The fabric drains 64-byte frames meanwhile, a release every 4 cycles. Link 7's first express
+  // frame ends good or with a bad FCS, and its next express frame follows at the earliest. Offsets
+  // and lengths of the other links are those of the worst schedule that a search found.
+  task automatic retire_queue_schedule(bit target_good);
+    int offsets [7] = '{1, 0, 1, 3, 0, 2, 3};
+    int lengths [7] = '{80, 100, 100, 80, 100, 88, 68};
+    bit bad [7] = '{1'b0, 1'b0, 1'b0, 1'b1, 1'b0, 1'b1, 1'b0};
+    int cuts [$] = '{48};
+    Frame first;
+    watchdog_cycles = 60000;
+    reset_block();
+    pool.choose(60);
+    for (int l = 0; l < 8; l++) begin
+      links[l].fast = 1'b1;
+    end
+    fill_queue(6);
+
+    step_name = "link 7 express alone, last in the tracker's order";
+    apb_write(REG_TICK_INCREMENT, 32'hFFFFFFFF);
+    apb_write(REG_ABANDON_TICKS, 32'd51);
+    send_frame(make_frame(7, 1'b1, 64));
+    go_links();
+    wait_links_empty();
+    links_go = 1'b0;
+    repeat (60) @(posedge clk);
+
+    step_name = "retire queue ahead of link 7's express context";
+    align_links();
+    for (int l = 0; l < 8; l++) begin
+      Frame held = make_frame(l, 1'b0, 100, NEVER);
+      push_idle(l, (l < 7) ? 10 + offsets[l] : 10);
+      start_preemptable(held, cuts);
+      send_fragment(held, cuts, 0);
+      add_count(l, CNT_ABANDON);
+      if (l < 7) begin
+        Frame f = make_frame(l, 1'b1, lengths[l], bad[l] ? NEVER : MUST);
+        if (bad[l]) begin
+          f.data[lengths[l] - 3] = ~f.data[lengths[l] - 3];
+          add_count(l, CNT_CRC);
+        end
+        send_frame(f);
+      end
+    end
+    first = make_frame(7, 1'b1, 80, target_good ? MUST : NEVER);
+    if (!target_good) begin
+      first.data[77] = ~first.data[77];
+      add_count(7, CNT_CRC);
+    end
+    send_frame(first);
+    send_frame(make_frame(7, 1'b1, 64));
+    program_used_vls();
+    @(negedge clk);
+    ready_mode = READY_HIGH;
+    links_go = 1'b1;
+    wait_links_empty();
+    wait_delivered(2000);
+    finish_run();
+  endtask
+
+  // splice wait: link 7's first express frame is dropped, and its context stays dead until the
+  // splice is retired, while the first line of the next frame waits
+  task automatic test_splice_wait();
+    retire_queue_schedule(1'b0);
+  endtask
+
+  // close overrun: link 7's first express frame ends good and holds its closing record until its
+  // commit is retired, and the next frame ends 41 cycles after it
+  task automatic test_close_overrun();
+    retire_queue_schedule(1'b1);
+  endtask
+
+  // With the free list empty, every line that needs a new segment takes a cycle of bank 0 and is
+  // refused. The buffer is filled to one segment that can still be given out, which link 7's
+  // 112-byte frame takes, and the seven other links start 64-byte frames in lock step 8 cycles
+  // later and again at the earliest, so that their first lines are refused while link 7's lines on
+  // bank 0 wait. Link 7's frame must arrive, and each refused frame is counted once as no buffer.
+  task automatic test_nobuf_stall();
+    watchdog_cycles = 60000;
+    reset_block();
+    start_links(40, 1'b1);
+    ready_mode = READY_LOW;
+    fill_buffer(2);
+    links_go = 1'b0;
+
+    step_name = "refused lines on bank 0 around link 7's lines";
+    align_links();
+    push_idle(7, 2);
+    send_frame(make_frame(7, 1'b1, 112));
+    for (int l = 0; l < 7; l++) begin
+      push_idle(l, 10);
+      for (int r = 0; r < 3; r++) begin
+        send_frame(make_frame(l, r % 2 == 0, 64, NEVER));
+        add_count(l, CNT_NOBUF);
+      end
+    end
+    go_links();
+    wait_links_empty();
+    repeat (100) @(posedge clk);
+    check_free(1);
+    ready_mode = READY_HIGH;
+    wait_delivered(10000);
     finish_run();
   endtask
 
