@@ -7,6 +7,7 @@
 # make views      hand-off views of the routed design, read back by views-check
 # make mutant-proofs   proofs for the surviving mutants
 # make staging-proof   property checker on the staging rate bound
+# make sim-directed    directed testbench runs outside the sign-off list
 # make ci         what CI runs on every landing
 
 SHELL := /bin/bash
@@ -18,7 +19,7 @@ SIGNOFF_CONFIG := signoff/mmrx.toml
 
 export THREADS
 
-.PHONY: all bench mutants mutant-proofs staging-proof coverage signoff ci ci-function ci-flow clean
+.PHONY: all bench mutants mutant-proofs staging-proof sim-directed coverage signoff ci ci-function ci-flow clean
 
 all: place
 
@@ -114,6 +115,12 @@ staging-proof:
 	  echo "$$task: $${result:-no result} (expected $$want)"; \
 	  [ "$$result" = "$$want" ] || exit 1; \
 	done
+
+# Directed runs of the staging and tracker cases in the simulator, one log each under build/sim.
+# splice_wait is a listed miss and fails, so run with -k to get every result.
+DIRECTED_TESTS := staging staging_drop splice_wait close_overrun nobuf_stall
+
+sim-directed: $(foreach test,$(DIRECTED_TESTS),$(SIM_DIR)/rtl_$(test).log)
 
 # every landing: bench through the sign-off command, then the flow through placement
 ci: tools-check ci-function ci-flow
