@@ -2261,7 +2261,7 @@ module mmrx_tb;
     int cuts [$];
     watchdog_cycles = 80000;
     reset_block();
-    pool.choose(150);
+    pool.choose(300);
     for (int l = 0; l < 8; l++) begin
       links[l].fast = 1'b1;
     end
@@ -2358,8 +2358,8 @@ module mmrx_tb;
     align_links();
   endfunction
 
-  // preemptable words parked on link 5 and words of both classes on link 3, each at four lags
-  // because the round-robin order decides which of them park
+  // preemptable words parked on link 5 and words of both classes on link 3, then both classes on
+  // every link, each at four lags because the round-robin order decides which of them park
   function automatic void parked_words();
     for (int lag = 0; lag < 4; lag++) begin
       park_schedule(5, 1'b0, 84, lag, 80);
@@ -2368,6 +2368,15 @@ module mmrx_tb;
       park_schedule(3, 1'b0, 84, lag, 80);
       park_schedule(3, 1'b1, 84, lag, 80);
       park_schedule(3, 1'b0, 68, lag, 65);
+    end
+    for (int lag = 0; lag < 4; lag++) begin
+      for (int target = 0; target < 8; target++) begin
+        for (int express = 0; express < 2; express++) begin
+          park_schedule(target, 1'(express), 84, lag, 80);
+          park_schedule(target, 1'(express), 68, lag, 65);
+          park_schedule(target, 1'(express), 65, lag, 65);
+        end
+      end
     end
   endfunction
 
