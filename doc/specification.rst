@@ -217,6 +217,19 @@ tracker's own drops (a context stays dead while its dropped chain waits to be sp
 can end while the previous frame of its context still holds its closing record) and an empty free
 list, which stalls bank 0 at each refused line.
 
+Directed testbench runs take these three cases, each with the fabric draining a backlog on the
+overflow list or stopped (``make sim-directed``). In the splice wait run (``test=splice_wait``) the
+splice of link 7's dropped express frame waits 31 cycles behind the retires of the 15 other
+contexts, so the context is still dead when the first line of its next frame is requested, and that
+frame, sent within the link contract, is lost to a staging overrun. This departs from the tracker
+rules below, which splice a dropped chain at once, and stays a known miss of the current RTL. The
+close overrun run (``test=close_overrun``) holds a closing record for 31 cycles, and the next frame
+of the context ends 9 cycles after its commit. The no-buffer run (``test=nobuf_stall``) refuses 21
+frames on bank 0 around the lines of a frame that holds the last segment, and that frame's lines
+wait no longer than in the lock-step schedules. Both runs deliver every frame and count each
+refused frame once as no buffer. The schedules and their limits are recorded in the runs folder
+(Staging rate bound).
+
 A line whose slot is a multiple of 8 takes the head of the free list as its segment. The tracker
 links it behind the frame's previous segment, or makes it the frame's head for slot 0. The write
 register of each bank drives its four macros in the next cycle, each macro holding 4 bytes of the

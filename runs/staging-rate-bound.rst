@@ -286,3 +286,89 @@ Unchecked
 The row stays in the pending list for the reasons above. The bound for eight links rests on the
 lock-step family, the random searches and the testbench runs. The eight-link run was not tried with
 k-induction or with invariants taken from the clauses of the IC3 runs.
+
+Tracker drops, closing records and an empty free list
+-----------------------------------------------------
+
+The three cases that no run covered are now directed testbench runs, run in the simulator by
+``make sim-directed`` (about a second each, outside CI). Their schedules follow the tracker's rules
+as the specification gives them: one drop splice or commit is retired a cycle, a splice or an
+append to the overflow list waits out every release and every cycle in which the overflow
+descriptor line is held for bank 1, and the free list never gives out its last segment. The worst
+schedules were found with a monitor of the tracker's registers and a hill climb over the other
+links' offsets and frame lengths, both run from scripts under ``build/`` that are not kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 56 28
+
+   * - run
+     - schedule
+     - result
+   * - ``test=splice_wait``
+     - With the fabric stopped, 48 frames of 64 bytes fill the descriptor queue and the overflow
+       list. The time base ticks every cycle and ``ABANDON_TICKS`` is 51. A lone express frame on
+       link 7 makes its context the last in the tracker's order. Every link then sends the first
+       48 bytes of a 100-byte preemptable frame and an express frame, link 7 one of 80 bytes with a
+       bad FCS and a 64-byte one at the earliest after it, the others 68 to 100 bytes (two with a
+       bad FCS), while the fabric drains a 64-byte frame every 4 cycles. All eight preemptable
+       frames are abandoned as the express frames end.
+     - FAIL, listed miss: link 7's 64-byte express frame is lost to a staging overrun
+   * - ``test=close_overrun``
+     - the same, with link 7's first express frame good
+     - PASS: the closing record is held 31 cycles, and the next frame ends 9 cycles after its commit
+   * - ``test=nobuf_stall``
+     - With the fabric stopped, the buffer is filled to one segment that can still be given out,
+       which a 112-byte express frame on link 7 takes. The seven other links start three 64-byte
+       frames each, in lock step 8 cycles later and then at the earliest.
+     - PASS: 21 frames refused and counted once each as no buffer (code 6), link 7's frame intact,
+       its lines granted at most 7 cycles after their request
+
+The splice wait run ends with::
+
+  pending: link 7 express frame 65 of 64 bytes, 0 more behind it
+  BENCH FAIL 1 frames not delivered (test splice_wait, step retire queue ahead of link 7's express context, cycle 3973)
+
+A drop marks the context dead, and the RTL keeps it dead until the splice is retired, not until the
+next start. In the failing schedule the splice waits behind the retires of all 15 other contexts
+(eight abandoned preemptable frames, two express drops and five commits appended to the overflow
+list), and 15 of its 31 cycles are lost to releases and to the held descriptor line while bank 1
+carries the other links' last lines. The monitor gave, counting from the drop event of link 7's
+first express frame (simulator cycle 1921):
+
+=======  ==================================================================
+cycle    event
+=======  ==================================================================
+0        drop event (CRC) of link 7's first express frame
+1        splice waiting, context dead
+9        start event of the next express frame
+21       its first line requested, not granted while the context is dead
+31       staging overrun of the next frame, splice retired in the same cycle
+=======  ==================================================================
+
+The specification has the drop splice the chain at once and the context dead until its next start,
+and the interface gives the overrun code only for a line that could not be written in time. A
+frame within the link contract is therefore lost where neither allows it. The RTL was not changed.
+The bench built by the sign-off run (Verilator) gives the same three results, the splice wait run
+failing at cycle 4020.
+
+The close overrun run passes with 9 cycles to spare, and a copy of the tracker that retires only
+every third cycle fails it (the next frame ends while the closing record is held and is counted as
+an overrun), while one that retires every second cycle still passes. The specification says that a
+context's next frame and the closing record of the one before proceed side by side, but not what
+happens when the next frame ends before the commit, which the tracker counts under code 9.
+
+An empty free list costs bank 0 one cycle at each refused line, as a grant would, and the refused
+frame's link has no further line until its next frame, so the refusals did not lengthen any wait
+beyond the 7 cycles of the lock-step schedules. The climb over offsets of up to 99 cycles, frame
+lengths and up to four frames holding segments found no longer wait. A copy of the tracker that
+counts a refusal as an overrun fails the run (``link 0 counter 6 is 0, expected 3``).
+
+Unchecked
+~~~~~~~~~
+
+The runs show single schedules and their searched neighbourhood, not a bound. The splice wait miss
+stays until the RTL changes. A dead context could end at the next start while its old chain waits
+in a record of its own, or splices could be retired ahead of commits, but neither was tried. The
+margin of 9 cycles for a held closing record rests on the same family of schedules. Gate-level runs
+and coverage of the directed runs were not made.
