@@ -226,7 +226,7 @@ rules below, which splice a dropped chain at once, and stays a known miss of the
 close overrun run (``test=close_overrun``) holds a closing record for 31 cycles, and the next frame
 of the context ends 9 cycles after its commit. The no-buffer run (``test=nobuf_stall``) refuses 21
 frames on bank 0 around the lines of a frame that holds the last segment, and that frame's lines
-wait no longer than in the lock-step schedules. Both runs deliver every frame and count each
+wait no longer than in the lock-step schedules. Both runs pass, and the no-buffer run counts each
 refused frame once as no buffer. The schedules and their limits are recorded in the runs folder
 (Staging rate bound).
 

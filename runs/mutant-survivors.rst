@@ -242,6 +242,7 @@ before, d2ef01c             26 of 30 (86.7%)        19 of 20 (95%)
 after, 550fe08              28 of 30 (93.3%)        19 of 20 (95%)
 release 1.0, 0f81290        26 of 30 (86.7%)        18 of 20 (90%)
 after, 5ef8f2c              28 of 30 (93.3%)        19 of 20 (95%)
+parked words on every link  28 of 30 (93.3%)        19 of 20 (95%)
 ==========================  ======================  ======================
 
 The last two rows are the draw of release 1.0, whose survivors after the preempt run's new
@@ -257,3 +258,30 @@ frame is suspended, a new SMD-S queues two drops ahead of its start event, and w
 consecutive cycles the new frame's first word reaches staging before the start and is discarded.
 By this reasoning the frame would then be stored without its first four bytes. This is outside the link contract,
 and the interface gives no outcome for it.
+
+Parked words on every link
+--------------------------
+
+The catch of mutants 2 and 21 rested on one parked preemptable word of link 5. The preempt run now
+follows its 24 schedules with 192 more, in which every link in turn is the target, with frames of
+both classes (84, 68 and 65 bytes against 80, 65 and 65) at four lags. The VL pool grows to 300 for
+the extra frames. The monitor under ``build/`` counted, in the simulator, at least one word that
+parks with spilled bytes and leaves the side register without a following word on every link and
+class (the case that both mutants change), where the run before had none on links 0, 1 and 6.
+
+Each mutant was then built by hand into one link's staging unit at a time and run with
+``+test=preempt`` in the simulator:
+
+=========  ======================================  ==========================
+mutant     previous bench                          bench with the new steps
+=========  ======================================  ==========================
+2          fails on links 2, 3, 4, 5 and 7         fails on all eight links
+21         fails on links 3, 5 and 7               fails on all eight links
+=========  ======================================  ==========================
+
+``signoff run signoff/mmrx.toml --only lock,design,bench,coverage,mutants --out
+build/signoff/s6bench -j 4`` on the bench of 7941785 (4.6 minutes) passes all twelve runs (the
+preempt run in 2.5 s of Verilator, 40,277 cycles in the simulator), gives 98.85% of lines and 97.71%
+of branches as in release 1.1, and leaves the same survivors 3, 7 and 93. Mutants 2, 21 and 100 are
+caught by ``test=preempt`` as before. Gate-level runs of the new steps were not made.
+
