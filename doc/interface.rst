@@ -204,7 +204,10 @@ its link under exactly one cause, the first that applies:
        segments fell below ``RECLAIM_LEVEL`` while it was suspended
    * - 9
      - overrun
-     - a staging line could not be written in time (no run has shown one within the link contract)
+     - a staging line could not be written in time, or a frame ended while the closing record of
+       its context's previous frame was still held. The first can happen within the link contract:
+       a context that the tracker drops stays closed to line writes until its splice is retired,
+       and the next frame's lines wait behind it (specification, Tracker)
    * - 10
      - verify
      - an SMD-V or SMD-R mPacket (counted and ignored, not a frame)
@@ -393,6 +396,8 @@ Where requests meet
        segment is always held back, so none of them is given out again in the cycle after the splice
    * - a context's next frame starts before its previous frame is committed
      - the previous frame is closed in a record of its own, so both proceed
+   * - a context's next frame ends while its previous frame still holds the closing record
+     - the next frame is dropped as an overrun (code 9)
    * - commits while the descriptor queue is full
      - the frames wait in the buffer, linked in commit order, and move into the queue as it
        drains; delivery order stays the commit order

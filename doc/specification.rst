@@ -221,8 +221,8 @@ Directed testbench runs take these three cases, each with the fabric draining a 
 overflow list or stopped (``make sim-directed``). In the splice wait run (``test=splice_wait``) the
 splice of link 7's dropped express frame waits 31 cycles behind the retires of the 15 other
 contexts, so the context is still dead when the first line of its next frame is requested, and that
-frame, sent within the link contract, is lost to a staging overrun. This departs from the tracker
-rules below, which splice a dropped chain at once, and stays a known miss of the current RTL. The
+frame, sent within the link contract, is lost to a staging overrun. The cause lies in the
+tracker's retire order (section Tracker), and the run stays a known miss of the current RTL. The
 close overrun run (``test=close_overrun``) holds a closing record for 31 cycles, and the next frame
 of the context ends 9 cycles after its commit. The no-buffer run (``test=nobuf_stall``) refuses 21
 frames on bank 0 around the lines of a frame that holds the last segment, and that frame's lines
@@ -252,10 +252,15 @@ and the open record is free for the next frame of the same context, whose start 
 cycles after the ``eop``, before the policer has answered. Commits and refusals work from the
 closing record, one per cycle.
 
-A drop from the receiver, a missing segment or an overrun splices the frame's chain back to the
-free list at once and marks the context dead until its next start, so no later bytes of that
-frame are stored. The read path returns a delivered frame's chain the same way, so two splices can
-happen in one cycle.
+A drop from the receiver, a missing segment or an overrun marks the context dead until its next
+start, so no later bytes of that frame are stored, and queues a splice of the frame's chain back to
+the free list. Splices and commits are retired one per cycle in context order, and a splice also
+waits out every release and every cycle in which the overflow descriptor line is held for bank 1.
+Until its splice is retired the context takes no grant, because its open record still names the
+dropped chain. This is the cause of the splice wait miss (section Write path and staging rate): in
+the splice wait run a splice waits 31 cycles behind the other 15 contexts, and the first line of the
+context's next frame overruns 10 cycles after its request. The read path returns a delivered frame's
+chain by a release, which takes the link table's write port ahead of any splice.
 
 Descriptor queue and overflow
 -----------------------------

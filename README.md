@@ -19,19 +19,22 @@ path, queue and tracker east of them, and the policer macros in the south-east.
 Release 1.1 is commit 925ad76. Its whole run, `make signoff SIGNOFF_ARGS=--record` on a clean
 checkout followed by `make views-check`, is recorded in
 [runs/release-1.1.rst](runs/release-1.1.rst), and every figure below comes from it unless another
-source is named. Later commits change the testbench by a directed run that sign-off does not call,
-the staging model and proofs, and documents; the bench, coverage and mutant checks on commit
-0d09081 gave the same figures. The tool that signs off is the machine's `signoff` command, and only its verdict
+source is named. Later commits change the testbench (parked words on every link in the preempt
+run, and four directed runs that sign-off does not call), the staging model and proofs, and
+documents. The bench, coverage and mutant checks on the testbench of commit 7941785 gave the same
+figures as the release (record Mutant survivors, section Parked words on every link); that
+testbench has not run at gate level. The tool that signs off is the machine's `signoff` command, and only its verdict
 SIGNOFF PASS counts. The command gave SIGNOFF PASS, but the own clk tree check misses its
 insertion delay and skew limits, so **the block is not signed off**. The miss stands in
 `signoff/pending` with its figures, beside the staging rate bound, which no run has yet shown for
-every schedule.
+every schedule, and the splice wait run, which loses a frame within the link contract.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | sign-off verdict | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, 5 not applicable | release-1.1 |
 | own checks | all pass | clk tree missed (pending); all others pass | release-1.1 |
-| bench runs, RTL and gate level | all pass | 12 of 12; 24 of 24 at gate level | release-1.1 |
+| bench runs, RTL and gate level | all pass | 12 of 12; 24 of 24 at gate level | release-1.1; RTL also on 7941785 |
+| directed runs outside sign-off | all pass | 4 of 5: `test=splice_wait` loses a frame (pending) | `make sim-directed` on 7941785 |
 | latency, last link word to descriptor | at most 11 cycles | 9 cycles | release-1.1, `test=latency` |
 | fabric lines per cycle, saturation | at least 0.80 | 0.982 | release-1.1, `test=saturate` |
 | line and branch coverage | 90% | 98.85% and 97.71% | release-1.1 |
@@ -83,15 +86,20 @@ Open:
 * the staging rate bound: the property checker proves it for every schedule of the link contract
   with two links active and gave no answer with eight (`make staging-proof`); the staging model
   loses no line in 71,040 lock-step schedules, and a frame's last line meets its 10-cycle limit
-  after the frame's end with no cycle to spare. Not covered by any run: a context held dead while
-  its dropped chain waits to be spliced under fabric backpressure, a frame ending while the
-  previous frame of its context still holds its closing record, and an empty free list stalling
-  bank 0 ([runs/staging-rate-bound.rst](runs/staging-rate-bound.rst));
+  after the frame's end with no cycle to spare. Directed runs take the cases that the proof
+  leaves out: a frame that ends while its context's closing record is held and an empty free list
+  both pass ([runs/staging-rate-bound.rst](runs/staging-rate-bound.rst));
+* the splice wait run (`test=splice_wait`, `make sim-directed`) loses a frame within the link
+  contract. A context that the tracker drops takes no grant until its splice is retired, and with
+  all sixteen contexts queued behind a fabric backlog the splice of link 7's express frame waited
+  31 cycles, so the first line of its next frame overran 10 cycles after its request (code 9). The
+  fix, a record of its own for the dropped chain so that the context opens at its next start, is
+  an RTL change in the tracker and was not made (specification, Tracker);
 * three mutants survive, and all three are proved to change no output (`make mutant-proofs`): 7
   and 93, and 3 (the receiver's `in_eop` without reset), for which miters of the receiver and of
   staging show by unbounded induction that the register's value after a reset reaches no output
-  ([runs/mutant-survivors.rst](runs/mutant-survivors.rst)). The catch of mutants 2 and 21 rests on
-  a single parked word on link 5;
+  ([runs/mutant-survivors.rst](runs/mutant-survivors.rst)). The preempt run now parks words on
+  every link, and copies of mutants 2 and 21 fail it on each of the eight links;
 * the hold margin in shift mode is +0.028 ns at ff, at a scan chain head;
 * the synthesized design is 59,684 cells against the planned 37,000 at the smallest accepted
   queue depth; the tracker and the 88 error counters are most of the difference;
@@ -150,6 +158,11 @@ shift of the placed netlist. CI runs the same command on a clean checkout (`.ci/
 fail (half a minute), the two-link proof (1 minute), a cover run on one link with free grants that
 reaches two grants on one bank in consecutive cycles (20 s), and the eight-link proof, which has
 not finished and fails at its time limit of an hour (`STAGING_TIMEOUT`).
+
+`make sim-directed` runs the directed testbench runs outside the sign-off list in the simulator
+(`test=staging`, `staging_drop`, `splice_wait`, `close_overrun` and `nobuf_stall`, about a second
+each). `splice_wait` fails, as listed above, so the target fails until the tracker is changed; run
+it with `make -k` to see every result.
 
 `make signoff` builds the GDS and runs the whole sign-off and the own checks (about an hour).
 `make views` writes the hand-off views of the routed design (GDS, LEF, Liberty for ss, tt and ff,
