@@ -118,8 +118,13 @@ module mmrx_tracker
   logic [CONTEXTS-1:0]              frame_held;
   logic [CONTEXTS-1:0]              frame_open;
   logic [CONTEXTS-1:0]              frame_dead;
-  logic [CONTEXTS-1:0]              splice_pending;
+  logic [CONTEXTS-1:0]              splice_owed;
   logic [CONTEXTS-1:0]              kill_pending;
+
+  // splice record
+  logic [CONTEXTS-1:0]              splice_pending;
+  logic [CONTEXTS-1:0][SEG_W-1:0]   splice_head;
+  logic [CONTEXTS-1:0][SEG_W-1:0]   splice_tail;
 
   // closing record
   logic [CONTEXTS-1:0]              close_valid;
@@ -280,8 +285,8 @@ module mmrx_tracker
 
   always_ff @(posedge gclk) begin
     if (apply_load) begin
-      apply_head <= retire_open ? frame_head[retire_context] : close_head[commit_context];
-      apply_tail <= retire_open ? frame_tail[retire_context] : close_tail[commit_context];
+      apply_head <= retire_open ? splice_head[retire_context] : close_head[commit_context];
+      apply_tail <= retire_open ? splice_tail[retire_context] : close_tail[commit_context];
     end
   end
 
@@ -449,6 +454,8 @@ module mmrx_tracker
     logic lost_close;
     logic end_accept;
     logic [3:0] drop_code;
+    logic splice_request;
+    logic splice_free;
     logic splice_start;
     logic retire_open_here;
     logic retire_close_here;
@@ -484,12 +491,17 @@ module mmrx_tracker
     assign lost_close = drop_now && waiting_last;
     assign end_accept = end_here && live && !close_valid[ctx] && !side_drop;
     assign drop_code = drop_here ? ev_cause[LINK] : (own_overrun || !nobuf_here) ? CNT_OVERRUN : CNT_NOBUF;
-    assign splice_start = held_after && !splice_pending[ctx] && (drop_now || (start_abandon && !waiting_last));
+    assign splice_request = held_after && !splice_owed[ctx] && (drop_now || (start_abandon && !waiting_last));
 
     // retire and policer
     assign retire_open_here = retire_open && (retire_context == 4'(ctx));
     assign retire_close_here = (retire_close || fresh_commit) && (commit_context == 4'(ctx));
     assign take_here = police_take && (police_context == 4'(ctx));
+
+    // A second dropped chain that finds the splice record full stays in the open record, and the
+    // context takes no grant until the record is free, so that no chain is lost.
+    assign splice_free = !splice_pending[ctx] || retire_open_here;
+    assign splice_start = splice_free && (splice_request || splice_owed[ctx]);
     assign verdict_here = pol_done_valid && (pol_done_ctx == 4'(ctx)) && close_issued[ctx];
 
     // kill towards the stage, express first
@@ -523,10 +535,11 @@ module mmrx_tracker
         frame_held[ctx] <= 1'b0;
         frame_open[ctx] <= 1'b0;
         frame_dead[ctx] <= 1'b0;
+        splice_owed[ctx] <= 1'b0;
         splice_pending[ctx] <= 1'b0;
         kill_pending[ctx] <= 1'b0;
       end else begin
-        frame_held[ctx] <= held_after && !retire_open_here;
+        frame_held[ctx] <= held_after && !splice_start;
         if (start_here) begin
           frame_open[ctx] <= 1'b1;
         end else if (end_here || drop_now) begin
@@ -537,9 +550,25 @@ module mmrx_tracker
         end else if (drop_now) begin
           frame_dead[ctx] <= 1'b1;
         end
+        splice_owed[ctx] <= (splice_request || splice_owed[ctx]) && !splice_free;
         splice_pending[ctx] <= splice_start || (splice_pending[ctx] && !retire_open_here);
         kill_pending[ctx] <= (drop_now && !drop_here) || (kill_pending[ctx] && !kill_sent);
       end
+    end
+
+    // splice record
+    logic splice_clock;
+
+    mmrx_clock_gate u_splice_gate (
+      .clk     (gclk),
+      .enable  (splice_start),
+      .scan_en (scan_en),
+      .gclk    (splice_clock)
+    );
+
+    always_ff @(posedge splice_clock) begin
+      splice_head[ctx] <= head_after;
+      splice_tail[ctx] <= tail_after;
     end
 
     // closing record, data behind leaf gates
@@ -688,12 +717,17 @@ module mmrx_tracker
     assert property (@(posedge clk) disable iff (!rst_n) new_segment |-> (frame_held[ctx] == (gnt_slot[0][6:3] != 4'd0)));
     assert property (@(posedge clk) disable iff (!rst_n) last_grant |-> (frame_held[ctx] || new_segment));
     assert property (@(posedge clk) disable iff (!rst_n) last_grant |-> (close_valid[ctx] && !close_written[ctx]));
-    assert property (@(posedge clk) disable iff (!rst_n) splice_pending[ctx] |-> !new_segment);
+    assert property (@(posedge clk) disable iff (!rst_n) splice_owed[ctx] |-> !new_segment);
+    assert property (@(posedge clk) disable iff (!rst_n) splice_owed[ctx] |-> (splice_pending[ctx] && frame_held[ctx]));
+    assert property (@(posedge clk) disable iff (!rst_n) splice_owed[ctx] |-> !(gnt_valid[0] && (gnt_ctx[0] == 4'(ctx))));
+    assert property (@(posedge clk) disable iff (!rst_n) splice_owed[ctx] |-> !(gnt_valid[1] && (gnt_ctx[1] == 4'(ctx))));
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     (splice_pending[ctx] && !retire_open_here) |=> ($stable(splice_head[ctx]) && $stable(splice_tail[ctx])));
     assert property (@(posedge clk) disable iff (!rst_n) !count_lost);
   end
 
   assign ctx_cur_seg = frame_tail;
-  assign ctx_dead = frame_dead | splice_pending;
+  assign ctx_dead = frame_dead | splice_owed;
 
   // The clocks also run while the reset is low, so that a simulator that starts with the reset
   // already asserted, and so sees no edge on it, still applies the reset values.
