@@ -117,8 +117,7 @@ staging-proof:
 	done
 
 # Directed runs of the staging and tracker cases in the simulator, one log each under build/sim.
-# splice_wait is a listed miss and fails, so run with -k to get every result.
-DIRECTED_TESTS := staging staging_drop splice_wait close_overrun nobuf_stall
+DIRECTED_TESTS := staging staging_drop splice_wait splice_owed close_overrun nobuf_stall
 
 sim-directed: $(foreach test,$(DIRECTED_TESTS),$(SIM_DIR)/rtl_$(test).log)
 

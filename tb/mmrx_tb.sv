@@ -830,7 +830,7 @@ module mmrx_tb;
     end
     if (!(requested inside {"workload", "idle", "latency", "saturate", "errors", "exhaust", "backpressure", "queue",
                             "policer", "apb", "reset", "preempt", "staging", "staging_drop", "splice_wait",
-                            "close_overrun", "nobuf_stall"})) begin
+                            "close_overrun", "nobuf_stall", "splice_owed"})) begin
       fail($sformatf("unknown test %s", requested));
     end
   end
@@ -922,6 +922,12 @@ module mmrx_tb;
   initial begin
     if (chosen("splice_wait")) begin
       test_splice_wait();
+    end
+  end
+
+  initial begin
+    if (chosen("splice_owed")) begin
+      test_splice_owed();
     end
   end
 
@@ -2472,7 +2478,7 @@ module mmrx_tb;
   // The fabric drains 64-byte frames meanwhile, a release every 4 cycles. Link 7's first express
   // frame ends good or with a bad FCS, and its next express frame follows at the earliest. Offsets
   // and lengths of the other links are those of the worst schedule that a search found.
-  task automatic retire_queue_schedule(bit target_good);
+  task automatic retire_queue_schedule(bit target_good, int second_err_word = -1);
     int offsets [7] = '{1, 0, 1, 3, 0, 2, 3};
     int lengths [7] = '{80, 100, 100, 80, 100, 88, 68};
     bit bad [7] = '{1'b0, 1'b0, 1'b0, 1'b1, 1'b0, 1'b1, 1'b0};
@@ -2518,6 +2524,10 @@ module mmrx_tb;
       add_count(7, CNT_CRC);
     end
     send_frame(first);
+    if (second_err_word >= 0) begin
+      send_frame(make_frame(7, 1'b1, 100, NEVER), second_err_word);
+      add_count(7, CNT_RXERR);
+    end
     send_frame(make_frame(7, 1'b1, 64));
     program_used_vls();
     @(negedge clk);
@@ -2532,6 +2542,13 @@ module mmrx_tb;
   // splice is retired, while the first line of the next frame waits
   task automatic test_splice_wait();
     retire_queue_schedule(1'b0);
+  endtask
+
+  // splice owed: link 7's next express frame takes a segment and is dropped by rx_err on its
+  // word 8 while the splice of the frame before still waits, so its chain must wait in the open
+  // record, and the 64-byte frame after it is delivered
+  task automatic test_splice_owed();
+    retire_queue_schedule(1'b0, 8);
   endtask
 
   // close overrun: link 7's first express frame ends good and holds its closing record until its
