@@ -4,7 +4,9 @@ mmrx design review
 The plan of the block was reviewed before design work by reviewers who had only the statement of
 work and the plan, a second set of cases was later found by reading the plan against the statement
 of work, and the revised clock tree plan (rows K1 to K7) was reviewed by a reviewer who had only the
-statement of work and the specification's clock tree section. Each finding below gives the failing
+statement of work and the specification's clock tree section. Row T1 was found after RTL freeze
+by a directed testbench run, and its fix in the tracker has not been reviewed separately. Each
+finding below gives the failing
 case, its severity, the fix now in the design (or the reason for none), and the testbench run or
 flow run that covers it. Bench runs are named by their plusargs (``test=NAME``). The status of each
 run on the current design is in the README.
@@ -246,3 +248,15 @@ run on the current design is in the README.
      - None needed as measured. 79 registers (0.7%) run free, and idle standard-cell power is
        11.99% of full load in release 1.0, over the bench's marked windows.
      - own idle-power script in ``make signoff``
+   * - T1
+     - With the fabric draining a backlog, all 16 contexts wait to retire, and link 7's express
+       frame is dropped on its FCS. The context takes no grant until its splice is retired, which
+       takes 31 cycles, so the first line of the next frame, sent within the link contract, waits
+       10 cycles and the frame is lost as a staging overrun.
+     - serious
+     - A drop moves the frame's chain to a splice record of the context, and the context opens at
+       its next start while the splice waits. A second chain dropped before the first splice is
+       retired stays in the open record, and the context takes no grant until the first splice
+       is retired.
+     - ``test=splice_wait``, ``test=splice_owed`` (a second drop while the first splice waits), both
+       in ``make sim-directed``

@@ -205,9 +205,11 @@ its link under exactly one cause, the first that applies:
    * - 9
      - overrun
      - a staging line could not be written in time, or a frame ended while the closing record of
-       its context's previous frame was still held. The first can happen within the link contract:
-       a context that the tracker drops stays closed to line writes until its splice is retired,
-       and the next frame's lines wait behind it (specification, Tracker)
+       its context's previous frame was still held. A context whose frame is dropped takes line
+       writes again at its next start. Only when two frames of one context are dropped with
+       segments before the first splice is retired do the lines of that context wait for the
+       retire, and they are lost as an overrun if the wait exceeds their allowance (specification,
+       Tracker)
    * - 10
      - verify
      - an SMD-V or SMD-R mPacket (counted and ignored, not a frame)
@@ -396,6 +398,13 @@ Where requests meet
        segment is always held back, so none of them is given out again in the cycle after the splice
    * - a context's next frame starts before its previous frame is committed
      - the previous frame is closed in a record of its own, so both proceed
+   * - a context's next frame starts before the splice of its dropped frame is retired
+     - the dropped chain waits in a splice record of its own, so the next frame proceeds and the
+       splice is retired in its turn
+   * - a context's next frame is dropped with segments before the splice of the frame before it
+       is retired
+     - the second chain is kept until the first splice is retired and then spliced in turn, and
+       the context takes no line writes until then
    * - a context's next frame ends while its previous frame still holds the closing record
      - the next frame is dropped as an overrun (code 9)
    * - commits while the descriptor queue is full

@@ -42,8 +42,8 @@ in order, walks their segments and delivers them to the fabric.
        register per bank
    * - ``mmrx_tracker``
      - 1
-     - free list and 128 x 7-bit link table, 16 frame contexts with open and closing records,
-       drop and splice, commit, the overflow list, release, reclaim
+     - free list and 128 x 7-bit link table, 16 frame contexts with open, splice and closing
+       records, drop and splice, commit, the overflow list, release, reclaim
    * - ``mmrx_policer``
      - 1
      - time base, read-modify-write pipeline with forwarding, scrubber, initialization pass,
@@ -213,21 +213,22 @@ by the testbench runs, not proven. The bound also does not split into rules abou
 last line waits behind every urgent line of its bank, and one link can take two grants on one bank
 in consecutive cycles, so a proof of the write path against rules of single links must allow such a
 pair during any last line's wait, for which the bound leaves no room. The run leaves out the
-tracker's own drops (a context stays dead while its dropped chain waits to be spliced, and a frame
-can end while the previous frame of its context still holds its closing record) and an empty free
-list, which stalls bank 0 at each refused line.
+tracker's own drops (a dropped chain waits in a splice record for its retire, and a frame can end
+while the previous frame of its context still holds its closing record) and an empty free list,
+which stalls bank 0 at each refused line.
 
 Directed testbench runs take these three cases, each with the fabric draining a backlog on the
 overflow list or stopped (``make sim-directed``). In the splice wait run (``test=splice_wait``) the
 splice of link 7's dropped express frame waits 31 cycles behind the retires of the 15 other
-contexts, so the context is still dead when the first line of its next frame is requested, and that
-frame, sent within the link contract, is lost to a staging overrun. The cause lies in the
-tracker's retire order (section Tracker), and the run stays a known miss of the current RTL. The
-close overrun run (``test=close_overrun``) holds a closing record for 31 cycles, and the next frame
-of the context ends 9 cycles after its commit. The no-buffer run (``test=nobuf_stall``) refuses 21
-frames on bank 0 around the lines of a frame that holds the last segment, and that frame's lines
-wait no longer than in the lock-step schedules. Both runs pass, and the no-buffer run counts each
-refused frame once as no buffer. The schedules and their limits are recorded in the runs folder
+contexts. The chain waits in the context's splice record (section Tracker), so the first line of
+the next frame is granted 12 cycles after its start event and every frame is delivered. The splice
+owed run (``test=splice_owed``) drops that next frame by ``rxN_err`` after its first segment while
+the first splice still waits, and the frame after it is delivered. The close overrun run
+(``test=close_overrun``) holds a closing record for 31 cycles, and the next frame of the context
+ends 9 cycles after its commit. The no-buffer run (``test=nobuf_stall``) refuses 21 frames on
+bank 0 around the lines of a frame that holds the last segment, and that frame's lines wait no
+longer than in the lock-step schedules. Every directed run passes, and the no-buffer run counts
+each refused frame once as no buffer. The schedules and their limits are recorded in the runs folder
 (Staging rate bound).
 
 A line whose slot is a multiple of 8 takes the head of the free list as its segment. The tracker
@@ -246,21 +247,32 @@ the dropped frame that is still in a bank's write register lands before any part
 be given out again.
 
 There are 16 contexts, one per link and class. Each has an open record (head segment, current
-segment, dead flag) and a closing record. When the receiver reports a good end, the tracker asks
-the policer for a verdict. When the last line is granted, the frame moves to the closing record,
-and the open record is free for the next frame of the same context, whose start can come 10
-cycles after the ``eop``, before the policer has answered. Commits and refusals work from the
+segment, dead flag), a splice record and a closing record. When the receiver reports a good end,
+the tracker asks the policer for a verdict. When the last line is granted, the frame moves to the
+closing record, and the open record is free for the next frame of the same context, whose start
+can come 10 cycles after the ``eop``, before the policer has answered. Commits and refusals work from the
 closing record, one per cycle.
 
 A drop from the receiver, a missing segment or an overrun marks the context dead until its next
-start, so no later bytes of that frame are stored, and queues a splice of the frame's chain back to
-the free list. Splices and commits are retired one per cycle in context order, and a splice also
-waits out every release and every cycle in which the overflow descriptor line is held for bank 1.
-Until its splice is retired the context takes no grant, because its open record still names the
-dropped chain. This is the cause of the splice wait miss (section Write path and staging rate): in
-the splice wait run a splice waits 31 cycles behind the other 15 contexts, and the first line of the
-context's next frame overruns 10 cycles after its request. The read path returns a delivered frame's
-chain by a release, which takes the link table's write port ahead of any splice.
+start, so no later bytes of that frame are stored. If the frame holds segments, their head and tail
+move in the same cycle from the open record to the context's splice record, and a splice of that
+chain back to the free list is queued. The open record is then empty, and the next frame of the
+context takes its first segment as a new chain as soon as it starts. Splices and commits are
+retired one per cycle in context order, and a splice also waits out every release and every cycle
+in which the overflow descriptor line is held for bank 1. In the splice wait run a splice waits 31
+cycles behind the other 15 contexts, during which the context's next frame starts and takes its
+first line. The splice record does not change until its splice is retired.
+
+A context has one splice record. If its next frame is also dropped with segments while the first
+splice still waits, the second chain stays in the open record, and the context takes no grant,
+even after a start, until the first splice is retired. In that cycle the second chain moves to the
+splice record, and the context takes grants again unless it is dead. No chain is dropped or
+overwritten, so every segment returns to the free list. A frame of the context whose lines wait
+for longer than their allowance in that time is lost as a staging overrun (code 9). In the splice
+owed run the second chain waits 6 cycles, and the next frame starts 37 cycles after it has moved.
+
+The read path returns a delivered frame's chain by a release, which takes the link table's write
+port ahead of any splice.
 
 Descriptor queue and overflow
 -----------------------------
@@ -489,7 +501,10 @@ synthesized count. The tracker's link table with its three read ports and the 88
 are most of the difference. At RTL freeze the routed design holds 681,509 um2 of standard cells,
 81,419 um2 of taps and 2,845,385 um2 of macros, 46.3% of a core of 3,530 x 2,209 um, and the die
 is 3,571 x 2,252 um. The write path's later grant order change
-raises the synthesized count to 59,684 cells with the same registers and clock gates.
+raises the synthesized count to 59,684 cells with the same registers and clock gates, and the
+tracker's splice records raise it to 60,078 cells with 11,979 registers and 640 clock gates. The
+layout figures above and the clock tree below are those of the routed design before the splice
+records.
 
 Segments. A frame holds at most 12 segments (1,518 bytes in 96 slots), and the 1,519-byte cut
 keeps a jabbering link to that. The free list holds one segment back, so 127 segments can hold

@@ -372,3 +372,85 @@ stays until the RTL changes. A dead context could end at the next start while it
 in a record of its own, or splices could be retired ahead of commits, but neither was tried. The
 margin of 9 cycles for a held closing record rests on the same family of schedules. Gate-level runs
 and coverage of the directed runs were not made.
+
+Splice record
+-------------
+
+The splice wait run failed because a dropped context took no grant until its splice was retired.
+The retire reads the chain's head and tail, and they stayed in the open record, so the next frame
+of the context could not take a segment before then. The tracker now copies the chain's head and
+tail into a splice record of the context in the cycle of the drop, behind a leaf clock gate of its
+own, and the retire reads that record. The open record is empty after the drop, and the context
+takes grants again at its next start. A second chain dropped while the first splice still waits
+stays in the open record. The context then takes no grant until the first splice is retired, and
+the second chain moves to the splice record in that cycle. New assertions check that a context
+owed a splice takes no grant and no segment, that its open record still holds the chain, and that
+the splice record does not change while its splice waits. The assertion that a context with a
+pending splice takes no segment was replaced by the first of these, because a context with a
+pending splice now takes the segments of its next frame.
+
+A monitor of the tracker's registers, run beside the bench and not kept, gave on commit b6427ab,
+counting from the drop event of link 7's express frame:
+
+=======  ===============================================================
+cycle    event
+=======  ===============================================================
+0        drop event (CRC), chain moved to the splice record
+9        start event of the next express frame
+21       its first line granted on bank 0
+31       splice retired
+41       end event of the next frame, which is delivered
+=======  ===============================================================
+
+The sign-off mutant run drew two mutants in the new code that no sign-off run kills (95 and 104,
+both of which stop a second chain from being owed), because none of the twelve runs drops a frame
+while the splice of the frame before still waits. The directed run ``test=splice_owed`` adds that
+case to the splice wait schedule: link 7's next express frame, 100 bytes, takes its first segment
+in cycle 21 and is dropped by ``rxN_err`` on its word 8 in cycle 25. Its chain waits in the open
+record until the first splice is retired in cycle 31, is spliced in cycle 32, and the 64-byte
+frame after it starts in cycle 68 and is delivered. Copies of the tracker with mutant 95 or 104
+applied fail the run, on the assertion that a context's first segment starts a new chain and with
+``BENCH FAIL frame 65 (link 7) should have been dropped but was delivered``. The run is in ``make
+sim-directed`` but not in the sign-off bench list, so the sign-off figures below still count both
+mutants as survivors.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - before (4c9c40f)
+     - after (b6427ab, 7e239c9)
+   * - ``make sim-directed``
+     - 4 of 5 pass, ``test=splice_wait`` fails
+     - 6 of 6 pass
+   * - sign-off bench runs
+     - 12 of 12
+     - 12 of 12
+   * - line and branch coverage
+     - 98.85% and 97.71%
+     - 98.85% (1,034 of 1,046) and 97.71% (512 of 524)
+   * - mutants caught, all and control
+     - 28 of 30 and 19 of 20 (survivors 3, 7 and 93)
+     - 28 of 30 and 17 of 20 (survivors 3, 7, 93, 95 and 104)
+   * - synthesis: cells, registers, clock gates
+     - 59,684, 11,739, 624
+     - 60,078, 11,979, 640
+   * - equivalence of the synthesized netlist with the RTL
+     - not rerun here
+     - equivalent (``make equiv``)
+
+The after figures come from ``signoff run`` with the lock, design, bench, coverage and mutants
+checks on b6427ab (about 7 minutes with four jobs), ``make synth`` and ``make equiv`` on b6427ab,
+and ``make sim-directed`` on 7e239c9. The before figures are those recorded for 4c9c40f and were
+not rerun. No uncovered line or branch lies in the changed code.
+
+Unchecked
+~~~~~~~~~
+
+The whole sign-off run, layout, gate-level runs of the directed runs, the staging proof and the
+mutant proofs were not rerun. The splice owed run was run in the simulator only, not in the
+sign-off bench. A frame that starts while its context is owed a splice waits for grants, as every
+frame after a drop did before the change, and no run shows such a wait past the line allowance,
+nor a bound on it. The retire order is unchanged, so a context whose splice and commit both wait
+still retires the splice first and its commit only after the other waiting contexts.
