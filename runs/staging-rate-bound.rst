@@ -448,9 +448,10 @@ not rerun. No uncovered line or branch lies in the changed code.
 Unchecked
 ~~~~~~~~~
 
-The whole sign-off run, layout, gate-level runs of the directed runs, the staging proof and the
-mutant proofs were not rerun. The splice owed run was run in the simulator only, not in the
-sign-off bench. A frame that starts while its context is owed a splice waits for grants, as every
+The splice wait and splice owed runs also pass on the synthesized netlist of b6427ab, and the
+four-state reset check (``make sim-xcheck``) passes on its RTL and synthesized netlist. The whole
+sign-off run, layout, the other directed runs on the netlist, the staging proof and the mutant
+proofs were not rerun. The splice owed run was not run in the sign-off bench. A frame that starts while its context is owed a splice waits for grants, as every
 frame after a drop did before the change, and no run shows such a wait past the line allowance,
 nor a bound on it. The retire order is unchanged, so a context whose splice and commit both wait
 still retires the splice first and its commit only after the other waiting contexts.
