@@ -5,7 +5,9 @@ The plan of the block was reviewed before design work by reviewers who had only 
 work and the plan, a second set of cases was later found by reading the plan against the statement
 of work, and the revised clock tree plan (rows K1 to K7) was reviewed by a reviewer who had only the
 statement of work and the specification's clock tree section. Row T1 was found after RTL freeze
-by a directed testbench run, and its fix in the tracker has not been reviewed separately. Each
+by a directed testbench run. Its fix was then reviewed from the statement of work and the
+specification and interface sections on the tracker, the write path, the descriptor queue and
+the drop causes, with the tracker RTL read only to confirm a case, and row T2 is its finding. Each
 finding below gives the failing
 case, its severity, the fix now in the design (or the reason for none), and the testbench run or
 flow run that covers it. Bench runs are named by their plusargs (``test=NAME``). The status of each
@@ -260,3 +262,20 @@ run on the current design is in the README.
        is retired.
      - ``test=splice_wait``, ``test=splice_owed`` (a second drop while the first splice waits), both
        in ``make sim-directed``
+   * - T2
+     - A context holds a written and accepted closing record when its next frame is dropped with
+       one segment, so a commit and a splice of one context wait at once. The specification
+       retires splices and commits one per cycle in context order, and the interface gives no
+       order for this case. The tracker retires the splice first and then serves every other
+       waiting context, so the commit waits one more turn of the retire order, although the
+       splice no longer keeps the context closed. The context's following frame, 64 bytes sent at
+       the earliest, ends about 63 cycles after the first frame's end and is dropped as an overrun
+       (code 9) if the commit has not been made by then. One turn took 31 cycles in the splice
+       wait run. No run has shown the loss.
+     - minor
+     - Not made in this review. The specification (Tracker) and the interface (Where requests
+       meet) should state the order, and that appends and refusals also wait out releases and
+       held descriptor lines. Retiring the closing record first while no chain is owed, or
+       serving the other record of the same context in the next cycle, bounds the commit to one
+       turn and needs an RTL change.
+     - none yet
