@@ -81,8 +81,9 @@ run on the current design is in the README.
      - A link jabbers or sends a 9,000-byte frame. Its context takes all 128 segments and keeps
        them, and conforming frames on the other seven links are lost.
      - serious
-     - The receiver cuts the frame at 1,519 bytes and ignores the rest, and the tracker splices its
-       chain at once, so a context never holds more than 12 segments.
+     - The receiver cuts the frame at 1,519 bytes and ignores the rest, and the tracker drops the
+       frame and returns its chain to the free list, so the open frame of a context never holds
+       more than 12 segments.
      - ``test=errors`` (oversize and jabber, with the other links' traffic checked lossless)
    * - E5
      - A core reset restarts the time base while the policer macros keep old stamps, so a

@@ -394,8 +394,9 @@ Where requests meet
      - the visit only credits the account; its order against the frames is free and changes no
        verdict
    * - a drop and a segment allocation in one cycle
-     - both take effect; a dropped frame's segments go to the end of the free list, and one
-       segment is always held back, so none of them is given out again in the cycle after the splice
+     - both take effect; the new segment joins the dropped chain, which goes to the end of the free
+       list when its splice is retired, and one segment is always held back, so none of the chain
+       is given out again in the cycle after the splice
    * - a context's next frame starts before its previous frame is committed
      - the previous frame is closed in a record of its own, so both proceed
    * - a context's next frame starts before the splice of its dropped frame is retired
@@ -411,6 +412,6 @@ Where requests meet
      - the frames wait in the buffer, linked in commit order, and move into the queue as it
        drains; delivery order stays the commit order
    * - line writes of several links to one bank
-     - one line per bank per cycle, a frame's last line and backlogged lines first, then
-       round-robin; a word that arrives while its class's line and side register both still wait
+     - one line per bank per cycle, lines whose link has another line ready behind them first,
+       then round-robin; a word that arrives while its class's line and side register both still wait
        drops the frame as a staging overrun (counter code 9), and no line is overwritten
