@@ -24,7 +24,7 @@ set slack $reports/12_final_slack.txt
 report_worst_slack -max > $slack
 report_tns >> $slack
 report_worst_slack -min >> $slack
-foreach corner {slow fast} {
+foreach corner {slow typical fast} {
   report_checks -path_delay min -corner $corner -group_path_count 1 -format summary >> $slack
 }
 report_checks -path_delay max -corner slow -group_path_count 40 -sort_by_slack -format summary > $reports/12_final_paths.txt

@@ -11,7 +11,7 @@ set reports $::env(FLOW_REPORTS)
 report_worst_slack -max > $reports/9_cts_repair_before.txt
 report_tns >> $reports/9_cts_repair_before.txt
 report_worst_slack -min >> $reports/9_cts_repair_before.txt
-foreach corner {slow fast} {
+foreach corner {slow typical fast} {
   report_checks -path_delay min -corner $corner -group_path_count 1 -format summary >> $reports/9_cts_repair_before.txt
 }
 
@@ -80,7 +80,7 @@ set slack $reports/9_cts_repair_slack.txt
 report_worst_slack -max > $slack
 report_tns >> $slack
 report_worst_slack -min >> $slack
-foreach corner {slow fast} {
+foreach corner {slow typical fast} {
   report_checks -path_delay min -corner $corner -group_path_count 1 -format summary >> $slack
 }
 set summary [open $slack a]

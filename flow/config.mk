@@ -145,6 +145,12 @@ ROUTE_ANTENNA_REPAIR ?= 1
 # sign-off on the first routed design
 ROUTED_SETUP_MARGIN = 0.25
 ROUTED_HOLD_MARGIN = 0.05
+# shift-mode hold after routing, judged under sign-off's shift constraints. sign-off read single
+# clk sinks up to 0.33 ns later than the flow's extraction, and a chain head missed hold by
+# 0.033 ns at tt with no repair, so the heads and chain hops aim for 0.15 ns
+SHIFT_SDC ?= constraints/shift.sdc
+SHIFT_HOLD_MARGIN = 0.15
+SHIFT_REPAIR_HOOK ?=
 # slew on the slow corner's extracted wires after routing. behind its clkinv_8 an SRAM address or
 # mask pin reads 0.22 ns at an inverter input of 1.10 ns and 0.29 ns at 1.45 ns (release 1.0), so
 # 0.25 ns needs an input under about 1.25 ns. every net is therefore held to 75% of the 1.5 ns

@@ -24,7 +24,7 @@ export SIGNAL_LAYERS CLOCK_LAYERS
 export TRUNK_NDR_LEVELS HOLD_MARGIN HOLD_BUFFER_PERCENT
 export ROUTE_ADJUST_MET1 ROUTE_ADJUST_MET2 ROUTE_ADJUST_MET3 ROUTE_ADJUST_MET4 ROUTE_ITERATIONS
 export DIODE_MASTER ANTENNA_MARGIN DIODE_RATIO_STEP ECO_ROUNDS ROUTE_ANTENNA_REPAIR DETAIL_ROUTE_ARGS ROUTE_TIME_LIMIT FILL_MASTERS PORT_BUFFER
-export ROUTED_SETUP_MARGIN ROUTED_HOLD_MARGIN ROUTED_SLEW_RC ROUTED_SLEW_MARGIN ROUTE_REPAIR_HOOK CLOCK_RC
+export SHIFT_HOLD_MARGIN SHIFT_REPAIR_HOOK ROUTED_SETUP_MARGIN ROUTED_HOLD_MARGIN ROUTED_SLEW_RC ROUTED_SLEW_MARGIN ROUTE_REPAIR_HOOK CLOCK_RC
 export FLOW_REPORTS
 export FLOW_DIR := $(FLOW_OUT)
 export FLOW_SCRIPTS := $(CURDIR)/flow
@@ -89,10 +89,10 @@ $(FLOW_OUT)/7_place.odb: flow/7_place.tcl flow/endpoints.tcl $(FLOW_OUT)/6_globa
 $(FLOW_OUT)/8_cts.odb: flow/8_cts.tcl flow/clock.tcl $(FLOW_OUT)/7_place.odb $(FLOW_COMMON)
 	$(call run_stage,8_cts,7_place)
 
-# stages after the tree time the fast corner too
-FAST := LIB_FAST=$(LIB_FAST_VIEW)
+# stages after the tree time the typical and fast corners too
+FAST := LIB_FAST=$(LIB_FAST_VIEW) LIB_TYPICAL=$(LIB_TYPICAL_VIEW)
 
-$(FLOW_OUT)/9_cts_repair.odb: flow/9_cts_repair.tcl flow/scan.tcl flow/endpoints.tcl $(FLOW_OUT)/8_cts.odb $(FLOW_COMMON) $(LIB_FAST_VIEW)
+$(FLOW_OUT)/9_cts_repair.odb: flow/9_cts_repair.tcl flow/scan.tcl flow/endpoints.tcl $(FLOW_OUT)/8_cts.odb $(FLOW_COMMON) $(LIB_FAST_VIEW) $(LIB_TYPICAL_VIEW)
 	$(call run_stage,9_cts_repair,8_cts,$(FAST))
 
 $(FLOW_OUT)/10_global_route.odb: flow/10_global_route.tcl $(FLOW_OUT)/9_cts_repair.odb $(FLOW_COMMON)
@@ -105,16 +105,20 @@ $(FLOW_OUT)/10_global_route.odb: flow/10_global_route.tcl $(FLOW_OUT)/9_cts_repa
 $(FLOW_OUT)/11_detail_route.odb: flow/11_detail_route.tcl flow/clock.tcl flow/scan.tcl flow/eco_place.tcl $(ROUTE_REPAIR_HOOK) $(FLOW_OUT)/10_global_route.odb $(FLOW_COMMON)
 	$(call run_stage,11_detail_route,10_global_route,$(FAST))
 
+# hold in scan shift mode on the routed design, under sign-off's own shift constraints
+$(FLOW_OUT)/11_shift_hold.odb: flow/11_shift_hold.tcl $(SHIFT_SDC) $(SHIFT_REPAIR_HOOK) $(FLOW_OUT)/11_detail_route.odb $(FLOW_COMMON)
+	$(call run_stage,11_shift_hold,11_detail_route,$(FAST) FLOW_SDC=$(SHIFT_SDC) FLOW_SCAN_SDC=)
+
 # the open checker lists the pins over an antenna ratio, which the router's own check passes,
 # and the ECO puts a diode beside each and routes them on the routed database
 ANTENNA_CHECK = TECH_LEF=$(TECH_LEF) ANTENNA_CELL_LEF=$(CELL_LEF) SRAM_LEF=$(SRAM_LEF) \
   openroad -no_splash -exit flow/antenna_nets.tcl
 
-$(FLOW_OUT)/11_eco.odb: flow/11_eco.tcl flow/antenna_nets.tcl flow/antenna_pins.tcl flow/eco_place.tcl $(FLOW_OUT)/11_detail_route.odb $(FLOW_COMMON)
-	ANTENNA_DEF=$(FLOW_OUT)/11_detail_route.def ANTENNA_LIST=$(FLOW_REPORTS)/11_antenna_pins.txt \
+$(FLOW_OUT)/11_eco.odb: flow/11_eco.tcl flow/antenna_nets.tcl flow/antenna_pins.tcl flow/eco_place.tcl $(FLOW_OUT)/11_shift_hold.odb $(FLOW_COMMON)
+	ANTENNA_DEF=$(FLOW_OUT)/11_shift_hold.def ANTENNA_LIST=$(FLOW_REPORTS)/11_antenna_pins.txt \
 	  $(ANTENNA_CHECK) > $(FLOW_LOGS)/11_antenna_pins.log 2>&1 || { tail -5 $(FLOW_LOGS)/11_antenna_pins.log; exit 1; }
 	@tail -1 $(FLOW_LOGS)/11_antenna_pins.log
-	$(call run_stage,11_eco,11_detail_route,$(FAST) ANTENNA_LIST=$(FLOW_REPORTS)/11_antenna_pins.txt)
+	$(call run_stage,11_eco,11_shift_hold,$(FAST) ANTENNA_LIST=$(FLOW_REPORTS)/11_antenna_pins.txt)
 	ANTENNA_DEF=$(FLOW_OUT)/11_eco.def ANTENNA_LIST=$(FLOW_REPORTS)/11_eco_antenna_pins.txt \
 	  $(ANTENNA_CHECK) > $(FLOW_LOGS)/11_eco_antenna_pins.log 2>&1 || { tail -5 $(FLOW_LOGS)/11_eco_antenna_pins.log; exit 1; }
 	@tail -1 $(FLOW_LOGS)/11_eco_antenna_pins.log

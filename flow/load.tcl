@@ -1,8 +1,12 @@
-# stages after the tree time the slow and the fast corner together
+# stages after the tree time the slow, typical and fast corners together
+# Hold is judged at the typical corner too, where a scan input's short path meets a clock
+# spread that grows with cell delay, so a repair at the slow and fast corners alone misses it.
 if {[info exists ::env(LIB_FAST)]} {
-  define_corners slow fast
+  define_corners slow typical fast
   read_liberty -corner slow $::env(LIB_SLOW)
   read_liberty -corner slow $::env(SRAM_LIB)
+  read_liberty -corner typical $::env(LIB_TYPICAL)
+  read_liberty -corner typical $::env(SRAM_LIB)
   read_liberty -corner fast $::env(LIB_FAST)
   read_liberty -corner fast $::env(SRAM_LIB)
 } else {
@@ -21,7 +25,9 @@ if {[info exists ::env(FLOW_INPUT)]} {
 }
 
 read_sdc $::env(FLOW_SDC)
-read_sdc $::env(FLOW_SCAN_SDC)
+if {$::env(FLOW_SCAN_SDC) ne ""} {
+  read_sdc $::env(FLOW_SCAN_SDC)
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {[info exists ::env(FLOW_INPUT)]} {
   set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
