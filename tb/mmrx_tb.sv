@@ -1396,6 +1396,9 @@ module mmrx_tb;
     wait_links_empty();
     wait_delivered(20000);
     errors_beyond_contract();
+
+    // link 7's next express frame is dropped while the splice of the frame before still waits
+    retire_queue_step(1'b0, 8);
     finish_run();
   endtask
 
@@ -2478,15 +2481,14 @@ module mmrx_tb;
   // The fabric drains 64-byte frames meanwhile, a release every 4 cycles. Link 7's first express
   // frame ends good or with a bad FCS, and its next express frame follows at the earliest. Offsets
   // and lengths of the other links are those of the worst schedule that a search found.
-  task automatic retire_queue_schedule(bit target_good, int second_err_word = -1);
+  task automatic retire_queue_step(bit target_good, int second_err_word = -1);
     int offsets [7] = '{1, 0, 1, 3, 0, 2, 3};
     int lengths [7] = '{80, 100, 100, 80, 100, 88, 68};
     bit bad [7] = '{1'b0, 1'b0, 1'b0, 1'b1, 1'b0, 1'b1, 1'b0};
     int cuts [$] = '{48};
     Frame first;
-    watchdog_cycles = 60000;
-    reset_block();
-    pool.choose(60);
+    step_name = "descriptor queue and overflow list filled with the fabric stopped";
+    links_go = 1'b0;
     for (int l = 0; l < 8; l++) begin
       links[l].fast = 1'b1;
     end
@@ -2535,6 +2537,13 @@ module mmrx_tb;
     links_go = 1'b1;
     wait_links_empty();
     wait_delivered(2000);
+  endtask
+
+  task automatic retire_queue_schedule(bit target_good, int second_err_word = -1);
+    watchdog_cycles = 60000;
+    reset_block();
+    pool.choose(60);
+    retire_queue_step(target_good, second_err_word);
     finish_run();
   endtask
 
