@@ -1399,6 +1399,7 @@ module mmrx_tb;
 
     // link 7's next express frame is dropped while the splice of the frame before still waits
     retire_queue_step(1'b0, 8);
+    preemptable_owed_step(4, 2);
     finish_run();
   endtask
 
@@ -2531,6 +2532,64 @@ module mmrx_tb;
       add_count(7, CNT_RXERR);
     end
     send_frame(make_frame(7, 1'b1, 64));
+    program_used_vls();
+    @(negedge clk);
+    ready_mode = READY_HIGH;
+    links_go = 1'b1;
+    wait_links_empty();
+    wait_delivered(2000);
+  endtask
+
+  // The same load of the retire queue, with a preemptable context of the target link last in the
+  // order. The target's held fragment is abandoned with the others', and its next preemptable
+  // frame starts lag cycles after the fragment, takes a segment and is dropped by rx_err on word 8
+  // while the abandoned chain still waits for its splice. The 64-byte frame after it must arrive.
+  task automatic preemptable_owed_step(int target, int lag);
+    int offsets [7] = '{1, 0, 1, 3, 0, 2, 1};
+    int lengths [7] = '{80, 100, 100, 80, 100, 88, 80};
+    bit bad [7] = '{1'b0, 1'b0, 1'b0, 1'b1, 1'b0, 1'b1, 1'b1};
+    int cuts [$] = '{48};
+    int slot = 0;
+    step_name = "descriptor queue and overflow list filled with the fabric stopped";
+    links_go = 1'b0;
+    for (int l = 0; l < 8; l++) begin
+      links[l].fast = 1'b1;
+    end
+    fill_queue(6);
+
+    step_name = $sformatf("link %0d preemptable alone, last in the tracker's order", target);
+    apb_write(REG_TICK_INCREMENT, 32'hFFFFFFFF);
+    apb_write(REG_ABANDON_TICKS, 32'd51);
+    send_frame(make_frame(target, 1'b0, 64));
+    go_links();
+    wait_links_empty();
+    links_go = 1'b0;
+    repeat (60) @(posedge clk);
+
+    step_name = $sformatf("retire queue ahead of link %0d's preemptable context", target);
+    align_links();
+    for (int l = 0; l < 8; l++) begin
+      Frame held = make_frame(l, 1'b0, 100, NEVER);
+      push_idle(l, (l == target) ? 10 : 10 + offsets[slot]);
+      start_preemptable(held, cuts);
+      send_fragment(held, cuts, 0);
+      add_count(l, CNT_ABANDON);
+      if (l == target) begin
+        send_frame(make_frame(l, 1'b1, 68));
+        push_idle(l, lag);
+        send_frame(make_frame(l, 1'b0, 100, NEVER), 8);
+        add_count(l, CNT_RXERR);
+        send_frame(make_frame(l, 1'b0, 64));
+      end else begin
+        Frame f = make_frame(l, 1'b1, lengths[slot], bad[slot] ? NEVER : MUST);
+        if (bad[slot]) begin
+          f.data[lengths[slot] - 3] = ~f.data[lengths[slot] - 3];
+          add_count(l, CNT_CRC);
+        end
+        send_frame(f);
+        slot++;
+      end
+    end
     program_used_vls();
     @(negedge clk);
     ready_mode = READY_HIGH;
