@@ -285,3 +285,46 @@ preempt run in 2.5 s of Verilator, 40,277 cycles in the simulator), gives 98.85%
 of branches as in release 1.1, and leaves the same survivors 3, 7 and 93. Mutants 2, 21 and 100 are
 caught by ``test=preempt`` as before. Gate-level runs of the new steps were not made.
 
+
+Owed splice in the errors run
+-----------------------------
+
+The sign-off draw on b6427ab left mutants 95 and 104 alive in the tracker's owed flag (line 553 of
+the tracker). The mutant netlist applies each of them to one context only, mutant 95 to context 8
+(link 4, preemptable) and mutant 104 to context 2 (link 1, preemptable). The copies that failed
+``test=splice_owed`` before had the change in all sixteen contexts, so they did not stand for the
+sign-off mutants, and no sign-off run reached a second drop on either context.
+
+The errors run now ends with two further steps after its existing ones. The first is the splice
+owed schedule of link 7's express context. The second loads the retire queue in the same way with
+link 4's preemptable context last in the order. Its held fragment is abandoned together with those
+of the other links, and its next preemptable frame takes a segment and is dropped by ``rxN_err`` on
+word 8 while the abandoned chain still waits for its splice. The frames that must arrive are
+checked byte for byte, the drops are checked under their causes in the counters, and every segment
+must be free at the end.
+
+=================================  =========================  ==============================
+figure                             b6427ab                    2576704
+=================================  =========================  ==============================
+sign-off bench runs                12 of 12                   12 of 12
+lines covered                      98.85% (1,034 of 1,046)    98.85% (1,034 of 1,046)
+branches covered                   97.71% (512 of 524)        97.71% (512 of 524)
+mutants caught, all                28 of 30                   28 of 30
+mutants caught, control            17 of 20                   18 of 20
+survivors                          3, 7, 93, 95, 104          3, 7, 93, 104
+errors run in Verilator            538 us, 2.6 s              1 ms, 4.4 s
+=================================  =========================  ==============================
+
+The after figures come from ``signoff run signoff/mmrx.toml --only
+lock,design,bench,coverage,mutants --out build/signoff/bench2 -j 4`` on 2576704 (6 minutes), in
+which ``test=errors`` catches mutant 95. The errors run stays far inside the bench limit of 40 s.
+``make sim-directed`` passes all six runs, and the errors run passes in the simulator.
+
+Unchecked
+~~~~~~~~~
+
+Mutant 104 still survives. A round with link 1's preemptable context as the target was tried in a
+Verilator build of the bench, but the retire pointer reaches context 2 early in the order, so its
+abandoned chain was spliced 8 to 12 cycles after the drop, before the next frame had a segment. That
+context needs a schedule in which the retire of link 1's express frame comes just before the drop.
+Gate-level runs of the new steps were not made.
