@@ -304,7 +304,7 @@ checked byte for byte, the drops are checked under their causes in the counters,
 must be free at the end.
 
 =================================  =========================  ==============================
-figure                             b6427ab                    2576704
+figure                             b6427ab                    8d565b6
 =================================  =========================  ==============================
 sign-off bench runs                12 of 12                   12 of 12
 lines covered                      98.85% (1,034 of 1,046)    98.85% (1,034 of 1,046)
@@ -316,7 +316,7 @@ errors run in Verilator            538 us, 2.6 s              1 ms, 4.4 s
 =================================  =========================  ==============================
 
 The after figures come from ``signoff run signoff/mmrx.toml --only
-lock,design,bench,coverage,mutants --out build/signoff/bench2 -j 4`` on 2576704 (6 minutes), in
+lock,design,bench,coverage,mutants --out build/signoff/bench2 -j 4`` on 8d565b6 (6 minutes), in
 which ``test=errors`` catches mutant 95. The errors run stays far inside the bench limit of 40 s.
 ``make sim-directed`` passes all six runs, and the errors run passes in the simulator.
 
