@@ -1,0 +1,73 @@
+module mmrx_staging_receiver #(
+  parameter integer START_GAP = 9,
+  parameter integer PACKET_GAP = 11,
+  parameter integer FRAME_WORDS = 16,
+  parameter integer START_SPACING = 8
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        core_ready,
+  input  logic        rx_valid,
+  input  logic        rx_sop,
+  input  logic        rx_eop,
+  input  logic        rx_err,
+  input  logic [1:0]  rx_bytes,
+  input  logic [31:0] rx_data,
+  input  logic        tick,
+  input  logic [7:0]  abandon_ticks,
+  input  logic        reclaim,
+  output logic [7:0]  broken
+);
+
+  logic        word_valid;
+  logic        word_express;
+  logic [2:0]  word_count;
+  logic        ev_valid;
+  logic        ev_express;
+  logic [1:0]  ev_kind;
+
+  mmrx_rx u_rx (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (1'b0),
+    .core_ready    (core_ready),
+    .rx_valid      (rx_valid),
+    .rx_sop        (rx_sop),
+    .rx_eop        (rx_eop),
+    .rx_err        (rx_err),
+    .rx_bytes      (rx_bytes),
+    .rx_data       (rx_data),
+    .tick          (tick),
+    .abandon_ticks (abandon_ticks),
+    .reclaim       (reclaim),
+    .word_valid    (word_valid),
+    .word_express  (word_express),
+    .word_count    (word_count),
+    .word_data     (),
+    .ev_valid      (ev_valid),
+    .ev_express    (ev_express),
+    .ev_kind       (ev_kind),
+    .ev_cause      (),
+    .ev_length     (),
+    .ev_vl         (),
+    .ev_preempted  ()
+  );
+
+  mmrx_receiver_rules #(
+    .START_GAP   (START_GAP),
+    .PACKET_GAP  (PACKET_GAP),
+    .FRAME_WORDS   (FRAME_WORDS),
+    .START_SPACING (START_SPACING)
+  ) u_rules (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .word_valid   (word_valid),
+    .word_express (word_express),
+    .word_count   (word_count),
+    .ev_valid     (ev_valid),
+    .ev_express   (ev_express),
+    .ev_kind      (ev_kind),
+    .broken       (broken)
+  );
+
+endmodule
