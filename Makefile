@@ -57,7 +57,7 @@ mutant-proofs: equiv-survivors mutant-3-inputs
 	  (cd tests/cases && timeout 1800 sby -f -d $(ROOT)/$(PROOF_DIR)/sby_$$task $$file.sby $$task) \
 	    > $(PROOF_DIR)/sby_$$task.log 2>&1; \
 	  result=$$(grep -o 'DONE ([A-Z]*' $(PROOF_DIR)/sby_$$task.log | tail -1 | cut -c7-); \
-	  echo "$$task: $${result:-no result} (expected $$want)"; \
+	  echo "$$file $$task: $${result:-no result} (expected $$want)"; \
 	  [ "$$result" = "$$want" ] || exit 1; \
 	done
 
@@ -99,20 +99,25 @@ $(MUTANT_3_DIR)/mutant_3_rx_registers.svh: $(FORMAL_UNIT_FILES) rtl/mmrx_rx.sv
 $(MUTANT_3_DIR)/mutant_3_stage_registers.svh: $(FORMAL_UNIT_FILES) rtl/mmrx_stage.sv
 	$(call register_pairs,mmrx_stage,)
 
-# Staging rate bound: the eight receivers, staging units and the write path under the link contract.
-# The burst run, with words in consecutive cycles, must end in a lost line. The reach run covers one
-# link with free grants and must reach both of its covers.
-STAGING_RUNS := staging_rate:burst:FAIL staging_rate:two_links:PASS staging_link:reach:PASS staging_rate:prove:PASS
+# Staging rate bound. The receiver runs prove the rules of a receiver's outputs on one receiver under
+# the link contract, and each bad case, a rule that the receiver breaks, must fail. The split run proves
+# the bound on the eight staging units and the write path with the receivers replaced by those rules,
+# and its burst case, with words in consecutive cycles, must lose a line. The staging_rate runs hold the
+# real receivers: two links are proved there, and the reach run covers one link with free grants.
+STAGING_RUNS := staging_rate:burst:FAIL staging_rate:two_links:PASS staging_link:reach:PASS \
+  staging_receiver:rules:PASS staging_receiver:start_gap_bad:FAIL staging_receiver:packet_gap_bad:FAIL \
+  staging_receiver:frame_words_bad:FAIL staging_receiver:start_spacing_bad:FAIL \
+  staging_split:burst:FAIL staging_split:prove:PASS
 STAGING_TIMEOUT ?= 3600
 
 staging-proof:
 	@mkdir -p $(PROOF_DIR)
 	@for run in $(STAGING_RUNS); do \
 	  file=$${run%%:*}; task=$${run#*:}; task=$${task%%:*}; want=$${run##*:}; \
-	  (cd tests/cases && timeout $(STAGING_TIMEOUT) sby -f -d $(ROOT)/$(PROOF_DIR)/staging_$$task $$file.sby $$task) \
-	    > $(PROOF_DIR)/staging_$$task.log 2>&1; \
-	  result=$$(grep -o 'DONE ([A-Z]*' $(PROOF_DIR)/staging_$$task.log | tail -1 | cut -c7-); \
-	  echo "$$task: $${result:-no result} (expected $$want)"; \
+	  (cd tests/cases && timeout $(STAGING_TIMEOUT) sby -f -d $(ROOT)/$(PROOF_DIR)/$${file}_$$task $$file.sby $$task) \
+	    > $(PROOF_DIR)/$${file}_$$task.log 2>&1; \
+	  result=$$(grep -o 'DONE ([A-Z]*' $(PROOF_DIR)/$${file}_$$task.log | tail -1 | cut -c7-); \
+	  echo "$$file $$task: $${result:-no result} (expected $$want)"; \
 	  [ "$$result" = "$$want" ] || exit 1; \
 	done
 

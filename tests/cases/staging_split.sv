@@ -1,0 +1,254 @@
+module mmrx_staging_split #(
+  parameter integer PACE = 2,
+  parameter integer START_GAP = 9,
+  parameter integer PACKET_GAP = 11,
+  parameter integer START_SPACING = 8,
+  parameter integer WAIT_LIMIT = 9
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+
+  input  logic [7:0]       word_valid,
+  input  logic [7:0]       word_express,
+  input  logic [7:0][2:0]  word_count,
+  input  logic [7:0][31:0] word_data,
+  input  logic [7:0]       ev_valid,
+  input  logic [7:0]       ev_express,
+  input  logic [7:0][1:0]  ev_kind,
+
+  input  logic [7:0]       kill_valid,
+  input  logic [7:0]       kill_express,
+  input  logic             ovf_wr_valid,
+  input  logic [15:0][6:0] ctx_cur_seg,
+  input  logic [6:0]       free_head,
+
+  input  logic [7:0]       probe_valid,
+  input  logic [7:0]       probe_express,
+  input  logic [7:0][2:0]  probe_count,
+
+  output logic [7:0][7:0]  broken,
+  output logic [7:0]       overrun,
+  output logic [7:0]       lost_at_start,
+  output logic [7:0]       lost_at_drop,
+  output logic [7:0]       lemma_broken,
+  output logic [7:0]       exposed,
+  output logic [7:0]       waited_long
+);
+
+  // receiver rules and staging
+  logic [7:0]             req_valid;
+  logic [7:0]             req_express;
+  logic [7:0]             req_last;
+  logic [7:0]             req_waiting;
+  logic [7:0][6:0]        req_slot;
+  logic [7:0][127:0]      req_data;
+  logic [7:0][15:0]       req_mask;
+  logic [7:0]             grant;
+  logic [7:0]             overrun_valid;
+  logic [7:0]             overrun_express;
+
+  for (genvar link = 0; link < 8; link++) begin : g_link
+    mmrx_receiver_rules #(
+      .PACE          (PACE),
+      .START_GAP     (START_GAP),
+      .PACKET_GAP    (PACKET_GAP),
+      .START_SPACING (START_SPACING)
+    ) u_rules (
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .word_valid   (word_valid[link]),
+      .word_express (word_express[link]),
+      .word_count   (word_count[link]),
+      .ev_valid     (ev_valid[link]),
+      .ev_express   (ev_express[link]),
+      .ev_kind      (ev_kind[link]),
+      .broken       (broken[link])
+    );
+
+    mmrx_stage u_stage (
+      .clk             (clk),
+      .rst_n           (rst_n),
+      .scan_en         (1'b0),
+      .word_valid      (word_valid[link]),
+      .word_express    (word_express[link]),
+      .word_count      (word_count[link]),
+      .word_data       (word_data[link]),
+      .ev_valid        (ev_valid[link]),
+      .ev_express      (ev_express[link]),
+      .ev_kind         (ev_kind[link]),
+      .kill_valid      (kill_valid[link]),
+      .kill_express    (kill_express[link]),
+      .req_valid       (req_valid[link]),
+      .req_express     (req_express[link]),
+      .req_last        (req_last[link]),
+      .req_waiting     (req_waiting[link]),
+      .req_slot        (req_slot[link]),
+      .req_data        (req_data[link]),
+      .req_mask        (req_mask[link]),
+      .grant           (grant[link]),
+      .overrun_valid   (overrun_valid[link]),
+      .overrun_express (overrun_express[link])
+    );
+  end
+
+  // dead contexts as the tracker marks them after a receiver drop
+  // a drop that the tracker makes itself (no segment, overrun, a second end) is left out
+  logic [15:0] frame_dead;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_dead <= '0;
+    end else begin
+      for (int context_index = 0; context_index < 16; context_index++) begin
+        if (ev_valid[context_index / 2] && (ev_express[context_index / 2] == context_index[0])) begin
+          if (ev_kind[context_index / 2] == 2'd0) begin
+            frame_dead[context_index] <= 1'b0;
+          end else if (ev_kind[context_index / 2] == 2'd2) begin
+            frame_dead[context_index] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  mmrx_wrpath u_wrpath (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (1'b0),
+    .req_valid    (req_valid),
+    .req_express  (req_express),
+    .req_last     (req_last),
+    .req_waiting  (req_waiting),
+    .req_slot     (req_slot),
+    .req_data     (req_data),
+    .req_mask     (req_mask),
+    .grant        (grant),
+    .ctx_cur_seg  (ctx_cur_seg),
+    .ctx_dead     (frame_dead),
+    .free_head    (free_head),
+    .free_ok      (1'b1),
+    .gnt_valid    (),
+    .gnt_ctx      (),
+    .gnt_slot     (),
+    .gnt_last     (),
+    .nobuf_valid  (),
+    .nobuf_ctx    (),
+    .ovf_wr_valid (ovf_wr_valid),
+    .ovf_wr_row   ('0),
+    .ovf_wr_data  ('0),
+    .ram_wr_en    (),
+    .ram_wr_row   (),
+    .ram_wr_data  (),
+    .ram_wr_mask  ()
+  );
+
+  // no line is lost: no overrun, no frame start while the last line of the one before waits, and
+  // no receiver drop of a class while the last line of its previous frame waits, because the
+  // tracker then counts that frame lost
+  // A word parked without a pending flush belongs to the open frame, so a drop of that frame
+  // discards it as intended. A parked word of an ended frame always has its flush pending.
+  for (genvar link = 0; link < 8; link++) begin : g_check
+    logic [1:0] last_waiting;
+    logic [1:0] parked;
+
+    for (genvar class_index = 0; class_index < 2; class_index++) begin : g_class
+      assign parked[class_index] = g_link[link].u_stage.side_valid && (g_link[link].u_stage.side_class == 1'(class_index));
+      assign last_waiting[class_index] = g_link[link].u_stage.flush[class_index]
+                                      || (g_link[link].u_stage.full_valid && g_link[link].u_stage.full_last
+                                          && (g_link[link].u_stage.full_express == 1'(class_index)) && !grant[link]);
+    end
+
+    assign overrun[link] = g_link[link].u_stage.overrun_now;
+    assign lost_at_start[link] = |(g_link[link].u_stage.start_now & (g_link[link].u_stage.flush | parked));
+    assign lost_at_drop[link] = |(g_link[link].u_stage.drop_now & last_waiting);
+
+    // A state is exposed when some input that the rules allow in this cycle would lose a line: a start
+    // or drop in place of this cycle's event, or a word in place of this cycle's word with no event.
+    // Every state of a run without loss is unexposed, since the run could take that input instead, so
+    // the checker may prove this stronger condition, which an induction can use at earlier steps.
+    logic [1:0] start_allowed;
+    logic       probe_class;
+    logic [4:0] probe_end;
+    logic       probe_allowed;
+    logic       probe_moves;
+
+    for (genvar class_index = 0; class_index < 2; class_index++) begin : g_probe
+      assign start_allowed[class_index] = !g_link[link].u_rules.open[class_index]
+                                       && (g_link[link].u_rules.since_class[class_index] >= 4'(START_GAP))
+                                       && (g_link[link].u_rules.since_start >= 4'(START_SPACING));
+    end
+
+    assign probe_class = probe_express[link];
+    assign probe_end = {1'b0, g_link[link].u_stage.offset[probe_class]} + {2'b00, probe_count[link]};
+    assign probe_allowed = probe_valid[link]
+                        && (probe_count[link] != 3'd0) && (probe_count[link] <= 3'd4)
+                        && g_link[link].u_rules.open[probe_class]
+                        && ((g_link[link].u_rules.since_word >= 4'(PACKET_GAP))
+                            || ((g_link[link].u_rules.since_word >= 4'd2) && !g_link[link].u_rules.last_pair
+                                && !g_link[link].u_rules.last_partial && (g_link[link].u_rules.last_class == probe_class)));
+    assign probe_moves = !g_link[link].u_stage.dead[probe_class]
+                      && (g_link[link].u_stage.complete[probe_class] || (probe_end[4] && (probe_end[3:0] != 4'd0)));
+
+    // A last line of a closed class that is not granted in a cycle in which a start was allowed, and that
+    // is still not granted in the next cycle, would meet a drop that follows that start.
+    logic threat;
+    logic last_held;
+
+    assign last_held = g_link[link].u_stage.full_valid && g_link[link].u_stage.full_last && req_valid[link] && !grant[link];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        threat <= 1'b0;
+      end else begin
+        threat <= last_held && start_allowed[g_link[link].u_stage.full_express]
+               && (!ev_valid[link] || (ev_kind[link] == 2'd3)
+                   || ((ev_kind[link] == 2'd1) && (ev_express[link] != g_link[link].u_stage.full_express)));
+      end
+    end
+
+    assign exposed[link] = |(start_allowed & (g_link[link].u_stage.flush | parked))
+                        || (threat && last_held)
+                        || |(g_link[link].u_rules.open & g_link[link].u_stage.flush)
+                        || (g_link[link].u_rules.open[g_link[link].u_stage.full_express] && g_link[link].u_stage.full_valid
+                            && g_link[link].u_stage.full_last && req_valid[link] && !grant[link])
+                        || (probe_allowed && probe_moves && g_link[link].u_stage.full_valid && req_valid[link]
+                            && !grant[link] && g_link[link].u_stage.side_valid);
+
+    // cycles that the live request has waited
+    logic       live;
+    logic [3:0] wait_count;
+
+    assign live = req_valid[link] && !frame_dead[2 * link + 32'(g_link[link].u_stage.full_express)];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        wait_count <= 4'd0;
+      end else if (live && !grant[link]) begin
+        wait_count <= (wait_count == 4'd15) ? 4'd15 : wait_count + 4'd1;
+      end else begin
+        wait_count <= 4'd0;
+      end
+    end
+
+    assign waited_long[link] = wait_count > 4'(WAIT_LIMIT);
+
+    // a dropped class has no open frame, and the request register never holds a line of a dropped frame
+    logic [1:0] class_broken;
+
+    for (genvar class_index = 0; class_index < 2; class_index++) begin : g_lemma
+      // a fill line holding bytes past a complete line has its next word parked, a parked word follows a
+      // complete line, and a dead class holds nothing
+      assign class_broken[class_index] =
+          (g_link[link].u_stage.complete[class_index] && (g_link[link].u_stage.offset[class_index] != 4'd0) && !parked[class_index])
+       || (parked[class_index] && !g_link[link].u_stage.complete[class_index])
+       || (g_link[link].u_stage.dead[class_index]
+           && (g_link[link].u_stage.complete[class_index] || (g_link[link].u_stage.offset[class_index] != 4'd0)
+               || g_link[link].u_stage.flush[class_index] || parked[class_index]));
+    end
+
+    assign lemma_broken[link] = |(frame_dead[2 * link +: 2] & g_link[link].u_rules.open)
+                             || (g_link[link].u_stage.full_valid && frame_dead[2 * link + 32'(g_link[link].u_stage.full_express)])
+                             || (|class_broken);
+  end
+
+endmodule

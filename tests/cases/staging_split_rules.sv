@@ -1,0 +1,99 @@
+module mmrx_staging_split_rules (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [7:0]       word_valid,
+  input  logic [7:0]       word_express,
+  input  logic [23:0]      word_count,
+  input  logic [255:0]     word_data,
+  input  logic [7:0]       ev_valid,
+  input  logic [7:0]       ev_express,
+  input  logic [15:0]      ev_kind,
+  input  logic [7:0]       kill_valid,
+  input  logic [7:0]       kill_express,
+  input  logic             ovf_wr_valid,
+  input  logic [111:0]     ctx_cur_seg,
+  input  logic [6:0]       free_head,
+  input  logic [7:0]       probe_valid,
+  input  logic [7:0]       probe_express,
+  input  logic [23:0]      probe_count
+);
+
+  logic [63:0] broken;
+  logic [7:0]  overrun;
+  logic [7:0]  lost_at_start;
+  logic [7:0]  lost_at_drop;
+  logic [7:0]  lemma_broken;
+  logic [7:0]  exposed;
+  logic [7:0]  waited_long;
+
+  mmrx_staging_split u_check (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .word_valid    (word_valid),
+    .word_express  (word_express),
+    .word_count    (word_count),
+    .word_data     (word_data),
+    .ev_valid      (ev_valid),
+    .ev_express    (ev_express),
+    .ev_kind       (ev_kind),
+    .kill_valid    (kill_valid),
+    .kill_express  (kill_express),
+    .ovf_wr_valid  (ovf_wr_valid),
+    .ctx_cur_seg   (ctx_cur_seg),
+    .free_head     (free_head),
+    .broken        (broken),
+    .overrun       (overrun),
+    .lost_at_start (lost_at_start),
+    .lost_at_drop  (lost_at_drop),
+    .lemma_broken  (lemma_broken),
+    .probe_valid   (probe_valid),
+    .probe_express (probe_express),
+    .probe_count   (probe_count),
+    .exposed       (exposed),
+    .waited_long   (waited_long)
+  );
+
+  // the reset is applied in the first cycle only
+  reg started = 1'b0;
+
+  always @(posedge clk) begin
+    started <= 1'b1;
+  end
+
+  initial begin
+    assume (!rst_n);
+  end
+
+  always @* begin
+    if (started) begin
+      assume (rst_n);
+    end
+  end
+
+  // each receiver keeps the rules that it was proved to keep
+  genvar index;
+
+  for (index = 0; index < 8; index = index + 1) begin : g_receiver
+    always @* begin
+      if (rst_n) begin
+        assume (broken[8 * index +: 8] == 8'd0);
+      end else begin
+        assume (!word_valid[index]);
+        assume (!ev_valid[index]);
+      end
+    end
+  end
+
+  // no line is lost, and the stronger conditions that the induction rests on
+  always @* begin
+    if (rst_n) begin
+      assert (overrun == 8'd0);
+      assert (lost_at_start == 8'd0);
+      assert (lost_at_drop == 8'd0);
+      assert (lemma_broken == 8'd0);
+      assert (exposed == 8'd0);
+      assert (waited_long == 8'd0);
+    end
+  end
+
+endmodule
