@@ -2,8 +2,7 @@ module mmrx_staging_split #(
   parameter integer PACE = 2,
   parameter integer START_GAP = 9,
   parameter integer PACKET_GAP = 11,
-  parameter integer START_SPACING = 8,
-  parameter integer WAIT_LIMIT = 9
+  parameter integer START_SPACING = 8
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -32,7 +31,7 @@ module mmrx_staging_split #(
   output logic [7:0]       lost_at_drop,
   output logic [7:0]       lemma_broken,
   output logic [7:0]       exposed,
-  output logic [7:0]       waited_long
+  output logic [7:0]       holding
 );
 
   // receiver rules and staging
@@ -214,23 +213,8 @@ module mmrx_staging_split #(
                         || (probe_allowed && probe_moves && g_link[link].u_stage.full_valid && req_valid[link]
                             && !grant[link] && g_link[link].u_stage.side_valid);
 
-    // cycles that the live request has waited
-    logic       live;
-    logic [3:0] wait_count;
-
-    assign live = req_valid[link] && !frame_dead[2 * link + 32'(g_link[link].u_stage.full_express)];
-
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        wait_count <= 4'd0;
-      end else if (live && !grant[link]) begin
-        wait_count <= (wait_count == 4'd15) ? 4'd15 : wait_count + 4'd1;
-      end else begin
-        wait_count <= 4'd0;
-      end
-    end
-
-    assign waited_long[link] = wait_count > 4'(WAIT_LIMIT);
+    assign holding[link] = g_link[link].u_stage.full_valid || g_link[link].u_stage.side_valid
+                        || (|g_link[link].u_stage.flush) || (|g_link[link].u_stage.complete);
 
     // a dropped class has no open frame, and the request register never holds a line of a dropped frame
     logic [1:0] class_broken;

@@ -1,4 +1,6 @@
-module mmrx_staging_split_rules (
+module mmrx_staging_split_rules #(
+  parameter integer ACTIVE = 8
+) (
   input  logic             clk,
   input  logic             rst_n,
   input  logic [7:0]       word_valid,
@@ -24,7 +26,7 @@ module mmrx_staging_split_rules (
   logic [7:0]  lost_at_drop;
   logic [7:0]  lemma_broken;
   logic [7:0]  exposed;
-  logic [7:0]  waited_long;
+  logic [7:0]  holding;
 
   mmrx_staging_split u_check (
     .clk           (clk),
@@ -50,7 +52,7 @@ module mmrx_staging_split_rules (
     .probe_express (probe_express),
     .probe_count   (probe_count),
     .exposed       (exposed),
-    .waited_long   (waited_long)
+    .holding       (holding)
   );
 
   // the reset is applied in the first cycle only
@@ -75,6 +77,14 @@ module mmrx_staging_split_rules (
 
   for (index = 0; index < 8; index = index + 1) begin : g_receiver
     always @* begin
+      // an idle link holds no line
+      if (index >= ACTIVE) begin
+        assume (!word_valid[index]);
+        assume (!ev_valid[index]);
+        if (rst_n) begin
+          assert (!holding[index]);
+        end
+      end
       if (rst_n) begin
         assume (broken[8 * index +: 8] == 8'd0);
       end else begin
@@ -92,7 +102,6 @@ module mmrx_staging_split_rules (
       assert (lost_at_drop == 8'd0);
       assert (lemma_broken == 8'd0);
       assert (exposed == 8'd0);
-      assert (waited_long == 8'd0);
     end
   end
 
