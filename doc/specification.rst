@@ -206,16 +206,35 @@ flush belongs to the frame being dropped, which discards it as intended. Data wo
 results, the oversize cut and the abandon timer are free in every cycle, which only adds behaviour.
 The tracker is reduced to its dead flags for receiver drops, kills are free, the free list is never
 empty, and each clock gate is taken as an enable of the registers behind it. The checker proves the
-bound with two links active and the other six idle. With all eight links it has given no answer
-within an hour, nor within 40 minutes with the drop condition above, so the bound of the current
-order for every schedule of the link contract is shown for two links, for the lock-step family and
-by the testbench runs, not proven. The bound also does not split into rules about single links. A
-last line waits behind every urgent line of its bank, and one link can take two grants on one bank
-in consecutive cycles, so a proof of the write path against rules of single links must allow such a
-pair during any last line's wait, for which the bound leaves no room. The run leaves out the
-tracker's own drops (a dropped chain waits in a splice record for its retire, and a frame can end
-while the previous frame of its context still holds its closing record) and an empty free list,
-which stalls bank 0 at each refused line.
+bound with two links active and the other six idle.
+
+For all eight links the run is split at the receivers' outputs, which do not depend on grants. The
+checker proves on one receiver under the link contract that its outputs keep these rules:
+
+* a word carries 1 to 4 bytes, and words come at least 2 cycles apart, except the frame's last four
+  bytes one cycle after the ``eop`` word;
+* after that pair, after a word of fewer than 4 bytes, and between words of different classes, the
+  next word comes at least 11 cycles later;
+* a word belongs to an open frame of its class, which a start opens and an end or drop closes, and
+  a drop only ends an open frame;
+* a start comes with its class closed, at least 9 cycles after that class's last word and at least
+  8 cycles after the link's previous start;
+* an end comes in the cycle of its frame's last word or one cycle later, after at least 16 words.
+
+The split run holds the eight staging units and the write path with each receiver replaced by free
+outputs that keep these rules, so it has every behaviour of the whole run. The minimum of 16 words
+is needed: with the runt check also free, a drop meets a waiting last line 19 cycles after reset. By
+k-induction the split run proves the bound with three links active. With all eight it has not
+closed: the induction of depth 20 ends in a counterexample whose first state is not known to be
+reachable, so the bound for every schedule of the link contract is shown for two links (three in
+the split run), for the lock-step family and by the testbench runs, not proven. The bound also does
+not split into rules about single links at the write path. A last line waits behind every urgent
+line of its bank, and one link can take two grants on one bank in consecutive cycles, so a proof of
+the write path against rules of single links must allow such a pair during any last line's wait,
+for which the bound leaves no room. The runs leave out the tracker's own drops (a dropped chain
+waits in a splice record for its retire, and a frame can end while the previous frame of its
+context still holds its closing record) and an empty free list, which stalls bank 0 at each
+refused line.
 
 Directed testbench runs take these three cases, each with the fabric draining a backlog on the
 overflow list or stopped (``make sim-directed``). In the splice wait run (``test=splice_wait``) the
