@@ -455,3 +455,133 @@ proofs were not rerun. The splice owed run was not run in the sign-off bench. A 
 frame after a drop did before the change, and no run shows such a wait past the line allowance,
 nor a bound on it. The retire order is unchanged, so a context whose splice and commit both wait
 still retires the splice first and its commit only after the other waiting contexts.
+
+Receiver rules and induction
+----------------------------
+
+The eight-link run was split at the interface between the receivers and staging. A receiver does not
+see grants, so rules about its outputs (``word_valid``, ``word_express``, ``word_count``,
+``ev_valid``, ``ev_express``, ``ev_kind``) hold for one link alone. They were proved on one real
+receiver under the link contract, with the same cut points as the eight-link run, and the bound
+was then set up on the eight staging units and the write path with each receiver replaced by free
+outputs that keep those rules (files ``tests/cases/staging_receiver*.sv``,
+``staging_receiver.sby``, ``staging_split.sv``, ``staging_split_rules.sv`` and
+``staging_split.sby``). One module, ``mmrx_receiver_rules``, holds the rules, and both runs use it:
+the receiver run asserts them and the split run assumes them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - content
+     - why it is needed
+   * - 0
+     - a word carries 1 to 4 bytes
+     - the byte count sets when a line completes
+   * - 1
+     - words come at least 2 cycles apart, except the frame's last four bytes one cycle after the
+       ``eop`` word; after such a pair, after a word of fewer than 4 bytes, and between words of
+       different classes, the next word comes at least 11 cycles later
+     - the line rate of one link; a fragment of a single data word gives 11 cycles, not 12
+   * - 2
+     - a word belongs to an open frame of its class (opened by a start, closed by an end or drop)
+     - no line of an ended frame grows after its end
+   * - 3
+     - a start comes with its class closed and at least 9 cycles after that class's last word
+     - the deadline of the previous frame's last line
+   * - 4
+     - a drop ends an open frame
+     - as rule 3, for drops
+   * - 5
+     - an end closes an open frame in the cycle of its last word or the one after
+     - the end event can follow the last word by a cycle when an abandon drop is queued with it
+   * - 6
+     - a frame that ends has at least 16 words
+     - the runt check; without it the real harness loses a line at step 19 (below)
+   * - 7
+     - two starts of one link come at least 8 cycles apart
+     - one start per SMD word; without it the split run can send an event in every cycle
+
+Soundness. The receiver run holds the receiver as written, the link contract and the cut points
+of the eight-link run, and proves every rule without a bound. In the eight-link harness each
+receiver gets inputs within that contract and its outputs do not depend on grants, so every run of
+that harness gives outputs that keep the rules, and its staging units and write path see inputs
+that the split run allows. The split run therefore has every behaviour of the eight-link harness,
+and its loss conditions are the same expressions on the same staging registers. The split run
+also proves conditions that are stronger than no loss. Each is met by every state of a run without
+loss, for the reason given with it, so they can make the induction close but cannot hide a loss:
+
+* no input that the rules allow in the current cycle would lose a line (a start or drop in place
+  of the cycle's event, or a word in place of the cycle's word). Every state of a run without loss
+  meets this, since the run could take that input instead;
+* a last line of a closed class that is not granted in a cycle in which a start was allowed, with
+  no start or drop in that cycle, is granted in the next cycle, since a start and then a drop
+  would otherwise lose it;
+* the registers of each staging unit agree with its rules and dead flags (a dead class holds no
+  line, a parked word follows a complete line, the request register holds no line of a dropped
+  frame, and a dropped class has no open frame).
+
+Without them, k-induction of depth 20 on three links ended in counterexamples that start from states
+that no run reaches, such as a flush pending while its class is open or a line that waits for an
+input that never comes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - receiver rules (``staging_receiver.sby``, task ``rules``), IC3
+     - PASS, 15 s
+   * - bad cases: start gap 10, packet gap 12, 17 words, starts 9 cycles apart
+     - each FAIL (as it must) at steps 55, 111, 57 and 23, 5 to 14 s
+   * - real harness, eight links, runt check also free, bounded run
+     - FAIL, a drop meets a waiting last line at step 19, within a minute
+   * - split run, two links, IC3, before the stronger conditions
+     - PASS, 192 s
+   * - split run, three and eight links, IC3, before the stronger conditions
+     - no answer: three links at frame 11 and eight at frame 9 with 10,389 clauses, stopped after
+       3 and 13 minutes
+   * - split run, three links, k-induction of depth 20 (``three_links``)
+     - PASS, 406 s
+   * - split run, eight links, k-induction of depth 20 (``prove``)
+     - no answer: the base case passes and the induction ends in a counterexample, 1,092 s
+   * - split run, eight links, k-induction of depth 28
+     - no answer: stopped after 67 minutes with the base case through step 26 and the induction
+       at step 5 of 28
+   * - split run, burst (rule 1 without its spacing), bounded run
+     - FAIL, a staging overrun at step 10 (as it must), 7 s
+
+Before the stronger conditions, the split model had 366 registers and 5,405 AND gates after the
+checker's reductions, against 801 and 14,187 for the real eight-link harness. It did not make IC3 converge. The eight-link
+induction was narrowed in steps, each against the counterexample of the step before: lines
+waiting for a start that never comes (first condition), a start allowed while a last line was held
+and dodged by an event in every cycle (rule 7 and the second condition), and a request held for 12
+cycles from the first state. For the last, a limit of 9 cycles on every wait was tried, but the base
+case of depth 28 showed it false: a request of link 0 waits 10 cycles at step 20 and no line is
+lost, so the limit was taken out. With the wait limit, the counterexample started from a state in which six links hold last lines on
+bank 0, and link 0's last express line, requested 3 cycles after its frame's last word, is not
+granted within 10 cycles of that word, after eight bank 0 grants in which links 5 and 6 take two
+each. Without it (the committed run), link 6 starts with a preemptable word parked behind an
+express line in the request register. When the express frame ends, the preemptable line takes
+the register for 7 cycles, the express frame's last line is loaded 8 cycles after its last word,
+and a start and a drop follow. Whether either first state is reachable is not known. In the
+second, a preemptable line must have waited behind the link's request register from before the
+express frame's first line, some 19 cycles. A reachable one would be a loss within the link
+contract, and an unreachable one needs a condition about how long lines can wait, which the wait
+limit showed is not a fixed count, or a deeper induction. A further condition against the second
+state, that a parked word waits only behind a line of its own class, was tried and not kept: the
+induction then ended after 1,220 s in a counterexample in which a drop meets link 2's last line.
+
+``make staging-proof`` runs every entry in turn with a limit of one hour each (``STAGING_TIMEOUT``),
+with the eight-link split run last. The k-induction runs use two threads each (base case and
+induction step).
+
+Unchecked
+~~~~~~~~~
+
+The eight-link bound is still not proven, so the pending row, the README and the interface's
+overrun row stay as they were. The split run leaves out what the eight-link harness leaves out
+(the tracker's own drops, an empty free list and a frame ending while its context still holds a
+closing record), which the directed runs above take instead. The stronger conditions were chosen
+from counterexamples. The search for a state that
+reaches the last counterexample from reset was not made.
