@@ -24,3 +24,4 @@ release-1.0,0f81290,sign-off (whole run; GDS; views),0.514,0.00,0.027,0,0,361567
 sram-slew-margin,4102bf1 (sram-input-slew.rst),partial sign-off (parasitics; slack; electrical; GDS),0.518,0.00,0.028,0,0,3615679
 whole-990771d,990771d,sign-off (whole run; GDS; views),0.518,0.00,0.028,0,0,3615679
 release-1.1,925ad76,sign-off (whole run; GDS; views),0.518,0.00,0.028,0,0,3615679
+release-1.2,bb61392,sign-off (whole run; GDS; views),0.444,0.00,0.080,0,0,3646320

@@ -5,16 +5,16 @@ mmrx,bench_idle_start_ns,25158
 mmrx,bench_latency_cycles,9
 mmrx,bench_traffic_end_ns,355539
 mmrx,bench_traffic_start_ns,43275
-mmrx,cell_area_um2,688794
-mmrx,core_area_um2,7.8037e+06
-mmrx,die_area_um2,8.04863e+06
-mmrx,excepted_endpoints,8072
+mmrx,cell_area_um2,719276
+mmrx,core_area_um2,7.82145e+06
+mmrx,die_area_um2,8.06665e+06
+mmrx,excepted_endpoints,8160
 mmrx,exceptions,24
-mmrx,hold_slack_ns,0.027734
+mmrx,hold_slack_ns,0.080096
 mmrx,max_delays_ns,12.8
 mmrx,period_ns,12.8
-mmrx,power_mw,144.332
-mmrx,setup_slack_ns,0.51789
-mmrx,synth_cells,59684
-mmrx,timed_endpoints,54020
-mmrx,wire_length_um,5.12099e+06
+mmrx,power_mw,146.06
+mmrx,setup_slack_ns,0.444217
+mmrx,synth_cells,60078
+mmrx,timed_endpoints,55081
+mmrx,wire_length_um,5.21202e+06

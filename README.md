@@ -9,99 +9,101 @@ approved cell list, at 78 MHz, with ten sky130_sram_2kbyte_1rw1r_32x512_8 macros
 
 ![routed layout of the block](doc/images/layout.png)
 
-The picture shows the routed design of release 1.1 (commit 925ad76), made by `make routed-picture`:
+The picture shows the routed design of release 1.2 (commit bb61392), made by `make routed-picture`:
 the link receivers and staging in the west, the two buffer banks as columns in the middle, the read
 path, queue and tracker east of them, and the policer macros in the south-east.
 [doc/images/placement.png](doc/images/placement.png) shows an earlier placement alone.
 
-## Release 1.1 and its results
+## Release 1.2 and its results
 
-Release 1.1 is commit 925ad76. Its whole run, `make signoff SIGNOFF_ARGS=--record` on a clean
-checkout followed by `make views-check`, is recorded in
-[runs/release-1.1.rst](runs/release-1.1.rst), and every figure below comes from it unless another
-source is named. Later commits change the testbench (parked words on every link in the preempt
-run, and four directed runs that sign-off does not call), the staging model and proofs, and
-documents. The bench, coverage and mutant checks on the testbench of commit 7941785 gave the same
-figures as the release (record Mutant survivors, section Parked words on every link); that
-testbench has not run at gate level. The tool that signs off is the machine's `signoff` command, and only its verdict
-SIGNOFF PASS counts. The command gave SIGNOFF PASS, but the own clk tree check misses its
-insertion delay and skew limits, so **the block is not signed off**. The miss stands in
-`signoff/pending` with its figures, beside the staging rate bound, which no run has yet shown for
-every schedule, and the splice wait run, which loses a frame within the link contract.
+Release 1.2 is commit bb61392. Its whole run, `make signoff SIGNOFF_ARGS=--record` on a clean
+checkout (47 minutes, views check included), is recorded in
+[runs/release-1.2.rst](runs/release-1.2.rst), and every figure below comes from it unless another
+source is named. Later commits add two owed-splice steps to the testbench's errors run, the
+eight-link split proof of the staging bound, and documents; the bench, coverage and mutant checks
+on that testbench (content of commit 8d565b6) gave the figures named below, and it has not run at
+gate level. The tool that signs off is the machine's `signoff` command, and only its verdict
+SIGNOFF PASS counts. The command gave SIGNOFF PASS, but the own clock tree check misses clk's
+insertion delay at ss and tt and pclk's insertion and skew at ss, so **the block is not signed
+off**. The miss stands in `signoff/pending` with its figures, beside the staging rate bound, which
+no run has yet shown for every schedule.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, 5 not applicable | release-1.1 |
-| own checks | all pass | clk tree missed (pending); all others pass | release-1.1 |
-| bench runs, RTL and gate level | all pass | 12 of 12; 24 of 24 at gate level | release-1.1; RTL also on 7941785 |
-| directed runs outside sign-off | all pass | 4 of 5: `test=splice_wait` loses a frame (pending) | `make sim-directed` on 7941785 |
-| latency, last link word to descriptor | at most 11 cycles | 9 cycles | release-1.1, `test=latency` |
-| fabric lines per cycle, saturation | at least 0.80 | 0.982 | release-1.1, `test=saturate` |
-| line and branch coverage | 90% | 98.85% and 97.71% | release-1.1 |
-| mutants, all modules / control logic | 85% / 70% | 28 of 30 / 19 of 20 (survivors 3, 7 and 93, each proved to change no output) | release-1.1; `make mutant-proofs` |
-| cells after synthesis, `DQ_DEPTH` 16 | about 37,000 planned | 59,684 (11,739 registers, 624 clock gates) | release-1.1 |
-| setup, worst mode and corner | 0 ns | +0.518 ns (into an SRAM pin, an estimate on the typical-only SRAM view) | release-1.1 |
-| hold, worst mode and corner | 0 ns | +0.028 ns (shift mode, ff, a scan input) | release-1.1 |
-| slew, capacitance, fanout | Liberty and constraints | pass, worst slew 0.218 ns at ss (an SRAM mask pin, an estimate) | release-1.1 |
-| SRAM input slew | 0.25 ns, derived in the specification | 0.218 ns at ss, no pin of 590 over, an estimate | own check, release-1.1 |
-| DRC, LVS, antennas, IR drop | pass, drop at most 3% | pass (IR drop 0.083%) | release-1.1 |
-| power, workload traffic | | 144.3 mW, 60 mW of it the SRAMs as stated | release-1.1 |
-| clock insertion delay | at most 3.5 ns | clk 6.94 ns at ss and 3.74 at tt (pending), 2.41 at ff; pclk 2.22, 1.19, 0.77 ns | own check, release-1.1 |
-| clock skew | at most 0.6 ns | clk 0.67 ns at ss (pending), 0.36 at tt, 0.23 at ff; pclk 0.17, 0.08, 0.05 ns | own check, release-1.1 |
-| idle standard-cell power | at most 15% of workload | 11.99% (4.910 against 40.965 mW) | own check, release-1.1 |
-| flops behind a clock gate | at least 90% | 99.33% | own check, release-1.1 |
-| hold buffer area | under 8% of cell area | 2.12% | own check, release-1.1 |
-| approved cells in the routed netlist | all | 73,135 instances, none outside | own check, release-1.1 |
-| outline and utilization | die 7.94 to 8.18 mm2, 46% | 8,048,634 um2, 46.3% | goal and own check, release-1.1 |
-| scan shift through nine chains | every bit | pass | own check, release-1.1 |
-| four-state reset, control outputs | never unknown | pass on RTL, synthesized and routed netlist | own check, release-1.1 |
-| hand-off views read back | match the block | pass at ss, tt and ff | own check, release-1.1 |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, 5 not applicable | release-1.2 |
+| own checks | all pass | clock tree missed (pending); all others pass | release-1.2 |
+| bench runs, RTL and gate level | all pass | 12 of 12; 24 of 24 at gate level | release-1.2; RTL also on 8d565b6 |
+| directed runs outside sign-off | all pass | 6 of 6 (`make sim-directed`) | simulator, on c1dda70 |
+| latency, last link word to descriptor | at most 11 cycles | 9 cycles | release-1.2, `test=latency` |
+| fabric lines per cycle, saturation | at least 0.80 | 0.982 | release-1.2, `test=saturate` |
+| line and branch coverage | 90% | 98.85% and 97.71% | release-1.2; same on 8d565b6 |
+| mutants, all modules / control logic | 85% / 70% | 28 of 30 / 17 of 20 (survivors 3, 7, 93, 95, 104); on 8d565b6 28 of 30 / 18 of 20 (survivors 3, 7, 93, 104) | release-1.2; partial run on 8d565b6 |
+| cells after synthesis, `DQ_DEPTH` 16 | about 37,000 planned | 60,078 (11,979 registers, 640 clock gates) | release-1.2 |
+| setup, worst mode and corner | 0 ns | +0.444 ns (functional, ss) | release-1.2 |
+| hold, worst mode and corner | 0 ns | +0.080 ns (functional, ff); shift mode +0.130 ns at ff | release-1.2 |
+| slew, capacitance, fanout | Liberty and constraints | pass | release-1.2 |
+| SRAM input slew | 0.25 ns, derived in the specification | 0.213 ns at ss, no pin of 590 over, an estimate | own check, release-1.2 |
+| DRC, LVS, antennas, IR drop | pass, drop at most 3% | pass (IR drop 0.083%) | release-1.2 |
+| power, workload traffic | | 146.1 mW, of which the SRAMs as stated | release-1.2 |
+| clock insertion delay | at most 3.5 ns | clk 6.94 ns at ss and 3.81 at tt (pending), 2.46 at ff; pclk 3.52 at ss (pending), 1.88, 1.20 ns | own check, release-1.2 |
+| clock skew | at most 0.6 ns | clk 0.52 ns at ss, 0.33 at tt, 0.21 at ff; pclk 0.71 at ss (pending), 0.38, 0.22 ns | own check, release-1.2 |
+| idle standard-cell power | at most 15% of workload | 13.47% (5.753 against 42.693 mW) | own check, release-1.2 |
+| flops behind a clock gate | at least 90% | 99.34% | own check, release-1.2 |
+| hold buffer area | under 8% of cell area | 4.97% | own check, release-1.2 |
+| approved cells in the routed netlist | all | 78,940 instances, none outside | own check, release-1.2 |
+| outline | die 7.94 to 8.18 mm2 | 8,066,653 um2 | goal and own check, release-1.2 |
+| scan shift through nine chains | every bit | pass | own check, release-1.2 |
+| four-state reset, control outputs | never unknown | pass on RTL, synthesized and routed netlist | own check, release-1.2 |
+| hand-off views read back | match the block | pass at ss, tt and ff | own check, release-1.2 |
+
+Release 1.1 (commit 925ad76, [runs/release-1.1.rst](runs/release-1.1.rst)) is the design before
+the tracker change.
 
 ## Status
 
 Every open item stands in `signoff/pending` with its figure, or below.
 
-RTL freeze: the RTL was frozen at commit fac723e. One change was made after freeze, with the review
-finding O1 and the staging model as its reason: the write path serves first a line whose link has
-another line ready behind it (run record [Staging rate bound](runs/staging-rate-bound.rst)), which
-took synthesis from 59,230 to 59,684 cells. The routed design of release 1.1 has standard cells of
-688,794 um2, taps of 81,499 um2 and ten macros of 2,845,385 um2, together 3,615,679 um2, 46.3% of a
-core of 7,803,700 um2; the die with its 20 um margin is 8,048,634 um2, within the outline goal.
+RTL freeze: the RTL was frozen at commit fac723e. Two changes were made after freeze. The write
+path serves first a line whose link has another line ready behind it (review finding O1, run record
+[Staging rate bound](runs/staging-rate-bound.rst)), which took synthesis from 59,230 to 59,684
+cells. The tracker keeps a dropped chain in a splice record of its context, so that the context
+takes its next frame while the splice waits (review row T1): before it, `test=splice_wait` lost a
+frame within the link contract. That took synthesis to 60,078 cells. The change was reviewed from
+the documents, which gave row T2 (below).
 
-Closed since release 1.0: the SRAM input pin over its 0.25 ns limit (after routing, nets are held
-to 75% of the design slew limit on slow-corner wires, run record
-[SRAM input pin slew limit](runs/sram-input-slew.rst)), mutant 3 proved to change no output,
-mutants 2, 21 and 100 caught by the preempt run's parked-word schedules in the whole run, and the
-outcomes outside the link contract stated in the interface.
+Closed since release 1.1: the splice wait loss; the catch of mutants 2 and 21 on every link (the
+preempt run parks words on all eight); the directed runs of the tracker's own drops, a closing
+record held at the next end and an empty free list, all passing; shift-mode hold, which the layout
+never timed and which missed by 0.010 ns at tt on the first run of the tracker change, now
+repaired in a routed stage under sign-off's shift constraints.
 
 Open:
 
-* clk insertion delay at ss (6.94 ns) and tt (3.74 ns), and skew at ss (0.67 ns): three designed
-  trees at placement ended at 5.7 to 5.8 ns, and the review of the revised clock plan puts a tree
-  from one south-edge pin through two gate levels at about 4.6 ns before routing on this
-  floorplan; a clock pin for each cluster or one gate level would change the ports or the RTL
+* clk insertion delay at ss (6.94 ns) and tt (3.81 ns), and pclk insertion (3.52 ns) and skew
+  (0.71 ns) at ss: three designed clk trees at placement ended at 5.7 to 5.8 ns, and the review of
+  the revised clock plan puts a tree from one south-edge pin through two gate levels at about
+  4.6 ns before routing on this floorplan; a clock pin for each cluster or one gate level would
+  change the ports or the RTL
   ([runs/clock-tree-designed-attempts.rst](runs/clock-tree-designed-attempts.rst)). The tree
-  builder's result moves by more than a nanosecond with small changes of placement. The best
-  routed figure was 6.22 ns at ss with 0.69 ns of skew (release-second);
+  builder's result moves by more than a nanosecond with small changes of placement. pclk passed in
+  release 1.1 and was not looked at after the tracker change moved its 85 registers;
 * the staging rate bound: the property checker proves it for every schedule of the link contract
-  with two links active and gave no answer with eight (`make staging-proof`); the staging model
-  loses no line in 71,040 lock-step schedules, and a frame's last line meets its 10-cycle limit
-  after the frame's end with no cycle to spare. Directed runs take the cases that the proof
-  leaves out: a frame that ends while its context's closing record is held and an empty free list
-  both pass ([runs/staging-rate-bound.rst](runs/staging-rate-bound.rst));
-* the splice wait run (`test=splice_wait`, `make sim-directed`) loses a frame within the link
-  contract. A context that the tracker drops takes no grant until its splice is retired, and with
-  all sixteen contexts queued behind a fabric backlog the splice of link 7's express frame waited
-  31 cycles, so the first line of its next frame overran 10 cycles after its request (code 9). The
-  fix, a record of its own for the dropped chain so that the context opens at its next start, is
-  an RTL change in the tracker and was not made (specification, Tracker);
-* three mutants survive, and all three are proved to change no output (`make mutant-proofs`): 7
-  and 93, and 3 (the receiver's `in_eop` without reset), for which miters of the receiver and of
-  staging show by unbounded induction that the register's value after a reset reaches no output
-  ([runs/mutant-survivors.rst](runs/mutant-survivors.rst)). The preempt run now parks words on
-  every link, and copies of mutants 2 and 21 fail it on each of the eight links;
-* the hold margin in shift mode is +0.028 ns at ff, at a scan chain head;
-* the synthesized design is 59,684 cells against the planned 37,000 at the smallest accepted
+  with two links active on the real receivers, and with three when the receivers are replaced by
+  eight rules proved on one receiver; for eight links the induction ends in a counterexample whose
+  first state is not known to be reachable, and `make staging-proof` fails on that entry. The
+  staging model loses no line in 71,040 lock-step schedules, and a frame's last line meets its
+  10-cycle limit after the frame's end with no cycle to spare. Directed runs take the cases that
+  the proof leaves out and pass ([runs/staging-rate-bound.rst](runs/staging-rate-bound.rst));
+* review row T2: a context whose splice and commit both wait retires the splice first, and its
+  commit waits one more turn of the retire order; no run shows a loss from it, and none covers it.
+  A frame that starts while a second dropped chain is owed waits for grants with no bound shown;
+* mutants 95 and 104 (the tracker's owed flag on one context each) survive the release's draw;
+  the errors run's new steps catch 95, and 104 (link 1's preemptable context) is not yet reached.
+  Mutants 3, 7 and 93 survive and are proved to change no output (`make mutant-proofs`,
+  [runs/mutant-survivors.rst](runs/mutant-survivors.rst));
+* the shift-mode hold repair inserted 5,133 hold buffers for 242 endpoints, and hold buffers rose
+  from 2.1% to 5.0% of cell area;
+* the synthesized design is 60,078 cells against the planned 37,000 at the smallest accepted
   queue depth; the tracker and the 88 error counters are most of the difference;
 * the SRAM clock branches are clkbuf_8 chains padded towards the registers' arrival; a macro clock
   gate for each port needs an RTL change and was not made.
@@ -155,14 +157,13 @@ shift of the placed netlist. CI runs the same command on a clean checkout (`.ci/
 (equivalence of units and the property checker SymbiYosys, 74 s on commit 6476c17).
 
 `make staging-proof` runs the property checker on the staging rate bound: the burst case that must
-fail (half a minute), the two-link proof (1 minute), a cover run on one link with free grants that
-reaches two grants on one bank in consecutive cycles (20 s), and the eight-link proof, which has
-not finished and fails at its time limit of an hour (`STAGING_TIMEOUT`).
+fail, the two-link proof, a cover run on one link, the receiver rules with four bad cases that must
+fail, the split burst case, and the eight-link split run, which gives no answer and fails the target
+(about 21 minutes in all, each entry limited to an hour by `STAGING_TIMEOUT`).
 
 `make sim-directed` runs the directed testbench runs outside the sign-off list in the simulator
-(`test=staging`, `staging_drop`, `splice_wait`, `close_overrun` and `nobuf_stall`, about a second
-each). `splice_wait` fails, as listed above, so the target fails until the tracker is changed; run
-it with `make -k` to see every result.
+(`test=staging`, `staging_drop`, `splice_wait`, `splice_owed`, `close_overrun` and `nobuf_stall`,
+about a second each).
 
 `make signoff` builds the GDS and runs the whole sign-off and the own checks (about an hour).
 `make views` writes the hand-off views of the routed design (GDS, LEF, Liberty for ss, tt and ff,
