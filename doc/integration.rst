@@ -7,7 +7,7 @@ its signal pins on three edges, its supply pins on met5 and its own clock trees 
 from the routed database of that build. Its function, ports and registers are given in the mmrx
 interface, and its sizes and floorplan in the mmrx specification.
 
-Measured figures below come from the whole sign-off run of release 1.1 on commit 925ad76 (its run
+Measured figures below come from the whole sign-off run of release 1.2 on commit bb61392 (its run
 record and ``runs/signoff.csv``), unless a row names another run. The port timing table was written
 by ``make port-timing`` from the views of that run. Each figure stands once, in the tables of this
 page.
@@ -224,7 +224,7 @@ outside must hold each input until the clock reaches the registers.
      - ``u_apb.apb_prdata``, ``apb_pready``, ``apb_pslverr``
      - the APB master on ``pclk``
 
-Port timing of the views of release 1.1 (``make port-timing``), relative to the clock edge at the
+Port timing of the views of release 1.2 (``make port-timing``), relative to the clock edge at the
 block's pin with ideal slews and no port load. Each cell gives the range over the ports of the
 group in ns. Setup and hold are the requirements of the Liberty arcs, and the outputs give the
 earliest to the latest clock-to-output delay after the 5% derate.
@@ -241,26 +241,26 @@ earliest to the latest clock-to-output delay after the 5% derate.
      - APB inputs setup
      - APB outputs
    * - ss
-     - -4.68 to -0.36
-     - 4.45 to 5.85
-     - -1.19 / 5.48
-     - 8.03 to 9.27
-     - -0.85 to 0.70
-     - 2.78 to 4.05
+     - -4.83 to -0.23
+     - 4.46 to 5.95
+     - -1.89 / 5.30
+     - 7.98 to 9.41
+     - -2.06 to 0.41
+     - 3.90 to 5.31
    * - tt
-     - -2.47 to -0.45
-     - 2.35 to 3.05
-     - -0.74 / 2.90
-     - 4.17 to 4.80
-     - -0.47 to 0.32
-     - 1.43 to 2.02
+     - -2.59 to -0.33
+     - 2.43 to 3.14
+     - -1.04 / 2.82
+     - 4.18 to 4.88
+     - -1.10 to 0.22
+     - 2.01 to 2.67
    * - ff
-     - -1.60 to -0.35
-     - 1.54 to 1.96
-     - -0.51 / 1.86
-     - 2.65 to 3.01
-     - -0.30 to 0.21
-     - 0.91 to 1.24
+     - -1.68 to -0.25
+     - 1.61 to 2.03
+     - -0.68 / 1.82
+     - 2.67 to 3.07
+     - -0.70 to 0.12
+     - 1.27 to 1.65
 
 The hold requirements are large because they are counted from the pin, ahead of the clock tree.
 A chip that balances the MACs' clock to the block's registers, as above, meets them with the
