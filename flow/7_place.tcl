@@ -1,5 +1,35 @@
 source $::env(FLOW_SCRIPTS)/load.tcl
 
+source $::env(FLOW_SCRIPTS)/clock.tcl
+
+# pclk's gates and registers are pulled into a strip east of the pclk pin, below the buffer
+# macros. The global placer put 25 of the write data registers 700 um north beside their clk
+# readers, and pclk's branch to them took 3.5 ns at ss with 0.7 ns of skew. Moving them after
+# global placement leaves the rest of the placement as it was.
+set pclk_box [[$block findBTerm pclk] getBBox]
+set pclk_x [expr {([$pclk_box xMin] + [$pclk_box xMax]) / 2}]
+set strip_top [[$block getCoreArea] yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $::env(SRAM_MASTER) && [string match *buffer_ram* [$inst getName]]} {
+    set strip_top [expr {min($strip_top, [[$inst getBBox] yMin] - $::env(MACRO_HALO) * $dbu)}]
+  }
+}
+set strip_left [expr {$pclk_x - $::env(REGION_MARGIN) * $dbu}]
+set strip_right [expr {$pclk_x + $::env(PCLK_STRIP_WIDTH) * $dbu}]
+set strip_ceiling [expr {$strip_top - $::env(PCLK_STRIP_CLEARANCE) * $dbu}]
+set pclk_insts [clock_domain pclk]
+set moved 0
+foreach inst $pclk_insts {
+  lassign [$inst getLocation] x y
+  set new_x [expr {min(max($x, $strip_left), $strip_right)}]
+  set new_y [expr {min($y, $strip_ceiling)}]
+  if {$new_x != $x || $new_y != $y} {
+    $inst setLocation $new_x $new_y
+    incr moved
+  }
+}
+puts "pclk strip: $moved of [llength $pclk_insts] gates and registers moved"
+
 # legal placement, then electrical repair
 set_placement_padding -global -left $::env(PLACE_PAD) -right $::env(PLACE_PAD)
 estimate_parasitics -placement

@@ -1,3 +1,28 @@
+# the clock gates and registers that a clock port reaches, through gates and buffers
+proc clock_domain {port} {
+  set insts {}
+  set nets [list [[$::block findBTerm $port] getNet]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {__(sdlclkp|dlclkp|clkbuf|clkinv|buf|inv)_} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+      lappend insts $inst
+    }
+  }
+  return [lsort -unique $insts]
+}
+
 # gates between a clock gate and the clock port
 proc gate_depth {inst} {
   set depth 0

@@ -62,6 +62,9 @@ POLICER_MACRO_EAST_MARGIN = 40
 # routing on 13% of the die, against 1% with the placer alone
 EAST_UNITS =
 REGION_MARGIN = 20
+# pclk's gates and registers: the strip east of the pclk pin, and its clearance below the macros
+PCLK_STRIP_WIDTH = 1200
+PCLK_STRIP_CLEARANCE = 10
 
 # pins
 PIN_ORDER = flow/pins.order
