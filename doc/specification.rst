@@ -648,7 +648,10 @@ of such a chain is taken out where its driver then reaches the buffer's loads wi
 each macro clock pin hangs on a branch of clkbuf_8 cells padded towards the registers' mean
 arrival. The ``pclk`` tree is the flow's own: sdlclkp_4 gates, each copied so that it drives at
 most 12 loads within 250 um, buffer stages for registers behind fewer gates, and levels split
-from the top down with a root buffer at the pin. A last pass at placement pads early branches of
+from the top down with a root buffer at the pin. Its 88 gates and registers are pulled after global
+placement into a strip along the south edge, from the pin to 1,200 um east of it and below the
+buffer macros, because the placer otherwise moves the write data registers towards their ``clk``
+readers, 700 um north, and the branch to them took 3.5 ns at ss. A last pass at placement pads early branches of
 both trees with clkbuf_2 cells in steps of 0.25 ns, and the pass after routing does the same for
 ``clk`` on wires extracted with the slow corner's rules. The builder's result moves by more than a
 nanosecond with small changes of placement, and the trees that it builds here miss the budget
