@@ -1399,7 +1399,13 @@ module mmrx_tb;
 
     // link 7's next express frame is dropped while the splice of the frame before still waits
     retire_queue_step(1'b0, 8);
-    preemptable_owed_step(4, 2);
+    preemptable_owed_step(4, 2, 10, 10, '{80, 100, 100, 80, 100, 88, 80});
+
+    // Link 1's preemptable context is abandoned with the others'. The append of link 1's express
+    // frame has just left the retire pointer on context 3, and its descriptor line waits for bank 1
+    // until all 15 other contexts wait to retire, so the pointer reaches context 2 last. The idle
+    // cycles and lengths come from a search in the simulator.
+    preemptable_owed_step(1, 3, 23, 18, '{96, 100, 100, 96, 100, 104, 96});
     finish_run();
   endtask
 
@@ -2542,11 +2548,11 @@ module mmrx_tb;
 
   // The same load of the retire queue, with a preemptable context of the target link last in the
   // order. The target's held fragment is abandoned with the others', and its next preemptable
-  // frame starts lag cycles after the fragment, takes a segment and is dropped by rx_err on word 8
-  // while the abandoned chain still waits for its splice. The 64-byte frame after it must arrive.
-  task automatic preemptable_owed_step(int target, int lag);
+  // frame starts lag cycles after its express frame, takes a segment and is dropped by rx_err on
+  // word 8 while the abandoned chain still waits for its splice. The 64-byte frame after it must
+  // arrive. Idle cycles before the fragments and the other links' express lengths set the timing.
+  task automatic preemptable_owed_step(int target, int lag, int target_idle, int other_idle, int lengths [7]);
     int offsets [7] = '{1, 0, 1, 3, 0, 2, 1};
-    int lengths [7] = '{80, 100, 100, 80, 100, 88, 80};
     bit bad [7] = '{1'b0, 1'b0, 1'b0, 1'b1, 1'b0, 1'b1, 1'b1};
     int cuts [$] = '{48};
     int slot = 0;
@@ -2570,7 +2576,7 @@ module mmrx_tb;
     align_links();
     for (int l = 0; l < 8; l++) begin
       Frame held = make_frame(l, 1'b0, 100, NEVER);
-      push_idle(l, (l == target) ? 10 : 10 + offsets[slot]);
+      push_idle(l, (l == target) ? target_idle : other_idle + offsets[slot]);
       start_preemptable(held, cuts);
       send_fragment(held, cuts, 0);
       add_count(l, CNT_ABANDON);
