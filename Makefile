@@ -122,7 +122,7 @@ staging-proof:
 	done
 
 # Directed runs of the staging and tracker cases in the simulator, one log each under build/sim.
-DIRECTED_TESTS := staging staging_drop splice_wait splice_owed close_overrun nobuf_stall
+DIRECTED_TESTS := staging staging_drop splice_wait splice_owed close_overrun nobuf_stall splice_commit
 
 sim-directed: $(foreach test,$(DIRECTED_TESTS),$(SIM_DIR)/rtl_$(test).log)
 

@@ -830,7 +830,7 @@ module mmrx_tb;
     end
     if (!(requested inside {"workload", "idle", "latency", "saturate", "errors", "exhaust", "backpressure", "queue",
                             "policer", "apb", "reset", "preempt", "staging", "staging_drop", "splice_wait",
-                            "close_overrun", "nobuf_stall", "splice_owed"})) begin
+                            "close_overrun", "nobuf_stall", "splice_owed", "splice_commit"})) begin
       fail($sformatf("unknown test %s", requested));
     end
   end
@@ -934,6 +934,12 @@ module mmrx_tb;
   initial begin
     if (chosen("close_overrun")) begin
       test_close_overrun();
+    end
+  end
+
+  initial begin
+    if (chosen("splice_commit")) begin
+      test_splice_commit();
     end
   end
 
@@ -2488,7 +2494,8 @@ module mmrx_tb;
   // The fabric drains 64-byte frames meanwhile, a release every 4 cycles. Link 7's first express
   // frame ends good or with a bad FCS, and its next express frame follows at the earliest. Offsets
   // and lengths of the other links are those of the worst schedule that a search found.
-  task automatic retire_queue_step(bit target_good, int second_err_word = -1);
+  task automatic retire_queue_step(bit target_good, int second_err_word = -1, int second_length = 100,
+                                   int others_err_word = -1);
     int offsets [7] = '{1, 0, 1, 3, 0, 2, 3};
     int lengths [7] = '{80, 100, 100, 80, 100, 88, 68};
     bit bad [7] = '{1'b0, 1'b0, 1'b0, 1'b1, 1'b0, 1'b1, 1'b0};
@@ -2525,6 +2532,10 @@ module mmrx_tb;
           add_count(l, CNT_CRC);
         end
         send_frame(f);
+        if (others_err_word >= 0) begin
+          send_frame(make_frame(l, 1'b1, 4 * others_err_word, NEVER), others_err_word);
+          add_count(l, CNT_RXERR);
+        end
       end
     end
     first = make_frame(7, 1'b1, 80, target_good ? MUST : NEVER);
@@ -2534,7 +2545,7 @@ module mmrx_tb;
     end
     send_frame(first);
     if (second_err_word >= 0) begin
-      send_frame(make_frame(7, 1'b1, 100, NEVER), second_err_word);
+      send_frame(make_frame(7, 1'b1, second_length, NEVER), second_err_word);
       add_count(7, CNT_RXERR);
     end
     send_frame(make_frame(7, 1'b1, 64));
@@ -2604,11 +2615,12 @@ module mmrx_tb;
     wait_delivered(2000);
   endtask
 
-  task automatic retire_queue_schedule(bit target_good, int second_err_word = -1);
+  task automatic retire_queue_schedule(bit target_good, int second_err_word = -1, int second_length = 100,
+                                       int others_err_word = -1);
     watchdog_cycles = 60000;
     reset_block();
     pool.choose(60);
-    retire_queue_step(target_good, second_err_word);
+    retire_queue_step(target_good, second_err_word, second_length, others_err_word);
     finish_run();
   endtask
 
@@ -2629,6 +2641,15 @@ module mmrx_tb;
   // commit is retired, and the next frame ends 41 cycles after it
   task automatic test_close_overrun();
     retire_queue_schedule(1'b1);
+  endtask
+
+  // splice commit (review T2): link 7's first express frame ends good, and its next one, 28 bytes,
+  // takes a segment and is dropped by rx_err on its last word while the commit still waits, so the
+  // splice and the commit of one context wait together and the splice is retired first. The other
+  // links follow their express frames with 32-byte frames dropped on word 8, whose splices fill the
+  // next turn of the order. The 64-byte frame after the drop comes at the earliest and must arrive.
+  task automatic test_splice_commit();
+    retire_queue_schedule(1'b1, 7, 28, 8);
   endtask
 
   // With the free list empty, every line that needs a new segment takes a cycle of bank 0 and is
