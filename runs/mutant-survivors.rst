@@ -328,3 +328,72 @@ Verilator build of the bench, but the retire pointer reaches context 2 early in 
 abandoned chain was spliced 8 to 12 cycles after the drop, before the next frame had a segment. That
 context needs a schedule in which the retire of link 1's express frame comes just before the drop.
 Gate-level runs of the new steps were not made.
+
+Owed splice on link 1's preemptable context
+-------------------------------------------
+
+Mutant 104 holds the owed flag of context 2 (link 1, preemptable) at 0 (``'!splice_free' stuck at
+0`` on line 553 of the tracker), so a second chain dropped while the context's first splice still
+waits is never owed. In the round of link 4's preemptable context the pointer reaches context 2
+soon after its drop, because only contexts 0 and 1 come after it in the order and the pointer
+wraps as soon as no higher context waits.
+
+The errors run now ends with a third round of the same kind, with link 1 as the target. Link 1's
+express frame before its next preemptable frame commits as an append, which leaves the retire
+pointer on context 3. Its descriptor line then waits for bank 1 while the other links' lines are
+written, and no splice or append is retired in that time, so all 15 other contexts wait when the
+line is taken and the pointer reaches context 2 last. The idle cycles before the fragments, link
+1's lag and the other links' express lengths were chosen by a search in Verilator with the round
+alone, as the schedule whose neighbours (one cycle of offset or lag, 4 bytes of length) also make
+the chain owed. The frames that must arrive are checked byte for byte, the drops under their
+causes, and every segment must be free at the end, as in the other rounds.
+
+A monitor of the tracker's registers, run beside the bench in Verilator and not kept, gave on
+6469c5d, counting from link 1's abandon drop:
+
+=======  ==================================================================
+cycle    event
+=======  ==================================================================
+-6       link 1's express frame appended, retire pointer on context 3
+0        abandon (code 8), chain moved to the splice record
+1 to 6   descriptor line held for bank 1, no splice or append retired
+2        start event of link 1's next preemptable frame
+7        all 15 other contexts wait to retire
+14       first segment of that frame granted
+18       rx error drop on word 8, second chain owed in the open record
+26       first splice retired, second chain moved to the splice record
+61       start event of the 64-byte frame after it, which is delivered
+=======  ==================================================================
+
+A copy of the tracker under ``build/``, with line 553 changed for context 2 only, fails the new
+round in Verilator. With the design's assertions off (``+verilator+noassert``), as in the mutant
+check, which reads the RTL without them, the run ends at the ports::
+
+  BENCH FAIL frame 1669 (link 1) should have been dropped but was delivered (test errors, step retire queue ahead of link 1's preemptable context, cycle 97300)
+
+With the assertions on, it stops at the tracker's assertion that a context's first segment
+starts a new chain. The errors run of 8d565b6 passes on that copy, and the tracker as written
+passes the new run. The mutated design of the sign-off draw, built with the new bench, fails with
+the same line under ``+signoff_mutant=104`` and still fails on mutant 95 (frame 1608 on link 4).
+
+=================================  =========================  ==============================
+figure                             8d565b6                    499c43f
+=================================  =========================  ==============================
+sign-off bench runs                12 of 12                   12 of 12
+lines covered                      98.85% (1,034 of 1,046)    98.85% (1,034 of 1,046)
+branches covered                   97.71% (512 of 524)        97.71% (512 of 524)
+mutants caught, all                28 of 30                   28 of 30
+mutants caught, control            18 of 20                   19 of 20
+survivors                          3, 7, 93, 104              3, 7, 93
+errors run in Verilator            1 ms, 4.4 s                1 ms, 6.0 s
+=================================  =========================  ==============================
+
+The figures of 499c43f come from ``signoff run signoff/mmrx.toml --only
+lock,design,bench,coverage,mutants --out build/signoff/bench -j 4`` (about 8 minutes), in which
+``test=errors`` catches mutants 95 and 104. The twelve runs take 22.9 s together, inside the
+bench limit of 40 s. ``make sim-directed`` passes all seven runs, and the errors run passes in the
+simulator.
+
+The first splice is retired 8 cycles after the second drop. The catch rests on this one schedule
+and on the hold of the descriptor line, which follows the other links' bank 1 traffic, so a change
+of the write path's grant order can move it. Gate-level runs of the new round were not made.
