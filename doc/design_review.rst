@@ -279,4 +279,5 @@ run on the current design is in the README.
        held descriptor lines. Retiring the closing record first while no chain is owed, or
        serving the other record of the same context in the next cycle, bounds the commit to one
        turn and needs an RTL change.
-     - none yet
+     - ``test=splice_commit`` in ``make sim-directed`` (passes, the next frame ends 25 cycles
+       after the commit), which does not bound the wait

@@ -244,7 +244,10 @@ the next frame is granted 12 cycles after its start event and every frame is del
 owed run (``test=splice_owed``) drops that next frame by ``rxN_err`` after its first segment while
 the first splice still waits, and the frame after it is delivered. The close overrun run
 (``test=close_overrun``) holds a closing record for 31 cycles, and the next frame of the context
-ends 9 cycles after its commit. The no-buffer run (``test=nobuf_stall``) refuses 21 frames on
+ends 9 cycles after its commit. The splice commit run (``test=splice_commit``) drops the next
+frame with one segment while that closing record still waits, so the splice is retired first and
+the commit 8 cycles later, and the 64-byte frame after the drop ends 25 cycles after the commit.
+The no-buffer run (``test=nobuf_stall``) refuses 21 frames on
 bank 0 around the lines of a frame that holds the last segment, and that frame's lines wait no
 longer than in the lock-step schedules. Every directed run passes, and the no-buffer run counts
 each refused frame once as no buffer. The schedules and their limits are recorded in the runs folder

@@ -585,3 +585,64 @@ overrun row stay as they were. The split run leaves out what the eight-link harn
 closing record), which the directed runs above take instead. The stronger conditions were chosen
 from counterexamples. The search for a state that
 reaches the last counterexample from reset was not made.
+
+Splice and commit of one context
+--------------------------------
+
+Review row T2 has a context hold a written and accepted closing record when its next frame is
+dropped with one segment, so a splice and a commit of the context wait together. The tracker
+retires the splice first, and the commit then waits for the next turn of the retire order. The
+frame after the drop, 64 bytes sent at the earliest, is lost as an overrun (code 9) if it ends
+before that commit.
+
+The directed run ``test=splice_commit`` takes the splice wait schedule with link 7's first express
+frame (80 bytes) accepted. Its next express frame, of 28 bytes, takes its first segment and is
+dropped by ``rxN_err`` on its last word, and the 64-byte frame follows at the earliest. To load the
+next turn, the other seven links follow their express frames with 32-byte express frames dropped
+by ``rxN_err`` on word 8, whose splices arrive after the first turn has passed their contexts. The
+run checks at the ports that every other frame arrives byte for byte, that the counters show only
+the planned drops, and that every segment is free at the end.
+
+A monitor of the tracker and write path, run beside the bench in Verilator and not kept, gave on
+499c43f, counting from the end event of link 7's first frame:
+
+=======  ========================================================================
+cycle    event
+=======  ========================================================================
+0        end event of the first frame
+4        its closing record written and accepted, the commit waits as an append
+9        start event of the 28-byte frame
+21       its first segment granted
+23       rx error drop on word 7, chain moved to the splice record
+31       splice retired while the commit still waits
+32       start event of the 64-byte frame
+39       commit retired, after 35 cycles of waiting and five other retires
+44       first line of the 64-byte frame granted in its first cycle of request
+64       end event of the 64-byte frame, 25 cycles after the commit
+=======  ========================================================================
+
+The first line of the 64-byte frame waits no cycle against its allowance of 9, and the frame is
+delivered. The run passes in the simulator (``make sim-directed``, seven of seven) and in
+Verilator. A copy of the tracker under ``build/`` that holds link 7's express commit for 40
+cycles after its splice fails the run (``BENCH FAIL 1 frames not delivered``), since the 64-byte
+frame then ends while the closing record is still held.
+
+The schedule comes from a small search in Verilator over a copy of the bench. Link 7 was moved by
+-12 to +12 cycles against the other links (in steps of 2, and of 1 next to the kept offset), the
+other links' second frames were dropped on words 6 to 10, and link 7's second frame on words 5 to
+8. The splice and the commit wait together only
+with link 7 at the offset of the splice wait run. The longest commit wait found was 35 cycles and
+the least margin to the next frame's end 25 cycles, both in the schedule kept. A drop on word 6 or
+earlier comes before the first segment is granted, so the frame leaves no chain to splice.
+
+Unchecked
+~~~~~~~~~
+
+Only five other contexts retire between the splice and the commit, because the second splices of
+contexts 3 and 5 arrive after the pointer has passed them, and the preemptable contexts have no
+second record in that window. By reasoning, a full turn of 15 retires with a release every 4
+cycles would put the commit near cycle 51, still before the end event at 64. A descriptor line
+held for bank 1 stalls every splice and append for as long as bank 1 is busy, and no bound on
+that hold was found, so the run does not show that the loss cannot happen within the link
+contract. The specification and the interface still state no order for this case. The run was
+not made on a netlist, and it is not in the sign-off bench list.
