@@ -349,7 +349,7 @@ the chain owed. The frames that must arrive are checked byte for byte, the drops
 causes, and every segment must be free at the end, as in the other rounds.
 
 A monitor of the tracker's registers, run beside the bench in Verilator and not kept, gave on
-6469c5d, counting from link 1's abandon drop:
+3a89c29, counting from link 1's abandon drop:
 
 =======  ==================================================================
 cycle    event
@@ -377,7 +377,7 @@ passes the new run. The mutated design of the sign-off draw, built with the new 
 the same line under ``+signoff_mutant=104`` and still fails on mutant 95 (frame 1608 on link 4).
 
 =================================  =========================  ==============================
-figure                             8d565b6                    499c43f
+figure                             8d565b6                    0f5416f
 =================================  =========================  ==============================
 sign-off bench runs                12 of 12                   12 of 12
 lines covered                      98.85% (1,034 of 1,046)    98.85% (1,034 of 1,046)
@@ -388,7 +388,7 @@ survivors                          3, 7, 93, 104              3, 7, 93
 errors run in Verilator            1 ms, 4.4 s                1 ms, 6.0 s
 =================================  =========================  ==============================
 
-The figures of 499c43f come from ``signoff run signoff/mmrx.toml --only
+The figures of 0f5416f come from ``signoff run signoff/mmrx.toml --only
 lock,design,bench,coverage,mutants --out build/signoff/bench -j 4`` (about 8 minutes), in which
 ``test=errors`` catches mutants 95 and 104. The twelve runs take 22.9 s together, inside the
 bench limit of 40 s. ``make sim-directed`` passes all seven runs, and the errors run passes in the

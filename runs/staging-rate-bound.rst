@@ -604,7 +604,7 @@ run checks at the ports that every other frame arrives byte for byte, that the c
 the planned drops, and that every segment is free at the end.
 
 A monitor of the tracker and write path, run beside the bench in Verilator and not kept, gave on
-499c43f, counting from the end event of link 7's first frame:
+0f5416f, counting from the end event of link 7's first frame:
 
 =======  ========================================================================
 cycle    event
