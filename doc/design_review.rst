@@ -274,10 +274,13 @@ run on the current design is in the README.
        (code 9) if the commit has not been made by then. One turn took 31 cycles in the splice
        wait run. No run has shown the loss.
      - minor
-     - Not made in this review. The specification (Tracker) and the interface (Where requests
-       meet) should state the order, and that appends and refusals also wait out releases and
-       held descriptor lines. Retiring the closing record first while no chain is owed, or
-       serving the other record of the same context in the next cycle, bounds the commit to one
-       turn and needs an RTL change.
+     - Not made in the RTL. The specification (Tracker) and the interface (Where requests meet)
+       now state the order, and that appends and refusals also wait out releases and held
+       descriptor lines. A trial tracker that retires a ready closing record ahead of its
+       context's splice while no chain is owed passed the twelve bench runs, the directed runs
+       and equivalence (59,591 cells), but its layout missed setup by 1.24 ns at global route
+       on the policer's paths to the queue's gate enables, which it does not touch. No run shows
+       a loss without it, so the design keeps the order. A bound on a held descriptor line is
+       still missing.
      - ``test=splice_commit`` in ``make sim-directed`` (passes, the next frame ends 25 cycles
        after the commit), which does not bound the wait

@@ -406,6 +406,9 @@ Where requests meet
        is retired
      - the second chain is kept until the first splice is retired and then spliced in turn, and
        the context takes no line writes until then
+   * - a context's splice and the commit of its previous frame wait at once
+     - the splice is retired first and the commit one turn of the retire order later; splices,
+       refusals and appended commits also wait out releases and held descriptor lines
    * - a context's next frame ends while its previous frame still holds the closing record
      - the next frame is dropped as an overrun (code 9)
    * - commits while the descriptor queue is full

@@ -283,7 +283,10 @@ context takes its first segment as a new chain as soon as it starts. Splices and
 retired one per cycle in context order, and a splice also waits out every release and every cycle
 in which the overflow descriptor line is held for bank 1. In the splice wait run a splice waits 31
 cycles behind the other 15 contexts, during which the context's next frame starts and takes its
-first line. The splice record does not change until its splice is retired.
+first line. The splice record does not change until its splice is retired. When a context's
+splice and the commit of its previous frame wait at once, the splice is retired first and the
+commit in the context's next turn. In the splice commit run (``test=splice_commit``) the commit
+so waits 35 cycles, and the next 64-byte frame ends 25 cycles after it.
 
 A context has one splice record. If its next frame is also dropped with segments while the first
 splice still waits, the second chain stays in the open record, and the context takes no grant,
