@@ -29,7 +29,7 @@ coverage, lines and branches         98.85%, 97.71%              98.85%, 97.71%
 mutants caught, all and control      28 of 30, 18 of 20          28 of 30, 18 of 20
 ``make sim-directed``                6 of 6                      6 of 6
 setup after placement, ideal clocks  +1.16 ns                    +0.83 ns
-setup at global route                +0.42 ns (35ba61e)          -1.24 ns, overflow 1, held back
+setup at global route                +0.42 ns (35ba61e)          -1.24 ns, overflow 1
 ===================================  ==========================  ==========================
 
 The trial's figures come from ``make synth equiv``, ``make place``, ``signoff run
