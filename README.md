@@ -9,55 +9,53 @@ approved cell list, at 78 MHz, with ten sky130_sram_2kbyte_1rw1r_32x512_8 macros
 
 ![routed layout of the block](doc/images/layout.png)
 
-The picture shows the routed design of release 1.2 (commit bb61392), made by `make routed-picture`:
+The picture shows the routed design of release 1.3 (commit 6d9cc02), made by `make routed-picture`:
 the link receivers and staging in the west, the two buffer banks as columns in the middle, the read
 path, queue and tracker east of them, and the policer macros in the south-east.
 [doc/images/placement.png](doc/images/placement.png) shows an earlier placement alone.
 
-## Release 1.2 and its results
+## Release 1.3 and its results
 
-Release 1.2 is commit bb61392. Its whole run, `make signoff SIGNOFF_ARGS=--record` on a clean
-checkout (47 minutes, views check included), is recorded in
-[runs/release-1.2.rst](runs/release-1.2.rst), and every figure below comes from it unless another
-source is named. Later commits add two owed-splice steps to the testbench's errors run, the
-eight-link split proof of the staging bound, and documents; the bench, coverage and mutant checks
-on that testbench (content of commit 8d565b6) gave the figures named below, and it has not run at
-gate level. The tool that signs off is the machine's `signoff` command, and only its verdict
-SIGNOFF PASS counts. The command gave SIGNOFF PASS, but the own clock tree check misses clk's
-insertion delay at ss and tt and pclk's insertion and skew at ss, so **the block is not signed
-off**. The miss stands in `signoff/pending` with its figures, beside the staging rate bound, which
-no run has yet shown for every schedule.
+Release 1.3 is commit 6d9cc02. Its whole run, `make signoff SIGNOFF_ARGS=--record` on a clean
+checkout (51 minutes, views check included), is recorded in
+[runs/release-1.3.rst](runs/release-1.3.rst), and every figure below comes from it unless another
+source is named. Later commits change only documents and run records. The tool that signs off is
+the machine's `signoff` command, and only its verdict SIGNOFF PASS counts. The command gave
+SIGNOFF PASS, but the own clock tree check misses clk's insertion delay at ss and tt, so **the
+block is not signed off**. The miss stands in `signoff/pending` with its figures, beside the
+staging rate bound, which no run has yet shown for every schedule of eight links.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, 5 not applicable | release-1.2 |
-| own checks | all pass | clock tree missed (pending); all others pass | release-1.2 |
-| bench runs, RTL and gate level | all pass | 12 of 12; 24 of 24 at gate level | release-1.2; RTL also on 8d565b6 |
-| directed runs outside sign-off | all pass | 6 of 6 (`make sim-directed`) | simulator, on c1dda70 |
-| latency, last link word to descriptor | at most 11 cycles | 9 cycles | release-1.2, `test=latency` |
-| fabric lines per cycle, saturation | at least 0.80 | 0.982 | release-1.2, `test=saturate` |
-| line and branch coverage | 90% | 98.85% and 97.71% | release-1.2; same on 8d565b6 |
-| mutants, all modules / control logic | 85% / 70% | 28 of 30 / 17 of 20 (survivors 3, 7, 93, 95, 104); on 8d565b6 28 of 30 / 18 of 20 (survivors 3, 7, 93, 104) | release-1.2; partial run on 8d565b6 |
-| cells after synthesis, `DQ_DEPTH` 16 | about 37,000 planned | 60,078 (11,979 registers, 640 clock gates) | release-1.2 |
-| setup, worst mode and corner | 0 ns | +0.444 ns (functional, ss) | release-1.2 |
-| hold, worst mode and corner | 0 ns | +0.080 ns (functional, ff); shift mode +0.130 ns at ff | release-1.2 |
-| slew, capacitance, fanout | Liberty and constraints | pass | release-1.2 |
-| SRAM input slew | 0.25 ns, derived in the specification | 0.213 ns at ss, no pin of 590 over, an estimate | own check, release-1.2 |
-| DRC, LVS, antennas, IR drop | pass, drop at most 3% | pass (IR drop 0.083%) | release-1.2 |
-| power, workload traffic | | 146.1 mW, of which the SRAMs as stated | release-1.2 |
-| clock insertion delay | at most 3.5 ns | clk 6.94 ns at ss and 3.81 at tt (pending), 2.46 at ff; pclk 3.52 at ss (pending), 1.88, 1.20 ns | own check, release-1.2 |
-| clock skew | at most 0.6 ns | clk 0.52 ns at ss, 0.33 at tt, 0.21 at ff; pclk 0.71 at ss (pending), 0.38, 0.22 ns | own check, release-1.2 |
-| idle standard-cell power | at most 15% of workload | 13.47% (5.753 against 42.693 mW) | own check, release-1.2 |
-| flops behind a clock gate | at least 90% | 99.34% | own check, release-1.2 |
-| hold buffer area | under 8% of cell area | 4.97% | own check, release-1.2 |
-| approved cells in the routed netlist | all | 78,940 instances, none outside | own check, release-1.2 |
-| outline | die 7.94 to 8.18 mm2 | 8,066,653 um2 | goal and own check, release-1.2 |
-| scan shift through nine chains | every bit | pass | own check, release-1.2 |
-| four-state reset, control outputs | never unknown | pass on RTL, synthesized and routed netlist | own check, release-1.2 |
-| hand-off views read back | match the block | pass at ss, tt and ff | own check, release-1.2 |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, 5 not applicable | release-1.3 |
+| own checks | all pass | clock tree missed (pending); all others pass | release-1.3 |
+| bench runs, RTL and gate level | all pass | 12 of 12; 24 of 24 at gate level | release-1.3 |
+| directed runs outside sign-off | all pass | 7 of 7 (`make sim-directed`) | simulator, on 0f5416f |
+| latency, last link word to descriptor | at most 11 cycles | 9 cycles | release-1.3, `test=latency` |
+| fabric lines per cycle, saturation | at least 0.80 | 0.982 | release-1.3, `test=saturate` |
+| line and branch coverage | 90% | 98.85% and 97.71% | release-1.3 |
+| mutants, all modules / control logic | 85% / 70% | 28 of 30 / 19 of 20 (survivors 3, 7, 93) | release-1.3 |
+| cells after synthesis, `DQ_DEPTH` 16 | about 37,000 planned | 60,078 (11,979 registers, 640 clock gates) | release-1.3 |
+| setup, worst mode and corner | 0 ns | +0.521 ns (functional, ss) | release-1.3 |
+| hold, worst mode and corner | 0 ns | +0.096 ns (functional, ff); shift mode +0.174 ns at ff | release-1.3 |
+| slew, capacitance, fanout | Liberty and constraints | pass | release-1.3 |
+| SRAM input slew | 0.25 ns, derived in the specification | 0.222 ns at ss, no pin of 590 over, an estimate | own check, release-1.3 |
+| DRC, LVS, antennas, IR drop | pass, drop at most 3% | pass (IR drop 0.083%) | release-1.3 |
+| power, workload traffic | | 144.8 mW, of which the SRAMs as stated | release-1.3 |
+| clock insertion delay | at most 3.5 ns | clk 6.385 ns at ss and 3.514 at tt (pending), 2.278 at ff; pclk 2.268, 1.218, 0.787 ns | own check, release-1.3 |
+| clock skew | at most 0.6 ns | clk 0.447 ns at ss, 0.317 at tt, 0.198 at ff; pclk 0.212, 0.088, 0.058 ns | own check, release-1.3 |
+| idle standard-cell power | at most 15% of workload | 12.69% (5.261 against 41.473 mW) | own check, release-1.3 |
+| flops behind a clock gate | at least 90% | 99.34% | own check, release-1.3 |
+| hold buffer area | under 8% of cell area | 4.83% | own check, release-1.3 |
+| approved cells in the routed netlist | all | 78,441 instances, none outside | own check, release-1.3 |
+| outline | die 7.94 to 8.18 mm2 | 8,066,653 um2 | goal and own check, release-1.3 |
+| scan shift through nine chains | every bit | pass | own check, release-1.3 |
+| four-state reset, control outputs | never unknown | pass on RTL, synthesized and routed netlist | own check, release-1.3 |
+| hand-off views read back | match the block | pass at ss, tt and ff | own check, release-1.3 |
 
-Release 1.1 (commit 925ad76, [runs/release-1.1.rst](runs/release-1.1.rst)) is the design before
-the tracker change.
+Release 1.2 (commit bb61392, [runs/release-1.2.rst](runs/release-1.2.rst)) had the same RTL and
+missed pclk's limits at ss as well. Release 1.1 (commit 925ad76) is the design before the tracker
+change.
 
 ## Status
 
@@ -68,25 +66,25 @@ path serves first a line whose link has another line ready behind it (review fin
 [Staging rate bound](runs/staging-rate-bound.rst)), which took synthesis from 59,230 to 59,684
 cells. The tracker keeps a dropped chain in a splice record of its context, so that the context
 takes its next frame while the splice waits (review row T1): before it, `test=splice_wait` lost a
-frame within the link contract. That took synthesis to 60,078 cells. The change was reviewed from
-the documents, which gave row T2 (below).
+frame within the link contract. That took synthesis to 60,078 cells. A third change, for review
+row T2, was tried and not kept ([runs/retire-order-trial.rst](runs/retire-order-trial.rst)).
 
-Closed since release 1.1: the splice wait loss; the catch of mutants 2 and 21 on every link (the
-preempt run parks words on all eight); the directed runs of the tracker's own drops, a closing
-record held at the next end and an empty free list, all passing; shift-mode hold, which the layout
-never timed and which missed by 0.010 ns at tt on the first run of the tracker change, now
-repaired in a routed stage under sign-off's shift constraints.
+Closed since release 1.2: pclk's insertion and skew at ss, now 2.27 and 0.21 ns, with its gates and
+registers pulled into a strip beside its pin after global placement
+([runs/clock-tree-pclk-strip.rst](runs/clock-tree-pclk-strip.rst)); mutants 95 and 104, caught by
+the errors run's owed-splice rounds ([runs/mutant-survivors.rst](runs/mutant-survivors.rst)); a run
+for review row T2 (`test=splice_commit`), in which the commit waits 35 cycles behind its context's
+splice and the next frame ends 25 cycles after it and is delivered.
 
 Open:
 
-* clk insertion delay at ss (6.94 ns) and tt (3.81 ns), and pclk insertion (3.52 ns) and skew
-  (0.71 ns) at ss: three designed clk trees at placement ended at 5.7 to 5.8 ns, and the review of
-  the revised clock plan puts a tree from one south-edge pin through two gate levels at about
-  4.6 ns before routing on this floorplan; a clock pin for each cluster or one gate level would
-  change the ports or the RTL
+* clk insertion delay at ss (6.385 ns) and tt (3.514 ns): three designed clk trees at placement
+  ended at 5.7 to 5.8 ns, and the review of the revised clock plan puts a tree from one south-edge
+  pin through two gate levels at about 4.6 ns before routing on this floorplan; a clock pin for each
+  cluster or one gate level would change the ports or the RTL
   ([runs/clock-tree-designed-attempts.rst](runs/clock-tree-designed-attempts.rst)). The tree
-  builder's result moves by more than a nanosecond with small changes of placement. pclk passed in
-  release 1.1 and was not looked at after the tracker change moved its 85 registers;
+  builder's result moves by about 0.4 ns between layouts that differ only in where 25 pclk
+  registers sit;
 * the staging rate bound: the property checker proves it for every schedule of the link contract
   with two links active on the real receivers, and with three when the receivers are replaced by
   eight rules proved on one receiver; for eight links the induction ends in a counterexample whose
@@ -94,15 +92,17 @@ Open:
   staging model loses no line in 71,040 lock-step schedules, and a frame's last line meets its
   10-cycle limit after the frame's end with no cycle to spare. Directed runs take the cases that
   the proof leaves out and pass ([runs/staging-rate-bound.rst](runs/staging-rate-bound.rst));
-* review row T2: a context whose splice and commit both wait retires the splice first, and its
-  commit waits one more turn of the retire order; no run shows a loss from it, and none covers it.
-  A frame that starts while a second dropped chain is owed waits for grants with no bound shown;
-* mutants 95 and 104 (the tracker's owed flag on one context each) survive the release's draw;
-  the errors run's new steps catch 95, and 104 (link 1's preemptable context) is not yet reached.
-  Mutants 3, 7 and 93 survive and are proved to change no output (`make mutant-proofs`,
-  [runs/mutant-survivors.rst](runs/mutant-survivors.rst));
-* the shift-mode hold repair inserted 5,133 hold buffers for 242 endpoints, and hold buffers rose
-  from 2.1% to 5.0% of cell area;
+* review row T2: the splice commit run shows no loss, but no run or proof bounds how long a held
+  descriptor line can stretch a turn of the retire order, and a frame that starts while a second
+  dropped chain is owed waits for grants with no bound shown. The catch of mutant 104 rests on one
+  schedule that uses such a held line;
+* mutants 3, 7 and 93 survive and are proved to change no output (`make mutant-proofs`);
+* with random initial register values (a Verilator build of the bench with
+  `+verilator+rand+reset+1`), the RTL bench stops on a tracker assertion in the first clock cycle,
+  before the reset synchronizers have been cleared by a clock edge; the sign-off runs start from
+  zero, and this was not looked into further;
+* the shift-mode hold repair inserted 4,691 hold buffers for 282 endpoints in release 1.3, and hold
+  buffers are 4.8% of cell area against 2.1% before that stage;
 * the synthesized design is 60,078 cells against the planned 37,000 at the smallest accepted
   queue depth; the tracker and the 88 error counters are most of the difference;
 * the SRAM clock branches are clkbuf_8 chains padded towards the registers' arrival; a macro clock
