@@ -100,17 +100,27 @@ $(MUTANT_3_DIR)/mutant_3_stage_registers.svh: $(FORMAL_UNIT_FILES) rtl/mmrx_stag
 	$(call register_pairs,mmrx_stage,)
 
 # Staging rate bound. The receiver runs prove the rules of a receiver's outputs on one receiver under
-# the link contract, and each bad case, a rule that the receiver breaks, must fail. The split run proves
-# the bound on the eight staging units and the write path with the receivers replaced by those rules,
-# and its burst case, with words in consecutive cycles, must lose a line. The staging_rate runs hold the
-# real receivers: two links are proved there, and the reach run covers one link with free grants.
+# the link contract, each bad case (a rule that the receiver breaks) must fail, and the late end cover
+# must reach an express end a cycle after its frame's last word. The split runs hold the eight staging
+# units and the write path with the receivers replaced by those rules: the lemmas are proved first and
+# assumed by the bound runs, three links are proved, the burst case must lose a line, and the trace run
+# must lose link 7's last express line in the schedule that staging_schedule.py writes, which shows the
+# bound false for eight links (a listed miss). The staging_rate runs hold the real receivers: two links
+# are proved there, and the reach run covers one link with free grants.
+# Times of the last runs: burst 23 s, two_links 54 s, reach 17 s, rules 15 s, bad cases 5 to 14 s each,
+# late_end 13 s, lemmas 4 s, split burst 7 s, three_links 333 s, trace 31 s.
 STAGING_RUNS := staging_rate:burst:FAIL staging_rate:two_links:PASS staging_link:reach:PASS \
   staging_receiver:rules:PASS staging_receiver:start_gap_bad:FAIL staging_receiver:packet_gap_bad:FAIL \
-  staging_receiver:frame_words_bad:FAIL staging_receiver:start_spacing_bad:FAIL \
-  staging_split:burst:FAIL staging_split:prove:PASS
+  staging_receiver:frame_words_bad:FAIL staging_receiver:start_spacing_bad:FAIL staging_receiver:late_end:PASS \
+  staging_split:lemmas:PASS staging_split:burst:FAIL staging_split:three_links:PASS staging_split:trace:FAIL
 STAGING_TIMEOUT ?= 3600
+STAGING_CASE ?= [7, 48, 68, "E", 64, 85]
 
-staging-proof:
+$(PROOF_DIR)/staging_schedule.sv: tests/cases/staging_schedule.py model/staging.py
+	@mkdir -p $(@D)
+	$(PYTHON) tests/cases/staging_schedule.py --case '$(STAGING_CASE)' --output $@
+
+staging-proof: $(PROOF_DIR)/staging_schedule.sv
 	@mkdir -p $(PROOF_DIR)
 	@for run in $(STAGING_RUNS); do \
 	  file=$${run%%:*}; task=$${run#*:}; task=$${task%%:*}; want=$${run##*:}; \

@@ -16,7 +16,8 @@ module mmrx_staging_receiver #(
   input  logic        tick,
   input  logic [7:0]  abandon_ticks,
   input  logic        reclaim,
-  output logic [7:0]  broken
+  output logic [7:0]  broken,
+  output logic        late_end
 );
 
   logic        word_valid;
@@ -69,5 +70,18 @@ module mmrx_staging_receiver #(
     .ev_kind      (ev_kind),
     .broken       (broken)
   );
+
+  // an express end a cycle after its frame's last word, behind a queued drop of the preemptable class
+  logic drop_with_word;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drop_with_word <= 1'b0;
+    end else begin
+      drop_with_word <= ev_valid && !ev_express && (ev_kind == 2'd2) && word_valid && word_express;
+    end
+  end
+
+  assign late_end = drop_with_word && ev_valid && ev_express && (ev_kind == 2'd1) && !word_valid;
 
 endmodule

@@ -14,6 +14,7 @@ module mmrx_staging_receiver_check (
 );
 
   logic [7:0] broken;
+  logic       late_end;
 
   mmrx_staging_receiver u_check (
     .clk           (clk),
@@ -28,7 +29,8 @@ module mmrx_staging_receiver_check (
     .tick          (tick),
     .abandon_ticks (abandon_ticks),
     .reclaim       (reclaim),
-    .broken        (broken)
+    .broken        (broken),
+    .late_end      (late_end)
   );
 
   // the reset is applied in the first cycle only
@@ -98,6 +100,13 @@ module mmrx_staging_receiver_check (
       assume (!(rx_valid && rx_sop));
     end else begin
       assume (!(rx_valid && !rx_sop));
+    end
+  end
+
+  // the late end is reachable
+  always @* begin
+    if (rst_n) begin
+      cover (late_end);
     end
   end
 

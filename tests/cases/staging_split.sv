@@ -31,7 +31,9 @@ module mmrx_staging_split #(
   output logic [7:0]       lost_at_drop,
   output logic [7:0]       lemma_broken,
   output logic [7:0]       exposed,
-  output logic [7:0]       holding
+  output logic [7:0]       holding,
+  output logic [7:0]       local_broken,
+  output logic [1:0]       arbiter_broken
 );
 
   // receiver rules and staging
@@ -233,6 +235,64 @@ module mmrx_staging_split #(
     assign lemma_broken[link] = |(frame_dead[2 * link +: 2] & g_link[link].u_rules.open)
                              || (g_link[link].u_stage.full_valid && frame_dead[2 * link + 32'(g_link[link].u_stage.full_express)])
                              || (|class_broken);
+
+    // registers of the staging unit against the rules' view of the link
+    // Slot 1 is never used, a full line that is not the last is followed in its class by the next slot,
+    // and a closed class holds bytes only while its last line waits to be flushed.
+    logic       full_class;
+    logic [6:0] full_slot_next;
+    logic [1:0] local_class_broken;
+
+    assign full_class = g_link[link].u_stage.full_express;
+    assign full_slot_next = (g_link[link].u_stage.full_slot == 7'd0) ? 7'd2 : g_link[link].u_stage.full_slot + 7'd1;
+
+    for (genvar class_index = 0; class_index < 2; class_index++) begin : g_local
+      assign local_class_broken[class_index] =
+          (g_link[link].u_stage.slot[class_index] == 7'd1)
+       || (!g_link[link].u_rules.open[class_index] && !g_link[link].u_stage.flush[class_index]
+           && (g_link[link].u_stage.complete[class_index] || (g_link[link].u_stage.offset[class_index] != 4'd0)))
+       || (g_link[link].u_stage.flush[class_index] && g_link[link].u_stage.dead[class_index])
+       || (parked[class_index] && (g_link[link].u_stage.dead[class_index]
+                                   || !(g_link[link].u_rules.open[class_index] || g_link[link].u_stage.flush[class_index])));
+    end
+
+    assign local_broken[link] = (|local_class_broken)
+                             || (g_link[link].u_stage.open_class != g_link[link].u_rules.last_class)
+                             || (g_link[link].u_rules.since_class[g_link[link].u_rules.last_class] != g_link[link].u_rules.since_word)
+                             || (g_link[link].u_rules.since_class[0] < g_link[link].u_rules.since_word)
+                             || (g_link[link].u_rules.since_class[1] < g_link[link].u_rules.since_word)
+                             || (g_link[link].u_stage.full_valid
+                                 && ((g_link[link].u_stage.full_slot == 7'd1)
+                                     || g_link[link].u_stage.dead[full_class]
+                                     || (!g_link[link].u_stage.full_last
+                                         && ((g_link[link].u_stage.slot[full_class] != full_slot_next)
+                                             || !(g_link[link].u_rules.open[full_class] || g_link[link].u_stage.flush[full_class])))));
+  end
+
+  // An urgent request is passed over only by urgent requests of links that come before it in the round
+  // robin, and each grant moves the bank's last winner towards it, so it waits at most 7 cycles.
+  for (genvar bank = 0; bank < 2; bank++) begin : g_arbiter_check
+    logic [7:0] bank_broken;
+
+    for (genvar link = 0; link < 8; link++) begin : g_wait
+      logic [3:0] urgent_wait;
+      logic [3:0] distance;
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          urgent_wait <= 4'd0;
+        end else if (u_wrpath.urgent_request[bank][link] && !grant[link]) begin
+          urgent_wait <= (urgent_wait == 4'd15) ? 4'd15 : urgent_wait + 4'd1;
+        end else begin
+          urgent_wait <= 4'd0;
+        end
+      end
+
+      assign distance = {1'b0, 3'(link) - u_wrpath.last_winner[bank] - 3'd1} + 4'd1;
+      assign bank_broken[link] = ({1'b0, distance} + {1'b0, urgent_wait}) > 5'd8;
+    end
+
+    assign arbiter_broken[bank] = |bank_broken;
   end
 
 endmodule
