@@ -150,8 +150,11 @@ The last line of a frame has a deadline of its own, set by the next frame of its
 word with ``rxN_err`` sent right after the gap gives that frame a start event 9 cycles and a drop
 event 10 cycles after the end event of the frame before. A drop while the last line still waits
 makes the tracker count the earlier frame lost under the drop's cause, and the dead context then
-holds the line. The last line must therefore be granted at most 10 cycles after its frame's end
-event. It is not served first, since no line waits behind it.
+holds the line. The last line must therefore be granted at most 10 cycles after its frame's last
+word. It is not served first, since no line waits behind it. The end event normally comes with the
+last word (the FCS word), but when a preempted frame is abandoned in the cycle of the express
+frame's ``eop`` word, the receiver queues that drop first and the end event follows the FCS word by
+a cycle. The flush then starts a cycle later while the deadline stays where it was.
 
 The bound was found with the staging model, which runs the receivers' word timing, the staging
 control and both bank arbiters cycle by cycle as the RTL does, and ``make model`` runs its search.
@@ -224,11 +227,22 @@ checker proves on one receiver under the link contract that its outputs keep the
 The split run holds the eight staging units and the write path with each receiver replaced by free
 outputs that keep these rules, so it has every behaviour of the whole run. The minimum of 16 words
 is needed: with the runt check also free, a drop meets a waiting last line 19 cycles after reset. By
-k-induction the split run proves the bound with three links active. With all eight it has not
-closed: the induction of depth 20 ends in a counterexample whose first state is not known to be
-reachable, so the bound for every schedule of the link contract is shown for two links (three in
-the split run), for the lock-step family and by the testbench runs, not proven. The bound also does
-not split into rules about single links at the write path. A last line waits behind every urgent
+k-induction the split run proves the bound with three links active, with lemmas that it proves
+first on all eight links and then assumes: the slots and classes of each staging unit agree with
+its rules, and an urgent request waits at most 7 cycles, because each grant ahead of it moves its
+bank's last winner towards it.
+
+With all eight links the bound is false. In the lock-step schedule in which link 7 sends the first
+48 bytes of a preemptable frame and a 68-byte express frame, and the seven other links start 64-byte
+express frames together 85 cycles into the run, link 7's last express line waits on bank 1 behind
+one line of each other link. When link 7's preempted frame is abandoned at its express ``eop`` word,
+the late end event delays that line's flush, it is granted 11 cycles after the FCS word, and a next
+express frame started and dropped at the earliest loses the express frame. The split run with its
+inputs held to that schedule fails on that drop, and one real receiver reaches the late end under
+the link contract. With the victim's preempted frame abandoned in this way, the staging model loses
+a line in 1,360 of its 71,040 lock-step schedules, against none with the end event in its usual
+cycle. No run showed a loss for eight links without the late end. The rules allow the late end, so
+the proofs for two and three links include it. The bound also does not split into rules about single links at the write path. A last line waits behind every urgent
 line of its bank, and one link can take two grants on one bank in consecutive cycles, so a proof of
 the write path against rules of single links must allow such a pair during any last line's wait,
 for which the bound leaves no room. The runs leave out the tracker's own drops (a dropped chain
