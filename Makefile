@@ -107,8 +107,8 @@ $(MUTANT_3_DIR)/mutant_3_stage_registers.svh: $(FORMAL_UNIT_FILES) rtl/mmrx_stag
 # must lose link 7's last express line in the schedule that staging_schedule.py writes, which shows the
 # bound false for eight links (a listed miss). The staging_rate runs hold the real receivers: two links
 # are proved there, and the reach run covers one link with free grants.
-# Times of the last runs: burst 23 s, two_links 54 s, reach 17 s, rules 15 s, bad cases 5 to 14 s each,
-# late_end 13 s, lemmas 4 s, split burst 7 s, three_links 333 s, trace 31 s.
+# Times in the last whole run (11.6 minutes): burst 26 s, two_links 52 s, reach 25 s, rules 17 s, bad
+# cases 2 to 25 s each, late_end 17 s, lemmas 4 s, split burst 10 s, three_links 446 s, trace 37 s.
 STAGING_RUNS := staging_rate:burst:FAIL staging_rate:two_links:PASS staging_link:reach:PASS \
   staging_receiver:rules:PASS staging_receiver:start_gap_bad:FAIL staging_receiver:packet_gap_bad:FAIL \
   staging_receiver:frame_words_bad:FAIL staging_receiver:start_spacing_bad:FAIL staging_receiver:late_end:PASS \

@@ -644,5 +644,162 @@ second record in that window. By reasoning, a full turn of 15 retires with a rel
 cycles would put the commit near cycle 51, still before the end event at 64. A descriptor line
 held for bank 1 stalls every splice and append for as long as bank 1 is busy, and no bound on
 that hold was found, so the run does not show that the loss cannot happen within the link
-contract. The specification and the interface still state no order for this case. The run was
-not made on a netlist, and it is not in the sign-off bench list.
+contract. The run was not made on a netlist, and it is not in the sign-off bench list.
+
+Late end event and eight links
+------------------------------
+
+The eight-link bound is false. When the abandon timer of a preempted frame expires in the cycle of
+an express frame's ``eop`` word, the receiver queues the preemptable drop ahead of the express end
+event, so the end event leaves one cycle after the FCS word. The flush of the last line starts a cycle
+later with it, while the deadline of that line stays 10 cycles after the FCS word, because the next
+express frame's start may come 9 cycles after its class's last word and its drop one cycle after
+that. In the lock-step schedule ``[7, 48, 68, "E", 64, 85]`` with link 7's preempted frame abandoned
+at its express ``eop`` word, the last express line of link 7 is granted 11 cycles after the FCS word.
+An SMD word with ``rxN_err`` right after the gap then drops the next frame while that line still
+waits, and the tracker counts the express frame lost.
+
+Method
+~~~~~~
+
+The induction counterexample of the eight-link run was regenerated (1,127 s, the drop condition of
+link 6 at step 20). Its first state breaks simple relations of one staging unit: slot 1 is held,
+and a full line that is not the last of its frame is not followed in its class by the next slot. These
+relations and an arbiter bound were written as lemmas in ``staging_split.sv`` and proved on the
+eight-link split harness by k-induction of depth 4 (task ``lemmas``), in every state whose past has
+no loss. The bound runs assume them only in such states and assert that no loss has happened, so a
+first loss in any run of the harness still meets every assumption.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lemma
+     - content
+   * - slots
+     - no class and no full line holds slot 1, and a full line that is not the last is followed in
+       its class by the next slot (2 after 0), with the class alive and open or its flush pending
+   * - closed class
+     - a class that is closed and has no flush pending holds no bytes, a flush is never pending in a
+       dead class, and a parked word belongs to a live class that is open or flushing
+   * - rules and staging
+     - the class of the open mPacket in staging equals the rules' class of the last word, and the
+       cycle counts of the rules agree (the last word's class was seen exactly ``since_word`` ago,
+       the other class no sooner)
+   * - arbiter
+     - an urgent request that has waited ``w`` cycles on a bank is at most ``8 - w`` places after the
+       bank's last winner in the round robin, so an urgent request waits at most 7 cycles
+
+With the lemmas assumed, the eight-link induction of depth 20 still ended in a counterexample after
+2,026 s. Its first state lets link 4's express frame run past slot 127, so the slot wraps to 0 and 2
+and the frame ends with two lines on bank 0, and its end event comes a cycle after the last word.
+The wrap is allowed because the oversize cut is free in these runs, and the late end pointed to the
+schedule above. The staging model was run over its lock-step family with the victim's preempted
+frame abandoned at the express ``eop`` word and no continuation, with scripts under ``build/`` that
+are not kept:
+
+.. list-table::
+   :header-rows: 1
+
+   * - staging model, 71,040 lock-step schedules, no continuation
+     - end event with the FCS word
+     - end event a cycle later
+   * - latest last line after the FCS word
+     - 10 cycles
+     - 11 cycles
+   * - schedules that lose a line
+     - 0
+     - 1,360
+
+Trace
+~~~~~
+
+``tests/cases/staging_schedule.py`` writes the receiver outputs of the schedule (as the staging
+model's receiver gives them, with the drop queued ahead of the end event and the next express frame's
+start and drop added 9 and 10 cycles after the FCS word) as a module that the split run's inputs are
+held to (task ``trace``, a bounded run of 140 steps). The split harness holds the eight staging units
+and the write path as written. The run fails at step 122 on the drop condition of link 7 (31 s),
+and every receiver rule holds on the way. Counting steps of that run:
+
+=======  ====================================================================================
+step     link 7
+=======  ====================================================================================
+111      ``eop`` word of the 68-byte express frame
+112      FCS word, abandon drop of the preempted frame
+113      express end event
+115      last data line (slot 4, bank 0) granted, last line (slot 5, bank 1) flushed
+116-122  last line requested while bank 1 grants links 0 to 6 in turn, from its last winner 7
+121      start of the next express frame
+122      drop of that frame while the last line waits (loss)
+=======  ====================================================================================
+
+The cover run ``late_end`` on one real receiver under the link contract reaches an express end event
+one cycle after the frame's last word, behind a preemptable drop queued in the cycle of that word,
+at step 47 (13 s). The trace itself holds the receivers as their rules, not as RTL, and its
+inputs come from the staging model's receiver, so the loss is shown for the staging units and the
+write path under receiver outputs that the rules allow and that the receiver RTL produces in each
+part, not by one run of the whole block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - ``staging_receiver`` ``late_end``, cover
+     - PASS, reached at step 47, 13 s
+   * - ``staging_split`` ``lemmas``, k-induction of depth 4
+     - PASS, 4 s; with the arbiter bound cut to 7 it fails at step 1, and with slot 3 in place of
+       slot 1 the induction fails
+   * - ``staging_split`` ``prove``, eight links, depth 20, lemmas assumed
+     - no answer: base case passes, induction counterexample after 2,026 s (depth 10: after 13 s)
+   * - ``staging_split`` ``three_links``, lemmas assumed
+     - PASS, 333 s (406 s without the lemmas)
+   * - ``staging_split`` ``trace``
+     - FAIL at step 122, link 7 loses its last express line (listed miss), 31 s
+   * - split harness from reset, express frames only and no kills, bounded run checking steps 34
+       to 64 (ABC ``bmc3``)
+     - no answer, stopped after 75 minutes
+   * - split harness from reset, unguided bounded run
+     - step 20 after 145 s, each step about twice the one before, stopped
+
+``make staging-proof`` now runs the lemmas, the late end cover, the three-link proof and the trace,
+which must fail. On commit a95d26d every entry ended as expected, in 11.6 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - entry
+     - result
+     - time
+   * - ``staging_rate`` ``burst`` / ``two_links``
+     - FAIL at step 13 / PASS
+     - 26 s / 52 s
+   * - ``staging_link`` ``reach``
+     - PASS, covers reached by step 24
+     - 25 s
+   * - ``staging_receiver`` ``rules`` and its four bad cases
+     - PASS, each bad case FAIL
+     - 17 s, bad cases 2 to 25 s
+   * - ``staging_receiver`` ``late_end``
+     - PASS, reached at step 47
+     - 17 s
+   * - ``staging_split`` ``lemmas`` / ``burst``
+     - PASS / FAIL at step 10
+     - 4 s / 10 s
+   * - ``staging_split`` ``three_links``
+     - PASS
+     - 446 s
+   * - ``staging_split`` ``trace``
+     - FAIL at step 122 (the loss)
+     - 37 s
+
+The eight-link ``prove`` task stays in ``staging_split.sby`` and is no longer in the
+target, since the bound it asserts is false. The RTL was not changed.
+
+Unchecked
+~~~~~~~~~
+
+No whole-block run (testbench or property checker with the real receivers) repeats the schedule,
+and the testbench was not changed. The trace's FAIL is checked by the target only as a failure, and
+its step and link were read from the trace. Whether the loss needs the abandon coincidence, or
+another schedule of the contract loses a line with the end event in its usual cycle, is not known:
+the searches above found none. The lemmas do not cover slot wrap, and the oversize cut stays free.
