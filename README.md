@@ -23,7 +23,7 @@ source is named. Later commits change only documents and run records. The tool t
 the machine's `signoff` command, and only its verdict SIGNOFF PASS counts. The command gave
 SIGNOFF PASS, but the own clock tree check misses clk's insertion delay at ss and tt, so **the
 block is not signed off**. The miss stands in `signoff/pending` with its figures, beside the
-staging rate bound, which no run has yet shown for every schedule of eight links.
+staging rate bound, which the property checker shows false for eight links in one schedule.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -85,13 +85,13 @@ Open:
   ([runs/clock-tree-designed-attempts.rst](runs/clock-tree-designed-attempts.rst)). The tree
   builder's result moves by about 0.4 ns between layouts that differ only in where 25 pclk
   registers sit;
-* the staging rate bound: the property checker proves it for every schedule of the link contract
-  with two links active on the real receivers, and with three when the receivers are replaced by
-  eight rules proved on one receiver; for eight links the induction ends in a counterexample whose
-  first state is not known to be reachable, and `make staging-proof` fails on that entry. The
-  staging model loses no line in 71,040 lock-step schedules, and a frame's last line meets its
-  10-cycle limit after the frame's end with no cycle to spare. Directed runs take the cases that
-  the proof leaves out and pass ([runs/staging-rate-bound.rst](runs/staging-rate-bound.rst));
+* the staging rate bound is false for eight links: when a preempted frame's abandon timer expires
+  in the cycle of an express `eop` word, the express end event leaves a cycle late, and with all
+  eight links sending at once the property checker's split run and the staging model lose the
+  express frame's last line 11 cycles after its FCS word, against a limit of 10 (`make
+  staging-proof` keeps the trace as a listed miss). No whole-block run repeats it yet. Two links
+  are proved on the real receivers and three with the receivers replaced by eight rules proved on
+  one receiver ([runs/staging-rate-bound.rst](runs/staging-rate-bound.rst));
 * review row T2: the splice commit run shows no loss, but no run or proof bounds how long a held
   descriptor line can stretch a turn of the retire order, and a frame that starts while a second
   dropped chain is owed waits for grants with no bound shown. The catch of mutant 104 rests on one
@@ -158,12 +158,13 @@ shift of the placed netlist. CI runs the same command on a clean checkout (`.ci/
 
 `make staging-proof` runs the property checker on the staging rate bound: the burst case that must
 fail, the two-link proof, a cover run on one link, the receiver rules with four bad cases that must
-fail, the split burst case, and the eight-link split run, which gives no answer and fails the target
-(about 21 minutes in all, each entry limited to an hour by `STAGING_TIMEOUT`).
+fail and a cover of the late end event, the split run's lemmas, burst case and three-link proof,
+and the split trace of the schedule that loses a line, which must fail while the design keeps that
+loss (about 12 minutes, each entry limited to an hour by `STAGING_TIMEOUT`).
 
 `make sim-directed` runs the directed testbench runs outside the sign-off list in the simulator
-(`test=staging`, `staging_drop`, `splice_wait`, `splice_owed`, `close_overrun` and `nobuf_stall`,
-about a second each).
+(`test=staging`, `staging_drop`, `splice_wait`, `splice_owed`, `close_overrun`, `nobuf_stall` and
+`splice_commit`, about a second each).
 
 `make signoff` builds the GDS and runs the whole sign-off and the own checks (about an hour).
 `make views` writes the hand-off views of the routed design (GDS, LEF, Liberty for ss, tt and ff,
