@@ -7,8 +7,8 @@ its signal pins on three edges, its supply pins on met5 and its own clock trees 
 from the routed database of that build. Its function, ports and registers are given in the mmrx
 interface, and its sizes and floorplan in the mmrx specification.
 
-Measured figures below come from the whole sign-off run of release 1.2 on commit bb61392 (its run
-record and ``runs/signoff.csv``), unless a row names another run. The port timing table was written
+Measured figures below come from the whole sign-off run of release 1.3 on commit 6d9cc02 (its run
+record and ``runs/signoff.csv``). The port timing table was written
 by ``make port-timing`` from the views of that run. Each figure stands once, in the tables of this
 page.
 
@@ -110,7 +110,7 @@ the full width of the block, which the chip grid extends and feeds. The SRAMs' `
      - y = 49.36 + 55.2 k um, k = 0 to 39
    * - ``VGND`` strap centres
      - y = 76.96 + 55.2 k um, k = 0 to 39
-   * - block's own static drop, each rail (release 1.1)
+   * - block's own static drop, each rail
      - 0.083%
    * - left for the chip grid, each rail
      - 2.917% of the 3% limit
@@ -126,7 +126,8 @@ Clocks
 
 Each clock has one pin on the south edge and a tree of the block's own. The latest arrival is the
 insertion delay from the pin to the latest sink, and the skew is the spread of arrivals over the
-registers, SRAM clock pins included, from the own clock check of release 1.1.
+registers, SRAM clock pins included, from the own clock check. The mean at the port registers is
+the sign-off command's figure for the port budgets.
 
 .. list-table::
    :header-rows: 1
@@ -141,43 +142,42 @@ registers, SRAM clock pins included, from the own clock check of release 1.1.
    * - ``clk``
      - 1,786.87, 1.0
      - ss
-     - 6.94 ns
-     - 0.67 ns
-     - 6.270 ns
+     - 6.385 ns
+     - 0.447 ns
+     - 5.865 ns
    * -
      -
      - tt
-     - 3.74 ns
-     - 0.36 ns
+     - 3.514 ns
+     - 0.317 ns
      -
    * -
      -
      - ff
-     - 2.41 ns
-     - 0.23 ns
+     - 2.278 ns
+     - 0.198 ns
      -
    * - ``pclk``
      - 1,806.65, 1.0
      - ss
-     - 2.22 ns
-     - 0.17 ns
-     - 2.061 ns
+     - 2.268 ns
+     - 0.212 ns
+     - 2.063 ns
    * -
      -
      - tt
-     - 1.19 ns
-     - 0.08 ns
+     - 1.218 ns
+     - 0.088 ns
      -
    * -
      -
      - ff
-     - 0.77 ns
-     - 0.05 ns
+     - 0.787 ns
+     - 0.058 ns
      -
 
-The ``clk`` tree misses the 3.5 ns insertion limit at ss and tt and the 0.6 ns skew limit at ss,
-which stays open. The
-three blocks are identical, so the chip balances them by giving their ``clk`` pins equal arrival.
+The ``clk`` tree misses the 3.5 ns insertion limit at ss and tt, which stays open. The three
+blocks are identical, so the chip balances them by giving their ``clk`` pins equal arrival.
 The MACs and the fabric see the block at its registers, not at its pin, so their clocks must be
 balanced to the pin arrival plus the mean arrival at the port registers above. The Liberty views
 carry each corner's clock tree delay for that purpose. The arrivals at the SRAM clock pins use the
@@ -224,7 +224,7 @@ outside must hold each input until the clock reaches the registers.
      - ``u_apb.apb_prdata``, ``apb_pready``, ``apb_pslverr``
      - the APB master on ``pclk``
 
-Port timing of the views of release 1.2 (``make port-timing``), relative to the clock edge at the
+Port timing of the views of release 1.3 (``make port-timing``), relative to the clock edge at the
 block's pin with ideal slews and no port load. Each cell gives the range over the ports of the
 group in ns. Setup and hold are the requirements of the Liberty arcs, and the outputs give the
 earliest to the latest clock-to-output delay after the 5% derate.
@@ -241,26 +241,26 @@ earliest to the latest clock-to-output delay after the 5% derate.
      - APB inputs setup
      - APB outputs
    * - ss
-     - -4.83 to -0.23
-     - 4.46 to 5.95
-     - -1.89 / 5.30
-     - 7.98 to 9.41
-     - -2.06 to 0.41
-     - 3.90 to 5.31
+     - -4.20 to 0.02
+     - 4.04 to 5.28
+     - -1.66 / 4.95
+     - 7.58 to 8.88
+     - -0.99 to 1.09
+     - 2.79 to 4.16
    * - tt
-     - -2.59 to -0.33
-     - 2.43 to 3.14
-     - -1.04 / 2.82
-     - 4.18 to 4.88
-     - -1.10 to 0.22
-     - 2.01 to 2.67
+     - -2.27 to -0.26
+     - 2.17 to 2.79
+     - -0.90 / 2.62
+     - 3.94 to 4.56
+     - -0.54 to 0.46
+     - 1.43 to 2.07
    * - ff
-     - -1.68 to -0.25
-     - 1.61 to 2.03
-     - -0.68 / 1.82
-     - 2.67 to 3.07
-     - -0.70 to 0.12
-     - 1.27 to 1.65
+     - -1.47 to -0.21
+     - 1.43 to 1.81
+     - -0.60 / 1.70
+     - 2.53 to 2.89
+     - -0.36 to 0.28
+     - 0.90 to 1.27
 
 The hold requirements are large because they are counted from the pin, ahead of the clock tree.
 A chip that balances the MACs' clock to the block's registers, as above, meets them with the
@@ -293,11 +293,11 @@ Every flop is a scan flop in one of nine chains, and no chain crosses a clock do
 
    * - chains
      - clock
-     - length (release 1.1)
+     - length
      - ports
    * - 0 to 7
      - ``clk``
-     - 1,456 to 1,457
+     - 1,486 to 1,487
      - ``scan_in[7:0]``, ``scan_out[7:0]``
    * - 8
      - ``pclk``
@@ -332,8 +332,8 @@ therefore an estimate. None of the port paths passes through an SRAM.
 The views check compares 3,306 port figures of the three Liberty views with the block's own
 timing. The models' late clock-to-output groups read later than the block, by up to 13 ps at ss,
 7 ps at tt and 3 ps at ff in the first views run and by up to 16 ps at ss in release 1.0, and all
-other figures agree within 2.4 ps in the first views run. The views of release 1.1 passed the same
-check, which does not print its largest difference. The view writer leaves out path exceptions that end at a
+other figures agree within 2.4 ps in the first views run. The views of release 1.3 passed the same
+check, with the models from 5 ps early to 15 ps (0.2%) late. The view writer leaves out path exceptions that end at a
 port, which touches only ``scan_out``. No chip-level run has used these views, the abstract has
 not been placed in a chip floorplan, and the LEF was not checked against the GDS by DRC or LVS at
 chip level.
