@@ -830,7 +830,8 @@ module mmrx_tb;
     end
     if (!(requested inside {"workload", "idle", "latency", "saturate", "errors", "exhaust", "backpressure", "queue",
                             "policer", "apb", "reset", "preempt", "staging", "staging_drop", "splice_wait",
-                            "close_overrun", "nobuf_stall", "splice_owed", "splice_commit"})) begin
+                            "close_overrun", "nobuf_stall", "splice_owed", "splice_commit", "late_end",
+                            "abandon_after_end"})) begin
       fail($sformatf("unknown test %s", requested));
     end
   end
@@ -916,6 +917,18 @@ module mmrx_tb;
   initial begin
     if (chosen("staging_drop")) begin
       test_staging_drop();
+    end
+  end
+
+  initial begin
+    if (chosen("late_end")) begin
+      test_late_end(0);
+    end
+  end
+
+  initial begin
+    if (chosen("abandon_after_end")) begin
+      test_late_end(1);
     end
   end
 
@@ -2462,6 +2475,70 @@ module mmrx_tb;
     go_links();
     wait_links_empty();
     wait_delivered(2000);
+    finish_run();
+  endtask
+
+  // The staging drop schedule with the seven other links a cycle later and link 7's preempted
+  // frame abandoned instead of resumed. With a tick every cycle, the abandon limit is the number of
+  // cycles from the fragment's eop word to the express eop word, less the express SMD word, in
+  // which the timer does not count, and less one because the drop follows the count by a cycle.
+  // The drop then meets the express eop word, and lag moves it that many cycles later.
+  function automatic int late_end_schedule(int lag);
+    int cuts [$] = '{48};
+    int fragment_eop;
+    int express_eop;
+    Frame f;
+    for (int l = 0; l < 7; l++) begin
+      push_idle(l, 85);
+      send_frame(make_frame(l, 1'b1, 64));
+    end
+    push_idle(7, 40);
+    f = make_frame(7, 1'b0, 84, NEVER);
+    start_preemptable(f, cuts);
+    send_fragment(f, cuts, 0);
+    fragment_eop = links[7].q.size() - 9;
+    add_count(7, CNT_ABANDON);
+    send_frame(make_frame(7, 1'b1, 68));
+    express_eop = links[7].q.size() - 9;
+    send_frame(make_frame(7, 1'b1, 64, NEVER), 0);
+    add_count(7, CNT_RXERR);
+    return express_eop - fragment_eop - 2 + lag;
+  endfunction
+
+  task automatic print_counters(int link);
+    for (int c = 0; c < CODES; c++) begin
+      bit [31:0] value;
+      apb_read(counter_address(link, c), value);
+      if (value != 0) begin
+        $display("counter: link %0d code %0d is %0d", link, c, value);
+      end
+    end
+  endtask
+
+  // late end: that schedule alone from reset, with the time base ticking every cycle
+  task automatic test_late_end(int lag);
+    int limit;
+    int waited = 0;
+    watchdog_cycles = 60000;
+    reset_block();
+    pool.choose(16);
+    for (int l = 0; l < 8; l++) begin
+      links[l].fast = 1'b1;
+    end
+    limit = late_end_schedule(lag);
+    apb_write(REG_TICK_INCREMENT, 32'hFFFFFFFF);
+    apb_write(REG_ABANDON_TICKS, 32'(limit));
+    $display("late end: ABANDON_TICKS %0d, abandon drop %0d cycles after the express eop word", limit, lag);
+    go_links();
+    wait_links_empty();
+    while (must_pending > 0 && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (must_pending > 0) begin
+      print_counters(7);
+    end
+    wait_delivered(100);
     finish_run();
   endtask
 
