@@ -239,7 +239,10 @@ one line of each other link. When link 7's preempted frame is abandoned at its e
 the late end event delays that line's flush, it is granted 11 cycles after the FCS word, and a next
 express frame started and dropped at the earliest loses the express frame. The split run with its
 inputs held to that schedule fails on that drop, and one real receiver reaches the late end under
-the link contract. With the victim's preempted frame abandoned in this way, the staging model loses
+the link contract. The testbench's late end run (``test=late_end``) repeats the schedule at the
+block's ports, with a tick every cycle and ``ABANDON_TICKS`` set so that the drop meets the express
+``eop`` word. The express frame is lost there and counted as an rx error, and with the drop a cycle
+later (``test=abandon_after_end``) every frame arrives. With the victim's preempted frame abandoned in this way, the staging model loses
 a line in 1,360 of its 71,040 lock-step schedules, against none with the end event in its usual
 cycle. No run showed a loss for eight links without the late end. The rules allow the late end, so
 the proofs for two and three links include it. The bound also does not split into rules about single links at the write path. A last line waits behind every urgent

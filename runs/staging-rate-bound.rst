@@ -803,3 +803,91 @@ and the testbench was not changed. The trace's FAIL is checked by the target onl
 its step and link were read from the trace. Whether the loss needs the abandon coincidence, or
 another schedule of the contract loses a line with the end event in its usual cycle, is not known:
 the searches above found none. The lemmas do not cover slot wrap, and the oversize cut stays free.
+
+Late end in the testbench
+-------------------------
+
+The directed run ``test=late_end`` drives the lock-step schedule ``[7, 48, 68, "E", 64, 85]`` at
+the block's ports, inside the link contract. Link 7 sends the first 48 bytes of a preemptable frame
+and a 68-byte express frame, the seven other links start 64-byte express frames together, and link
+7's next express mPacket has ``rxN_err`` on its SMD word right after the 8-cycle gap. No
+continuation follows. The run sets ``TICK_INCREMENT`` to 0xFFFFFFFF, which gives a tick every cycle,
+and ``ABANDON_TICKS`` to 41, the cycles from the fragment's ``eop`` word to the express ``eop``
+word less the SMD word and less one, so the abandon drop falls in the cycle of the express ``eop``
+word. The run checks at the ports that the express frame is delivered byte for byte, that link 7
+counts one abandon (code 8) and one rx error (code 3) and nothing else, and that every segment is
+free at the end. ``test=abandon_after_end`` is the same run with ``ABANDON_TICKS`` at 42.
+
+On f214105 the simulator fails the run, as expected (``make sim-directed``, log
+``build/sim/rtl_late_end.log``)::
+
+  late end: ABANDON_TICKS 41, abandon drop 0 cycles after the express eop word
+  counter: link 7 code 3 is 2
+  counter: link 7 code 8 is 1
+  pending: link 7 express frame 8 of 68 bytes, 0 more behind it
+  BENCH FAIL 1 frames not delivered (test late_end, step traffic, cycle 3221)
+
+The tracker counts the lost express frame under the cause of the drop that met its last line, an rx
+error, as the specification states for this case, and not as an overrun. A monitor of link 7's
+receiver events and stage requests and of the write path's grants, compiled beside the bench in
+the simulator and not kept, gave these cycles, counted from the FCS word of the express frame (the
+cycle after its ``eop`` word reaches the receiver):
+
+.. list-table::
+   :header-rows: 1
+
+   * - event on link 7
+     - ``late_end``
+     - ``abandon_after_end``
+   * - abandon drop (code 8) leaves the receiver
+     - 0
+     - +1
+   * - express end event
+     - +1
+     - 0
+   * - last data line (slot 4, bank 0) requested
+     - +1, not urgent, granted at +3 after links 5 and 6
+     - +1, urgent, granted at +1
+   * - last line (slot 5, bank 1) requested
+     - +4
+     - +2
+   * - last line granted
+     - never, links 0 to 6 take bank 1 from +4 to +10
+     - +2
+   * - next express frame, start and rx error drop
+     - +9 and +10
+     - +9 and +10
+   * - result
+     - express frame lost, counted as rx error
+     - PASS
+
+The end event a cycle late costs more than that cycle. With it, the last data line is requested
+before its frame's end is known, so no line waits behind it and it loses two cycles of bank 0 to
+links 5 and 6. The last line then arrives on bank 1 just after the last lines of the seven other
+links and waits a full round behind them. Link 7 would have been next at +11, which is where the
+staging model grants it, but the drop at +10 makes the context dead, and the write path then grants
+the held line no more. It was still requested when the bench stopped at cycle 3221, 2,300 cycles
+later. With the drop a cycle after the end event, both last lines of link 7 go ahead of that round
+and the run passes with every frame, counter and segment as planned.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run, simulator, seed 1
+     - result
+   * - ``test=late_end``
+     - FAIL, 1 frame not delivered (listed miss)
+   * - ``test=abandon_after_end``
+     - PASS
+   * - ``make sim-directed``, the seven earlier runs
+     - PASS
+   * - Verilator build of the bench, ``late_end`` / ``abandon_after_end`` / ``staging_drop``
+     - the same FAIL at cycle 3221 / PASS / PASS
+
+Unchecked
+~~~~~~~~~
+
+``late_end`` stops at the lost frame, so the free segments and the other links' counters are not
+read in that run. The tick every cycle serves only to place the abandon drop exactly. No schedule
+with the default time base was tried, and no other lag than 0 and 1. The runs were not made on a
+netlist, and they are not in the sign-off bench list. The receiver was not changed here.
