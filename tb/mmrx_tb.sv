@@ -2536,7 +2536,11 @@ module mmrx_tb;
       waited++;
     end
     if (must_pending > 0) begin
+      bit [31:0] status;
       print_counters(7);
+      repeat (300) @(posedge clk);
+      apb_read(REG_STATUS, status);
+      $display("late end: STATUS %h, %0d free segments", status, status[15:8]);
     end
     wait_delivered(100);
     finish_run();
