@@ -818,20 +818,21 @@ word. The run checks at the ports that the express frame is delivered byte for b
 counts one abandon (code 8) and one rx error (code 3) and nothing else, and that every segment is
 free at the end. ``test=abandon_after_end`` is the same run with ``ABANDON_TICKS`` at 42.
 
-On f214105 the simulator fails the run, as expected (``make sim-directed``, log
+On e931feb the simulator fails the run, as expected (``make sim-directed``, log
 ``build/sim/rtl_late_end.log``)::
 
   late end: ABANDON_TICKS 41, abandon drop 0 cycles after the express eop word
   counter: link 7 code 3 is 2
   counter: link 7 code 8 is 1
+  late end: STATUS 00008001, 128 free segments
   pending: link 7 express frame 8 of 68 bytes, 0 more behind it
-  BENCH FAIL 1 frames not delivered (test late_end, step traffic, cycle 3221)
+  BENCH FAIL 1 frames not delivered (test late_end, step traffic, cycle 3536)
 
 The tracker counts the lost express frame under the cause of the drop that met its last line, an rx
 error, as the specification states for this case, and not as an overrun. A monitor of link 7's
-receiver events and stage requests and of the write path's grants, compiled beside the bench in
-the simulator and not kept, gave these cycles, counted from the FCS word of the express frame (the
-cycle after its ``eop`` word reaches the receiver):
+receiver events and stage requests and of the write path's grants, compiled beside the bench of
+f214105 in the simulator and not kept, gave these cycles, counted from the FCS word of the express
+frame (the cycle after its ``eop`` word reaches the receiver):
 
 .. list-table::
    :header-rows: 1
@@ -861,33 +862,35 @@ cycle after its ``eop`` word reaches the receiver):
      - express frame lost, counted as rx error
      - PASS
 
-The end event a cycle late costs more than that cycle. With it, the last data line is requested
-before its frame's end is known, so no line waits behind it and it loses two cycles of bank 0 to
-links 5 and 6. The last line then arrives on bank 1 just after the last lines of the seven other
-links and waits a full round behind them. Link 7 would have been next at +11, which is where the
-staging model grants it, but the drop at +10 makes the context dead, and the write path then grants
-the held line no more. It was still requested when the bench stopped at cycle 3221, 2,300 cycles
-later. With the drop a cycle after the end event, both last lines of link 7 go ahead of that round
-and the run passes with every frame, counter and segment as planned.
+The end event a cycle late costs more than that cycle. The last data line is requested in the
+cycle of the late end event, so it is not urgent in its first cycle, and bank 0 goes to links 5 and
+6 before it. The last line is then requested at +4 and waits while bank 1 is granted to links 0 to
+6 in turn. Link 7 would have been next at +11, which is where the staging model grants it, but the
+drop at +10 makes the context dead, and the write path grants the held line no more. In the monitor
+run it was still requested 2,300 cycles later, when the bench stopped, and in the run on e931feb
+``STATUS`` shows every segment free by then. With the drop a cycle after the end event, both last
+lines of link 7 go ahead of that round, and the run passes with every frame, counter and segment as
+planned.
 
 .. list-table::
    :header-rows: 1
 
-   * - run, simulator, seed 1
+   * - run on e931feb, seed 1
      - result
-   * - ``test=late_end``
+   * - ``test=late_end``, simulator
      - FAIL, 1 frame not delivered (listed miss)
-   * - ``test=abandon_after_end``
+   * - ``test=abandon_after_end``, simulator
      - PASS
    * - ``make sim-directed``, the seven earlier runs
      - PASS
    * - Verilator build of the bench, ``late_end`` / ``abandon_after_end`` / ``staging_drop``
-     - the same FAIL at cycle 3221 / PASS / PASS
+     - the same FAIL at cycle 3536 / PASS / PASS
 
 Unchecked
 ~~~~~~~~~
 
-``late_end`` stops at the lost frame, so the free segments and the other links' counters are not
-read in that run. The tick every cycle serves only to place the abandon drop exactly. No schedule
-with the default time base was tried, and no other lag than 0 and 1. The runs were not made on a
-netlist, and they are not in the sign-off bench list. The receiver was not changed here.
+``late_end`` stops at the lost frame, so the other links' counters are not read in that run. What
+the line left in link 7's request register does when the context's next frame starts was not run.
+The tick every cycle serves only to place the abandon drop exactly. No schedule with the default
+time base was tried, and no lag other than 0 and 1. The runs were not made on a netlist, and they
+are not in the sign-off bench list. The receiver was not changed.
