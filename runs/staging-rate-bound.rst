@@ -818,7 +818,7 @@ word. The run checks at the ports that the express frame is delivered byte for b
 counts one abandon (code 8) and one rx error (code 3) and nothing else, and that every segment is
 free at the end. ``test=abandon_after_end`` is the same run with ``ABANDON_TICKS`` at 42.
 
-On e931feb the simulator fails the run, as expected (``make sim-directed``, log
+On 10fd65b the simulator fails the run, as expected (``make sim-directed``, log
 ``build/sim/rtl_late_end.log``)::
 
   late end: ABANDON_TICKS 41, abandon drop 0 cycles after the express eop word
@@ -831,7 +831,7 @@ On e931feb the simulator fails the run, as expected (``make sim-directed``, log
 The tracker counts the lost express frame under the cause of the drop that met its last line, an rx
 error, as the specification states for this case, and not as an overrun. A monitor of link 7's
 receiver events and stage requests and of the write path's grants, compiled beside the bench of
-f214105 in the simulator and not kept, gave these cycles, counted from the FCS word of the express
+b2cf2d5 in the simulator and not kept, gave these cycles, counted from the FCS word of the express
 frame (the cycle after its ``eop`` word reaches the receiver):
 
 .. list-table::
@@ -867,7 +867,7 @@ cycle of the late end event, so it is not urgent in its first cycle, and bank 0 
 6 before it. The last line is then requested at +4 and waits while bank 1 is granted to links 0 to
 6 in turn. Link 7 would have been next at +11, which is where the staging model grants it, but the
 drop at +10 makes the context dead, and the write path grants the held line no more. In the monitor
-run it was still requested 2,300 cycles later, when the bench stopped, and in the run on e931feb
+run it was still requested 2,300 cycles later, when the bench stopped, and in the run on 10fd65b
 ``STATUS`` shows every segment free by then. With the drop a cycle after the end event, both last
 lines of link 7 go ahead of that round, and the run passes with every frame, counter and segment as
 planned.
@@ -875,7 +875,7 @@ planned.
 .. list-table::
    :header-rows: 1
 
-   * - run on e931feb, seed 1
+   * - run on 10fd65b, seed 1
      - result
    * - ``test=late_end``, simulator
      - FAIL, 1 frame not delivered (listed miss)
