@@ -30,7 +30,7 @@ staging rate bound, which the property checker shows false for eight links in on
 | sign-off verdict | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, 5 not applicable | release-1.3 |
 | own checks | all pass | clock tree missed (pending); all others pass | release-1.3 |
 | bench runs, RTL and gate level | all pass | 12 of 12; 24 of 24 at gate level | release-1.3 |
-| directed runs outside sign-off | all pass | 7 of 7 (`make sim-directed`) | simulator, on 0f5416f |
+| directed runs outside sign-off | all pass | 8 of 9 (`make sim-directed`); `test=late_end` fails, a listed miss | simulator, on 10fd65b |
 | latency, last link word to descriptor | at most 11 cycles | 9 cycles | release-1.3, `test=latency` |
 | fabric lines per cycle, saturation | at least 0.80 | 0.982 | release-1.3, `test=saturate` |
 | line and branch coverage | 90% | 98.85% and 97.71% | release-1.3 |
@@ -89,7 +89,9 @@ Open:
   in the cycle of an express `eop` word, the express end event leaves a cycle late, and with all
   eight links sending at once the property checker's split run and the staging model lose the
   express frame's last line 11 cycles after its FCS word, against a limit of 10 (`make
-  staging-proof` keeps the trace as a listed miss). No whole-block run repeats it yet. Two links
+  staging-proof` keeps the trace as a listed miss). The directed run `test=late_end` repeats it at
+  the block's ports and loses link 7's 68-byte express frame, counted under the next frame's rx
+  error, and `make sim-directed` fails on it; the line left behind stays requested. Two links
   are proved on the real receivers and three with the receivers replaced by eight rules proved on
   one receiver ([runs/staging-rate-bound.rst](runs/staging-rate-bound.rst));
 * review row T2: the splice commit run shows no loss, but no run or proof bounds how long a held
@@ -163,8 +165,9 @@ and the split trace of the schedule that loses a line, which must fail while the
 loss (about 12 minutes, each entry limited to an hour by `STAGING_TIMEOUT`).
 
 `make sim-directed` runs the directed testbench runs outside the sign-off list in the simulator
-(`test=staging`, `staging_drop`, `splice_wait`, `splice_owed`, `close_overrun`, `nobuf_stall` and
-`splice_commit`, about a second each).
+(`test=staging`, `staging_drop`, `splice_wait`, `splice_owed`, `close_overrun`, `nobuf_stall`,
+`splice_commit`, `abandon_after_end` and `late_end`, about a second each). `late_end` fails on the
+design as it stands, so the target fails.
 
 `make signoff` builds the GDS and runs the whole sign-off and the own checks (about an hour).
 `make views` writes the hand-off views of the routed design (GDS, LEF, Liberty for ss, tt and ff,
