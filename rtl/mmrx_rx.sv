@@ -375,10 +375,12 @@ module mmrx_rx
     new_express = 1'b0;
 
     // suspended preemptable frame
+    // The drop takes the last push slot, so an express word's end event of the same cycle leaves
+    // first. That end starts the flush of a last line whose deadline counts from the FCS word.
     if (suspended & ~sop_word) begin
       if (reclaim | abandon_due) begin
-        push_valid[0] = 1'b1;
-        push_event[0] = {1'b0, EV_DROP, CNT_ABANDON};
+        push_valid[3] = 1'b1;
+        push_event[3] = {1'b0, EV_DROP, CNT_ABANDON};
         preempt_state_next = STATE_DISCARD;
       end else if (tick & (idle_ticks != 8'hFF)) begin
         idle_ticks_next = idle_ticks + 8'd1;
@@ -465,15 +467,15 @@ module mmrx_rx
     if (data_word) begin
       if (in_err) begin
         packet_live_next = 1'b0;
-        push_valid[3] = 1'b1;
-        push_event[3] = {packet_express, EV_DROP, CNT_RXERR};
+        push_valid[0] = 1'b1;
+        push_event[0] = {packet_express, EV_DROP, CNT_RXERR};
         if (~packet_express) begin
           preempt_state_next = STATE_DISCARD;
         end
       end else if (over_head) begin
         packet_live_next = 1'b0;
-        push_valid[3] = 1'b1;
-        push_event[3] = {packet_express, EV_DROP, CNT_OVERSIZE};
+        push_valid[0] = 1'b1;
+        push_event[0] = {packet_express, EV_DROP, CNT_OVERSIZE};
         if (~packet_express) begin
           preempt_state_next = STATE_DISCARD;
         end
@@ -492,27 +494,27 @@ module mmrx_rx
         packet_live_next = 1'b0;
         held_valid_next = 1'b0;
         if (short_packet) begin
-          push_valid[3] = 1'b1;
-          push_event[3] = {packet_express, EV_DROP, CNT_CRC};
+          push_valid[0] = 1'b1;
+          push_event[0] = {packet_express, EV_DROP, CNT_CRC};
           if (~packet_express) begin
             preempt_state_next = STATE_DISCARD;
           end
         end else if (fcs_good) begin
           if (over_end) begin
-            push_valid[3] = 1'b1;
-            push_event[3] = {packet_express, EV_DROP, CNT_OVERSIZE};
+            push_valid[0] = 1'b1;
+            push_event[0] = {packet_express, EV_DROP, CNT_OVERSIZE};
             if (~packet_express) begin
               preempt_state_next = STATE_DISCARD;
             end
           end else if (runt) begin
-            push_valid[3] = 1'b1;
-            push_event[3] = {packet_express, EV_DROP, CNT_RUNT};
+            push_valid[0] = 1'b1;
+            push_event[0] = {packet_express, EV_DROP, CNT_RUNT};
             if (~packet_express) begin
               preempt_state_next = STATE_IDLE;
             end
           end else begin
-            push_valid[3] = 1'b1;
-            push_event[3] = {packet_express, EV_END, CNT_ACCEPT};
+            push_valid[0] = 1'b1;
+            push_event[0] = {packet_express, EV_END, CNT_ACCEPT};
             tail_valid_next = 1'b1;
             if (~packet_express) begin
               preempt_state_next = STATE_IDLE;
@@ -522,8 +524,8 @@ module mmrx_rx
           saved_load = 1'b1;
           idle_ticks_next = 8'd0;
         end else begin
-          push_valid[3] = 1'b1;
-          push_event[3] = {packet_express, EV_DROP, CNT_CRC};
+          push_valid[0] = 1'b1;
+          push_event[0] = {packet_express, EV_DROP, CNT_CRC};
           if (~packet_express) begin
             preempt_state_next = STATE_DISCARD;
           end
