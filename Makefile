@@ -100,19 +100,22 @@ $(MUTANT_3_DIR)/mutant_3_stage_registers.svh: $(FORMAL_UNIT_FILES) rtl/mmrx_stag
 	$(call register_pairs,mmrx_stage,)
 
 # Staging rate bound. The receiver runs prove the rules of a receiver's outputs on one receiver under
-# the link contract, each bad case (a rule that the receiver breaks) must fail, and the late end cover
-# must reach an express end a cycle after its frame's last word. The split runs hold the eight staging
-# units and the write path with the receivers replaced by those rules: the lemmas are proved first and
-# assumed by the bound runs, three links are proved, the burst case must lose a line, and the trace run
-# must lose link 7's last express line in the schedule that staging_schedule.py writes, which shows the
-# bound false for eight links (a listed miss). The staging_rate runs hold the real receivers: two links
-# are proved there, and the reach run covers one link with free grants.
-# Times in the last whole run (11.6 minutes): burst 26 s, two_links 52 s, reach 25 s, rules 17 s, bad
-# cases 2 to 25 s each, late_end 17 s, lemmas 4 s, split burst 10 s, three_links 446 s, trace 37 s.
+# the link contract, and each bad case (a rule that the receiver breaks) must fail. The end first cover
+# must reach an express end with its frame's last word and a preemptable drop raised in the same cycle
+# one cycle later, and the late end cover (an end a cycle after its last word) must stay unreached. The
+# split runs hold the eight staging units and the write path with the receivers replaced by those rules:
+# the lemmas are proved first and assumed by the bound runs, three links are proved, the burst case must
+# lose a line, and the trace run holds the schedule that staging_schedule.py writes, in which link 7's
+# last express line was lost while its end event came late, and must lose no line. The staging_rate runs
+# hold the real receivers: two links are proved there, and the reach run covers one link with free grants.
+# Times in the last whole run (20.6 minutes): burst 49 s, two_links 86 s, reach 44 s, rules 28 s, bad
+# cases 7 to 27 s each, end_first 27 s, late_end 15 s, lemmas 8 s, split burst 19 s, three_links 842 s,
+# trace 46 s.
 STAGING_RUNS := staging_rate:burst:FAIL staging_rate:two_links:PASS staging_link:reach:PASS \
   staging_receiver:rules:PASS staging_receiver:start_gap_bad:FAIL staging_receiver:packet_gap_bad:FAIL \
-  staging_receiver:frame_words_bad:FAIL staging_receiver:start_spacing_bad:FAIL staging_receiver:late_end:PASS \
-  staging_split:lemmas:PASS staging_split:burst:FAIL staging_split:three_links:PASS staging_split:trace:FAIL
+  staging_receiver:frame_words_bad:FAIL staging_receiver:start_spacing_bad:FAIL \
+  staging_receiver:end_first:PASS staging_receiver:late_end:FAIL \
+  staging_split:lemmas:PASS staging_split:burst:FAIL staging_split:three_links:PASS staging_split:trace:PASS
 STAGING_TIMEOUT ?= 3600
 STAGING_CASE ?= [7, 48, 68, "E", 64, 85]
 

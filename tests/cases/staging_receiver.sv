@@ -17,7 +17,8 @@ module mmrx_staging_receiver #(
   input  logic [7:0]  abandon_ticks,
   input  logic        reclaim,
   output logic [7:0]  broken,
-  output logic        late_end
+  output logic        late_end,
+  output logic        end_first
 );
 
   logic        word_valid;
@@ -83,5 +84,22 @@ module mmrx_staging_receiver #(
   end
 
   assign late_end = drop_with_word && ev_valid && ev_express && (ev_kind == 2'd1) && !word_valid;
+
+  // an express end with its last word, and a preemptable drop raised in the same eop cycle a cycle later
+  logic [1:0] both_raised;
+  logic       end_with_word;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      both_raised <= 2'b00;
+      end_with_word <= 1'b0;
+    end else begin
+      both_raised <= {both_raised[0], u_rx.push_valid[0] && (u_rx.push_event[0][6:4] == 3'b101)
+                                      && u_rx.push_valid[3] && (u_rx.push_event[3][6:4] == 3'b010)};
+      end_with_word <= ev_valid && ev_express && (ev_kind == 2'd1) && word_valid && word_express;
+    end
+  end
+
+  assign end_first = both_raised[1] && end_with_word && ev_valid && !ev_express && (ev_kind == 2'd2) && !word_valid;
 
 endmodule

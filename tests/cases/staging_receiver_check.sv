@@ -15,6 +15,7 @@ module mmrx_staging_receiver_check (
 
   logic [7:0] broken;
   logic       late_end;
+  logic       end_first;
 
   mmrx_staging_receiver u_check (
     .clk           (clk),
@@ -30,7 +31,8 @@ module mmrx_staging_receiver_check (
     .abandon_ticks (abandon_ticks),
     .reclaim       (reclaim),
     .broken        (broken),
-    .late_end      (late_end)
+    .late_end      (late_end),
+    .end_first     (end_first)
   );
 
   // the reset is applied in the first cycle only
@@ -103,10 +105,14 @@ module mmrx_staging_receiver_check (
     end
   end
 
-  // the late end is reachable
+  // the end event ahead of a drop raised with it, and the late end, which the receiver no longer makes
   always @* begin
     if (rst_n) begin
+`ifdef END_FIRST
+      cover (end_first);
+`else
       cover (late_end);
+`endif
     end
   end
 

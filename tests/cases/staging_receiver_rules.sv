@@ -110,7 +110,7 @@ module mmrx_receiver_rules #(
   // 4: a drop ends an open frame
   assign broken[4] = |(drop_now & ~open);
 
-  // 5: an end closes an open frame in the cycle of its last word or the one after
+  // 5: an end closes an open frame in the cycle of its last word
   always_comb begin
     broken[5] = 1'b0;
     for (int class_index = 0; class_index < 2; class_index++) begin
@@ -118,7 +118,7 @@ module mmrx_receiver_rules #(
         if (!open[class_index]) begin
           broken[5] = 1'b1;
         end
-        if (!((word_valid && (word_express == 1'(class_index))) || (since_class[class_index] == 4'd1))) begin
+        if (!(word_valid && (word_express == 1'(class_index)))) begin
           broken[5] = 1'b1;
         end
       end

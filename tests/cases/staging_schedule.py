@@ -13,8 +13,8 @@ EV_DROP = 2
 
 def receiver_outputs(case):
     # receiver outputs of the lock-step schedule with the victim's preempted frame abandoned at its
-    # express eop word: the receiver queues the drop first, so the end event leaves a cycle after the
-    # FCS word, and the continuation is discarded
+    # express eop word: the receiver queues the drop behind the end event, so the end event leaves
+    # with the FCS word and the drop a cycle later, and the continuation is discarded
     victim = case[0]
     schedule = staging.family_schedule(*case)
     schedule[victim] = schedule[victim][:3]
@@ -27,7 +27,7 @@ def receiver_outputs(case):
         for link, receiver in enumerate(receivers):
             word_valid, express, count, event = receiver.evaluate()
             if link == victim and any(push == (True, staging.EV_END) for push in receiver.pushes):
-                receiver.pushes = [(False, EV_DROP)] + receiver.pushes
+                receiver.pushes = receiver.pushes + [(False, EV_DROP)]
             outputs.append([word_valid, express, count, event])
         cycles.append(outputs)
         for link, receiver in enumerate(receivers):
