@@ -89,7 +89,10 @@ The last four bytes of each mPacket are held back until the residue shows whethe
 mCRC, which is stripped, or the FCS, which is kept. The receiver counts the frame's length over
 the bytes it passes, cuts the frame at the byte that would make it 1,519 bytes long, and takes
 the VL ID from bytes 4 and 5. It reports each start, end and drop of a frame as an event to the
-staging unit and the tracker, at most one per cycle.
+staging unit and the tracker, at most one per cycle. Events raised in one cycle are queued in a fixed
+order: those of the SMD word or frame word come first, and an abandon or reclaim drop of the
+suspended preemptable frame comes last. An end event therefore always leaves with the frame's FCS
+word, and a drop raised in the cycle of an express ``eop`` word follows it a cycle later.
 
 A preemptable frame is suspended while no mPacket of its own is open on the link. The receiver
 counts time-base ticks while it is suspended and drops it after ``ABANDON_TICKS`` ticks, and drops
@@ -151,10 +154,10 @@ word with ``rxN_err`` sent right after the gap gives that frame a start event 9 
 event 10 cycles after the end event of the frame before. A drop while the last line still waits
 makes the tracker count the earlier frame lost under the drop's cause, and the dead context then
 holds the line. The last line must therefore be granted at most 10 cycles after its frame's last
-word. It is not served first, since no line waits behind it. The end event normally comes with the
-last word (the FCS word), but when a preempted frame is abandoned in the cycle of the express
-frame's ``eop`` word, the receiver queues that drop first and the end event follows the FCS word by
-a cycle. The flush then starts a cycle later while the deadline stays where it was.
+word. It is not served first, since no line waits behind it. The end event comes with the last
+word (the FCS word) and starts the flush, so the receiver queues an abandon drop raised in the cycle
+of the express ``eop`` word behind the end event. The drop only discards the suspended frame's own
+bytes, so it has no deadline of this kind.
 
 The bound was found with the staging model, which runs the receivers' word timing, the staging
 control and both bank arbiters cycle by cycle as the RTL does, and ``make model`` runs its search.
@@ -222,7 +225,7 @@ checker proves on one receiver under the link contract that its outputs keep the
   a drop only ends an open frame;
 * a start comes with its class closed, at least 9 cycles after that class's last word and at least
   8 cycles after the link's previous start;
-* an end comes in the cycle of its frame's last word or one cycle later, after at least 16 words.
+* an end comes in the cycle of its frame's last word, after at least 16 words.
 
 The split run holds the eight staging units and the write path with each receiver replaced by free
 outputs that keep these rules, so it has every behaviour of the whole run. The minimum of 16 words
@@ -232,20 +235,24 @@ first on all eight links and then assumes: the slots and classes of each staging
 its rules, and an urgent request waits at most 7 cycles, because each grant ahead of it moves its
 bank's last winner towards it.
 
-With all eight links the bound is false. In the lock-step schedule in which link 7 sends the first
-48 bytes of a preemptable frame and a 68-byte express frame, and the seven other links start 64-byte
-express frames together 85 cycles into the run, link 7's last express line waits on bank 1 behind
-one line of each other link. When link 7's preempted frame is abandoned at its express ``eop`` word,
-the late end event delays that line's flush, it is granted 11 cycles after the FCS word, and a next
-express frame started and dropped at the earliest loses the express frame. The split run with its
-inputs held to that schedule fails on that drop, and one real receiver reaches the late end under
-the link contract. The testbench's late end run (``test=late_end``) repeats the schedule at the
+The receiver's event order was set by a counterexample for eight links. In the lock-step schedule in
+which link 7 sends the first 48 bytes of a preemptable frame and a 68-byte express frame, and the
+seven other links start 64-byte express frames together 85 cycles into the run, link 7's last
+express line waits on bank 1 behind one line of each other link. When link 7's preempted frame was
+abandoned at its express ``eop`` word and the receiver queued that drop ahead of the end event, the
+flush started a cycle late, the line was granted 11 cycles after the FCS word, and a next express
+frame started and dropped at the earliest lost the express frame. With the end event a cycle late
+in this way, the staging model loses a line in 1,360 of its 71,040 lock-step schedules, against
+none with the end event in its usual cycle. With the drop queued behind the end event, the split
+run held to that schedule loses no line, and one real receiver no longer reaches an end a cycle
+after its last word. The testbench's late end run (``test=late_end``) repeats the schedule at the
 block's ports, with a tick every cycle and ``ABANDON_TICKS`` set so that the drop meets the express
-``eop`` word. The express frame is lost there and counted as an rx error, and with the drop a cycle
-later (``test=abandon_after_end``) every frame arrives. With the victim's preempted frame abandoned in this way, the staging model loses
-a line in 1,360 of its 71,040 lock-step schedules, against none with the end event in its usual
-cycle. No run showed a loss for eight links without the late end. The rules allow the late end, so
-the proofs for two and three links include it. The bound also does not split into rules about single links at the write path. A last line waits behind every urgent
+``eop`` word. Before the change the express frame was lost there and counted as an rx error, and
+now every frame arrives, as with the drop a cycle later (``test=abandon_after_end``). The two-link proof on the changed receivers and the three-link split proof under
+the narrowed rule still pass. With all eight links the bound is still not proven (with the lemmas, k-induction of depth 20 passed its base case and had no answer from its induction step after 23 minutes), and no run
+has shown a loss.
+
+The bound also does not split into rules about single links at the write path. A last line waits behind every urgent
 line of its bank, and one link can take two grants on one bank in consecutive cycles, so a proof of
 the write path against rules of single links must allow such a pair during any last line's wait,
 for which the bound leaves no room. The runs leave out the tracker's own drops (a dropped chain
