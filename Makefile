@@ -135,9 +135,8 @@ staging-proof: $(PROOF_DIR)/staging_schedule.sv
 	done
 
 # Directed runs of the staging and tracker cases in the simulator, one log each under build/sim.
-# late_end is a listed miss: link 7's express frame is lost when its preempted frame is abandoned at
-# the express eop word, so the target fails on it until the receiver changes. It stays last so that
-# the other runs are made first, and abandon_after_end, with the drop a cycle later, must pass.
+# late_end abandons link 7's preempted frame at the express eop word, which lost the express frame
+# while the receiver queued the drop ahead of the end event; abandon_after_end has the drop a cycle later
 DIRECTED_TESTS := staging staging_drop splice_wait splice_owed close_overrun nobuf_stall splice_commit \
   abandon_after_end late_end
 

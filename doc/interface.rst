@@ -209,11 +209,7 @@ its link under exactly one cause, the first that applies:
        writes again at its next start. Only when two frames of one context are dropped with
        segments before the first splice is retired do the lines of that context wait for the
        retire, and they are lost as an overrun if the wait exceeds their allowance (specification,
-       Tracker). One case within the link contract is known: when a preempted frame's abandon
-       timer expires in the cycle of an express ``eop`` word, the express end event leaves a cycle
-       late, and with all eight links busy the express frame's last line can miss its deadline.
-       The frame is then lost and counted under the cause of the next frame's drop
-       (specification, Write path and staging rate)
+       Tracker)
    * - 10
      - verify
      - an SMD-V or SMD-R mPacket (counted and ignored, not a frame)

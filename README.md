@@ -30,7 +30,7 @@ staging rate bound, which the property checker shows false for eight links in on
 | sign-off verdict | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, 5 not applicable | release-1.3 |
 | own checks | all pass | clock tree missed (pending); all others pass | release-1.3 |
 | bench runs, RTL and gate level | all pass | 12 of 12; 24 of 24 at gate level | release-1.3 |
-| directed runs outside sign-off | all pass | 8 of 9 (`make sim-directed`); `test=late_end` fails, a listed miss | simulator, on 10fd65b |
+| directed runs outside sign-off | all pass | 9 of 9 (`make sim-directed`), `test=late_end` included | simulator, on 63c936a |
 | latency, last link word to descriptor | at most 11 cycles | 9 cycles | release-1.3, `test=latency` |
 | fabric lines per cycle, saturation | at least 0.80 | 0.982 | release-1.3, `test=saturate` |
 | line and branch coverage | 90% | 98.85% and 97.71% | release-1.3 |
@@ -85,15 +85,14 @@ Open:
   ([runs/clock-tree-designed-attempts.rst](runs/clock-tree-designed-attempts.rst)). The tree
   builder's result moves by about 0.4 ns between layouts that differ only in where 25 pclk
   registers sit;
-* the staging rate bound is false for eight links: when a preempted frame's abandon timer expires
-  in the cycle of an express `eop` word, the express end event leaves a cycle late, and with all
-  eight links sending at once the property checker's split run and the staging model lose the
-  express frame's last line 11 cycles after its FCS word, against a limit of 10 (`make
-  staging-proof` keeps the trace as a listed miss). The directed run `test=late_end` repeats it at
-  the block's ports and loses link 7's 68-byte express frame, counted under the next frame's rx
-  error, and `make sim-directed` fails on it; the line left behind stays requested. Two links
-  are proved on the real receivers and three with the receivers replaced by eight rules proved on
-  one receiver ([runs/staging-rate-bound.rst](runs/staging-rate-bound.rst));
+* the staging rate bound for eight links: the property checker found it false while the receiver
+  queued an abandon drop ahead of an express end event of the same cycle (the express frame's last
+  line was granted 11 cycles after its FCS word against a limit of 10), and the directed run
+  `test=late_end` lost that frame at the block's ports. The receiver now queues the drop behind the
+  end event, the split run's trace of that schedule loses no line, and `test=late_end` passes, but
+  the eight-link induction gave no answer in 23 minutes. Two links are proved on the real
+  receivers and three with the receivers replaced by eight rules proved on one receiver
+  ([runs/staging-rate-bound.rst](runs/staging-rate-bound.rst));
 * review row T2: the splice commit run shows no loss, but no run or proof bounds how long a held
   descriptor line can stretch a turn of the retire order, and a frame that starts while a second
   dropped chain is owed waits for grants with no bound shown. The catch of mutant 104 rests on one
@@ -160,14 +159,14 @@ shift of the placed netlist. CI runs the same command on a clean checkout (`.ci/
 
 `make staging-proof` runs the property checker on the staging rate bound: the burst case that must
 fail, the two-link proof, a cover run on one link, the receiver rules with four bad cases that must
-fail and a cover of the late end event, the split run's lemmas, burst case and three-link proof,
-and the split trace of the schedule that loses a line, which must fail while the design keeps that
-loss (about 12 minutes, each entry limited to an hour by `STAGING_TIMEOUT`).
+fail, a cover of an end event followed by a drop raised in the same cycle and one of the late end
+event, which must stay unreached, the split run's lemmas, burst case and three-link proof, and the
+split trace of the schedule that lost a line before the receiver change, which must pass (about 21
+minutes, each entry limited to an hour by `STAGING_TIMEOUT`).
 
 `make sim-directed` runs the directed testbench runs outside the sign-off list in the simulator
 (`test=staging`, `staging_drop`, `splice_wait`, `splice_owed`, `close_overrun`, `nobuf_stall`,
-`splice_commit`, `abandon_after_end` and `late_end`, about a second each). `late_end` fails on the
-design as it stands, so the target fails.
+`splice_commit`, `abandon_after_end` and `late_end`, about a second each).
 
 `make signoff` builds the GDS and runs the whole sign-off and the own checks (about an hour).
 `make views` writes the hand-off views of the routed design (GDS, LEF, Liberty for ss, tt and ff,
