@@ -7,7 +7,7 @@ its signal pins on three edges, its supply pins on met5 and its own clock trees 
 from the routed database of that build. Its function, ports and registers are given in the mmrx
 interface, and its sizes and floorplan in the mmrx specification.
 
-Measured figures below come from the whole sign-off run of release 1.3 on commit 6d9cc02 (its run
+Measured figures below come from the whole sign-off run of release 1.4 on commit 63c936a (its run
 record and ``runs/signoff.csv``). The port timing table was written
 by ``make port-timing`` from the views of that run. Each figure stands once, in the tables of this
 page.
@@ -142,38 +142,38 @@ the sign-off command's figure for the port budgets.
    * - ``clk``
      - 1,786.87, 1.0
      - ss
-     - 6.385 ns
-     - 0.447 ns
-     - 5.865 ns
+     - 6.697 ns
+     - 0.544 ns
+     - 6.123 ns
    * -
      -
      - tt
-     - 3.514 ns
-     - 0.317 ns
+     - 3.633 ns
+     - 0.269 ns
      -
    * -
      -
      - ff
-     - 2.278 ns
-     - 0.198 ns
+     - 2.335 ns
+     - 0.159 ns
      -
    * - ``pclk``
      - 1,806.65, 1.0
      - ss
-     - 2.268 ns
-     - 0.212 ns
-     - 2.063 ns
+     - 2.266 ns
+     - 0.266 ns
+     - 2.082 ns
    * -
      -
      - tt
-     - 1.218 ns
-     - 0.088 ns
+     - 1.205 ns
+     - 0.102 ns
      -
    * -
      -
      - ff
-     - 0.787 ns
-     - 0.058 ns
+     - 0.772 ns
+     - 0.048 ns
      -
 
 The ``clk`` tree misses the 3.5 ns insertion limit at ss and tt, which stays open. The three
@@ -224,7 +224,7 @@ outside must hold each input until the clock reaches the registers.
      - ``u_apb.apb_prdata``, ``apb_pready``, ``apb_pslverr``
      - the APB master on ``pclk``
 
-Port timing of the views of release 1.3 (``make port-timing``), relative to the clock edge at the
+Port timing of the views of release 1.4 (``make port-timing``), relative to the clock edge at the
 block's pin with ideal slews and no port load. Each cell gives the range over the ports of the
 group in ns. Setup and hold are the requirements of the Liberty arcs, and the outputs give the
 earliest to the latest clock-to-output delay after the 5% derate.
@@ -241,26 +241,26 @@ earliest to the latest clock-to-output delay after the 5% derate.
      - APB inputs setup
      - APB outputs
    * - ss
-     - -4.20 to 0.02
-     - 4.04 to 5.28
-     - -1.66 / 4.95
-     - 7.58 to 8.88
-     - -0.99 to 1.09
-     - 2.79 to 4.16
+     - -4.54 to -0.04
+     - 4.58 to 5.64
+     - -1.05 / 4.58
+     - 7.93 to 10.53
+     - -1.16 to 0.83
+     - 2.97 to 4.17
    * - tt
-     - -2.27 to -0.26
-     - 2.17 to 2.79
-     - -0.90 / 2.62
-     - 3.94 to 4.56
-     - -0.54 to 0.46
-     - 1.43 to 2.07
+     - -2.44 to -0.14
+     - 2.45 to 2.98
+     - -0.61 / 2.43
+     - 4.14 to 5.48
+     - -0.63 to 0.37
+     - 1.52 to 2.11
    * - ff
-     - -1.47 to -0.21
-     - 1.43 to 1.81
-     - -0.60 / 1.70
-     - 2.53 to 2.89
-     - -0.36 to 0.28
-     - 0.90 to 1.27
+     - -1.60 to -0.12
+     - 1.60 to 1.92
+     - -0.41 / 1.56
+     - 2.65 to 3.48
+     - -0.40 to 0.24
+     - 0.96 to 1.31
 
 The hold requirements are large because they are counted from the pin, ahead of the clock tree.
 A chip that balances the MACs' clock to the block's registers, as above, meets them with the
@@ -332,7 +332,7 @@ therefore an estimate. None of the port paths passes through an SRAM.
 The views check compares 3,306 port figures of the three Liberty views with the block's own
 timing. The models' late clock-to-output groups read later than the block, by up to 13 ps at ss,
 7 ps at tt and 3 ps at ff in the first views run and by up to 16 ps at ss in release 1.0, and all
-other figures agree within 2.4 ps in the first views run. The views of release 1.3 passed the same
+other figures agree within 2.4 ps in the first views run. The views of release 1.4 passed the same
 check, with the models from 5 ps early to 15 ps (0.2%) late. The view writer leaves out path exceptions that end at a
 port, which touches only ``scan_out``. No chip-level run has used these views, the abstract has
 not been placed in a chip floorplan, and the LEF was not checked against the GDS by DRC or LVS at

@@ -551,7 +551,9 @@ are most of the difference. At RTL freeze the routed design holds 681,509 um2 of
 81,419 um2 of taps and 2,845,385 um2 of macros, 46.3% of a core of 3,530 x 2,209 um, and the die
 is 3,571 x 2,252 um. The write path's later grant order change
 raises the synthesized count to 59,684 cells with the same registers and clock gates, and the
-tracker's splice records raise it to 60,078 cells with 11,979 registers and 640 clock gates. The
+tracker's splice records raise it to 60,078 cells with 11,979 registers and 640 clock gates. With
+the receiver's event order of release 1.4, synthesis maps the design to 59,720 cells with the same
+registers and clock gates. The
 layout figures above and the clock tree below are those of the routed design before the splice
 records.
 

@@ -28,3 +28,4 @@ release-1.2,bb61392,sign-off (whole run; GDS; views),0.444,0.00,0.080,0,0,364632
 pclk-strip,35ba61e (clock-tree-pclk-strip.rst),partial sign-off (parasitics; slack; electrical; GDS),0.521,0.00,0.096,0,not run,3644833
 retire-order-trial,6312457 with the tracker trial (retire-order-trial.rst),global route (10_global_route; held back),-1.24,-36.93,0.11,1,not routed,not recorded
 release-1.3,6d9cc02,sign-off (whole run; GDS; views),0.521,0.00,0.096,0,0,3644833
+release-1.4,63c936a,sign-off (whole run; GDS; views),0.512,0.00,0.105,0,0,3655377

@@ -9,76 +9,81 @@ approved cell list, at 78 MHz, with ten sky130_sram_2kbyte_1rw1r_32x512_8 macros
 
 ![routed layout of the block](doc/images/layout.png)
 
-The picture shows the routed design of release 1.3 (commit 6d9cc02), made by `make routed-picture`:
+The picture shows the routed design of release 1.4 (commit 63c936a), made by `make routed-picture`:
 the link receivers and staging in the west, the two buffer banks as columns in the middle, the read
 path, queue and tracker east of them, and the policer macros in the south-east.
 [doc/images/placement.png](doc/images/placement.png) shows an earlier placement alone.
 
-## Release 1.3 and its results
+## Release 1.4 and its results
 
-Release 1.3 is commit 6d9cc02. Its whole run, `make signoff SIGNOFF_ARGS=--record` on a clean
-checkout (51 minutes, views check included), is recorded in
-[runs/release-1.3.rst](runs/release-1.3.rst), and every figure below comes from it unless another
-source is named. Later commits change only documents and run records. The tool that signs off is
+Release 1.4 is commit 63c936a. Its whole run, `make signoff SIGNOFF_ARGS=--record` on a clean
+checkout (70 minutes on a shared machine, views check included), is recorded in
+[runs/release-1.4.rst](runs/release-1.4.rst), and every figure below comes from it unless another
+source is named. Later commits change only the proof files of the staging bound, documents and run
+records. The tool that signs off is
 the machine's `signoff` command, and only its verdict SIGNOFF PASS counts. The command gave
 SIGNOFF PASS, but the own clock tree check misses clk's insertion delay at ss and tt, so **the
 block is not signed off**. The miss stands in `signoff/pending` with its figures, beside the
-staging rate bound, which the property checker shows false for eight links in one schedule.
+staging rate bound, which the property checker has not proven for eight links.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, 5 not applicable | release-1.3 |
-| own checks | all pass | clock tree missed (pending); all others pass | release-1.3 |
-| bench runs, RTL and gate level | all pass | 12 of 12; 24 of 24 at gate level | release-1.3 |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, 5 not applicable | release-1.4 |
+| own checks | all pass | clock tree missed (pending); all others pass | release-1.4 |
+| bench runs, RTL and gate level | all pass | 12 of 12; 24 of 24 at gate level | release-1.4 |
 | directed runs outside sign-off | all pass | 9 of 9 (`make sim-directed`), `test=late_end` included | simulator, on 63c936a |
-| latency, last link word to descriptor | at most 11 cycles | 9 cycles | release-1.3, `test=latency` |
-| fabric lines per cycle, saturation | at least 0.80 | 0.982 | release-1.3, `test=saturate` |
-| line and branch coverage | 90% | 98.85% and 97.71% | release-1.3 |
-| mutants, all modules / control logic | 85% / 70% | 28 of 30 / 19 of 20 (survivors 3, 7, 93) | release-1.3 |
-| cells after synthesis, `DQ_DEPTH` 16 | about 37,000 planned | 60,078 (11,979 registers, 640 clock gates) | release-1.3 |
-| setup, worst mode and corner | 0 ns | +0.521 ns (functional, ss) | release-1.3 |
-| hold, worst mode and corner | 0 ns | +0.096 ns (functional, ff); shift mode +0.174 ns at ff | release-1.3 |
-| slew, capacitance, fanout | Liberty and constraints | pass | release-1.3 |
-| SRAM input slew | 0.25 ns, derived in the specification | 0.222 ns at ss, no pin of 590 over, an estimate | own check, release-1.3 |
-| DRC, LVS, antennas, IR drop | pass, drop at most 3% | pass (IR drop 0.083%) | release-1.3 |
-| power, workload traffic | | 144.8 mW, of which the SRAMs as stated | release-1.3 |
-| clock insertion delay | at most 3.5 ns | clk 6.385 ns at ss and 3.514 at tt (pending), 2.278 at ff; pclk 2.268, 1.218, 0.787 ns | own check, release-1.3 |
-| clock skew | at most 0.6 ns | clk 0.447 ns at ss, 0.317 at tt, 0.198 at ff; pclk 0.212, 0.088, 0.058 ns | own check, release-1.3 |
-| idle standard-cell power | at most 15% of workload | 12.69% (5.261 against 41.473 mW) | own check, release-1.3 |
-| flops behind a clock gate | at least 90% | 99.34% | own check, release-1.3 |
-| hold buffer area | under 8% of cell area | 4.83% | own check, release-1.3 |
-| approved cells in the routed netlist | all | 78,441 instances, none outside | own check, release-1.3 |
-| outline | die 7.94 to 8.18 mm2 | 8,066,653 um2 | goal and own check, release-1.3 |
-| scan shift through nine chains | every bit | pass | own check, release-1.3 |
-| four-state reset, control outputs | never unknown | pass on RTL, synthesized and routed netlist | own check, release-1.3 |
-| hand-off views read back | match the block | pass at ss, tt and ff | own check, release-1.3 |
+| latency, last link word to descriptor | at most 11 cycles | 9 cycles | release-1.4, `test=latency` |
+| fabric lines per cycle, saturation | at least 0.80 | 0.982 | release-1.4, `test=saturate` |
+| line and branch coverage | 90% | 98.85% and 97.71% | release-1.4 |
+| mutants, all modules / control logic | 85% / 70% | 28 of 30 / 19 of 20 (survivors 3, 7, 93) | release-1.4 |
+| cells after synthesis, `DQ_DEPTH` 16 | about 37,000 planned | 59,720 (11,979 registers, 640 clock gates) | release-1.4 |
+| setup, worst mode and corner | 0 ns | +0.512 ns (functional, ss) | release-1.4 |
+| hold, worst mode and corner | 0 ns | +0.105 ns (functional, ff); shift mode +0.169 ns at ff | release-1.4 |
+| slew, capacitance, fanout | Liberty and constraints | pass | release-1.4 |
+| SRAM input slew | 0.25 ns, derived in the specification | 0.229 ns at ss, no pin of 590 over, an estimate | own check, release-1.4 |
+| DRC, LVS, antennas, IR drop | pass, drop at most 3% | pass (IR drop 0.083%) | release-1.4 |
+| power, workload traffic | | 145.4 mW, of which the SRAMs as stated | release-1.4 |
+| clock insertion delay | at most 3.5 ns | clk 6.697 ns at ss and 3.633 at tt (pending), 2.335 at ff; pclk 2.266, 1.205, 0.772 ns | own check, release-1.4 |
+| clock skew | at most 0.6 ns | clk 0.544 ns at ss, 0.269 at tt, 0.159 at ff; pclk 0.266, 0.102, 0.048 ns | own check, release-1.4 |
+| idle standard-cell power | at most 15% of workload | 11.15% (4.684 against 42.003 mW) | own check, release-1.4 |
+| flops behind a clock gate | at least 90% | 99.34% | own check, release-1.4 |
+| hold buffer area | under 8% of cell area | 5.58% | own check, release-1.4 |
+| approved cells in the routed netlist | all | 80,491 instances, none outside | own check, release-1.4 |
+| outline | die 7.94 to 8.18 mm2 | 8,061,467 um2 | goal and own check, release-1.4 |
+| scan shift through nine chains | every bit | pass | own check, release-1.4 |
+| four-state reset, control outputs | never unknown | pass on RTL, synthesized and routed netlist | own check, release-1.4 |
+| hand-off views read back | match the block | pass at ss, tt and ff | own check, release-1.4 |
 
-Release 1.2 (commit bb61392, [runs/release-1.2.rst](runs/release-1.2.rst)) had the same RTL and
-missed pclk's limits at ss as well. Release 1.1 (commit 925ad76) is the design before the tracker
-change.
+Release 1.3 (commit 6d9cc02, [runs/release-1.3.rst](runs/release-1.3.rst)) is the design before
+the receiver change, and release 1.2 (commit bb61392) the one before the pclk strip, which missed
+pclk's limits at ss as well.
 
 ## Status
 
 Every open item stands in `signoff/pending` with its figure, or below.
 
-RTL freeze: the RTL was frozen at commit fac723e. Two changes were made after freeze. The write
+RTL freeze: the RTL was frozen at commit fac723e. Three changes were made after freeze. The write
 path serves first a line whose link has another line ready behind it (review finding O1, run record
 [Staging rate bound](runs/staging-rate-bound.rst)), which took synthesis from 59,230 to 59,684
 cells. The tracker keeps a dropped chain in a splice record of its context, so that the context
 takes its next frame while the splice waits (review row T1): before it, `test=splice_wait` lost a
-frame within the link contract. That took synthesis to 60,078 cells. A third change, for review
-row T2, was tried and not kept ([runs/retire-order-trial.rst](runs/retire-order-trial.rst)).
+frame within the link contract. That took synthesis to 60,078 cells. The receiver queues an abandon
+drop behind an express end event of the same cycle, because the property checker's eight-link
+split run and then `test=late_end` lost an express frame within the link contract with the old
+order; synthesis now gives 59,720 cells. A change for review row T2 was tried and not kept
+([runs/retire-order-trial.rst](runs/retire-order-trial.rst)).
 
 Closed since release 1.2: pclk's insertion and skew at ss, now 2.27 and 0.21 ns, with its gates and
 registers pulled into a strip beside its pin after global placement
 ([runs/clock-tree-pclk-strip.rst](runs/clock-tree-pclk-strip.rst)); mutants 95 and 104, caught by
 the errors run's owed-splice rounds ([runs/mutant-survivors.rst](runs/mutant-survivors.rst)); a run
 for review row T2 (`test=splice_commit`), in which the commit waits 35 cycles behind its context's
-splice and the next frame ends 25 cycles after it and is delivered.
+splice and the next frame ends 25 cycles after it and is delivered; the late end loss of the
+staging bound, removed by the receiver change (release 1.4).
 
 Open:
 
-* clk insertion delay at ss (6.385 ns) and tt (3.514 ns): three designed clk trees at placement
+* clk insertion delay at ss (6.697 ns) and tt (3.633 ns): three designed clk trees at placement
   ended at 5.7 to 5.8 ns, and the review of the revised clock plan puts a tree from one south-edge
   pin through two gate levels at about 4.6 ns before routing on this floorplan; a clock pin for each
   cluster or one gate level would change the ports or the RTL
@@ -102,9 +107,9 @@ Open:
   `+verilator+rand+reset+1`), the RTL bench stops on a tracker assertion in the first clock cycle,
   before the reset synchronizers have been cleared by a clock edge; the sign-off runs start from
   zero, and this was not looked into further;
-* the shift-mode hold repair inserted 4,691 hold buffers for 282 endpoints in release 1.3, and hold
-  buffers are 4.8% of cell area against 2.1% before that stage;
-* the synthesized design is 60,078 cells against the planned 37,000 at the smallest accepted
+* the shift-mode hold repair inserted 5,347 hold buffers for 266 endpoints in release 1.4, and hold
+  buffers are 5.6% of cell area against 2.1% before that stage;
+* the synthesized design is 59,720 cells against the planned 37,000 at the smallest accepted
   queue depth; the tracker and the 88 error counters are most of the difference;
 * the SRAM clock branches are clkbuf_8 chains padded towards the registers' arrival; a macro clock
   gate for each port needs an RTL change and was not made.
