@@ -693,7 +693,7 @@ module mmrx_rx
     end
   end
 
-  assert property (@(posedge clk) !(queue_overflow === 1'b1))
+  assert property (@(posedge clk) disable iff (!rst_n) !(queue_overflow === 1'b1))
     else $error("mmrx_rx: event queue overflow");
 
   // outputs

@@ -6,8 +6,8 @@ module mmrx_tb;
   // clocks and resets
   logic clk = 1'b0;
   logic pclk = 1'b0;
-  logic rst_n = 1'b0;
-  logic presetn = 1'b0;
+  logic rst_n = 1'b1;
+  logic presetn = 1'b1;
   real period_ns = 12.8;
   longint cycle = 0;
 
@@ -127,6 +127,13 @@ module mmrx_tb;
     failed = 1'b1;
     $finish;
   endfunction
+
+  // the resets fall at time zero, so that the asynchronous clears see an edge before the first
+  // clock edge; a level that is low from the start clears nothing in simulation
+  initial begin
+    rst_n = 1'b0;
+    presetn = 1'b0;
+  end
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));

@@ -79,7 +79,15 @@ registers pulled into a strip beside its pin after global placement
 the errors run's owed-splice rounds ([runs/mutant-survivors.rst](runs/mutant-survivors.rst)); a run
 for review row T2 (`test=splice_commit`), in which the commit waits 35 cycles behind its context's
 splice and the next frame ends 25 cycles after it and is delivered; the late end loss of the
-staging bound, removed by the receiver change (release 1.4).
+staging bound, removed by the receiver change (release 1.4); the stop of the bench on an assertion
+in the first clock cycle when it starts from random register values. The testbench held both
+resets low from time zero with no edge, so the reset synchronizers kept their random outputs until
+the first clock edge, and the tracker's assertions, guarded by the synchronized reset, judged
+random state. The resets now start high and fall at time zero. The receiver's event queue
+assertion and the staging assertion on a start behind a waiting last line had no reset guard, and
+judged the registers before any reset had acted whenever the synchronizer output started low, so
+they are now disabled while the core reset is asserted. No logic changed, and the bench from
+random values passes every test for seeds 1 and 2 and the workload for seeds 1 to 5.
 
 Open:
 
@@ -103,10 +111,8 @@ Open:
   dropped chain is owed waits for grants with no bound shown. The catch of mutant 104 rests on one
   schedule that uses such a held line;
 * mutants 3, 7 and 93 survive and are proved to change no output (`make mutant-proofs`);
-* with random initial register values (a Verilator build of the bench with
-  `+verilator+rand+reset+1`), the RTL bench stops on a tracker assertion in the first clock cycle,
-  before the reset synchronizers have been cleared by a clock edge; the sign-off runs start from
-  zero, and this was not looked into further;
+* the bench is run from random initial register values (a Verilator build of the bench with
+  `+verilator+rand+reset+2`) only by hand, and no make target or sign-off run starts it that way;
 * the shift-mode hold repair inserted 5,347 hold buffers for 266 endpoints in release 1.4, and hold
   buffers are 5.6% of cell area against 2.1% before that stage;
 * the synthesized design is 59,720 cells against the planned 37,000 at the smallest accepted
