@@ -19,8 +19,10 @@ path, queue and tracker east of them, and the policer macros in the south-east.
 Release 1.4 is commit 63c936a. Its whole run, `make signoff SIGNOFF_ARGS=--record` on a clean
 checkout (70 minutes on a shared machine, views check included), is recorded in
 [runs/release-1.4.rst](runs/release-1.4.rst), and every figure below comes from it unless another
-source is named. Later commits change only the proof files of the staging bound, documents and run
-records. The tool that signs off is
+source is named. Later commits change the proof files of the staging bound, documents, run
+records, the testbench's reset at time zero and two assertions of the receiver and the staging
+unit. Synthesis of the RTL with and without the assertion change gives byte-identical netlists
+(59,730 instances), so the layout and its figures stand. The tool that signs off is
 the machine's `signoff` command, and only its verdict SIGNOFF PASS counts. The command gave
 SIGNOFF PASS, but the own clock tree check misses clk's insertion delay at ss and tt, so **the
 block is not signed off**. The miss stands in `signoff/pending` with its figures, beside the
