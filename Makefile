@@ -108,12 +108,13 @@ $(MUTANT_3_DIR)/mutant_3_stage_registers.svh: $(FORMAL_UNIT_FILES) rtl/mmrx_stag
 # lose a line, and the trace run holds the schedule that staging_schedule.py writes, in which link 7's
 # last express line was lost while its end event came late, and must lose no line. The staging_rate runs
 # hold the real receivers: two links are proved there, and the reach run covers one link with free grants.
-# Times in the last whole run (20.6 minutes): burst 49 s, two_links 86 s, reach 44 s, rules 28 s, bad
-# cases 7 to 27 s each, end_first 27 s, late_end 15 s, lemmas 8 s, split burst 19 s, three_links 842 s,
-# trace 46 s.
+# Times in the last whole run (9.7 minutes): burst 33 s, two_links 56 s, reach 31 s, rules 47 s, bad
+# cases 6 to 25 s each, end_first 14 s, late_end 9 s, lemmas 24 s, split burst 92 s, three_links 134 s,
+# trace 48 s.
 STAGING_RUNS := staging_rate:burst:FAIL staging_rate:two_links:PASS staging_link:reach:PASS \
   staging_receiver:rules:PASS staging_receiver:start_gap_bad:FAIL staging_receiver:packet_gap_bad:FAIL \
-  staging_receiver:frame_words_bad:FAIL staging_receiver:start_spacing_bad:FAIL \
+  staging_receiver:frame_words_bad:FAIL staging_receiver:frame_bytes_bad:FAIL \
+  staging_receiver:start_spacing_bad:FAIL \
   staging_receiver:end_first:PASS staging_receiver:late_end:FAIL \
   staging_split:lemmas:PASS staging_split:burst:FAIL staging_split:three_links:PASS staging_split:trace:PASS
 STAGING_TIMEOUT ?= 3600

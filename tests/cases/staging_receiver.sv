@@ -2,6 +2,7 @@ module mmrx_staging_receiver #(
   parameter integer START_GAP = 9,
   parameter integer PACKET_GAP = 11,
   parameter integer FRAME_WORDS = 16,
+  parameter integer FRAME_BYTES = 64,
   parameter integer START_SPACING = 8
 ) (
   input  logic        clk,
@@ -16,7 +17,7 @@ module mmrx_staging_receiver #(
   input  logic        tick,
   input  logic [7:0]  abandon_ticks,
   input  logic        reclaim,
-  output logic [7:0]  broken,
+  output logic [9:0]  broken,
   output logic        late_end,
   output logic        end_first
 );
@@ -59,6 +60,7 @@ module mmrx_staging_receiver #(
     .START_GAP   (START_GAP),
     .PACKET_GAP  (PACKET_GAP),
     .FRAME_WORDS   (FRAME_WORDS),
+    .FRAME_BYTES   (FRAME_BYTES),
     .START_SPACING (START_SPACING)
   ) u_rules (
     .clk          (clk),

@@ -13,7 +13,7 @@ module mmrx_staging_receiver_check (
   input  logic        reclaim
 );
 
-  logic [7:0] broken;
+  logic [9:0] broken;
   logic       late_end;
   logic       end_first;
 
@@ -127,6 +127,8 @@ module mmrx_staging_receiver_check (
       assert (!broken[5]);
       assert (!broken[6]);
       assert (!broken[7]);
+      assert (!broken[8]);
+      assert (!broken[9]);
     end
   end
 

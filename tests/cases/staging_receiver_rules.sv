@@ -3,7 +3,8 @@ module mmrx_receiver_rules #(
   parameter integer START_GAP = 9,
   parameter integer PACKET_GAP = 11,
   parameter integer FRAME_WORDS = 16,
-  parameter integer START_SPACING = 8
+  parameter integer START_SPACING = 8,
+  parameter integer FRAME_BYTES = 64
 ) (
   input  logic       clk,
   input  logic       rst_n,
@@ -13,7 +14,7 @@ module mmrx_receiver_rules #(
   input  logic       ev_valid,
   input  logic       ev_express,
   input  logic [1:0] ev_kind,
-  output logic [7:0] broken
+  output logic [9:0] broken
 );
 
   // word history
@@ -24,6 +25,7 @@ module mmrx_receiver_rules #(
   logic [1:0][3:0] since_class;
   logic [1:0]      open;
   logic [1:0][4:0] class_words;
+  logic [1:0][6:0] class_bytes;
   logic [3:0]      since_start;
 
   logic [1:0] start_now;
@@ -48,6 +50,7 @@ module mmrx_receiver_rules #(
       since_class <= {4'd15, 4'd15};
       open <= 2'b00;
       class_words <= '0;
+      class_bytes <= '0;
       since_start <= 4'd15;
     end else begin
       since_start <= (|start_now) ? 4'd1 : ((since_start == 4'd15) ? 4'd15 : since_start + 4'd1);
@@ -72,6 +75,12 @@ module mmrx_receiver_rules #(
           class_words[class_index] <= (word_valid && (word_express == 1'(class_index))) ? 5'd1 : 5'd0;
         end else if (word_valid && (word_express == 1'(class_index)) && (class_words[class_index] != 5'd31)) begin
           class_words[class_index] <= class_words[class_index] + 5'd1;
+        end
+        if (start_now[class_index]) begin
+          class_bytes[class_index] <= (word_valid && (word_express == 1'(class_index))) ? 7'(word_count) : 7'd0;
+        end else if (word_valid && (word_express == 1'(class_index))) begin
+          class_bytes[class_index] <= ({1'b0, class_bytes[class_index]} + 8'(word_count) > 8'd127)
+                                      ? 7'd127 : class_bytes[class_index] + 7'(word_count);
         end
       end
     end
@@ -138,5 +147,20 @@ module mmrx_receiver_rules #(
 
   // 7: starts come from SMD words, which are a packet and its gap apart
   assign broken[7] = (|start_now) && (since_start < 4'(START_SPACING));
+
+  // 8: a word of the preemptable class comes only after the express frame has closed
+  assign broken[8] = word_valid && !word_express && open[1];
+
+  // 9: the same in bytes, because the fragments of a preempted frame may end in short words
+  always_comb begin
+    broken[9] = 1'b0;
+    for (int class_index = 0; class_index < 2; class_index++) begin
+      if (end_now[class_index]
+          && (({1'b0, class_bytes[class_index]} + 8'((word_valid && (word_express == 1'(class_index))) ? word_count : 3'd0))
+              < 8'(FRAME_BYTES))) begin
+        broken[9] = 1'b1;
+      end
+    end
+  end
 
 endmodule

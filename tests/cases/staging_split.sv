@@ -25,7 +25,7 @@ module mmrx_staging_split #(
   input  logic [7:0]       probe_express,
   input  logic [7:0][2:0]  probe_count,
 
-  output logic [7:0][7:0]  broken,
+  output logic [7:0][9:0]  broken,
   output logic [7:0]       overrun,
   output logic [7:0]       lost_at_start,
   output logic [7:0]       lost_at_drop,
@@ -215,6 +215,77 @@ module mmrx_staging_split #(
                         || (probe_allowed && probe_moves && g_link[link].u_stage.full_valid && req_valid[link]
                             && !grant[link] && g_link[link].u_stage.side_valid);
 
+    // cycles that a parked word and each flush have waited
+    logic [4:0] side_age;
+    logic [1:0][4:0] flush_age;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        side_age <= 5'd0;
+        flush_age <= '0;
+      end else begin
+        side_age <= g_link[link].u_stage.side_valid ? ((side_age == 5'd31) ? 5'd31 : side_age + 5'd1) : 5'd0;
+        for (int class_index = 0; class_index < 2; class_index++) begin
+          flush_age[class_index] <= g_link[link].u_stage.flush[class_index]
+                                    ? ((flush_age[class_index] == 5'd31) ? 5'd31 : flush_age[class_index] + 5'd1) : 5'd0;
+        end
+      end
+    end
+
+    // a flush waits from its frame's last word on
+    logic [1:0] flush_since;
+
+    for (genvar class_index = 0; class_index < 2; class_index++) begin : g_age
+      assign flush_since[class_index] = g_link[link].u_stage.flush[class_index]
+                                     && (g_link[link].u_rules.since_class[class_index]
+                                         != ((flush_age[class_index] >= 5'd14) ? 4'd15 : 4'(flush_age[class_index] + 5'd1)));
+    end
+
+    // cycles since each class's last start
+    logic [1:0][5:0] class_age;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        class_age <= {6'd63, 6'd63};
+      end else begin
+        for (int class_index = 0; class_index < 2; class_index++) begin
+          if (g_link[link].u_rules.start_now[class_index]) begin
+            class_age[class_index] <= 6'd1;
+          end else if (class_age[class_index] != 6'd63) begin
+            class_age[class_index] <= class_age[class_index] + 6'd1;
+          end
+        end
+      end
+    end
+
+    // words since a start come at most one in two cycles, but for a frame's last pair
+    logic [1:0] count_broken;
+
+    for (genvar class_index = 0; class_index < 2; class_index++) begin : g_count
+      assign count_broken[class_index] = g_link[link].u_rules.open[class_index] && (class_age[class_index] != 6'd63)
+                                      && (({1'b0, g_link[link].u_rules.class_words[class_index]} > ({1'b0, class_age[class_index]} + 7'd1) / 7'd2 + 7'(g_link[link].u_rules.last_pair))
+                                          || ((g_link[link].u_rules.class_words[class_index] != 5'd0)
+                                              && (g_link[link].u_rules.since_class[class_index] != 4'd15)
+                                              && ({2'b00, g_link[link].u_rules.since_class[class_index]} > class_age[class_index]))
+                                          || ((g_link[link].u_rules.class_words[class_index] == 5'd0)
+                                              && (g_link[link].u_rules.since_class[class_index] != 4'd15)
+                                              && ({2'b00, g_link[link].u_rules.since_class[class_index]} < class_age[class_index])));
+    end
+
+    // bytes of the open frame against the stage's lines and fill
+    logic [1:0] bytes_broken;
+
+    for (genvar class_index = 0; class_index < 2; class_index++) begin : g_bytes
+      logic [11:0] stage_bytes;
+
+      assign stage_bytes = 12'd16 * ((g_link[link].u_stage.slot[class_index] == 7'd0) ? 12'd0 : 12'(g_link[link].u_stage.slot[class_index]) - 12'd1)
+                        + (g_link[link].u_stage.complete[class_index] ? 12'd16 : 12'd0)
+                        + 12'(g_link[link].u_stage.offset[class_index]);
+      assign bytes_broken[class_index] = g_link[link].u_rules.open[class_index] && !g_link[link].u_stage.dead[class_index]
+                                      && (g_link[link].u_rules.class_bytes[class_index] != 7'd127)
+                                      && (stage_bytes != 12'(g_link[link].u_rules.class_bytes[class_index]));
+    end
+
     assign holding[link] = g_link[link].u_stage.full_valid || g_link[link].u_stage.side_valid
                         || (|g_link[link].u_stage.flush) || (|g_link[link].u_stage.complete);
 
@@ -238,7 +309,9 @@ module mmrx_staging_split #(
 
     // registers of the staging unit against the rules' view of the link
     // Slot 1 is never used, a full line that is not the last is followed in its class by the next slot,
-    // and a closed class holds bytes only while its last line waits to be flushed.
+    // and a closed class holds bytes only while its last line waits to be flushed. The word counters of
+    // the rules agree with each other and with the stage's lines, a flush and a parked word are younger
+    // than their class's last word, and a parked word holds one to four bytes.
     logic       full_class;
     logic [6:0] full_slot_next;
     logic [1:0] local_class_broken;
@@ -252,6 +325,12 @@ module mmrx_staging_split #(
        || (!g_link[link].u_rules.open[class_index] && !g_link[link].u_stage.flush[class_index]
            && (g_link[link].u_stage.complete[class_index] || (g_link[link].u_stage.offset[class_index] != 4'd0)))
        || (g_link[link].u_stage.flush[class_index] && g_link[link].u_stage.dead[class_index])
+       || (g_link[link].u_stage.flush[class_index] && g_link[link].u_rules.open[class_index])
+       || (g_link[link].u_rules.open[class_index] && (g_link[link].u_rules.class_words[class_index] == 5'd0)
+           && ((g_link[link].u_stage.offset[class_index] != 4'd0) || g_link[link].u_stage.complete[class_index]
+               || (g_link[link].u_stage.slot[class_index] != 7'd0) || parked[class_index]
+               || (g_link[link].u_stage.full_valid && !g_link[link].u_stage.full_last
+                   && (g_link[link].u_stage.full_express == 1'(class_index)))))
        || (parked[class_index] && (g_link[link].u_stage.dead[class_index]
                                    || !(g_link[link].u_rules.open[class_index] || g_link[link].u_stage.flush[class_index])));
     end
@@ -261,6 +340,20 @@ module mmrx_staging_split #(
                              || (g_link[link].u_rules.since_class[g_link[link].u_rules.last_class] != g_link[link].u_rules.since_word)
                              || (g_link[link].u_rules.since_class[0] < g_link[link].u_rules.since_word)
                              || (g_link[link].u_rules.since_class[1] < g_link[link].u_rules.since_word)
+                             || (g_link[link].u_rules.since_word == 4'd0)
+                             || (|flush_since)
+                             || (|count_broken)
+                             || (|bytes_broken)
+                             || (|class_broken)
+                             || (g_link[link].u_stage.side_valid
+                                 && ((g_link[link].u_stage.offset[g_link[link].u_stage.side_class] == 4'd0)
+                                     || (g_link[link].u_stage.offset[g_link[link].u_stage.side_class] > 4'd4)))
+                             || (g_link[link].u_stage.side_valid
+                                 && ({1'b0, g_link[link].u_rules.since_class[g_link[link].u_stage.side_class]} > {1'b0, side_age} + 6'd1))
+                             || (g_link[link].u_rules.since_start == 4'd0)
+                             || ((g_link[link].u_rules.since_class[!g_link[link].u_rules.last_class] != 4'd15)
+                                 && ({1'b0, g_link[link].u_rules.since_class[!g_link[link].u_rules.last_class]}
+                                     < {1'b0, g_link[link].u_rules.since_word} + 5'(PACKET_GAP)))
                              || (g_link[link].u_stage.full_valid
                                  && ((g_link[link].u_stage.full_slot == 7'd1)
                                      || g_link[link].u_stage.dead[full_class]
