@@ -1,0 +1,151 @@
+Descriptor line hold
+====================
+
+The tracker retires drop splices, commits and refusals one per cycle in context order. A commit
+or refusal that appends to the overflow list leaves a descriptor line for bank 1, which the write
+path takes only in a cycle in which no link has a live request for bank 1. The tracker holds the
+line, and with it every retire, until then. Design review row T2 has a commit retired one turn of
+the retire order late, behind its own context's splice, and the frame after the dropped one is
+lost as an overrun (code 9) if it ends before that commit. This run asks how long one held line
+can wait (the longest run of cycles in which bank 1 has a live request, called B here) and whether
+B and the retire order bound the late commit's turn within that frame's time.
+
+Longest bank 1 run
+------------------
+
+The staging model was run over its lock-step family (71,040 schedules) and a hill climb over
+random schedules of several frames per link, with and without preemption, counting the longest run of cycles with a bank 1
+request. The lock-step family gives 16 cycles, first in schedule ``[7, 48, 68, "E", 65, 70]``
+(cycles 100 to 115 of the model), and four climbs of seven minutes each from random and lock-step
+starts stopped at 16 as well. The same search with only links 0 to 2, or 0 and 1, active reached 3
+and 2 cycles. These searches ran from scripts under ``build/`` that are not kept.
+
+``tests/cases/bank_busy_schedule.py`` writes the receiver outputs of a lock-step schedule as a
+module that the run's inputs are held to. The harness (``tests/cases/bank_busy.sv`` and
+``bank_busy_rules.sv``) holds the split run of the staging bound as it stands: eight staging units
+and the write path, each receiver replaced by its proved rules, kills and the overflow descriptor
+line free. It counts the cycles in which ``bank1_live`` is not zero and asserts that a run is at
+most ``LIMIT`` cycles long. The bound and the split run's lemmas are asserted in every state whose
+past has no lost line, as in the staging proof.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run (``bank_busy.sby``)
+     - result
+     - time
+   * - ``trace``, schedule held, ``LIMIT`` 16, 120 steps
+     - PASS
+     - 28 s
+   * - ``trace_short``, schedule held, ``LIMIT`` 15
+     - FAIL at step 116 (as it must): the RTL repeats the model's 16-cycle run
+     - 37 s
+   * - ``prove``, eight links, ``LIMIT`` 16, k-induction of depth 20
+     - no answer: base case passes, the induction step ends in a counterexample
+     - 1,108 s
+   * - ``prove_pdr``, eight links, ``LIMIT`` 16, IC3
+     - no answer: frame 21 when stopped
+     - 40 min
+   * - ``three_links``, ``LIMIT`` 16, k-induction of depth 20
+     - no answer: induction step still open when stopped
+     - 40 min
+   * - ``three_tight``, three links, ``LIMIT`` 3, IC3
+     - no answer: frame 14 when stopped
+     - 40 min
+   * - ``two_tight``, two links, ``LIMIT`` 2, IC3
+     - no answer: frame 14 when stopped
+     - 40 min
+   * - ``two_induct``, two links, ``LIMIT`` 2, k-induction of depth 20
+     - no answer: base case passes, the induction step ends in a counterexample
+     - 22 s
+   * - ``two_reach``, two links, ``LIMIT`` 2, bounded run of 45 steps
+     - PASS: no run of 3 cycles within 45 steps of reset
+     - 569 s
+   * - ``two_short``, two links, ``LIMIT`` 1, bounded run of 45 steps
+     - FAIL at step 26 (as it must): bank 1 requests of link 0 and then link 1 in consecutive cycles
+     - 131 s
+
+The induction counterexample of ``prove`` starts with bank 1 idle at step 3 and keeps it busy from
+step 4 to step 20, with events on most links in most steps and kills on several. Whether that
+first state is reachable is not known, and the lemmas do not exclude it. The two-link induction
+ends in the same way: link 0 has bank 1 requests in two consecutive cycles and link 1 in the third,
+which the bounded run from reset does not reach within 45 steps. One link is known to take two
+grants on bank 0 in consecutive cycles (Staging rate bound), and nothing here rules out the same on
+bank 1, so runs longer than the model's are not ruled out for any number of links, and 16 is only
+the longest run found for eight.
+
+A second harness (``tests/cases/bank_link.sv``, ``bank_link_rules.sv`` and ``bank_link.sby``) was
+set up to bound B for eight links by a sum over single links. It holds one receiver's rules and one
+staging unit with the grant free for a live request, and fills a bucket by 16 for each bank 1 grant
+and drains it by one a cycle. If no link's bucket passes ``LIMIT``, each link takes at most
+``(W + LIMIT) / 16`` bank 1 grants in any ``W`` cycles, and since a busy bank 1 grants a line every
+cycle, B is at most ``LIMIT``. With ``LIMIT`` 32 IC3 fails the run at step 161 (633 s): one link takes
+bank 1 grants in steps 151, 158 and 160, because free grants let a preemptable line wait 7 cycles
+and the next but one follow 9 cycles later, with an express line between them. With ``LIMIT`` 48
+IC3 gave no answer in 40 minutes (frame 28). Such a bound would in any case be loose, since the
+write path's grants cannot bunch one link's lines as free grants do.
+
+Retire turn
+-----------
+
+Read from the tracker RTL, a held descriptor line stops every retire. While ``apply_append`` is
+set, ``push_ok`` is low, so every waiting commit is an append, and splices, refusals and appends
+all wait out ``append_hold``. Round-robin retires each other context at most once before the
+waiting context, unless the waiting context is itself passed over, so a turn holds at most 15
+retires of other contexts and at most 15 held lines. Each held line waits at most B cycles, plus
+the cycle after each release (``release_valid`` withholds the line), and each release also stops
+splices and appends in its own cycle. Without releases a turn after a splice therefore lasts at
+most ``16 + 15 B`` cycles, 256 with B at 16.
+
+The late commit has less time than the row's 63 cycles from the first frame's end suggest. In the
+splice commit run's timing the frame after the dropped one starts 9 cycles after the drop and its
+end event comes 32 cycles after that, so the commit must be retired within 40 cycles of the drop,
+and within 39 cycles of the splice when the splice is retired at once. Two held lines at B already
+pass that: ``16 + 2 x 16 = 48`` cycles. In the staging model, with every retire an append and no
+release, 15 held lines drain in at most 33 cycles in the schedule of the 16-cycle run, and in up to
+48 cycles in a random schedule of five frames on each link, in which bank 1 is busy for up to 40
+cycles of 63, again past 39. Whether 15 other contexts can hold appends that wait in that window, with that traffic on bank 1,
+was not checked. The loss is therefore neither shown nor excluded, and no bound on the turn can be
+given from B and the retire order.
+
+The figures assume:
+
+* that the overflow list holds frames throughout the turn, so that every commit is an append. Once
+  the list is empty and the queue has room, commits go to the queue and are not held;
+* that the policer has already answered the waiting commit, as in row T2. The other contexts'
+  commits need their own verdicts, one per cycle through the policer's 3-cycle pipeline, which
+  only spreads them out;
+* no release. A release comes at most once per frame read, at most every 4 cycles for 64-byte
+  frames, and can cost the retire pipeline 2 cycles each.
+
+Reading the RTL also shows that a context with an event in a cycle (``event_any``) takes no retire
+in it. If the pointer reaches the waiting context in the cycle of its next frame's start event
+while another context after it waits, the commit is passed over and waits one more full turn. No
+run shows this.
+
+Commands
+--------
+
+::
+
+   mkdir -p build/proofs
+   python3 tests/cases/bank_busy_schedule.py --case '[7, 48, 68, "E", 65, 70]' --output build/proofs/bank_busy_schedule.sv
+   cd tests/cases
+   sby -f -d ../../build/proofs/bank_busy_trace bank_busy.sby trace
+   sby -f -d ../../build/proofs/bank_busy_trace_short bank_busy.sby trace_short
+   timeout 2400 sby -f -d ../../build/proofs/bank_busy_prove bank_busy.sby prove
+   timeout 2400 sby -f -d ../../build/proofs/bank_link_short bank_link.sby short
+
+The other tasks run in the same way. Each proof attempt was given at most 40 minutes on a machine
+shared with other runs, and at most four solver processes ran at once.
+
+Unchecked
+---------
+
+B is not proven for eight links, nor for two or three. The value 16 rests on the staging model's
+searches and one RTL trace. The harness leaves out what the split run leaves out: the tracker's own
+drops and ``splice_owed``, which hold a context's requests back and release them later, and an
+empty free list, which stalls bank 0 only. States after a lost line are not checked. The retire
+turn figures come from the staging model's bank 1 pattern with a retire pipeline worked out from
+the RTL and written into the search scripts, not from a run of the tracker. No testbench run holds
+a descriptor line, and the model's 48-cycle schedule was not run on the RTL.

@@ -1,0 +1,180 @@
+module mmrx_bank_busy_rules #(
+  parameter integer ACTIVE = 8,
+  parameter integer LIMIT = 16,
+  parameter integer LEMMAS = 1,
+  parameter integer REACH = 0,
+  parameter integer TRACE = 0
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [7:0]       word_valid,
+  input  logic [7:0]       word_express,
+  input  logic [23:0]      word_count,
+  input  logic [255:0]     word_data,
+  input  logic [7:0]       ev_valid,
+  input  logic [7:0]       ev_express,
+  input  logic [15:0]      ev_kind,
+  input  logic [7:0]       kill_valid,
+  input  logic [7:0]       kill_express,
+  input  logic             ovf_wr_valid,
+  input  logic [111:0]     ctx_cur_seg,
+  input  logic [6:0]       free_head
+);
+
+  logic [63:0] broken;
+  logic [7:0]  overrun;
+  logic [7:0]  lost_at_start;
+  logic [7:0]  lost_at_drop;
+  logic [7:0]  holding;
+  logic [7:0]  local_broken;
+  logic [1:0]  arbiter_broken;
+  logic [7:0]  bank1_live;
+
+  mmrx_bank_busy u_busy (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .word_valid     (word_valid),
+    .word_express   (word_express),
+    .word_count     (word_count),
+    .word_data      (word_data),
+    .ev_valid       (ev_valid),
+    .ev_express     (ev_express),
+    .ev_kind        (ev_kind),
+    .kill_valid     (kill_valid),
+    .kill_express   (kill_express),
+    .ovf_wr_valid   (ovf_wr_valid),
+    .ctx_cur_seg    (ctx_cur_seg),
+    .free_head      (free_head),
+    .broken         (broken),
+    .overrun        (overrun),
+    .lost_at_start  (lost_at_start),
+    .lost_at_drop   (lost_at_drop),
+    .holding        (holding),
+    .local_broken   (local_broken),
+    .arbiter_broken (arbiter_broken),
+    .bank1_live     (bank1_live)
+  );
+
+  // the reset is applied in the first cycle only
+  reg started = 1'b0;
+
+  always @(posedge clk) begin
+    started <= 1'b1;
+  end
+
+  initial begin
+    assume (!rst_n);
+  end
+
+  always @* begin
+    if (started) begin
+      assume (rst_n);
+    end
+  end
+
+  // each receiver keeps the rules that it was proved to keep
+  genvar index;
+
+  for (index = 0; index < 8; index = index + 1) begin : g_receiver
+    always @* begin
+      if (index >= ACTIVE) begin
+        assume (!word_valid[index]);
+        assume (!ev_valid[index]);
+        if (rst_n) begin
+          assert (!holding[index]);
+        end
+      end
+      if (rst_n) begin
+        assume (broken[8 * index +: 8] == 8'd0);
+      end else begin
+        assume (!word_valid[index]);
+        assume (!ev_valid[index]);
+      end
+    end
+  end
+
+  // schedule of a trace run, one cycle after the reset per entry
+  reg [7:0] cycle = 8'd0;
+
+  always @(posedge clk) begin
+    if (rst_n && (cycle != 8'hFF)) begin
+      cycle <= cycle + 8'd1;
+    end
+  end
+
+  generate
+    if (TRACE) begin : g_trace
+      logic [7:0]  schedule_word_valid;
+      logic [7:0]  schedule_word_express;
+      logic [23:0] schedule_word_count;
+      logic [7:0]  schedule_ev_valid;
+      logic [7:0]  schedule_ev_express;
+      logic [15:0] schedule_ev_kind;
+
+      mmrx_staging_schedule u_schedule (
+        .cycle        (cycle),
+        .word_valid   (schedule_word_valid),
+        .word_express (schedule_word_express),
+        .word_count   (schedule_word_count),
+        .ev_valid     (schedule_ev_valid),
+        .ev_express   (schedule_ev_express),
+        .ev_kind      (schedule_ev_kind)
+      );
+
+      always @* begin
+        if (rst_n) begin
+          assume (word_valid == schedule_word_valid);
+          assume (ev_valid == schedule_ev_valid);
+          assume (kill_valid == 8'd0);
+          for (int link = 0; link < 8; link = link + 1) begin
+            if (word_valid[link]) begin
+              assume (word_express[link] == schedule_word_express[link]);
+              assume (word_count[3 * link +: 3] == schedule_word_count[3 * link +: 3]);
+            end
+            if (ev_valid[link]) begin
+              assume (ev_express[link] == schedule_ev_express[link]);
+              assume (ev_kind[2 * link +: 2] == schedule_ev_kind[2 * link +: 2]);
+            end
+          end
+        end
+      end
+    end
+  endgenerate
+
+  // consecutive cycles in which some link has a live request for bank 1
+  wire busy = |bank1_live;
+  reg [5:0] busy_run = 6'd0;
+
+  always @(posedge clk) begin
+    if (!rst_n || !busy) begin
+      busy_run <= 6'd0;
+    end else if (busy_run != 6'd63) begin
+      busy_run <= busy_run + 6'd1;
+    end
+  end
+
+  // the bound and the lemmas are checked up to the first lost line, after which the staging units
+  // leave the states that the lemmas describe
+  reg clean = 1'b1;
+
+  always @(posedge clk) begin
+    if (rst_n && ((overrun != 8'd0) || (lost_at_start != 8'd0) || (lost_at_drop != 8'd0))) begin
+      clean <= 1'b0;
+    end
+  end
+
+  always @* begin
+    if (rst_n && clean) begin
+      if (REACH) begin
+        cover (busy && (busy_run == 6'(LIMIT - 1)));
+      end else begin
+        assert (!busy || (busy_run < 6'(LIMIT)));
+      end
+      if (LEMMAS) begin
+        assert (local_broken == 8'd0);
+        assert (arbiter_broken == 2'd0);
+      end
+    end
+  end
+
+endmodule
