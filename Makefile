@@ -19,7 +19,7 @@ SIGNOFF_CONFIG := signoff/mmrx.toml
 
 export THREADS
 
-.PHONY: all bench mutants mutant-proofs staging-proof sim-directed coverage signoff ci ci-function ci-flow clean
+.PHONY: all bench mutants mutant-proofs staging-proof descriptor-hold sim-directed coverage signoff ci ci-function ci-flow clean
 
 all: place
 
@@ -127,6 +127,26 @@ $(PROOF_DIR)/staging_schedule.sv: tests/cases/staging_schedule.py model/staging.
 staging-proof: $(PROOF_DIR)/staging_schedule.sv
 	@mkdir -p $(PROOF_DIR)
 	@for run in $(STAGING_RUNS); do \
+	  file=$${run%%:*}; task=$${run#*:}; task=$${task%%:*}; want=$${run##*:}; \
+	  (cd tests/cases && timeout $(STAGING_TIMEOUT) sby -f -d $(ROOT)/$(PROOF_DIR)/$${file}_$$task $$file.sby $$task) \
+	    > $(PROOF_DIR)/$${file}_$$task.log 2>&1; \
+	  result=$$(grep -o 'DONE ([A-Z]*' $(PROOF_DIR)/$${file}_$$task.log | tail -1 | cut -c7-); \
+	  echo "$$file $$task: $${result:-no result} (expected $$want)"; \
+	  [ "$$result" = "$$want" ] || exit 1; \
+	done
+
+# Longest run of cycles with a live bank 1 request, which a held overflow descriptor line waits out.
+# The schedule of the longest run found in the staging model is held on the split run: bank 1 must stay
+# busy for at most 16 cycles, and a limit of 15 must fail.
+HOLD_CASE ?= [7, 48, 68, "E", 65, 70]
+HOLD_RUNS := bank_busy:trace:PASS bank_busy:trace_short:FAIL
+
+$(PROOF_DIR)/bank_busy_schedule.sv: tests/cases/bank_busy_schedule.py model/staging.py
+	@mkdir -p $(@D)
+	$(PYTHON) tests/cases/bank_busy_schedule.py --case '$(HOLD_CASE)' --output $@
+
+descriptor-hold: $(PROOF_DIR)/bank_busy_schedule.sv
+	@for run in $(HOLD_RUNS); do \
 	  file=$${run%%:*}; task=$${run#*:}; task=$${task%%:*}; want=$${run##*:}; \
 	  (cd tests/cases && timeout $(STAGING_TIMEOUT) sby -f -d $(ROOT)/$(PROOF_DIR)/$${file}_$$task $$file.sby $$task) \
 	    > $(PROOF_DIR)/$${file}_$$task.log 2>&1; \

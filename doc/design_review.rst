@@ -280,7 +280,11 @@ run on the current design is in the README.
        context's splice while no chain is owed passed the twelve bench runs, the directed runs
        and equivalence (59,591 cells), but its layout missed setup by 1.24 ns at global route
        on the policer's paths to the queue's gate enables, which it does not touch. No run shows
-       a loss without it, so the design keeps the order. A bound on a held descriptor line is
-       still missing.
+       a loss without it, so the design keeps the order. No bound on a held descriptor line is
+       proven. The longest run of bank 1 requests found is 16 cycles, and with up to 15 held
+       appends in one turn the retire order then gives no bound within the 39 cycles that the
+       late commit has. A context with an event in a cycle also takes no retire in it, so the
+       commit can be passed over once more.
      - ``test=splice_commit`` in ``make sim-directed`` (passes, the next frame ends 25 cycles
-       after the commit), which does not bound the wait
+       after the commit), which does not bound the wait; ``make descriptor-hold`` (the 16-cycle
+       bank 1 run on the RTL, run record Descriptor line hold)

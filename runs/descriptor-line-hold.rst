@@ -126,18 +126,18 @@ run shows this.
 Commands
 --------
 
-::
+``make descriptor-hold`` writes the schedule and runs ``trace`` and ``trace_short``, which must end
+in PASS and FAIL. After the split run gained receiver rules 8 and 9 and its counter lemmas (run record
+Staging rate bound, section Express frames, frame bytes and counter lemmas), the two runs gave the same results in
+35 s and 53 s. The proof attempts in the table were made before that change and not repeated. The
+other tasks run as::
 
-   mkdir -p build/proofs
-   python3 tests/cases/bank_busy_schedule.py --case '[7, 48, 68, "E", 65, 70]' --output build/proofs/bank_busy_schedule.sv
    cd tests/cases
-   sby -f -d ../../build/proofs/bank_busy_trace bank_busy.sby trace
-   sby -f -d ../../build/proofs/bank_busy_trace_short bank_busy.sby trace_short
    timeout 2400 sby -f -d ../../build/proofs/bank_busy_prove bank_busy.sby prove
    timeout 2400 sby -f -d ../../build/proofs/bank_link_short bank_link.sby short
 
-The other tasks run in the same way. Each proof attempt was given at most 40 minutes on a machine
-shared with other runs, and at most four solver processes ran at once.
+Each proof attempt was given at most 40 minutes on a machine shared with other runs, and at most
+four solver processes ran at once.
 
 Unchecked
 ---------

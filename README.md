@@ -108,10 +108,15 @@ Open:
   the eight-link induction gave no answer in 23 minutes. Two links are proved on the real
   receivers and three with the receivers replaced by eight rules proved on one receiver
   ([runs/staging-rate-bound.rst](runs/staging-rate-bound.rst));
-* review row T2: the splice commit run shows no loss, but no run or proof bounds how long a held
-  descriptor line can stretch a turn of the retire order, and a frame that starts while a second
-  dropped chain is owed waits for grants with no bound shown. The catch of mutant 104 rests on one
-  schedule that uses such a held line;
+* review row T2: the splice commit run shows no loss, but no proof bounds how long a held
+  descriptor line can stretch a turn of the retire order. The longest run of bank 1 requests
+  found is 16 cycles (`make descriptor-hold` holds it on the RTL), which with up to 15 held appends
+  in one turn allows a turn far past the 39 cycles that the late commit has, so the loss is neither
+  shown nor excluded ([runs/descriptor-line-hold.rst](runs/descriptor-line-hold.rst)). A context
+  with an event in a cycle takes no retire in it, so the commit can also be passed over for one
+  more turn; no run shows it. A frame that starts while a second dropped chain is owed waits for
+  grants with no bound shown. The catch of mutant 104 rests on one schedule that uses such a held
+  line;
 * mutants 3, 7 and 93 survive and are proved to change no output (`make mutant-proofs`);
 * the bench is run from random initial register values (a Verilator build of the bench with
   `+verilator+rand+reset+2`) only by hand, and no make target or sign-off run starts it that way;
@@ -153,7 +158,7 @@ The project needs the machine's sign-off command `signoff` (only its verdict SIG
 signed off), Verilator, OpenROAD (pictures), Python 3, GNU make, and the synthesis, layout,
 simulation and equivalence tools listed in [tools/README.rst](tools/README.rst), with the sky130A
 PDK under `$PDK_ROOT`. The Murphi models need the Debian package rumur (`make model`, outside CI), and
-`make mutant-proofs` and `make staging-proof` need SymbiYosys and Yosys with its slang front end.
+`make mutant-proofs`, `make staging-proof` and `make descriptor-hold` need SymbiYosys and Yosys with its slang front end.
 
 ## Test
 
@@ -171,11 +176,13 @@ shift of the placed netlist. CI runs the same command on a clean checkout (`.ci/
 (equivalence of units and the property checker SymbiYosys, 74 s on commit 6476c17).
 
 `make staging-proof` runs the property checker on the staging rate bound: the burst case that must
-fail, the two-link proof, a cover run on one link, the receiver rules with four bad cases that must
+fail, the two-link proof, a cover run on one link, the receiver rules with five bad cases that must
 fail, a cover of an end event followed by a drop raised in the same cycle and one of the late end
 event, which must stay unreached, the split run's lemmas, burst case and three-link proof, and the
-split trace of the schedule that lost a line before the receiver change, which must pass (about 21
-minutes, each entry limited to an hour by `STAGING_TIMEOUT`).
+split trace of the schedule that lost a line before the receiver change, which must pass (9.7
+minutes on commit ae1cf12, each entry limited to an hour by `STAGING_TIMEOUT`).
+`make descriptor-hold` holds the longest run of bank 1 requests found (16 cycles) on the split run,
+and a limit of 15 cycles must fail (about 1.5 minutes).
 
 `make sim-directed` runs the directed testbench runs outside the sign-off list in the simulator
 (`test=staging`, `staging_drop`, `splice_wait`, `splice_owed`, `close_overrun`, `nobuf_stall`,
