@@ -104,10 +104,12 @@ Open:
   queued an abandon drop ahead of an express end event of the same cycle (the express frame's last
   line was granted 11 cycles after its FCS word against a limit of 10), and the directed run
   `test=late_end` lost that frame at the block's ports. The receiver now queues the drop behind the
-  end event, the split run's trace of that schedule loses no line, and `test=late_end` passes, but
-  the eight-link induction gave no answer in 23 minutes. Two links are proved on the real
-  receivers and three with the receivers replaced by eight rules proved on one receiver
-  ([runs/staging-rate-bound.rst](runs/staging-rate-bound.rst));
+  end event, the split run's trace of that schedule loses no line, and `test=late_end` passes. Two
+  links are proved on the real receivers and three with the receivers replaced by ten rules proved
+  on one receiver (134 s, with counter lemmas added on ae1cf12). The eight-link induction of
+  depth 20 ends in a counterexample whose express frame has passed the rules' byte count, and
+  closing it needs a rule on the frame length that rests on the receiver's oversize check, which is
+  not proven ([runs/staging-rate-bound.rst](runs/staging-rate-bound.rst));
 * review row T2: the splice commit run shows no loss, but no proof bounds how long a held
   descriptor line can stretch a turn of the retire order. The longest run of bank 1 requests
   found is 16 cycles (`make descriptor-hold` holds it on the RTL), which with up to 15 held appends
