@@ -103,19 +103,22 @@ $(MUTANT_3_DIR)/mutant_3_stage_registers.svh: $(FORMAL_UNIT_FILES) rtl/mmrx_stag
 # the link contract, and each bad case (a rule that the receiver breaks) must fail. The end first cover
 # must reach an express end with its frame's last word and a preemptable drop raised in the same cycle
 # one cycle later, and the late end cover (an end a cycle after its last word) must stay unreached. The
+# length run proves the frame length rule by induction with the receiver's oversize check kept, and
+# its bad case with a limit of 20 bytes must fail. The
 # split runs hold the eight staging units and the write path with the receivers replaced by those rules:
 # the lemmas are proved first and assumed by the bound runs, three links are proved, the burst case must
 # lose a line, and the trace run holds the schedule that staging_schedule.py writes, in which link 7's
 # last express line was lost while its end event came late, and must lose no line. The staging_rate runs
 # hold the real receivers: two links are proved there, and the reach run covers one link with free grants.
-# Times in the last whole run (9.7 minutes): burst 33 s, two_links 56 s, reach 31 s, rules 47 s, bad
-# cases 6 to 25 s each, end_first 14 s, late_end 9 s, lemmas 24 s, split burst 92 s, three_links 134 s,
-# trace 48 s.
+# Times in the last whole run (11.4 minutes): burst 28 s, two_links 89 s, reach 25 s, rules 73 s, bad
+# cases 6 to 28 s each, end_first 15 s, late_end 8 s, length 1 s, length_bad 5 s, lemmas 22 s, split
+# burst 105 s, three_links 170 s, trace 42 s.
 STAGING_RUNS := staging_rate:burst:FAIL staging_rate:two_links:PASS staging_link:reach:PASS \
   staging_receiver:rules:PASS staging_receiver:start_gap_bad:FAIL staging_receiver:packet_gap_bad:FAIL \
   staging_receiver:frame_words_bad:FAIL staging_receiver:frame_bytes_bad:FAIL \
   staging_receiver:start_spacing_bad:FAIL \
   staging_receiver:end_first:PASS staging_receiver:late_end:FAIL \
+  staging_receiver:length:PASS staging_receiver:length_bad:FAIL \
   staging_split:lemmas:PASS staging_split:burst:FAIL staging_split:three_links:PASS staging_split:trace:PASS
 STAGING_TIMEOUT ?= 3600
 STAGING_CASE ?= [7, 48, 68, "E", 64, 85]

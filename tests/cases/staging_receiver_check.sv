@@ -13,9 +13,11 @@ module mmrx_staging_receiver_check (
   input  logic        reclaim
 );
 
-  logic [9:0] broken;
+  logic [10:0] broken;
   logic       late_end;
   logic       end_first;
+  logic [2:0] length_broken;
+  logic [3:0] rx_state;
 
   mmrx_staging_receiver u_check (
     .clk           (clk),
@@ -32,7 +34,9 @@ module mmrx_staging_receiver_check (
     .reclaim       (reclaim),
     .broken        (broken),
     .late_end      (late_end),
-    .end_first     (end_first)
+    .end_first     (end_first),
+    .length_broken (length_broken),
+    .rx_state      (rx_state)
   );
 
   // the reset is applied in the first cycle only
@@ -119,6 +123,21 @@ module mmrx_staging_receiver_check (
   // every rule holds in every cycle
   always @* begin
     if (rst_n) begin
+`ifdef LENGTH
+      // rules 0 to 9 are proved by the rule tasks, and the receiver's port and queue state follow
+      // the link contract
+      assume (broken[9:0] == 10'd0);
+      assert (!broken[10]);
+      assert (length_broken == 3'd0);
+      if (!ready_last) begin
+        assert (rx_state == 4'd0);
+      end
+      if (ready_last) begin
+        assert (!rx_state[3] || packet_open || (rx_state[2] && rx_state[0]));
+        assert (!rx_state[2] || valid_last);
+        assert (!(rx_state[2] && rx_state[1] && !rx_state[0]) || packet_open);
+      end
+`else
       assert (!broken[0]);
       assert (!broken[1]);
       assert (!broken[2]);
@@ -129,6 +148,7 @@ module mmrx_staging_receiver_check (
       assert (!broken[7]);
       assert (!broken[8]);
       assert (!broken[9]);
+`endif
     end
   end
 

@@ -4,7 +4,8 @@ module mmrx_receiver_rules #(
   parameter integer PACKET_GAP = 11,
   parameter integer FRAME_WORDS = 16,
   parameter integer START_SPACING = 8,
-  parameter integer FRAME_BYTES = 64
+  parameter integer FRAME_BYTES = 64,
+  parameter integer FRAME_LIMIT = 1600
 ) (
   input  logic       clk,
   input  logic       rst_n,
@@ -14,7 +15,7 @@ module mmrx_receiver_rules #(
   input  logic       ev_valid,
   input  logic       ev_express,
   input  logic [1:0] ev_kind,
-  output logic [9:0] broken
+  output logic [10:0] broken
 );
 
   // word history
@@ -26,6 +27,7 @@ module mmrx_receiver_rules #(
   logic [1:0]      open;
   logic [1:0][4:0] class_words;
   logic [1:0][6:0] class_bytes;
+  logic [1:0][10:0] class_length;
   logic [3:0]      since_start;
 
   logic [1:0] start_now;
@@ -51,6 +53,7 @@ module mmrx_receiver_rules #(
       open <= 2'b00;
       class_words <= '0;
       class_bytes <= '0;
+      class_length <= '0;
       since_start <= 4'd15;
     end else begin
       since_start <= (|start_now) ? 4'd1 : ((since_start == 4'd15) ? 4'd15 : since_start + 4'd1);
@@ -75,6 +78,11 @@ module mmrx_receiver_rules #(
           class_words[class_index] <= (word_valid && (word_express == 1'(class_index))) ? 5'd1 : 5'd0;
         end else if (word_valid && (word_express == 1'(class_index)) && (class_words[class_index] != 5'd31)) begin
           class_words[class_index] <= class_words[class_index] + 5'd1;
+        end
+        if (start_now[class_index]) begin
+          class_length[class_index] <= (word_valid && (word_express == 1'(class_index))) ? 11'(word_count) : 11'd0;
+        end else if (word_valid && (word_express == 1'(class_index)) && (class_length[class_index] < 11'd2040)) begin
+          class_length[class_index] <= class_length[class_index] + 11'(word_count);
         end
         if (start_now[class_index]) begin
           class_bytes[class_index] <= (word_valid && (word_express == 1'(class_index))) ? 7'(word_count) : 7'd0;
@@ -162,5 +170,8 @@ module mmrx_receiver_rules #(
       end
     end
   end
+
+  // 10: an open frame holds at most 1600 bytes, because the receiver drops longer ones
+  assign broken[10] = (open[0] && (class_length[0] > 11'(FRAME_LIMIT))) || (open[1] && (class_length[1] > 11'(FRAME_LIMIT)));
 
 endmodule

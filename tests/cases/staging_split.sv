@@ -25,7 +25,7 @@ module mmrx_staging_split #(
   input  logic [7:0]       probe_express,
   input  logic [7:0][2:0]  probe_count,
 
-  output logic [7:0][9:0]  broken,
+  output logic [7:0][10:0] broken,
   output logic [7:0]       overrun,
   output logic [7:0]       lost_at_start,
   output logic [7:0]       lost_at_drop,
@@ -281,9 +281,12 @@ module mmrx_staging_split #(
       assign stage_bytes = 12'd16 * ((g_link[link].u_stage.slot[class_index] == 7'd0) ? 12'd0 : 12'(g_link[link].u_stage.slot[class_index]) - 12'd1)
                         + (g_link[link].u_stage.complete[class_index] ? 12'd16 : 12'd0)
                         + 12'(g_link[link].u_stage.offset[class_index]);
-      assign bytes_broken[class_index] = g_link[link].u_rules.open[class_index] && !g_link[link].u_stage.dead[class_index]
-                                      && (g_link[link].u_rules.class_bytes[class_index] != 7'd127)
-                                      && (stage_bytes != 12'(g_link[link].u_rules.class_bytes[class_index]));
+      assign bytes_broken[class_index] = (g_link[link].u_rules.open[class_index] || g_link[link].u_stage.flush[class_index])
+                                      && !g_link[link].u_stage.dead[class_index]
+                                      && ((stage_bytes != 12'(g_link[link].u_rules.class_length[class_index]))
+                                          || (g_link[link].u_rules.class_length[class_index] > 11'd1604)
+                                          || (g_link[link].u_stage.flush[class_index]
+                                              && (g_link[link].u_rules.class_length[class_index] < 11'd64)));
     end
 
     assign holding[link] = g_link[link].u_stage.full_valid || g_link[link].u_stage.side_valid
@@ -309,9 +312,7 @@ module mmrx_staging_split #(
 
     // registers of the staging unit against the rules' view of the link
     // Slot 1 is never used, a full line that is not the last is followed in its class by the next slot,
-    // and a closed class holds bytes only while its last line waits to be flushed. The word counters of
-    // the rules agree with each other and with the stage's lines, a flush and a parked word are younger
-    // than their class's last word, and a parked word holds one to four bytes.
+    // and a closed class holds bytes only while its last line waits to be flushed.
     logic       full_class;
     logic [6:0] full_slot_next;
     logic [1:0] local_class_broken;
@@ -345,6 +346,10 @@ module mmrx_staging_split #(
                              || (|count_broken)
                              || (|bytes_broken)
                              || (|class_broken)
+                             || (g_link[link].u_rules.class_bytes[0] != ((g_link[link].u_rules.class_length[0] > 11'd127) ? 7'd127 : 7'(g_link[link].u_rules.class_length[0])))
+                             || (g_link[link].u_rules.class_bytes[1] != ((g_link[link].u_rules.class_length[1] > 11'd127) ? 7'd127 : 7'(g_link[link].u_rules.class_length[1])))
+                             || (g_link[link].u_stage.full_valid && g_link[link].u_stage.full_last
+                                 && (g_link[link].u_stage.full_slot < 7'd4))
                              || (g_link[link].u_stage.side_valid
                                  && ((g_link[link].u_stage.offset[g_link[link].u_stage.side_class] == 4'd0)
                                      || (g_link[link].u_stage.offset[g_link[link].u_stage.side_class] > 4'd4)))

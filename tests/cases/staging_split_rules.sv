@@ -23,7 +23,7 @@ module mmrx_staging_split_rules #(
   input  logic [23:0]      probe_count
 );
 
-  logic [79:0] broken;
+  logic [87:0] broken;
   logic [7:0]  overrun;
   logic [7:0]  lost_at_start;
   logic [7:0]  lost_at_drop;
@@ -93,7 +93,7 @@ module mmrx_staging_split_rules #(
         end
       end
       if (rst_n) begin
-        assume (broken[10 * index +: 10] == 10'd0);
+        assume (broken[11 * index +: 11] == 11'd0);
       end else begin
         assume (!word_valid[index]);
         assume (!ev_valid[index]);

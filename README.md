@@ -105,11 +105,11 @@ Open:
   line was granted 11 cycles after its FCS word against a limit of 10), and the directed run
   `test=late_end` lost that frame at the block's ports. The receiver now queues the drop behind the
   end event, the split run's trace of that schedule loses no line, and `test=late_end` passes. Two
-  links are proved on the real receivers and three with the receivers replaced by ten rules proved
-  on one receiver (134 s, with counter lemmas added on ae1cf12). The eight-link induction of
-  depth 20 ends in a counterexample whose express frame has passed the rules' byte count, and
-  closing it needs a rule on the frame length that rests on the receiver's oversize check, which is
-  not proven ([runs/staging-rate-bound.rst](runs/staging-rate-bound.rst));
+  links are proved on the real receivers and three with the receivers replaced by eleven rules
+  proved on one receiver, the last a frame length rule with the receiver's oversize check kept. The
+  eight-link induction of depth 12 still ends in a counterexample from a state that no run is known
+  to reach, a word parked for 11 cycles, and a bound on a parked word's wait is the next condition
+  to try ([runs/staging-rate-bound.rst](runs/staging-rate-bound.rst));
 * review row T2: the splice commit run shows no loss, but no proof bounds how long a held
   descriptor line can stretch a turn of the retire order. The longest run of bank 1 requests
   found is 16 cycles (`make descriptor-hold` holds it on the RTL), which with up to 15 held appends
@@ -180,9 +180,10 @@ shift of the placed netlist. CI runs the same command on a clean checkout (`.ci/
 `make staging-proof` runs the property checker on the staging rate bound: the burst case that must
 fail, the two-link proof, a cover run on one link, the receiver rules with five bad cases that must
 fail, a cover of an end event followed by a drop raised in the same cycle and one of the late end
-event, which must stay unreached, the split run's lemmas, burst case and three-link proof, and the
-split trace of the schedule that lost a line before the receiver change, which must pass (9.7
-minutes on commit ae1cf12, each entry limited to an hour by `STAGING_TIMEOUT`).
+event, which must stay unreached, the frame length rule and its bad case, the split run's lemmas,
+burst case and three-link proof, and the split trace of the schedule that lost a line before the
+receiver change, which must pass (11.4 minutes, each entry limited to an hour by
+`STAGING_TIMEOUT`).
 `make descriptor-hold` holds the longest run of bank 1 requests found (16 cycles) on the split run,
 and a limit of 15 cycles must fail (about 1.5 minutes).
 
