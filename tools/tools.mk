@@ -13,7 +13,7 @@ BENCH_TESTS := $(shell $(PYTHON) -c "import json; print(' '.join(a.split('=', 1)
 KIT_MODELS = $(addprefix -v $(PDK_ROOT)/$(PDK)/libs.ref/sky130_fd_sc_hd/verilog/,primitives.v sky130_fd_sc_hd.v)
 SRAM_MODEL = tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v
 
-.PHONY: synth synth-sizes equiv equiv-mutant equiv-layout sim sim-netlist
+.PHONY: synth synth-sizes equiv equiv-mutant equiv-layout sim sim-netlist sim-random sim-random-negative
 
 # synthesis
 SYNTH_DIR ?= build/synth
@@ -134,6 +134,39 @@ $(SIM_DIR)/rtl_%.log: $(DESIGN_FILES) $(BENCH_FILES) $(SRAM_MODEL)
 	  status=$$?; grep -m1 "^BENCH" $@.run; \
 	  [ $$status -eq 0 ] && grep -qx "BENCH PASS" $@.run && ! grep -q "BENCH FAIL" $@.run || { echo "simulation $* failed (exit $$status)"; exit 1; }
 	mv $@.run $@
+
+# the bench from random register values in the block: every test for each seed of RANDOM_SEEDS; a
+# run passes only on exit 0 with the bench's pass line, since a failed assertion exits 1
+RANDOM_SEEDS ?= 1 2 3
+
+sim-random: $(foreach seed,$(RANDOM_SEEDS),$(foreach test,$(BENCH_TESTS),$(SIM_DIR)/random$(seed)_$(test).log))
+
+$(SIM_DIR)/random%.log: $(DESIGN_FILES) $(BENCH_FILES) $(SRAM_MODEL)
+	@mkdir -p $(SIM_DIR)
+	@seed=$$(echo '$*' | cut -d_ -f1); test=$$(echo '$*' | cut -d_ -f2-); \
+	  poppy sim $(SIM_DEFINES) $(KIT_MODELS) -v $(SRAM_MODEL) $(DESIGN_FILES) $(BENCH_FILES) \
+	    --top $(BENCH_TOP) --seed $(SIM_SEED) --two-state=random:$$seed --two-state-module mmrx \
+	    +test=$$test > $@.run 2>&1; \
+	  status=$$?; echo "random start $$seed, $$test: $$(grep -m1 '^BENCH' $@.run) (exit $$status)"; \
+	  [ $$status -eq 0 ] && grep -qx "BENCH PASS" $@.run && ! grep -q "BENCH FAIL" $@.run || { echo "random start $$seed, $$test failed, log $@.run"; exit 1; }
+	@mv $@.run $@
+
+# bad case: the receiver's event queue assertion without its reset guard judges the random state
+# before the reset has acted, and the run from seed 1 must fail
+RANDOM_BAD_DIR = $(SIM_DIR)/random_bad
+
+sim-random-negative: $(DESIGN_FILES) $(BENCH_FILES) $(SRAM_MODEL)
+	@rm -rf $(RANDOM_BAD_DIR) && mkdir -p $(RANDOM_BAD_DIR)
+	sed 's/disable iff (!rst_n) !(queue_overflow/!(queue_overflow/' rtl/mmrx_rx.sv > $(RANDOM_BAD_DIR)/mmrx_rx.sv
+	@! cmp -s rtl/mmrx_rx.sv $(RANDOM_BAD_DIR)/mmrx_rx.sv || { echo "random start bad case: the guard was not found"; exit 1; }
+	@poppy sim $(SIM_DEFINES) $(KIT_MODELS) -v $(SRAM_MODEL) \
+	  $(patsubst rtl/mmrx_rx.sv,$(RANDOM_BAD_DIR)/mmrx_rx.sv,$(DESIGN_FILES)) $(BENCH_FILES) \
+	  --top $(BENCH_TOP) --seed $(SIM_SEED) --two-state=random:1 --two-state-module mmrx \
+	  +test=apb > $(RANDOM_BAD_DIR)/run.log 2>&1; \
+	  status=$$?; grep -m1 'event queue overflow' $(RANDOM_BAD_DIR)/run.log; \
+	  [ $$status -ne 0 ] && grep -q 'event queue overflow' $(RANDOM_BAD_DIR)/run.log \
+	  && echo "random start bad case failed as it must (exit $$status)" \
+	  || { echo "random start bad case did not fail (exit $$status), log $(RANDOM_BAD_DIR)/run.log"; exit 1; }
 
 # the synthesized netlist under the same bench, from unknown register values
 sim-netlist: $(foreach test,$(BENCH_TESTS),$(SIM_DIR)/netlist_$(test).log)
