@@ -8,6 +8,7 @@
 # make mutant-proofs   proofs for the surviving mutants
 # make staging-proof   property checker on the staging rate bound
 # make sim-directed    directed testbench runs outside the sign-off list
+# make sim-random      the bench from random register values, seeds 1 to 3
 # make ci         what CI runs on every landing
 
 SHELL := /bin/bash
@@ -171,6 +172,8 @@ ci: tools-check ci-function ci-flow
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function
+	$(MAKE) --no-print-directory -j$(THREADS) sim-random SIM_DIR=$(BUILD)/sim-random
+	$(MAKE) --no-print-directory sim-random-negative SIM_DIR=$(BUILD)/sim-random
 
 ci-flow: test-cells synth global-place place
 	$(MAKE) --no-print-directory equiv-layout LAYOUT_NETLIST=$(BUILD)/flow/6_global_place.v

@@ -89,7 +89,10 @@ random state. The resets now start high and fall at time zero. The receiver's ev
 assertion and the staging assertion on a start behind a waiting last line had no reset guard, and
 judged the registers before any reset had acted whenever the synchronizer output started low, so
 they are now disabled while the core reset is asserted. No logic changed, and the bench from
-random values passes every test for seeds 1 and 2 and the workload for seeds 1 to 5.
+random values passes every test for seeds 1 and 2 and the workload for seeds 1 to 5 in a Verilator
+build. `make sim-random` now runs every test from random register values in the simulator for
+seeds 1 to 3 in CI (36 runs, all pass), and the receiver's event queue assertion without its reset
+guard fails it from seed 1, as the bad case that CI runs requires.
 
 Open:
 
@@ -120,8 +123,6 @@ Open:
   grants with no bound shown. The catch of mutant 104 rests on one schedule that uses such a held
   line;
 * mutants 3, 7 and 93 survive and are proved to change no output (`make mutant-proofs`);
-* the bench is run from random initial register values (a Verilator build of the bench with
-  `+verilator+rand+reset+2`) only by hand, and no make target or sign-off run starts it that way;
 * the shift-mode hold repair inserted 5,347 hold buffers for 266 endpoints in release 1.4, and hold
   buffers are 5.6% of cell area against 2.1% before that stage;
 * the synthesized design is 59,720 cells against the planned 37,000 at the smallest accepted
@@ -168,8 +169,9 @@ PDK under `$PDK_ROOT`. The Murphi models need the Debian package rumur (`make mo
 make ci
 ```
 
-This runs the testbench, its coverage and its mutants through the sign-off command, the cell
-check's negative test, synthesis, the layout flow through placement, equivalence of the stitched
+This runs the testbench, its coverage and its mutants through the sign-off command, every bench
+test in the simulator from random register values in the block for seeds 1 to 3 (`make sim-random`)
+with a bad case that must fail, the cell check's negative test, synthesis, the layout flow through placement, equivalence of the stitched
 netlist with the RTL, the floorplan and scan checks with their negative tests, the early sign-off
 of the placed design, the bad inputs of every own check, the four-state reset check and the scan
 shift of the placed netlist. CI runs the same command on a clean checkout (`.ci/run`).
