@@ -284,7 +284,9 @@ run on the current design is in the README.
        proven. The longest run of bank 1 requests found is 16 cycles, and with up to 15 held
        appends in one turn the retire order then gives no bound within the 39 cycles that the
        late commit has. A context with an event in a cycle also takes no retire in it, so the
-       commit can be passed over once more.
+       commit can be passed over once more, and ``test=splice_commit`` does so: its commit meets
+       the row's case only because its next frame's start event passed it over (run record
+       Descriptor line hold, section Pass-over in the splice commit run).
      - ``test=splice_commit`` in ``make sim-directed`` (passes, the next frame ends 25 cycles
        after the commit), which does not bound the wait; ``make descriptor-hold`` (the 16-cycle
        bank 1 run on the RTL, run record Descriptor line hold)

@@ -120,8 +120,55 @@ The figures assume:
 
 Reading the RTL also shows that a context with an event in a cycle (``event_any``) takes no retire
 in it. If the pointer reaches the waiting context in the cycle of its next frame's start event
-while another context after it waits, the commit is passed over and waits one more full turn. No
-run shows this.
+while another context after it waits, the commit is passed over and waits one more full turn.
+
+Pass-over in the splice commit run
+----------------------------------
+
+The splice commit run does pass the commit over. A monitor of the tracker's retire request,
+pointer, append hold, release and bank 1 request signals, printed each cycle from a copy of the
+bench that is not kept (the RTL of commit fb984e9 in the simulator), gives for link 7's express
+context (context 15), counting cycles from the start of the simulation:
+
+=======  ==================================================================
+cycle    event
+=======  ==================================================================
+1921     end event of the first frame (80 bytes)
+1929     its commit is ready; the pointer takes context 14
+1930     the next frame's start event on context 15: the context takes no retire in that cycle,
+         and the pointer moves on to context 0, then serves the waiting contexts up to 13 in
+         turn
+1944     drop event of the 28-byte frame, so a splice of context 15 now waits as well
+1952     the pointer reaches context 15 and retires the splice first
+1960     the commit, after contexts 1, 5, 7, 9 and 11
+1985     end event of the 64-byte frame, 25 cycles after the commit
+=======  ==================================================================
+
+Without the pass-over at cycle 1930 the commit would have been made before the drop, and the run
+would not have met the case of row T2 at all. So the run reaches row T2 only through the
+pass-over, which delayed the commit by 30 cycles (1930 to 1960).
+
+Search for a longer turn
+------------------------
+
+The same copy of the bench took the schedule of ``test=splice_commit`` with its parameters free:
+the offsets and express lengths of links 0 to 6, which of their frames end with a bad FCS, the
+word of the other links' dropped frames, link 7's idle cycles and first frame length, the
+preemptable fragment's cut, the fabric held ready or random, and an added express frame on each
+of links 0 to 6 with free length and idle cycles before it. A hill climb scored each run by the
+cycles from the 64-byte frame's end event back to the commit, and counted as a find any run in
+which a frame of link 7 was lost or counter 9 moved. About 9,000 runs (five climbs of 90 to 360
+rounds, 6 to 10 runs a round, 0.8 s a run) found no loss. The closest commit came 21 cycles before
+that end event, against 25 in ``test=splice_commit``. Three more climbs also let the added frames be
+preempted; their failures were all frames that the bench itself had set up wrongly (an added
+preemptable frame cut by the abandon timer of 51 ticks, or an SMD error counted on a link other
+than 7), not losses at link 7, and they are not counted. The search, its monitor and its logs ran
+from a scratch folder and are not kept.
+
+With the turn's contexts in that family, few contexts wait when the splice is retired (three
+besides context 15 in the splice commit run, and two more join before the commit), and the fabric drains the overflow list meanwhile, so no held descriptor
+line met a long run of bank 1 requests. Whether another family of schedules fills the turn with
+held appends is still neither shown nor excluded.
 
 Commands
 --------
@@ -129,8 +176,32 @@ Commands
 ``make descriptor-hold`` writes the schedule and runs ``trace`` and ``trace_short``, which must end
 in PASS and FAIL. After the split run gained receiver rules 8 and 9 and its counter lemmas (run record
 Staging rate bound, section Express frames, frame bytes and counter lemmas), the two runs gave the same results in
-35 s and 53 s. The proof attempts in the table were made before that change and not repeated. The
-other tasks run as::
+35 s and 53 s. The proof attempts in the table were made before that change. Four of them were
+run again on the files of commit fb984e9, four solver processes at once, each limited to 40
+minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - before the change
+     - after it
+   * - ``two_induct`` (``bank_busy.sby``)
+     - counterexample to the induction step, 22 s
+     - the same, 69 s
+   * - ``two_tight`` (``bank_busy.sby``), IC3
+     - no answer, frame 14
+     - no answer, frame 42
+   * - ``three_tight`` (``bank_busy.sby``), IC3
+     - no answer, frame 14
+     - no answer, frame 54
+   * - ``short`` (``bank_link.sby``), ``LIMIT`` 32, IC3
+     - FAIL at step 161, 633 s
+     - no answer, frame 30
+
+The widened rules let IC3 reach further frames, but none of the four runs ends in a proof. The
+bucket run no longer fails within 40 minutes; whether the new rules exclude the failing run of
+step 161 or only slow its search was not checked. The other tasks run as::
 
    cd tests/cases
    timeout 2400 sby -f -d ../../build/proofs/bank_busy_prove bank_busy.sby prove

@@ -119,7 +119,11 @@ Open:
   in one turn allows a turn far past the 39 cycles that the late commit has, so the loss is neither
   shown nor excluded ([runs/descriptor-line-hold.rst](runs/descriptor-line-hold.rst)). A context
   with an event in a cycle takes no retire in it, so the commit can also be passed over for one
-  more turn; no run shows it. A frame that starts while a second dropped chain is owed waits for
+  more turn, and `test=splice_commit` does pass it over: its commit is ready 8 cycles after the
+  frame's end, the next frame's start event in the cycle of its turn passes it over, and it is made
+  30 cycles later, 25 cycles before the following frame ends (seen with a monitor in a copy of the
+  bench that is not kept). A hill climb of about 9,000 runs around that schedule found no loss, the
+  closest commit 21 cycles before that end event. A frame that starts while a second dropped chain is owed waits for
   grants with no bound shown. The catch of mutant 104 rests on one schedule that uses such a held
   line;
 * mutants 3, 7 and 93 survive and are proved to change no output (`make mutant-proofs`);
