@@ -148,11 +148,14 @@ ROUTE_ANTENNA_REPAIR ?= 1
 # sign-off on the first routed design
 ROUTED_SETUP_MARGIN = 0.25
 ROUTED_HOLD_MARGIN = 0.05
-# shift-mode hold after routing, judged under sign-off's shift constraints. sign-off read single
-# clk sinks up to 0.33 ns later than the flow's extraction, and a chain head missed hold by
-# 0.033 ns at tt with no repair, so the heads and chain hops aim for 0.15 ns
+# shift-mode hold after routing, judged under sign-off's shift constraints, with the functional
+# repair's margin. On the layout of commit fb984e9 without this repair, the worst shift-mode hold
+# was the chain head scan_in[2] to g_link[7].u_stage.side_data[5]: 0.050 ns in the flow and
+# 0.0499 ns at ff in sign-off (tt 0.078, ss 0.178), so no endpoint is under 0.05 ns and the stage
+# inserts nothing. The margin of 0.15 ns set after an earlier layout, where a chain head missed hold
+# by 0.033 ns at tt, inserted 5,347 hold buffers for 266 endpoints that sign-off did not need.
 SHIFT_SDC ?= constraints/shift.sdc
-SHIFT_HOLD_MARGIN = 0.15
+SHIFT_HOLD_MARGIN = 0.05
 SHIFT_REPAIR_HOOK ?=
 # slew on the slow corner's extracted wires after routing. behind its clkinv_8 an SRAM address or
 # mask pin reads 0.22 ns at an inverter input of 1.10 ns and 0.29 ns at 1.45 ns (release 1.0), so
