@@ -7,7 +7,7 @@ its signal pins on three edges, its supply pins on met5 and its own clock trees 
 from the routed database of that build. Its function, ports and registers are given in the mmrx
 interface, and its sizes and floorplan in the mmrx specification.
 
-Measured figures below come from the whole sign-off run of release 1.4 on commit 63c936a (its run
+Measured figures below come from the whole sign-off run of release 1.5 on commit 6d786fb (its run
 record and ``runs/signoff.csv``). The port timing table was written
 by ``make port-timing`` from the views of that run. Each figure stands once, in the tables of this
 page.
@@ -142,25 +142,25 @@ the sign-off command's figure for the port budgets.
    * - ``clk``
      - 1,786.87, 1.0
      - ss
-     - 6.697 ns
-     - 0.544 ns
-     - 6.123 ns
+     - 6.670 ns
+     - 0.524 ns
+     - 6.116 ns
    * -
      -
      - tt
-     - 3.633 ns
-     - 0.269 ns
+     - 3.620 ns
+     - 0.262 ns
      -
    * -
      -
      - ff
-     - 2.335 ns
-     - 0.159 ns
+     - 2.334 ns
+     - 0.160 ns
      -
    * - ``pclk``
      - 1,806.65, 1.0
      - ss
-     - 2.266 ns
+     - 2.265 ns
      - 0.266 ns
      - 2.082 ns
    * -
@@ -224,7 +224,7 @@ outside must hold each input until the clock reaches the registers.
      - ``u_apb.apb_prdata``, ``apb_pready``, ``apb_pslverr``
      - the APB master on ``pclk``
 
-Port timing of the views of release 1.4 (``make port-timing``), relative to the clock edge at the
+Port timing of the views of release 1.5 (``make port-timing``), relative to the clock edge at the
 block's pin with ideal slews and no port load. Each cell gives the range over the ports of the
 group in ns. Setup and hold are the requirements of the Liberty arcs, and the outputs give the
 earliest to the latest clock-to-output delay after the 5% derate.
@@ -244,14 +244,14 @@ earliest to the latest clock-to-output delay after the 5% derate.
      - -4.54 to -0.04
      - 4.58 to 5.64
      - -1.05 / 4.58
-     - 7.93 to 10.53
+     - 7.92 to 10.52
      - -1.16 to 0.83
      - 2.97 to 4.17
    * - tt
      - -2.44 to -0.14
      - 2.45 to 2.98
      - -0.61 / 2.43
-     - 4.14 to 5.48
+     - 4.13 to 5.48
      - -0.63 to 0.37
      - 1.52 to 2.11
    * - ff
@@ -332,7 +332,7 @@ therefore an estimate. None of the port paths passes through an SRAM.
 The views check compares 3,306 port figures of the three Liberty views with the block's own
 timing. The models' late clock-to-output groups read later than the block, by up to 13 ps at ss,
 7 ps at tt and 3 ps at ff in the first views run and by up to 16 ps at ss in release 1.0, and all
-other figures agree within 2.4 ps in the first views run. The views of release 1.4 passed the same
+other figures agree within 2.4 ps in the first views run. The views of release 1.4 and of release 1.5 passed the same
 check, with the models from 5 ps early to 15 ps (0.2%) late. The view writer leaves out path exceptions that end at a
 port, which touches only ``scan_out``. No chip-level run has used these views, the abstract has
 not been placed in a chip floorplan, and the LEF was not checked against the GDS by DRC or LVS at

@@ -85,6 +85,36 @@ passed every entry on this receiver. ``make staging-proof`` passed every entry i
 the proof files of 2796bf3 with the same RTL, and the eight-link induction gave no answer in 23
 minutes.
 
+Whole run repeated on commit fb984e9
+------------------------------------
+
+Commit fb984e9 has the RTL of release 1.4 with the two assertion guards of the receiver and the
+staging unit, the testbench whose resets fall at time zero, and the random-start runs in CI. The
+whole run, ``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=8 FLOW_THREADS=4`` on a clean
+checkout of fb984e9 (sign-off command 1.6d), took 60 minutes on this machine and ended in SIGNOFF
+PASS with 29 checks passing and the same 5 not applicable::
+
+  PASS  gatesim      24 of 24 items passed, 426 s
+  PASS  mutants      2 of 2 items passed, 908 s
+  PASS  lvs          10 of 10 items passed, 1337 s
+  PASS  drc          3 of 3 items passed, 2337 s
+  figures: ... synth_cells=59720 die_area_um2=8.0615e+06 cell_area_um2=7.2833e+05 power_mw=145.37
+           setup_slack_ns=0.51201 hold_slack_ns=0.1046 ...
+  SIGNOFF PASS mmrx: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The figures that ``--record`` writes left ``runs/signoff.csv`` byte for byte as committed, and the
+own checks gave the figures of the table above to the last digit: clk 6.697 ns at ss and 3.633 ns
+at tt (the only miss, pending), idle power 11.15%, hold buffers 5.58%, SRAM input slew 0.229 ns at
+ss, scan shift and the four-state reset check passing, and the views check comparing 3,306 port
+figures. The layout flow at four threads therefore gave release 1.4's layout again from the
+current files.
+
+On the same checkout, outside the run: ``make -k sim-directed`` passed all nine directed runs,
+``make mutant-proofs`` and ``make descriptor-hold`` passed every entry, ``make staging-proof`` ended
+every entry as listed in 13 minutes (the eight-link bound is not among them), and ``make model``
+passed (both Murphi models with no error found, the staging search with no loss under the current
+grant order and 320 losing schedules under the frozen one, as it must).
+
 Unchecked
 ---------
 

@@ -29,3 +29,5 @@ pclk-strip,35ba61e (clock-tree-pclk-strip.rst),partial sign-off (parasitics; sla
 retire-order-trial,6312457 with the tracker trial (retire-order-trial.rst),global route (10_global_route; held back),-1.24,-36.93,0.11,1,not routed,not recorded
 release-1.3,6d9cc02,sign-off (whole run; GDS; views),0.521,0.00,0.096,0,0,3644833
 release-1.4,63c936a,sign-off (whole run; GDS; views),0.512,0.00,0.105,0,0,3655377
+shift-hold-none,fb984e9 with SHIFT_HOLD_MARGIN 0 (shift-hold-margin.rst),partial sign-off (slack; GDS),0.526,0.00,0.050,0,not run,3633662
+release-1.5,6d786fb,sign-off (whole run; GDS; views),0.526,0.00,0.050,0,0,3633662

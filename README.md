@@ -9,52 +9,55 @@ approved cell list, at 78 MHz, with ten sky130_sram_2kbyte_1rw1r_32x512_8 macros
 
 ![routed layout of the block](doc/images/layout.png)
 
-The picture shows the routed design of release 1.4 (commit 63c936a), made by `make routed-picture`:
+The picture shows the routed design of release 1.5 (commit 6d786fb), made by `make routed-picture`:
 the link receivers and staging in the west, the two buffer banks as columns in the middle, the read
 path, queue and tracker east of them, and the policer macros in the south-east.
 [doc/images/placement.png](doc/images/placement.png) shows an earlier placement alone.
 
-## Release 1.4 and its results
+## Release 1.5 and its results
 
-Release 1.4 is commit 63c936a. Its whole run, `make signoff SIGNOFF_ARGS=--record` on a clean
-checkout (70 minutes on a shared machine, views check included), is recorded in
-[runs/release-1.4.rst](runs/release-1.4.rst), and every figure below comes from it unless another
-source is named. Later commits change the proof files of the staging bound, documents, run
-records, the testbench's reset at time zero and two assertions of the receiver and the staging
-unit. Synthesis of the RTL with and without the assertion change gives byte-identical netlists
-(59,730 instances), so the layout and its figures stand. The tool that signs off is
-the machine's `signoff` command, and only its verdict SIGNOFF PASS counts. The command gave
-SIGNOFF PASS, but the own clock tree check misses clk's insertion delay at ss and tt, so **the
-block is not signed off**. The miss stands in `signoff/pending` with its figures, beside the
-staging rate bound, which the property checker has not proven for eight links.
+Release 1.5 is commit 6d786fb. Its whole run, `make signoff SIGNOFF_ARGS=--record` on a clean
+checkout with the sign-off command 1.6d (70 minutes, views check included), is recorded in
+[runs/release-1.5.rst](runs/release-1.5.rst), and every figure below comes from it unless another
+source is named. It differs from release 1.4 (commit 63c936a, [runs/release-1.4.rst](runs/release-1.4.rst))
+in the layout's shift-mode hold margin, 0.05 ns in place of 0.15 ns, which removed 5,347 hold
+buffers that sign-off did not need ([runs/shift-hold-margin.rst](runs/shift-hold-margin.rst)), and
+in changes that leave the netlist as it was: two assertion guards, the testbench's resets and CI.
+Release 1.4's whole run, repeated on commit fb984e9 with the same RTL, gave the same figures to the
+last digit. Later commits change only documents and run records. The tool that signs off is the
+machine's `signoff` command, and only its verdict SIGNOFF PASS counts. The command gave SIGNOFF
+PASS, but the own clock tree check misses clk's insertion delay at ss and tt, so **the block is not
+signed off**. The miss stands in `signoff/pending` with its figures, beside the staging rate bound,
+which the property checker has not proven for eight links.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, 5 not applicable | release-1.4 |
-| own checks | all pass | clock tree missed (pending); all others pass | release-1.4 |
-| bench runs, RTL and gate level | all pass | 12 of 12; 24 of 24 at gate level | release-1.4 |
-| directed runs outside sign-off | all pass | 9 of 9 (`make sim-directed`), `test=late_end` included | simulator, on 63c936a |
-| latency, last link word to descriptor | at most 11 cycles | 9 cycles | release-1.4, `test=latency` |
-| fabric lines per cycle, saturation | at least 0.80 | 0.982 | release-1.4, `test=saturate` |
-| line and branch coverage | 90% | 98.85% and 97.71% | release-1.4 |
-| mutants, all modules / control logic | 85% / 70% | 28 of 30 / 19 of 20 (survivors 3, 7, 93) | release-1.4 |
-| cells after synthesis, `DQ_DEPTH` 16 | about 37,000 planned | 59,720 (11,979 registers, 640 clock gates) | release-1.4 |
-| setup, worst mode and corner | 0 ns | +0.512 ns (functional, ss) | release-1.4 |
-| hold, worst mode and corner | 0 ns | +0.105 ns (functional, ff); shift mode +0.169 ns at ff | release-1.4 |
-| slew, capacitance, fanout | Liberty and constraints | pass | release-1.4 |
-| SRAM input slew | 0.25 ns, derived in the specification | 0.229 ns at ss, no pin of 590 over, an estimate | own check, release-1.4 |
-| DRC, LVS, antennas, IR drop | pass, drop at most 3% | pass (IR drop 0.083%) | release-1.4 |
-| power, workload traffic | | 145.4 mW, of which the SRAMs as stated | release-1.4 |
-| clock insertion delay | at most 3.5 ns | clk 6.697 ns at ss and 3.633 at tt (pending), 2.335 at ff; pclk 2.266, 1.205, 0.772 ns | own check, release-1.4 |
-| clock skew | at most 0.6 ns | clk 0.544 ns at ss, 0.269 at tt, 0.159 at ff; pclk 0.266, 0.102, 0.048 ns | own check, release-1.4 |
-| idle standard-cell power | at most 15% of workload | 11.15% (4.684 against 42.003 mW) | own check, release-1.4 |
-| flops behind a clock gate | at least 90% | 99.34% | own check, release-1.4 |
-| hold buffer area | under 8% of cell area | 5.58% | own check, release-1.4 |
-| approved cells in the routed netlist | all | 80,491 instances, none outside | own check, release-1.4 |
-| outline | die 7.94 to 8.18 mm2 | 8,061,467 um2 | goal and own check, release-1.4 |
-| scan shift through nine chains | every bit | pass | own check, release-1.4 |
-| four-state reset, control outputs | never unknown | pass on RTL, synthesized and routed netlist | own check, release-1.4 |
-| hand-off views read back | match the block | pass at ss, tt and ff | own check, release-1.4 |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, 5 not applicable | release-1.5 |
+| own checks | all pass | clock tree missed (pending); all others pass | release-1.5 |
+| bench runs, RTL and gate level | all pass | 12 of 12; 24 of 24 at gate level | release-1.5 |
+| bench runs from random register values | all pass | 36 of 36 (12 tests, seeds 1 to 3, `make sim-random`) | simulator, on fb984e9 and in CI |
+| directed runs outside sign-off | all pass | 9 of 9 (`make sim-directed`), `test=late_end` included | simulator, on fb984e9 |
+| latency, last link word to descriptor | at most 11 cycles | 9 cycles | release-1.5, `test=latency` |
+| fabric lines per cycle, saturation | at least 0.80 | 0.982 | release-1.5, `test=saturate` |
+| line and branch coverage | 90% | 98.85% and 97.71% | release-1.5 |
+| mutants, all modules / control logic | 85% / 70% | 28 of 30 / 19 of 20 (survivors 3, 7, 93) | release-1.5 |
+| cells after synthesis, `DQ_DEPTH` 16 | about 37,000 planned | 59,720 (11,979 registers, 640 clock gates) | release-1.5 |
+| setup, worst mode and corner | 0 ns | +0.526 ns (functional, ss) | release-1.5 |
+| hold, worst mode and corner | 0 ns | +0.050 ns (shift mode, ff, a chain head); functional +0.071 ns at ff | release-1.5 |
+| slew, capacitance, fanout | Liberty and constraints | pass | release-1.5 |
+| SRAM input slew | 0.25 ns, derived in the specification | 0.229 ns at ss, no pin of 590 over, an estimate | own check, release-1.5 |
+| DRC, LVS, antennas, IR drop | pass, drop at most 3% | pass (IR drop 0.083%) | release-1.5 |
+| power, workload traffic | | 145.0 mW, of which the SRAMs as stated | release-1.5 |
+| clock insertion delay | at most 3.5 ns | clk 6.670 ns at ss and 3.620 at tt (pending), 2.334 at ff; pclk 2.265, 1.205, 0.772 ns | own check, release-1.5 |
+| clock skew | at most 0.6 ns | clk 0.524 ns at ss, 0.262 at tt, 0.160 at ff; pclk 0.266, 0.102, 0.048 ns | own check, release-1.5 |
+| idle standard-cell power | at most 15% of workload | 11.23% (4.677 against 41.643 mW) | own check, release-1.5 |
+| flops behind a clock gate | at least 90% | 99.34% | own check, release-1.5 |
+| hold buffer area | under 8% of cell area | 2.67% | own check, release-1.5 |
+| approved cells in the routed netlist | all | 75,144 instances, none outside | own check, release-1.5 |
+| outline | die 7.94 to 8.18 mm2 | 8,061,467 um2 | goal and own check, release-1.5 |
+| scan shift through nine chains | every bit | pass | own check, release-1.5 |
+| four-state reset, control outputs | never unknown | pass on RTL, synthesized and routed netlist | own check, release-1.5 |
+| hand-off views read back | match the block | pass at ss, tt and ff | own check, release-1.5 |
 
 Release 1.3 (commit 6d9cc02, [runs/release-1.3.rst](runs/release-1.3.rst)) is the design before
 the receiver change, and release 1.2 (commit bb61392) the one before the pclk strip, which missed
@@ -92,7 +95,11 @@ they are now disabled while the core reset is asserted. No logic changed, and th
 random values passes every test for seeds 1 and 2 and the workload for seeds 1 to 5 in a Verilator
 build. `make sim-random` now runs every test from random register values in the simulator for
 seeds 1 to 3 in CI (36 runs, all pass), and the receiver's event queue assertion without its reset
-guard fails it from seed 1, as the bad case that CI runs requires.
+guard fails it from seed 1, as the bad case that CI runs requires. The shift-mode hold repair's
+5,347 buffers are gone in release 1.5: without the repair, sign-off reads the worst shift-mode hold
+at +0.050 ns at ff, on the same chain head as the flow, so the stage now aims for the functional
+repair's 0.05 ns and inserts nothing, and hold buffers fell from 5.58% to 2.67% of cell area
+([runs/shift-hold-margin.rst](runs/shift-hold-margin.rst)).
 
 Open:
 
@@ -127,8 +134,6 @@ Open:
   grants with no bound shown. The catch of mutant 104 rests on one schedule that uses such a held
   line;
 * mutants 3, 7 and 93 survive and are proved to change no output (`make mutant-proofs`);
-* the shift-mode hold repair inserted 5,347 hold buffers for 266 endpoints in release 1.4, and hold
-  buffers are 5.6% of cell area against 2.1% before that stage;
 * the synthesized design is 59,720 cells against the planned 37,000 at the smallest accepted
   queue depth; the tracker and the 88 error counters are most of the difference;
 * the SRAM clock branches are clkbuf_8 chains padded towards the registers' arrival; a macro clock
