@@ -103,7 +103,7 @@ repair's 0.05 ns and inserts nothing, and hold buffers fell from 5.58% to 2.67% 
 
 Open:
 
-* clk insertion delay at ss (6.697 ns) and tt (3.633 ns): three designed clk trees at placement
+* clk insertion delay at ss (6.670 ns) and tt (3.620 ns) in release 1.5: three designed clk trees at placement
   ended at 5.7 to 5.8 ns, and the review of the revised clock plan puts a tree from one south-edge
   pin through two gate levels at about 4.6 ns before routing on this floorplan; a clock pin for each
   cluster or one gate level would change the ports or the RTL
@@ -118,8 +118,10 @@ Open:
   links are proved on the real receivers and three with the receivers replaced by eleven rules
   proved on one receiver, the last a frame length rule with the receiver's oversize check kept. The
   eight-link induction of depth 12 still ends in a counterexample from a state that no run is known
-  to reach, a word parked for 11 cycles, and a bound on a parked word's wait is the next condition
-  to try ([runs/staging-rate-bound.rst](runs/staging-rate-bound.rst));
+  to reach, a word parked for 11 cycles. With three stronger conditions (a parked word waits at most
+  10 cycles, a flush at most 16, a last line alone in its class), depths 14 and 16 end in
+  counterexamples that start from an express flush that has already waited, and depth 20 gave no
+  answer in 4 hours ([runs/staging-rate-bound.rst](runs/staging-rate-bound.rst));
 * review row T2: the splice commit run shows no loss, but no proof bounds how long a held
   descriptor line can stretch a turn of the retire order. The longest run of bank 1 requests
   found is 16 cycles (`make descriptor-hold` holds it on the RTL), which with up to 15 held appends
