@@ -111,13 +111,14 @@ $(MUTANT_3_DIR)/mutant_3_stage_registers.svh: $(FORMAL_UNIT_FILES) rtl/mmrx_stag
 # lose a line, and the trace run holds the schedule that staging_schedule.py writes, in which link 7's
 # last express line was lost while its end event came late, and must lose no line. The staging_rate runs
 # hold the real receivers: two links are proved there, and the reach run covers one link with free grants.
-# Times in the last whole run (11.4 minutes): burst 28 s, two_links 89 s, reach 25 s, rules 73 s, bad
-# cases 6 to 28 s each, end_first 15 s, late_end 8 s, length 1 s, length_bad 5 s, lemmas 22 s, split
-# burst 105 s, three_links 170 s, trace 42 s.
+# Times in the last whole run (24 minutes): burst 32 s, two_links 128 s, reach 30 s, rules 52 s, bad
+# cases 3 to 27 s each, end_first 16 s, late_end 9 s, length 2 s, length_bad 8 s, lemmas 162 s, split
+# burst 164 s, three_links 654 s, trace 57 s.
 STAGING_RUNS := staging_rate:burst:FAIL staging_rate:two_links:PASS staging_link:reach:PASS \
   staging_receiver:rules:PASS staging_receiver:start_gap_bad:FAIL staging_receiver:packet_gap_bad:FAIL \
   staging_receiver:frame_words_bad:FAIL staging_receiver:frame_bytes_bad:FAIL \
-  staging_receiver:start_spacing_bad:FAIL \
+  staging_receiver:start_spacing_bad:FAIL staging_receiver:word_start_gap_bad:FAIL \
+  staging_receiver:closed_class_bad:FAIL \
   staging_receiver:end_first:PASS staging_receiver:late_end:FAIL \
   staging_receiver:length:PASS staging_receiver:length_bad:FAIL \
   staging_split:lemmas:PASS staging_split:burst:FAIL staging_split:three_links:PASS staging_split:trace:PASS

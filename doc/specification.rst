@@ -223,8 +223,9 @@ checker proves on one receiver under the link contract that its outputs keep the
   next word comes at least 11 cycles later;
 * a word belongs to an open frame of its class, which a start opens and an end or drop closes, and
   a drop only ends an open frame;
-* a start comes with its class closed, at least 9 cycles after that class's last word and at least
-  8 cycles after the link's previous start;
+* a start comes with its class closed, at least 9 cycles after the link's last word of either class
+  and at least 8 cycles after the link's previous start, and a preemptable frame never starts while
+  an express frame is open;
 * an end comes in the cycle of its frame's last word, after at least 16 words.
 
 The split run holds the eight staging units and the write path with each receiver replaced by free

@@ -18,7 +18,7 @@ module mmrx_bank_busy #(
   input  logic [15:0][6:0] ctx_cur_seg,
   input  logic [6:0]       free_head,
 
-  output logic [7:0][10:0] broken,
+  output logic [7:0][12:0] broken,
   output logic [7:0]       overrun,
   output logic [7:0]       lost_at_start,
   output logic [7:0]       lost_at_drop,

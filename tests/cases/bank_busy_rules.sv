@@ -21,7 +21,7 @@ module mmrx_bank_busy_rules #(
   input  logic [6:0]       free_head
 );
 
-  logic [87:0] broken;
+  logic [103:0] broken;
   logic [7:0]  overrun;
   logic [7:0]  lost_at_start;
   logic [7:0]  lost_at_drop;
@@ -85,7 +85,7 @@ module mmrx_bank_busy_rules #(
         end
       end
       if (rst_n) begin
-        assume (broken[11 * index +: 11] == 11'd0);
+        assume (broken[13 * index +: 13] == 13'd0);
       end else begin
         assume (!word_valid[index]);
         assume (!ev_valid[index]);

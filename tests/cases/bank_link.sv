@@ -13,7 +13,7 @@ module mmrx_bank_link (
   input  logic        kill_express,
   input  logic        grant,
 
-  output logic [10:0] broken,
+  output logic [12:0] broken,
   output logic        live,
   output logic        bank
 );

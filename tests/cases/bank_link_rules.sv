@@ -16,7 +16,7 @@ module mmrx_bank_link_rules #(
   input  logic        grant
 );
 
-  logic [10:0] broken;
+  logic [12:0] broken;
   logic       live;
   logic       bank;
 
@@ -58,7 +58,7 @@ module mmrx_bank_link_rules #(
   // the receiver keeps its rules, and the write path grants only a live request
   always @* begin
     if (rst_n) begin
-      assume (broken == 11'd0);
+      assume (broken == 13'd0);
     end else begin
       assume (!word_valid);
       assume (!ev_valid);

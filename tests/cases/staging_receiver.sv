@@ -4,7 +4,9 @@ module mmrx_staging_receiver #(
   parameter integer FRAME_WORDS = 16,
   parameter integer FRAME_BYTES = 64,
   parameter integer FRAME_LIMIT = 1600,
-  parameter integer START_SPACING = 8
+  parameter integer START_SPACING = 8,
+  parameter integer WORD_START_GAP = 9,
+  parameter integer CLOSED_CLASS = 1
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -18,7 +20,7 @@ module mmrx_staging_receiver #(
   input  logic        tick,
   input  logic [7:0]  abandon_ticks,
   input  logic        reclaim,
-  output logic [10:0] broken,
+  output logic [12:0] broken,
   output logic        late_end,
   output logic        end_first,
   output logic [2:0]  length_broken,
@@ -65,7 +67,9 @@ module mmrx_staging_receiver #(
     .FRAME_WORDS   (FRAME_WORDS),
     .FRAME_BYTES   (FRAME_BYTES),
     .FRAME_LIMIT   (FRAME_LIMIT),
-    .START_SPACING (START_SPACING)
+    .START_SPACING (START_SPACING),
+    .WORD_START_GAP (WORD_START_GAP),
+    .CLOSED_CLASS  (CLOSED_CLASS)
   ) u_rules (
     .clk          (clk),
     .rst_n        (rst_n),

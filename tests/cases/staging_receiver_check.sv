@@ -13,7 +13,7 @@ module mmrx_staging_receiver_check (
   input  logic        reclaim
 );
 
-  logic [10:0] broken;
+  logic [12:0] broken;
   logic       late_end;
   logic       end_first;
   logic [2:0] length_broken;
@@ -148,6 +148,8 @@ module mmrx_staging_receiver_check (
       assert (!broken[7]);
       assert (!broken[8]);
       assert (!broken[9]);
+      assert (!broken[11]);
+      assert (!broken[12]);
 `endif
     end
   end

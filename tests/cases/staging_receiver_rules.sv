@@ -5,7 +5,9 @@ module mmrx_receiver_rules #(
   parameter integer FRAME_WORDS = 16,
   parameter integer START_SPACING = 8,
   parameter integer FRAME_BYTES = 64,
-  parameter integer FRAME_LIMIT = 1600
+  parameter integer FRAME_LIMIT = 1600,
+  parameter integer WORD_START_GAP = 9,
+  parameter integer CLOSED_CLASS = 1
 ) (
   input  logic       clk,
   input  logic       rst_n,
@@ -15,7 +17,7 @@ module mmrx_receiver_rules #(
   input  logic       ev_valid,
   input  logic       ev_express,
   input  logic [1:0] ev_kind,
-  output logic [10:0] broken
+  output logic [12:0] broken
 );
 
   // word history
@@ -173,5 +175,12 @@ module mmrx_receiver_rules #(
 
   // 10: an open frame holds at most 1600 bytes, because the receiver drops longer ones
   assign broken[10] = (open[0] && (class_length[0] > 11'(FRAME_LIMIT))) || (open[1] && (class_length[1] > 11'(FRAME_LIMIT)));
+
+  // 11: a start comes after the gap behind the last word of either class, because every SMD word
+  // follows the gap of the mPacket before
+  assign broken[11] = (|start_now) && (since_word < 4'(WORD_START_GAP));
+
+  // 12: no preemptable frame starts while an express frame is open, which is a single mPacket
+  assign broken[12] = start_now[!CLOSED_CLASS] && open[CLOSED_CLASS];
 
 endmodule

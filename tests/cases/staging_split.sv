@@ -25,7 +25,7 @@ module mmrx_staging_split #(
   input  logic [7:0]       probe_express,
   input  logic [7:0][2:0]  probe_count,
 
-  output logic [7:0][10:0] broken,
+  output logic [7:0][12:0] broken,
   output logic [7:0]       overrun,
   output logic [7:0]       lost_at_start,
   output logic [7:0]       lost_at_drop,
@@ -176,7 +176,9 @@ module mmrx_staging_split #(
     for (genvar class_index = 0; class_index < 2; class_index++) begin : g_probe
       assign start_allowed[class_index] = !g_link[link].u_rules.open[class_index]
                                        && (g_link[link].u_rules.since_class[class_index] >= 4'(START_GAP))
-                                       && (g_link[link].u_rules.since_start >= 4'(START_SPACING));
+                                       && (g_link[link].u_rules.since_start >= 4'(START_SPACING))
+                                       && (g_link[link].u_rules.since_word >= 4'(START_GAP))
+                                       && ((class_index == 1) || !g_link[link].u_rules.open[1]);
     end
 
     assign probe_class = probe_express[link];
@@ -336,7 +338,201 @@ module mmrx_staging_split #(
                                    || !(g_link[link].u_rules.open[class_index] || g_link[link].u_stage.flush[class_index])));
     end
 
-    assign local_broken[link] = (|local_class_broken)
+    // the link's start count against the class start ages, and a parked word without a request
+    // only in the cycle after a word that did not move
+    logic [5:0] start_age;
+    logic       start_broken;
+
+    assign start_age = (class_age[0] < class_age[1]) ? class_age[0] : class_age[1];
+    assign start_broken = (g_link[link].u_rules.since_start != ((start_age >= 6'd15) ? 4'd15 : start_age[3:0]))
+                       || (g_link[link].u_stage.side_valid && !g_link[link].u_stage.full_valid
+                           && (g_link[link].u_rules.since_word != 4'd1));
+
+    // a last line in the request register is alone in its class, since its class stays closed until
+    // the line leaves
+    logic alone_broken;
+
+    assign alone_broken = g_link[link].u_stage.full_valid && g_link[link].u_stage.full_last
+                       && (g_link[link].u_stage.flush[full_class] || parked[full_class]
+                           || g_link[link].u_stage.complete[full_class]
+                           || (((g_link[link].u_stage.offset[full_class] != 4'd0) || g_link[link].u_rules.open[full_class])
+                               && req_valid[link] && !grant[link]));
+
+    // waits behind the request register, counted against the urgent wait of the request
+    // A parked word makes the request urgent from the cycle after it parks, a parked word of a class
+    // whose flush is pending is that frame's last word, and a flush whose line ahead was unparked
+    // after the flush began has waited at most a parked word's wait longer than that line.
+    logic [4:0] req_age;
+    logic [3:0] req_urgent_wait;
+    logic       wait_broken;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        req_age <= 5'd0;
+      end else if (g_link[link].u_stage.full_load) begin
+        req_age <= 5'd0;
+      end else if (g_link[link].u_stage.full_valid) begin
+        req_age <= (req_age == 5'd31) ? 5'd31 : req_age + 5'd1;
+      end else begin
+        req_age <= 5'd0;
+      end
+    end
+
+    assign req_urgent_wait = g_link[link].u_stage.full_slot[0] ? g_arbiter_check[1].g_wait[link].urgent_wait
+                                                               : g_arbiter_check[0].g_wait[link].urgent_wait;
+    assign wait_broken =
+        (g_link[link].u_stage.side_valid && (side_age > 5'd10))
+     || (g_link[link].u_stage.side_valid && req_valid[link]
+         && ({1'b0, side_age} > {2'b00, req_urgent_wait} + 6'd1))
+     || (g_link[link].u_stage.side_valid && g_link[link].u_stage.flush[g_link[link].u_stage.side_class]
+         && (side_age != flush_age[g_link[link].u_stage.side_class]))
+     || (req_valid[link] && !g_link[link].u_stage.full_last
+         && g_link[link].u_stage.flush[full_class] && (req_age >= flush_age[full_class])
+         && ({1'b0, flush_age[full_class]} > {2'b00, req_urgent_wait} + 6'd1))
+     || (req_valid[link] && !g_link[link].u_stage.full_last
+         && g_link[link].u_stage.flush[full_class] && (req_age < flush_age[full_class])
+         && (({1'b0, flush_age[full_class]} > {1'b0, req_age} + 6'd11)
+             || ({1'b0, req_age} > {2'b00, req_urgent_wait} + 6'd1)))
+     || (req_valid[link] && g_link[link].u_stage.flush[!full_class] && (req_age >= flush_age[!full_class])
+         && ({1'b0, flush_age[!full_class]} > {2'b00, req_urgent_wait} + 6'd1))
+     || (req_valid[link] && g_link[link].u_stage.flush[!full_class] && (req_age < flush_age[!full_class])
+         && ({1'b0, req_age} > {2'b00, req_urgent_wait} + 6'd1));
+
+    // time that each frame has been open, against its bytes and its age since the start
+    logic [1:0][10:0] frame_time;
+    logic [1:0]       frame_broken;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        frame_time <= '0;
+      end else begin
+        for (int class_index = 0; class_index < 2; class_index++) begin
+          if (g_link[link].u_rules.start_now[class_index]) begin
+            frame_time[class_index] <= 11'd1;
+          end else if (g_link[link].u_rules.open[class_index] && (frame_time[class_index] != 11'd2047)) begin
+            frame_time[class_index] <= frame_time[class_index] + 11'd1;
+          end
+        end
+      end
+    end
+
+    for (genvar class_index = 0; class_index < 2; class_index++) begin : g_frame
+      assign frame_broken[class_index] =
+          ((g_link[link].u_rules.open[class_index] || g_link[link].u_stage.flush[class_index])
+           && (frame_time[class_index] != 11'd2047)
+           && ({2'b00, g_link[link].u_rules.class_length[class_index]}
+               > {1'b0, frame_time[class_index], 1'b0} + 13'd4
+                 + ((g_link[link].u_rules.last_pair || !g_link[link].u_rules.open[class_index]) ? 13'd4 : 13'd0)))
+       || ((class_age[class_index] != 6'd63) && (frame_time[class_index] > {5'd0, class_age[class_index]}));
+    end
+
+    // starts of the two classes are a start spacing apart
+    logic spacing_broken;
+
+    assign spacing_broken = (class_age[0] != 6'd63) && (class_age[1] != 6'd63)
+                         && (((class_age[0] > class_age[1]) ? (class_age[0] - class_age[1]) : (class_age[1] - class_age[0]))
+                             < 6'(START_SPACING));
+
+    // an open frame has at most four bytes for each two cycles since its start
+    logic [1:0] rate_broken;
+
+    for (genvar class_index = 0; class_index < 2; class_index++) begin : g_rate
+      assign rate_broken[class_index] = g_link[link].u_rules.open[class_index] && (g_link[link].u_rules.class_words[class_index] != 5'd31)
+                                     && (g_link[link].u_rules.class_length[class_index]
+                                         > {4'd0, g_link[link].u_rules.class_words[class_index], 2'b00});
+    end
+
+    // a pending flush belongs to a frame of at least 16 words, which started long before its end
+    logic [1:0] ended_broken;
+
+    for (genvar class_index = 0; class_index < 2; class_index++) begin : g_ended
+      assign ended_broken[class_index] = g_link[link].u_stage.flush[class_index] && (class_age[class_index] != 6'd63)
+                                      && (class_age[class_index] < {1'b0, flush_age[class_index]} + 6'd16);
+    end
+
+    // no preemptable word has come since the open express frame started
+    logic express_broken;
+
+    assign express_broken = g_link[link].u_rules.open[1] && (g_link[link].u_rules.since_class[0] != 4'd15)
+                         && ({7'd0, g_link[link].u_rules.since_class[0]} < frame_time[1]);
+
+    // a flush waits without a request only in the cycle after a word of the other class took the register's turn
+    logic idle_flush_broken;
+
+    logic kill_last;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        kill_last <= 1'b0;
+      end else begin
+        kill_last <= kill_valid[link] || (ev_valid[link] && (ev_kind[link] == 2'd2));
+      end
+    end
+
+    assign idle_flush_broken = (|g_link[link].u_stage.flush) && !g_link[link].u_stage.full_valid
+                            && (g_link[link].u_rules.since_word != 4'd1) && !kill_last;
+
+    // a flushing frame's age is its open time and the flush's wait, and a preemptable frame that
+    // started after an express frame started after that frame closed
+    logic [1:0] age_broken;
+    logic       order_broken;
+
+    logic [1:0][10:0] class_start_age;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        class_start_age <= {11'd2047, 11'd2047};
+      end else begin
+        for (int class_index = 0; class_index < 2; class_index++) begin
+          if (g_link[link].u_rules.start_now[class_index]) begin
+            class_start_age[class_index] <= 11'd1;
+          end else if (class_start_age[class_index] != 11'd2047) begin
+            class_start_age[class_index] <= class_start_age[class_index] + 11'd1;
+          end
+        end
+      end
+    end
+
+    for (genvar class_index = 0; class_index < 2; class_index++) begin : g_age_sum
+      assign age_broken[class_index] = (g_link[link].u_stage.flush[class_index] && (class_start_age[class_index] != 11'd2047)
+                                        && (flush_age[class_index] != 5'd31)
+                                        && ({1'b0, class_start_age[class_index]} != {1'b0, frame_time[class_index]} + {7'd0, flush_age[class_index]}))
+                                    || (g_link[link].u_rules.open[class_index] && (class_start_age[class_index] != 11'd2047)
+                                        && (class_start_age[class_index] != frame_time[class_index]))
+                                    || ((class_start_age[class_index] != 11'd2047) && (frame_time[class_index] > class_start_age[class_index]))
+                                    || ((class_age[class_index] != 6'd63) && (class_start_age[class_index] != {5'd0, class_age[class_index]}))
+                                    || ((class_age[class_index] == 6'd63) && (class_start_age[class_index] < 11'd63));
+    end
+
+    assign order_broken = ((class_start_age[0] < class_start_age[1]) && (class_start_age[1] != 11'd2047)
+                           && ({1'b0, class_start_age[0]} + {1'b0, frame_time[1]} > {1'b0, class_start_age[1]}))
+                       || (g_link[link].u_rules.open[1] && (frame_time[1] != 11'd2047) && (class_start_age[0] < frame_time[1]))
+                       || (g_link[link].u_stage.flush[1] && (flush_age[1] != 5'd31) && (frame_time[1] != 11'd2047)
+                           && (class_start_age[0] != 11'd2047)
+                           && ({1'b0, class_start_age[0]} > {7'd0, flush_age[1]})
+                           && ({1'b0, class_start_age[0]} < {1'b0, frame_time[1]} + {7'd0, flush_age[1]}));
+
+    // words of the other class come a packet gap after a flushing frame's last word
+    logic [1:0] gap_broken;
+
+    for (genvar class_index = 0; class_index < 2; class_index++) begin : g_gap
+      assign gap_broken[class_index] = g_link[link].u_stage.flush[class_index] && (flush_age[class_index] != 5'd31)
+                                    && (g_link[link].u_rules.since_class[!class_index] != 4'd15)
+                                    && ({1'b0, g_link[link].u_rules.since_class[!class_index]} <= flush_age[class_index])
+                                    && ({1'b0, g_link[link].u_rules.since_class[!class_index]} + 5'(PACKET_GAP)
+                                        > flush_age[class_index] + 5'd1);
+    end
+
+    // a last line meets an open frame of its class only in the cycle after the start, when it is granted
+    logic young_broken;
+
+    assign young_broken = g_link[link].u_stage.full_valid && g_link[link].u_stage.full_last
+                       && g_link[link].u_rules.open[full_class] && (frame_time[full_class] > 11'd1);
+
+    assign local_broken[link] = young_broken || (|gap_broken) || (|age_broken) || order_broken || idle_flush_broken || express_broken || start_broken || alone_broken || wait_broken || (|rate_broken) || (|ended_broken)
+                             || (|frame_broken) || spacing_broken
+                             || |(frame_dead[2 * link +: 2] & ~g_link[link].u_stage.dead)
+                             || (|local_class_broken)
                              || (g_link[link].u_stage.open_class != g_link[link].u_rules.last_class)
                              || (g_link[link].u_rules.since_class[g_link[link].u_rules.last_class] != g_link[link].u_rules.since_word)
                              || (g_link[link].u_rules.since_class[0] < g_link[link].u_rules.since_word)
