@@ -4,9 +4,9 @@ MODEL_TIMEOUT ?= 300
 MODEL_CC ?= cc
 MODEL_PYTHON ?= python3
 
-.PHONY: model model-tools model-selftest model-policer model-merge model-staging
+.PHONY: model model-tools model-selftest model-policer model-merge model-staging model-staging-gaps
 
-model: model-selftest model-policer model-merge model-staging
+model: model-selftest model-policer model-merge model-staging model-staging-gaps
 
 model-tools:
 	@command -v rumur >/dev/null || { echo "model: rumur is not installed (apt-get install rumur)" >&2; exit 1; }
@@ -31,3 +31,8 @@ model-policer model-merge: model-%: $(MODEL_BUILD)/%
 model-staging:
 	$(MODEL_PYTHON) model/staging.py --order waiting --threads $(MODEL_THREADS)
 	$(MODEL_PYTHON) model/staging.py --order last-first --expect-loss --threads $(MODEL_THREADS)
+
+# one schedule with single idle cycles between words, in which a preemptable last line is granted 11
+# cycles after its end event; it fails until the grant order changes
+model-staging-gaps:
+	$(MODEL_PYTHON) model/staging.py --replay tests/cases/staging_word_gaps.json

@@ -16,15 +16,19 @@ EV_END = 1
 
 
 def port_slots(items):
-    # items: ("idle", cycles) or ("packet", kind, payload bytes, final), kind E, S or C
-    # words every other cycle and the shortest gap after eop, as the testbench's fast links send them
+    # items: ("idle", cycles) or ("packet", kind, payload bytes, final[, extra idle cycles after each word])
+    # kind E, S or C; words every other cycle unless extra idle cycles are given, and the shortest gap after
+    # eop, as the testbench's fast links send them
     slots = []
     for item in items:
         if item[0] == "idle":
             slots.extend([None] * item[1])
             continue
-        _, kind, payload, final = item
+        kind, payload, final = item[1:4]
         words = 1 + (payload + 3) // 4
+        gaps = item[4] if len(item) > 4 else [0] * (words - 1)
+        if len(gaps) != words - 1 or min(gaps, default=0) < 0:
+            raise ValueError("extra idle cycles do not match the words")
         for word in range(words):
             last = word == words - 1
             slots.append({
@@ -35,7 +39,7 @@ def port_slots(items):
                 "final": final,
             })
             if not last:
-                slots.append(None)
+                slots.extend([None] * (1 + gaps[word]))
         slots.extend([None] * PACKET_GAP)
     return slots
 
@@ -366,12 +370,32 @@ def sweep(order, threads):
     return count, worst, worst_case, worst_last, lost
 
 
+def replay(name, order, expect_loss):
+    # one schedule from a file: {"schedule": [items of each link], "order": ...}
+    with open(name) as schedule_file:
+        record = json.load(schedule_file)
+    order = record.get("order", order)
+    result = simulate(record["schedule"], order=order)
+    print(f"grant order {order}: schedule {name}")
+    print(f"worst wait: bank 0 {result['worst_wait'][0]} cycles, bank 1 {result['worst_wait'][1]} cycles")
+    print(f"latest last line: {result['worst_last']} cycles after its end event (limit {LAST_LINE_LIMIT})")
+    print(f"lines lost: {len(result['losses'])}")
+    for loss in result["losses"]:
+        print(f"  {json.dumps(loss)}")
+    failed = bool(result["losses"]) != expect_loss
+    print("staging replay " + ("failed" if failed else "passed"))
+    return 1 if failed else 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--order", default="waiting", choices=("waiting", "last-first", "round-robin"))
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--expect-loss", action="store_true")
+    parser.add_argument("--replay", metavar="FILE")
     arguments = parser.parse_args()
+    if arguments.replay:
+        return replay(arguments.replay, arguments.order, arguments.expect_loss)
     count, worst, worst_case, worst_last, lost = sweep(arguments.order, arguments.threads)
     print(f"grant order {arguments.order}: {count} schedules")
     print(f"worst wait: bank 0 {worst[0]} cycles, bank 1 {worst[1]} cycles")
