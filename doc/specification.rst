@@ -233,8 +233,9 @@ outputs that keep these rules, so it has every behaviour of the whole run. The m
 is needed: with the runt check also free, a drop meets a waiting last line 19 cycles after reset. By
 k-induction the split run proves the bound with three links active, with lemmas that it proves
 first on all eight links and then assumes: the slots and classes of each staging unit agree with
-its rules, and an urgent request waits at most 7 cycles, because each grant ahead of it moves its
-bank's last winner towards it.
+its rules, an urgent request waits at most 7 cycles, because each grant ahead of it moves its
+bank's last winner towards it, and a parked word or a flush waits no longer than the urgent waits of
+the lines ahead of it allow.
 
 The receiver's event order was set by a counterexample for eight links. In the lock-step schedule in
 which link 7 sends the first 48 bytes of a preemptable frame and a 68-byte express frame, and the
@@ -250,8 +251,11 @@ after its last word. The testbench's late end run (``test=late_end``) repeats th
 block's ports, with a tick every cycle and ``ABANDON_TICKS`` set so that the drop meets the express
 ``eop`` word. Before the change the express frame was lost there and counted as an rx error, and
 now every frame arrives, as with the drop a cycle later (``test=abandon_after_end``). The two-link proof on the changed receivers and the three-link split proof under
-the narrowed rule still pass. With all eight links the bound is still not proven (with the lemmas, k-induction of depth 20 passed its base case and had no answer from its induction step after 23 minutes), and no run
-has shown a loss.
+the narrowed rule still pass. With all eight links the bound is not proven, and it is likely false when words have idle
+cycles between them: in the staging model, a schedule in which six links leave single idle cycles
+between some words grants link 0's preemptable last line 11 cycles after its end event
+(``tests/cases/staging_word_gaps.json``, replayed by ``make model``). That schedule has not been run
+at the block's ports.
 
 The bound also does not split into rules about single links at the write path. A last line waits behind every urgent
 line of its bank, and one link can take two grants on one bank in consecutive cycles, so a proof of

@@ -28,7 +28,7 @@ last digit. Later commits change only documents and run records. The tool that s
 machine's `signoff` command, and only its verdict SIGNOFF PASS counts. The command gave SIGNOFF
 PASS, but the own clock tree check misses clk's insertion delay at ss and tt, so **the block is not
 signed off**. The miss stands in `signoff/pending` with its figures, beside the staging rate bound,
-which the property checker has not proven for eight links.
+which the staging model now breaks with single idle cycles between words.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -110,18 +110,18 @@ Open:
   ([runs/clock-tree-designed-attempts.rst](runs/clock-tree-designed-attempts.rst)). The tree
   builder's result moves by about 0.4 ns between layouts that differ only in where 25 pclk
   registers sit;
-* the staging rate bound for eight links: the property checker found it false while the receiver
-  queued an abandon drop ahead of an express end event of the same cycle (the express frame's last
-  line was granted 11 cycles after its FCS word against a limit of 10), and the directed run
-  `test=late_end` lost that frame at the block's ports. The receiver now queues the drop behind the
-  end event, the split run's trace of that schedule loses no line, and `test=late_end` passes. Two
-  links are proved on the real receivers and three with the receivers replaced by eleven rules
-  proved on one receiver, the last a frame length rule with the receiver's oversize check kept. The
-  eight-link induction of depth 12 still ends in a counterexample from a state that no run is known
-  to reach, a word parked for 11 cycles. With three stronger conditions (a parked word waits at most
-  10 cycles, a flush at most 16, a last line alone in its class), depths 14 and 16 end in
-  counterexamples that start from an express flush that has already waited, and depth 20 gave no
-  answer in 4 hours ([runs/staging-rate-bound.rst](runs/staging-rate-bound.rst));
+* the staging rate bound for eight links, which is likely false: the staging model, with single
+  idle cycles between words (the link contract asks only for one word in two cycles), grants a
+  preemptable last line 11 cycles after its end event against a limit of 10. The replay of that
+  schedule fails in `make model` as a listed miss, and the schedule has not yet been run in the
+  testbench, so the grant order is unchanged. The earlier loss, with the receiver's abandon drop
+  queued ahead of an express end event, is removed by the receiver change of release 1.4, and
+  `test=late_end` passes. Two links are proved on the real receivers and three with the receivers
+  replaced by thirteen rules proved on one receiver. With the split run's waiting lemmas, the
+  eight-link induction of depths 12 to 16 ends in counterexamples in which each of a link's lines
+  waits as long as the arbiter allows
+  ([runs/staging-rate-bound.rst](runs/staging-rate-bound.rst), section Start rules, waiting lemmas
+  and words with idle cycles);
 * review row T2: the splice commit run shows no loss, but no proof bounds how long a held
   descriptor line can stretch a turn of the retire order. The longest run of bank 1 requests
   found is 16 cycles (`make descriptor-hold` holds it on the RTL), which with up to 15 held appends
@@ -191,12 +191,12 @@ shift of the placed netlist. CI runs the same command on a clean checkout (`.ci/
 (equivalence of units and the property checker SymbiYosys, 74 s on commit 6476c17).
 
 `make staging-proof` runs the property checker on the staging rate bound: the burst case that must
-fail, the two-link proof, a cover run on one link, the receiver rules with five bad cases that must
+fail, the two-link proof, a cover run on one link, the receiver rules with seven bad cases that must
 fail, a cover of an end event followed by a drop raised in the same cycle and one of the late end
 event, which must stay unreached, the frame length rule and its bad case, the split run's lemmas,
 burst case and three-link proof, and the split trace of the schedule that lost a line before the
-receiver change, which must pass (11.4 minutes, each entry limited to an hour by
-`STAGING_TIMEOUT`).
+receiver change, which must pass (24 minutes on commit 8012082's files, each entry limited to an
+hour by `STAGING_TIMEOUT`).
 `make descriptor-hold` holds the longest run of bank 1 requests found (16 cycles) on the split run,
 and a limit of 15 cycles must fail (about 1.5 minutes).
 
