@@ -32,7 +32,8 @@ model-staging:
 	$(MODEL_PYTHON) model/staging.py --order waiting --threads $(MODEL_THREADS)
 	$(MODEL_PYTHON) model/staging.py --order last-first --expect-loss --threads $(MODEL_THREADS)
 
-# one schedule with single idle cycles between words, in which a preemptable last line is granted 11
-# cycles after its end event; it fails until the grant order changes
+# two schedules with single idle cycles between words: a preemptable last line granted 11 cycles after
+# its end event, and a flush still pending at the next start; both fail until the grant order changes
 model-staging-gaps:
+	-$(MODEL_PYTHON) model/staging.py --replay tests/cases/staging_start_gaps.json
 	$(MODEL_PYTHON) model/staging.py --replay tests/cases/staging_word_gaps.json

@@ -112,8 +112,9 @@ Open:
   registers sit;
 * the staging rate bound for eight links, which is likely false: the staging model, with single
   idle cycles between words (the link contract asks only for one word in two cycles), grants a
-  preemptable last line 11 cycles after its end event against a limit of 10. The replay of that
-  schedule fails in `make model` as a listed miss, and the schedule has not yet been run in the
+  preemptable last line 11 cycles after its end event against a limit of 10, and in a second schedule
+  a flush is still pending at the next start. The replays of both schedules fail in `make model` as
+  listed misses, and the schedules have not yet been run in the
   testbench, so the grant order is unchanged. The earlier loss, with the receiver's abandon drop
   queued ahead of an express end event, is removed by the receiver change of release 1.4, and
   `test=late_end` passes. Two links are proved on the real receivers and three with the receivers
