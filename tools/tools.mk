@@ -135,6 +135,15 @@ $(SIM_DIR)/rtl_%.log: $(DESIGN_FILES) $(BENCH_FILES) $(SRAM_MODEL)
 	  [ $$status -eq 0 ] && grep -qx "BENCH PASS" $@.run && ! grep -q "BENCH FAIL" $@.run || { echo "simulation $* failed (exit $$status)"; exit 1; }
 	mv $@.run $@
 
+# a staging schedule replayed at the block's ports, from the steps file that the Makefile writes
+$(SIM_DIR)/replay_%.log: $(SIM_DIR)/replay_%.txt $(DESIGN_FILES) $(BENCH_FILES) $(SRAM_MODEL)
+	@mkdir -p $(SIM_DIR)
+	poppy sim $(SIM_DEFINES) $(KIT_MODELS) -v $(SRAM_MODEL) \
+	  $(DESIGN_FILES) $(BENCH_FILES) --top $(BENCH_TOP) --seed $(SIM_SEED) +test=staging_replay +schedule=$< > $@.run 2>&1; \
+	  status=$$?; grep -E "^(staging replay|pending|ERROR)" $@.run | head -6; grep -m1 "^BENCH" $@.run; \
+	  [ $$status -eq 0 ] && grep -qx "BENCH PASS" $@.run && ! grep -q "BENCH FAIL" $@.run || { echo "staging replay $* failed (exit $$status), log $@.run"; exit 1; }
+	mv $@.run $@
+
 # the bench from random register values in the block: every test for each seed of RANDOM_SEEDS; a
 # run passes only on exit 0 with the bench's pass line, since a failed assertion exits 1
 RANDOM_SEEDS ?= 1 2 3
