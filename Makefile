@@ -8,6 +8,7 @@
 # make mutant-proofs   proofs for the surviving mutants
 # make staging-proof   property checker on the staging rate bound
 # make sim-directed    directed testbench runs outside the sign-off list
+# make staging-replay  the staging model's loss schedules at the block's ports
 # make sim-random      the bench from random register values, seeds 1 to 3
 # make ci         what CI runs on every landing
 
@@ -20,7 +21,7 @@ SIGNOFF_CONFIG := signoff/mmrx.toml
 
 export THREADS
 
-.PHONY: all bench mutants mutant-proofs staging-proof descriptor-hold sim-directed coverage signoff ci ci-function ci-flow clean
+.PHONY: all bench mutants mutant-proofs staging-proof descriptor-hold sim-directed staging-replay coverage signoff ci ci-function ci-flow clean
 
 all: place
 
@@ -167,6 +168,24 @@ DIRECTED_TESTS := staging staging_drop splice_wait splice_owed close_overrun nob
   abandon_after_end late_end
 
 sim-directed: $(foreach test,$(DIRECTED_TESTS),$(SIM_DIR)/rtl_$(test).log)
+
+# The staging model's schedules with single idle cycles between words, replayed at the block's ports
+# as whole frames from reset. word_gaps adds on link 0 a preemptable frame with rx_err on its SMD
+# word right after the shortest gap, whose drop meets link 0's late last line; start_gaps holds the
+# next frame itself. Each run passes only when every frame is delivered and no unit asserts.
+REPLAY_PROBES_word_gaps := --probe 0:S
+REPLAY_PROBES_start_gaps :=
+
+.PRECIOUS: $(SIM_DIR)/replay_%.txt
+
+$(SIM_DIR)/replay_%.txt: tests/cases/staging_%.json tests/cases/staging_replay.py
+	@mkdir -p $(@D)
+	$(PYTHON) tests/cases/staging_replay.py $< $(REPLAY_PROBES_$*) --output $@
+
+staging-replay:
+	@status=0; for case in word_gaps start_gaps; do \
+	  $(MAKE) --no-print-directory $(SIM_DIR)/replay_$$case.log || status=1; \
+	done; exit $$status
 
 # every landing: bench through the sign-off command, then the flow through placement
 ci: tools-check ci-function ci-flow

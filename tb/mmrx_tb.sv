@@ -838,7 +838,7 @@ module mmrx_tb;
     if (!(requested inside {"workload", "idle", "latency", "saturate", "errors", "exhaust", "backpressure", "queue",
                             "policer", "apb", "reset", "preempt", "staging", "staging_drop", "splice_wait",
                             "close_overrun", "nobuf_stall", "splice_owed", "splice_commit", "late_end",
-                            "abandon_after_end"})) begin
+                            "abandon_after_end", "staging_replay"})) begin
       fail($sformatf("unknown test %s", requested));
     end
   end
@@ -936,6 +936,12 @@ module mmrx_tb;
   initial begin
     if (chosen("abandon_after_end")) begin
       test_late_end(1);
+    end
+  end
+
+  initial begin
+    if (chosen("staging_replay")) begin
+      test_staging_replay();
     end
   end
 
@@ -2511,6 +2517,76 @@ module mmrx_tb;
     add_count(7, CNT_RXERR);
     return express_eop - fragment_eop - 2 + lag;
   endfunction
+
+  // A schedule of whole frames from the file that +schedule names, one line per step:
+  //   idle LINK CYCLES                  idle cycles on the link
+  //   gap LINK CYCLES                   extra idle cycles after the next word but the last, in order
+  //   frame LINK EXPRESS LENGTH ERRWORD a whole frame; rx_err on word ERRWORD (-1 for none) drops it
+  // A line that does not parse, or a missing file, fails the run.
+  function automatic void replay_schedule();
+    string name;
+    string line;
+    int fd;
+    int steps = 0;
+    if (!$value$plusargs("schedule=%s", name)) begin
+      fail("staging replay: no +schedule file");
+      return;
+    end
+    fd = $fopen(name, "r");
+    if (fd == 0) begin
+      fail($sformatf("staging replay: cannot open %s", name));
+      return;
+    end
+    while ($fgets(line, fd) > 0) begin
+      int l;
+      int a;
+      int b;
+      int c;
+      if (line.len() <= 1 || line[0] == "#") begin
+        continue;
+      end
+      if ($sscanf(line, "idle %d %d", l, a) == 2 && l >= 0 && l < 8 && a >= 0) begin
+        push_idle(l, a);
+      end else if ($sscanf(line, "gap %d %d", l, a) == 2 && l >= 0 && l < 8 && a >= 0) begin
+        links[l].extra_gap.push_back(a);
+      end else if ($sscanf(line, "frame %d %d %d %d", l, a, b, c) == 4 && l >= 0 && l < 8 && a inside {0, 1}
+                   && b >= 64 && b <= 1518) begin
+        if (c < 0) begin
+          send_frame(make_frame(l, 1'(a), b));
+        end else begin
+          send_frame(make_frame(l, 1'(a), b, NEVER), c);
+          add_count(l, CNT_RXERR);
+        end
+      end else begin
+        fail($sformatf("staging replay: unparsed line in %s: %s", name, line));
+        return;
+      end
+      steps++;
+    end
+    $fclose(fd);
+    for (int l = 0; l < 8; l++) begin
+      if (links[l].extra_gap.size() > 0) begin
+        fail($sformatf("staging replay: link %0d has %0d extra gaps left", l, links[l].extra_gap.size()));
+      end
+    end
+    $display("staging replay: %0d steps from %s", steps, name);
+  endfunction
+
+  // staging replay: that schedule alone from reset, words every other cycle and the shortest gap
+  // unless the file adds idle cycles
+  task automatic test_staging_replay();
+    watchdog_cycles = 60000;
+    reset_block();
+    pool.choose(16);
+    for (int l = 0; l < 8; l++) begin
+      links[l].fast = 1'b1;
+    end
+    replay_schedule();
+    go_links();
+    wait_links_empty();
+    wait_delivered(2000);
+    finish_run();
+  endtask
 
   task automatic print_counters(int link);
     for (int c = 0; c < CODES; c++) begin

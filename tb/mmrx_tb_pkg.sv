@@ -149,6 +149,8 @@ package mmrx_tb_pkg;
     int word_phase;
     int gap_phase;
     int number;
+    // extra idle cycles after each word but the last, taken in order by the next mPackets
+    int extra_gap[$];
 
     function new(int index);
       this.index = index;
@@ -220,7 +222,7 @@ package mmrx_tb_pkg;
         end
         q.push_back(s);
         if (w < words - 1) begin
-          idle(word_gap());
+          idle(word_gap() + ((extra_gap.size() > 0) ? extra_gap.pop_front() : 0));
         end
       end
       if (!open) begin
