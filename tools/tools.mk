@@ -13,7 +13,7 @@ BENCH_TESTS := $(shell $(PYTHON) -c "import json; print(' '.join(a.split('=', 1)
 KIT_MODELS = $(addprefix -v $(PDK_ROOT)/$(PDK)/libs.ref/sky130_fd_sc_hd/verilog/,primitives.v sky130_fd_sc_hd.v)
 SRAM_MODEL = tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v
 
-.PHONY: synth synth-sizes equiv equiv-mutant equiv-layout sim sim-netlist sim-random sim-random-negative
+.PHONY: synth synth-sizes equiv equiv-mutant equiv-layout sim sim-netlist sim-random sim-random-negative staging-replay-negative
 
 # synthesis
 SYNTH_DIR ?= build/synth
@@ -143,6 +143,22 @@ $(SIM_DIR)/replay_%.log: $(SIM_DIR)/replay_%.txt $(DESIGN_FILES) $(BENCH_FILES) 
 	  status=$$?; grep -E "^(staging replay|pending|ERROR)" $@.run | head -6; grep -m1 "^BENCH" $@.run; \
 	  [ $$status -eq 0 ] && grep -qx "BENCH PASS" $@.run && ! grep -q "BENCH FAIL" $@.run || { echo "staging replay $* failed (exit $$status), log $@.run"; exit 1; }
 	mv $@.run $@
+
+# bad case: the replay of fragments_express on the write path with round robin among waiting lines
+# (tests/cases/wrpath_round_robin.patch) must lose a frame
+REPLAY_BAD_DIR = $(SIM_DIR)/replay_bad
+
+staging-replay-negative: $(SIM_DIR)/replay_fragments_express.txt $(DESIGN_FILES) $(BENCH_FILES) $(SRAM_MODEL)
+	@rm -rf $(REPLAY_BAD_DIR) && mkdir -p $(REPLAY_BAD_DIR)/rtl
+	cp rtl/mmrx_wrpath.sv $(REPLAY_BAD_DIR)/rtl/
+	patch -d $(REPLAY_BAD_DIR) -p1 < tests/cases/wrpath_round_robin.patch
+	@poppy sim $(SIM_DEFINES) $(KIT_MODELS) -v $(SRAM_MODEL) \
+	  $(patsubst rtl/mmrx_wrpath.sv,$(REPLAY_BAD_DIR)/rtl/mmrx_wrpath.sv,$(DESIGN_FILES)) $(BENCH_FILES) \
+	  --top $(BENCH_TOP) --seed $(SIM_SEED) +test=staging_replay +schedule=$< > $(REPLAY_BAD_DIR)/run.log 2>&1; \
+	  status=$$?; grep -m1 '^BENCH' $(REPLAY_BAD_DIR)/run.log; \
+	  [ $$status -ne 0 ] && grep -q '^BENCH FAIL' $(REPLAY_BAD_DIR)/run.log \
+	  && echo "staging replay bad case failed as it must (exit $$status)" \
+	  || { echo "staging replay bad case did not fail (exit $$status), log $(REPLAY_BAD_DIR)/run.log"; exit 1; }
 
 # the bench from random register values in the block: every test for each seed of RANDOM_SEEDS; a
 # run passes only on exit 0 with the bench's pass line, since a failed assertion exits 1
