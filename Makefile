@@ -169,12 +169,16 @@ DIRECTED_TESTS := staging staging_drop splice_wait splice_owed close_overrun nob
 
 sim-directed: $(foreach test,$(DIRECTED_TESTS),$(SIM_DIR)/rtl_$(test).log)
 
-# The staging model's schedules with single idle cycles between words, replayed at the block's ports
-# as whole frames from reset. word_gaps adds on link 0 a preemptable frame with rx_err on its SMD
-# word right after the shortest gap, whose drop meets link 0's late last line; start_gaps holds the
-# next frame itself. Each run passes only when every frame is delivered and no unit asserts.
+# Schedules of the staging model replayed at the block's ports from reset (tests/cases/staging_*.json).
+# word_gaps and start_gaps have single idle cycles between some words; word_gaps adds on link 0 a
+# preemptable frame with rx_err on its SMD word right after the shortest gap, whose drop would meet
+# link 0's late last line, and start_gaps holds the next frame itself. fragments_express and
+# fragments_preemptable are two schedules with preempted frames that the staging search found to lose
+# a line under round robin among waiting lines, and tight_start the one in which the present order's
+# flush leaves latest before the next start. Each run passes only when every frame is delivered
+# and no unit asserts.
+REPLAY_CASES := word_gaps start_gaps fragments_express fragments_preemptable tight_start
 REPLAY_PROBES_word_gaps := --probe 0:S
-REPLAY_PROBES_start_gaps :=
 
 .PRECIOUS: $(SIM_DIR)/replay_%.txt
 
@@ -183,7 +187,7 @@ $(SIM_DIR)/replay_%.txt: tests/cases/staging_%.json tests/cases/staging_replay.p
 	$(PYTHON) tests/cases/staging_replay.py $< $(REPLAY_PROBES_$*) --output $@
 
 staging-replay:
-	@status=0; for case in word_gaps start_gaps; do \
+	@status=0; for case in $(REPLAY_CASES); do \
 	  $(MAKE) --no-print-directory $(SIM_DIR)/replay_$$case.log || status=1; \
 	done; exit $$status
 
@@ -194,6 +198,7 @@ ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function
 	$(MAKE) --no-print-directory -j$(THREADS) sim-random SIM_DIR=$(BUILD)/sim-random
 	$(MAKE) --no-print-directory sim-random-negative SIM_DIR=$(BUILD)/sim-random
+	$(MAKE) --no-print-directory staging-replay staging-replay-negative SIM_DIR=$(BUILD)/sim-replay
 
 ci-flow: test-cells synth global-place place
 	$(MAKE) --no-print-directory equiv-layout LAYOUT_NETLIST=$(BUILD)/flow/6_global_place.v

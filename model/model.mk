@@ -4,7 +4,7 @@ MODEL_TIMEOUT ?= 300
 MODEL_CC ?= cc
 MODEL_PYTHON ?= python3
 
-.PHONY: model model-tools model-selftest model-policer model-merge model-staging model-staging-gaps
+.PHONY: model model-tools model-selftest model-policer model-merge model-staging model-staging-gaps model-staging-search
 
 model: model-selftest model-policer model-merge model-staging model-staging-gaps
 
@@ -27,13 +27,37 @@ model-policer model-merge: model-%: $(MODEL_BUILD)/%
 	if [ $$status -ne 0 ] || ! grep -q "No error found" $<.log; then \
 	  echo "model: $* failed (exit $$status, log in $<.log)" >&2; exit 1; fi
 
-# staging and grant order over the lock-step family, which the frozen order must fail
+# staging and grant order over the lock-step family: the RTL's order (waiting lines first, then the
+# oldest backlog) and the earlier round robin among waiting lines must lose no line, the frozen order must
 model-staging:
+	$(MODEL_PYTHON) model/staging.py --order waiting-age --threads $(MODEL_THREADS)
 	$(MODEL_PYTHON) model/staging.py --order waiting --threads $(MODEL_THREADS)
 	$(MODEL_PYTHON) model/staging.py --order last-first --expect-loss --threads $(MODEL_THREADS)
 
-# two schedules with single idle cycles between words: a preemptable last line granted 11 cycles after
-# its end event, and a flush still pending at the next start; both fail until the grant order changes
+# Replays of single schedules. word_gaps and start_gaps have single idle cycles between words: with
+# round robin among waiting lines, a preemptable last line is granted 11 cycles after its end event,
+# and a flush is still pending at the next start. fragments_express and fragments_preemptable are
+# two losses of that order that the wider search found with preempted frames. The RTL's order must
+# lose none of them, nor a line of tight_start, where its flush leaves latest before a start.
+GAPS_CASES := word_gaps start_gaps fragments_express fragments_preemptable
+
 model-staging-gaps:
-	-$(MODEL_PYTHON) model/staging.py --replay tests/cases/staging_start_gaps.json
-	$(MODEL_PYTHON) model/staging.py --replay tests/cases/staging_word_gaps.json
+	@for case in $(GAPS_CASES) tight_start; do \
+	  $(MODEL_PYTHON) model/staging.py --order waiting-age --replay tests/cases/staging_$$case.json || exit 1; \
+	done
+	@for case in $(GAPS_CASES); do \
+	  $(MODEL_PYTHON) model/staging.py --order waiting --expect-loss --replay tests/cases/staging_$$case.json || exit 1; \
+	done
+
+# Wider staging search over free schedules, outside make model (about 25 minutes on four threads):
+# random schedules and hill climbs towards each loss. The RTL's order must lose no line; the round
+# robin among waiting lines must lose one, as it did on the two replayed schedules. Seed and thread
+# count are fixed, so that a run repeats.
+SEARCH_FLAGS := --seed 1 --threads 4 --random 1000000 --climbs 96 --steps 20000
+
+model-staging-search:
+	mkdir -p $(MODEL_BUILD)
+	$(MODEL_CC) -O2 -pthread -o $(MODEL_BUILD)/staging_search model/staging_search.c
+	$(MODEL_BUILD)/staging_search --family --order waiting-age --seed 1 --threads 4
+	$(MODEL_BUILD)/staging_search --search --order waiting-age $(SEARCH_FLAGS) --output $(MODEL_BUILD)/staging_search.json
+	$(MODEL_BUILD)/staging_search --search --order waiting --expect-loss $(SEARCH_FLAGS) --output $(MODEL_BUILD)/staging_search_waiting.json

@@ -239,30 +239,50 @@ def round_robin(requests, last):
 
 class WritePath:
     # grant of one line per bank per cycle, free segments and live contexts assumed
-    def __init__(self, order="waiting"):
+    # waiting: a line with another line of its link ready behind it first, then round robin
+    # age: the link whose backlog is oldest first; waiting-age: waiting lines first, then by age
+    def __init__(self, order="waiting-age"):
         self.order = order
         self.last_winner = [0, 0]
         self.granted = [False] * LINKS
+        # links from the oldest backlog to the youngest
+        self.rank = list(range(LINKS))
 
     def arbitrate(self, requests, waiting):
         grants = [False] * LINKS
+        age_order = self.order in ("age", "waiting-age")
         for bank in (0, 1):
             on_bank = [valid and line_bank == bank for valid, line_bank, _, _ in requests]
-            if self.order == "waiting":
+            if self.order in ("waiting", "waiting-age"):
                 urgent = [on_bank[link] and waiting[link] for link in range(LINKS)]
             elif self.order == "last-first":
                 urgent = [on_bank[link] and (requests[link][2] or self.granted[link]) for link in range(LINKS)]
             else:
                 urgent = [False] * LINKS
-            winner = round_robin(urgent if any(urgent) else on_bank, self.last_winner[bank])
+            candidates = urgent if any(urgent) else on_bank
+            if age_order:
+                winner = next((link for link in self.rank if candidates[link]), None)
+            else:
+                winner = round_robin(candidates, self.last_winner[bank])
             if winner is not None:
                 grants[winner] = True
                 self.last_winner[bank] = winner
         self.granted = grants
+        if age_order:
+            # a link that still asks and was not served, or was served with another line ready behind
+            # it, keeps its place; idle links follow in their order, then the links served and left idle
+            def group(link):
+                valid = requests[link][0]
+                if valid and (not grants[link] or waiting[link]):
+                    return 0
+                if valid and grants[link]:
+                    return 2
+                return 1
+            self.rank = sorted(self.rank, key=group)
         return grants
 
 
-def simulate(schedules, order="waiting", extra=40):
+def simulate(schedules, order="waiting-age", extra=40):
     slots = [port_slots(items) for items in schedules]
     length = max(len(s) for s in slots) + extra
     receivers = [Receiver() for _ in range(LINKS)]
@@ -374,7 +394,7 @@ def replay(name, order, expect_loss):
     # one schedule from a file: {"schedule": [items of each link], "order": ...}
     with open(name) as schedule_file:
         record = json.load(schedule_file)
-    order = record.get("order", order)
+    order = order or record.get("order", "waiting")
     result = simulate(record["schedule"], order=order)
     print(f"grant order {order}: schedule {name}")
     print(f"worst wait: bank 0 {result['worst_wait'][0]} cycles, bank 1 {result['worst_wait'][1]} cycles")
@@ -389,15 +409,16 @@ def replay(name, order, expect_loss):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--order", default="waiting", choices=("waiting", "last-first", "round-robin"))
+    parser.add_argument("--order", choices=("waiting", "last-first", "round-robin", "age", "waiting-age"))
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--expect-loss", action="store_true")
     parser.add_argument("--replay", metavar="FILE")
     arguments = parser.parse_args()
     if arguments.replay:
         return replay(arguments.replay, arguments.order, arguments.expect_loss)
-    count, worst, worst_case, worst_last, lost = sweep(arguments.order, arguments.threads)
-    print(f"grant order {arguments.order}: {count} schedules")
+    order = arguments.order or "waiting-age"
+    count, worst, worst_case, worst_last, lost = sweep(order, arguments.threads)
+    print(f"grant order {order}: {count} schedules")
     print(f"worst wait: bank 0 {worst[0]} cycles, bank 1 {worst[1]} cycles")
     print(f"latest last line: {worst_last} cycles after its end event (limit {LAST_LINE_LIMIT})")
     print(f"longest wait in schedule {json.dumps(worst_case[0])}: {json.dumps(worst_case[1])}")

@@ -35,26 +35,6 @@ module mmrx_wrpath
   output logic [1:0][15:0]               ram_wr_mask
 );
 
-  function automatic logic [LINKS-1:0] round_robin(input logic [LINKS-1:0] request, input logic [2:0] last);
-    logic [LINKS-1:0] pick;
-    logic seen;
-    pick = '0;
-    seen = 1'b0;
-    for (int i = 0; i < LINKS; i++) begin
-      if (request[i] && (i > int'(last)) && !seen) begin
-        pick[i] = 1'b1;
-      end
-      seen = seen | (request[i] & (i > int'(last)));
-    end
-    for (int i = 0; i < LINKS; i++) begin
-      if (request[i] && !seen) begin
-        pick[i] = 1'b1;
-      end
-      seen = seen | request[i];
-    end
-    return pick;
-  endfunction
-
   function automatic logic [2:0] encode(input logic [LINKS-1:0] onehot);
     logic [2:0] index;
     index = '0;
@@ -93,18 +73,22 @@ module mmrx_wrpath
     assign bank_request[1][link] = bank1_live[link] & !ovf_take;
   end
 
-  // round-robin arbitration
-  logic [1:0][2:0] last_winner;
+  // arbitration by backlog age
+  // older[i][j]: link i has waited longer than link j, a total order kept in the upper triangle
+  logic [LINKS-1:0][LINKS-1:0] older;
   logic [LINKS-1:0] urgent;
   logic [1:0][LINKS-1:0] urgent_request;
+  logic [1:0][LINKS-1:0] candidate;
   logic [1:0][LINKS-1:0] pick;
   logic [1:0][2:0] winner;
   logic [1:0] contender;
 
   // A line with another line of its link ready behind it goes ahead of other lines on its bank,
-  // because that link loses a line within a few cycles. A last line or a line asked for right after
-  // its link's previous grant is not in a hurry by itself, and favouring those let a line behind a
-  // resumed fragment wait past its allowance.
+  // because that link loses a line within a few cycles. Among those, or among all lines when none
+  // is waiting, the link whose backlog began first wins. A link keeps its place while it asks and
+  // is not served, or is served with another line ready behind it, so that the next line of a link
+  // that has just waited on one bank does not wait again behind younger lines on the other; round
+  // robin on each bank let such a link wait 7 cycles on each in turn.
   assign urgent = req_waiting;
 
   // The overflow descriptor line takes bank 1 only when no link asks for it, because a frame's
@@ -113,12 +97,46 @@ module mmrx_wrpath
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_arbiter
     assign urgent_request[bank] = bank_request[bank] & urgent;
-    assign pick[bank] = round_robin((|urgent_request[bank]) ? urgent_request[bank] : bank_request[bank], last_winner[bank]);
+    assign candidate[bank] = (|urgent_request[bank]) ? urgent_request[bank] : bank_request[bank];
+    for (genvar link = 0; link < LINKS; link++) begin : g_pick
+      assign pick[bank][link] = candidate[bank][link] & &(~candidate[bank] | older[link] | (LINKS'(1) << link));
+    end
     assign winner[bank] = encode(pick[bank]);
     assign contender[bank] = |bank_request[bank];
     assign gnt_ctx[bank] = {winner[bank], req_express[winner[bank]]};
     assign gnt_slot[bank] = req_slot[winner[bank]];
     assign gnt_last[bank] = req_last[winner[bank]];
+  end
+
+  // backlog order after this cycle: links that keep their place, then idle links, then links
+  // served and left with nothing behind, each group in its present order
+  logic [LINKS-1:0] keep;
+  logic [LINKS-1:0] served;
+  logic [LINKS-1:0][1:0] group;
+
+  for (genvar link = 0; link < LINKS; link++) begin : g_group
+    assign keep[link] = live[link] & (!grant[link] | req_waiting[link]);
+    assign served[link] = live[link] & grant[link] & !req_waiting[link];
+    assign group[link] = keep[link] ? 2'd2 : (served[link] ? 2'd0 : 2'd1);
+  end
+
+  // one register per pair of links, i below j, set while link i is the older
+  for (genvar i = 0; i < LINKS; i++) begin : g_order
+    assign older[i][i] = 1'b0;
+    for (genvar j = i + 1; j < LINKS; j++) begin : g_pair
+      logic i_older;
+
+      always_ff @(posedge gclk or negedge rst_n) begin
+        if (!rst_n) begin
+          i_older <= 1'b1;
+        end else begin
+          i_older <= (group[i] > group[j]) | ((group[i] == group[j]) & i_older);
+        end
+      end
+
+      assign older[i][j] = i_older;
+      assign older[j][i] = ~i_older;
+    end
   end
 
   // segment allocation on bank 0
@@ -146,22 +164,6 @@ module mmrx_wrpath
     end else begin
       ram_wr_en[0] <= gnt_valid[0];
       ram_wr_en[1] <= bank1_load;
-    end
-  end
-
-  always_ff @(posedge gclk or negedge rst_n) begin
-    if (!rst_n) begin
-      last_winner[0] <= '0;
-    end else if (contender[0]) begin
-      last_winner[0] <= winner[0];
-    end
-  end
-
-  always_ff @(posedge gclk or negedge rst_n) begin
-    if (!rst_n) begin
-      last_winner[1] <= '0;
-    end else if (gnt_valid[1]) begin
-      last_winner[1] <= winner[1];
     end
   end
 
@@ -206,6 +208,8 @@ module mmrx_wrpath
 
   // invariants
   for (genvar bank = 0; bank < 2; bank++) begin : g_check
+    // the backlog order is total, so exactly one link wins a bank that is asked for
+    assert property (@(posedge clk) disable iff (!rst_n) $onehot0(pick[bank]) && (contender[bank] == |pick[bank]));
     assert property (@(posedge clk) disable iff (!rst_n) gnt_valid[bank] |-> !ctx_dead[gnt_ctx[bank]]);
     assert property (@(posedge clk) disable iff (!rst_n) gnt_valid[bank] |-> req_valid[winner[bank]]);
     assert property (@(posedge clk) disable iff (!rst_n) gnt_valid[bank] |-> (req_slot[winner[bank]][0] == 1'(bank)));

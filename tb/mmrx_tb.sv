@@ -2522,12 +2522,17 @@ module mmrx_tb;
   //   idle LINK CYCLES                  idle cycles on the link
   //   gap LINK CYCLES                   extra idle cycles after the next word but the last, in order
   //   frame LINK EXPRESS LENGTH ERRWORD a whole frame; rx_err on word ERRWORD (-1 for none) drops it
+  //   cut LINK OFFSET                   the next preempted frame of the link ends a fragment there
+  //   preempt LINK LENGTH               a preemptable frame cut where the cut lines say
+  //   fragment LINK INDEX               that frame's fragment
   // A line that does not parse, or a missing file, fails the run.
   function automatic void replay_schedule();
     string name;
     string line;
     int fd;
     int steps = 0;
+    Frame preempted [8];
+    int cuts [8][$];
     if (!$value$plusargs("schedule=%s", name)) begin
       fail("staging replay: no +schedule file");
       return;
@@ -2556,6 +2561,19 @@ module mmrx_tb;
         end else begin
           send_frame(make_frame(l, 1'(a), b, NEVER), c);
           add_count(l, CNT_RXERR);
+        end
+      end else if ($sscanf(line, "cut %d %d", l, a) == 2 && l >= 0 && l < 8 && a > 0) begin
+        cuts[l].push_back(a);
+      end else if ($sscanf(line, "preempt %d %d", l, a) == 2 && l >= 0 && l < 8 && a >= 64 && a <= 1518
+                   && cuts[l].size() > 0) begin
+        preempted[l] = make_frame(l, 1'b0, a);
+        start_preemptable(preempted[l], cuts[l]);
+      end else if ($sscanf(line, "fragment %d %d", l, a) == 2 && l >= 0 && l < 8 && preempted[l] != null
+                   && a >= 0 && a <= cuts[l].size()) begin
+        send_fragment(preempted[l], cuts[l], a);
+        if (a == cuts[l].size()) begin
+          preempted[l] = null;
+          cuts[l].delete();
         end
       end else begin
         fail($sformatf("staging replay: unparsed line in %s: %s", name, line));
