@@ -124,8 +124,12 @@ HOLD_BUFFER_PERCENT = 8
 # repair placed repeaters, a met2 cut of 0.15 left one vertical gcell edge one track over, and once
 # the scan_en branches were split, a cut of 0.1 left one such edge in the tracker's area. once every
 # SRAM input pin was held to 0.25 ns, the repair buffers at the west edge of the A column left two
-# horizontal met1 edges one track over at a cut of 0.2, with free tracks on both.
-ROUTE_ADJUST_MET1 = 0.15
+# horizontal met1 edges one track over at a cut of 0.2, with free tracks on both. with the write
+# path's age order, one horizontal edge was one track over at a cut of 0.15 in the channel between the
+# A1 and A2 macros, 20 to 80 um west of the A column's east edge, where repeater chains of the long
+# east-west nets to the B column and the policer turn into the channel between the columns; a cut
+# of 0.1 gives each horizontal gcell edge about one met1 track more.
+ROUTE_ADJUST_MET1 = 0.10
 ROUTE_ADJUST_MET2 = 0.05
 ROUTE_ADJUST_MET3 = 0.0
 ROUTE_ADJUST_MET4 = 0.0
