@@ -38,8 +38,9 @@ in order, walks their segments and delivers them to the fabric.
      - per class a fill line, byte offset and slot counter; one line request to the write path
    * - ``mmrx_wrpath``
      - 1
-     - round-robin grant of one line per bank per cycle, segment allocation, a 128-bit write
-       register per bank
+     - grant of one line per bank per cycle, waiting lines first and then the oldest backlog (the
+       plan's round robin, changed after freeze, see Write path and staging rate), segment
+       allocation, a 128-bit write register per bank
    * - ``mmrx_tracker``
      - 1
      - free list and 128 x 7-bit link table, 16 frame contexts with open, splice and closing
@@ -125,7 +126,25 @@ Each bank grants one line per cycle to one of the links whose request is for tha
 goes first while its link has another line ready behind it: a word parked in the side register, a
 last line waiting to be flushed, or a full line of the open mPacket's class held in its fill line,
 which the next word of that class moves. Among those, and otherwise among all requests, the bank
-takes the next link after its last winner. The overflow descriptor line (see the descriptor queue
+takes the link whose backlog is oldest. The links are kept in one order, the same for both banks, as
+a register for each pair of links. After each cycle a link keeps its place while it asks and is not
+served, or is served with another line ready behind it; then come the links that did not ask, then
+those served with nothing behind them, each group in the order it had. Reset puts link 0 first. So a
+link that has waited on one bank goes ahead of younger requests when its next line asks for the
+other bank, and a link served and left idle goes to the back.
+
+The plan named round robin on each bank, and the design had it up to release 1.5. With it, a link
+could lose a line: in a schedule with single idle cycles between some words (the link contract asks
+only for one word in two cycles or fewer), link 0 was the last of eight in the round robin on bank
+0 and, for its next line, again on bank 1, so its preemptable last line was granted 11 cycles after
+its end event, and a frame started or dropped at the earliest behind it was lost. The testbench
+repeated both schedules that the staging model had found at the block's ports and lost link 0's
+frame, with the staging unit's assertion that a start met the waiting last line (``make
+staging-replay`` on the design of that release). With the present order both runs deliver every
+frame. The order costs 28 registers and the pick logic; synthesis counts are in the run record
+Staging rate bound.
+
+The overflow descriptor line (see the descriptor queue
 below) takes bank 1 only in a cycle in which no link asks for bank 1, so it never delays a frame's
 line.
 
@@ -181,10 +200,15 @@ mPackets.
      - 9 cycles
      - 12 cycles
      - 320
-   * - lines with another line ready behind them first
+   * - lines with another line ready behind them first, then round robin (release 1.5)
      - 7 cycles
      - 7 cycles
      - 10 cycles
+     - 0
+   * - lines with another line ready behind them first, then the oldest backlog (present)
+     - 7 cycles
+     - 7 cycles
+     - 9 cycles
      - 0
 
 The worst schedule for the earlier order is the testbench's staging run (``test=staging``): link 7
@@ -193,10 +217,20 @@ express frames together, and a line of link 7 waits behind their last lines on b
 resumed fragment's second word overruns. On the current design the run delivers every frame and
 the overrun counters stay at zero.
 
-The current order meets the last line's deadline with no cycle to spare. In the family's worst
-case link 7's last express line is granted on bank 1 exactly 10 cycles after the end event, and
-the staging drop run (``test=staging_drop``) repeats that schedule with an erroneous SMD word
-right after the gap. Every frame arrives there and link 7 counts one rx error.
+The round robin among waiting lines met the last line's deadline in this family with no cycle to
+spare: in its worst case link 7's last express line was granted on bank 1 exactly 10 cycles after
+the end event, and the staging drop run (``test=staging_drop``) repeats that schedule with an
+erroneous SMD word right after the gap. The present order grants the family's latest last line 9
+cycles after its end event. Every frame of the staging drop run arrives and link 7 counts one rx
+error.
+
+Outside the family, with single idle cycles between some words, the round robin loses lines (see
+the write path above). The wider search (``make model-staging-search``, one million random
+schedules of free links and 96 hill climbs towards each loss) found such losses in 7 of its 96
+climbs under the round robin and none under the present order, whose least slack is 7 cycles to an
+overrun, 0 cycles to a start and 1 cycle to a drop behind a last line. ``make staging-replay`` runs
+five of these schedules at the block's ports, four that lost a frame under the round robin and the
+tightest start of the present order, and all deliver every frame.
 
 The model leaves out data values and CRCs (words carry only byte counts), receiver errors and
 every drop, the tracker (the free list is never empty, no context is dead and nothing is killed),
@@ -251,11 +285,11 @@ after its last word. The testbench's late end run (``test=late_end``) repeats th
 block's ports, with a tick every cycle and ``ABANDON_TICKS`` set so that the drop meets the express
 ``eop`` word. Before the change the express frame was lost there and counted as an rx error, and
 now every frame arrives, as with the drop a cycle later (``test=abandon_after_end``). The two-link proof on the changed receivers and the three-link split proof under
-the narrowed rule still pass. With all eight links the bound is not proven, and it is likely false when words have idle
-cycles between them: in the staging model, a schedule in which six links leave single idle cycles
-between some words grants link 0's preemptable last line 11 cycles after its end event
-(``tests/cases/staging_word_gaps.json``, replayed by ``make model``). That schedule has not been run
-at the block's ports.
+the narrowed rule still pass. With all eight links the bound is not proven. Under the round robin it was false when words have
+idle cycles between them: a schedule in which six links leave single idle cycles between some words
+granted link 0's preemptable last line 11 cycles after its end event
+(``tests/cases/staging_word_gaps.json``), and at the block's ports link 0's frame was lost. The
+present order delivers it, and no schedule found so far loses a line under it.
 
 The bound also does not split into rules about single links at the write path. A last line waits behind every urgent
 line of its bank, and one link can take two grants on one bank in consecutive cycles, so a proof of
