@@ -496,6 +496,9 @@ module mmrx_tb;
     end
   endfunction
 
+  // ids of the delivered frames, in the order the fabric port gave them
+  int delivery_order[$];
+
   function automatic void check_frame();
     int length = frame_bytes.size();
     int id;
@@ -545,6 +548,7 @@ module mmrx_tb;
       return;
     end
     void'(expect_q[context_index].pop_front());
+    delivery_order.push_back(id);
     f.delivered = 1'b1;
     delivered[f.link]++;
     if (f.fate == MUST) begin
@@ -2303,10 +2307,71 @@ module mmrx_tb;
     finish_run();
   endtask
 
+  // one extra idle cycle after each listed word of the link's next mPacket of this many words
+  function automatic void word_gaps(int link, int words, int positions [$]);
+    for (int w = 0; w < words - 1; w++) begin
+      links[link].extra_gap.push_back((w inside {positions}) ? 1 : 0);
+    end
+  endfunction
+
+  // Grant order of the write path. A lone frame on each link in turn, each served with nothing
+  // behind its last line, puts the links back in the order that reset gives (link 0 oldest). Then
+  // every link sends one or two frames with single idle cycles between some words, a schedule from
+  // the staging model in which link 5's preemptable frame waits on bank 1 while link 6's is granted:
+  // link 5 keeps its place while it asks and is not served, and link 6, older from the lone frames,
+  // goes first. Returns the ids of the two frames, link 6's first.
+  function automatic void grant_order_schedule(output int first, output int second);
+    int unused;
+    align_links();
+    for (int l = 0; l < 8; l++) begin
+      for (int other = 0; other < 8; other++) begin
+        if (other == l) begin
+          send_frame(make_frame(l, 1'b0, 64));
+        end else begin
+          push_idle(other, 60);
+        end
+      end
+      align_links();
+    end
+    push_idle(0, 9);
+    send_frame(make_frame(0, 1'b1, 113));
+    word_gaps(0, 31, '{18});
+    send_frame(make_frame(0, 1'b0, 120));
+    push_idle(1, 12);
+    word_gaps(1, 20, '{5});
+    send_frame(make_frame(1, 1'b0, 74));
+    word_gaps(1, 31, '{8, 20, 21});
+    send_frame(make_frame(1, 1'b0, 117));
+    push_idle(2, 24);
+    word_gaps(2, 24, '{16});
+    send_frame(make_frame(2, 1'b0, 92));
+    push_idle(3, 2);
+    send_frame(make_frame(3, 1'b1, 120));
+    word_gaps(3, 22, '{13});
+    send_frame(make_frame(3, 1'b0, 84));
+    push_idle(4, 24);
+    word_gaps(4, 31, '{4, 10, 24, 26});
+    send_frame(make_frame(4, 1'b0, 117));
+    push_idle(5, 16);
+    word_gaps(5, 19, '{8});
+    second = frames.size();
+    send_frame(make_frame(5, 1'b0, 71));
+    push_idle(6, 16);
+    first = frames.size();
+    send_frame(make_frame(6, 1'b0, 69));
+    push_idle(7, 7);
+    word_gaps(7, 18, '{8});
+    send_frame(make_frame(7, 1'b1, 68));
+    word_gaps(7, 31, '{3, 11, 18, 28});
+    send_frame(make_frame(7, 1'b0, 117));
+  endfunction
+
   // review C5: lock-step ends, next sop at the earliest, express between fragments, count wrap
 
   task automatic test_preempt();
     int cuts [$];
+    int order_first;
+    int order_second;
     watchdog_cycles = 80000;
     reset_block();
     pool.choose(300);
@@ -2386,9 +2451,28 @@ module mmrx_tb;
       align_links();
     end
     staging_schedule();
+    align_links();
+    grant_order_schedule(order_first, order_second);
     go_links();
+    wait_links_empty();
+    wait_delivered(60000);
+    check_delivered_before(order_first, order_second, "grant order");
     finish_run();
   endtask
+
+  // frame first must have reached the fabric port before frame second
+  function automatic void check_delivered_before(int first, int second, string what);
+    int first_place = -1;
+    int second_place = -1;
+    foreach (delivery_order[i]) begin
+      if (delivery_order[i] == first) first_place = i;
+      if (delivery_order[i] == second) second_place = i;
+    end
+    if (first_place < 0 || second_place < 0 || first_place > second_place) begin
+      fail($sformatf("%s: frame %0d (link %0d) reached the fabric port at place %0d, frame %0d (link %0d) at place %0d",
+                     what, first, frames[first].link, first_place, second, frames[second].link, second_place));
+    end
+  endfunction
 
   // The seven other links end express frames together while the target's frame ends lag cycles
   // later with a word that starts a new line. Where that word finds the line register still
@@ -2525,6 +2609,8 @@ module mmrx_tb;
   //   cut LINK OFFSET                   the next preempted frame of the link ends a fragment there
   //   preempt LINK LENGTH               a preemptable frame cut where the cut lines say
   //   fragment LINK INDEX               that frame's fragment
+  //   before FIRST SECOND               frame FIRST (ids count the frames of the file from 0) must
+  //                                     reach the fabric port before frame SECOND
   // A line that does not parse, or a missing file, fails the run.
   function automatic void replay_schedule();
     string name;
@@ -2533,6 +2619,7 @@ module mmrx_tb;
     int steps = 0;
     Frame preempted [8];
     int cuts [8][$];
+    int first_id = frames.size();
     if (!$value$plusargs("schedule=%s", name)) begin
       fail("staging replay: no +schedule file");
       return;
@@ -2562,6 +2649,9 @@ module mmrx_tb;
           send_frame(make_frame(l, 1'(a), b, NEVER), c);
           add_count(l, CNT_RXERR);
         end
+      end else if ($sscanf(line, "before %d %d", a, b) == 2 && a >= 0 && b >= 0 && a != b) begin
+        replay_before.push_back(first_id + a);
+        replay_after.push_back(first_id + b);
       end else if ($sscanf(line, "cut %d %d", l, a) == 2 && l >= 0 && l < 8 && a > 0) begin
         cuts[l].push_back(a);
       end else if ($sscanf(line, "preempt %d %d", l, a) == 2 && l >= 0 && l < 8 && a >= 64 && a <= 1518
@@ -2590,6 +2680,25 @@ module mmrx_tb;
     $display("staging replay: %0d steps from %s", steps, name);
   endfunction
 
+  // delivery order that the replay file asks for, pair by pair
+  int replay_before[$];
+  int replay_after[$];
+
+  function automatic void check_replay_order();
+    for (int p = 0; p < replay_before.size(); p++) begin
+      int first = -1;
+      int second = -1;
+      foreach (delivery_order[i]) begin
+        if (delivery_order[i] == replay_before[p]) first = i;
+        if (delivery_order[i] == replay_after[p]) second = i;
+      end
+      if (first < 0 || second < 0 || first > second) begin
+        fail($sformatf("staging replay: frame %0d reached the fabric port at place %0d, frame %0d at place %0d",
+                       replay_before[p], first, replay_after[p], second));
+      end
+    end
+  endfunction
+
   // staging replay: that schedule alone from reset, words every other cycle and the shortest gap
   // unless the file adds idle cycles
   task automatic test_staging_replay();
@@ -2603,6 +2712,12 @@ module mmrx_tb;
     go_links();
     wait_links_empty();
     wait_delivered(2000);
+    $write("staging replay: delivery order");
+    foreach (delivery_order[i]) begin
+      $write(" %0d", delivery_order[i]);
+    end
+    $write("\n");
+    check_replay_order();
     finish_run();
   endtask
 
