@@ -31,3 +31,7 @@ release-1.3,6d9cc02,sign-off (whole run; GDS; views),0.521,0.00,0.096,0,0,364483
 release-1.4,63c936a,sign-off (whole run; GDS; views),0.512,0.00,0.105,0,0,3655377
 shift-hold-none,fb984e9 with SHIFT_HOLD_MARGIN 0 (shift-hold-margin.rst),partial sign-off (slack; GDS),0.526,0.00,0.050,0,not run,3633662
 release-1.5,6d786fb,sign-off (whole run; GDS; views),0.526,0.00,0.050,0,0,3633662
+age-order-first,f8ef69a,global route (10_global_route; held back),0.12,0.00,0.14,1,not routed,not recorded
+age-order-met1-cut,f8ef69a with ROUTE_ADJUST_MET1 0.10 (staging-rate-bound.rst),flow to GDS (12_finish),0.45,0.00,0.05,0,0,3627421
+release-1.6-first,45eace9,sign-off (whole run; GDS; views),0.365,0.00,0.049,0,0,3627421
+release-1.6,d86e0aa,sign-off (whole run; GDS; views),0.365,0.00,0.049,0,0,3627421

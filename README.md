@@ -9,55 +9,60 @@ approved cell list, at 78 MHz, with ten sky130_sram_2kbyte_1rw1r_32x512_8 macros
 
 ![routed layout of the block](doc/images/layout.png)
 
-The picture shows the routed design of release 1.5 (commit 6d786fb), made by `make routed-picture`:
+The picture shows the routed design of release 1.6 (commit d86e0aa), made by `make routed-picture`:
 the link receivers and staging in the west, the two buffer banks as columns in the middle, the read
 path, queue and tracker east of them, and the policer macros in the south-east.
 [doc/images/placement.png](doc/images/placement.png) shows an earlier placement alone.
 
-## Release 1.5 and its results
+## Release 1.6 and its results
 
-Release 1.5 is commit 6d786fb. Its whole run, `make signoff SIGNOFF_ARGS=--record` on a clean
-checkout with the sign-off command 1.6d (70 minutes, views check included), is recorded in
-[runs/release-1.5.rst](runs/release-1.5.rst), and every figure below comes from it unless another
-source is named. It differs from release 1.4 (commit 63c936a, [runs/release-1.4.rst](runs/release-1.4.rst))
-in the layout's shift-mode hold margin, 0.05 ns in place of 0.15 ns, which removed 5,347 hold
-buffers that sign-off did not need ([runs/shift-hold-margin.rst](runs/shift-hold-margin.rst)), and
-in changes that leave the netlist as it was: two assertion guards, the testbench's resets and CI.
-Release 1.4's whole run, repeated on commit fb984e9 with the same RTL, gave the same figures to the
-last digit. Later commits change only documents and run records. The tool that signs off is the
-machine's `signoff` command, and only its verdict SIGNOFF PASS counts. The command gave SIGNOFF
-PASS, but the own clock tree check misses clk's insertion delay at ss and tt, so **the block is not
-signed off**. The miss stands in `signoff/pending` with its figures, beside the staging rate bound,
-which the staging model now breaks with single idle cycles between words.
+Release 1.6 is commit d86e0aa. Its whole run, `make signoff SIGNOFF_ARGS=--record` on a clean
+checkout with the sign-off command 1.6d (63 minutes, views check included), is recorded in
+[runs/release-1.6.rst](runs/release-1.6.rst), and every figure below comes from it unless another
+source is named. It differs from release 1.5 (commit 6d786fb, [runs/release-1.5.rst](runs/release-1.5.rst))
+in the write path's grant order: each bank now serves waiting lines first and then the link whose
+backlog is oldest, in place of round robin, because two schedules within the link contract lost a
+frame at the block's ports under round robin ([runs/staging-rate-bound.rst](runs/staging-rate-bound.rst),
+section Testbench replay and the age order). It also differs in the global routing's met1 capacity
+cut (0.1 in place of 0.15) and in the testbench. Later commits change only documents, run records
+and the property checker's files. The tool that signs off is the machine's `signoff` command, and
+only its verdict SIGNOFF PASS counts. The command gave SIGNOFF PASS, but the own clock tree check
+misses clk's insertion delay at ss and tt, so **the block is not signed off**. The miss stands in
+`signoff/pending` with its figures, beside the staging rate bound, which no run or proof shows for
+every schedule.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, 5 not applicable | release-1.5 |
-| own checks | all pass | clock tree missed (pending); all others pass | release-1.5 |
-| bench runs, RTL and gate level | all pass | 12 of 12; 24 of 24 at gate level | release-1.5 |
-| bench runs from random register values | all pass | 36 of 36 (12 tests, seeds 1 to 3, `make sim-random`) | simulator, on fb984e9 and in CI |
-| directed runs outside sign-off | all pass | 9 of 9 (`make sim-directed`), `test=late_end` included | simulator, on fb984e9 |
-| latency, last link word to descriptor | at most 11 cycles | 9 cycles | release-1.5, `test=latency` |
-| fabric lines per cycle, saturation | at least 0.80 | 0.982 | release-1.5, `test=saturate` |
-| line and branch coverage | 90% | 98.85% and 97.71% | release-1.5 |
-| mutants, all modules / control logic | 85% / 70% | 28 of 30 / 19 of 20 (survivors 3, 7, 93) | release-1.5 |
-| cells after synthesis, `DQ_DEPTH` 16 | about 37,000 planned | 59,720 (11,979 registers, 640 clock gates) | release-1.5 |
-| setup, worst mode and corner | 0 ns | +0.526 ns (functional, ss) | release-1.5 |
-| hold, worst mode and corner | 0 ns | +0.050 ns (shift mode, ff, a chain head); functional +0.071 ns at ff | release-1.5 |
-| slew, capacitance, fanout | Liberty and constraints | pass | release-1.5 |
-| SRAM input slew | 0.25 ns, derived in the specification | 0.229 ns at ss, no pin of 590 over, an estimate | own check, release-1.5 |
-| DRC, LVS, antennas, IR drop | pass, drop at most 3% | pass (IR drop 0.083%) | release-1.5 |
-| power, workload traffic | | 145.0 mW, of which the SRAMs as stated | release-1.5 |
-| clock insertion delay | at most 3.5 ns | clk 6.670 ns at ss and 3.620 at tt (pending), 2.334 at ff; pclk 2.265, 1.205, 0.772 ns | own check, release-1.5 |
-| clock skew | at most 0.6 ns | clk 0.524 ns at ss, 0.262 at tt, 0.160 at ff; pclk 0.266, 0.102, 0.048 ns | own check, release-1.5 |
-| idle standard-cell power | at most 15% of workload | 11.23% (4.677 against 41.643 mW) | own check, release-1.5 |
-| flops behind a clock gate | at least 90% | 99.34% | own check, release-1.5 |
-| hold buffer area | under 8% of cell area | 2.67% | own check, release-1.5 |
-| approved cells in the routed netlist | all | 75,144 instances, none outside | own check, release-1.5 |
-| outline | die 7.94 to 8.18 mm2 | 8,061,467 um2 | goal and own check, release-1.5 |
-| scan shift through nine chains | every bit | pass | own check, release-1.5 |
-| four-state reset, control outputs | never unknown | pass on RTL, synthesized and routed netlist | own check, release-1.5 |
-| hand-off views read back | match the block | pass at ss, tt and ff | own check, release-1.5 |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, 5 not applicable | release-1.6 |
+| own checks | all pass | clock tree missed (pending); all others pass | release-1.6 |
+| bench runs, RTL and gate level | all pass | 12 of 12; 24 of 24 at gate level | release-1.6 |
+| bench runs from random register values | all pass | 36 of 36 (12 tests, seeds 1 to 3, `make sim-random`) | simulator, in CI on the final commit |
+| directed runs outside sign-off | all pass | 9 of 9 (`make sim-directed`) | simulator, on d86e0aa |
+| staging replays at the block's ports | all pass, bad case fails | 5 of 5 (`make staging-replay`); the old write path loses a frame | simulator, on d86e0aa and in CI |
+| latency, last link word to descriptor | at most 11 cycles | 9 cycles | release-1.6, `test=latency` |
+| fabric lines per cycle, saturation | at least 0.80 | 0.982 | release-1.6, `test=saturate` |
+| line and branch coverage | 90% | 98.84% and 97.70% | release-1.6 |
+| mutants, all modules / control logic | 85% / 70% | 28 of 30 / 19 of 20 (survivors 4, 7, 93) | release-1.6 |
+| cells after synthesis, `DQ_DEPTH` 16 | about 37,000 planned | 60,444 (12,001 registers, 640 clock gates) | release-1.6 |
+| setup, worst mode and corner | 0 ns | +0.365 ns (functional, ss) | release-1.6 |
+| hold, worst mode and corner | 0 ns | +0.049 ns (functional and shift mode, ff) | release-1.6 |
+| slew, capacitance, fanout | Liberty and constraints | pass | release-1.6 |
+| SRAM input slew | 0.25 ns, derived in the specification | 0.217 ns at ss, no pin of 590 over, an estimate | own check, release-1.6 |
+| DRC, LVS, antennas, IR drop | pass, drop at most 3% | pass (IR drop 0.083%) | release-1.6 |
+| power, workload traffic | | 143.6 mW, of which the SRAMs as stated | release-1.6 |
+| clock insertion delay | at most 3.5 ns | clk 6.687 ns at ss and 3.644 at tt (pending), 2.350 at ff; pclk 2.158, 1.154, 0.743 ns | own check, release-1.6 |
+| clock skew | at most 0.6 ns | clk 0.413 ns at ss, 0.269 at tt, 0.176 at ff; pclk 0.210, 0.098, 0.060 ns | own check, release-1.6 |
+| idle standard-cell power | at most 15% of workload | 10.41% (4.192 against 40.260 mW) | own check, release-1.6 |
+| flops behind a clock gate | at least 90% | 99.34% | own check, release-1.6 |
+| hold buffer area | under 8% of cell area | 2.53% | own check, release-1.6 |
+| approved cells in the routed netlist | all | 74,517 instances, none outside | own check, release-1.6 |
+| outline | die 7.94 to 8.18 mm2 | 8,068,727 um2 | goal and own check, release-1.6 |
+| scan shift through nine chains | every bit | pass | own check, release-1.6 |
+| four-state reset, control outputs | never unknown | pass on RTL, synthesized and routed netlist | own check, release-1.6 |
+| hand-off views read back | match the block | pass at ss, tt and ff | own check, release-1.6 |
+
+Survivor 4 is the mutant numbered 3 in earlier runs; the write path's new lines moved the numbers.
+Release 1.5 (commit 6d786fb) is the design before the grant order change.
 
 Release 1.3 (commit 6d9cc02, [runs/release-1.3.rst](runs/release-1.3.rst)) is the design before
 the receiver change, and release 1.2 (commit bb61392) the one before the pclk strip, which missed
@@ -67,7 +72,7 @@ pclk's limits at ss as well.
 
 Every open item stands in `signoff/pending` with its figure, or below.
 
-RTL freeze: the RTL was frozen at commit fac723e. Three changes were made after freeze. The write
+RTL freeze: the RTL was frozen at commit fac723e. Four changes were made after freeze. The write
 path serves first a line whose link has another line ready behind it (review finding O1, run record
 [Staging rate bound](runs/staging-rate-bound.rst)), which took synthesis from 59,230 to 59,684
 cells. The tracker keeps a dropped chain in a splice record of its context, so that the context
@@ -75,8 +80,11 @@ takes its next frame while the splice waits (review row T1): before it, `test=sp
 frame within the link contract. That took synthesis to 60,078 cells. The receiver queues an abandon
 drop behind an express end event of the same cycle, because the property checker's eight-link
 split run and then `test=late_end` lost an express frame within the link contract with the old
-order; synthesis now gives 59,720 cells. A change for review row T2 was tried and not kept
-([runs/retire-order-trial.rst](runs/retire-order-trial.rst)).
+order; synthesis gave 59,720 cells. Each bank of the write path grants waiting lines first and then
+the link whose backlog is oldest, in place of round robin: with round robin, one link could be last
+on bank 0 and then again on bank 1, and two staging model schedules with single idle cycles between
+words lost link 0's frame at the block's ports; synthesis now gives 60,444 cells. A change for
+review row T2 was tried and not kept ([runs/retire-order-trial.rst](runs/retire-order-trial.rst)).
 
 Closed since release 1.2: pclk's insertion and skew at ss, now 2.27 and 0.21 ns, with its gates and
 registers pulled into a strip beside its pin after global placement
@@ -101,28 +109,35 @@ at +0.050 ns at ff, on the same chain head as the flow, so the stage now aims fo
 repair's 0.05 ns and inserts nothing, and hold buffers fell from 5.58% to 2.67% of cell area
 ([runs/shift-hold-margin.rst](runs/shift-hold-margin.rst)).
 
+Closed since release 1.5: the staging losses of the round robin, which the age order removes (both
+model schedules and two fragment schedules deliver every frame at the block's ports), and mutant 23
+of a first whole run of release 1.6 on commit 45eace9 (the write path's keep rule with the grant
+inverted on link 5), which survived it and is now caught by a grant order schedule at the end of
+`test=preempt`: link 6's frame must reach the fabric port before link 5's
+([runs/release-1.6.rst](runs/release-1.6.rst)).
+
 Open:
 
-* clk insertion delay at ss (6.670 ns) and tt (3.620 ns) in release 1.5: three designed clk trees at placement
+* clk insertion delay at ss (6.687 ns) and tt (3.644 ns) in release 1.6: three designed clk trees at placement
   ended at 5.7 to 5.8 ns, and the review of the revised clock plan puts a tree from one south-edge
   pin through two gate levels at about 4.6 ns before routing on this floorplan; a clock pin for each
   cluster or one gate level would change the ports or the RTL
   ([runs/clock-tree-designed-attempts.rst](runs/clock-tree-designed-attempts.rst)). The tree
   builder's result moves by about 0.4 ns between layouts that differ only in where 25 pclk
   registers sit;
-* the staging rate bound for eight links, which is likely false: the staging model, with single
-  idle cycles between words (the link contract asks only for one word in two cycles), grants a
-  preemptable last line 11 cycles after its end event against a limit of 10, and in a second schedule
-  a flush is still pending at the next start. The replays of both schedules fail in `make model` as
-  listed misses, and the schedules have not yet been run in the
-  testbench, so the grant order is unchanged. The earlier loss, with the receiver's abandon drop
-  queued ahead of an express end event, is removed by the receiver change of release 1.4, and
-  `test=late_end` passes. Two links are proved on the real receivers and three with the receivers
-  replaced by thirteen rules proved on one receiver. With the split run's waiting lemmas, the
-  eight-link induction of depths 12 to 16 ends in counterexamples in which each of a link's lines
-  waits as long as the arbiter allows
-  ([runs/staging-rate-bound.rst](runs/staging-rate-bound.rst), section Start rules, waiting lemmas
-  and words with idle cycles);
+* the staging rate bound for eight links is not proven for every schedule. Under the round robin of
+  release 1.5 it was false: two schedules of the staging model with single idle cycles between words
+  (the link contract asks only for one word in two cycles) lost link 0's frame at the block's ports
+  (`make staging-replay` on commit cc05b09). With the age order those schedules, two fragment
+  schedules that lost a frame under round robin and the tightest start found deliver every frame
+  (`make staging-replay`, in CI, with the old write path as a bad case that loses a frame), and the
+  wider staging search (`make model-staging-search`: one million random schedules and 96 hill
+  climbs) finds no loss, with least slacks of 7 cycles to an overrun, 0 to a start and 1 to a drop
+  behind a last line, against 7 climbs of 96 that lose a line under round robin. The search is not
+  exhaustive and the model leaves out receiver errors, drops and the tracker. Two links are proved
+  on the real receivers and three with the receivers replaced by thirteen rules proved on one
+  receiver ([runs/staging-rate-bound.rst](runs/staging-rate-bound.rst), sections Start rules,
+  waiting lemmas and words with idle cycles, and Testbench replay and the age order);
 * review row T2: the splice commit run shows no loss, but no proof bounds how long a held
   descriptor line can stretch a turn of the retire order. The longest run of bank 1 requests
   found is 16 cycles (`make descriptor-hold` holds it on the RTL), which with up to 15 held appends
@@ -136,8 +151,9 @@ Open:
   closest commit 21 cycles before that end event. A frame that starts while a second dropped chain is owed waits for
   grants with no bound shown. The catch of mutant 104 rests on one schedule that uses such a held
   line;
-* mutants 3, 7 and 93 survive and are proved to change no output (`make mutant-proofs`);
-* the synthesized design is 59,720 cells against the planned 37,000 at the smallest accepted
+* mutants 4 (numbered 3 before release 1.6), 7 and 93 survive and are proved to change no output
+  (`make mutant-proofs`, where the receiver's case keeps the name mutant 3);
+* the synthesized design is 60,444 cells against the planned 37,000 at the smallest accepted
   queue depth; the tracker and the 88 error counters are most of the difference;
 * the SRAM clock branches are clkbuf_8 chains padded towards the registers' arrival; a macro clock
   gate for each port needs an RTL change and was not made.
@@ -183,12 +199,13 @@ make ci
 
 This runs the testbench, its coverage and its mutants through the sign-off command, every bench
 test in the simulator from random register values in the block for seeds 1 to 3 (`make sim-random`)
-with a bad case that must fail, the cell check's negative test, synthesis, the layout flow through placement, equivalence of the stitched
+with a bad case that must fail, the staging replays at the block's ports (`make staging-replay`)
+with a bad case on the old write path that must lose a frame, the cell check's negative test, synthesis, the layout flow through placement, equivalence of the stitched
 netlist with the RTL, the floorplan and scan checks with their negative tests, the early sign-off
 of the placed design, the bad inputs of every own check, the four-state reset check and the scan
 shift of the placed netlist. CI runs the same command on a clean checkout (`.ci/run`).
 
-`make mutant-proofs` runs the proofs that the surviving mutants 3, 7 and 93 change no output
+`make mutant-proofs` runs the proofs that the surviving mutants 3 (4 in release 1.6's numbering), 7 and 93 change no output
 (equivalence of units and the property checker SymbiYosys, 74 s on commit 6476c17).
 
 `make staging-proof` runs the property checker on the staging rate bound: the burst case that must
@@ -200,6 +217,16 @@ receiver change, which must pass (24 minutes on commit 8012082's files, each ent
 hour by `STAGING_TIMEOUT`).
 `make descriptor-hold` holds the longest run of bank 1 requests found (16 cycles) on the split run,
 and a limit of 15 cycles must fail (about 1.5 minutes).
+
+`make staging-replay` runs five schedules of the staging model at the block's ports from reset
+(`test=staging_replay`, steps written by `tests/cases/staging_replay.py`), each of which must
+deliver every frame, and `make staging-replay-negative` the same on the old write path
+(`tests/cases/wrpath_round_robin.patch`), which must lose a frame (seconds each). `make model`
+(about 17 minutes on three threads) runs the reference model's self-test, the Murphi models, the
+staging model's lock-step family for three grant orders and its replays of the same schedules.
+`make model-staging-search` compiles and runs the wider staging search (`model/staging_search.c`,
+about 25 minutes on four threads), which must find no loss under the RTL's order and find one under
+round robin.
 
 `make sim-directed` runs the directed testbench runs outside the sign-off list in the simulator
 (`test=staging`, `staging_drop`, `splice_wait`, `splice_owed`, `close_overrun`, `nobuf_stall`,
