@@ -142,8 +142,8 @@ staging-proof: $(PROOF_DIR)/staging_schedule.sv
 	done
 
 # Longest run of cycles with a live bank 1 request, which a held overflow descriptor line waits out.
-# The schedule of the longest run found in the staging model is held on the split run: bank 1 must stay
-# busy for at most 16 cycles, and a limit of 15 must fail.
+# The schedule of the longest run that the staging model finds with the write path's grant order is
+# held on the split run: bank 1 must stay busy for at most 16 cycles, and a limit of 15 must fail.
 HOLD_CASE ?= [7, 48, 68, "E", 65, 70]
 HOLD_RUNS := bank_busy:trace:PASS bank_busy:trace_short:FAIL
 

@@ -563,30 +563,59 @@ module mmrx_staging_split #(
                                              || !(g_link[link].u_rules.open[full_class] || g_link[link].u_stage.flush[full_class])))));
   end
 
-  // An urgent request is passed over only by urgent requests of links that come before it in the round
-  // robin, and each grant moves the bank's last winner towards it, so it waits at most 7 cycles.
+  // the backlog order is transitive, so a bank that is asked for has exactly one oldest candidate
+  logic order_cycle;
+
+  always_comb begin
+    order_cycle = 1'b0;
+    for (int first = 0; first < 8; first++) begin
+      for (int second = 0; second < 8; second++) begin
+        for (int third = 0; third < 8; third++) begin
+          if (u_wrpath.older[first][second] && u_wrpath.older[second][third] && u_wrpath.older[third][first]) begin
+            order_cycle = 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // An urgent request is passed over only by urgent requests of older links, and no link becomes
+  // older than it while it waits, because it keeps its place. A link served while waiting keeps its
+  // place too and may pass it again with its next line, so the order alone does not give the bound
+  // of 7 cycles that the local lemmas use.
   for (genvar bank = 0; bank < 2; bank++) begin : g_arbiter_check
     logic [7:0] bank_broken;
 
     for (genvar link = 0; link < 8; link++) begin : g_wait
       logic [3:0] urgent_wait;
-      logic [3:0] distance;
+      logic [7:0] older_links;
+      logic [7:0] older_at_start;
+      logic       waits;
+
+      assign waits = u_wrpath.urgent_request[bank][link] && !grant[link];
+
+      for (genvar other = 0; other < 8; other++) begin : g_other
+        assign older_links[other] = u_wrpath.older[other][link];
+      end
 
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
           urgent_wait <= 4'd0;
-        end else if (u_wrpath.urgent_request[bank][link] && !grant[link]) begin
+          older_at_start <= 8'd0;
+        end else if (waits) begin
           urgent_wait <= (urgent_wait == 4'd15) ? 4'd15 : urgent_wait + 4'd1;
+          older_at_start <= (urgent_wait == 4'd0) ? older_links : older_at_start;
         end else begin
           urgent_wait <= 4'd0;
         end
       end
 
-      assign distance = {1'b0, 3'(link) - u_wrpath.last_winner[bank] - 3'd1} + 4'd1;
-      assign bank_broken[link] = ({1'b0, distance} + {1'b0, urgent_wait}) > 5'd8;
+      assign bank_broken[link] = (urgent_wait > 4'd7)
+                              || (waits && !(|(u_wrpath.pick[bank] & u_wrpath.urgent_request[bank] & older_links)))
+                              || (waits && (urgent_wait != 4'd0) && (|(older_links & ~older_at_start)));
     end
 
-    assign arbiter_broken[bank] = |bank_broken;
+    assign arbiter_broken[bank] = (|bank_broken) || order_cycle;
   end
 
 endmodule
