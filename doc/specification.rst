@@ -267,9 +267,13 @@ outputs that keep these rules, so it has every behaviour of the whole run. The m
 is needed: with the runt check also free, a drop meets a waiting last line 19 cycles after reset. By
 k-induction the split run proves the bound with three links active, with lemmas that it proves
 first on all eight links and then assumes: the slots and classes of each staging unit agree with
-its rules, an urgent request waits at most 7 cycles, because each grant ahead of it moves its
+its rules, an urgent request waits at most 7 cycles, because each grant ahead of it moved its
 bank's last winner towards it, and a parked word or a flush waits no longer than the urgent waits of
-the lines ahead of it allow.
+the lines ahead of it allow. That was so under the round robin. Under the present order the lemma
+states that an urgent request loses only to older urgent requests and that no link becomes older
+than it while it waits, but the 7-cycle bound is not proven, since a link served while waiting
+keeps its place and may pass the same request again; the lemma task and the three-link proof no
+longer close (run record Staging rate bound, section Property checker after the age order).
 
 The receiver's event order was set by a counterexample for eight links. In the lock-step schedule in
 which link 7 sends the first 48 bytes of a preemptable frame and a 68-byte express frame, and the

@@ -135,8 +135,9 @@ Open:
   climbs) finds no loss, with least slacks of 7 cycles to an overrun, 0 to a start and 1 to a drop
   behind a last line, against 7 climbs of 96 that lose a line under round robin. The search is not
   exhaustive and the model leaves out receiver errors, drops and the tracker. Two links are proved
-  on the real receivers and three with the receivers replaced by thirteen rules proved on one
-  receiver ([runs/staging-rate-bound.rst](runs/staging-rate-bound.rst), sections Start rules,
+  on the real receivers; the three-link split proof, which passed under round robin, gives no answer
+  under the age order, because its arbiter lemma (an urgent request waits at most 7 cycles) is not
+  proven for that order, and `make staging-proof` stops at the lemma task as a listed miss ([runs/staging-rate-bound.rst](runs/staging-rate-bound.rst), sections Start rules,
   waiting lemmas and words with idle cycles, and Testbench replay and the age order);
 * review row T2: the splice commit run shows no loss, but no proof bounds how long a held
   descriptor line can stretch a turn of the retire order. The longest run of bank 1 requests
@@ -214,7 +215,11 @@ fail, a cover of an end event followed by a drop raised in the same cycle and on
 event, which must stay unreached, the frame length rule and its bad case, the split run's lemmas,
 burst case and three-link proof, and the split trace of the schedule that lost a line before the
 receiver change, which must pass (24 minutes on commit 8012082's files, each entry limited to an
-hour by `STAGING_TIMEOUT`).
+hour by `STAGING_TIMEOUT`). Under the write path's age order two entries are listed misses: the
+lemma task ends UNKNOWN, since the 7-cycle bound on an urgent wait is stated but not proven, and the
+three-link proof gives no answer in an hour, so the target stops at the lemma entry; the other 19
+entries end as listed when run one by one (run record Staging rate bound, section Property checker
+after the age order).
 `make descriptor-hold` holds the longest run of bank 1 requests found (16 cycles) on the split run,
 and a limit of 15 cycles must fail (about 1.5 minutes).
 
