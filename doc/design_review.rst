@@ -31,12 +31,16 @@ run on the current design is in the README.
        an overrun drops and counts the frame instead of overwriting a line. The allowance of a line
        is shorter than the 8-cycle refill at the end of an express frame followed by a resumed
        fragment, where the staging model found lines lost under the first grant order. A line
-       with another line of its link ready behind it is now served first, and the model loses no
-       line in its lock-step family. That search is not exhaustive, so the row stays open in the
-       pending list.
+       with another line of its link ready behind it is now served first. With single idle cycles
+       between words, the round robin among those lines still lost a frame at the block's ports,
+       since one link could be last on both banks in turn, so each bank now takes the link with
+       the oldest backlog (release 1.6). The wider staging search finds no loss under that order,
+       but it is not exhaustive, so the row stays open in the pending list.
      - ``test=saturate`` (lock step at the contract's limit, overrun counters checked),
-       ``test=staging`` and the end of ``test=preempt`` (the staging search's worst schedule), the
-       staging model's search, the bench's assertion on the link contract
+       ``test=staging`` and the end of ``test=preempt`` (the staging search's worst schedule and a
+       grant order schedule), ``make staging-replay`` (five model schedules at the ports, with the
+       old write path as a bad case), the staging model's searches, the bench's assertion on the
+       link contract
    * - O2
      - A VL with a BAG of 128 ms and a cap of 257 units gets frames exactly every BAG, with a
        scrubber visit between them. Each visit that sets the stamp to now loses up to 127 ticks
