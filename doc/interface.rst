@@ -416,5 +416,5 @@ Where requests meet
        drains; delivery order stays the commit order
    * - line writes of several links to one bank
      - one line per bank per cycle, lines whose link has another line ready behind them first,
-       then round-robin; a word that arrives while its class's line and side register both still wait
+       then the link with the oldest backlog; a word that arrives while its class's line and side register both still wait
        drops the frame as a staging overrun (counter code 9), and no line is overwritten
