@@ -46,6 +46,8 @@ clean:
 # checker on the receiver, staging and the tracker. Each run must end as listed: PASS where it
 # proves, FAIL on its bad case.
 PROOF_DIR := $(BUILD)/proofs
+# the .sby files name generated inputs as ${PROOF_ROOT}/..., so that each run reads those of its own PROOF_DIR
+PROOF_ROOT = $(abspath $(PROOF_DIR))
 PROOF_RUNS := mutant_survivors:rx_express:PASS mutant_survivors:tracker_express:PASS \
   mutant_survivors:rx_express_bad:FAIL mutant_survivors:tracker_free:FAIL \
   mutant_3:rx_lost_reset:PASS mutant_3:rx_lost_reset_hold:PASS \
@@ -56,7 +58,7 @@ mutant-proofs: equiv-survivors mutant-3-inputs
 	@mkdir -p $(PROOF_DIR)
 	@for run in $(PROOF_RUNS); do \
 	  file=$${run%%:*}; task=$${run#*:}; task=$${task%%:*}; want=$${run##*:}; \
-	  (cd tests/cases && timeout 1800 sby -f -d $(ROOT)/$(PROOF_DIR)/sby_$$task $$file.sby $$task) \
+	  (cd tests/cases && PROOF_ROOT=$(PROOF_ROOT) timeout 1800 sby -f -d $(PROOF_ROOT)/sby_$$task $$file.sby $$task) \
 	    > $(PROOF_DIR)/sby_$$task.log 2>&1; \
 	  result=$$(grep -o 'DONE ([A-Z]*' $(PROOF_DIR)/sby_$$task.log | tail -1 | cut -c7-); \
 	  echo "$$file $$task: $${result:-no result} (expected $$want)"; \
@@ -134,7 +136,7 @@ staging-proof: $(PROOF_DIR)/staging_schedule.sv
 	@mkdir -p $(PROOF_DIR)
 	@for run in $(STAGING_RUNS); do \
 	  file=$${run%%:*}; task=$${run#*:}; task=$${task%%:*}; want=$${run##*:}; \
-	  (cd tests/cases && timeout $(STAGING_TIMEOUT) sby -f -d $(ROOT)/$(PROOF_DIR)/$${file}_$$task $$file.sby $$task) \
+	  (cd tests/cases && PROOF_ROOT=$(PROOF_ROOT) timeout $(STAGING_TIMEOUT) sby -f -d $(PROOF_ROOT)/$${file}_$$task $$file.sby $$task) \
 	    > $(PROOF_DIR)/$${file}_$$task.log 2>&1; \
 	  result=$$(grep -o 'DONE ([A-Z]*' $(PROOF_DIR)/$${file}_$$task.log | tail -1 | cut -c7-); \
 	  echo "$$file $$task: $${result:-no result} (expected $$want)"; \
@@ -154,7 +156,7 @@ $(PROOF_DIR)/bank_busy_schedule.sv: tests/cases/bank_busy_schedule.py model/stag
 descriptor-hold: $(PROOF_DIR)/bank_busy_schedule.sv
 	@for run in $(HOLD_RUNS); do \
 	  file=$${run%%:*}; task=$${run#*:}; task=$${task%%:*}; want=$${run##*:}; \
-	  (cd tests/cases && timeout $(STAGING_TIMEOUT) sby -f -d $(ROOT)/$(PROOF_DIR)/$${file}_$$task $$file.sby $$task) \
+	  (cd tests/cases && PROOF_ROOT=$(PROOF_ROOT) timeout $(STAGING_TIMEOUT) sby -f -d $(PROOF_ROOT)/$${file}_$$task $$file.sby $$task) \
 	    > $(PROOF_DIR)/$${file}_$$task.log 2>&1; \
 	  result=$$(grep -o 'DONE ([A-Z]*' $(PROOF_DIR)/$${file}_$$task.log | tail -1 | cut -c7-); \
 	  echo "$$file $$task: $${result:-no result} (expected $$want)"; \
