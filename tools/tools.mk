@@ -71,7 +71,7 @@ equiv-mutant: $(SYNTH_NETLIST)
 # no input gives it), and staging with the word count cleared while word_valid is low. The staging
 # job leaves req_waiting unconnected, so the staging half of mutant 3 rests on the property
 # checker's miter in tests/cases/mutant_3.sby. The last two jobs must end in a difference.
-MUTANT_DIR = build/proofs
+MUTANT_DIR = $(PROOF_DIR)
 MUTANT_SYNTH_FLAGS = --dont-use 'sky130_fd_sc_hd__sdf*' --dont-use 'sky130_fd_sc_hd__clkbuf_*' \
   --dont-use 'sky130_fd_sc_hd__clkinv_*' --dont-use 'sky130_fd_sc_hd__decap_*' --dont-use 'sky130_fd_sc_hd__diode_*' \
   --same-polarity --no-loops --registers keep --threads $(SYNTH_THREADS)
