@@ -7,6 +7,7 @@
 # make views      hand-off views of the routed design, read back by views-check
 # make mutant-proofs   proofs for the surviving mutants
 # make staging-proof   property checker on the staging rate bound
+# make staging-arbiter the staging bound's arbiter part and its link fact
 # make sim-directed    directed testbench runs outside the sign-off list
 # make staging-replay  the staging model's loss schedules at the block's ports
 # make sim-random      the bench from random register values, seeds 1 to 3
@@ -21,7 +22,7 @@ SIGNOFF_CONFIG := signoff/mmrx.toml
 
 export THREADS
 
-.PHONY: all bench mutants mutant-proofs staging-proof descriptor-hold sim-directed staging-replay coverage signoff ci ci-function ci-flow clean
+.PHONY: all bench mutants mutant-proofs staging-proof staging-arbiter descriptor-hold sim-directed staging-replay coverage signoff ci ci-function ci-flow clean
 
 all: place
 
@@ -116,7 +117,8 @@ $(MUTANT_3_DIR)/mutant_3_stage_registers.svh: $(FORMAL_UNIT_FILES) rtl/mmrx_stag
 # hold the real receivers: two links are proved there, and the reach run covers one link with free grants.
 # Times in the last whole run (24 minutes): burst 32 s, two_links 128 s, reach 30 s, rules 52 s, bad
 # cases 3 to 27 s each, end_first 16 s, late_end 9 s, length 2 s, length_bad 8 s, lemmas 162 s, split
-# burst 164 s, three_links 654 s, trace 57 s.
+# burst 164 s, three_links 654 s, trace 57 s. Under the age order the lemma task ends UNKNOWN, a listed
+# miss, and the loop stops there; three_links then proves in 129 s on lemmas that are not proven.
 STAGING_RUNS := staging_rate:burst:FAIL staging_rate:two_links:PASS staging_link:reach:PASS \
   staging_receiver:rules:PASS staging_receiver:start_gap_bad:FAIL staging_receiver:packet_gap_bad:FAIL \
   staging_receiver:frame_words_bad:FAIL staging_receiver:frame_bytes_bad:FAIL \
@@ -132,9 +134,10 @@ $(PROOF_DIR)/staging_schedule.sv: tests/cases/staging_schedule.py model/staging.
 	@mkdir -p $(@D)
 	$(PYTHON) tests/cases/staging_schedule.py --case '$(STAGING_CASE)' --output $@
 
-staging-proof: $(PROOF_DIR)/staging_schedule.sv
+# $(1) runs as file:task:expected result, each stopping the loop unless it ends as listed
+define proof_runs
 	@mkdir -p $(PROOF_DIR)
-	@for run in $(STAGING_RUNS); do \
+	@for run in $(1); do \
 	  file=$${run%%:*}; task=$${run#*:}; task=$${task%%:*}; want=$${run##*:}; \
 	  (cd tests/cases && PROOF_ROOT=$(PROOF_ROOT) timeout $(STAGING_TIMEOUT) sby -f -d $(PROOF_ROOT)/$${file}_$$task $$file.sby $$task) \
 	    > $(PROOF_DIR)/$${file}_$$task.log 2>&1; \
@@ -142,6 +145,22 @@ staging-proof: $(PROOF_DIR)/staging_schedule.sv
 	  echo "$$file $$task: $${result:-no result} (expected $$want)"; \
 	  [ "$$result" = "$$want" ] || exit 1; \
 	done
+endef
+
+staging-proof: $(PROOF_DIR)/staging_schedule.sv
+	$(call proof_runs,$(STAGING_RUNS))
+
+# The arbiter bound in two parts. The write path with eight free links proves that an urgent request
+# waits at most 7 cycles, given the link fact that a link which keeps its place after an urgent grant
+# on a bank asks urgently there again no sooner than 8 cycles later; a 6-cycle bound and a fact of 7
+# cycles must fail. The link run must prove that fact on one staging unit behind the receiver rules
+# with free grants that keep the 7-cycle bound, and it fails at step 23, a listed miss, so the loop
+# ends there.
+ARBITER_RUNS := staging_arbiter:bound:PASS staging_arbiter:promise_bad:FAIL staging_arbiter:gap_bad:FAIL \
+  staging_link_facts:needed:PASS
+
+staging-arbiter:
+	$(call proof_runs,$(ARBITER_RUNS))
 
 # Longest run of cycles with a live bank 1 request, which a held overflow descriptor line waits out.
 # The schedule of the longest run that the staging model finds with the write path's grant order is
@@ -154,14 +173,7 @@ $(PROOF_DIR)/bank_busy_schedule.sv: tests/cases/bank_busy_schedule.py model/stag
 	$(PYTHON) tests/cases/bank_busy_schedule.py --case '$(HOLD_CASE)' --output $@
 
 descriptor-hold: $(PROOF_DIR)/bank_busy_schedule.sv
-	@for run in $(HOLD_RUNS); do \
-	  file=$${run%%:*}; task=$${run#*:}; task=$${task%%:*}; want=$${run##*:}; \
-	  (cd tests/cases && PROOF_ROOT=$(PROOF_ROOT) timeout $(STAGING_TIMEOUT) sby -f -d $(PROOF_ROOT)/$${file}_$$task $$file.sby $$task) \
-	    > $(PROOF_DIR)/$${file}_$$task.log 2>&1; \
-	  result=$$(grep -o 'DONE ([A-Z]*' $(PROOF_DIR)/$${file}_$$task.log | tail -1 | cut -c7-); \
-	  echo "$$file $$task: $${result:-no result} (expected $$want)"; \
-	  [ "$$result" = "$$want" ] || exit 1; \
-	done
+	$(call proof_runs,$(HOLD_RUNS))
 
 # Directed runs of the staging and tracker cases in the simulator, one log each under build/sim.
 # late_end abandons link 7's preempted frame at the express eop word, which lost the express frame

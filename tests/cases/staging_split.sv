@@ -32,6 +32,7 @@ module mmrx_staging_split #(
   output logic [7:0]       lemma_broken,
   output logic [7:0]       exposed,
   output logic [7:0]       holding,
+  output logic [7:0]       served,
   output logic [7:0]       local_broken,
   output logic [1:0]       arbiter_broken
 );
@@ -167,11 +168,11 @@ module mmrx_staging_split #(
     // or drop in place of this cycle's event, or a word in place of this cycle's word with no event.
     // Every state of a run without loss is unexposed, since the run could take that input instead, so
     // the checker may prove this stronger condition, which an induction can use at earlier steps.
+    // The word probe is a word of four bytes of each class in turn, since a class that may take a word
+    // may take one of four bytes, and it moves a line whenever a shorter word does.
     logic [1:0] start_allowed;
-    logic       probe_class;
-    logic [4:0] probe_end;
-    logic       probe_allowed;
-    logic       probe_moves;
+    logic [1:0] probe_allowed;
+    logic [1:0] probe_moves;
 
     for (genvar class_index = 0; class_index < 2; class_index++) begin : g_probe
       assign start_allowed[class_index] = !g_link[link].u_rules.open[class_index]
@@ -179,18 +180,14 @@ module mmrx_staging_split #(
                                        && (g_link[link].u_rules.since_start >= 4'(START_SPACING))
                                        && (g_link[link].u_rules.since_word >= 4'(START_GAP))
                                        && ((class_index == 1) || !g_link[link].u_rules.open[1]);
+      assign probe_allowed[class_index] = g_link[link].u_rules.open[class_index]
+                                       && ((g_link[link].u_rules.since_word >= 4'(PACKET_GAP))
+                                           || ((g_link[link].u_rules.since_word >= 4'd2) && !g_link[link].u_rules.last_pair
+                                               && !g_link[link].u_rules.last_partial
+                                               && (g_link[link].u_rules.last_class == 1'(class_index))));
+      assign probe_moves[class_index] = !g_link[link].u_stage.dead[class_index]
+                                     && (g_link[link].u_stage.complete[class_index] || (g_link[link].u_stage.offset[class_index] > 4'd12));
     end
-
-    assign probe_class = probe_express[link];
-    assign probe_end = {1'b0, g_link[link].u_stage.offset[probe_class]} + {2'b00, probe_count[link]};
-    assign probe_allowed = probe_valid[link]
-                        && (probe_count[link] != 3'd0) && (probe_count[link] <= 3'd4)
-                        && g_link[link].u_rules.open[probe_class]
-                        && ((g_link[link].u_rules.since_word >= 4'(PACKET_GAP))
-                            || ((g_link[link].u_rules.since_word >= 4'd2) && !g_link[link].u_rules.last_pair
-                                && !g_link[link].u_rules.last_partial && (g_link[link].u_rules.last_class == probe_class)));
-    assign probe_moves = !g_link[link].u_stage.dead[probe_class]
-                      && (g_link[link].u_stage.complete[probe_class] || (probe_end[4] && (probe_end[3:0] != 4'd0)));
 
     // A last line of a closed class that is not granted in a cycle in which a start was allowed, and that
     // is still not granted in the next cycle, would meet a drop that follows that start.
@@ -214,7 +211,7 @@ module mmrx_staging_split #(
                         || |(g_link[link].u_rules.open & g_link[link].u_stage.flush)
                         || (g_link[link].u_rules.open[g_link[link].u_stage.full_express] && g_link[link].u_stage.full_valid
                             && g_link[link].u_stage.full_last && req_valid[link] && !grant[link])
-                        || (probe_allowed && probe_moves && g_link[link].u_stage.full_valid && req_valid[link]
+                        || ((|(probe_allowed & probe_moves)) && g_link[link].u_stage.full_valid && req_valid[link]
                             && !grant[link] && g_link[link].u_stage.side_valid);
 
     // cycles that a parked word and each flush have waited
@@ -267,7 +264,6 @@ module mmrx_staging_split #(
       assign count_broken[class_index] = g_link[link].u_rules.open[class_index] && (class_age[class_index] != 6'd63)
                                       && (({1'b0, g_link[link].u_rules.class_words[class_index]} > ({1'b0, class_age[class_index]} + 7'd1) / 7'd2 + 7'(g_link[link].u_rules.last_pair))
                                           || ((g_link[link].u_rules.class_words[class_index] != 5'd0)
-                                              && (g_link[link].u_rules.since_class[class_index] != 4'd15)
                                               && ({2'b00, g_link[link].u_rules.since_class[class_index]} > class_age[class_index]))
                                           || ((g_link[link].u_rules.class_words[class_index] == 5'd0)
                                               && (g_link[link].u_rules.since_class[class_index] != 4'd15)
@@ -529,7 +525,197 @@ module mmrx_staging_split #(
     assign young_broken = g_link[link].u_stage.full_valid && g_link[link].u_stage.full_last
                        && g_link[link].u_rules.open[full_class] && (frame_time[full_class] > 11'd1);
 
-    assign local_broken[link] = young_broken || (|gap_broken) || (|age_broken) || order_broken || idle_flush_broken || express_broken || start_broken || alone_broken || wait_broken || (|rate_broken) || (|ended_broken)
+    // a flush has left when its class may start again, since a start there would meet it, and the
+    // other class has not started since the end
+    logic late_flush_broken;
+
+    assign late_flush_broken = (g_link[link].u_stage.flush[0] && (g_link[link].u_rules.since_class[0] > 4'(START_GAP - 1)))
+                            || (g_link[link].u_stage.flush[1] && (g_link[link].u_rules.since_class[1] > 4'(START_GAP - 1)))
+                            || (g_link[link].u_stage.flush[0] && (class_age[1] <= {1'b0, flush_age[0]} + 6'd1))
+                            || (g_link[link].u_stage.flush[1] && (class_age[0] <= {1'b0, flush_age[1]} + 6'd1));
+
+    // The line in the request register entered it at or after the link's last grant, and one that entered
+    // as a line of its class left follows that line in the class. An express last line does not enter as
+    // a preemptable line leaves, since no preemptable line waits there while an express flush is pending.
+    // A last line leaves at the latest in the cycle after its class starts again (a start without words
+    // since), and the class of a granted line keeps its slot count until the class starts again.
+    logic [2:0] grant_age;
+    logic       granted_express;
+    logic       granted_last;
+    logic [6:0] granted_slot;
+    logic       kept_load_broken;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        grant_age <= 3'd7;
+        granted_express <= 1'b0;
+        granted_last <= 1'b0;
+        granted_slot <= 7'd0;
+      end else if (grant[link]) begin
+        grant_age <= 3'd0;
+        granted_express <= g_link[link].u_stage.full_express;
+        granted_last <= g_link[link].u_stage.full_last;
+        granted_slot <= g_link[link].u_stage.full_slot;
+      end else if (grant_age != 3'd7) begin
+        grant_age <= grant_age + 3'd1;
+      end
+    end
+
+    assign served[link] = grant_age != 3'd7;
+
+    assign kept_load_broken = (g_link[link].u_stage.full_valid && (grant_age != 3'd7) && (req_age > {2'b00, grant_age}))
+                           || (g_link[link].u_stage.full_valid && g_link[link].u_stage.full_last && full_class && !granted_express
+                               && (grant_age != 3'd7) && (req_age == {2'b00, grant_age}))
+                           || (granted_last && (grant_age != 3'd7) && (class_age[granted_express] >= {3'd0, grant_age} + 6'd3)
+                               && (class_age[granted_express] < {2'b00, g_link[link].u_rules.since_class[granted_express]}))
+                           || ((grant_age != 3'd7) && (class_age[granted_express] > {3'd0, grant_age} + 6'd2)
+                               && (g_link[link].u_stage.slot[granted_express] == 7'd0))
+                           || (g_link[link].u_stage.full_valid && !g_link[link].u_stage.full_last && (grant_age != 3'd7)
+                               && (req_age == {2'b00, grant_age}) && (granted_express == full_class) && !granted_last
+                               && (g_link[link].u_stage.full_slot != ((granted_slot == 7'd0) ? 7'd2 : granted_slot + 7'd1)));
+
+    // a class's fill line gains at most four bytes for each two cycles after a line of the class leaves
+    // it, and four more for a pair of words, and bytes without a word since are those of a word parked
+    // at most an urgent wait and a cycle before
+    logic [1:0][4:0] move_age;
+    logic [1:0]      pace_broken;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        move_age <= '0;
+      end else begin
+        for (int class_index = 0; class_index < 2; class_index++) begin
+          if (g_link[link].u_stage.moved[class_index] || g_link[link].u_stage.flushed[class_index]) begin
+            move_age[class_index] <= 5'd0;
+          end else if (move_age[class_index] != 5'd31) begin
+            move_age[class_index] <= move_age[class_index] + 5'd1;
+          end
+        end
+      end
+    end
+
+    for (genvar class_index = 0; class_index < 2; class_index++) begin : g_pace
+      logic [6:0] fill_bytes;
+
+      assign fill_bytes = (g_link[link].u_stage.complete[class_index] ? 7'd16 : 7'd0) + {3'b000, g_link[link].u_stage.offset[class_index]};
+      assign pace_broken[class_index] = (move_age[class_index] != 5'd31)
+                                     && ((fill_bytes > 7'd8 + 7'd4 * ((7'(move_age[class_index]) + 7'd1) / 7'd2))
+                                         || (({1'b0, g_link[link].u_rules.since_class[class_index]} > move_age[class_index]) && (fill_bytes > 7'd8))
+                                         || (({2'b00, g_link[link].u_rules.since_class[class_index]} > {1'b0, move_age[class_index]} + 6'd1)
+                                             && (fill_bytes > 7'd4))
+                                         || (({2'b00, g_link[link].u_rules.since_class[class_index]} > {1'b0, move_age[class_index]} + 6'd10)
+                                             && (fill_bytes != 7'd0)));
+    end
+
+    // slots stay below 102, since a frame holds at most 1604 bytes
+    logic slot_broken;
+
+    assign slot_broken = (g_link[link].u_stage.full_valid && (g_link[link].u_stage.full_slot > 7'd101))
+                      || (g_link[link].u_stage.slot[0] > 7'd101) || (g_link[link].u_stage.slot[1] > 7'd101);
+
+    // a last line entered the request register at the latest when its class might start again, and it
+    // holds its class's last slot until the class starts again
+    logic last_late_broken;
+
+    assign last_late_broken = (g_link[link].u_stage.full_valid && g_link[link].u_stage.full_last && (req_age != 5'd31)
+                               && ({2'b00, g_link[link].u_rules.since_class[full_class]} > {1'b0, req_age} + 6'(START_GAP)))
+                           || (g_link[link].u_stage.full_valid && g_link[link].u_stage.full_last
+                               && (class_age[full_class] != 6'd1)
+                               && (g_link[link].u_stage.full_slot != g_link[link].u_stage.slot[full_class]));
+
+    logic entered_broken;
+
+    // the line in the request register left its class's fill line when it entered, no line of the other
+    // class has left since, and a class with lines of its frame gone moved the last of them after its start
+    assign entered_broken = (g_link[link].u_stage.full_valid && (req_age != 5'd31) && (move_age[full_class] != req_age))
+                         || (g_link[link].u_stage.full_valid && (move_age[!full_class] != 5'd31)
+                             && (move_age[!full_class] <= req_age))
+                         || ((g_link[link].u_stage.slot[0] != 7'd0) && (class_start_age[0] != 11'd2047)
+                             && ({6'd0, move_age[0]} >= class_start_age[0]))
+                         || ((g_link[link].u_stage.slot[1] != 7'd0) && (class_start_age[1] != 11'd2047)
+                             && ({6'd0, move_age[1]} >= class_start_age[1]));
+
+    // a frame is open in the cycle after its start, a started frame has an open time, and an open frame's
+    // start age is its open time, also where the start age has saturated
+    logic [1:0] opened_broken;
+
+    for (genvar class_index = 0; class_index < 2; class_index++) begin : g_opened
+      assign opened_broken[class_index] = ((class_age[class_index] == 6'd1) && !g_link[link].u_rules.open[class_index])
+                                       || (g_link[link].u_rules.open[class_index] && (frame_time[class_index] != 11'd2047)
+                                           && (class_start_age[class_index] != frame_time[class_index]))
+                                       || ((class_age[class_index] != 6'd63) && (frame_time[class_index] == 11'd0));
+    end
+
+    // A preemptable line enters the request register at the latest two cycles after an express frame
+    // starts, so no line of an open or flushing express frame has moved while it waits there.
+    logic stale_broken;
+
+    assign stale_broken = g_link[link].u_stage.full_valid && !g_link[link].u_stage.full_express
+                       && (g_link[link].u_rules.open[1] || g_link[link].u_stage.flush[1])
+                       && (g_link[link].u_stage.slot[1] != 7'd0);
+
+    // a line that entered without a word of its class left the parked word's bytes behind it
+    logic unparked_broken;
+
+    assign unparked_broken = g_link[link].u_stage.full_valid && !g_link[link].u_stage.full_last
+                          && ({2'b00, g_link[link].u_rules.since_class[full_class]} > {1'b0, req_age} + 6'd1)
+                          && (class_age[full_class] > {1'b0, req_age} + 6'd1)
+                          && !g_link[link].u_stage.complete[full_class] && (g_link[link].u_stage.offset[full_class] == 4'd0);
+
+    // a last line has met no start of its class since its frame's last word, but in the cycle after
+    // the start, when it is granted
+    logic restart_broken;
+
+    assign restart_broken = g_link[link].u_stage.full_valid && g_link[link].u_stage.full_last
+                         && (class_age[full_class] < {2'b00, g_link[link].u_rules.since_class[full_class]})
+                         && !(g_link[link].u_rules.open[full_class] && (class_age[full_class] == 6'd1));
+
+    // a last line held past a cycle in which a start of its class was allowed carries the threat, but
+    // where the other class's frame may have been dropped in that cycle
+    logic threat_broken;
+
+    assign threat_broken = last_held && !threat && (req_age != 5'd0) && g_link[link].u_rules.open[!full_class]
+                        && !g_link[link].u_rules.open[full_class]
+                        && (g_link[link].u_rules.since_class[full_class] > 4'(START_GAP))
+                        && (g_link[link].u_rules.since_word > 4'(START_GAP))
+                        && (g_link[link].u_rules.since_start > 4'(START_SPACING))
+                        && (full_class || !g_link[link].u_rules.open[1]);
+
+    // An express last line that waited in the request register when its class could start again, 9
+    // cycles after its last word, carries the threat from the next cycle on, since no word of the open
+    // preemptable frame comes within 11 cycles of that word and no other start has come since. A flush
+    // leaves by the eighth cycle, so the line was there then. A start comes 9 cycles or more after the
+    // link's word before it.
+    logic [1:0][5:0] word_age;
+    logic            express_held_broken;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        word_age <= {6'd63, 6'd63};
+      end else begin
+        for (int class_index = 0; class_index < 2; class_index++) begin
+          if (word_valid[link] && (word_express[link] == 1'(class_index))) begin
+            word_age[class_index] <= 6'd1;
+          end else if (word_age[class_index] != 6'd63) begin
+            word_age[class_index] <= word_age[class_index] + 6'd1;
+          end
+        end
+      end
+    end
+
+    assign express_held_broken = (g_link[link].u_stage.full_valid && g_link[link].u_stage.full_last && full_class
+                                  && g_link[link].u_rules.open[0] && (word_age[1] >= 6'd11) && (word_age[1] != 6'd63)
+                                  && ({1'b0, class_age[0]} + 7'd9 > {1'b0, word_age[1]}))
+                              || ((class_age[0] < word_age[0]) && (word_age[0] != 6'd63) && ({1'b0, word_age[0]} < {1'b0, class_age[0]} + 7'(START_GAP)))
+                              || ((class_age[0] < word_age[1]) && (word_age[1] != 6'd63) && ({1'b0, word_age[1]} < {1'b0, class_age[0]} + 7'(START_GAP)))
+                              || ((class_age[1] < word_age[0]) && (word_age[0] != 6'd63) && ({1'b0, word_age[0]} < {1'b0, class_age[1]} + 7'(START_GAP)))
+                              || ((class_age[1] < word_age[1]) && (word_age[1] != 6'd63) && ({1'b0, word_age[1]} < {1'b0, class_age[1]} + 7'(START_GAP)))
+                              || ((word_age[0] != 6'd63) && (word_age[0] < 6'd15) && (word_age[0] != {2'b00, g_link[link].u_rules.since_class[0]}))
+                              || ((word_age[1] != 6'd63) && (word_age[1] < 6'd15) && (word_age[1] != {2'b00, g_link[link].u_rules.since_class[1]}))
+                              || ((g_link[link].u_rules.since_class[0] != 4'd15) && (word_age[0] != {2'b00, g_link[link].u_rules.since_class[0]}))
+                              || ((g_link[link].u_rules.since_class[1] != 4'd15) && (word_age[1] != {2'b00, g_link[link].u_rules.since_class[1]}));
+
+    assign local_broken[link] = express_held_broken || threat_broken || restart_broken || unparked_broken || stale_broken || (|opened_broken) || entered_broken || last_late_broken || slot_broken || (|pace_broken) || kept_load_broken || late_flush_broken || young_broken || (|gap_broken) || (|age_broken) || order_broken || idle_flush_broken || express_broken || start_broken || alone_broken || wait_broken || (|rate_broken) || (|ended_broken)
                              || (|frame_broken) || spacing_broken
                              || |(frame_dead[2 * link +: 2] & ~g_link[link].u_stage.dead)
                              || (|local_class_broken)
@@ -581,38 +767,84 @@ module mmrx_staging_split #(
 
   // An urgent request is passed over only by urgent requests of older links, and no link becomes
   // older than it while it waits, because it keeps its place. A link served while waiting keeps its
-  // place too and may pass it again with its next line, so the order alone does not give the bound
-  // of 7 cycles that the local lemmas use.
+  // place too. The lemma states that, while it keeps its place, it does not ask urgently on that bank
+  // again within 7 cycles, so each link passes a wait at most once and the wait ends within 7 cycles.
   for (genvar bank = 0; bank < 2; bank++) begin : g_arbiter_check
     logic [7:0] bank_broken;
+    logic [7:0][2:0] kept_age;
+
+    // cycles since each link was last served on this bank with another line ready behind, while it
+    // has kept its place since, 7 once it has not
+    for (genvar link = 0; link < 8; link++) begin : g_kept
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          kept_age[link] <= 3'd7;
+        end else if (u_wrpath.urgent_request[bank][link] && grant[link]) begin
+          kept_age[link] <= 3'd0;
+        end else if (!u_wrpath.keep[link]) begin
+          kept_age[link] <= 3'd7;
+        end else if (kept_age[link] != 3'd7) begin
+          kept_age[link] <= kept_age[link] + 3'd1;
+        end
+      end
+    end
 
     for (genvar link = 0; link < 8; link++) begin : g_wait
       logic [3:0] urgent_wait;
       logic [7:0] older_links;
       logic [7:0] older_at_start;
+      logic [7:0] passed;
+      logic [3:0] passed_count;
+      logic [7:0] passed_early;
+      logic [7:0] passed_recent;
       logic       waits;
 
       assign waits = u_wrpath.urgent_request[bank][link] && !grant[link];
 
       for (genvar other = 0; other < 8; other++) begin : g_other
         assign older_links[other] = u_wrpath.older[other][link];
+        assign passed_early[other] = passed[other] && older_links[other] && ({1'b0, kept_age[other]} >= urgent_wait);
+        assign passed_recent[other] = {1'b0, g_check[other].grant_age} < urgent_wait;
       end
 
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
           urgent_wait <= 4'd0;
           older_at_start <= 8'd0;
+          passed <= 8'd0;
         end else if (waits) begin
           urgent_wait <= (urgent_wait == 4'd15) ? 4'd15 : urgent_wait + 4'd1;
           older_at_start <= (urgent_wait == 4'd0) ? older_links : older_at_start;
+          passed <= passed | u_wrpath.pick[bank];
         end else begin
           urgent_wait <= 4'd0;
+          passed <= 8'd0;
         end
       end
 
+      always_comb begin
+        passed_count = 4'd0;
+        for (int other = 0; other < 8; other++) begin
+          passed_count = passed_count + 4'(passed[other]);
+        end
+      end
+
+      // every cycle of the wait went to a different older link, served since the wait began
       assign bank_broken[link] = (urgent_wait > 4'd7)
                               || (waits && !(|(u_wrpath.pick[bank] & u_wrpath.urgent_request[bank] & older_links)))
-                              || (waits && (urgent_wait != 4'd0) && (|(older_links & ~older_at_start)));
+                              || (waits && (urgent_wait != 4'd0) && (|(older_links & ~older_at_start)))
+                              || (passed_count != urgent_wait)
+                              || passed[link]
+                              || (|(passed & ~older_at_start))
+                              || (|passed_early)
+                              || (|(passed & ~passed_recent))
+                              || (u_wrpath.urgent_request[bank][link] && (kept_age[link] != 3'd7))
+                              || ((kept_age[link] != 3'd7) && (g_check[link].grant_age > kept_age[link]))
+                              || ((kept_age[link] != 3'd7) && (g_arbiter_check[1 - bank].kept_age[link] == kept_age[link]))
+                              || ((kept_age[link] != 3'd7) && ({2'b00, g_check[link].grant_age} == kept_age[link])
+                                  && (g_check[link].granted_slot[0] != 1'(bank)))
+                              || ((kept_age[link] != 3'd7) && g_link[link].u_stage.full_valid
+                                  && (g_check[link].req_age != {2'b00, g_check[link].grant_age}));
     end
 
     assign arbiter_broken[bank] = (|bank_broken) || order_cycle;

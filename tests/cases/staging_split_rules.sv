@@ -30,6 +30,7 @@ module mmrx_staging_split_rules #(
   logic [7:0]  lemma_broken;
   logic [7:0]  exposed;
   logic [7:0]  holding;
+  logic [7:0]  served;
   logic [7:0]  local_broken;
   logic [1:0]  arbiter_broken;
 
@@ -58,6 +59,7 @@ module mmrx_staging_split_rules #(
     .probe_count   (probe_count),
     .exposed       (exposed),
     .holding       (holding),
+    .served        (served),
     .local_broken  (local_broken),
     .arbiter_broken (arbiter_broken)
   );
@@ -90,6 +92,7 @@ module mmrx_staging_split_rules #(
         assume (!ev_valid[index]);
         if (rst_n) begin
           assert (!holding[index]);
+          assert (!served[index]);
         end
       end
       if (rst_n) begin
