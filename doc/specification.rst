@@ -272,8 +272,12 @@ bank's last winner towards it, and a parked word or a flush waits no longer than
 the lines ahead of it allow. That was so under the round robin. Under the present order the lemma
 states that an urgent request loses only to older urgent requests and that no link becomes older
 than it while it waits, but the 7-cycle bound is not proven, since a link served while waiting
-keeps its place and may pass the same request again; the lemma task and the three-link proof no
-longer close (run record Staging rate bound, section Property checker after the age order).
+keeps its place and may pass the same request again. The lemma task does not close, and the
+three-link proof passes only on its unproven lemmas. Split at the request interface, the write path
+with eight free links keeps the 7-cycle bound exactly when each link that keeps its place after an
+urgent grant on a bank asks urgently there again no sooner than 8 cycles later, and one staging
+unit with free grants does not keep that (run record Staging rate bound, sections Property checker
+after the age order and Arbiter bound in two parts).
 
 The receiver's event order was set by a counterexample for eight links. In the lock-step schedule in
 which link 7 sends the first 48 bytes of a preemptable frame and a 68-byte express frame, and the

@@ -135,10 +135,15 @@ Open:
   climbs) finds no loss, with least slacks of 7 cycles to an overrun, 0 to a start and 1 to a drop
   behind a last line, against 7 climbs of 96 that lose a line under round robin. The search is not
   exhaustive and the model leaves out receiver errors, drops and the tracker. Two links are proved
-  on the real receivers; the three-link split proof, which passed under round robin, gives no answer
-  under the age order, because its arbiter lemma (an urgent request waits at most 7 cycles) is not
-  proven for that order, and `make staging-proof` stops at the lemma task as a listed miss ([runs/staging-rate-bound.rst](runs/staging-rate-bound.rst), sections Start rules,
-  waiting lemmas and words with idle cycles, and Testbench replay and the age order);
+  on the real receivers. The split run's arbiter lemma (an urgent request waits at most 7 cycles)
+  is not proven for the age order, so `make staging-proof` stops at the lemma task as a listed miss,
+  and the three-link proof passes only on those unproven lemmas. Split at the request interface
+  (`make staging-arbiter`), the write path proves the 7-cycle bound for eight links given that a
+  link which keeps its place after an urgent grant on a bank asks urgently there again no sooner
+  than 8 cycles later, and a 7-cycle fact fails; one staging unit with free grants breaks that fact
+  at step 23 (a listed miss), and whether it can happen with eight links is not known
+  ([runs/staging-rate-bound.rst](runs/staging-rate-bound.rst), sections Testbench replay and the
+  age order, and Arbiter bound in two parts);
 * review row T2: the splice commit run shows no loss, but no proof bounds how long a held
   descriptor line can stretch a turn of the retire order. The longest run of bank 1 requests
   found is 16 cycles (`make descriptor-hold` holds it on the RTL), which with up to 15 held appends
@@ -190,7 +195,7 @@ The project needs the machine's sign-off command `signoff` (only its verdict SIG
 signed off), Verilator, OpenROAD (pictures), Python 3, GNU make, and the synthesis, layout,
 simulation and equivalence tools listed in [tools/README.rst](tools/README.rst), with the sky130A
 PDK under `$PDK_ROOT`. The Murphi models need the Debian package rumur (`make model`, outside CI), and
-`make mutant-proofs`, `make staging-proof` and `make descriptor-hold` need SymbiYosys and Yosys with its slang front end.
+`make mutant-proofs`, `make staging-proof`, `make staging-arbiter` and `make descriptor-hold` need SymbiYosys and Yosys with its slang front end.
 
 ## Test
 
@@ -215,11 +220,16 @@ fail, a cover of an end event followed by a drop raised in the same cycle and on
 event, which must stay unreached, the frame length rule and its bad case, the split run's lemmas,
 burst case and three-link proof, and the split trace of the schedule that lost a line before the
 receiver change, which must pass (24 minutes on commit 8012082's files, each entry limited to an
-hour by `STAGING_TIMEOUT`). Under the write path's age order two entries are listed misses: the
-lemma task ends UNKNOWN, since the 7-cycle bound on an urgent wait is stated but not proven, and the
-three-link proof gives no answer in an hour, so the target stops at the lemma entry; the other 19
-entries end as listed when run one by one (run record Staging rate bound, section Property checker
-after the age order).
+hour by `STAGING_TIMEOUT`). Under the write path's age order the lemma task ends UNKNOWN, a listed
+miss, since the 7-cycle bound on an urgent wait is stated but not proven, so the target stops at
+the lemma entry. Run one by one on the RTL of commit f5b39f3 with the split run's present lemmas, the three-link
+proof passes (129 s) only on those unproven lemmas, and the trace, burst and descriptor hold entries
+end as listed (run record Staging rate bound, sections Property checker after the age order and
+Arbiter bound in two parts).
+`make staging-arbiter` runs the bound in two parts: the write path with eight free links, which
+proves the 7-cycle bound given the 8-cycle link fact, with a 6-cycle bound and a 7-cycle fact that
+must fail (about a minute), and then the link fact on one staging unit, which fails at step 23, a
+listed miss, so the target ends there.
 `make descriptor-hold` holds the longest run of bank 1 requests found (16 cycles) on the split run,
 and a limit of 15 cycles must fail (about 1.5 minutes).
 
