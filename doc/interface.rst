@@ -161,7 +161,8 @@ Reception and drop causes
 
 A frame is accepted when its last fragment ends in a good FCS, its length is 64 to 1,518 bytes,
 it could be stored, and the policer accepts it. Every other frame is dropped and counted against
-its link under exactly one cause, the first that applies:
+its link under exactly one cause, the first that applies in time, with an ``rxN_err`` on the
+``eop`` word coming before its check field:
 
 .. list-table::
    :header-rows: 1
@@ -190,7 +191,9 @@ its link under exactly one cause, the first that applies:
      - a good FCS on a frame shorter than 64 bytes
    * - 5
      - oversize
-     - the frame reaches 1,519 bytes: it is dropped at that byte and the rest of it is ignored
+     - the frame reaches 1,519 bytes: it is dropped at that byte and the rest of it is ignored.
+       The last four bytes of an mPacket count only once they prove a good check field, so a frame
+       of 1,519 to 1,522 bytes with a bad one counts as CRC
    * - 6
      - no buffer
      - no free buffer segment when the frame needs one
@@ -200,8 +203,9 @@ its link under exactly one cause, the first that applies:
        or no credit)
    * - 8
      - abandoned
-     - a preempted frame got no fragment for ``ABANDON_TICKS`` time-base ticks, or the free
-       segments fell below ``RECLAIM_LEVEL`` while it was suspended
+     - a preempted frame is dropped at the ``ABANDON_TICKS``-th tick after its last mPacket
+       ended, a tick in a cycle with an SMD word at the link's input not counting, or when the
+       free segments fall below ``RECLAIM_LEVEL`` while it is suspended
    * - 9
      - overrun
      - a staging line could not be written in time, or a frame ended while the closing record of
@@ -212,10 +216,13 @@ its link under exactly one cause, the first that applies:
        Tracker)
    * - 10
      - verify
-     - an SMD-V or SMD-R mPacket (counted and ignored, not a frame)
+     - an SMD-V or SMD-R mPacket (counted and ignored, not a frame). Such an mPacket, like one with
+       an unknown SMD, counts only under its own code, whatever ``rxN_err`` says
 
-After a preemptable frame is dropped, its later SMD-C fragments are ignored without being counted,
-until the next SMD-S. No condition waits for space: a full descriptor queue never drops a frame,
+After the receiver drops a preemptable frame (codes 1, 2, 3, 5 and 8), its later SMD-C fragments
+are ignored without being counted, until the next SMD-S. An SMD-C after a runt, or after a frame
+whose last fragment ended in a good FCS within 1,518 bytes, counts as SMD, even when that frame was
+then dropped. No condition waits for space: a full descriptor queue never drops a frame,
 because committed frames then wait in the buffer.
 
 Fabric port
@@ -253,7 +260,8 @@ Registers
 The registers are reached over APB3 on ``pclk``. Every access crosses to the core clock and back,
 so ``apb_pready`` stays low for several ``pclk`` cycles. An access to an address that is not
 listed, or a write to a read-only register, completes with ``apb_pslverr`` high and has no
-effect, and such a read returns 0.
+effect, and such a read returns 0. Bits outside the listed fields read 0 and ignore writes,
+``TABLE_COMMAND`` reads only its busy bit and ignores a write that is not one of its two commands.
 
 .. list-table::
    :header-rows: 1
@@ -270,8 +278,8 @@ effect, and such a read returns 0.
    * - 0x004
      - ``STATUS``
      - RO
-     - bit 0 initialization done; 15:8 free segments; 23:16 frames waiting in the buffer for
-       queue room; 29:24 descriptor queue level
+     - bit 0 initialization done; 15:8 free segments, the one held back included (128 when idle);
+       23:16 frames waiting in the buffer for queue room; 29:24 descriptor queue level
    * - 0x008
      - ``TICK_INCREMENT``
      - RW
@@ -283,11 +291,12 @@ effect, and such a read returns 0.
    * - 0x010
      - ``RECLAIM_LEVEL``
      - RW
-     - 6:0 free segments below which suspended preempted frames are dropped (24)
+     - 6:0 free segments, as counted in ``STATUS``, below which suspended preempted frames are
+       dropped (24)
    * - 0x014
      - ``COUNTER_CLEAR``
      - WO
-     - any write clears every counter
+     - any write clears every counter, and reads return 0
    * - 0x018
      - ``TIME``
      - RO
@@ -347,15 +356,20 @@ each carry, so the default gives 256 ticks per millisecond at 78 MHz. The accoun
 advances by exactly the ticks that were credited, and is set to the current time only when the
 account reaches the cap. A frame is accepted when its VL is enabled, it is no longer than the
 maximum and the account holds at least one frame (256 units), and the account then loses one
-frame. Besides frames, a scrubber visits one entry on every tick, so each entry is credited at
-least every 512 ticks (2 ms), far inside the stamp's wrap of 2^24 ticks.
+frame. The policer judges a frame when its last fragment ends, so a frame whose lines then find
+no free segment is counted as no buffer, whatever the policer decided, and may have spent its
+credit, and a frame dropped before its end spends none.
+Besides frames, a scrubber visits one entry on every tick, so each enabled entry is credited at
+least every 512 ticks (2 ms), far inside the stamp's wrap of 2^24 ticks, and a disabled entry is
+left unchanged.
 
 A read command returns the entry as it stands after every earlier frame. A write command changes
 only the enable, BAG exponent, maximum and cap. An enabled entry is first credited under its old
 settings, and its account is then kept, limited to the new cap, with its stamp, so writing back a
 stale copy can never return credit that was spent, and a raised cap does not earn the time spent
 at the old one. When the write turns the enable from 0 to 1, the account is set to the cap and
-the stamp to the current time.
+the stamp to the current time, and a write that keeps an entry disabled limits its account to the
+new cap as well and keeps its stamp.
 
 Resets and initialization
 -------------------------
@@ -370,9 +384,10 @@ Each reset acts on its own domain and on the handshake between the domains.
   ``eop``.
 * ``presetn`` resets the APB slave and both halves of the handshake. An access in flight ends
   without being replayed: it takes effect only if its request had reached the core.
-* An APB access that has reached the core's handshake when ``rst_n`` is asserted ends at once
-  with ``apb_pready`` and ``apb_pslverr`` high. An access that starts while ``rst_n`` is asserted
-  waits with ``apb_pready`` low and completes normally once initialization has ended.
+* An APB access still waiting for the core's answer when ``rst_n`` is asserted ends at once
+  with ``apb_pready`` and ``apb_pslverr`` high, and one whose ``apb_pready`` is already high ends
+  normally. An access that starts while ``rst_n`` is asserted waits with ``apb_pready`` low and
+  completes normally once initialization has ended.
 * No port accepts a transfer while the logic behind it is in reset.
 
 Where requests meet

@@ -96,8 +96,9 @@ suspended preemptable frame comes last. An end event therefore always leaves wit
 word, and a drop raised in the cycle of an express ``eop`` word follows it a cycle later.
 
 A preemptable frame is suspended while no mPacket of its own is open on the link. The receiver
-counts time-base ticks while it is suspended and drops it after ``ABANDON_TICKS`` ticks, and drops
-it at once while the tracker signals that free segments are below ``RECLAIM_LEVEL``. Without this,
+counts time-base ticks while it is suspended, except in a cycle with an SMD word at its input,
+drops it at the ``ABANDON_TICKS``-th tick, and drops it at once while the tracker signals that
+free segments are below ``RECLAIM_LEVEL``. Without this,
 a frame whose end system restarted would hold up to 12 segments until the next reset, and eight
 such frames would leave too few segments for express traffic.
 
@@ -415,8 +416,8 @@ every third conforming frame would then be refused.
 
 The time base is a 32-bit fractional divider. With the default increment of 14,096,386 it ticks
 every 304.7 cycles, which is 256 ticks per millisecond at 78 MHz within 3 ppm. The scrubber
-visits one entry per tick, so every entry is credited at least every 2 ms, and an idle VL can
-never see a stamp older than the 24-bit wrap of 65.5 s.
+visits one entry per tick, so every enabled entry is credited at least every 2 ms, and an idle VL
+can never see a stamp older than the 24-bit wrap of 65.5 s.
 
 After every core reset the policer writes all 512 entries to zero, one per cycle, because the
 macros hold random data at power-up and stale stamps after a reset, against a time base that
