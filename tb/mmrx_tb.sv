@@ -842,7 +842,8 @@ module mmrx_tb;
     if (!(requested inside {"workload", "idle", "latency", "saturate", "errors", "exhaust", "backpressure", "queue",
                             "policer", "apb", "reset", "preempt", "staging", "staging_drop", "splice_wait",
                             "close_overrun", "nobuf_stall", "splice_owed", "splice_commit", "late_end",
-                            "abandon_after_end", "staging_replay"})) begin
+                            "abandon_after_end", "staging_replay", "nobuf_start", "reclaim_rate",
+                            "reclaim_need"})) begin
       fail($sformatf("unknown test %s", requested));
     end
   end
@@ -976,6 +977,24 @@ module mmrx_tb;
   initial begin
     if (chosen("nobuf_stall")) begin
       test_nobuf_stall();
+    end
+  end
+
+  initial begin
+    if (chosen("nobuf_start")) begin
+      test_nobuf_start();
+    end
+  end
+
+  initial begin
+    if (chosen("reclaim_rate")) begin
+      test_reclaim_rate();
+    end
+  end
+
+  initial begin
+    if (chosen("reclaim_need")) begin
+      test_reclaim_need();
     end
   end
 
@@ -1603,7 +1622,7 @@ module mmrx_tb;
     end
     wait_links_empty();
     wait_delivered(10000);
-    apb_write(REG_RECLAIM_LEVEL, 32'd24);
+    apb_write(REG_RECLAIM_LEVEL, RECLAIM_LEVEL_DEFAULT);
 
     step_name = "abandon timeout, and a frame whose pauses stay under it";
     apb_write(REG_TICK_INCREMENT, 32'h10000000);
@@ -1973,7 +1992,7 @@ module mmrx_tb;
     apb_expect(12'h003, ID_VALUE);
     apb_expect(REG_TICK_INCREMENT, TICK_DEFAULT);
     apb_expect(REG_ABANDON_TICKS, 32'd64);
-    apb_expect(REG_RECLAIM_LEVEL, 32'd24);
+    apb_expect(REG_RECLAIM_LEVEL, RECLAIM_LEVEL_DEFAULT);
     apb_expect(REG_TABLE_INDEX, 32'd0);
     apb_expect(REG_TABLE_DATA0, 32'd0);
     apb_expect(REG_TABLE_DATA1, 32'd0);
@@ -2028,7 +2047,7 @@ module mmrx_tb;
     apb_expect(REG_TICK_INCREMENT, TICK_DEFAULT);
     apb_expect(REG_TABLE_DATA0, 32'hDEADBEEF);
     apb_write(REG_ABANDON_TICKS, 32'd64);
-    apb_write(REG_RECLAIM_LEVEL, 32'd24);
+    apb_write(REG_RECLAIM_LEVEL, RECLAIM_LEVEL_DEFAULT);
 
     step_name = "table window";
     pool.choose(40);
@@ -2218,7 +2237,7 @@ module mmrx_tb;
     apb_expect(REG_STATUS, 32'h00008001);
     apb_expect(REG_TICK_INCREMENT, TICK_DEFAULT);
     apb_expect(REG_ABANDON_TICKS, 32'd64);
-    apb_expect(REG_RECLAIM_LEVEL, 32'd24);
+    apb_expect(REG_RECLAIM_LEVEL, RECLAIM_LEVEL_DEFAULT);
     old_vl = pool.vls[0];
     table_read(old_vl, entry);
     if (entry != 64'd0) begin
@@ -2287,7 +2306,7 @@ module mmrx_tb;
       fail("write cut by a core reset ended without pslverr");
     end
     core_reset_end(20, REG_STATUS, 32'h00008001, 1'b0);
-    apb_expect(REG_RECLAIM_LEVEL, 32'd24);
+    apb_expect(REG_RECLAIM_LEVEL, RECLAIM_LEVEL_DEFAULT);
 
     step_name = "both resets together, and a core reset that must not replay the last write";
     program_pool();
@@ -2979,6 +2998,252 @@ module mmrx_tb;
     check_free(1);
     ready_mode = READY_HIGH;
     wait_delivered(10000);
+    finish_run();
+  endtask
+
+  // no-buffer drops of all links
+  task automatic read_nobuf(output int total);
+    total = 0;
+    for (int l = 0; l < 8; l++) begin
+      bit [31:0] value;
+      apb_read(counter_address(l, CNT_NOBUF), value);
+      total += int'(value);
+    end
+  endtask
+
+  // no-buffer start: with eight segments left, eight 129-byte express frames end together, so
+  // that their slot-0 lines take the last segments and their slot-8 lines ask bank 0 for new
+  // ones right after the end events. The last refusal comes as the next frame of its link starts
+  // at the earliest. Whether a line finds a segment that a splice has just returned depends on the
+  // retire order, so each frame must arrive intact or be counted once as no buffer.
+  task automatic test_nobuf_start();
+    int refused;
+    int earlier;
+    watchdog_cycles = 60000;
+    reset_block();
+    start_links(40, 1'b1);
+    apb_write(REG_RECLAIM_LEVEL, 32'd0);
+    apb_write(REG_ABANDON_TICKS, 32'd0);
+
+    step_name = "buffer filled to eight segments with the fabric stopped";
+    ready_mode = READY_LOW;
+    for (int i = 0; i < 9; i++) begin
+      send_frame(make_frame(i % 8, 1'b1, 1518));
+    end
+    for (int i = 0; i < 11; i++) begin
+      send_frame(make_frame(i % 8, 1'b1, 64));
+    end
+    wait_links_empty();
+    repeat (100) @(posedge clk);
+    check_free(9);
+    links_go = 1'b0;
+
+    step_name = "slot-8 lines refused after the end events, next frames at the earliest";
+    may_codes[CNT_NOBUF] = 1'b1;
+    align_links();
+    for (int l = 0; l < 8; l++) begin
+      send_frame(make_frame(l, 1'b1, 129, MAY));
+      send_frame(make_frame(l, 1'b1, 64, MAY));
+    end
+    go_links();
+    wait_links_empty();
+    repeat (100) @(posedge clk);
+    ready_mode = READY_HIGH;
+    wait_delivered(10000);
+    wait_fabric_quiet(10000);
+    read_nobuf(refused);
+    $display("no-buffer start: %0d frames refused with the fabric stopped", refused);
+    if (refused == 0) begin
+      fail("no line was refused a buffer");
+    end
+
+    step_name = "lock-step mix with the fabric ready, until the free list runs out";
+    links_go = 1'b0;
+    lockstep_mix(32'd1, 3);
+    go_links();
+    wait_links_empty();
+    wait_fabric_quiet(10000);
+    earlier = refused;
+    read_nobuf(refused);
+    $display("no-buffer start: %0d frames refused with the fabric ready", refused - earlier);
+    if (refused == earlier) begin
+      fail("the free list never ran out");
+    end
+
+    step_name = "a frame on every link after the refusals";
+    for (int l = 0; l < 8; l++) begin
+      send_frame(make_frame(l, l % 2 == 0, 100));
+    end
+    finish_run();
+  endtask
+
+  // draws of a fixed sequence, so that a schedule is the same in every simulator
+  bit [31:0] draw_state = 32'd1;
+
+  function automatic int draw(int high, int low);
+    draw_state = draw_state * 32'd1664525 + 32'd1013904223;
+    return low + int'(draw_state[31:8] % 24'(high - low + 1));
+  endfunction
+
+  // one frame of the lock-step mix: express, whole preemptable, or preempted by one express
+  // frame; runts are counted and the rest may be refused a buffer
+  function automatic void mixed_frame(int link, int kind, int length);
+    Frame f = make_frame(link, kind == 0, length, (length < 64) ? NEVER : MAY);
+    if (length < 64) begin
+      add_count(link, CNT_RUNT);
+    end
+    if (kind == 2 && length >= 128) begin
+      int cuts [$] = '{draw(length - 64, 60)};
+      send_fragments(f, cuts, 1, draw(200, 64));
+    end else begin
+      send_frame(f);
+    end
+  endfunction
+
+  function automatic void lockstep_gap(int extra);
+    for (int l = 0; l < 8; l++) begin
+      links[l].fast = 1'b1;
+      links[l].fast_gap_extra = extra;
+    end
+  endfunction
+
+  // Every link in lock step at a word every 2 cycles, with 9 or 10 idle cycles between mPackets
+  // drawn for each round. Rounds of mixed frames of 5 to 1,518 bytes drain at line rate. Then
+  // seven links hold first fragments of 23 segments in all, a round of 1,518-byte frames ends
+  // together and leaves eight segments, and the free list runs out behind the 129-byte express
+  // frames of the next round while the long frames drain. Those are followed at the shortest
+  // gap, because the last of their refusals comes 8 cycles after the end events.
+  function automatic void lockstep_mix(bit [31:0] seed, int mixed_rounds);
+    int held [8] = '{300, 300, 300, 300, 300, 450, 450, 0};
+    Frame suspended [8];
+    int cuts [8][$];
+    draw_state = seed;
+    align_links();
+    for (int r = 0; r < mixed_rounds; r++) begin
+      lockstep_gap(draw(2, 1));
+      for (int l = 0; l < 8; l++) begin
+        mixed_frame(l, draw(2, 0), draw(1518, 5));
+      end
+      align_links();
+    end
+
+    lockstep_gap(draw(2, 1));
+    for (int l = 0; l < 8; l++) begin
+      if (held[l] > 0) begin
+        suspended[l] = make_frame(l, 1'b0, 1518, MAY);
+        cuts[l] = '{held[l]};
+        start_preemptable(suspended[l], cuts[l]);
+        send_fragment(suspended[l], cuts[l], 0);
+      end
+    end
+    align_links();
+    for (int l = 0; l < 8; l++) begin
+      send_frame(make_frame(l, held[l] > 0, 1518));
+    end
+    lockstep_gap(0);
+    for (int l = 0; l < 8; l++) begin
+      send_frame(make_frame(l, 1'b1, 129, MAY));
+    end
+    lockstep_gap(draw(2, 1));
+    for (int l = 0; l < 8; l++) begin
+      send_frame(make_frame(l, 1'b1, 64, MAY));
+      if (held[l] > 0) begin
+        send_fragment(suspended[l], cuts[l], 1);
+      end
+    end
+  endfunction
+
+  // until the fabric port has offered nothing for 100 cycles
+  task automatic wait_fabric_quiet(int timeout);
+    int quiet = 0;
+    int waited = 0;
+    while (quiet < 100) begin
+      @(posedge clk);
+      quiet = fab_valid ? 0 : quiet + 1;
+      waited++;
+      if (waited > timeout) begin
+        fail("the fabric port never went quiet");
+      end
+    end
+  endtask
+
+  // the lowest free segment count that STATUS shows until the links and the fabric port are quiet
+  task automatic watch_free(int timeout);
+    int lowest = 128;
+    bit polling = 1'b1;
+    fork
+      begin
+        bit [31:0] status;
+        while (polling) begin
+          apb_read(REG_STATUS, status);
+          if (int'(status[15:8]) < lowest) begin
+            lowest = int'(status[15:8]);
+          end
+        end
+      end
+      begin
+        wait_links_empty();
+        wait_fabric_quiet(timeout);
+        polling = 1'b0;
+      end
+    join
+    $display("free segments fell to %0d", lowest);
+  endtask
+
+  // reclaim rate: every register at its reset value and every link at 1 Gb/s from the same cycle.
+  // Links 0 and 1 suspend a preemptable frame after its first 150 bytes for four 1,518-byte express
+  // frames, and the six other links send five express frames. Of the cuts from 100 to 400 bytes,
+  // 150 leaves the fewest free segments (16). The reclaim must not drop the suspended frames,
+  // since the buffer holds this load.
+  task automatic test_reclaim_rate();
+    watchdog_cycles = 60000;
+    reset_block();
+    pool.choose(40);
+    for (int l = 0; l < 8; l++) begin
+      links[l].fast = 1'b0;
+      if (l < 2) begin
+        int cuts [$] = '{150};
+        links[l].number = l;
+        send_fragments(make_frame(l, 1'b0, 1518), cuts, 4, 1518);
+      end else begin
+        for (int i = 0; i < 5; i++) begin
+          send_frame(make_frame(l, 1'b1, 1518));
+        end
+      end
+    end
+    go_links();
+    watch_free(10000);
+    for (int l = 0; l < 2; l++) begin
+      bit [31:0] value;
+      apb_read(counter_address(l, CNT_ABANDON), value);
+      if (value != 0) begin
+        fail($sformatf("link %0d counted %0d suspended frames as abandoned", l, value));
+      end
+    end
+    finish_run();
+  endtask
+
+  // reclaim need: every link holds the first 1,420 bytes of a preempted frame, 96 segments in all,
+  // and then sends 1,518-byte express frames at 1 Gb/s. Each suspended frame must be dropped once
+  // as abandoned, its last fragment ignored, and every express frame stored.
+  task automatic test_reclaim_need();
+    watchdog_cycles = 60000;
+    reset_block();
+    pool.choose(40);
+    for (int l = 0; l < 8; l++) begin
+      Frame held = make_frame(l, 1'b0, 1518, NEVER);
+      int cuts [$] = '{1420};
+      links[l].fast = 1'b0;
+      start_preemptable(held, cuts);
+      send_fragment(held, cuts, 0);
+      add_count(l, CNT_ABANDON);
+      for (int i = 0; i < 4; i++) begin
+        send_frame(make_frame(l, 1'b1, 1518));
+      end
+      send_fragment(held, cuts, 1);
+    end
+    go_links();
+    watch_free(10000);
     finish_run();
   endtask
 

@@ -37,6 +37,7 @@ package mmrx_tb_pkg;
 
   localparam bit [31:0] ID_VALUE = 32'h6D6D7278;
   localparam bit [31:0] TICK_DEFAULT = 32'd14096386;
+  localparam bit [31:0] RECLAIM_LEVEL_DEFAULT = 32'd10;
 
   // what the fabric port must do with a frame
   typedef enum int {MUST, MAY, NEVER} fate_t;
@@ -151,6 +152,8 @@ package mmrx_tb_pkg;
     int number;
     // extra idle cycles after each word but the last, taken in order by the next mPackets
     int extra_gap[$];
+    // idle cycles beyond the shortest gap after each mPacket at the fast pace
+    int fast_gap_extra;
 
     function new(int index);
       this.index = index;
@@ -159,6 +162,7 @@ package mmrx_tb_pkg;
       word_phase = 0;
       gap_phase = 0;
       number = 0;
+      fast_gap_extra = 0;
     endfunction
 
     function void idle(int count);
@@ -189,7 +193,7 @@ package mmrx_tb_pkg;
 
     function int packet_gap();
       if (fast) begin
-        return 8;
+        return 8 + fast_gap_extra;
       end
       gap_phase = gap_phase + 1;
       return (gap_phase % 2 == 1) ? 12 : 13;
