@@ -64,3 +64,61 @@ scan-sim-negative:
 	  status=$$?; grep -E '^(SCAN|chain)' $(SIM_CHECK_DIR)/scan_cut.log; \
 	  [ $$status -ne 0 ] && grep -q '^SCAN FAIL' $(SIM_CHECK_DIR)/scan_cut.log \
 	  || { echo "scan shift passed the netlist with a cut chain (exit $$status)"; exit 1; }
+
+# APB handshake under reset skew: the bench on copies of the RTL with one reset branch of the APB
+# slave late, one run for each case of tests/cases/reset_skew_cases.txt and each reset its row names
+SKEW_DIR ?= $(SIM_CHECK_DIR)/reset_skew
+SKEW_JOBS ?= 4
+SKEW_RTL ?= rtl
+SKEW_OLD_PATCH ?= tests/cases/apb_handshake_old.patch
+SKEW_BENCH = tb/mmrx_tb_pkg.sv tb/apb/mmrx_apb_tb.sv
+SKEW_CASES = $(PYTHON) tests/cases/reset_skew.py --table tests/cases/reset_skew_cases.txt
+
+.PHONY: sim-reset-skew sim-reset-skew-negative skew-runs
+
+# every case that applies to the RTL must pass
+sim-reset-skew:
+	rm -rf $(SKEW_DIR)/fixed && mkdir -p $(SKEW_DIR)/fixed
+	$(SKEW_CASES) --rtl $(SKEW_RTL) --version fixed --out $(SKEW_DIR)/fixed $(DESIGN_FILES)
+	$(MAKE) --no-print-directory -j $(SKEW_JOBS) skew-runs SKEW_RUN_DIR=$(SKEW_DIR)/fixed SIM_CHECK_THREADS=1
+	@test -s $(SKEW_DIR)/fixed/runs.txt || { echo "reset skew: no runs"; exit 1; }
+	@failed=0; for run in $$(cat $(SKEW_DIR)/fixed/runs.txt); do \
+	  log=$(SKEW_DIR)/fixed/$$run.log; \
+	  if grep -qx 'exit 0' $$log && grep -qx 'SKEW PASS' $$log && ! grep -q 'SKEW FAIL' $$log; then \
+	    echo "pass $$run"; \
+	  else \
+	    echo "FAIL $$run: $$(grep -m1 -E '^(SKEW FAIL|ERROR|poppy)' $$log)"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	[ $$failed -eq 0 ] || { echo "reset skew: $$failed runs failed, logs in $(SKEW_DIR)/fixed"; exit 1; }
+
+# the pre-fix handshake under the fault cases of the table must fail
+sim-reset-skew-negative:
+	rm -rf $(SKEW_DIR)/old && mkdir -p $(SKEW_DIR)/old
+	cp -r $(SKEW_RTL) $(SKEW_DIR)/old/rtl
+	@if [ -f $(SKEW_OLD_PATCH) ]; then \
+	  patch -d $(SKEW_DIR)/old -p1 < $(SKEW_OLD_PATCH) || exit 1; \
+	else \
+	  echo "reset skew: $(SKEW_OLD_PATCH) is missing, so $(SKEW_RTL) is taken as the pre-fix RTL"; \
+	fi
+	$(SKEW_CASES) --rtl $(SKEW_DIR)/old/rtl --version old --out $(SKEW_DIR)/old $(DESIGN_FILES)
+	$(MAKE) --no-print-directory -j $(SKEW_JOBS) skew-runs SKEW_RUN_DIR=$(SKEW_DIR)/old SIM_CHECK_THREADS=1
+	@test -s $(SKEW_DIR)/old/runs.txt || { echo "reset skew: no runs"; exit 1; }
+	@passed=0; for run in $$(cat $(SKEW_DIR)/old/runs.txt); do \
+	  log=$(SKEW_DIR)/old/$$run.log; \
+	  if ! grep -qx 'exit 0' $$log && grep -q '^SKEW FAIL' $$log; then \
+	    echo "failed as it must: $$run, $$(grep -m1 -E '^ERROR' $$log | sed 's/^ERROR: [^ ]* //')"; \
+	  else \
+	    echo "DID NOT FAIL $$run: $$(grep -m1 -E '^(SKEW|poppy)' $$log)"; passed=$$((passed + 1)); \
+	  fi; \
+	done; \
+	[ $$passed -eq 0 ] || { echo "reset skew: $$passed fault cases did not fail, logs in $(SKEW_DIR)/old"; exit 1; }
+
+# one run a log, CASE/RESET.log in SKEW_RUN_DIR; the result is judged by the targets above
+ifneq ($(SKEW_RUN_DIR),)
+skew-runs: $(addprefix $(SKEW_RUN_DIR)/,$(addsuffix .log,$(shell cat $(SKEW_RUN_DIR)/runs.txt)))
+
+$(SKEW_RUN_DIR)/%.log:
+	@$(SIM_RUN) -f $(SKEW_RUN_DIR)/$(*D)/files.f $(SKEW_BENCH) --top mmrx_apb_tb +case=$(*D) +reset=$(*F) \
+	  > $@.run 2>&1; echo "exit $$?" >> $@.run; echo "$(*D) $(*F): $$(grep -m1 -E '^SKEW' $@.run)"; mv $@.run $@
+endif
