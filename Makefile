@@ -11,6 +11,7 @@
 # make sim-directed    directed testbench runs outside the sign-off list
 # make staging-replay  the staging model's loss schedules at the block's ports
 # make sim-random      the bench from random register values, seeds 1 to 3
+# make sim-reset-skew  the APB handshake bench under reset skew, and its bad case
 # make ci         what CI runs on every landing
 
 SHELL := /bin/bash
@@ -177,9 +178,13 @@ descriptor-hold: $(PROOF_DIR)/bank_busy_schedule.sv
 
 # Directed runs of the staging and tracker cases in the simulator, one log each under build/sim.
 # late_end abandons link 7's preempted frame at the express eop word, which lost the express frame
-# while the receiver queued the drop ahead of the end event; abandon_after_end has the drop a cycle later
+# while the receiver queued the drop ahead of the end event; abandon_after_end has the drop a cycle later.
+# nobuf_start refuses lines for no buffer after their frames' end events, so that a kill meets the next
+# start; reclaim_rate holds two suspended frames under line rate at the reset values, and reclaim_need
+# fills the buffer with suspended frames that the reclaim must drop. The sign-off list holds 12 tests,
+# so these run here and in CI.
 DIRECTED_TESTS := staging staging_drop splice_wait splice_owed close_overrun nobuf_stall splice_commit \
-  abandon_after_end late_end
+  abandon_after_end late_end nobuf_start reclaim_rate reclaim_need
 
 sim-directed: $(foreach test,$(DIRECTED_TESTS),$(SIM_DIR)/rtl_$(test).log)
 
@@ -213,6 +218,8 @@ ci-function:
 	$(MAKE) --no-print-directory -j$(THREADS) sim-random SIM_DIR=$(BUILD)/sim-random
 	$(MAKE) --no-print-directory sim-random-negative SIM_DIR=$(BUILD)/sim-random
 	$(MAKE) --no-print-directory staging-replay staging-replay-negative SIM_DIR=$(BUILD)/sim-replay
+	$(MAKE) --no-print-directory -j$(THREADS) sim-directed SIM_DIR=$(BUILD)/sim-directed
+	$(MAKE) --no-print-directory sim-reset-skew sim-reset-skew-negative SKEW_JOBS=$(THREADS)
 
 ci-flow: test-cells synth global-place place
 	$(MAKE) --no-print-directory equiv-layout LAYOUT_NETLIST=$(BUILD)/flow/6_global_place.v

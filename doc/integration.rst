@@ -274,6 +274,8 @@ The resets are described in the mmrx interface (Resets and initialization). Each
 domain and on the APB handshake, and either can be asserted alone. ``rst_n`` alone clears all
 frame state and starts the policer table's initialization, and ``presetn`` alone ends the access
 in flight without replaying it. No port accepts a transfer while the logic behind it is in reset.
+The handshake sees each reset in the other domain through synchronizers, which requires ``pclk`` to
+run slower than ``clk``.
 
 At power-up the chip asserts both and keeps both clocks running while it releases them, because
 each release passes synchronizers in both domains. The release order is free. Software waits for

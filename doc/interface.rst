@@ -292,7 +292,7 @@ effect, and such a read returns 0. Bits outside the listed fields read 0 and ign
      - ``RECLAIM_LEVEL``
      - RW
      - 6:0 free segments, as counted in ``STATUS``, below which suspended preempted frames are
-       dropped (24)
+       dropped (10)
    * - 0x014
      - ``COUNTER_CLEAR``
      - WO
@@ -382,12 +382,14 @@ Each reset acts on its own domain and on the handshake between the domains.
   (``STATUS`` bit 0 is 0), link words are ignored, ``fab_valid`` is low, and the core does not
   answer APB accesses. An mPacket in progress when initialization ends is ignored up to its
   ``eop``.
-* ``presetn`` resets the APB slave and both halves of the handshake. An access in flight ends
-  without being replayed: it takes effect only if its request had reached the core.
-* An APB access still waiting for the core's answer when ``rst_n`` is asserted ends at once
-  with ``apb_pready`` and ``apb_pslverr`` high, and one whose ``apb_pready`` is already high ends
-  normally. An access that starts while ``rst_n`` is asserted waits with ``apb_pready`` low and
-  completes normally once initialization has ended.
+* ``presetn`` resets the APB slave, and the core's half of the handshake sees it through a
+  synchronizer. An access in flight ends without being replayed: it takes effect only if its
+  request had reached the core.
+* ``rst_n`` reaches the APB slave through synchronizers, two or three ``pclk`` cycles after it is
+  asserted. An access still waiting for the core's answer then ends at the next ``pclk`` edge with
+  ``apb_pready`` and ``apb_pslverr`` high, and one that the core has answered, or whose
+  ``apb_pready`` is already high, ends normally. An access that starts later waits with
+  ``apb_pready`` low and completes normally once initialization has ended.
 * No port accepts a transfer while the logic behind it is in reset.
 
 Where requests meet

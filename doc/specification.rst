@@ -96,11 +96,24 @@ suspended preemptable frame comes last. An end event therefore always leaves wit
 word, and a drop raised in the cycle of an express ``eop`` word follows it a cycle later.
 
 A preemptable frame is suspended while no mPacket of its own is open on the link. The receiver
-counts time-base ticks while it is suspended, except in a cycle with an SMD word at its input,
-drops it at the ``ABANDON_TICKS``-th tick, and drops it at once while the tracker signals that
-free segments are below ``RECLAIM_LEVEL``. Without this,
-a frame whose end system restarted would hold up to 12 segments until the next reset, and eight
-such frames would leave too few segments for express traffic.
+counts time-base ticks while it is suspended, except in a cycle with an SMD word at its input, drops
+it at the ``ABANDON_TICKS``-th tick, and drops it at once while the tracker signals that free
+segments are below ``RECLAIM_LEVEL``. Without this, a frame whose end system restarted would hold up
+to 12 segments until the next reset, and eight such frames would leave too few segments for express
+traffic.
+
+The reset value of ``RECLAIM_LEVEL`` is 10. It must stay below the free segments that traffic at 1
+Gb/s on all eight links leaves, so that such traffic never loses a suspended frame. About 110 of 128
+segments are in use after eight 1,518-byte frames end together (Descriptor queue and overflow), and
+with two links also holding a suspended fragment ``STATUS`` reads as few as 18 free in the testbench
+(``test=reclaim_rate``). It must also cover what the links take while a reclaim returns its chains.
+Each chain returns within a few tens of cycles, less than the 80 cycles in which a link at 1 Gb/s
+fills a segment, so each of the eight links takes at most one new segment meanwhile, and one segment
+is held back. Nine is therefore the least level that keeps every express frame, and 10 leaves one
+segment for a return that comes late. With every link holding the first 1,420 bytes of a preempted
+frame and then sending 1,518-byte express frames at 1 Gb/s, a sweep of the level in the testbench
+kept every express frame from 6 up (``test=reclaim_need``), where ``STATUS`` reads as few as 9 free
+at level 10.
 
 Staging and the buffer layout
 -----------------------------
@@ -511,15 +524,41 @@ Clocks and resets
      - the APB slave and its half of the handshake
 
 The clocks are asynchronous. Each reset is asserted asynchronously and released through a
-two-flop synchronizer in its own domain, and each is also synchronized into the other domain, so
-both halves of the APB handshake are held in reset while either domain is in reset. In test mode
-a 2:1 mux bypasses each synchronizer so that the resets are controllable.
+two-flop synchronizer in its own domain, and clears only the flops of that domain. ``rst_n`` is
+also synchronized into ``pclk``, where a further two-flop synchronizer gives the APB half its view
+of the core (core up). In test mode a 2:1 mux bypasses each reset synchronizer so that the resets
+are controllable.
 
 The APB slave captures an access in ``pclk`` and toggles a request flop, which the core half
 synchronizes. The core half performs the access once initialization has ended, holds the read
-data and error flag, and toggles an acknowledge, which the APB half synchronizes before it ends
-the access. The held address, data and read data cross as qualified data, stable while the
-toggle that qualifies them is synchronized. The crossings are bounded by one core period.
+data and error flag, and toggles an acknowledge, which the APB half synchronizes and registers
+once more before it ends the access. The held address, data and read data cross as qualified
+data, stable while the toggle that qualifies them is synchronized. The crossings are bounded by
+one core period.
+
+Neither half is cleared by the other domain's reset, because flops that are out of reset would
+read such a clear as data at any point of their cycle: a ``presetn`` seen between the clears of
+the request and acknowledge flops would run the last access again, and a ``rst_n`` seen by the
+ready flag and not by the error flag would end an access with OKAY. Instead each half holds itself
+idle on a synchronized view of the other:
+
+* The core half synchronizes core up as APB up, which is low while the APB half is in reset or
+  sees the core in reset, and from the core half's own reset until it sees core up high. While
+  APB up is low, the core half issues no request and takes the request toggle as answered, so no
+  access runs twice. A request is registered once more behind the toggle's synchronizer and is
+  passed on only while APB up is high, so a toggle change made by ``presetn`` itself always meets
+  APB up low.
+* The APB half synchronizes APB up back, and starts an access only while core up and that view
+  are high and the toggles agree.
+* When core up falls while an access waits, the access ends with an error. An acknowledge is acted
+  on a cycle after it is synchronized, so an acknowledge made by the core's reset itself always
+  meets core up low.
+
+After a core reset, core up falls within three ``pclk`` cycles and stays low for at least one
+``pclk`` period, and APB up follows it, so a request toggle left from before the reset is taken as
+answered during the initialization of 512 core cycles, in which the core half issues no request.
+The core half catches that low pulse only while ``pclk`` is slower than ``clk``, as at 40 MHz
+against 78 MHz.
 
 Clock gating has two levels. Each link's receiver and staging unit, and each other unit, has a
 unit gate near the root of its subtree, enabled only while the unit has work. Within a unit, wide

@@ -118,7 +118,7 @@ module mmrx_staging_link (
   end
 
   assign lost = u_stage.overrun_now
-             || (|(u_stage.start_now & (u_stage.flush | parked)))
+             || (|(u_stage.start_now & ~u_stage.kill_now & (u_stage.flush | parked)))
              || (|(u_stage.drop_now & last_waiting));
 
 endmodule

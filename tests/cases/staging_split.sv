@@ -161,7 +161,7 @@ module mmrx_staging_split #(
     end
 
     assign overrun[link] = g_link[link].u_stage.overrun_now;
-    assign lost_at_start[link] = |(g_link[link].u_stage.start_now & (g_link[link].u_stage.flush | parked));
+    assign lost_at_start[link] = |(g_link[link].u_stage.start_now & ~g_link[link].u_stage.kill_now & (g_link[link].u_stage.flush | parked));
     assign lost_at_drop[link] = |(g_link[link].u_stage.drop_now & last_waiting);
 
     // A state is exposed when some input that the rules allow in this cycle would lose a line: a start
