@@ -8,6 +8,7 @@ module mmrx_tb;
   logic pclk = 1'b0;
   logic rst_n = 1'b1;
   logic presetn = 1'b1;
+  logic test_mode = 1'b0;
   real period_ns = 12.8;
   longint cycle = 0;
 
@@ -109,7 +110,7 @@ module mmrx_tb;
     .apb_pready  (apb_pready),
     .apb_pslverr (apb_pslverr),
     .scan_en     (1'b0),
-    .test_mode   (1'b0),
+    .test_mode   (test_mode),
     .scan_in     (9'd0),
     .scan_out    (scan_out)
   );
@@ -148,6 +149,14 @@ module mmrx_tb;
       #12.5;
       pclk = ~pclk;
     end
+  end
+
+  realtime pclk_rise = 0.0;
+  realtime pclk_period = 0.0;
+
+  always @(posedge pclk) begin
+    pclk_period = $realtime - pclk_rise;
+    pclk_rise = $realtime;
   end
 
   always @(posedge clk) begin
@@ -2161,8 +2170,10 @@ module mmrx_tb;
   endtask
 
   // ends the core reset with a read that starts while the reset is still asserted, or in the first
-  // pclk cycle after its release; either one must wait for initialization and then complete
-  task automatic core_reset_end(int low_cycles, bit [11:0] address, bit [31:0] value, bit during);
+  // pclk cycle after its release or after a short presetn pulse (pulse_lead) during initialization;
+  // each must wait for initialization and then complete
+  task automatic core_reset_end(int low_cycles, bit [11:0] address, bit [31:0] value, bit during,
+                                real pulse_lead = -1.0);
     bit [31:0] rdata;
     bit error;
     longint released;
@@ -2183,6 +2194,10 @@ module mmrx_tb;
         if (during) begin
           apb_finish(rdata, error);
         end else begin
+          if (pulse_lead >= 0.0) begin
+            repeat (40) @(posedge clk);
+            short_apb_reset(pulse_lead);
+          end
           apb_access(1'b0, address, 32'd0, rdata, error);
         end
       end
@@ -2206,6 +2221,89 @@ module mmrx_tb;
     end
   endtask
 
+  // Test mode with scan_en low: the reset synchronizers are bypassed, so each reset reaches its
+  // flops directly. The mode changes only while both resets are low, where both inputs of every
+  // bypass mux are low.
+  task automatic test_mode_resets();
+    int vl = 300;
+    bit [31:0] rdata;
+    bit error;
+
+    step_name = "test mode: both resets, then a read waiting across the core reset's release";
+    presetn = 1'b0;
+    core_reset_start();
+    test_mode = 1'b1;
+    repeat (3) @(posedge pclk);
+    #3;
+    presetn = 1'b1;
+    core_reset_end(10, REG_STATUS, 32'h00008001, 1'b1);
+
+    step_name = "test mode: a frame on each link";
+    table_write(vl, table_entry(1'b1, 0, 1518, 4095));
+    links_go = 1'b1;
+    for (int l = 0; l < 8; l++) begin
+      send_frame(make_frame(l, 1'(l % 2), 64 + 24 * l, MUST, vl));
+    end
+    wait_links_empty();
+    wait_delivered(2000);
+
+    step_name = "test mode: core reset alone during a read, then a read in its first cycle";
+    apb_write(REG_ABANDON_TICKS, 32'd21);
+    apb_start(1'b0, REG_ID, 32'd0);
+    @(posedge pclk);
+    #3;
+    core_reset_start();
+    apb_finish(rdata, error);
+    if (!error || rdata != 32'd0) begin
+      fail($sformatf("read cut by a core reset in test mode ended with %h, error %0d", rdata, error));
+    end
+    core_reset_end(20, REG_ABANDON_TICKS, 32'd64, 1'b0);
+
+    // A presetn pulse shorter than a core cycle lets the APB half sample the core half's views before
+    // the core half has seen the pulse, so for one pclk cycle the core half looks up while its
+    // acknowledge toggle still counts the accesses before the pulse. A read in the first cycle after
+    // such a pulse during initialization must still wait for the core, after an odd or even count.
+    step_name = "test mode: apb resets shorter than a core cycle during initialization, each followed by a read";
+    for (int trial = 0; trial < 4; trial++) begin
+      presetn = 1'b0;
+      repeat (2) @(posedge pclk);
+      #3;
+      presetn = 1'b1;
+      apb_expect(REG_ID, ID_VALUE);
+      if (trial % 2 == 1) begin
+        apb_write(REG_ABANDON_TICKS, 32'd33);
+      end
+      core_reset_start();
+      core_reset_end(5, REG_ABANDON_TICKS, 32'd64, 1'b0, 2.0 + 2.5 * trial);
+    end
+
+    step_name = "back to functional mode under both resets";
+    presetn = 1'b0;
+    core_reset_start();
+    test_mode = 1'b0;
+    repeat (3) @(posedge pclk);
+    #3;
+    presetn = 1'b1;
+    core_reset_end(10, REG_STATUS, 32'h00008001, 1'b0);
+  endtask
+
+  // presetn low for 1 ns from just after a core clock edge, with the next pclk edge from lead to
+  // lead + 2.5 ns after the fall
+  task automatic short_apb_reset(real lead);
+    realtime fall;
+    forever begin
+      @(posedge clk);
+      fall = $realtime + 0.5;
+      if (pclk_rise + pclk_period - fall >= lead && pclk_rise + pclk_period - fall < lead + 2.5) begin
+        break;
+      end
+    end
+    #0.5;
+    presetn = 1'b0;
+    #1;
+    presetn = 1'b1;
+  endtask
+
   task automatic test_reset();
     bit [31:0] rdata;
     bit error;
@@ -2213,6 +2311,7 @@ module mmrx_tb;
     int old_vl;
     watchdog_cycles = 120000;
     reset_block();
+    test_mode_resets();
     start_links(40, 1'b0);
 
     step_name = "core reset alone, in mid-traffic and mid-read, while the links go on sending";
