@@ -105,7 +105,7 @@ reason = "read data and error held in clk from before the acknowledge toggle, lo
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
-reason = "core and APB resets, each asserted asynchronously and released through a two-flop synchronizer on the flops of its own domain; rst_n also reaches pclk through a reset synchronizer whose output only feeds a two-flop synchronizer, and presetn reaches clk only as data through the APB half's synchronized view of the core reset, so no flop out of reset reads an asynchronous clear"
+reason = "core and APB resets, each asserted asynchronously and released through a two-flop synchronizer on the flops of its own domain; rst_n also reaches pclk through a reset synchronizer whose output only feeds a two-flop synchronizer, and presetn reaches clk only as data through the APB half's synchronized view of the core reset, so that, beyond the first stage of those synchronizers, no flop out of reset reads an asynchronous assertion"
 
 # power is averaged over the window that the test marks: the links' traffic in the workload, and
 # the quiet period after the last frame in the idle test, without reset and programming
