@@ -7,7 +7,7 @@ its signal pins on three edges, its supply pins on met5 and its own clock trees 
 from the routed database of that build. Its function, ports and registers are given in the mmrx
 interface, and its sizes and floorplan in the mmrx specification.
 
-Measured figures below come from the whole sign-off run of release 1.5 on commit 6d786fb (its run
+Measured figures below come from the whole sign-off run of release 1.7 on commit c194f39 (its run
 record and ``runs/signoff.csv``). The port timing table was written
 by ``make port-timing`` from the views of that run. Each figure stands once, in the tables of this
 page.
@@ -142,41 +142,42 @@ the sign-off command's figure for the port budgets.
    * - ``clk``
      - 1,786.87, 1.0
      - ss
-     - 6.670 ns
-     - 0.524 ns
-     - 6.116 ns
+     - 7.425 ns
+     - 0.706 ns
+     - 6.813 ns
    * -
      -
      - tt
-     - 3.620 ns
-     - 0.262 ns
+     - 4.013 ns
+     - 0.363 ns
      -
    * -
      -
      - ff
-     - 2.334 ns
-     - 0.160 ns
+     - 2.587 ns
+     - 0.201 ns
      -
    * - ``pclk``
      - 1,806.65, 1.0
      - ss
-     - 2.265 ns
-     - 0.266 ns
-     - 2.082 ns
+     - 2.367 ns
+     - 0.257 ns
+     - 2.116 ns
    * -
      -
      - tt
-     - 1.205 ns
-     - 0.102 ns
+     - 1.255 ns
+     - 0.107 ns
      -
    * -
      -
      - ff
-     - 0.772 ns
-     - 0.048 ns
+     - 0.796 ns
+     - 0.062 ns
      -
 
-The ``clk`` tree misses the 3.5 ns insertion limit at ss and tt, which stays open. The three
+The ``clk`` tree misses the 3.5 ns insertion limit at ss and tt, and the 0.6 ns skew limit at ss,
+which stay open. The three
 blocks are identical, so the chip balances them by giving their ``clk`` pins equal arrival.
 The MACs and the fabric see the block at its registers, not at its pin, so their clocks must be
 balanced to the pin arrival plus the mean arrival at the port registers above. The Liberty views
@@ -224,7 +225,7 @@ outside must hold each input until the clock reaches the registers.
      - ``u_apb.apb_prdata``, ``apb_pready``, ``apb_pslverr``
      - the APB master on ``pclk``
 
-Port timing of the views of release 1.5 (``make port-timing``), relative to the clock edge at the
+Port timing of the views of release 1.7 (``make port-timing``), relative to the clock edge at the
 block's pin with ideal slews and no port load. Each cell gives the range over the ports of the
 group in ns. Setup and hold are the requirements of the Liberty arcs, and the outputs give the
 earliest to the latest clock-to-output delay after the 5% derate.
@@ -241,26 +242,26 @@ earliest to the latest clock-to-output delay after the 5% derate.
      - APB inputs setup
      - APB outputs
    * - ss
-     - -4.54 to -0.04
-     - 4.58 to 5.64
-     - -1.05 / 4.58
-     - 7.92 to 10.52
-     - -1.16 to 0.83
-     - 2.97 to 4.17
+     - -4.80 to -0.87
+     - 4.92 to 6.10
+     - -2.49 / 5.79
+     - 8.76 to 9.93
+     - -1.01 to 0.88
+     - 2.85 to 4.24
    * - tt
-     - -2.44 to -0.14
-     - 2.45 to 2.98
-     - -0.61 / 2.43
-     - 4.13 to 5.48
-     - -0.63 to 0.37
-     - 1.52 to 2.11
+     - -2.60 to -0.69
+     - 2.65 to 3.24
+     - -1.41 / 3.08
+     - 4.58 to 5.18
+     - -0.54 to 0.45
+     - 1.46 to 2.11
    * - ff
-     - -1.60 to -0.12
-     - 1.60 to 1.92
-     - -0.41 / 1.56
-     - 2.65 to 3.48
-     - -0.40 to 0.24
-     - 0.96 to 1.31
+     - -1.72 to -0.48
+     - 1.73 to 2.08
+     - -0.93 / 2.00
+     - 2.93 to 3.30
+     - -0.35 to 0.27
+     - 0.92 to 1.29
 
 The hold requirements are large because they are counted from the pin, ahead of the clock tree.
 A chip that balances the MACs' clock to the block's registers, as above, meets them with the
@@ -334,7 +335,7 @@ therefore an estimate. None of the port paths passes through an SRAM.
 The views check compares 3,306 port figures of the three Liberty views with the block's own
 timing. The models' late clock-to-output groups read later than the block, by up to 13 ps at ss,
 7 ps at tt and 3 ps at ff in the first views run and by up to 16 ps at ss in release 1.0, and all
-other figures agree within 2.4 ps in the first views run. The views of release 1.4 and of release 1.5 passed the same
+other figures agree within 2.4 ps in the first views run. The views of release 1.4, 1.5 and 1.7 passed the same
 check, with the models from 5 ps early to 15 ps (0.2%) late. The view writer leaves out path exceptions that end at a
 port, which touches only ``scan_out``. No chip-level run has used these views, the abstract has
 not been placed in a chip floorplan, and the LEF was not checked against the GDS by DRC or LVS at

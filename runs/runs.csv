@@ -35,3 +35,4 @@ age-order-first,f8ef69a,global route (10_global_route; held back),0.12,0.00,0.14
 age-order-met1-cut,f8ef69a with ROUTE_ADJUST_MET1 0.10 (staging-rate-bound.rst),flow to GDS (12_finish),0.45,0.00,0.05,0,0,3627421
 release-1.6-first,45eace9,sign-off (whole run; GDS; views),0.365,0.00,0.049,0,0,3627421
 release-1.6,d86e0aa,sign-off (whole run; GDS; views),0.365,0.00,0.049,0,0,3627421
+release-1.7,c194f39,sign-off (whole run; GDS; views),0.444,0.00,0.047,0,0,3632669

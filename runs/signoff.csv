@@ -1,20 +1,20 @@
 name,figure,value
-mmrx,bench_fabric_lines_per_cycle,0.982
-mmrx,bench_idle_end_ns,127558
-mmrx,bench_idle_start_ns,25158
+mmrx,bench_fabric_lines_per_cycle,0.988
+mmrx,bench_idle_end_ns,128851
+mmrx,bench_idle_start_ns,26451
 mmrx,bench_latency_cycles,9
-mmrx,bench_traffic_end_ns,355539
-mmrx,bench_traffic_start_ns,43275
-mmrx,cell_area_um2,700377
-mmrx,core_area_um2,7.82348e+06
-mmrx,die_area_um2,8.06873e+06
-mmrx,excepted_endpoints,8104
+mmrx,bench_traffic_end_ns,364640
+mmrx,bench_traffic_start_ns,52375
+mmrx,cell_area_um2,705624
+mmrx,core_area_um2,7.82145e+06
+mmrx,die_area_um2,8.06665e+06
+mmrx,excepted_endpoints,8086
 mmrx,exceptions,24
-mmrx,hold_slack_ns,0.048893
+mmrx,hold_slack_ns,0.047411
 mmrx,max_delays_ns,12.8
 mmrx,period_ns,12.8
-mmrx,power_mw,143.627
-mmrx,setup_slack_ns,0.365477
-mmrx,synth_cells,60444
-mmrx,timed_endpoints,55132
-mmrx,wire_length_um,5.12154e+06
+mmrx,power_mw,144.389
+mmrx,setup_slack_ns,0.443936
+mmrx,synth_cells,60177
+mmrx,timed_endpoints,55176
+mmrx,wire_length_um,5.13203e+06
