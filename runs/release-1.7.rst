@@ -89,7 +89,9 @@ unit, +0.047 ns; the functional worst is the tracker's ``alloc_address[5]`` at f
 Mutants 8 (the toggle agreement in the APB start held at 1) and 11 (``rst_n`` inverted at the
 bypass input of the pclk reset synchronizer, which only test mode selects) are new with the APB
 repair. Commit 77d4f96 adds a test-mode phase to ``test=reset`` that fails on both mutants in the
-simulator and in Verilator and passes on the RTL. In functional mode no input was found under
+simulator and in Verilator and passes on the RTL. The sign-off command run with ``--only
+lock,design,bench,coverage,mutants,gatesim`` on 77d4f96, with release 1.7's netlists, passed each
+check and caught 28 of 30 mutants (19 of 20 control), survivors 4, 7 and 93. In functional mode no input was found under
 which mutant 8 changes an output: the term keeps the acknowledge synchronizer ahead of the core
 half's view, which the reset synchronizer's two-edge hold and the initialization already order, and
 a run of the reset-skew bench with both views given an extra synchronizer stage showed the same
@@ -102,12 +104,15 @@ Own checks
 The clock tree misses clk's insertion limit of 3.5 ns at ss (7.425 ns) and tt (4.013 ns), as in
 earlier releases, and now also its skew limit of 0.6 ns at ss (0.706 ns), against 0.413 ns in
 release 1.6. The earliest sinks are the read path's descriptor and refill registers (6.719 ns), the
-latest a staging byte register of link 2. On the flow's own final extraction the same tree reads
-6.83 to 7.30 ns, a spread of 0.47 ns, so the pass after routing, which pads branches that are more
-than 0.25 ns early on that extraction, left the read path's branch alone; sign-off's extraction
-spreads both ends by about 0.13 ns more. This was read from the arrivals of
-``scripts/clock_arrivals.tcl`` on the flow's SPEF and on sign-off's; no repair was tried. Both
-misses stand in the pending list. Every other own check passed: the scan shift flushed all nine
+latest a staging byte register of link 2. The pass after routing pads branches that are more than
+0.25 ns early on the layout tool's own extraction. Extracted by that tool with sign-off's slow
+rules, the finished tree reads 7.18 to 7.66 ns (0.48 ns, the read path's descriptor register at
+7.20 ns), while OpenROAD's extraction with the same rules reads 6.72 to 7.41 ns (0.69 ns, the same
+register at 6.72 ns), close to sign-off's figures, so the pass left that branch alone. These are
+the arrivals of ``scripts/clock_arrivals.tcl`` on the two SPEF files of ``final.def``. A scratch
+trial that feeds the pass OpenROAD's arrivals stopped in the pad pass, where a load that holds no
+sink was given an arrival of -1e9 and asked for unbounded padding, and was not run again, so no
+repair has landed. Both misses stand in the pending list. Every other own check passed: the scan shift flushed all nine
 chains with no bit wrong or unknown, the four-state reset check passed on the RTL and on both
 netlists, the SRAM input slew check found none of 590 pins over 0.25 ns, the idle power was 12.12%
 of the workload, and the views check passed.

@@ -9,60 +9,66 @@ approved cell list, at 78 MHz, with ten sky130_sram_2kbyte_1rw1r_32x512_8 macros
 
 ![routed layout of the block](doc/images/layout.png)
 
-The picture shows the routed design of release 1.6 (commit d86e0aa), made by `make routed-picture`:
+The picture shows the routed design of release 1.7 (commit c194f39), made by `make routed-picture`:
 the link receivers and staging in the west, the two buffer banks as columns in the middle, the read
 path, queue and tracker east of them, and the policer macros in the south-east.
 [doc/images/placement.png](doc/images/placement.png) shows an earlier placement alone.
 
-## Release 1.6 and its results
+## Release 1.7 and its results
 
-Release 1.6 is commit d86e0aa. Its whole run, `make signoff SIGNOFF_ARGS=--record` on a clean
-checkout with the sign-off command 1.6d (63 minutes, views check included), is recorded in
-[runs/release-1.6.rst](runs/release-1.6.rst), and every figure below comes from it unless another
-source is named. It differs from release 1.5 (commit 6d786fb, [runs/release-1.5.rst](runs/release-1.5.rst))
-in the write path's grant order: each bank now serves waiting lines first and then the link whose
-backlog is oldest, in place of round robin, because two schedules within the link contract lost a
-frame at the block's ports under round robin ([runs/staging-rate-bound.rst](runs/staging-rate-bound.rst),
-section Testbench replay and the age order). It also differs in the global routing's met1 capacity
-cut (0.1 in place of 0.15) and in the testbench. Later commits change only documents, run records
-and the property checker's files. The tool that signs off is the machine's `signoff` command, and
-only its verdict SIGNOFF PASS counts. The command gave SIGNOFF PASS, but the own clock tree check
-misses clk's insertion delay at ss and tt, so **the block is not signed off**. The miss stands in
-`signoff/pending` with its figures, beside the staging rate bound, which no run or proof shows for
-every schedule.
+Release 1.7 is commit c194f39. Its whole run, `make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=8` on
+a clean checkout with the sign-off command 1.6d (62 minutes, layout and views check included), is
+recorded in [runs/release-1.7.rst](runs/release-1.7.rst), and every figure below comes from it
+unless another source is named. It differs from release 1.6 (commit d86e0aa,
+[runs/release-1.6.rst](runs/release-1.6.rst)) in four RTL repairs, laid out anew with the same flow
+([runs/rtl-repairs-1.7.rst](runs/rtl-repairs-1.7.rst)): the staging unit's assertion on a start
+behind a waiting last line leaves out a class killed in the same cycle, `RECLAIM_LEVEL` resets to
+10 in place of 24, and each half of the APB handshake is cleared only by its own domain's reset and
+sees the other domain's reset through synchronizers. The repairs were laid out by a new whole run,
+not by an ECO on release 1.6's database, so no ECO script or patch is left outside the flow; the
+flow's own ECO stages (antenna diodes and the routed repair) ran in it. Later commits change the testbench
+(`test=reset` gained a test-mode phase), the reason text of one crossing entry, documents and run
+records. The tool that signs off is the machine's `signoff` command, and only its verdict SIGNOFF
+PASS counts. The command gave SIGNOFF PASS, but the own clock tree check misses clk's insertion
+delay at ss and tt and, in this layout, clk's skew at ss, so **the block is not signed off**. The
+misses stand in `signoff/pending` with their figures, beside the staging rate bound, which no run or
+proof shows for every schedule.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, 5 not applicable | release-1.6 |
-| own checks | all pass | clock tree missed (pending); all others pass | release-1.6 |
-| bench runs, RTL and gate level | all pass | 12 of 12; 24 of 24 at gate level | release-1.6 |
-| bench runs from random register values | all pass | 36 of 36 (12 tests, seeds 1 to 3, `make sim-random`) | simulator, in CI on the final commit |
-| directed runs outside sign-off | all pass | 9 of 9 (`make sim-directed`) | simulator, on d86e0aa |
-| staging replays at the block's ports | all pass, bad case fails | 5 of 5 (`make staging-replay`); the old write path loses a frame | simulator, on d86e0aa and in CI |
-| latency, last link word to descriptor | at most 11 cycles | 9 cycles | release-1.6, `test=latency` |
-| fabric lines per cycle, saturation | at least 0.80 | 0.982 | release-1.6, `test=saturate` |
-| line and branch coverage | 90% | 98.84% and 97.70% | release-1.6 |
-| mutants, all modules / control logic | 85% / 70% | 28 of 30 / 19 of 20 (survivors 4, 7, 93) | release-1.6 |
-| cells after synthesis, `DQ_DEPTH` 16 | about 37,000 planned | 60,444 (12,001 registers, 640 clock gates) | release-1.6 |
-| setup, worst mode and corner | 0 ns | +0.365 ns (functional, ss) | release-1.6 |
-| hold, worst mode and corner | 0 ns | +0.049 ns (functional and shift mode, ff) | release-1.6 |
-| slew, capacitance, fanout | Liberty and constraints | pass | release-1.6 |
-| SRAM input slew | 0.25 ns, derived in the specification | 0.217 ns at ss, no pin of 590 over, an estimate | own check, release-1.6 |
-| DRC, LVS, antennas, IR drop | pass, drop at most 3% | pass (IR drop 0.083%) | release-1.6 |
-| power, workload traffic | | 143.6 mW, of which the SRAMs as stated | release-1.6 |
-| clock insertion delay | at most 3.5 ns | clk 6.687 ns at ss and 3.644 at tt (pending), 2.350 at ff; pclk 2.158, 1.154, 0.743 ns | own check, release-1.6 |
-| clock skew | at most 0.6 ns | clk 0.413 ns at ss, 0.269 at tt, 0.176 at ff; pclk 0.210, 0.098, 0.060 ns | own check, release-1.6 |
-| idle standard-cell power | at most 15% of workload | 10.41% (4.192 against 40.260 mW) | own check, release-1.6 |
-| flops behind a clock gate | at least 90% | 99.34% | own check, release-1.6 |
-| hold buffer area | under 8% of cell area | 2.53% | own check, release-1.6 |
-| approved cells in the routed netlist | all | 74,517 instances, none outside | own check, release-1.6 |
-| outline | die 7.94 to 8.18 mm2 | 8,068,727 um2 | goal and own check, release-1.6 |
-| scan shift through nine chains | every bit | pass | own check, release-1.6 |
-| four-state reset, control outputs | never unknown | pass on RTL, synthesized and routed netlist | own check, release-1.6 |
-| hand-off views read back | match the block | pass at ss, tt and ff | own check, release-1.6 |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, 5 not applicable | release-1.7 |
+| own checks | all pass | clock tree missed (pending); all others pass | release-1.7 |
+| bench runs, RTL and gate level | all pass | 12 of 12; 24 of 24 at gate level | release-1.7 |
+| bench runs from random register values | all pass | 36 of 36 (12 tests, seeds 1 to 3, `make sim-random`) | simulator, in CI on c194f39 |
+| directed runs outside sign-off | all pass | 12 of 12 (`make sim-directed`) | simulator, in CI on c194f39 |
+| APB handshake under reset skew | all pass, bad case fails | 66 of 66 runs (`make sim-reset-skew`); the handshake before the repair fails both fault cases | simulator, in CI on c194f39 |
+| staging replays at the block's ports | all pass, bad case fails | 5 of 5 (`make staging-replay`); the old write path loses a frame | simulator, in CI on c194f39 |
+| latency, last link word to descriptor | at most 11 cycles | 9 cycles | release-1.7, `test=latency` |
+| fabric lines per cycle, saturation | at least 0.80 | 0.988 | release-1.7, `test=saturate` |
+| line and branch coverage | 90% | 98.84% and 97.70% | release-1.7 |
+| mutants, all modules / control logic | 85% / 70% | 26 of 30 / 19 of 20 (survivors 4, 7, 8, 11, 93) | release-1.7 |
+| mutants after the test-mode phase of `test=reset` | 85% / 70% | 28 of 30 / 19 of 20 (survivors 4, 7, 93) | sign-off command `--only` bench, coverage, mutants and gatesim on 77d4f96 with release 1.7's netlists |
+| cells after synthesis, `DQ_DEPTH` 16 | about 37,000 planned | 60,177 (12,007 registers, 640 clock gates) | release-1.7 |
+| setup, worst mode and corner | 0 ns | +0.444 ns (functional, ss) | release-1.7 |
+| hold, worst mode and corner | 0 ns | +0.047 ns (shift mode, ff) | release-1.7 |
+| slew, capacitance, fanout | Liberty and constraints | pass | release-1.7 |
+| SRAM input slew | 0.25 ns, derived in the specification | 0.229 ns at ss, no pin of 590 over, an estimate | own check, release-1.7 |
+| DRC, LVS, antennas, IR drop | pass, drop at most 3% | pass (IR drop 0.083%) | release-1.7 |
+| power, workload traffic | | 144.4 mW, of which the SRAMs as stated | release-1.7 |
+| clock insertion delay | at most 3.5 ns | clk 7.425 ns at ss and 4.013 at tt (pending), 2.587 at ff; pclk 2.367, 1.255, 0.796 ns | own check, release-1.7 |
+| clock skew | at most 0.6 ns | clk 0.706 ns at ss (pending), 0.363 at tt, 0.201 at ff; pclk 0.257, 0.107, 0.062 ns | own check, release-1.7 |
+| idle standard-cell power | at most 15% of workload | 12.12% (4.971 against 41.021 mW) | own check, release-1.7 |
+| flops behind a clock gate | at least 90% | 99.30% | own check, release-1.7 |
+| hold buffer area | under 8% of cell area | 3.44% | own check, release-1.7 |
+| approved cells in the routed netlist | all | 76,180 instances, none outside | own check, release-1.7 |
+| outline | die 7.94 to 8.18 mm2 | 8,066,653 um2 | goal and own check, release-1.7 |
+| scan shift through nine chains | every bit | pass | own check, release-1.7 |
+| four-state reset, control outputs | never unknown | pass on RTL, synthesized and routed netlist | own check, release-1.7 |
+| hand-off views read back | match the block | pass at ss, tt and ff | own check, release-1.7 |
 
-Survivor 4 is the mutant numbered 3 in earlier runs; the write path's new lines moved the numbers.
-Release 1.5 (commit 6d786fb) is the design before the grant order change.
+Survivor 4 is the mutant numbered 3 before release 1.6. Survivors 8 and 11 are new with the APB
+repair ([runs/release-1.7.rst](runs/release-1.7.rst)). Release 1.6 (commit d86e0aa) is the design
+before the repairs, and release 1.5 (commit 6d786fb) the one before the grant order change.
 
 Release 1.3 (commit 6d9cc02, [runs/release-1.3.rst](runs/release-1.3.rst)) is the design before
 the receiver change, and release 1.2 (commit bb61392) the one before the pclk strip, which missed
@@ -72,7 +78,7 @@ pclk's limits at ss as well.
 
 Every open item stands in `signoff/pending` with its figure, or below.
 
-RTL freeze: the RTL was frozen at commit fac723e. Four changes were made after freeze. The write
+RTL freeze: the RTL was frozen at commit fac723e. Five changes were made after freeze. The write
 path serves first a line whose link has another line ready behind it (review finding O1, run record
 [Staging rate bound](runs/staging-rate-bound.rst)), which took synthesis from 59,230 to 59,684
 cells. The tracker keeps a dropped chain in a splice record of its context, so that the context
@@ -83,8 +89,14 @@ split run and then `test=late_end` lost an express frame within the link contrac
 order; synthesis gave 59,720 cells. Each bank of the write path grants waiting lines first and then
 the link whose backlog is oldest, in place of round robin: with round robin, one link could be last
 on bank 0 and then again on bank 1, and two staging model schedules with single idle cycles between
-words lost link 0's frame at the block's ports; synthesis now gives 60,444 cells. A change for
-review row T2 was tried and not kept ([runs/retire-order-trial.rst](runs/retire-order-trial.rst)).
+words lost link 0's frame at the block's ports; synthesis gave 60,444 cells. Release 1.7 repairs
+four faults in one change: the staging assertion fired within the link contract when a no-buffer
+kill met the next start, the reset value 24 of `RECLAIM_LEVEL` dropped suspended frames under
+line-rate traffic, and both APB faults came from one domain's reset clearing the other half of the
+handshake asynchronously, where a skew of the clears could run the last access again (`presetn`
+alone) or end a waiting access with OKAY (`rst_n` alone); synthesis now gives 60,177 cells. A
+change for review row T2 was tried and not kept
+([runs/retire-order-trial.rst](runs/retire-order-trial.rst)).
 
 Closed since release 1.2: pclk's insertion and skew at ss, now 2.27 and 0.21 ns, with its gates and
 registers pulled into a strip beside its pin after global placement
@@ -116,9 +128,24 @@ inverted on link 5), which survived it and is now caught by a grant order schedu
 `test=preempt`: link 6's frame must reach the fabric port before link 5's
 ([runs/release-1.6.rst](runs/release-1.6.rst)).
 
+Closed since release 1.6: the four faults above, each with a test that fails on release 1.6 and
+passes on release 1.7 (`test=nobuf_start`, `test=reclaim_rate`, and `make sim-reset-skew` with the
+old handshake as its bad case), with `test=reclaim_need` holding the case that the reclaim exists
+for ([runs/rtl-repairs-1.7.rst](runs/rtl-repairs-1.7.rst)); twelve rules of the interface that a
+reader had to guess, now stated in its tables and text; and mutants 8 and 11 of release 1.7's run,
+caught by the test-mode phase of `test=reset` (commit 77d4f96, where the sign-off command's mutant
+run catches 28 of 30, and bench and gate-level runs pass).
+
 Open:
 
-* clk insertion delay at ss (6.687 ns) and tt (3.644 ns) in release 1.6: three designed clk trees at placement
+* clk skew at ss, 0.706 ns against 0.6 ns in release 1.7 (0.413 ns in release 1.6): the read path's
+  descriptor and refill registers are the earliest sinks. The pass after routing pads early
+  branches on the layout tool's own extraction, which reads the finished clk tree at 7.18 to 7.66 ns
+  (0.48 ns) where OpenROAD's extraction with the same rules reads 6.72 to 7.41 ns (0.69 ns), so it
+  left that branch alone. A scratch trial that judges the pass on OpenROAD's arrivals did not
+  finish this session, so no repair has landed
+  ([runs/release-1.7.rst](runs/release-1.7.rst), section Own checks);
+* clk insertion delay at ss (7.425 ns) and tt (4.013 ns) in release 1.7: three designed clk trees at placement
   ended at 5.7 to 5.8 ns, and the review of the revised clock plan puts a tree from one south-edge
   pin through two gate levels at about 4.6 ns before routing on this floorplan; a clock pin for each
   cluster or one gate level would change the ports or the RTL
@@ -158,8 +185,12 @@ Open:
   grants with no bound shown. The catch of mutant 104 rests on one schedule that uses such a held
   line;
 * mutants 4 (numbered 3 before release 1.6), 7 and 93 survive and are proved to change no output
-  (`make mutant-proofs`, where the receiver's case keeps the name mutant 3);
-* the synthesized design is 60,444 cells against the planned 37,000 at the smallest accepted
+  (`make mutant-proofs`, where the receiver's case keeps the name mutant 3). Mutant 8 is caught only
+  in test mode: in functional mode no input was found under which it changes an output;
+* the reset-skew bench runs the clocks at 12.8 and 25 ns and holds each reset for at least 6 cycles
+  in functional mode; the handshake's order arguments for short pulses and for any `pclk` slower
+  than `clk` stand in the specification (Clocks and resets) and were not simulated;
+* the synthesized design is 60,177 cells against the planned 37,000 at the smallest accepted
   queue depth; the tracker and the 88 error counters are most of the difference;
 * the SRAM clock branches are clkbuf_8 chains padded towards the registers' arrival; a macro clock
   gate for each port needs an RTL change and was not made.
@@ -206,7 +237,10 @@ make ci
 This runs the testbench, its coverage and its mutants through the sign-off command, every bench
 test in the simulator from random register values in the block for seeds 1 to 3 (`make sim-random`)
 with a bad case that must fail, the staging replays at the block's ports (`make staging-replay`)
-with a bad case on the old write path that must lose a frame, the cell check's negative test, synthesis, the layout flow through placement, equivalence of the stitched
+with a bad case on the old write path that must lose a frame, the directed runs (`make
+sim-directed`), the APB handshake under reset skew (`make sim-reset-skew`) with the handshake before
+its repair as a bad case that must fail, the cell check's negative test, synthesis, the layout flow
+through placement, equivalence of the stitched
 netlist with the RTL, the floorplan and scan checks with their negative tests, the early sign-off
 of the placed design, the bad inputs of every own check, the four-state reset check and the scan
 shift of the placed netlist. CI runs the same command on a clean checkout (`.ci/run`).
@@ -225,7 +259,10 @@ miss, since the 7-cycle bound on an urgent wait is stated but not proven, so the
 the lemma entry. Run one by one on the RTL of commit f5b39f3 with the split run's present lemmas, the three-link
 proof passes (129 s) only on those unproven lemmas, and the trace, burst and descriptor hold entries
 end as listed (run record Staging rate bound, sections Property checker after the age order and
-Arbiter bound in two parts).
+Arbiter bound in two parts). On the files of commit c194f39, whose harnesses leave out a class
+killed in the same cycle from the loss at a start, the target again ended every entry as listed up
+to the lemma task, and the split run's burst, three-link and trace entries, run by themselves,
+ended FAIL, PASS and PASS; `make staging-arbiter` was not run there.
 `make staging-arbiter` runs the bound in two parts: the write path with eight free links, which
 proves the 7-cycle bound given the 8-cycle link fact, with a 6-cycle bound and a 7-cycle fact that
 must fail (about a minute), and then the link fact on one staging unit, which fails at step 23, a
@@ -245,7 +282,12 @@ round robin.
 
 `make sim-directed` runs the directed testbench runs outside the sign-off list in the simulator
 (`test=staging`, `staging_drop`, `splice_wait`, `splice_owed`, `close_overrun`, `nobuf_stall`,
-`splice_commit`, `abandon_after_end` and `late_end`, about a second each).
+`splice_commit`, `abandon_after_end`, `late_end`, `nobuf_start`, `reclaim_rate` and `reclaim_need`,
+a few seconds each). `make sim-reset-skew` runs the APB bench `tb/apb` on copies of the APB unit
+with one asynchronous clear or one read of a reset-driven signal late
+(`tests/cases/reset_skew.py`, 66 runs of about 25 s), and `make sim-reset-skew-negative` runs it on
+the handshake before its repair (`tests/cases/apb_handshake_old.patch`), whose two fault cases must
+fail.
 
 `make signoff` builds the GDS and runs the whole sign-off and the own checks (about an hour).
 `make views` writes the hand-off views of the routed design (GDS, LEF, Liberty for ss, tt and ff,
