@@ -142,8 +142,8 @@ Open:
   descriptor and refill registers are the earliest sinks. The pass after routing pads early
   branches on the layout tool's own extraction, which reads the finished clk tree at 7.18 to 7.66 ns
   (0.48 ns) where OpenROAD's extraction with the same rules reads 6.72 to 7.41 ns (0.69 ns), so it
-  left that branch alone. A scratch trial that judges the pass on OpenROAD's arrivals did not
-  finish this session, so no repair has landed
+  left that branch alone. A scratch trial that judges the pass on OpenROAD's arrivals stopped on
+  unbounded padding of a load that holds no sink and was not run again, so no repair has landed
   ([runs/release-1.7.rst](runs/release-1.7.rst), section Own checks);
 * clk insertion delay at ss (7.425 ns) and tt (4.013 ns) in release 1.7: three designed clk trees at placement
   ended at 5.7 to 5.8 ns, and the review of the revised clock plan puts a tree from one south-edge
