@@ -750,9 +750,12 @@ in the runs folder (Designed clk tree attempts), and the limit is listed as pend
 
 Skew follows the stage delays across corners. With a common trunk and little wire delay, a spread
 of 0.4 ns at ss falls to about 0.16 ns at ff. Routing spreads the arrivals that the tree stage
-balanced on placement estimates, so after detailed routing the flow extracts the wires and pads
+balanced on placement estimates, so after detailed routing OpenROAD extracts the routed wires with
+the slow corner's rules, as sign-off does, and gives the arrival at every clock sink. The flow pads
 each branch whose sinks all arrive at least 0.25 ns before the latest sink with clkbuf_2 cells,
-and routes only the nets that this touches.
+routes only the nets that this touches, and judges the tree once more in a second round, since a
+routed clkbuf_2 stage adds about 0.17 ns. A load with no sink below it, such as a diode on a clock
+net, gets no buffer.
 
 At tt a leaf gate copy reaches the 150 ps slew limit at clock pins at about 47 fF, so a leaf
 stays under 45 fF. The macros' clock pins sit on two edges of each macro, about 1,030 um apart,
@@ -772,6 +775,6 @@ placement into a strip along the south edge, from the pin to 1,200 um east of it
 buffer macros, because the placer otherwise moves the write data registers towards their ``clk``
 readers, 700 um north, and the branch to them took 3.5 ns at ss. A last pass at placement pads early branches of
 both trees with clkbuf_2 cells in steps of 0.25 ns, and the pass after routing does the same for
-``clk`` on wires extracted with the slow corner's rules. The builder's result moves by more than a
+``clk`` in two rounds on the routed wires. The builder's result moves by more than a
 nanosecond with small changes of placement, and the trees that it builds here miss the budget
 above at ss by about 3.5 ns.
