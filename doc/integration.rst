@@ -7,7 +7,7 @@ its signal pins on three edges, its supply pins on met5 and its own clock trees 
 from the routed database of that build. Its function, ports and registers are given in the mmrx
 interface, and its sizes and floorplan in the mmrx specification.
 
-Measured figures below come from the whole sign-off run of release 1.7 on commit c194f39 (its run
+Measured figures below come from the whole sign-off run of release 1.8 on commit 5536a62 (its run
 record and ``runs/signoff.csv``). The port timing table was written
 by ``make port-timing`` from the views of that run. Each figure stands once, in the tables of this
 page.
@@ -142,27 +142,27 @@ the sign-off command's figure for the port budgets.
    * - ``clk``
      - 1,786.87, 1.0
      - ss
-     - 7.425 ns
-     - 0.706 ns
-     - 6.813 ns
+     - 7.459 ns
+     - 0.409 ns
+     - 6.897 ns
    * -
      -
      - tt
-     - 4.013 ns
-     - 0.363 ns
+     - 4.047 ns
+     - 0.226 ns
      -
    * -
      -
      - ff
-     - 2.587 ns
-     - 0.201 ns
+     - 2.624 ns
+     - 0.167 ns
      -
    * - ``pclk``
      - 1,806.65, 1.0
      - ss
-     - 2.367 ns
-     - 0.257 ns
-     - 2.116 ns
+     - 2.369 ns
+     - 0.258 ns
+     - 2.117 ns
    * -
      -
      - tt
@@ -176,8 +176,7 @@ the sign-off command's figure for the port budgets.
      - 0.062 ns
      -
 
-The ``clk`` tree misses the 3.5 ns insertion limit at ss and tt, and the 0.6 ns skew limit at ss,
-which stay open. The three
+The ``clk`` tree misses the 3.5 ns insertion limit at ss and tt, which stays open. The three
 blocks are identical, so the chip balances them by giving their ``clk`` pins equal arrival.
 The MACs and the fabric see the block at its registers, not at its pin, so their clocks must be
 balanced to the pin arrival plus the mean arrival at the port registers above. The Liberty views
@@ -225,7 +224,7 @@ outside must hold each input until the clock reaches the registers.
      - ``u_apb.apb_prdata``, ``apb_pready``, ``apb_pslverr``
      - the APB master on ``pclk``
 
-Port timing of the views of release 1.7 (``make port-timing``), relative to the clock edge at the
+Port timing of the views of release 1.8 (``make port-timing``), relative to the clock edge at the
 block's pin with ideal slews and no port load. Each cell gives the range over the ports of the
 group in ns. Setup and hold are the requirements of the Liberty arcs, and the outputs give the
 earliest to the latest clock-to-output delay after the 5% derate.
@@ -242,24 +241,24 @@ earliest to the latest clock-to-output delay after the 5% derate.
      - APB inputs setup
      - APB outputs
    * - ss
-     - -4.80 to -0.87
-     - 4.92 to 6.10
-     - -2.49 / 5.79
-     - 8.76 to 9.93
+     - -4.91 to -1.10
+     - 4.99 to 6.18
+     - -2.64 / 5.99
+     - 8.93 to 10.10
      - -1.01 to 0.88
      - 2.85 to 4.24
    * - tt
-     - -2.60 to -0.69
-     - 2.65 to 3.24
-     - -1.41 / 3.08
-     - 4.58 to 5.18
+     - -2.65 to -0.78
+     - 2.68 to 3.26
+     - -1.50 / 3.20
+     - 4.67 to 5.27
      - -0.54 to 0.45
      - 1.46 to 2.11
    * - ff
-     - -1.72 to -0.48
-     - 1.73 to 2.08
-     - -0.93 / 2.00
-     - 2.93 to 3.30
+     - -1.73 to -0.54
+     - 1.76 to 2.09
+     - -0.98 / 2.11
+     - 2.99 to 3.36
      - -0.35 to 0.27
      - 0.92 to 1.29
 
@@ -335,7 +334,7 @@ therefore an estimate. None of the port paths passes through an SRAM.
 The views check compares 3,306 port figures of the three Liberty views with the block's own
 timing. The models' late clock-to-output groups read later than the block, by up to 13 ps at ss,
 7 ps at tt and 3 ps at ff in the first views run and by up to 16 ps at ss in release 1.0, and all
-other figures agree within 2.4 ps in the first views run. The views of release 1.4, 1.5 and 1.7 passed the same
+other figures agree within 2.4 ps in the first views run. The views of release 1.4, 1.5, 1.7 and 1.8 passed the same
 check, with the models from 5 ps early to 15 ps (0.2%) late. The view writer leaves out path exceptions that end at a
 port, which touches only ``scan_out``. No chip-level run has used these views, the abstract has
 not been placed in a chip floorplan, and the LEF was not checked against the GDS by DRC or LVS at

@@ -36,3 +36,8 @@ age-order-met1-cut,f8ef69a with ROUTE_ADJUST_MET1 0.10 (staging-rate-bound.rst),
 release-1.6-first,45eace9,sign-off (whole run; GDS; views),0.365,0.00,0.049,0,0,3627421
 release-1.6,d86e0aa,sign-off (whole run; GDS; views),0.365,0.00,0.049,0,0,3627421
 release-1.7,c194f39,sign-off (whole run; GDS; views),0.444,0.00,0.047,0,0,3632669
+release-1.6-rebuilt,d86e0aa (clock-tree-routed-balance.rst),flow to GDS (12_finish),0.45,0.00,0.05,0,0,3627421
+routed-balance-one-round,c194f39 with the routed pass on OpenROAD's arrivals in one round (clock-tree-routed-balance.rst),flow to GDS (12_finish),not recorded,not recorded,not recorded,0,not recorded,not recorded
+routed-balance-two-rounds,5536a62 (clock-tree-routed-balance.rst),flow to GDS (12_finish),0.38,0.00,0.12,0,0,3634679
+east-region-read-side,5536a62 with EAST_UNITS u_descq u_rdpath (clock-tree-routed-balance.rst),global route (10_global_route; held back),-1.27,-10.10,0.05,3985,not routed,3621914
+strong-clk-gates,5536a62 with the clk gates made sdlclkp_4 after the tree builder (clock-tree-routed-balance.rst),flow to GDS (12_finish),0.30,0.00,0.12,0,0,3631922
