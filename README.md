@@ -9,66 +9,69 @@ approved cell list, at 78 MHz, with ten sky130_sram_2kbyte_1rw1r_32x512_8 macros
 
 ![routed layout of the block](doc/images/layout.png)
 
-The picture shows the routed design of release 1.7 (commit c194f39), made by `make routed-picture`:
+The picture shows the routed design of release 1.8 (commit 5536a62), made by `make routed-picture`:
 the link receivers and staging in the west, the two buffer banks as columns in the middle, the read
 path, queue and tracker east of them, and the policer macros in the south-east.
 [doc/images/placement.png](doc/images/placement.png) shows an earlier placement alone.
 
-## Release 1.7 and its results
+## Release 1.8 and its results
 
-Release 1.7 is commit c194f39. Its whole run, `make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=8` on
-a clean checkout with the sign-off command 1.6d (62 minutes, layout and views check included), is
-recorded in [runs/release-1.7.rst](runs/release-1.7.rst), and every figure below comes from it
-unless another source is named. It differs from release 1.6 (commit d86e0aa,
-[runs/release-1.6.rst](runs/release-1.6.rst)) in four RTL repairs, laid out anew with the same flow
+Release 1.8 is commit 5536a62. Its whole run, `make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=8` on
+a clean checkout with the sign-off command 1.6d (56 minutes, layout and views check included), is
+recorded in [runs/release-1.8.rst](runs/release-1.8.rst), and every figure below comes from it
+unless another source is named. It carries the RTL of release 1.7 (commit c194f39,
+[runs/release-1.7.rst](runs/release-1.7.rst)), which repaired four faults of release 1.6 (commit
+d86e0aa, [runs/release-1.6.rst](runs/release-1.6.rst)) and was laid out anew with the same flow
 ([runs/rtl-repairs-1.7.rst](runs/rtl-repairs-1.7.rst)): the staging unit's assertion on a start
 behind a waiting last line leaves out a class killed in the same cycle, `RECLAIM_LEVEL` resets to
 10 in place of 24, and each half of the APB handshake is cleared only by its own domain's reset and
-sees the other domain's reset through synchronizers. The repairs were laid out by a new whole run,
-not by an ECO on release 1.6's database, so no ECO script or patch is left outside the flow; the
-flow's own ECO stages (antenna diodes and the routed repair) ran in it. Later commits change the testbench
-(`test=reset` gained a test-mode phase), the reason text of one crossing entry, documents and run
+sees the other domain's reset through synchronizers. Release 1.8 changes only the flow's pass after
+detailed routing, which now judges the clk tree on OpenROAD's extraction of the routed wires with
+the slow corner's rules, as sign-off extracts them, in two rounds
+([runs/clock-tree-routed-balance.rst](runs/clock-tree-routed-balance.rst)); release 1.7's layout
+had missed clk's skew limit at ss. The repairs were laid out by whole runs, not by an ECO on release
+1.6's database, so no ECO script or patch is left outside the flow; the flow's own ECO stages
+(antenna diodes and the routed repair) ran in it. Later commits change only documents and run
 records. The tool that signs off is the machine's `signoff` command, and only its verdict SIGNOFF
 PASS counts. The command gave SIGNOFF PASS, but the own clock tree check misses clk's insertion
-delay at ss and tt and, in this layout, clk's skew at ss, so **the block is not signed off**. The
-misses stand in `signoff/pending` with their figures, beside the staging rate bound, which no run or
-proof shows for every schedule.
+delay at ss and tt, so **the block is not signed off**. The miss stands in `signoff/pending` with its
+figures, beside the staging rate bound, which no run or proof shows for every schedule.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, 5 not applicable | release-1.7 |
-| own checks | all pass | clock tree missed (pending); all others pass | release-1.7 |
-| bench runs, RTL and gate level | all pass | 12 of 12; 24 of 24 at gate level | release-1.7 |
-| bench runs from random register values | all pass | 36 of 36 (12 tests, seeds 1 to 3, `make sim-random`) | simulator, in CI on c194f39 |
-| directed runs outside sign-off | all pass | 12 of 12 (`make sim-directed`) | simulator, in CI on c194f39 |
-| APB handshake under reset skew | all pass, bad case fails | 66 of 66 runs (`make sim-reset-skew`); the handshake before the repair fails both fault cases | simulator, in CI on c194f39 |
-| staging replays at the block's ports | all pass, bad case fails | 5 of 5 (`make staging-replay`); the old write path loses a frame | simulator, in CI on c194f39 |
-| latency, last link word to descriptor | at most 11 cycles | 9 cycles | release-1.7, `test=latency` |
-| fabric lines per cycle, saturation | at least 0.80 | 0.988 | release-1.7, `test=saturate` |
-| line and branch coverage | 90% | 98.84% and 97.70% | release-1.7 |
-| mutants, all modules / control logic | 85% / 70% | 26 of 30 / 19 of 20 (survivors 4, 7, 8, 11, 93) | release-1.7 |
-| mutants after the test-mode phase of `test=reset` | 85% / 70% | 28 of 30 / 19 of 20 (survivors 4, 7, 93) | sign-off command `--only` bench, coverage, mutants and gatesim on 77d4f96 with release 1.7's netlists |
-| cells after synthesis, `DQ_DEPTH` 16 | about 37,000 planned | 60,177 (12,007 registers, 640 clock gates) | release-1.7 |
-| setup, worst mode and corner | 0 ns | +0.444 ns (functional, ss) | release-1.7 |
-| hold, worst mode and corner | 0 ns | +0.047 ns (shift mode, ff) | release-1.7 |
-| slew, capacitance, fanout | Liberty and constraints | pass | release-1.7 |
-| SRAM input slew | 0.25 ns, derived in the specification | 0.229 ns at ss, no pin of 590 over, an estimate | own check, release-1.7 |
-| DRC, LVS, antennas, IR drop | pass, drop at most 3% | pass (IR drop 0.083%) | release-1.7 |
-| power, workload traffic | | 144.4 mW, of which the SRAMs as stated | release-1.7 |
-| clock insertion delay | at most 3.5 ns | clk 7.425 ns at ss and 4.013 at tt (pending), 2.587 at ff; pclk 2.367, 1.255, 0.796 ns | own check, release-1.7 |
-| clock skew | at most 0.6 ns | clk 0.706 ns at ss (pending), 0.363 at tt, 0.201 at ff; pclk 0.257, 0.107, 0.062 ns | own check, release-1.7 |
-| idle standard-cell power | at most 15% of workload | 12.12% (4.971 against 41.021 mW) | own check, release-1.7 |
-| flops behind a clock gate | at least 90% | 99.30% | own check, release-1.7 |
-| hold buffer area | under 8% of cell area | 3.44% | own check, release-1.7 |
-| approved cells in the routed netlist | all | 76,180 instances, none outside | own check, release-1.7 |
-| outline | die 7.94 to 8.18 mm2 | 8,066,653 um2 | goal and own check, release-1.7 |
-| scan shift through nine chains | every bit | pass | own check, release-1.7 |
-| four-state reset, control outputs | never unknown | pass on RTL, synthesized and routed netlist | own check, release-1.7 |
-| hand-off views read back | match the block | pass at ss, tt and ff | own check, release-1.7 |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, 5 not applicable | release-1.8 |
+| own checks | all pass | clock tree missed on insertion (pending); all others pass | release-1.8 |
+| bench runs, RTL and gate level | all pass | 12 of 12; 24 of 24 at gate level | release-1.8 |
+| bench runs from random register values | all pass | 36 of 36 (12 tests, seeds 1 to 3, `make sim-random`) | simulator, in CI on 5536a62 |
+| directed runs outside sign-off | all pass | 12 of 12 (`make sim-directed`) | simulator, in CI on 5536a62 |
+| APB handshake under reset skew | all pass, bad case fails | 66 of 66 runs (`make sim-reset-skew`); the handshake before the repair fails both fault cases | simulator, in CI on 5536a62 |
+| staging replays at the block's ports | all pass, bad case fails | 5 of 5 (`make staging-replay`); the old write path loses a frame | simulator, in CI on 5536a62 |
+| latency, last link word to descriptor | at most 11 cycles | 9 cycles | release-1.8, `test=latency` |
+| fabric lines per cycle, saturation | at least 0.80 | 0.988 | release-1.8, `test=saturate` |
+| line and branch coverage | 90% | 98.84% and 97.70% | release-1.8 |
+| mutants, all modules / control logic | 85% / 70% | 28 of 30 / 19 of 20 (survivors 4, 7, 93) | release-1.8 |
+| cells after synthesis, `DQ_DEPTH` 16 | about 37,000 planned | 60,177 (12,007 registers, 640 clock gates) | release-1.8 |
+| setup, worst mode and corner | 0 ns | +0.331 ns (functional, ss) | release-1.8 |
+| hold, worst mode and corner | 0 ns | +0.107 ns (functional and shift mode, ff) | release-1.8 |
+| slew, capacitance, fanout | Liberty and constraints | pass | release-1.8 |
+| SRAM input slew | 0.25 ns, derived in the specification | 0.226 ns at ss, no pin of 590 over, an estimate | own check, release-1.8 |
+| DRC, LVS, antennas, IR drop | pass, drop at most 3% | pass (IR drop 0.083%) | release-1.8 |
+| power, workload traffic | | 144.5 mW, of which the SRAMs as stated | release-1.8 |
+| clock insertion delay | at most 3.5 ns | clk 7.459 ns at ss and 4.047 at tt (pending), 2.624 at ff; pclk 2.369, 1.255, 0.796 ns | own check, release-1.8 |
+| clock skew | at most 0.6 ns | clk 0.409 ns at ss, 0.226 at tt, 0.167 at ff; pclk 0.258, 0.107, 0.062 ns | own check, release-1.8 |
+| idle standard-cell power | at most 15% of workload | 11.95% (4.916 against 41.131 mW) | own check, release-1.8 |
+| flops behind a clock gate | at least 90% | 99.30% | own check, release-1.8 |
+| hold buffer area | under 8% of cell area | 3.61% | own check, release-1.8 |
+| approved cells in the routed netlist | all | 76,623 instances, none outside | own check, release-1.8 |
+| outline | die 7.94 to 8.18 mm2 | 8,066,653 um2 | goal and own check, release-1.8 |
+| scan shift through nine chains | every bit | pass | own check, release-1.8 |
+| four-state reset, control outputs | never unknown | pass on RTL, synthesized and routed netlist | own check, release-1.8 |
+| hand-off views read back | match the block | pass at ss, tt and ff | own check, release-1.8 |
 
-Survivor 4 is the mutant numbered 3 before release 1.6. Survivors 8 and 11 are new with the APB
-repair ([runs/release-1.7.rst](runs/release-1.7.rst)). Release 1.6 (commit d86e0aa) is the design
-before the repairs, and release 1.5 (commit 6d786fb) the one before the grant order change.
+Survivor 4 is the mutant numbered 3 before release 1.6. Release 1.7 (commit c194f39) is the same
+RTL with the pass after routing judged on the layout tool's own extraction; its layout missed clk's
+skew limit at ss (0.706 ns). Release 1.6 (commit d86e0aa) is the design before the repairs, and
+release 1.5 (commit 6d786fb) the one before the grant order change.
 
 Release 1.3 (commit 6d9cc02, [runs/release-1.3.rst](runs/release-1.3.rst)) is the design before
 the receiver change, and release 1.2 (commit bb61392) the one before the pclk strip, which missed
@@ -136,22 +139,28 @@ reader had to guess, now stated in its tables and text; and mutants 8 and 11 of 
 caught by the test-mode phase of `test=reset` (commit 77d4f96, where the sign-off command's mutant
 run catches 28 of 30, and bench and gate-level runs pass).
 
+Closed since release 1.7: clk's skew at ss, 0.706 ns in release 1.7 and 0.409 ns in release 1.8
+(0.226 ns at tt, 0.167 ns at ff). The pass after routing had padded early branches on the layout
+tool's own extraction, which read the finished tree at 7.18 to 7.66 ns where sign-off read 6.72 to
+7.43 ns, so it padded a branch that sign-off finds latest and left the read path's descriptor and
+refill registers early. It now pads on OpenROAD's extraction with the slow corner's rules, in two
+rounds, and skips loads with no sink below them
+([runs/clock-tree-routed-balance.rst](runs/clock-tree-routed-balance.rst)).
+
 Open:
 
-* clk skew at ss, 0.706 ns against 0.6 ns in release 1.7 (0.413 ns in release 1.6): the read path's
-  descriptor and refill registers are the earliest sinks. The pass after routing pads early
-  branches on the layout tool's own extraction, which reads the finished clk tree at 7.18 to 7.66 ns
-  (0.48 ns) where OpenROAD's extraction with the same rules reads 6.72 to 7.41 ns (0.69 ns), so it
-  left that branch alone. A scratch trial that judges the pass on OpenROAD's arrivals stopped on
-  unbounded padding of a load that holds no sink and was not run again, so no repair has landed
-  ([runs/release-1.7.rst](runs/release-1.7.rst), section Own checks);
-* clk insertion delay at ss (7.425 ns) and tt (4.013 ns) in release 1.7: three designed clk trees at placement
-  ended at 5.7 to 5.8 ns, and the review of the revised clock plan puts a tree from one south-edge
-  pin through two gate levels at about 4.6 ns before routing on this floorplan; a clock pin for each
-  cluster or one gate level would change the ports or the RTL
-  ([runs/clock-tree-designed-attempts.rst](runs/clock-tree-designed-attempts.rst)). The tree
-  builder's result moves by about 0.4 ns between layouts that differ only in where 25 pclk
-  registers sit;
+* clk insertion delay at ss (7.459 ns) and tt (4.047 ns) in release 1.8, 0.77 and 0.40 ns later
+  than release 1.6's 6.687 and 3.644 ns. The flow of release 1.6, run again, gives release 1.6's
+  layout, and on this netlist the placer spreads the descriptor queue over 1.9 mm, which brings
+  12 more gate copies and two more tree levels. Before the pass after routing, 2,598 of the 11,937
+  sinks arrive after 6.687 ns with no balancing buffer on their path, so no balancing can reach
+  release 1.6's figure. The read side in the east region and the clk gates back to sdlclkp_4 after
+  the tree builder both came out later
+  ([runs/clock-tree-routed-balance.rst](runs/clock-tree-routed-balance.rst)). Three designed clk
+  trees at placement ended at 5.7 to 5.8 ns, and the review of the revised clock plan puts a tree
+  from one south-edge pin through two gate levels at about 4.6 ns before routing on this floorplan;
+  a clock pin for each cluster or one gate level would change the ports or the RTL
+  ([runs/clock-tree-designed-attempts.rst](runs/clock-tree-designed-attempts.rst));
 * the staging rate bound for eight links is not proven for every schedule. Under the round robin of
   release 1.5 it was false: two schedules of the staging model with single idle cycles between words
   (the link contract asks only for one word in two cycles) lost link 0's frame at the block's ports
