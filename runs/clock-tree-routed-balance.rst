@@ -108,6 +108,9 @@ balancing buffers nor padding can therefore bring this tree to release 1.6's fig
 Attempts at the insertion delay
 -------------------------------
 
+Tree stage figures are the clk latency that the tree stage reports at ss on placement estimates,
+after its balancing.
+
 ==========================================================  ===========================================
 attempt, from release 1.7's netlist                         result
 ==========================================================  ===========================================
@@ -115,7 +118,11 @@ the queue and read path in the east region above the        tree stage 6.65 to 8
 policer macros (``EAST_UNITS = u_descq u_rdpath``), to      copies and 23 levels; global routing
 keep them together as in release 1.6                        overflowed by 3,985 with setup at -1.27 ns,
                                                             and the flow held it back
-the clk gates back to sdlclkp_4 after the tree builder,     tree stage 6.27 to 6.65 ns (6.26 to 6.66
+the queue alone in that region (``EAST_UNITS = u_descq``)   tree stage 5.34 to 6.41 ns with 92 gate
+                                                            copies and 23 levels; global routing
+                                                            overflowed by 27 with setup at -0.41 ns,
+                                                            and the flow held it back
+the clk gates back to sdlclkp_4 after the tree builder,     tree stage 5.68 to 6.65 ns (5.66 to 6.66
 which leaves 207 of them as sdlclkp_1 and 65 as sdlclkp_2,  without); the routed tree's first round
 to shorten the two gate levels on the latest paths          read 6.283 to 7.463 ns (7.353 without); the
                                                             finished tree 7.180 to 7.581 ns at ss and
@@ -135,4 +142,6 @@ Result
 
 The skew limit is met at every corner on the layout of release 1.8. The insertion delay stays
 listed with its figure and with the cause above: this netlist's placement gives the tree builder a
-deeper tree, and the present figure is no earlier than release 1.7's.
+deeper tree. The present figure, 7.459 ns at ss in sign-off, is 0.034 ns later than release 1.7's,
+since the branches padded in the two rounds are routed again and the latest sink moved from 7.353
+to 7.410 and then 7.453 ns on the flow's reading.

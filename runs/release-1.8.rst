@@ -100,7 +100,7 @@ The clock tree meets the skew limit of 0.6 ns at every corner, for clk (0.409 ns
 sink the read path's ``refill_line[31]`` at 7.050 ns) and pclk. It misses clk's insertion limit of
 3.5 ns at ss (7.459 ns, ``u_wrpath.g_line[1].data[56]``) and tt (4.047 ns), 0.034 ns later than
 release 1.7 and 0.77 ns and 0.40 ns later than release 1.6. The cause, a deeper tree on this
-netlist's placement, and the two attempts at it are in the run record Routed clk balancing on
+netlist's placement, and the three attempts at it are in the run record Routed clk balancing on
 sign-off's arrivals. The miss stands in the pending list. Every other own check passed: the scan
 shift flushed all nine chains with no bit wrong or unknown, the four-state reset check passed on
 the RTL and on both netlists, the SRAM input slew check found none of 590 pins over 0.25 ns at any

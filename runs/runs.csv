@@ -41,3 +41,4 @@ routed-balance-one-round,c194f39 with the routed pass on OpenROAD's arrivals in 
 routed-balance-two-rounds,5536a62 (clock-tree-routed-balance.rst),flow to GDS (12_finish),0.38,0.00,0.12,0,0,3634679
 east-region-read-side,5536a62 with EAST_UNITS u_descq u_rdpath (clock-tree-routed-balance.rst),global route (10_global_route; held back),-1.27,-10.10,0.05,3985,not routed,3621914
 strong-clk-gates,5536a62 with the clk gates made sdlclkp_4 after the tree builder (clock-tree-routed-balance.rst),flow to GDS (12_finish),0.30,0.00,0.12,0,0,3631922
+east-region-queue,5536a62 with EAST_UNITS u_descq (clock-tree-routed-balance.rst),global route (10_global_route; held back),-0.41,-0.67,0.13,27,not routed,3623448

@@ -154,8 +154,8 @@ Open:
   layout, and on this netlist the placer spreads the descriptor queue over 1.9 mm, which brings
   12 more gate copies and two more tree levels. Before the pass after routing, 2,598 of the 11,937
   sinks arrive after 6.687 ns with no balancing buffer on their path, so no balancing can reach
-  release 1.6's figure. The read side in the east region and the clk gates back to sdlclkp_4 after
-  the tree builder both came out later
+  release 1.6's figure. The queue held in the east region, alone or with the read path, overflowed
+  global routing, and the clk gates back to sdlclkp_4 after the tree builder came out later
   ([runs/clock-tree-routed-balance.rst](runs/clock-tree-routed-balance.rst)). Three designed clk
   trees at placement ended at 5.7 to 5.8 ns, and the review of the revised clock plan puts a tree
   from one south-edge pin through two gate levels at about 4.6 ns before routing on this floorplan;
