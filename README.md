@@ -232,7 +232,8 @@ Open:
 ## Tools
 
 The project needs the machine's sign-off command `signoff` (only its verdict SIGNOFF PASS counts as
-signed off), Verilator, OpenROAD (pictures), Python 3, GNU make, and the synthesis, layout,
+signed off), Verilator, OpenROAD (pictures, the antenna pin list and the clk arrivals after
+routing), Python 3, GNU make, and the synthesis, layout,
 simulation and equivalence tools listed in [tools/README.rst](tools/README.rst), with the sky130A
 PDK under `$PDK_ROOT`. The Murphi models need the Debian package rumur (`make model`, outside CI), and
 `make mutant-proofs`, `make staging-proof`, `make staging-arbiter` and `make descriptor-hold` need SymbiYosys and Yosys with its slang front end.
