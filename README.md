@@ -69,9 +69,9 @@ figures, beside the staging rate bound, which no run or proof shows for every sc
 | hand-off views read back | match the block | pass at ss, tt and ff | own check, release-1.8 |
 
 Survivor 4 is the mutant numbered 3 before release 1.6. Release 1.7 (commit c194f39) is the same
-RTL with the pass after routing judged on the layout tool's own extraction; its layout missed clk's
-skew limit at ss (0.706 ns). Release 1.6 (commit d86e0aa) is the design before the repairs, and
-release 1.5 (commit 6d786fb) the one before the grant order change.
+RTL with the pass after routing judged on the layout tool's own extraction. Release 1.6 (commit
+d86e0aa) is the design before the repairs, and release 1.5 (commit 6d786fb) the one before the
+grant order change.
 
 Release 1.3 (commit 6d9cc02, [runs/release-1.3.rst](runs/release-1.3.rst)) is the design before
 the receiver change, and release 1.2 (commit bb61392) the one before the pclk strip, which missed
@@ -140,12 +140,8 @@ caught by the test-mode phase of `test=reset` (commit 77d4f96, where the sign-of
 run catches 28 of 30, and bench and gate-level runs pass).
 
 Closed since release 1.7: clk's skew at ss, 0.706 ns in release 1.7 and 0.409 ns in release 1.8
-(0.226 ns at tt, 0.167 ns at ff). The pass after routing had padded early branches on the layout
-tool's own extraction, which read the finished tree at 7.18 to 7.66 ns where sign-off read 6.72 to
-7.43 ns, so it padded a branch that sign-off finds latest and left the read path's descriptor and
-refill registers early. It now pads on OpenROAD's extraction with the slow corner's rules, in two
-rounds, and skips loads with no sink below them
-([runs/clock-tree-routed-balance.rst](runs/clock-tree-routed-balance.rst)).
+(0.226 ns at tt, 0.167 ns at ff), since the pass after routing judges the tree on OpenROAD's
+extraction ([runs/clock-tree-routed-balance.rst](runs/clock-tree-routed-balance.rst)).
 
 Open:
 
