@@ -9,43 +9,33 @@ detailed_route -output_drc $reports/11_route_drc.rpt -droute_time_limit $::env(R
   {*}$::env(DETAIL_ROUTE_ARGS)
 
 # routing spreads the clk arrivals that the tree stage balanced on estimates, so early branches
-# get buffers ahead of them once more, judged on the routed wires as sign-off extracts and times
-# them: OpenROAD extracts the routed design with the slow corner's rules and gives the arrival at
-# every register and macro clock pin. Each round judges the tree that the last one left, and only
-# the new buffers' nets are routed again.
+# get buffers ahead of them once more, judged on wires extracted as sign-off does at the slow
+# corner, and only their nets are routed again
 source $::env(FLOW_SCRIPTS)/scan.tcl
 source $::env(FLOW_SCRIPTS)/clock.tcl
 source $::env(FLOW_SCRIPTS)/eco_place.tcl
+extract_parasitics -ext_model_file $::env(CLOCK_RC)
+write_spef $::env(FLOW_DIR)/11_route_clock.spef
+read_spef $::env(FLOW_DIR)/11_route_clock.spef
 set clock_net [[$block findBTerm clk] getNet]
-set ::pad_count 0
-for {set round 1} {$round <= $::env(ROUTED_BALANCE_ROUNDS)} {incr round} {
-  read_sink_arrivals "$::env(FLOW_DIR)/11_route_clock_$round" $::env(FLOW_DIR)/logs/11_route_clock_$round.log
-  set latest -1e9
-  foreach iterm [net_loads $clock_net] {
-    set latest [expr {max($latest, [latest_below $iterm])}]
-  }
-  set earliest [tcl::mathfunc::min {*}[dict values $::sink_arrival]]
-  set prefix clk_routed_pad_${round}
-  global_route -start_incremental
-  set padded [pad_branches $clock_net $::env(BALANCE_STEP) $::env(BALANCE_BUFFER) $prefix $latest 0]
-  puts [format "routed clk tree, round %d: registers at %.3f to %.3f ns, %d buffers ahead of early branches" \
-    $round $earliest $latest $padded]
-  if {$padded == 0} {
-    global_route -end_incremental
-    break
-  }
-  set touched {}
-  foreach inst [$block getInsts] {
-    if {[string match ${prefix}_* [$inst getName]]} {
-      lappend touched [[$inst findITerm A] getNet] [[$inst findITerm X] getNet]
-    }
-  }
-  place_new_cells ${prefix}_* $touched
-  global_route -end_incremental
-  detailed_route -output_drc $reports/11_route_drc_clock_$round.rpt -droute_time_limit $::env(ROUTE_TIME_LIMIT) \
-    -verbose 1 {*}$::env(DETAIL_ROUTE_ARGS)
+set latest -1e9
+foreach iterm [net_loads $clock_net] {
+  set latest [expr {max($latest, [latest_below $iterm])}]
 }
-unset ::sink_arrival
+global_route -start_incremental
+set ::pad_count 0
+set padded [pad_branches $clock_net $::env(BALANCE_STEP) $::env(BALANCE_BUFFER) clk_routed_pad $latest 0]
+puts "routed clk tree: $padded buffers ahead of early branches, latest register at [format %.3f $latest] ns"
+set touched {}
+foreach inst [$block getInsts] {
+  if {[string match clk_routed_pad_* [$inst getName]]} {
+    lappend touched [[$inst findITerm A] getNet] [[$inst findITerm X] getNet]
+  }
+}
+place_new_cells clk_routed_pad_* $touched
+global_route -end_incremental
+detailed_route -output_drc $reports/11_route_drc_clock.rpt -droute_time_limit $::env(ROUTE_TIME_LIMIT) -verbose 1 \
+  {*}$::env(DETAIL_ROUTE_ARGS)
 
 # port budgets count from the mean arrival of the padded tree
 read_sdc $::env(FLOW_SDC)

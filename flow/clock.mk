@@ -39,9 +39,6 @@ TREE_FANOUT = 16
 BALANCE_ROUNDS = 2
 BALANCE_STEP = 0.25
 BALANCE_BUFFER = sky130_fd_sc_hd__clkbuf_2
-# after routing a clkbuf_2 stage adds about 0.17 ns, less than the step, so the pass after routing
-# judges the extracted tree again and pads once more
-ROUTED_BALANCE_ROUNDS = 2
 
 # single buffers that the tree builder leaves in chains are taken out where the driver then
 # reaches their loads within this wire. a clkbuf_8 drives 1 mm alone in about 0.5 ns at ss, less

@@ -406,37 +406,7 @@ proc top_down {loads at wire fanout master prefix} {
   return $inst
 }
 
-# the arrival at every register and macro clock pin of clk, from the routed design written to
-# BASE.def, extracted by OpenROAD with the slow corner's rules into BASE.spef and timed
-proc read_sink_arrivals {base log} {
-  write_def $base.def
-  exec env SINK_DEF=$base.def SINK_SPEF=$base.spef SINK_OUT=$base.tsv \
-    openroad -no_splash -exit $::env(FLOW_SCRIPTS)/clock_sinks.tcl > $log 2>@1
-  set ::sink_arrival [dict create]
-  set channel [open $base.tsv]
-  while {[gets $channel line] >= 0} {
-    lassign [split $line "\t"] pin arrival
-    dict set ::sink_arrival $pin $arrival
-  }
-  close $channel
-  if {[dict size $::sink_arrival] == 0} {
-    error "no clk arrivals in $base.tsv"
-  }
-}
-
-# the number of loads on an instance's outputs
-proc driven_loads {inst} {
-  set count 0
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      incr count [llength [net_loads [$iterm getNet]]]
-    }
-  }
-  return $count
-}
-
-# registers below each clock pin of the tree, and their latest arrival: on the routed design the
-# arrivals that read_sink_arrivals gave, where a load with no register below it gets -1e9
+# registers below each clock pin of the tree, and their latest arrival
 proc latest_below {iterm} {
   set inst [$iterm getInst]
   set master [[$inst getMaster] getName]
@@ -445,20 +415,8 @@ proc latest_below {iterm} {
   } elseif {[regexp {__clkbuf_} $master]} {
     set output [$inst findITerm X]
   } else {
-    set name "[$inst getName]/[[$iterm getMTerm] getName]"
-    if {[info exists ::sink_arrival]} {
-      set plain [string map {\\ ""} $name]
-      if {[dict exists $::sink_arrival $plain]} {
-        set arrival [dict get $::sink_arrival $plain]
-      } elseif {[regexp {__diode_} $master] || [driven_loads $inst] == 0} {
-        # diodes and the router's loads that drive nothing hold no sink
-        set arrival -1e9
-      } else {
-        error "no clk arrival for $name"
-      }
-    } else {
-      set arrival [get_property [get_pins $name] arrival_max_rise]
-    }
+    set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    set arrival [get_property $pin arrival_max_rise]
     set ::latest_below([$iterm getId]) $arrival
     return $arrival
   }
@@ -478,10 +436,6 @@ proc latest_below {iterm} {
 proc pad_branches {net step master prefix target shift} {
   set added 0
   foreach iterm [net_loads $net] {
-    # a load with no register below it, such as a diode, needs no delay
-    if {$::latest_below([$iterm getId]) < -1e8} {
-      continue
-    }
     set stages [expr {int(floor(($target - $shift - $::latest_below([$iterm getId])) / $step))}]
     set inst [$iterm getInst]
     set master_name [[$inst getMaster] getName]

@@ -87,6 +87,7 @@ module mmrx
   logic core_rst_n;
   logic apb_rst_n;
   logic core_rst_pclk_n;
+  logic apb_rst_clk_n;
 
   mmrx_reset_sync u_core_reset (
     .clk       (clk),
@@ -109,6 +110,12 @@ module mmrx
     .rst_out_n (core_rst_pclk_n)
   );
 
+  mmrx_reset_sync u_apb_reset_clk (
+    .clk       (clk),
+    .rst_in_n  (presetn),
+    .test_mode (test_mode),
+    .rst_out_n (apb_rst_clk_n)
+  );
 
   // link ports as arrays
   logic [LINKS-1:0]       link_valid;
@@ -531,6 +538,7 @@ module mmrx
     .core_rst_pclk_n (core_rst_pclk_n),
     .clk             (clk),
     .core_rst_n      (core_rst_n),
+    .apb_rst_clk_n   (apb_rst_clk_n),
     .core_ready      (core_ready),
     .scan_en         (scan_en),
     .apb_psel        (apb_psel),

@@ -39,7 +39,7 @@ module mmrx_regs
   localparam logic [31:0] ID_VALUE = 32'h6D6D_7278;
   localparam logic [31:0] TICK_DEFAULT = 32'd14096386;
   localparam logic [7:0] ABANDON_DEFAULT = 8'd64;
-  localparam logic [6:0] RECLAIM_DEFAULT = 7'd10;
+  localparam logic [6:0] RECLAIM_DEFAULT = 7'd24;
 
   // register addresses (word index)
   localparam logic [9:0] ADDR_ID = 10'h000;

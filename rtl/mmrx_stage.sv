@@ -390,9 +390,8 @@ module mmrx_stage
     end
   end
 
-  // the write path bounds the wait so that a last line always leaves before the next start, unless a
-  // kill of the same cycle discards that line
-  assert property (@(posedge clk) disable iff (!rst_n) !(((start_now & ~kill_now & (flush | parked)) != 2'b00) === 1'b1))
+  // the write path bounds the wait so that a last line always leaves before the next start
+  assert property (@(posedge clk) disable iff (!rst_n) !(((start_now & (flush | parked)) != 2'b00) === 1'b1))
     else $error("mmrx_stage: start while the last line of the previous frame waits");
 
   // class of the mPacket that the words come from
