@@ -21,6 +21,9 @@ PYTHON ?= python3
 THREADS ?= 8
 SIGNOFF_CONFIG := signoff/mmrx.toml
 
+# ECO on the routed database of release 1.6
+ECO_RTL := $(BUILD)/eco/rtl
+
 export THREADS
 
 .PHONY: all bench mutants mutant-proofs staging-proof staging-arbiter descriptor-hold sim-directed staging-replay coverage signoff ci ci-function ci-flow clean
@@ -43,6 +46,23 @@ coverage:
 
 clean:
 	rm -rf $(BUILD)/*
+
+# Delivered RTL: a copy of rtl/ with eco/rtl.patch applied, patched in a folder of its own and then
+# moved into place. A hunk that needs fuzz or an offset fails, since the patch is made for rtl/ as it stands.
+ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_RTL)/%,$(wildcard rtl/*.sv))
+
+.PHONY: eco-rtl
+
+eco-rtl: $(ECO_RTL_FILES)
+
+$(ECO_RTL_FILES) &: $(wildcard rtl/*.sv) eco/rtl.patch
+	rm -rf $(ECO_RTL).new && mkdir -p $(ECO_RTL).new/rtl
+	cp rtl/*.sv $(ECO_RTL).new/rtl/
+	patch -d $(ECO_RTL).new -p1 --forward --batch --fuzz 0 --no-backup-if-mismatch < eco/rtl.patch \
+	  > $(ECO_RTL).new/patch.log 2>&1; status=$$?; cat $(ECO_RTL).new/patch.log; \
+	  if [ $$status -ne 0 ] || grep -q offset $(ECO_RTL).new/patch.log; then \
+	    echo "eco/rtl.patch does not apply cleanly to rtl/"; exit 1; fi
+	rm -rf $(ECO_RTL) && mv $(ECO_RTL).new/rtl $(ECO_RTL) && rm -rf $(ECO_RTL).new
 
 # Surviving mutants that no input reaches: unit equivalence (tools/tools.mk), then the property
 # checker on the receiver, staging and the tracker. Each run must end as listed: PASS where it
