@@ -23,6 +23,7 @@ SIGNOFF_CONFIG := signoff/mmrx.toml
 
 # ECO on the routed database of release 1.6
 ECO_RTL := $(BUILD)/eco/rtl
+ECO_SYNTH_DIR := $(BUILD)/eco/synth
 
 export THREADS
 
@@ -76,11 +77,21 @@ PROOF_RUNS := mutant_survivors:rx_express:PASS mutant_survivors:tracker_express:
   mutant_3:rx_lost_reset_late:FAIL mutant_3:rx_lost_reset_count:FAIL \
   mutant_3:stage_count:PASS mutant_3:stage_count_high:FAIL
 
-mutant-proofs: equiv-survivors mutant-3-inputs
+# The proof files name the RTL as ../../rtl/ from tests/cases, where they run, so each run reads a
+# copy of its file that names the delivered RTL instead.
+PROOF_CASES = $(PROOF_DIR)/cases
+proof_files = $(addprefix $(PROOF_CASES)/,$(addsuffix .sby,$(sort $(foreach run,$(1),$(firstword $(subst :, ,$(run)))))))
+
+$(PROOF_CASES)/%.sby: tests/cases/%.sby $(ECO_RTL_FILES)
+	@mkdir -p $(@D)
+	sed 's|^\.\./\.\./rtl/|$(abspath $(ECO_RTL))/|' $< > $@
+	@! grep -n '\.\./rtl/' $@ || { echo "$@ still names rtl/"; rm -f $@; exit 1; }
+
+mutant-proofs: equiv-survivors mutant-3-inputs $(call proof_files,$(PROOF_RUNS))
 	@mkdir -p $(PROOF_DIR)
 	@for run in $(PROOF_RUNS); do \
 	  file=$${run%%:*}; task=$${run#*:}; task=$${task%%:*}; want=$${run##*:}; \
-	  (cd tests/cases && PROOF_ROOT=$(PROOF_ROOT) timeout 1800 sby -f -d $(PROOF_ROOT)/sby_$$task $$file.sby $$task) \
+	  (cd tests/cases && PROOF_ROOT=$(PROOF_ROOT) timeout 1800 sby -f -d $(PROOF_ROOT)/sby_$$task $(PROOF_ROOT)/cases/$$file.sby $$task) \
 	    > $(PROOF_DIR)/sby_$$task.log 2>&1; \
 	  result=$$(grep -o 'DONE ([A-Z]*' $(PROOF_DIR)/sby_$$task.log | tail -1 | cut -c7-); \
 	  echo "$$file $$task: $${result:-no result} (expected $$want)"; \
@@ -90,7 +101,7 @@ mutant-proofs: equiv-survivors mutant-3-inputs
 # Mutant 3: a copy of the receiver whose in_eop has no reset, and the register pairs of the
 # receiver and staging miters, listed from the units as Yosys reads them.
 MUTANT_3_DIR := $(PROOF_DIR)/mutant_3
-FORMAL_UNIT_FILES := rtl/mmrx_pkg.sv tests/cases/formal_clock_gate.sv rtl/mmrx_clock_gate.sv
+FORMAL_UNIT_FILES := $(ECO_RTL)/mmrx_pkg.sv tests/cases/formal_clock_gate.sv $(ECO_RTL)/mmrx_clock_gate.sv
 
 .PHONY: mutant-3-inputs
 
@@ -98,15 +109,15 @@ mutant-3-inputs: $(MUTANT_3_DIR)/mmrx_rx_lost_reset.sv $(MUTANT_3_DIR)/mutant_3_
   $(MUTANT_3_DIR)/mutant_3_stage_registers.svh
 
 # patch refuses an output path through a link, and build/ may be one
-$(MUTANT_3_DIR)/mmrx_rx_lost_reset.sv: rtl/mmrx_rx.sv tests/cases/mutant_3.patch
+$(MUTANT_3_DIR)/mmrx_rx_lost_reset.sv: $(ECO_RTL)/mmrx_rx.sv tests/cases/mutant_3.patch
 	@mkdir -p $(@D)
-	patch -s -o "$$(realpath $(@D))/$(@F)" rtl/mmrx_rx.sv tests/cases/mutant_3.patch
+	patch -s -o "$$(realpath $(@D))/$(@F)" $(ECO_RTL)/mmrx_rx.sv tests/cases/mutant_3.patch
 
 # $(1) module, $(2) register left out, or nothing
 define register_pairs
 	@mkdir -p $(@D)
 	yosys -q -p "plugin -i slang; \
-	  read_slang --top $(1) --single-unit --ignore-timing --ignore-assertions $(FORMAL_UNIT_FILES) rtl/$(1).sv; \
+	  read_slang --top $(1) --single-unit --ignore-timing --ignore-assertions $(FORMAL_UNIT_FILES) $(ECO_RTL)/$(1).sv; \
 	  proc; flatten; select -assert-none t:\$$mem* t:\$$ff t:\$$sr; \
 	  select -write $@.list t:\$$*dff* t:\$$*dlatch* %co:+[Q] w:* %i"
 	sed 's|^$(1)/||; s|^\$$driver\$$||; s|\[[0-9]*\]$$||' $@.list | sort -u > $@.names
@@ -119,10 +130,10 @@ define register_pairs
 	@echo "$$(grep -c '^`REGISTER_PAIR' $@) register pairs in $@"
 endef
 
-$(MUTANT_3_DIR)/mutant_3_rx_registers.svh: $(FORMAL_UNIT_FILES) rtl/mmrx_rx.sv
+$(MUTANT_3_DIR)/mutant_3_rx_registers.svh: $(FORMAL_UNIT_FILES) $(ECO_RTL)/mmrx_rx.sv
 	$(call register_pairs,mmrx_rx,in_eop)
 
-$(MUTANT_3_DIR)/mutant_3_stage_registers.svh: $(FORMAL_UNIT_FILES) rtl/mmrx_stage.sv
+$(MUTANT_3_DIR)/mutant_3_stage_registers.svh: $(FORMAL_UNIT_FILES) $(ECO_RTL)/mmrx_stage.sv
 	$(call register_pairs,mmrx_stage,)
 
 # Staging rate bound. The receiver runs prove the rules of a receiver's outputs on one receiver under
@@ -160,7 +171,7 @@ define proof_runs
 	@mkdir -p $(PROOF_DIR)
 	@for run in $(1); do \
 	  file=$${run%%:*}; task=$${run#*:}; task=$${task%%:*}; want=$${run##*:}; \
-	  (cd tests/cases && PROOF_ROOT=$(PROOF_ROOT) timeout $(STAGING_TIMEOUT) sby -f -d $(PROOF_ROOT)/$${file}_$$task $$file.sby $$task) \
+	  (cd tests/cases && PROOF_ROOT=$(PROOF_ROOT) timeout $(STAGING_TIMEOUT) sby -f -d $(PROOF_ROOT)/$${file}_$$task $(PROOF_ROOT)/cases/$$file.sby $$task) \
 	    > $(PROOF_DIR)/$${file}_$$task.log 2>&1; \
 	  result=$$(grep -o 'DONE ([A-Z]*' $(PROOF_DIR)/$${file}_$$task.log | tail -1 | cut -c7-); \
 	  echo "$$file $$task: $${result:-no result} (expected $$want)"; \
@@ -168,7 +179,7 @@ define proof_runs
 	done
 endef
 
-staging-proof: $(PROOF_DIR)/staging_schedule.sv
+staging-proof: $(PROOF_DIR)/staging_schedule.sv $(call proof_files,$(STAGING_RUNS))
 	$(call proof_runs,$(STAGING_RUNS))
 
 # The arbiter bound in two parts. The write path with eight free links proves that an urgent request
@@ -180,7 +191,7 @@ staging-proof: $(PROOF_DIR)/staging_schedule.sv
 ARBITER_RUNS := staging_arbiter:bound:PASS staging_arbiter:promise_bad:FAIL staging_arbiter:gap_bad:FAIL \
   staging_link_facts:needed:PASS
 
-staging-arbiter:
+staging-arbiter: $(call proof_files,$(ARBITER_RUNS))
 	$(call proof_runs,$(ARBITER_RUNS))
 
 # Longest run of cycles with a live bank 1 request, which a held overflow descriptor line waits out.
@@ -193,7 +204,7 @@ $(PROOF_DIR)/bank_busy_schedule.sv: tests/cases/bank_busy_schedule.py model/stag
 	@mkdir -p $(@D)
 	$(PYTHON) tests/cases/bank_busy_schedule.py --case '$(HOLD_CASE)' --output $@
 
-descriptor-hold: $(PROOF_DIR)/bank_busy_schedule.sv
+descriptor-hold: $(PROOF_DIR)/bank_busy_schedule.sv $(call proof_files,$(HOLD_RUNS))
 	$(call proof_runs,$(HOLD_RUNS))
 
 # Directed runs of the staging and tracker cases in the simulator, one log each under build/sim.
