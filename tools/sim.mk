@@ -5,7 +5,7 @@ SIM_CHECK_DIR ?= build/sim-checks
 XCHECK_ROUTED ?= 0
 SIM_CHECK_THREADS ?= 2
 SIM_RUN = poppy sim --threads $(SIM_CHECK_THREADS) $(SIM_DEFINES) $(KIT_MODELS) -v $(SRAM_MODEL)
-ROUTED_NETLIST ?= build/flow/final.v
+XCHECK_NETLIST ?= $(SYNTH_NETLIST)
 SCAN_NETLIST ?= $(ROUTED_NETLIST)
 XCHECK_BENCH = tb/xcheck/mmrx_xcheck_tb.sv
 SCAN_BENCH = tb/scan/mmrx_scan_tb.sv
@@ -19,13 +19,14 @@ status=$$?; grep -E '^(XCHECK|SCAN|chain|core ready|checked|fab_data)' $(1) || t
   || { echo "$(3) failed (exit $$status), log $(1)"; exit 1; }
 endef
 
-# four-state reset from unknown registers and memories
-sim-xcheck: $(SYNTH_NETLIST)
+# four-state reset from unknown registers and memories: the delivered RTL, a synthesized netlist
+# (the frozen design's unless XCHECK_NETLIST names another) and the routed netlist
+sim-xcheck: $(DESIGN_FILES) $(XCHECK_NETLIST)
 	@mkdir -p $(SIM_CHECK_DIR)
 	$(SIM_RUN) $(DESIGN_FILES) $(XCHECK_BENCH) --top mmrx_xcheck_tb > $(SIM_CHECK_DIR)/xcheck_rtl.log 2>&1; \
 	  $(call sim_result,$(SIM_CHECK_DIR)/xcheck_rtl.log,XCHECK,reset check on the RTL)
-	$(SIM_RUN) -nospecify $(SYNTH_NETLIST) $(XCHECK_BENCH) --top mmrx_xcheck_tb > $(SIM_CHECK_DIR)/xcheck_synth.log 2>&1; \
-	  $(call sim_result,$(SIM_CHECK_DIR)/xcheck_synth.log,XCHECK,reset check on the synthesized netlist)
+	$(SIM_RUN) -nospecify $(XCHECK_NETLIST) $(XCHECK_BENCH) --top mmrx_xcheck_tb > $(SIM_CHECK_DIR)/xcheck_synth.log 2>&1; \
+	  $(call sim_result,$(SIM_CHECK_DIR)/xcheck_synth.log,XCHECK,reset check on $(XCHECK_NETLIST))
 	@if [ -f $(ROUTED_NETLIST) ]; then \
 	  $(SIM_RUN) -nospecify $(ROUTED_NETLIST) $(XCHECK_BENCH) --top mmrx_xcheck_tb > $(SIM_CHECK_DIR)/xcheck_routed.log 2>&1; \
 	  $(call sim_result,$(SIM_CHECK_DIR)/xcheck_routed.log,XCHECK,reset check on $(ROUTED_NETLIST)); \
@@ -36,11 +37,11 @@ sim-xcheck: $(SYNTH_NETLIST)
 	fi
 
 # the read path with its output flags' reset taken out must fail the reset check
-sim-xcheck-negative:
-	rm -rf $(SIM_CHECK_DIR)/xcheck_bad && mkdir -p $(SIM_CHECK_DIR)/xcheck_bad
-	cp -r rtl $(SIM_CHECK_DIR)/xcheck_bad/
+sim-xcheck-negative: $(DESIGN_FILES)
+	rm -rf $(SIM_CHECK_DIR)/xcheck_bad && mkdir -p $(SIM_CHECK_DIR)/xcheck_bad/rtl
+	cp $(ECO_RTL)/*.sv $(SIM_CHECK_DIR)/xcheck_bad/rtl/
 	patch -d $(SIM_CHECK_DIR)/xcheck_bad -p1 < tests/cases/xcheck_no_reset.patch
-	$(SIM_RUN) $(addprefix $(SIM_CHECK_DIR)/xcheck_bad/,$(DESIGN_FILES)) $(XCHECK_BENCH) --top mmrx_xcheck_tb \
+	$(SIM_RUN) $(patsubst $(ECO_RTL)/%,$(SIM_CHECK_DIR)/xcheck_bad/rtl/%,$(DESIGN_FILES)) $(XCHECK_BENCH) --top mmrx_xcheck_tb \
 	  > $(SIM_CHECK_DIR)/xcheck_bad.log 2>&1; \
 	  status=$$?; grep -E '^XCHECK' $(SIM_CHECK_DIR)/xcheck_bad.log; \
 	  [ $$status -ne 0 ] && grep -q '^XCHECK FAIL' $(SIM_CHECK_DIR)/xcheck_bad.log \
@@ -69,17 +70,19 @@ scan-sim-negative:
 # slave late, one run for each case of tests/cases/reset_skew_cases.txt and each reset its row names
 SKEW_DIR ?= $(SIM_CHECK_DIR)/reset_skew
 SKEW_JOBS ?= 4
-SKEW_RTL ?= rtl
+SKEW_RTL ?= $(ECO_RTL)
 SKEW_OLD_PATCH ?= tests/cases/apb_handshake_old.patch
 SKEW_BENCH = tb/mmrx_tb_pkg.sv tb/apb/mmrx_apb_tb.sv
 SKEW_CASES = $(PYTHON) tests/cases/reset_skew.py --table tests/cases/reset_skew_cases.txt
+# the case script takes the design files as rtl/NAME and finds them in the folder given by --rtl
+SKEW_FILES = $(patsubst $(ECO_RTL)/%,rtl/%,$(DESIGN_FILES))
 
 .PHONY: sim-reset-skew sim-reset-skew-negative skew-runs
 
 # every case that applies to the RTL must pass
-sim-reset-skew:
+sim-reset-skew: $(DESIGN_FILES)
 	rm -rf $(SKEW_DIR)/fixed && mkdir -p $(SKEW_DIR)/fixed
-	$(SKEW_CASES) --rtl $(SKEW_RTL) --version fixed --out $(SKEW_DIR)/fixed $(DESIGN_FILES)
+	$(SKEW_CASES) --rtl $(SKEW_RTL) --version fixed --out $(SKEW_DIR)/fixed $(SKEW_FILES)
 	$(MAKE) --no-print-directory -j $(SKEW_JOBS) skew-runs SKEW_RUN_DIR=$(SKEW_DIR)/fixed SIM_CHECK_THREADS=1
 	@test -s $(SKEW_DIR)/fixed/runs.txt || { echo "reset skew: no runs"; exit 1; }
 	@failed=0; for run in $$(cat $(SKEW_DIR)/fixed/runs.txt); do \
@@ -93,7 +96,7 @@ sim-reset-skew:
 	[ $$failed -eq 0 ] || { echo "reset skew: $$failed runs failed, logs in $(SKEW_DIR)/fixed"; exit 1; }
 
 # the pre-fix handshake under the fault cases of the table must fail
-sim-reset-skew-negative:
+sim-reset-skew-negative: $(DESIGN_FILES)
 	rm -rf $(SKEW_DIR)/old && mkdir -p $(SKEW_DIR)/old
 	cp -r $(SKEW_RTL) $(SKEW_DIR)/old/rtl
 	@if [ -f $(SKEW_OLD_PATCH) ]; then \
@@ -101,7 +104,7 @@ sim-reset-skew-negative:
 	else \
 	  echo "reset skew: $(SKEW_OLD_PATCH) is missing, so $(SKEW_RTL) is taken as the pre-fix RTL"; \
 	fi
-	$(SKEW_CASES) --rtl $(SKEW_DIR)/old/rtl --version old --out $(SKEW_DIR)/old $(DESIGN_FILES)
+	$(SKEW_CASES) --rtl $(SKEW_DIR)/old/rtl --version old --out $(SKEW_DIR)/old $(SKEW_FILES)
 	$(MAKE) --no-print-directory -j $(SKEW_JOBS) skew-runs SKEW_RUN_DIR=$(SKEW_DIR)/old SIM_CHECK_THREADS=1
 	@test -s $(SKEW_DIR)/old/runs.txt || { echo "reset skew: no runs"; exit 1; }
 	@passed=0; for run in $$(cat $(SKEW_DIR)/old/runs.txt); do \

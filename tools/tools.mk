@@ -6,10 +6,12 @@ PYTHON ?= python3
 KIT_DIR ?= build/kit
 PDK_ROOT ?= /opt/pdk
 PDK ?= sky130A
-DESIGN_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-BENCH_TOP := $(shell $(PYTHON) -c "import json; print(json.load(open('design.json'))['bench']['top'])")
-BENCH_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
-BENCH_TESTS := $(shell $(PYTHON) -c "import json; print(' '.join(a.split('=', 1)[1] for a in json.load(open('design.json'))['bench']['plusargs']))")
+# frozen RTL for the layout, delivered RTL for the bench and proofs
+FROZEN_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+DESIGN_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('eco/design.json'))['files']))")
+BENCH_TOP := $(shell $(PYTHON) -c "import json; print(json.load(open('eco/design.json'))['bench']['top'])")
+BENCH_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('eco/design.json'))['bench']['files']))")
+BENCH_TESTS := $(shell $(PYTHON) -c "import json; print(' '.join(a.split('=', 1)[1] for a in json.load(open('eco/design.json'))['bench']['plusargs']))")
 KIT_MODELS = $(addprefix -v $(PDK_ROOT)/$(PDK)/libs.ref/sky130_fd_sc_hd/verilog/,primitives.v sky130_fd_sc_hd.v)
 SRAM_MODEL = tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v
 
@@ -23,10 +25,10 @@ SYNTH_NETLIST = $(SYNTH_DIR)/mmrx.v
 
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(DESIGN_FILES) constraints/func.sdc tools/synth.tcl $(KIT_DIR)/cells.txt
+$(SYNTH_NETLIST): $(FROZEN_FILES) constraints/func.sdc tools/synth.tcl $(KIT_DIR)/cells.txt
 	@mkdir -p $(SYNTH_DIR)
 	env KIT_DIR=$(KIT_DIR) SYNTH_DIR=$(SYNTH_DIR) DQ_DEPTH=$(DQ_DEPTH) SDC=constraints/func.sdc \
-	  RTL_FILES="$(DESIGN_FILES)" SYNTH_THREADS=$(SYNTH_THREADS) \
+	  RTL_FILES="$(FROZEN_FILES)" SYNTH_THREADS=$(SYNTH_THREADS) \
 	  gatesyn tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { grep -A3 ERROR $(SYNTH_DIR)/synth.log; rm -f $@; exit 1; }
 	@grep 'FLOW-040' $(SYNTH_DIR)/synth.log
@@ -75,20 +77,20 @@ MUTANT_DIR = $(PROOF_DIR)
 MUTANT_SYNTH_FLAGS = --dont-use 'sky130_fd_sc_hd__sdf*' --dont-use 'sky130_fd_sc_hd__clkbuf_*' \
   --dont-use 'sky130_fd_sc_hd__clkinv_*' --dont-use 'sky130_fd_sc_hd__decap_*' --dont-use 'sky130_fd_sc_hd__diode_*' \
   --same-polarity --no-loops --registers keep --threads $(SYNTH_THREADS)
-REGS_UNIT = rtl/mmrx_pkg.sv rtl/mmrx_clock_gate.sv rtl/mmrx_regs.sv tests/cases/mutant_regs_express.sv
-STAGE_UNIT = rtl/mmrx_pkg.sv rtl/mmrx_clock_gate.sv rtl/mmrx_stage.sv tests/cases/mutant_stage_word.sv
+REGS_UNIT = $(ECO_RTL)/mmrx_pkg.sv $(ECO_RTL)/mmrx_clock_gate.sv $(ECO_RTL)/mmrx_regs.sv tests/cases/mutant_regs_express.sv
+STAGE_UNIT = $(ECO_RTL)/mmrx_pkg.sv $(ECO_RTL)/mmrx_clock_gate.sv $(ECO_RTL)/mmrx_stage.sv tests/cases/mutant_stage_word.sv
 
 # $(1) job folder, $(2) top, $(3) files, $(4) reference parameter, $(5) netlist parameter,
 # $(6) patch of the netlist's RTL or nothing, $(7) expected exit status
 define unit_equiv
 	rm -rf $(1) && mkdir -p $(1)/in $(1)/rtl
-	cp rtl/*.sv $(1)/rtl/
+	cp $(ECO_RTL)/*.sv $(1)/rtl/
 	$(if $(6),patch -s -d $(1) -p1 < $(6))
 	cp $(KIT_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(1)/in/cells.lib
 	gatesyn ref --top $(2) -G $(4) --lib $(1)/in/cells.lib -o $(1)/in/ref.v $(3) \
 	  > $(1)/ref.log 2>&1 || { tail -3 $(1)/ref.log; exit 1; }
 	gatesyn --top $(2) -G $(5) --lib $(1)/in/cells.lib $(MUTANT_SYNTH_FLAGS) --stages $(1)/in/stages -o $(1)/in/net.v \
-	  $(patsubst rtl/%,$(1)/rtl/%,$(3)) > $(1)/synth.log 2>&1 || { tail -3 $(1)/synth.log; exit 1; }
+	  $(patsubst $(ECO_RTL)/%,$(1)/rtl/%,$(3)) > $(1)/synth.log 2>&1 || { tail -3 $(1)/synth.log; exit 1; }
 	sed 's/mmrx_regs_express/$(2)/' tools/equiv_mutant.yaml > $(1)/job.yaml
 	cd "$$(realpath $(1))" && eqcheck --config job.yaml > eqcheck.out 2>&1; \
 	  status=$$?; tail -1 eqcheck.out; \
@@ -97,7 +99,7 @@ endef
 
 .PHONY: equiv-survivors
 
-equiv-survivors: $(KIT_DIR)/cells.txt
+equiv-survivors: $(KIT_DIR)/cells.txt $(DESIGN_FILES)
 	$(call unit_equiv,$(MUTANT_DIR)/mutant_7,mmrx_regs_express,$(REGS_UNIT),LIMIT=1,LIMIT=1,tests/cases/mutant_7.patch,0)
 	$(call unit_equiv,$(MUTANT_DIR)/mutant_93,mmrx_regs_express,$(REGS_UNIT),LIMIT=1,LIMIT=1,tests/cases/mutant_93.patch,0)
 	$(call unit_equiv,$(MUTANT_DIR)/stage_word,mmrx_stage_word,$(STAGE_UNIT),MASK=0,MASK=1,,0)
@@ -150,10 +152,10 @@ REPLAY_BAD_DIR = $(SIM_DIR)/replay_bad
 
 staging-replay-negative: $(SIM_DIR)/replay_fragments_express.txt $(DESIGN_FILES) $(BENCH_FILES) $(SRAM_MODEL)
 	@rm -rf $(REPLAY_BAD_DIR) && mkdir -p $(REPLAY_BAD_DIR)/rtl
-	cp rtl/mmrx_wrpath.sv $(REPLAY_BAD_DIR)/rtl/
+	cp $(ECO_RTL)/mmrx_wrpath.sv $(REPLAY_BAD_DIR)/rtl/
 	patch -d $(REPLAY_BAD_DIR) -p1 < tests/cases/wrpath_round_robin.patch
 	@poppy sim $(SIM_DEFINES) $(KIT_MODELS) -v $(SRAM_MODEL) \
-	  $(patsubst rtl/mmrx_wrpath.sv,$(REPLAY_BAD_DIR)/rtl/mmrx_wrpath.sv,$(DESIGN_FILES)) $(BENCH_FILES) \
+	  $(patsubst $(ECO_RTL)/mmrx_wrpath.sv,$(REPLAY_BAD_DIR)/rtl/mmrx_wrpath.sv,$(DESIGN_FILES)) $(BENCH_FILES) \
 	  --top $(BENCH_TOP) --seed $(SIM_SEED) +test=staging_replay +schedule=$< > $(REPLAY_BAD_DIR)/run.log 2>&1; \
 	  status=$$?; grep -m1 '^BENCH' $(REPLAY_BAD_DIR)/run.log; \
 	  [ $$status -ne 0 ] && grep -q '^BENCH FAIL' $(REPLAY_BAD_DIR)/run.log \
@@ -182,10 +184,10 @@ RANDOM_BAD_DIR = $(SIM_DIR)/random_bad
 
 sim-random-negative: $(DESIGN_FILES) $(BENCH_FILES) $(SRAM_MODEL)
 	@rm -rf $(RANDOM_BAD_DIR) && mkdir -p $(RANDOM_BAD_DIR)
-	sed 's/disable iff (!rst_n) !(queue_overflow/!(queue_overflow/' rtl/mmrx_rx.sv > $(RANDOM_BAD_DIR)/mmrx_rx.sv
-	@! cmp -s rtl/mmrx_rx.sv $(RANDOM_BAD_DIR)/mmrx_rx.sv || { echo "random start bad case: the guard was not found"; exit 1; }
+	sed 's/disable iff (!rst_n) !(queue_overflow/!(queue_overflow/' $(ECO_RTL)/mmrx_rx.sv > $(RANDOM_BAD_DIR)/mmrx_rx.sv
+	@! cmp -s $(ECO_RTL)/mmrx_rx.sv $(RANDOM_BAD_DIR)/mmrx_rx.sv || { echo "random start bad case: the guard was not found"; exit 1; }
 	@poppy sim $(SIM_DEFINES) $(KIT_MODELS) -v $(SRAM_MODEL) \
-	  $(patsubst rtl/mmrx_rx.sv,$(RANDOM_BAD_DIR)/mmrx_rx.sv,$(DESIGN_FILES)) $(BENCH_FILES) \
+	  $(patsubst $(ECO_RTL)/mmrx_rx.sv,$(RANDOM_BAD_DIR)/mmrx_rx.sv,$(DESIGN_FILES)) $(BENCH_FILES) \
 	  --top $(BENCH_TOP) --seed $(SIM_SEED) --two-state=random:1 --two-state-module mmrx \
 	  +test=apb > $(RANDOM_BAD_DIR)/run.log 2>&1; \
 	  status=$$?; grep -m1 'event queue overflow' $(RANDOM_BAD_DIR)/run.log; \
