@@ -15,25 +15,37 @@ BENCH_TESTS := $(shell $(PYTHON) -c "import json; print(' '.join(a.split('=', 1)
 KIT_MODELS = $(addprefix -v $(PDK_ROOT)/$(PDK)/libs.ref/sky130_fd_sc_hd/verilog/,primitives.v sky130_fd_sc_hd.v)
 SRAM_MODEL = tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v
 
-.PHONY: synth synth-sizes equiv equiv-mutant equiv-layout sim sim-netlist sim-random sim-random-negative staging-replay-negative
+.PHONY: synth eco-synth synth-sizes equiv equiv-mutant equiv-layout sim sim-netlist sim-random sim-random-negative staging-replay-negative
 
 # synthesis
 SYNTH_DIR ?= build/synth
 SYNTH_THREADS ?= 4
 DQ_DEPTH ?=
 SYNTH_NETLIST = $(SYNTH_DIR)/mmrx.v
+ECO_SYNTH_NETLIST = $(ECO_SYNTH_DIR)/mmrx.v
+
+# $(1) RTL files, synthesized into the folder of the target
+define synthesize
+	@mkdir -p $(@D)
+	env KIT_DIR=$(KIT_DIR) SYNTH_DIR=$(@D) DQ_DEPTH=$(DQ_DEPTH) SDC=constraints/func.sdc \
+	  RTL_FILES="$(1)" SYNTH_THREADS=$(SYNTH_THREADS) \
+	  gatesyn tools/synth.tcl > $(@D)/synth.log 2>&1 \
+	  || { grep -A3 ERROR $(@D)/synth.log; rm -f $@; exit 1; }
+	@grep 'FLOW-040' $(@D)/synth.log
+	@cat $(@D)/reports/counts.txt
+	$(CELL_CHECK) --pre-scan $@
+endef
 
 synth: $(SYNTH_NETLIST)
 
 $(SYNTH_NETLIST): $(FROZEN_FILES) constraints/func.sdc tools/synth.tcl $(KIT_DIR)/cells.txt
-	@mkdir -p $(SYNTH_DIR)
-	env KIT_DIR=$(KIT_DIR) SYNTH_DIR=$(SYNTH_DIR) DQ_DEPTH=$(DQ_DEPTH) SDC=constraints/func.sdc \
-	  RTL_FILES="$(FROZEN_FILES)" SYNTH_THREADS=$(SYNTH_THREADS) \
-	  gatesyn tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
-	  || { grep -A3 ERROR $(SYNTH_DIR)/synth.log; rm -f $@; exit 1; }
-	@grep 'FLOW-040' $(SYNTH_DIR)/synth.log
-	@cat $(SYNTH_DIR)/reports/counts.txt
-	$(CELL_CHECK) --pre-scan $@
+	$(call synthesize,$(FROZEN_FILES))
+
+# the same run on the delivered RTL, for the ECO
+eco-synth: $(ECO_SYNTH_NETLIST)
+
+$(ECO_SYNTH_NETLIST): $(DESIGN_FILES) constraints/func.sdc tools/synth.tcl $(KIT_DIR)/cells.txt
+	$(call synthesize,$(DESIGN_FILES))
 
 # cell counts at the three accepted queue depths
 synth-sizes:
@@ -195,13 +207,13 @@ sim-random-negative: $(DESIGN_FILES) $(BENCH_FILES) $(SRAM_MODEL)
 	  && echo "random start bad case failed as it must (exit $$status)" \
 	  || { echo "random start bad case did not fail (exit $$status), log $(RANDOM_BAD_DIR)/run.log"; exit 1; }
 
-# the synthesized netlist under the same bench, from unknown register values
+# the ECO's synthesized netlist under the same bench, from unknown register values
 sim-netlist: $(foreach test,$(BENCH_TESTS),$(SIM_DIR)/netlist_$(test).log)
 
-$(SIM_DIR)/netlist_%.log: $(SYNTH_NETLIST) $(BENCH_FILES) $(SRAM_MODEL)
+$(SIM_DIR)/netlist_%.log: $(ECO_SYNTH_NETLIST) $(BENCH_FILES) $(SRAM_MODEL)
 	@mkdir -p $(SIM_DIR)
 	poppy sim $(SIM_DEFINES) -nospecify $(KIT_MODELS) -v $(SRAM_MODEL) \
-	  $(SYNTH_NETLIST) $(BENCH_FILES) --top $(BENCH_TOP) --seed $(SIM_SEED) +test=$* > $@.run 2>&1; \
+	  $(ECO_SYNTH_NETLIST) $(BENCH_FILES) --top $(BENCH_TOP) --seed $(SIM_SEED) +test=$* > $@.run 2>&1; \
 	  status=$$?; grep -m1 "^BENCH" $@.run; \
 	  [ $$status -eq 0 ] && grep -qx "BENCH PASS" $@.run && ! grep -q "BENCH FAIL" $@.run || { echo "netlist simulation $* failed (exit $$status)"; exit 1; }
 	mv $@.run $@
