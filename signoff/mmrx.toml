@@ -82,16 +82,6 @@ from = ["u_apb.ack_toggle"]
 reason = "acknowledge toggle of the APB handshake, clk to pclk"
 
 [[crossing]]
-scheme = "synchroniser"
-from = ["u_apb.u_core_sync.q"]
-reason = "core reset as the APB half sees it, pclk to clk, where it tells the core half that the APB half is up"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_apb.u_up_sync.q"]
-reason = "core half's view of the APB half, clk to pclk, which lets the APB half send accesses again"
-
-[[crossing]]
 scheme = "qualified"
 from = ["u_apb.reg_write", "u_apb.reg_addr", "u_apb.reg_wdata"]
 reason = "access held in pclk from the request toggle until the acknowledge returns, read in clk only after the synchronized request"
@@ -105,7 +95,7 @@ reason = "read data and error held in clk from before the acknowledge toggle, lo
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
-reason = "core and APB resets, each asserted asynchronously and released through a two-flop synchronizer on the flops of its own domain; rst_n also reaches pclk through a reset synchronizer whose output only feeds a two-flop synchronizer, and presetn reaches clk only as data through the APB half's synchronized view of the core reset, so that, beyond the first stage of those synchronizers, no flop out of reset reads an asynchronous assertion"
+reason = "core and APB resets, asserted asynchronously and released through two-flop synchronizers in clk and in pclk"
 
 # power is averaged over the window that the test marks: the links' traffic in the workload, and
 # the quiet period after the last frame in the idle test, without reset and programming
