@@ -1,10 +1,13 @@
 # mmrx block: RTL to placed design, sign-off and hand-off views
 #
-# make bench      testbench runs through the sign-off command (design, bench)
-# make synth      synthesis to build/synth
+# make bench      testbench runs on the delivered RTL through the sign-off command (design, bench)
+# make synth      synthesis of the frozen RTL to build/synth
 # make place      floorplan, grid, scan and placement to build/flow
-# make signoff    the whole sign-off run and the project's own checks
-# make views      hand-off views of the routed design, read back by views-check
+# make eco-rtl    the delivered RTL, rtl/ with eco/rtl.patch, in build/eco/rtl
+# make eco-synth  synthesis of the delivered RTL to build/eco/synth
+# make signoff    the frozen layout, the ECO on it, the whole sign-off run of the ECO and the own checks
+# make views      hand-off views of the frozen routed design, read back by views-check
+# make eco-views  hand-off views of the ECO, read back by eco-views-check
 # make mutant-proofs   proofs for the surviving mutants
 # make staging-proof   property checker on the staging rate bound
 # make staging-arbiter the staging bound's arbiter part and its link fact
@@ -19,11 +22,13 @@ ROOT := $(CURDIR)
 BUILD := build
 PYTHON ?= python3
 THREADS ?= 8
-SIGNOFF_CONFIG := signoff/mmrx.toml
+SIGNOFF_CONFIG := signoff/mmrx-eco.toml
 
 # ECO on the routed database of release 1.6
 ECO_RTL := $(BUILD)/eco/rtl
 ECO_SYNTH_DIR := $(BUILD)/eco/synth
+ECO_FLOW_OUT := $(BUILD)/eco/flow
+ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_RTL)/%,$(wildcard rtl/*.sv))
 
 export THREADS
 
@@ -34,15 +39,16 @@ all: place
 -include tools/tools.mk
 -include flow/flow.mk
 -include model/model.mk
+-include eco/eco.mk
 -include signoff/signoff.mk
 
-bench:
+bench: $(ECO_RTL_FILES)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
 
-mutants:
+mutants: $(ECO_RTL_FILES)
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(BUILD)/signoff/mutants
 
-coverage:
+coverage: $(ECO_RTL_FILES)
 	signoff run $(SIGNOFF_CONFIG) --only coverage --out $(BUILD)/signoff/coverage
 
 clean:
@@ -50,8 +56,6 @@ clean:
 
 # Delivered RTL: a copy of rtl/ with eco/rtl.patch applied, patched in a folder of its own and then
 # moved into place. A hunk that needs fuzz or an offset fails, since the patch is made for rtl/ as it stands.
-ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_RTL)/%,$(wildcard rtl/*.sv))
-
 .PHONY: eco-rtl
 
 eco-rtl: $(ECO_RTL_FILES)
@@ -241,10 +245,11 @@ staging-replay:
 	  $(MAKE) --no-print-directory $(SIM_DIR)/replay_$$case.log || status=1; \
 	done; exit $$status
 
-# every landing: bench through the sign-off command, then the flow through placement
+# every landing: bench on the delivered RTL through the sign-off command, then the frozen flow through
+# placement with its netlist proved equal to the frozen RTL
 ci: tools-check ci-function ci-flow
 
-ci-function:
+ci-function: $(ECO_RTL_FILES)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function
 	$(MAKE) --no-print-directory -j$(THREADS) sim-random SIM_DIR=$(BUILD)/sim-random
 	$(MAKE) --no-print-directory sim-random-negative SIM_DIR=$(BUILD)/sim-random
@@ -258,3 +263,47 @@ ci-flow: test-cells synth global-place place
 	$(MAKE) --no-print-directory sim-xcheck sim-xcheck-negative
 	$(MAKE) --no-print-directory scan-sim scan-sim-negative SCAN_NETLIST=$(BUILD)/flow/7_place.v
 	$(MAKE) --no-print-directory flow-early
+
+# Hand-off of the ECO: views, port timing and picture from its final database, as the rules of the
+# frozen flow make them from 12_finish.odb
+ECO_VIEWS := $(ECO_FLOW_OUT)/views
+ECO_REPORTS := $(ECO_FLOW_OUT)/reports
+ECO_LOGS := $(ECO_FLOW_OUT)/logs
+
+.PHONY: eco-views eco-views-check eco-port-timing eco-routed-picture
+
+$(ECO_VIEWS)/$(FLOW_DESIGN)_%.lib: flow/views.tcl $(ECO_FLOW_OUT)/final.odb $(VIEW_SDC) $(VIEW_LIB_tt) $(VIEW_LIB_ff)
+	@mkdir -p $(ECO_VIEWS) $(ECO_LOGS) $(ECO_REPORTS)
+	FLOW_INPUT=$(ECO_FLOW_OUT)/final.odb VIEW_CORNER=$* VIEW_LIB=$(VIEW_LIB_$*) VIEW_RC=$(VIEW_RC_$*) VIEW_DIR=$(ECO_VIEWS) \
+	  VIEW_SDC=$(VIEW_SDC) VIEW_PORTS=$(ECO_REPORTS)/views_ports_$*.tsv \
+	  $(PNR) flow/views.tcl > $(ECO_LOGS)/views_$*.log 2>&1 || \
+	  { tail -n 20 $(ECO_LOGS)/views_$*.log; rm -f $@; exit 1; }
+	@test -s $(ECO_VIEWS)/$(FLOW_DESIGN)_$*.spef && test -s $(ECO_REPORTS)/views_ports_$*.tsv || { rm -f $@; exit 1; }
+
+$(ECO_VIEWS)/$(FLOW_DESIGN).lef $(ECO_VIEWS)/$(FLOW_DESIGN).v $(ECO_VIEWS)/$(FLOW_DESIGN)_supply.v: $(ECO_VIEWS)/$(FLOW_DESIGN)_tt.lib
+	@test -s $@
+
+eco-views: $(ECO_FLOW_OUT)/final.gds $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS)/$(FLOW_DESIGN)_$(corner).lib) \
+  $(ECO_VIEWS)/$(FLOW_DESIGN).lef $(ECO_VIEWS)/$(FLOW_DESIGN).v $(ECO_VIEWS)/$(FLOW_DESIGN)_supply.v
+	ln -f $(ECO_FLOW_OUT)/final.gds $(ECO_VIEWS)/$(FLOW_DESIGN).gds
+	cp constraints/func.sdc $(ECO_VIEWS)/$(FLOW_DESIGN)_func.sdc
+	cp constraints/shift.sdc $(ECO_VIEWS)/$(FLOW_DESIGN)_shift.sdc
+	cp $(PIN_ORDER) $(ECO_VIEWS)/$(FLOW_DESIGN).pins
+	@mkdir -p $(ECO_VIEWS)/cells
+	cp cells/approved.txt scripts/cell_list.py $(ECO_VIEWS)/cells/
+	@ls $(ECO_VIEWS)
+
+eco-views-check: eco-views
+	$(VIEW_CHECK) --sdc $(VIEW_SDC) --def $(ECO_FLOW_OUT)/final.def --lef $(ECO_VIEWS)/$(FLOW_DESIGN).lef \
+	  $(foreach corner,$(VIEW_CORNERS),--corner $(corner) $(ECO_VIEWS)/$(FLOW_DESIGN)_$(corner).lib $(ECO_REPORTS)/views_ports_$(corner).tsv)
+
+eco-port-timing: eco-views
+	$(FLOW_PYTHON) scripts/port_timing.py $(foreach corner,$(VIEW_CORNERS),$(corner)=$(ECO_VIEWS)/$(FLOW_DESIGN)_$(corner).lib)
+
+eco-routed-picture: $(ECO_FLOW_OUT)/final.odb
+	TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEF=$(SRAM_LEF) PICTURE_DEF=$(ECO_FLOW_OUT)/final.def \
+	PICTURE_WIDTH=$(PICTURE_WIDTH) PICTURE_FILE=$(ECO_FLOW_OUT)/routed_full.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit scripts/layout_picture.tcl
+	convert $(ECO_FLOW_OUT)/routed_full.png -resize 1000x -colors 64 \
+	  -set comment "made by make eco-routed-picture (scripts/layout_picture.tcl) from $(ECO_FLOW_OUT)/final.def" \
+	  doc/images/layout.png

@@ -1,13 +1,14 @@
 # sign-off run and the project's own checks
 
-SIGNOFF_OUT ?= $(BUILD)/signoff/mmrx
-SIGNOFF_IDLE_OUT ?= $(BUILD)/signoff/mmrx-idle
+SIGNOFF_OUT ?= $(BUILD)/signoff/mmrx-eco
+SIGNOFF_IDLE_OUT ?= $(BUILD)/signoff/mmrx-eco-idle
 SIGNOFF_JOBS ?= 2
 # --record renews runs/signoff.csv, which is then committed
 SIGNOFF_ARGS ?=
 OWN_CHECKS_OUT ?= $(BUILD)/signoff/own
-ROUTED_NETLIST ?= $(FLOW_OUT)/final.v
-ROUTED_DEF ?= $(FLOW_OUT)/final.def
+# the own checks judge the ECO's results
+ROUTED_NETLIST ?= $(ECO_FLOW_OUT)/final.v
+ROUTED_DEF ?= $(ECO_FLOW_OUT)/final.def
 
 .PHONY: signoff signoff-run signoff-idle-power signoff-own signoff-checks-negative clock-arrivals sram-slews
 
@@ -21,7 +22,8 @@ define own_check
 	  else echo "$(1): missed, with no pending row"; touch $(OWN_CHECKS_OUT)/missed; fi; fi
 endef
 
-signoff: gds
+# the frozen layout is rebuilt first, since the ECO starts from its routed database
+signoff: gds eco-synth eco-gds
 	@mkdir -p $(OWN_CHECKS_OUT)
 	@rm -f $(OWN_CHECKS_OUT)/missed $(OWN_CHECKS_OUT)/command_failed
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || touch $(OWN_CHECKS_OUT)/command_failed
@@ -68,10 +70,10 @@ signoff-own: signoff-idle-power clock-arrivals $(CELL_LEF) $(SRAM_LEF)
 	$(call own_check,netlist_figures,$(PYTHON) scripts/check_netlist_figures.py --netlist $(ROUTED_NETLIST) --lef $(CELL_LEF))
 	$(call own_check,cell_list,$(CELL_CHECK) $(ROUTED_NETLIST))
 	$(call own_check,routed_layout,$(LAYOUT_CHECK) --def $(ROUTED_DEF))
-	$(call own_check,reset_xcheck,$(MAKE) --no-print-directory sim-xcheck XCHECK_ROUTED=1)
+	$(call own_check,reset_xcheck,$(MAKE) --no-print-directory sim-xcheck XCHECK_ROUTED=1 XCHECK_NETLIST=$(ECO_SYNTH_NETLIST))
 	$(call own_check,areas,$(PYTHON) scripts/layout_areas.py --def $(ROUTED_DEF) --lef $(CELL_LEF) --lef $(SRAM_LEF))
 	$(call own_check,scan_shift,$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(ROUTED_NETLIST))
-	$(call own_check,views,$(MAKE) --no-print-directory views-check)
+	$(call own_check,views,$(MAKE) --no-print-directory eco-views-check)
 	@if [ -e $(OWN_CHECKS_OUT)/missed ]; then echo "own checks missed"; exit 1; fi
 
 # each own check on its bad case must fail for the planted reason
