@@ -267,8 +267,6 @@ ci-flow: test-cells synth global-place place
 # Hand-off of the ECO: views, port timing and picture from its final database, as the rules of the
 # frozen flow make them from 12_finish.odb
 ECO_VIEWS := $(ECO_FLOW_OUT)/views
-ECO_REPORTS := $(ECO_FLOW_OUT)/reports
-ECO_LOGS := $(ECO_FLOW_OUT)/logs
 
 .PHONY: eco-views eco-views-check eco-port-timing eco-routed-picture
 
