@@ -15,7 +15,49 @@ gds = "build/eco/flow/final.gds"
 [frozen]
 start = "build/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["eco_except_placeholder"]
+except = [
+  # cells of the old handshake and its reset synchronizer in clk, which the patch leaves without a load
+  "_054160_",
+  "_054330_",
+  "_054342_",
+  "_054343_",
+  "_054345_",
+  "_054346_",
+  "_054347_",
+  "_054348_",
+  "_054488_",
+  "_054591_",
+  "_054594_",
+  "_054596_",
+  "_054598_",
+  "_054599_",
+  "_054700_",
+  "_054701_",
+  "_061037_",
+  "_061038_",
+  "_069418_",
+  "load_slew14685",
+  "load_slew17541",
+  "load_slew17564",
+  "load_slew9110",
+  "load_slew9112",
+  "load_slew9129",
+  "rebuffer2628",
+  "rebuffer2629",
+  "rebuffer7983",
+  "u_apb_reset_clk.first$_DFF_PN0_",
+  "u_apb_reset_clk.second$_DFF_PN0_",
+  "u_apb_reset_clk.u_bypass",
+  # registers of the new handshake
+  "u_apb.acked$_DFF_PN0_",
+  "u_apb.request_sent$_DFF_PN0_",
+  "u_apb.u_armed_sync.first$_DFF_PN0_",
+  "u_apb.u_armed_sync.q$_DFF_PN0_",
+  "u_apb.u_core_sync.first$_DFF_PN0_",
+  "u_apb.u_core_sync.q$_DFF_PN0_",
+  "u_apb.u_up_sync.first$_DFF_PN0_",
+  "u_apb.u_up_sync.q$_DFF_PN0_"
+]
 reason = "release 1.6's routed layout is the frozen design, and the RTL repairs since then go in as an ECO on it, so its ports, pins, outline, placement and clock tree stay as released"
 
 [[macro]]
