@@ -5,6 +5,7 @@
 # make place      floorplan, grid, scan and placement to build/flow
 # make eco-rtl    the delivered RTL, rtl/ with eco/rtl.patch, in build/eco/rtl
 # make eco-synth  synthesis of the delivered RTL to build/eco/synth
+# make eco-layout the ECO on the frozen routed database, to build/eco/flow
 # make signoff    the frozen layout, the ECO on it, the whole sign-off run of the ECO and the own checks
 # make views      hand-off views of the frozen routed design, read back by views-check
 # make eco-views  hand-off views of the ECO, read back by eco-views-check

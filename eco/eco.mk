@@ -9,7 +9,7 @@ ECO_PREFIX := eco
 ECO_REGISTERS := ^u_apb\.
 ECO_REDRIVES := u_regs.req_done$$_DFF_PN0_/D
 
-.PHONY: eco eco-gds
+.PHONY: eco-layout eco-gds
 
 # stage NAME of the ECO from database INPUT by SCRIPT, with settings ENV
 define eco_stage
@@ -59,6 +59,6 @@ $(ECO_FLOW_OUT)/final.gds: flow/gds.py $(ECO_FLOW_OUT)/final.odb
 	  --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF) --gds $(CELL_GDS) --gds $(SRAM_GDS) --out $@.tmp
 	mv $@.tmp $@
 
-eco: $(ECO_FLOW_OUT)/final.odb
+eco-layout: $(ECO_FLOW_OUT)/final.odb
 
 eco-gds: $(ECO_FLOW_OUT)/final.gds
