@@ -750,12 +750,9 @@ in the runs folder (Designed clk tree attempts), and the limit is listed as pend
 
 Skew follows the stage delays across corners. With a common trunk and little wire delay, a spread
 of 0.4 ns at ss falls to about 0.16 ns at ff. Routing spreads the arrivals that the tree stage
-balanced on placement estimates, so after detailed routing OpenROAD extracts the routed wires with
-the slow corner's rules, as sign-off does, and gives the arrival at every clock sink. The flow pads
+balanced on placement estimates, so after detailed routing the flow extracts the wires and pads
 each branch whose sinks all arrive at least 0.25 ns before the latest sink with clkbuf_2 cells,
-routes only the nets that this touches, and judges the tree once more in a second round, since a
-routed clkbuf_2 stage adds about 0.17 ns. A load with no sink below it, such as a diode on a clock
-net, gets no buffer.
+and routes only the nets that this touches.
 
 At tt a leaf gate copy reaches the 150 ps slew limit at clock pins at about 47 fF, so a leaf
 stays under 45 fF. The macros' clock pins sit on two edges of each macro, about 1,030 um apart,
@@ -775,6 +772,34 @@ placement into a strip along the south edge, from the pin to 1,200 um east of it
 buffer macros, because the placer otherwise moves the write data registers towards their ``clk``
 readers, 700 um north, and the branch to them took 3.5 ns at ss. A last pass at placement pads early branches of
 both trees with clkbuf_2 cells in steps of 0.25 ns, and the pass after routing does the same for
-``clk`` in two rounds on the routed wires. The builder's result moves by more than a
+``clk`` on wires extracted with the slow corner's rules. The builder's result moves by more than a
 nanosecond with small changes of placement, and the trees that it builds here miss the budget
 above at ss by about 3.5 ns.
+
+Frozen layout and ECO
+---------------------
+
+The layout of release 1.6 is the frozen design. ``rtl/`` and ``flow/`` hold its RTL and flow, and
+``make`` rebuilds its routed database in ``build/flow``. The repairs made since then (the APB
+handshake, the reset value of ``RECLAIM_LEVEL`` and the staging assertion) go in as an ECO on that
+database. ``eco/rtl.patch`` turns a copy of ``rtl/`` into the delivered RTL (``build/eco/rtl``),
+which the testbench, the proofs and the ECO's sign-off configuration read.
+
+The ECO synthesizes the delivered RTL with the frozen design's synthesis and compares that netlist
+with the frozen routed netlist (``eco/logic_patch.py``). Every register and clock gate enable of
+the APB slave takes its cone from the delivered netlist. A cell of the cone that the frozen
+netlist already holds with the same inputs, seen through buffers, is reused, and a frozen driver
+of the same cell type that feeds only its register is rewired in place, so that its buffers stay.
+The register file reads the request through a frozen net that also feeds ``req_done``, and that
+net is redriven with the request's new function. A new register takes the clock net and scan
+enable of a frozen register of the same clock and joins its scan chain right behind it, and a
+removed register leaves its chain. A synchronizer's first stage is never left at the head of a
+chain. The two reclaim level registers whose reset value changed take the scan twin of the other
+flop type in place.
+
+``eco/logic.tcl`` applies these edits to the routed database ahead of its fill, removes the cells
+that they leave without a load, places only the new cells, routes only the touched nets, and lets
+the timing repair change only what the patch touched. The frozen flow's stages for hold in shift
+mode, antenna diodes and the finish follow. The ECO's sign-off configuration
+(``signoff/mmrx-eco.toml``) has the same limits and a frozen table that holds the ports, pins,
+outline, placement and clock tree of release 1.6, except the cells that the patch adds or removes.
