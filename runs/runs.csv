@@ -42,3 +42,6 @@ routed-balance-two-rounds,5536a62 (clock-tree-routed-balance.rst),flow to GDS (1
 east-region-read-side,5536a62 with EAST_UNITS u_descq u_rdpath (clock-tree-routed-balance.rst),global route (10_global_route; held back),-1.27,-10.10,0.05,3985,not routed,3621914
 strong-clk-gates,5536a62 with the clk gates made sdlclkp_4 after the tree builder (clock-tree-routed-balance.rst),flow to GDS (12_finish),0.30,0.00,0.12,0,0,3631922
 east-region-queue,5536a62 with EAST_UNITS u_descq (clock-tree-routed-balance.rst),global route (10_global_route; held back),-0.41,-0.67,0.13,27,not routed,3623448
+frozen-rtl-present-flow,2c54ded with rtl/ of d86e0aa (eco-apb-handshake.rst),flow to GDS (12_finish),0.38,0.00,0.07,0,0,3629120
+read-side-boxes,2c54ded with u_regs and u_descq in boxes of release 1.6's placement (eco-apb-handshake.rst),global route (10_global_route; held back),-66.33,not read,not read,124016,not routed,not read
+eco-apb-handshake,87d7920 (eco-apb-handshake.rst; release-1.9.rst),ECO on release 1.6's routed database to GDS (build/eco/flow/final),0.365,0.00,0.049,0,0,3627693
