@@ -3,20 +3,22 @@ mmrx integration notes
 
 The chip places three mmrx blocks for its 24 links. Each block is a hard macro of fixed size with
 its signal pins on three edges, its supply pins on met5 and its own clock trees for ``clk`` and
-``pclk``. The block is built flat from the RTL to GDS, and ``make views`` writes its hand-off views
-from the routed database of that build. Its function, ports and registers are given in the mmrx
+``pclk``. The block is built flat from the RTL to GDS as release 1.6's layout with the later RTL
+repairs as an ECO on its routed database, and ``make eco-views`` writes the hand-off views from the
+ECO's finished database. Its function, ports and registers are given in the mmrx
 interface, and its sizes and floorplan in the mmrx specification.
 
-Measured figures below come from the whole sign-off run of release 1.8 on commit 5536a62 (its run
+Measured figures below come from the whole sign-off run of release 1.9 on commit 87d7920 (its run
 record and ``runs/signoff.csv``). The port timing table was written
-by ``make port-timing`` from the views of that run. Each figure stands once, in the tables of this
+by ``make eco-port-timing`` from the views of that run. Each figure stands once, in the tables of this
 page.
 
 Views
 -----
 
-``make views`` writes every view under ``build/flow/views`` from committed files and the routed
-database, and ``make views-check`` reads them back (see Views check below).
+``make eco-views`` writes every view under ``build/eco/flow/views`` from committed files and the
+ECO's routed database, and ``make eco-views-check`` reads them back (see Views check below).
+``make views`` and ``make views-check`` do the same for the frozen layout in ``build/flow``.
 
 .. list-table::
    :header-rows: 1
@@ -142,38 +144,38 @@ the sign-off command's figure for the port budgets.
    * - ``clk``
      - 1,786.87, 1.0
      - ss
-     - 7.459 ns
-     - 0.409 ns
-     - 6.897 ns
+     - 6.687 ns
+     - 0.413 ns
+     - 6.163 ns
    * -
      -
      - tt
-     - 4.047 ns
-     - 0.226 ns
+     - 3.644 ns
+     - 0.269 ns
      -
    * -
      -
      - ff
-     - 2.624 ns
-     - 0.167 ns
+     - 2.350 ns
+     - 0.176 ns
      -
    * - ``pclk``
      - 1,806.65, 1.0
      - ss
-     - 2.369 ns
-     - 0.258 ns
-     - 2.117 ns
+     - 2.190 ns
+     - 0.184 ns
+     - 1.989 ns
    * -
      -
      - tt
-     - 1.255 ns
-     - 0.107 ns
+     - 1.174 ns
+     - 0.099 ns
      -
    * -
      -
      - ff
-     - 0.796 ns
-     - 0.062 ns
+     - 0.755 ns
+     - 0.063 ns
      -
 
 The ``clk`` tree misses the 3.5 ns insertion limit at ss and tt, which stays open. The three
@@ -224,7 +226,7 @@ outside must hold each input until the clock reaches the registers.
      - ``u_apb.apb_prdata``, ``apb_pready``, ``apb_pslverr``
      - the APB master on ``pclk``
 
-Port timing of the views of release 1.8 (``make port-timing``), relative to the clock edge at the
+Port timing of the views of release 1.9 (``make eco-port-timing``), relative to the clock edge at the
 block's pin with ideal slews and no port load. Each cell gives the range over the ports of the
 group in ns. Setup and hold are the requirements of the Liberty arcs, and the outputs give the
 earliest to the latest clock-to-output delay after the 5% derate.
@@ -241,26 +243,26 @@ earliest to the latest clock-to-output delay after the 5% derate.
      - APB inputs setup
      - APB outputs
    * - ss
-     - -4.91 to -1.10
-     - 4.99 to 6.18
-     - -2.64 / 5.99
-     - 8.93 to 10.10
-     - -1.01 to 0.88
-     - 2.85 to 4.24
+     - -3.99 to 0.38
+     - 4.28 to 5.38
+     - -1.67 / 5.17
+     - 7.63 to 9.25
+     - -0.89 to 1.44
+     - 2.79 to 4.04
    * - tt
-     - -2.65 to -0.78
-     - 2.68 to 3.26
-     - -1.50 / 3.20
-     - 4.67 to 5.27
-     - -0.54 to 0.45
-     - 1.46 to 2.11
+     - -2.14 to 0.14
+     - 2.27 to 2.82
+     - -0.90 / 2.74
+     - 3.98 to 4.78
+     - -0.49 to 0.67
+     - 1.43 to 2.02
    * - ff
-     - -1.73 to -0.54
-     - 1.76 to 2.09
-     - -0.98 / 2.11
-     - 2.99 to 3.36
-     - -0.35 to 0.27
-     - 0.92 to 1.29
+     - -1.38 to 0.10
+     - 1.46 to 1.81
+     - -0.60 / 1.76
+     - 2.55 to 3.02
+     - -0.31 to 0.40
+     - 0.90 to 1.23
 
 The hold requirements are large because they are counted from the pin, ahead of the clock tree.
 A chip that balances the MACs' clock to the block's registers, as above, meets them with the
@@ -334,7 +336,7 @@ therefore an estimate. None of the port paths passes through an SRAM.
 The views check compares 3,306 port figures of the three Liberty views with the block's own
 timing. The models' late clock-to-output groups read later than the block, by up to 13 ps at ss,
 7 ps at tt and 3 ps at ff in the first views run and by up to 16 ps at ss in release 1.0, and all
-other figures agree within 2.4 ps in the first views run. The views of release 1.4, 1.5, 1.7 and 1.8 passed the same
+other figures agree within 2.4 ps in the first views run. The views of release 1.4, 1.5, 1.7, 1.8 and 1.9 passed the same
 check, with the models from 5 ps early to 15 ps (0.2%) late. The view writer leaves out path exceptions that end at a
 port, which touches only ``scan_out``. No chip-level run has used these views, the abstract has
 not been placed in a chip floorplan, and the LEF was not checked against the GDS by DRC or LVS at
@@ -343,7 +345,7 @@ chip level.
 Views check
 -----------
 
-``make views-check`` runs ``scripts/check_views.py`` on the views and fails on a mismatch. It holds
+``make eco-views-check`` runs ``scripts/check_views.py`` on the views and fails on a mismatch. It holds
 every LEF pin to the side, layer and shape that the routed DEF gives it and to the side of the pin
 order, the supply pins to the DEF's met5 straps, and the obstructions to met1 to met4 with met5
 free. It requires a Liberty arc on every port but the clocks and the ports that reach no logic,

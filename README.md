@@ -9,69 +9,71 @@ approved cell list, at 78 MHz, with ten sky130_sram_2kbyte_1rw1r_32x512_8 macros
 
 ![routed layout of the block](doc/images/layout.png)
 
-The picture shows the routed design of release 1.8 (commit 5536a62), made by `make routed-picture`:
-the link receivers and staging in the west, the two buffer banks as columns in the middle, the read
-path, queue and tracker east of them, and the policer macros in the south-east.
-[doc/images/placement.png](doc/images/placement.png) shows an earlier placement alone.
+The picture shows the routed design of release 1.9 (commit 87d7920), made by `make
+eco-routed-picture`: the link receivers and staging in the west, the two buffer banks as columns in
+the middle, the read path, queue and tracker east of them, and the policer macros in the
+south-east. [doc/images/placement.png](doc/images/placement.png) shows an earlier placement alone.
 
-## Release 1.8 and its results
+## Release 1.9 and its results
 
-Release 1.8 is commit 5536a62. Its whole run, `make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=8` on
-a clean checkout with the sign-off command 1.6d (56 minutes, layout and views check included), is
-recorded in [runs/release-1.8.rst](runs/release-1.8.rst), and every figure below comes from it
-unless another source is named. It carries the RTL of release 1.7 (commit c194f39,
-[runs/release-1.7.rst](runs/release-1.7.rst)), which repaired four faults of release 1.6 (commit
-d86e0aa, [runs/release-1.6.rst](runs/release-1.6.rst)) and was laid out anew with the same flow
-([runs/rtl-repairs-1.7.rst](runs/rtl-repairs-1.7.rst)): the staging unit's assertion on a start
+Release 1.9 is commit 87d7920. Its whole run, `make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=8` on
+a clean checkout with the sign-off command 1.6d (64 minutes, layout and views check included), is
+recorded in [runs/release-1.9.rst](runs/release-1.9.rst), and every figure below comes from it
+unless another source is named. The layout is that of release 1.6 (commit d86e0aa,
+[runs/release-1.6.rst](runs/release-1.6.rst)), whose RTL and flow stay in `rtl/` and `flow/` as the
+frozen design, so that `make` rebuilds its routed database. The RTL repairs of release 1.7 (commit
+c194f39, [runs/rtl-repairs-1.7.rst](runs/rtl-repairs-1.7.rst)) go in as an ECO on that database
+([runs/eco-apb-handshake.rst](runs/eco-apb-handshake.rst)): the staging unit's assertion on a start
 behind a waiting last line leaves out a class killed in the same cycle, `RECLAIM_LEVEL` resets to
 10 in place of 24, and each half of the APB handshake is cleared only by its own domain's reset and
-sees the other domain's reset through synchronizers. Release 1.8 changes only the flow's pass after
-detailed routing, which now judges the clk tree on OpenROAD's extraction of the routed wires with
-the slow corner's rules, as sign-off extracts them, in two rounds
-([runs/clock-tree-routed-balance.rst](runs/clock-tree-routed-balance.rst)); release 1.7's layout
-had missed clk's skew limit at ss. The repairs were laid out by whole runs, not by an ECO on release
-1.6's database, so no ECO script or patch is left outside the flow; the flow's own ECO stages
-(antenna diodes and the routed repair) ran in it. Later commits change only documents and run
-records. The tool that signs off is the machine's `signoff` command, and only its verdict SIGNOFF
-PASS counts. The command gave SIGNOFF PASS, but the own clock tree check misses clk's insertion
-delay at ss and tt, so **the block is not signed off**. The miss stands in `signoff/pending` with its
-figures, beside the staging rate bound, which no run or proof shows for every schedule.
+sees the other domain's reset through synchronizers. `eco/rtl.patch` turns a copy of `rtl/` into
+the delivered RTL in `build/eco/rtl`, which the testbench, the proofs and the ECO's sign-off
+configuration `signoff/mmrx-eco.toml` read, and `eco/` holds the ECO's scripts, which `make
+signoff` runs. Releases 1.7 and 1.8 (commits c194f39 and 5536a62) laid the same RTL out by whole new
+runs, and their placement gave a clk tree 0.7 ns later at ss. Later commits change only documents,
+run records and the name of the ECO's make target. The tool that signs off is the machine's
+`signoff` command, and only its verdict SIGNOFF PASS counts. The command gave SIGNOFF PASS, but the
+own clock tree check misses clk's insertion delay at ss and tt, so **the block is not signed off**.
+The miss stands in `signoff/pending` with its figures, beside the staging rate bound, which no run
+or proof shows for every schedule.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, 5 not applicable | release-1.8 |
-| own checks | all pass | clock tree missed on insertion (pending); all others pass | release-1.8 |
-| bench runs, RTL and gate level | all pass | 12 of 12; 24 of 24 at gate level | release-1.8 |
-| bench runs from random register values | all pass | 36 of 36 (12 tests, seeds 1 to 3, `make sim-random`) | simulator, in CI on 5536a62 |
-| directed runs outside sign-off | all pass | 12 of 12 (`make sim-directed`) | simulator, in CI on 5536a62 |
-| APB handshake under reset skew | all pass, bad case fails | 66 of 66 runs (`make sim-reset-skew`); the handshake before the repair fails both fault cases | simulator, in CI on 5536a62 |
-| staging replays at the block's ports | all pass, bad case fails | 5 of 5 (`make staging-replay`); the old write path loses a frame | simulator, in CI on 5536a62 |
-| latency, last link word to descriptor | at most 11 cycles | 9 cycles | release-1.8, `test=latency` |
-| fabric lines per cycle, saturation | at least 0.80 | 0.988 | release-1.8, `test=saturate` |
-| line and branch coverage | 90% | 98.84% and 97.70% | release-1.8 |
-| mutants, all modules / control logic | 85% / 70% | 28 of 30 / 19 of 20 (survivors 4, 7, 93) | release-1.8 |
-| cells after synthesis, `DQ_DEPTH` 16 | about 37,000 planned | 60,177 (12,007 registers, 640 clock gates) | release-1.8 |
-| setup, worst mode and corner | 0 ns | +0.331 ns (functional, ss) | release-1.8 |
-| hold, worst mode and corner | 0 ns | +0.107 ns (functional and shift mode, ff) | release-1.8 |
-| slew, capacitance, fanout | Liberty and constraints | pass | release-1.8 |
-| SRAM input slew | 0.25 ns, derived in the specification | 0.226 ns at ss, no pin of 590 over, an estimate | own check, release-1.8 |
-| DRC, LVS, antennas, IR drop | pass, drop at most 3% | pass (IR drop 0.083%) | release-1.8 |
-| power, workload traffic | | 144.5 mW, of which the SRAMs as stated | release-1.8 |
-| clock insertion delay | at most 3.5 ns | clk 7.459 ns at ss and 4.047 at tt (pending), 2.624 at ff; pclk 2.369, 1.255, 0.796 ns | own check, release-1.8 |
-| clock skew | at most 0.6 ns | clk 0.409 ns at ss, 0.226 at tt, 0.167 at ff; pclk 0.258, 0.107, 0.062 ns | own check, release-1.8 |
-| idle standard-cell power | at most 15% of workload | 11.95% (4.916 against 41.131 mW) | own check, release-1.8 |
-| flops behind a clock gate | at least 90% | 99.30% | own check, release-1.8 |
-| hold buffer area | under 8% of cell area | 3.61% | own check, release-1.8 |
-| approved cells in the routed netlist | all | 76,623 instances, none outside | own check, release-1.8 |
-| outline | die 7.94 to 8.18 mm2 | 8,066,653 um2 | goal and own check, release-1.8 |
-| scan shift through nine chains | every bit | pass | own check, release-1.8 |
-| four-state reset, control outputs | never unknown | pass on RTL, synthesized and routed netlist | own check, release-1.8 |
-| hand-off views read back | match the block | pass at ss, tt and ff | own check, release-1.8 |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS: 30 checks pass, 4 not applicable | release-1.9 |
+| own checks | all pass | clock tree missed on insertion (pending); all others pass | release-1.9 |
+| bench runs, RTL and gate level | all pass | 12 of 12; 24 of 24 at gate level | release-1.9 |
+| bench runs from random register values | all pass | 36 of 36 (12 tests, seeds 1 to 3, `make sim-random`) | simulator, in CI on 87d7920 |
+| directed runs outside sign-off | all pass | 12 of 12 (`make sim-directed`) | simulator, in CI on 87d7920 |
+| APB handshake under reset skew | all pass, bad case fails | 66 of 66 runs (`make sim-reset-skew`); the handshake before the repair fails both fault cases | simulator, in CI on 87d7920 |
+| staging replays at the block's ports | all pass, bad case fails | 5 of 5 (`make staging-replay`); the old write path loses a frame | simulator, in CI on 87d7920 |
+| latency, last link word to descriptor | at most 11 cycles | 9 cycles | release-1.9, `test=latency` |
+| fabric lines per cycle, saturation | at least 0.80 | 0.988 | release-1.9, `test=saturate` |
+| line and branch coverage | 90% | 98.84% and 97.70% | release-1.9 |
+| mutants, all modules / control logic | 85% / 70% | 28 of 30 / 19 of 20 (survivors 4, 7, 93) | release-1.9 |
+| cells after synthesis, `DQ_DEPTH` 16 | about 37,000 planned | 60,177 (12,007 registers, 640 clock gates) | release-1.9 |
+| setup, worst mode and corner | 0 ns | +0.365 ns (functional, ss) | release-1.9 |
+| hold, worst mode and corner | 0 ns | +0.049 ns (functional and shift mode, ff) | release-1.9 |
+| slew, capacitance, fanout | Liberty and constraints | pass | release-1.9 |
+| SRAM input slew | 0.25 ns, derived in the specification | 0.217 ns at ss, no pin of 590 over, an estimate | own check, release-1.9 |
+| DRC, LVS, antennas, IR drop | pass, drop at most 3% | pass (IR drop 0.083%) | release-1.9 |
+| power, workload traffic | | 143.6 mW, of which the SRAMs as stated | release-1.9 |
+| clock insertion delay | at most 3.5 ns | clk 6.687 ns at ss and 3.644 at tt (pending), 2.350 at ff; pclk 2.190, 1.174, 0.755 ns | own check, release-1.9 |
+| clock skew | at most 0.6 ns | clk 0.413 ns at ss, 0.269 at tt, 0.176 at ff; pclk 0.184, 0.099, 0.063 ns | own check, release-1.9 |
+| idle standard-cell power | at most 15% of workload | 10.45% (4.210 against 40.279 mW) | own check, release-1.9 |
+| flops behind a clock gate | at least 90% | 99.30% | own check, release-1.9 |
+| hold buffer area | under 8% of cell area | 2.53% | own check, release-1.9 |
+| approved cells in the routed netlist | all | 74,533 instances, none outside | own check, release-1.9 |
+| outline | die 7.94 to 8.18 mm2 | 8,068,727 um2 | goal and own check, release-1.9 |
+| scan shift through nine chains | every bit | pass | own check, release-1.9 |
+| four-state reset, control outputs | never unknown | pass on RTL, synthesized and routed netlist | own check, release-1.9 |
+| hand-off views read back | match the block | pass at ss, tt and ff | own check, release-1.9 |
 
-Survivor 4 is the mutant numbered 3 before release 1.6. Release 1.7 (commit c194f39) is the same
-RTL with the pass after routing judged on the layout tool's own extraction. Release 1.6 (commit
-d86e0aa) is the design before the repairs, and release 1.5 (commit 6d786fb) the one before the
-grant order change.
+Survivor 4 is the mutant numbered 3 before release 1.6. The frozen check of the ECO's
+configuration passes: ports, pins, outline, placement and clock tree are release 1.6's, except the
+31 cells that the ECO takes out and the 8 registers that it adds. Release 1.8 (commit 5536a62) is
+the same delivered RTL on a new layout, with clk at 7.459 ns at ss, and release 1.6 (commit d86e0aa)
+the design before the repairs. Release 1.5 (commit 6d786fb) is the one before the grant order
+change.
 
 Release 1.3 (commit 6d9cc02, [runs/release-1.3.rst](runs/release-1.3.rst)) is the design before
 the receiver change, and release 1.2 (commit bb61392) the one before the pclk strip, which missed
@@ -139,19 +141,18 @@ reader had to guess, now stated in its tables and text; and mutants 8 and 11 of 
 caught by the test-mode phase of `test=reset` (commit 77d4f96, where the sign-off command's mutant
 run catches 28 of 30, and bench and gate-level runs pass).
 
-Closed since release 1.7: clk's skew at ss, 0.706 ns in release 1.7 and 0.409 ns in release 1.8
-(0.226 ns at tt, 0.167 ns at ff), since the pass after routing judges the tree on OpenROAD's
-extraction ([runs/clock-tree-routed-balance.rst](runs/clock-tree-routed-balance.rst)).
+Closed since release 1.7: clk's skew at ss (0.706 ns in release 1.7) and clk's insertion delay
+later than release 1.6's listed figure (7.459 ns at ss and 4.047 ns at tt in release 1.8). The RTL
+repairs now go in as an ECO on release 1.6's routed database, which keeps its clk tree: 6.687 ns at
+ss and 3.644 ns at tt, with skew 0.413, 0.269 and 0.176 ns at ss, tt and ff
+([runs/eco-apb-handshake.rst](runs/eco-apb-handshake.rst)).
 
 Open:
 
-* clk insertion delay at ss (7.459 ns) and tt (4.047 ns) in release 1.8, 0.77 and 0.40 ns later
-  than release 1.6's 6.687 and 3.644 ns. The flow of release 1.6, run again, gives release 1.6's
-  layout, and on this netlist the placer spreads the descriptor queue over 1.9 mm, which brings
-  12 more gate copies and two more tree levels. Before the pass after routing, 2,598 of the 11,937
-  sinks arrive after 6.687 ns with no balancing buffer on their path, so no balancing can reach
-  release 1.6's figure. The queue held in the east region, alone or with the read path, overflowed
-  global routing, and the clk gates back to sdlclkp_4 after the tree builder came out later
+* clk insertion delay at ss (6.687 ns) and tt (3.644 ns) against 3.5 ns. The tree runs from one pin
+  at the middle of the south edge to 11,937 sinks up to 3.4 mm away through two gate levels. New
+  layouts of the repaired netlist came out later (7.425 and 7.459 ns at ss), since their placement
+  spread the descriptor queue and the tree grew two levels
   ([runs/clock-tree-routed-balance.rst](runs/clock-tree-routed-balance.rst)). Three designed clk
   trees at placement ended at 5.7 to 5.8 ns, and the review of the revised clock plan puts a tree
   from one south-edge pin through two gate levels at about 4.6 ns before routing on this floorplan;
@@ -215,21 +216,22 @@ Open:
 
 | folder | contents |
 |---|---|
-| rtl/ | the RTL, one module per file |
+| rtl/ | the RTL of the frozen design (release 1.6), one module per file |
+| eco/ | the RTL patch that gives the delivered RTL, its design description, and the ECO's logic patch, layout script and make include |
 | tb/ | the self-checking testbench and the SRAM simulation model |
 | model/ | the Python reference model and the Murphi models |
 | tests/cases/ | test inputs that the project writes itself |
 | constraints/ | SDC for the functional and scan shift modes |
 | cells/, scripts/ | the approved cell list, the cell-list script and the layout checks |
-| flow/ | the layout stages, their settings and the pin order |
+| flow/ | the frozen design's layout stages, their settings and the pin order |
 | tools/ | everything that names the installed synthesis, layout, simulation and equivalence tools |
-| signoff/ | the sign-off configuration, the locked limits, the open items and the make include of the sign-off run and own checks |
+| signoff/ | the sign-off configurations of the ECO (`mmrx-eco.toml`) and the frozen design (`mmrx.toml`), the locked limits, the open items and the make include of the sign-off run and own checks |
 
 ## Tools
 
 The project needs the machine's sign-off command `signoff` (only its verdict SIGNOFF PASS counts as
-signed off), Verilator, OpenROAD (pictures, the antenna pin list and the clk arrivals after
-routing), Python 3, GNU make, and the synthesis, layout,
+signed off), Verilator, OpenROAD (pictures, the antenna pin list and the clock arrivals of
+the own clock check), Python 3, GNU make, and the synthesis, layout,
 simulation and equivalence tools listed in [tools/README.rst](tools/README.rst), with the sky130A
 PDK under `$PDK_ROOT`. The Murphi models need the Debian package rumur (`make model`, outside CI), and
 `make mutant-proofs`, `make staging-proof`, `make staging-arbiter` and `make descriptor-hold` need SymbiYosys and Yosys with its slang front end.
@@ -240,14 +242,15 @@ PDK under `$PDK_ROOT`. The Murphi models need the Debian package rumur (`make mo
 make ci
 ```
 
-This runs the testbench, its coverage and its mutants through the sign-off command, every bench
+This runs the testbench, its coverage and its mutants on the delivered RTL through the sign-off
+command (`signoff/mmrx-eco.toml`), every bench
 test in the simulator from random register values in the block for seeds 1 to 3 (`make sim-random`)
 with a bad case that must fail, the staging replays at the block's ports (`make staging-replay`)
 with a bad case on the old write path that must lose a frame, the directed runs (`make
 sim-directed`), the APB handshake under reset skew (`make sim-reset-skew`) with the handshake before
-its repair as a bad case that must fail, the cell check's negative test, synthesis, the layout flow
-through placement, equivalence of the stitched
-netlist with the RTL, the floorplan and scan checks with their negative tests, the early sign-off
+its repair as a bad case that must fail, the cell check's negative test, synthesis of the frozen
+RTL, the frozen layout flow through placement, equivalence of the stitched netlist with the frozen
+RTL, the floorplan and scan checks with their negative tests, the early sign-off
 of the placed design, the bad inputs of every own check, the four-state reset check and the scan
 shift of the placed netlist. CI runs the same command on a clean checkout (`.ci/run`).
 
@@ -295,6 +298,9 @@ with one asynchronous clear or one read of a reset-driven signal late
 the handshake before its repair (`tests/cases/apb_handshake_old.patch`), whose two fault cases must
 fail.
 
-`make signoff` builds the GDS and runs the whole sign-off and the own checks (about an hour).
-`make views` writes the hand-off views of the routed design (GDS, LEF, Liberty for ss, tt and ff,
-netlists, SPEF, SDC of both modes, pin order and cell list), and `make views-check` reads them back.
+`make signoff` builds the frozen layout, the ECO's synthesis and the ECO on the frozen routed
+database (`make eco-layout`, then its GDS), and runs the whole sign-off of `signoff/mmrx-eco.toml`
+and the own checks on the ECO's results (about an hour). `make eco-views` writes the hand-off views
+of the ECO's routed design (GDS, LEF, Liberty for ss, tt and ff, netlists, SPEF, SDC of both modes,
+pin order and cell list), and `make eco-views-check` reads them back; `make views` and `make
+views-check` do the same for the frozen layout.
